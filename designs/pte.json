@@ -1,0 +1,43 @@
+{
+  "top": "pte",
+  "files": [
+    "rtl/pte_sync.sv",
+    "rtl/pte_reset_sync.sv",
+    "rtl/pte_clock_gate.sv",
+    "rtl/pte_sram_256x64.sv",
+    "rtl/pte_sram_64x256.sv",
+    "rtl/pte_crc32c.sv",
+    "rtl/pte_flash_if.sv",
+    "rtl/pte_fetch_engine.sv",
+    "rtl/pte_wb_engine.sv",
+    "rtl/pte_apb_regs.sv",
+    "rtl/pte_dram_if.sv",
+    "rtl/pte_directory.sv",
+    "rtl/pte_order.sv",
+    "rtl/pte_mmt.sv",
+    "rtl/pte_lookup.sv",
+    "rtl/pte_host_if.sv",
+    "rtl/pte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pte_tb",
+    "files": ["model/pte_model.sv", "tb/pte_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pte_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pte_func.sdc"]},
+  "goal": {"figure": "bench_hit_beats_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

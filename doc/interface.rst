@@ -1,0 +1,376 @@
+Kairouan-PTE interface
+======================
+
+Kairouan-PTE sits between the PCIe core and the controller's power-loss-protected DRAM, with the flash back end behind it. The host sees one 256-bit AXI4 slave that covers the persistent memory region. Pages that are hot live in DRAM frames, and the rest live in flash. This document gives what is visible at the block's ports and registers, fully enough to verify from. Section and limit names follow the plan (doc/plan.rst).
+
+Conventions
+-----------
+
+All handshakes are AXI-style: a transfer takes place on a rising edge of its clock where valid and ready are both high. Valid never waits for ready, and once valid is high its payload is held until the transfer. Every port is registered next to its pin, and no input reaches an output combinationally.
+
+A page is 4 KiB. A page number is host address bits [39:12], the set is bits [19:12] and the tag bits [39:20]. A beat is 32 bytes, so a page is 128 beats. A frame is a page-sized slot of DRAM named by its set and directory way. Its number is ``set * 8 + way`` (0 to 2047).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz; drives every register but the APB register file, and all 13 macros
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer on ``clk``
+   * - ``apb_pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - APB reset, active low, asserted asynchronously, released through a two-stage synchronizer on ``apb_pclk``
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, the core sweeps the 256 directory sets (256 cycles) and invalidates every way. ``s_axi_awready`` and ``s_axi_arready`` stay low until the sweep ends. The register STATUS.READY then reads 1. A host request that is presented during the sweep simply waits.
+
+Each reset must be held low for at least 40 ns (four ``apb_pclk`` periods). That covers the two-stage synchronizer of the other domain, which must see a reset of its partner to abandon a register handshake, plus one period of margin. Both resets may be asserted in any order and overlap in any way.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash ports is low, from the cycle in which ``rst_n`` falls (the output registers are ANDed with the synchronizer's asynchronous first stage). A core reset abandons every transaction in flight on those ports: nothing accepted before the reset is answered after it. The host AXI master, the DRAM port's slave and the flash back end must therefore be reset together with the core (they share ``rst_n`` in the controller), so that no response to a transfer issued before the reset arrives after it. Data already in DRAM stays there, but the directory is swept, so every page reads from flash again. Dirty pages are not written back.
+
+The APB port keeps working during a core reset. An access to a core register (see the register table) completes with PSLVERR and no effect. An APB register (CTRL, IRQ_ENABLE) keeps its value. ``irq`` drops because every core status bit clears.
+
+Reset of the APB domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low, so an access that starts then waits until the reset has ended and the domain has left its synchronizer. CTRL and IRQ_ENABLE return to 0 and ``irq`` is low. The core carries on with its traffic. A register handshake that the core had started is abandoned on both sides, and the core's own register values (DRAM_BASE, the counters, the error state) are kept.
+
+Host AXI4 slave
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals
+     - notes
+   * - AW
+     - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awid[7:0]``, ``s_axi_awaddr[39:0]``, ``s_axi_awlen[7:0]``, ``s_axi_awsize[2:0]``, ``s_axi_awburst[1:0]``
+     - write address
+   * - W
+     - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[255:0]``, ``s_axi_wstrb[31:0]``, ``s_axi_wlast``
+     - write data in AW order (AXI4 has no WID)
+   * - B
+     - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bid[7:0]``, ``s_axi_bresp[1:0]``
+     - one response per write burst, in acceptance order
+   * - AR
+     - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_arid[7:0]``, ``s_axi_araddr[39:0]``, ``s_axi_arlen[7:0]``, ``s_axi_arsize[2:0]``, ``s_axi_arburst[1:0]``, ``s_axi_aruser[0]``
+     - ``s_axi_aruser[0]`` = 1 marks a persistence read
+   * - R
+     - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rid[7:0]``, ``s_axi_rdata[255:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rlast``
+     - bursts are never interleaved with each other
+
+Bursts
+~~~~~~
+
+A burst is served when it is INCR (burst 1), full width (size 5), starts on a 32-byte boundary and stays inside one 4 KiB page, so it has at most 128 beats (len 0 to 127). Any other burst fails the burst check. A read that fails it returns len + 1 beats of zero data with SLVERR, in its place among the reads of its ID. A write that fails it has all its beats accepted and dropped, and its B carries SLVERR. Nothing else about the block changes.
+
+Write strobes are honoured on every path, parked writes included.
+
+Reads
+~~~~~
+
+A read returns the data of the region at its address. Reads of one ID complete in acceptance order. Reads of different IDs may complete in any order, and the order between them is free. Every beat of one burst is sent before any beat of another.
+
+A read whose page is hot and has no posted write in flight is an uncontended hit. Its DRAM AR (``m_axi_arvalid``) rises at most 6 cycles after the host AR handshake (the handshake is cycle 0), provided the DRAM port is idle.
+
+``s_axi_rresp`` is OKAY (0) unless one of these applies, in which case it is SLVERR (2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - beats with SLVERR
+   * - burst check failed
+     - all, with zero data
+   * - DRAM returned SLVERR on a beat
+     - that beat, with DRAM's data
+   * - the page's fetch failed after three retries
+     - all, with zero data
+   * - the page is held by a failed writeback (see Errors)
+     - all, with zero data
+   * - persistence read closing an epoch in which a posted write failed
+     - all, with DRAM's data
+
+Writes
+~~~~~~
+
+Writes are posted. B is sent in acceptance order once the last beat has been passed on to DRAM or to the parked-data store, and is OKAY unless the burst check failed or the page is held by a failed writeback (SLVERR, data dropped). A posted write that fails later (DRAM SLVERR on its B, or dropped because its page's fetch failed) still has its OKAY. The failure is recorded in its persistence epoch, in IRQ_STATUS and in the error counters.
+
+Persistence reads
+~~~~~~~~~~~~~~~~~
+
+A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time, and a second waits for the first. A persistence read holds every later read of its ID, as any held read does.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and posted write to one address, the write's B sent before the read's AR handshake
+     - the read returns the written data
+   * - read and write to one address, the read's AR handshake before the write's B
+     - free: old or new data, per 32-byte beat
+   * - two writes to one address
+     - the later accepted write's data stays
+   * - two misses to one page, in one cycle or in consecutive cycles
+     - one fetch; both requests are parked on it and served in acceptance order (a write accepted first is seen by a read accepted after it)
+   * - misses to several pages of one set
+     - each takes a free way; with no free way (all ways fetch-pending, under writeback or busy with accesses) the miss waits without a frame, and new host requests to that set are held until it has taken the first way released
+   * - persistence read and write accepted in the same cycle
+     - the write is later; the read does not wait for it
+   * - persistence read after a long write to a cold page
+     - the read is held at the host port until every piece of every earlier write has been looked up, then waits for their DRAM B
+   * - request to a page whose dirty copy is being written back
+     - a new fetch of the page starts only after the writeback's flash completion, so the data returned is the data last written
+   * - same-ID reads, one of them held (parked, persistence, posted-write overlap)
+     - every later read of that ID waits until the held read's DRAM AR is issued; responses stay in acceptance order
+   * - read to a page with a posted write whose DRAM B has not returned
+     - the read waits for that B
+   * - request to a page held by a failed writeback
+     - SLVERR, until software releases the page (RELEASE register)
+   * - APB access to a core register while the core is in reset
+     - PSLVERR, no effect
+   * - host request while the core is in reset or sweeping
+     - not accepted (ready low) until the sweep ends
+
+Throughput
+~~~~~~~~~~
+
+With hits only, bursts of 8 to 128 beats, host R and B always ready and a DRAM slave that never stalls, host R and host W each sustain at least 990 beats per 1,000 cycles at once. Single-beat bursts need one lookup each and reach at most 500 beats per 1,000 cycles on each channel.
+
+DRAM AXI4 master
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals
+     - notes
+   * - AW
+     - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awid[3:0]``, ``m_axi_awaddr[31:0]``, ``m_axi_awlen[7:0]``, ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``
+     - ID 0 host writes and replayed writes, ID 2 fetch fills
+   * - W
+     - ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[255:0]``, ``m_axi_wstrb[31:0]``, ``m_axi_wlast``
+     - in AW order, whole bursts
+   * - B
+     - ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bid[3:0]``, ``m_axi_bresp[1:0]``
+     - routed by ID
+   * - AR
+     - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[3:0]``, ``m_axi_araddr[31:0]``, ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``
+     - ID 0 host reads, ID 1 writeback reads
+   * - R
+     - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[255:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``
+     - routed by ID
+
+Every burst is INCR, size 5, at most 128 beats, and stays inside one frame. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
+
+The slave may answer IDs 0, 1 and 2 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
+
+DRAM SLVERR is handled as follows: on a host read beat it is passed to the host; on a host or replayed write it marks the write failed (see Persistence reads); on a fetch fill it fails that fetch attempt, which is retried; on a writeback read it fails the writeback at once, as if its retries were exhausted.
+
+Flash back end
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - signals
+     - payload
+   * - command
+     - ``fl_cmd_valid``, ``fl_cmd_ready``, ``fl_cmd_data[63:0]``
+     - [63:60] opcode (1 read page, 2 write page), [59:32] page number, [31:0] CRC-32C of the page for a write, 0 for a read
+   * - write data
+     - ``fl_wr_valid``, ``fl_wr_ready``, ``fl_wr_data[255:0]``, ``fl_wr_last``
+     - 128 beats after each write command, ``fl_wr_last`` on the 128th
+   * - read data
+     - ``fl_rd_valid``, ``fl_rd_ready``, ``fl_rd_data[255:0]``, ``fl_rd_last``
+     - 128 beats for each read command, in command order, ``fl_rd_last`` on the 128th
+   * - completion
+     - ``fl_cpl_valid``, ``fl_cpl_ready``, ``fl_cpl_data[39:0]``
+     - [39:36] opcode of the command it completes, [35:32] status (0 good, any other value an error), [31:0] the CRC-32C stored with the page for a read, 0 for a write
+
+The block has at most one read and one write command outstanding. A read's completion comes after its last data beat, and the back end sends all 128 beats even when the status is an error. A write command is accepted before its first data beat is offered. The order of a read's and a write's completions is free.
+
+The CRC is CRC-32C (Castagnoli polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the page's 4096 bytes in address order. Byte k of a beat is bits [8k+7:8k]. A fetch whose computed CRC differs from the completion's stored CRC, or whose completion status is an error, is retried up to three times (four attempts). A writeback whose completion status is an error is resent from its page buffer up to three times.
+
+APB3 slave
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - byte address; bits [1:0] are ignored
+   * - ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``
+     - in, out
+     - data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - an access to an APB register completes in its access phase with no wait; an access to a core register waits for the handshake to the core (about 3 ``apb_pclk`` cycles)
+   * - ``irq``
+     - out
+     - level, from the APB domain: high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set
+
+Registers
+~~~~~~~~~
+
+An access to an address not listed completes with PSLVERR. A write to a read-only register is ignored and completes with OKAY. Core registers live in the ``clk`` domain and are reached by a request and acknowledge handshake, so their accesses complete with PSLVERR while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - APB
+     - 0x5054_4501
+     - [31:8] block code 0x505445, [7:0] revision (1 base, 2 with prefetch)
+   * - 0x004
+     - CTRL
+     - RW
+     - APB
+     - 0
+     - [0] PREFETCH_EN (revision 2 only; reads 0 in revision 1)
+   * - 0x008
+     - DRAM_BASE
+     - RW
+     - core
+     - 0
+     - [31:12] DRAM address of frame 0; [11:0] read 0. Write it only while no host traffic is in flight.
+   * - 0x00C
+     - STATUS
+     - RO
+     - core
+     - 0
+     - [0] READY (directory sweep done), [1] WB_FAILED (a failed writeback holds a page), [15:8] MMT entries in use
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - core
+     - 0
+     - [0] WB_FAILED, [1] FETCH_FAILED, [2] DRAM_WRITE_ERROR, [3] DRAM_READ_ERROR, [4] CRC_ERROR; each bit is set by its event and cleared by writing 1
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - APB
+     - 0
+     - the IRQ_STATUS bits
+   * - 0x018
+     - FAILED_PAGE
+     - RO
+     - core
+     - 0
+     - [31] VALID, [27:0] page number of the oldest failed writeback
+   * - 0x01C
+     - RELEASE
+     - WO
+     - core
+     - 0
+     - writing 1 to [0] releases the failed writeback shown in FAILED_PAGE; later requests to that page fetch it from flash
+   * - 0x040
+     - HIT_COUNT
+     - RO
+     - core
+     - 0
+     - host lookups that hit, wrapping
+   * - 0x044
+     - MISS_COUNT
+     - RO
+     - core
+     - 0
+     - host lookups that missed (a fetch entry was allocated), wrapping
+   * - 0x048
+     - FETCH_COUNT
+     - RO
+     - core
+     - 0
+     - fills completed, wrapping
+   * - 0x04C
+     - WRITEBACK_COUNT
+     - RO
+     - core
+     - 0
+     - writebacks completed to flash, wrapping
+   * - 0x050
+     - CRC_ERROR_COUNT
+     - RO
+     - core
+     - 0
+     - fetch attempts with a CRC mismatch
+   * - 0x054
+     - FLASH_ERROR_COUNT
+     - RO
+     - core
+     - 0
+     - completions with an error status
+   * - 0x058
+     - DRAM_ERROR_COUNT
+     - RO
+     - core
+     - 0
+     - DRAM responses with SLVERR
+
+IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, FETCH_FAILED when a fetch fails for good, DRAM_WRITE_ERROR on a DRAM B with SLVERR, DRAM_READ_ERROR on a DRAM R beat with SLVERR, CRC_ERROR on a fetch attempt with a CRC mismatch. The level of each bit is passed to the APB domain through its own synchronizer, so ``irq`` follows a change within three ``apb_pclk`` cycles.
+
+Errors
+------
+
+A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch.
+
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. The frame itself is free once read out. Its data is lost to the block, and software can read it from its own record of the failure. This keeps a re-fetch from returning the stale flash copy.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``test_mode``
+     - in
+     - 1 in every test mode: bypasses the reset synchronizers to the reset pins
+   * - ``scan_en``
+     - in
+     - 1 while shifting; holds every clock gate's test enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - chains 0 to 14 on ``clk``, chain 15 on ``apb_pclk``; ``scan_out`` is low until the chains are stitched after placement
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0.
