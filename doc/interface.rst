@@ -1,12 +1,12 @@
 Kairouan-PTE interface
 ======================
 
-Kairouan-PTE sits between the PCIe core and the controller's power-loss-protected DRAM, with the flash back end behind it. The host sees one 256-bit AXI4 slave that covers the persistent memory region. Pages that are hot live in DRAM frames, and the rest live in flash. This document gives what is visible at the block's ports and registers, fully enough to verify from. Section and limit names follow the plan (doc/plan.rst).
+Kairouan-PTE sits between the PCIe core and the controller's power-loss-protected DRAM, with the flash back end behind it. The host sees one 256-bit AXI4 slave that covers the persistent memory region. Pages that are hot live in DRAM frames, and the rest live in flash. This document gives what is visible at the block's ports and registers, fully enough to verify from. Section and limit names follow the Kairouan-PTE plan.
 
 Conventions
 -----------
 
-All handshakes are AXI-style: a transfer takes place on a rising edge of its clock where valid and ready are both high. Valid never waits for ready, and once valid is high its payload is held until the transfer. Every port is registered next to its pin, and no input reaches an output combinationally.
+All handshakes are AXI-style: a transfer takes place on a rising edge of its clock where valid and ready are both high. Valid never waits for ready, and once valid is high its payload is held until the transfer. Every port is registered next to its pin, and no data input reaches an output combinationally. The one exception is the reset: each ready and valid output is ANDed after its register with its domain's reset synchronizer, whose asynchronous first stage drops it as soon as the reset is asserted, and ``test_mode`` bypasses the synchronizers to the reset pins.
 
 A page is 4 KiB. A page number is host address bits [39:12], the set is bits [19:12] and the tag bits [39:20]. A beat is 32 bytes, so a page is 128 beats. A frame is a page-sized slot of DRAM named by its set and directory way. Its number is ``set * 8 + way`` (0 to 2047).
 
@@ -37,7 +37,7 @@ Normal operation
 
 After ``rst_n`` is released, the core sweeps the 256 directory sets (256 cycles) and invalidates every way. ``s_axi_awready`` and ``s_axi_arready`` stay low until the sweep ends. The register STATUS.READY then reads 1. A host request that is presented during the sweep simply waits.
 
-Each reset must be held low for at least 40 ns (four ``apb_pclk`` periods). That covers the two-stage synchronizer of the other domain, which must see a reset of its partner to abandon a register handshake, plus one period of margin. Both resets may be asserted in any order and overlap in any way.
+Each reset must be held low for at least 40 ns (four ``apb_pclk`` periods). The other domain must see a reset of its partner to abandon a register handshake, and its two-stage synchronizer needs up to one period before the first sample and two periods of stages. One period is added as margin. Both resets may be asserted in any order and overlap in any way.
 
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +258,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - ID
      - RO
      - APB
-     - 0x5054_4501
+     - 0x5054_4501 (0x5054_4502 with prefetch)
      - [31:8] block code 0x505445, [7:0] revision (1 base, 2 with prefetch)
    * - 0x004
      - CTRL

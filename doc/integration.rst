@@ -1,0 +1,107 @@
+Kairouan-PTE integration notes
+==============================
+
+Kairouan-PTE is a flat hard block shaped as an L, a square of side S without its north-east quarter. The DRAM controller is meant to sit in that quarter, with the DRAM AXI pins on the notch's two inner edges. Host AXI and APB come in on the west edge and the flash back end on the south edge. The pins, registers and visible behaviour are specified in the Kairouan-PTE interface, and the floorplan, clocking and budgets in the Kairouan-PTE plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - what the chip provides
+   * - ``clk``
+     - 1.0 GHz core clock, on the notch's south edge at the inner corner
+   * - ``apb_pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low, asserted asynchronously and released inside through a synchronizer on ``clk``
+   * - ``apb_presetn``
+     - APB reset, active low, asserted asynchronously and released inside through a synchronizer on ``apb_pclk``
+
+Each reset must be held low for at least four ``apb_pclk`` periods (40 ns), alone or together, in any order. After ``rst_n`` is released the block sweeps its directory for about 260 ``clk`` cycles, and the host port accepts nothing until STATUS.READY reads 1.
+
+A core reset abandons every transfer in flight on the host, DRAM and flash ports, and nothing accepted before it is answered after it. The host AXI master, the slave side of the DRAM port and the flash back end must therefore be reset with ``rst_n``, so that no response to a transfer from before the reset arrives after it. The APB port keeps working during a core reset, and accesses to core registers complete with PSLVERR.
+
+The port budgets belong to the chip. Signals outside the block may take up to 500 ps on host AXI, 400 ps on DRAM AXI, 450 ps on the flash streams and 4 ns on APB and ``irq`` (against ``apb_pclk``), counted from the mean clock arrival at the block's registers. The block was timed with a ``BUFx4`` driving each input and 5 fF on each output.
+
+DRAM region
+-----------
+
+The block owns 2,048 frames of 4 KiB, 8 MiB in all, from the address in DRAM_BASE. DRAM_BASE is 4 KiB aligned, and the region must end at or below 4 GiB (DRAM_BASE at most 0xFF80_0000), since addresses do not wrap. Software writes DRAM_BASE only while no host traffic is in flight, normally once before traffic starts. The region must be power-loss protected, and nothing else may write it.
+
+The DRAM controller sees IDs 0 (host reads and writes), 1 (writeback reads) and 2 (fetch fills). It may answer different IDs in any order and interleave R beats of IDs 0 and 1, but must keep AXI order within an ID. Bursts are INCR, 32 bytes a beat, at most 128 beats, and never cross a frame. ``m_axi_rready`` follows the host's R back-pressure, so a host that stalls R also stalls writeback reads.
+
+Flash back end
+--------------
+
+The back end must do the following:
+
+- Accept commands on ``fl_cmd`` with the opcode in [63:60] (1 read page, 2 write page), the page number in [59:32] and, for a write, the page's CRC-32C in [31:0].
+- Store that CRC with the page and return it in the read completion.
+- Send 128 read beats for each read command, in command order, with ``fl_rd_last`` on the last, and send all 128 even when the status is an error.
+- Send a read's completion after its last data beat.
+- Take the 128 write beats that follow each accepted write command.
+- Put the opcode of the completed command in completion bits [39:36] and a status in [35:32], where 0 means good.
+
+The block keeps at most one read and one write command outstanding, and the two completions may come in either order. A read completion whose CRC does not match the data, or any error status, makes the block retry the command up to three times.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - port delays
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``apb_pclk`` 100 MHz
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both 100 MHz
+     - 2 ns on every port
+
+In ``func`` both test inputs must be tied or driven to 0. In test, ``test_mode`` bypasses both reset synchronizers, so the resets act directly. The block has 16 chains, 0 to 14 on ``clk`` (about 800 flops each) and 15 on ``apb_pclk`` (about 100). The kit's scan flop has only an inverted output, so data inverts at every flop of a chain, and the test program needs each chain's order from the stitched netlist.
+
+Revisions
+---------
+
+Two revisions are delivered in the same outline, with identical pin positions and macro places, so the chip floorplan takes either without change. The base revision reads 1 in ID[7:0]. The final revision adds sequential prefetch, reads 2 in ID[7:0], and starts with prefetch off until software sets CTRL[0]. Both have the same ports.
+
+Hand-off views
+--------------
+
+The Makefile builds each revision's views. They appear under ``build/flow/results/asap7/pte/REVISION/``, where REVISION is ``base`` or ``prefetch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``6_final.gds``
+   * - abstract
+     - ``pte.lef``
+   * - timing model, one per corner
+     - ``pte_slow.lib``, ``pte_fast.lib``
+   * - netlist
+     - ``6_final.v``
+   * - parasitics
+     - ``6_final.spef``
+   * - constraints
+     - ``6_final.sdc``
+
+The block's supply pins are its M9 straps, and M8 and M9 carry power only. Signals use M1 to M7. The block's own static drop is held to 2% of 0.7 V from those straps, with the SRAMs counted at 3 mW per directory macro and 5 mW per 64x256 macro, which are estimates from abstract models. The chip's drop down to the straps comes on top.
+
+Known limitation
+----------------
+
+A core reset or a power loss loses writes that a persistence read has already reported durable. Their data stays in DRAM, but the directory that locates it is volatile and is cleared by the reset, so later reads return the older flash copy. The chip must not rely on persistence reads for durability across a core reset in this revision (Kairouan-PTE plan, section Open item).
