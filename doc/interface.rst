@@ -146,12 +146,23 @@ Where requests meet
      - every later read of that ID waits until the held read's DRAM AR is issued; responses stay in acceptance order
    * - read to a page with a posted write whose DRAM B has not returned
      - the read waits for that B
+   * - read to a page with an earlier write still being split into pieces
+     - the read, and every read behind it, is held at the host port until every piece of that write has been looked up
+   * - write whose data is behind other writes' data on host W
+     - a write piece is looked up only when its first beat is at the head of host W, so write pieces are looked up in W order
+   * - reads of one ID where one is answered with SLVERR without DRAM (failed fetch, failed writeback page, burst check)
+     - the SLVERR answer keeps its place in acceptance order among the reads of its ID
    * - request to a page held by a failed writeback
      - SLVERR, until software releases the page (RELEASE register)
    * - APB access to a core register while the core is in reset
      - PSLVERR, no effect
    * - host request while the core is in reset or sweeping
      - not accepted (ready low) until the sweep ends
+
+Host obligations
+~~~~~~~~~~~~~~~~
+
+The host must send the write data of every accepted write burst without waiting for read data or for B. Reads can be held behind the lookup of earlier writes (see the table above), so a host that holds W data until its reads return can stall the block. This is ordinary AXI4 practice, but it is a requirement here.
 
 Throughput
 ~~~~~~~~~~

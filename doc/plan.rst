@@ -170,6 +170,16 @@ A persistence read, with every read behind it, is held in the host port until ev
 
 Host reads go to DRAM on ID 0 in acceptance order for each host ID. A read that is held for any reason (parked, persistence epoch, overlap) holds every later read of its host ID until its own AR is issued. Reads of different host IDs may pass each other before issue.
 
+The protocol models (Kairouan-PTE protocol models) found five more cases in which the plan's rules alone deadlock or reorder, and the following rules close them.
+
+- A read, with every read behind it, is also held in the host port while a write to the same page accepted before it still has a piece that has not passed cycle 3. Otherwise a read looked up between two pieces of one write parks between them and waits for the DRAM B of a piece that replays after it.
+- A host request that reaches cycle 3 while its set has a fetch entry without a frame is cancelled and returns to the host port untouched, ahead of the requests held there. The hold at cycle 1 alone misses the requests already in cycles 1 and 2.
+- A host write piece is picked in cycle 1 only when its first beat is at the head of host W. Otherwise a hit write whose data sits behind a parked write's data can take the DRAM W slot ahead of the replay that would free the parked-data rows.
+- An SLVERR answer that needs no DRAM read (failed fetch, failed writeback page, burst check) keeps its place among the reads of its host ID, like any held read.
+- Invalidating a way after a failed fetch clears valid, dirty and fetch_pending and keeps wb_inflight, so the way is not refilled before the writeback has read out the old page.
+
+These rules make host reads wait on the lookup of earlier writes, so the host must send the write data of an accepted burst without waiting for read data (Kairouan-PTE interface, Host obligations).
+
 Engines
 -------
 
