@@ -150,7 +150,21 @@ module pte_flash_if (
   assign wr_accept = wb_wr_valid && wb_wr_ready;
   assign wr_head_free = !wr_head_valid_q || (fl_wr_valid && fl_wr_ready);
 
-  assign fl_wr_valid = wr_head_valid_q && port_enable;
+  // Write data waits at the port until its command has been taken there,
+  // because the back end may not see a data beat ahead of its command.
+  logic write_open_q;
+
+  assign fl_wr_valid = wr_head_valid_q && write_open_q && port_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_open_q <= 1'b0;
+    end else if (fl_cmd_valid && fl_cmd_ready && cmd_data_q[63:60] == OPCODE_WRITE) begin
+      write_open_q <= 1'b1;
+    end else if (fl_wr_valid && fl_wr_ready && fl_wr_last) begin
+      write_open_q <= 1'b0;
+    end
+  end
   assign fl_wr_last = wr_head_q[256];
   assign fl_wr_data = wr_head_q[255:0];
 
