@@ -4,6 +4,9 @@
     "rtl/pte_sync.sv",
     "rtl/pte_reset_sync.sv",
     "rtl/pte_clock_gate.sv",
+    "rtl/pte_free_list.sv",
+    "rtl/pte_skid.sv",
+    "rtl/pte_fifo.sv",
     "rtl/pte_sram_256x64.sv",
     "rtl/pte_sram_64x256.sv",
     "rtl/pte_crc32c.sv",
@@ -21,23 +24,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pte_tb",
-    "files": ["model/pte_model.sv", "tb/pte_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/pte_model.sv",
+      "tb/pte_tb_pkg.sv",
+      "tb/pte_host_master.sv",
+      "tb/pte_dram_slave.sv",
+      "tb/pte_flash_backend.sv",
+      "tb/pte_scoreboard.sv",
+      "tb/pte_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=ordering",
+      "+test=errors",
+      "+test=tables",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=murphi_case_a,murphi_overlap,murphi_write_head",
+      "+test=murphi_case_b,murphi_case_b_pipeline",
+      "+test=murphi_error_order,murphi_wb_inflight"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pte_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pte_func.sdc"]},
-  "goal": {"figure": "bench_hit_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pte_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
