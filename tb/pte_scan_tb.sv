@@ -5,7 +5,7 @@ module pte_scan_tb;
 
   localparam int CHAINS = 16;
   localparam real PERIOD = 10.0;
-  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_CYCLES = 4096;
   localparam int MIN_COMPARED = 64;
 
   logic clk = 1'b0;
@@ -129,25 +129,35 @@ module pte_scan_tb;
     int longest;
     int failures;
     bit [31:0] state;
+    bit value;
+    int run;
     bit found;
 
     read_chains(longest);
 
-    // Twice the longest chain leaves room to find a chain that is too long.
-    cycles = 2 * longest + 256;
+    // The margin leaves room to find a chain that is too long.
+    cycles = longest + 512;
     if (cycles > MAX_CYCLES) begin
       $display("SCAN FAIL: chains of %0d flops need more than %0d cycles", longest, MAX_CYCLES);
       $finish;
     end
 
-    // stimulus, a different xorshift sequence on each chain
+    // Each chain gets its own random runs of 1 to 32 equal bits. Runs toggle far fewer cells
+    // than random bits, which keeps the simulation of the full netlist short.
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 32'h9E37_79B9 * (chain + 1);
+      value = 1'b0;
+      run = 0;
       for (int t = 0; t < cycles; t++) begin
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        stimulus[chain][t] = state[0];
+        if (run == 0) begin
+          state ^= state << 13;
+          state ^= state >> 17;
+          state ^= state << 5;
+          value = !value;
+          run = 1 + state[4:0];
+        end
+        stimulus[chain][t] = value;
+        run--;
       end
     end
 
@@ -175,8 +185,9 @@ module pte_scan_tb;
         for (int inverted = 0; inverted < 2 && !found; inverted++) begin
           if (mismatches(chain, length, inverted[0]) == 0) begin
             found = 1'b1;
-            $display("chain %0d: FAIL, shifts through %0d flops, inverted %0d, where the description has %0d, inverted %0d",
-                     chain, length, inverted, expected_length[chain], expected_inverted[chain]);
+            $display("chain %0d: FAIL, shifts through %0d flops, inverted %0d, %s %0d, inverted %0d", chain,
+                     length, inverted, "where the description has", expected_length[chain],
+                     expected_inverted[chain]);
           end
         end
       end

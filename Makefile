@@ -1,0 +1,29 @@
+# Kairouan-PTE build and checks
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+NUM_CORES ?= 8
+SIGNOFF_CONFIG := signoff/pte.toml
+
+.PHONY: ci test bench mutants coverage early signoff clean
+
+# what CI runs
+ci: test
+
+test: bench place early check-floorplan
+
+# function checks on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
+
+clean:
+	rm -rf build/flow build/signoff
+
+include flow/flow.mk
+include scripts/checks.mk
+-include model/murphi/model.mk
