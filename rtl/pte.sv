@@ -104,7 +104,7 @@ module pte #(
   output logic [15:0]  scan_out
 );
 
-  // Chains are stitched after placement; until then the scan ports only stand here.
+  // The chains are stitched after placement, so scan_out stays low in the RTL.
   assign scan_out = '0;
 
   // resets
@@ -629,6 +629,7 @@ module pte #(
   );
 
   // engines to and from the MMT
+  logic         replay_waiting;
   logic         replay_aw_valid;
   logic         replay_aw_ready;
   logic [10:0]  replay_aw_frame;
@@ -754,6 +755,7 @@ module pte #(
     .park_w_descriptor       (park_w_descriptor),
     .park_w_first            (park_w_first),
     .park_w_last             (park_w_last),
+    .replay_waiting          (replay_waiting),
     .replay_aw_valid         (replay_aw_valid),
     .replay_aw_ready         (replay_aw_ready),
     .replay_aw_frame         (replay_aw_frame),
@@ -923,6 +925,7 @@ module pte #(
     .host_w_data      (host_w_data),
     .host_w_strb      (host_w_strb),
     .host_w_last      (host_w_last),
+    .replay_waiting   (replay_waiting),
     .replay_aw_valid  (replay_aw_valid),
     .replay_aw_ready  (replay_aw_ready),
     .replay_aw_frame  (replay_aw_frame),

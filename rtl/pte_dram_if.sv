@@ -85,6 +85,7 @@ module pte_dram_if (
   input  logic         host_w_last,
 
   // replayed writes
+  input  logic         replay_waiting,
   input  logic         replay_aw_valid,
   output logic         replay_aw_ready,
   input  logic [10:0]  replay_aw_frame,
@@ -182,7 +183,7 @@ module pte_dram_if (
     end
   end
 
-  pte_skid #(.WIDTH(47)) u_ar_port (
+  pte_skid #(.WIDTH(47), .RESET_WIDTH(47)) u_ar_port (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (ar_in_valid),
@@ -314,7 +315,10 @@ module pte_dram_if (
   logic [4:0]  order_b_slot;
   logic [5:0]  issue_count;
 
-  assign zero_ready = replay_aw_valid || host_aw_valid;
+  // A host piece waits while any replay decided before it has no AW yet. Its page may
+  // have lost fetch_pending as soon as the last replay was decided, so the host piece
+  // can be a later write to the same address.
+  assign zero_ready = replay_aw_valid || (host_aw_valid && !replay_waiting);
   assign fill_turn = fill_aw_valid && (!zero_ready || !last_fill);
   // One burst may be granted ahead of the one streaming, so its AW reaches DRAM before its data.
   assign grant = (!w_active || !next_valid) && aw_in_ready && (zero_ready || fill_turn) && issue_count != 6'd32;
@@ -364,7 +368,7 @@ module pte_dram_if (
     end
   end
 
-  pte_skid #(.WIDTH(47)) u_aw_port (
+  pte_skid #(.WIDTH(47), .RESET_WIDTH(47)) u_aw_port (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (aw_in_valid),
@@ -436,7 +440,7 @@ module pte_dram_if (
     end
   end
 
-  pte_skid #(.WIDTH(289)) u_w_port (
+  pte_skid #(.WIDTH(289), .RESET_WIDTH(33)) u_w_port (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (beat_take),

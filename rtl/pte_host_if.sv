@@ -474,7 +474,7 @@ module pte_host_if (
   assign last_beat = (dest == DEST_DROP_TO_LAST) ? w_head[0] : beat_count == piece_len;
   assign route_valid = disposition_valid && w_head_valid && (!piece_last || b_in_ready);
 
-  // header of the head piece at the head of W, or of the next piece while the head streams
+  // DRAM header of the head or next piece
   logic offer_second;
 
   assign offer_second = disposition_valid && dest == DEST_DRAM && header_sent && second_valid
@@ -533,7 +533,7 @@ module pte_host_if (
   // B in acceptance order
   assign b_push = w_head_ready && last_beat && piece_last;
 
-  pte_skid #(.WIDTH(10)) u_b_port (
+  pte_skid #(.WIDTH(10), .RESET_WIDTH(10)) u_b_port (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (b_push),
@@ -552,20 +552,20 @@ module pte_host_if (
   logic         r_out_valid;
   logic [266:0] r_out_data;
 
-  pte_skid #(.WIDTH(267)) u_r_port (
+  pte_skid #(.WIDTH(267), .RESET_WIDTH(11)) u_r_port (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (host_r_valid),
     .in_ready  (host_r_ready),
-    .in_data   ({host_r_id, host_r_data, host_r_resp, host_r_last}),
+    .in_data   ({host_r_data, host_r_id, host_r_resp, host_r_last}),
     .out_valid (r_out_valid),
     .out_ready (s_axi_rready && port_enable),
     .out_data  (r_out_data)
   );
 
   assign s_axi_rvalid = r_out_valid && port_enable;
-  assign s_axi_rid = r_out_data[266:259];
-  assign s_axi_rdata = r_out_data[258:3];
+  assign s_axi_rdata = r_out_data[266:11];
+  assign s_axi_rid = r_out_data[10:3];
   assign s_axi_rresp = r_out_data[2:1];
   assign s_axi_rlast = r_out_data[0];
 

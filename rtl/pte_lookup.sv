@@ -327,7 +327,7 @@ module pte_lookup (
     stage2 <= stage1;
   end
 
-  // cycle 2: confirm host requests, prepare the cycle 3 bypasses
+  // cycle 2 confirm and bypass setup
   logic        stage2_cancel;
   logic        merge_a_valid;
   logic [2:0]  merge_a_way;
@@ -376,7 +376,7 @@ module pte_lookup (
     overlap_q <= overlap_frame_hit;
   end
 
-  // cycle 3: ways with the directory writes of the two requests ahead
+  // cycle 3 ways with bypassed writes
   logic [7:0]       effective_match;
   logic [7:0]       effective_valid;
   logic [7:0]       effective_dirty;

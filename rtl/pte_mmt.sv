@@ -110,6 +110,7 @@ module pte_mmt #(
   input  logic         park_w_last,
 
   // replayed writes to DRAM
+  output logic         replay_waiting,
   output logic         replay_aw_valid,
   input  logic         replay_aw_ready,
   output logic [10:0]  replay_aw_frame,
@@ -176,7 +177,6 @@ module pte_mmt #(
   logic [5:0]   e_head [N];
   logic [5:0]   e_tail [N];
   logic [N-1:0] e_wb_started;
-  logic [N-1:0] e_wb_read_out;
   logic [N-1:0] e_wb_failed;
   logic [5:0]   e_link [N];
 
@@ -252,7 +252,7 @@ module pte_mmt #(
     end
   end
 
-  // occupancy, counted one cycle late, so two entries are kept back for the last allocation
+  // Occupancy is counted a cycle late, so two entries are kept back for the last allocation.
   logic [6:0] used_count;
   logic [6:0] frameless_count;
   logic [7:0] free_estimate;
@@ -386,8 +386,8 @@ module pte_mmt #(
   assign fetch_pick = lowest(fetch_ready_vector);
   assign wb_pick = lowest(wb_ready_vector);
   assign retry_pick = lowest(retry_ready_vector);
-  // Replays go round robin over the entries, so a list whose head must wait (write data
-  // still arriving, an overlapping write not yet answered) cannot starve the others.
+  // Replays go round robin over the entries, so a list whose head must wait (for write
+  // data or for an overlapping write's B) cannot starve the others.
   logic [N-1:0] replay_after_mask;
   logic [N-1:0] replay_after_vector;
 
@@ -404,11 +404,51 @@ module pte_mmt #(
   assign update_pick_close = ~|clear_ready_vector;
   assign update_pick = update_pick_close ? lowest(close_ready_vector) : lowest(clear_ready_vector);
 
-  assign fetch_load = !fetch_start_valid && |fetch_ready_vector;
-  assign wb_load = !wb_start_valid && |wb_ready_vector;
-  assign retry_load = !retry_valid && |retry_ready_vector;
-  assign replay_load = !replay_valid && |replay_ready_vector;
-  assign update_load = !update_valid && (|clear_ready_vector || |close_ready_vector);
+  // The request registers share one read port into the entries, so at most one of
+  // them loads in a cycle.
+  logic         update_want;
+  logic         fetch_want;
+  logic         wb_want;
+  logic         retry_want;
+  logic         replay_want;
+  logic [5:0]   read_pick;
+  logic [27:0]  read_page;
+  logic [10:0]  read_frame;
+  logic [5:0]   read_head;
+  logic         read_failed;
+  logic         read_has_write;
+
+  assign update_want = !update_valid && (|clear_ready_vector || |close_ready_vector);
+  assign fetch_want = !fetch_start_valid && |fetch_ready_vector;
+  assign wb_want = !wb_start_valid && |wb_ready_vector;
+  assign retry_want = !retry_valid && |retry_ready_vector;
+  assign replay_want = !replay_valid && |replay_ready_vector;
+
+  assign update_load = update_want;
+  assign fetch_load = fetch_want && !update_want;
+  assign wb_load = wb_want && !update_want && !fetch_want;
+  assign retry_load = retry_want && !update_want && !fetch_want && !wb_want;
+  assign replay_load = replay_want && !update_want && !fetch_want && !wb_want && !retry_want;
+
+  always_comb begin
+    if (update_want) begin
+      read_pick = update_pick;
+    end else if (fetch_want) begin
+      read_pick = fetch_pick;
+    end else if (wb_want) begin
+      read_pick = wb_pick;
+    end else if (retry_want) begin
+      read_pick = retry_pick;
+    end else begin
+      read_pick = replay_pick;
+    end
+  end
+
+  assign read_page = e_page[read_pick[ENTRY_WIDTH-1:0]];
+  assign read_frame = e_frame[read_pick[ENTRY_WIDTH-1:0]];
+  assign read_head = e_head[read_pick[ENTRY_WIDTH-1:0]];
+  assign read_failed = e_failed[read_pick[ENTRY_WIDTH-1:0]];
+  assign read_has_write = e_has_write[read_pick[ENTRY_WIDTH-1:0]];
   assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
 
   // candidate registers
@@ -451,43 +491,43 @@ module pte_mmt #(
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       fetch_start_entry <= fetch_pick;
-      fetch_start_page <= e_page[fetch_pick[ENTRY_WIDTH-1:0]];
-      fetch_start_frame <= e_frame[fetch_pick[ENTRY_WIDTH-1:0]];
+      fetch_start_page <= read_page;
+      fetch_start_frame <= read_frame;
     end
     if (wb_load) begin
       wb_start_entry <= wb_pick;
-      wb_start_page <= e_page[wb_pick[ENTRY_WIDTH-1:0]];
-      wb_start_frame <= e_frame[wb_pick[ENTRY_WIDTH-1:0]];
+      wb_start_page <= read_page;
+      wb_start_frame <= read_frame;
     end
     if (retry_load) begin
       retry_entry <= retry_pick;
-      retry_page <= e_page[retry_pick[ENTRY_WIDTH-1:0]];
+      retry_page <= read_page;
     end
     if (replay_load) begin
       replay_entry <= replay_pick;
-      replay_descriptor <= e_head[replay_pick[ENTRY_WIDTH-1:0]];
-      replay_write <= d_write[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_id <= d_id[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_offset <= d_offset[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_len <= d_len[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_epoch <= d_epoch[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_force_error <= d_force_error[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_persist <= d_persist[e_head[replay_pick[ENTRY_WIDTH-1:0]]];
-      replay_frame <= e_frame[replay_pick[ENTRY_WIDTH-1:0]];
-      replay_page <= e_page[replay_pick[ENTRY_WIDTH-1:0]];
-      replay_failed <= e_failed[replay_pick[ENTRY_WIDTH-1:0]];
+      replay_descriptor <= read_head;
+      replay_write <= d_write[read_head];
+      replay_id <= d_id[read_head];
+      replay_offset <= d_offset[read_head];
+      replay_len <= d_len[read_head];
+      replay_epoch <= d_epoch[read_head];
+      replay_force_error <= d_force_error[read_head];
+      replay_persist <= d_persist[read_head];
+      replay_frame <= read_frame;
+      replay_page <= read_page;
+      replay_failed <= read_failed;
     end
     if (update_load) begin
       update_entry_index <= update_pick;
       update_is_close <= update_pick_close;
-      update_set <= e_frame[update_pick[ENTRY_WIDTH-1:0]][10:3];
-      update_way <= e_frame[update_pick[ENTRY_WIDTH-1:0]][2:0];
+      update_set <= read_frame[10:3];
+      update_way <= read_frame[2:0];
       if (!update_pick_close) begin
-        update_entry <= {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, e_page[update_pick[ENTRY_WIDTH-1:0]][27:8]};
-      end else if (e_failed[update_pick[ENTRY_WIDTH-1:0]]) begin
+        update_entry <= {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, read_page[27:8]};
+      end else if (read_failed) begin
         update_entry <= '0;
       end else begin
-        update_entry <= {1'b0, 1'b0, 1'b0, e_has_write[update_pick[ENTRY_WIDTH-1:0]], 1'b1, e_page[update_pick[ENTRY_WIDTH-1:0]][27:8]};
+        update_entry <= {1'b0, 1'b0, 1'b0, read_has_write, 1'b1, read_page[27:8]};
       end
     end
   end
@@ -512,7 +552,6 @@ module pte_mmt #(
       e_update_busy <= '0;
       e_list_empty <= '1;
       e_wb_started <= '0;
-      e_wb_read_out <= '0;
       e_wb_failed <= '0;
       for (int i = 0; i < N; i++) begin
         e_close_timer[i] <= '0;
@@ -540,7 +579,6 @@ module pte_mmt #(
           e_update_busy[i] <= 1'b0;
           e_list_empty[i] <= 1'b1;
           e_wb_started[i] <= 1'b0;
-          e_wb_read_out[i] <= 1'b0;
           e_wb_failed[i] <= 1'b0;
         end
 
@@ -563,7 +601,6 @@ module pte_mmt #(
           e_update_busy[i] <= 1'b0;
           e_list_empty[i] <= 1'b1;
           e_wb_started[i] <= 1'b0;
-          e_wb_read_out[i] <= 1'b0;
           e_wb_failed[i] <= 1'b0;
         end
 
@@ -603,14 +640,10 @@ module pte_mmt #(
           e_retry[i] <= 1'b1;
         end
 
-        // writeback read out, so the linked fetch may fill the frame
-        if (wb_readout_valid && e_is_wb[wb_readout_entry[ENTRY_WIDTH-1:0]] && !e_wb_read_out[wb_readout_entry[ENTRY_WIDTH-1:0]]
-            && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
+        // writeback read out
+        if (wb_readout_valid && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
           e_frame_free[i] <= 1'b1;
           e_update_pending[i] <= 1'b1;
-        end
-        if (wb_readout_valid && wb_readout_entry == 6'(i)) begin
-          e_wb_read_out[i] <= 1'b1;
         end
 
         // writeback finished
@@ -626,11 +659,6 @@ module pte_mmt #(
           if (wb_done_error) begin
             e_failed[i] <= 1'b1;
           end
-        end
-        if (wb_done_valid && !e_wb_read_out[wb_done_entry[ENTRY_WIDTH-1:0]] && e_link[wb_done_entry[ENTRY_WIDTH-1:0]] == 6'(i)
-            && e_valid[i] && !e_is_wb[i]) begin
-          e_frame_free[i] <= 1'b1;
-          e_update_pending[i] <= 1'b1;
         end
 
         // fetch finished
@@ -817,6 +845,7 @@ module pte_mmt #(
   assign stream_discard_head = stream_head[23];
 
   assign replay_aw_valid = stream_head_valid && !stream_discard_head && !stream_aw_sent;
+  assign replay_waiting = stream_head_valid && (!stream_aw_sent || stream_count > 4'd1);
   assign replay_aw_frame = stream_head[22:12];
   assign replay_aw_offset = stream_head[11:5];
   assign replay_aw_len = stream_beats;

@@ -117,6 +117,32 @@ module pte_order #(
     end
   end
 
+  // Drained pieces are counted a cycle late to keep the slot lookup out of the counter
+  // adders, which only delays a waiting persistence read. Added pieces are never late.
+  logic done_q;
+  logic done_epoch_q;
+  logic done_error_q;
+  logic drop_q;
+  logic drop_index_q;
+  logic drop_error_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_q <= 1'b0;
+      drop_q <= 1'b0;
+    end else begin
+      done_q <= write_done_valid;
+      drop_q <= epoch_drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_epoch_q <= slot_epoch[write_done_slot];
+    done_error_q <= write_done_error;
+    drop_index_q <= epoch_drop_index;
+    drop_error_q <= epoch_drop_error;
+  end
+
   // epoch counters
   for (genvar e = 0; e < 2; e++) begin : g_epoch
     logic [8:0] add;
@@ -125,10 +151,8 @@ module pte_order #(
     logic [8:0] count;
 
     assign add = (epoch_add_valid && epoch_add_index == e) ? {6'd0, epoch_add_pieces} : 9'd0;
-    assign subtract = 9'((write_done_valid && slot_epoch[write_done_slot] == e) ? 1 : 0)
-                    + 9'((epoch_drop_valid && epoch_drop_index == e) ? 1 : 0);
-    assign fail = (write_done_valid && write_done_error && slot_epoch[write_done_slot] == e)
-               || (epoch_drop_valid && epoch_drop_error && epoch_drop_index == e);
+    assign subtract = 9'((done_q && done_epoch_q == e) ? 1 : 0) + 9'((drop_q && drop_index_q == e) ? 1 : 0);
+    assign fail = (done_q && done_error_q && done_epoch_q == e) || (drop_q && drop_error_q && drop_index_q == e);
 
     always_ff @(posedge clk) begin
       if (reset) begin
