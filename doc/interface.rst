@@ -116,7 +116,7 @@ Writes are posted. B is sent in acceptance order once the last beat has been pas
 Persistence reads
 ~~~~~~~~~~~~~~~~~
 
-A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time, and a second waits for the first. A persistence read holds every later read of its ID, as any held read does.
+A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time. While one waits for its writes, ``s_axi_arready`` stays low, so every later read waits at the port, whatever its ID. A second persistence read is accepted only once the first has gone to DRAM or been answered. A write refused by the burst check belongs to no epoch. A write to a page held by a failed writeback is dropped and counts as drained without marking its epoch failed, because its own B already carried SLVERR.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -318,13 +318,13 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RO
      - core
      - 0
-     - host lookups that hit, wrapping
+     - read bursts and write pieces that hit a valid way that is not fetch-pending, wrapping (pending hits count in neither counter)
    * - 0x044
      - MISS_COUNT
      - RO
      - core
      - 0
-     - host lookups that missed (a fetch entry was allocated), wrapping
+     - fetch entries allocated by host misses, wrapping
    * - 0x048
      - FETCH_COUNT
      - RO
@@ -361,7 +361,7 @@ IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, F
 Errors
 ------
 
-A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch.
+A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good.
 
 A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. The frame itself is free once read out. Its data is lost to the block, and software can read it from its own record of the failure. This keeps a re-fetch from returning the stale flash copy.
 

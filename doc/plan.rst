@@ -132,7 +132,7 @@ The lookup runs over the five cycles after the host address handshake, which is 
      - as a hit
      -
 
-A hit whose ordering checks hold it (an overlapping posted write, its persistence epoch, an earlier held read of the same host ID) waits in ``pte_order`` with its frame marked busy. It does not stall cycle 3, so replays and updates keep flowing. The lookup never stalls at cycle 3 on a resource that only a fill or a replay frees. A request that cannot go on either leaves the pipeline as a parked descriptor or is held before cycle 1 in the host port.
+A read that the ordering rules would hold never enters the lookup. The host port keeps it before cycle 1 while any of these holds: a parked read of its host ID exists or a read of that ID is in cycles 2 or 3, its page has a write piece in flight to DRAM without its DRAM B, its set is held for a frameless fetch entry, or it is a persistence read whose writes have not all drained. The head of host AR is issued on trust and cancelled at cycle 2 when one of these is found, and every later read waits behind a held one, whatever its ID. A persistence read is held until every earlier write has its DRAM B, which is stronger than the rule in the next section needs. Nothing waits at cycle 3, so replays and updates keep flowing. The lookup never stalls at cycle 3 on a resource that only a fill or a replay frees. A request that cannot go on either leaves the pipeline as a parked descriptor or is held before cycle 1 in the host port.
 
 The directory macros are single-port, so every directory write (a new allocation, the dirty bit on the first write to a clean page, fetch_pending cleared after a fill, the reset sweep) takes the cycle-1 slot, and the lookup behind it waits one cycle. Updates always win the slot, so fills are never starved by host traffic.
 
@@ -141,7 +141,7 @@ Read data returns from DRAM R through a register at each end to host R, one beat
 Misses and the MMT
 ------------------
 
-A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is dirty, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. The fetch engine writes the frame only after the writeback engine has read it out.
+A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The victim is an invalid way if the set has one, otherwise the next eligible way in round-robin order from a pointer that moves on at every allocation, so a dirty page is evicted in its turn. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is dirty, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. The fetch engine writes the frame only after the writeback engine has read it out.
 
 A miss to a page that has a writeback entry allocates a fetch entry that starts only after that writeback's flash completion, so a re-fetch never reads stale flash. A request to a page with a fetch entry parks on that entry's list. This covers a pending hit and a miss to the same page in the same or the following cycle, before the directory write has landed. A request that hits a valid way that is not fetch_pending never parks.
 

@@ -1,0 +1,181 @@
+Kairouan-PTE verification
+=========================
+
+The top-level testbench ``pte_tb`` checks the block at its ports, against the Kairouan-PTE interface and nothing else. It was written from the interface, the plan and the design review without reading the RTL, so that it checks the RTL independently. The block stands once as ``dut`` with its default parameters. The bench uses no DPI, writes no files and never looks inside ``dut``.
+
+Bench
+-----
+
+Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB master and a scoreboard. The scoreboard watches every port and asks the reference model, the package ``pte_model``, what each response may be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/pte_model.sv``
+     - reference model: register map, burst rule, DRAM address, CRC-32C, flash page contents, the image of the region with the writes still open on each 32-byte beat, persistence epochs
+   * - ``tb/pte_tb_pkg.sv``
+     - bench state shared by the modules: knobs, stimulus queues, flash fault plans, the random generator, error reporting
+   * - ``tb/pte_host_master.sv``
+     - host AXI master: several IDs, bursts of 1 to 128 beats, strobes, persistence reads, an AW and an AR presented in the same cycle on request, R and B back-pressure
+   * - ``tb/pte_dram_slave.sv``
+     - DRAM slave: memory image kept across a core reset, latency, back-pressure on every channel, R beats of IDs 0 and 1 interleaved, B and R out of order across IDs, SLVERR on a chosen B or R beat
+   * - ``tb/pte_flash_backend.sv``
+     - flash back end: page image with its stored CRC-32C, latency, 128 read beats and then a completion, write commands with 128 data beats, error status, corrupted stored CRC or data
+   * - ``tb/pte_scoreboard.sv``
+     - port checks, listed below
+   * - ``tb/pte_tb.sv``, ``tb/pte_tb_tests.svh``
+     - clocks, resets, APB master, helpers and the tests
+   * - ``tb/runs.txt``, ``tb/run_bench.sh``
+     - the list of runs with their plusargs, and the script that builds the bench and runs them
+
+``clk`` runs at the period given by ``+period_ns`` and ``apb_pclk`` at 10 ns, with a phase offset that follows the run's name and seed. Every bench module is reset by ``rst_n``, as the controller around the block must be. The random generator is the bench's own, so a run repeats exactly for a given seed.
+
+The model
+~~~~~~~~~
+
+The model keeps, for every 32-byte beat of the region that has been touched, a base value and the list of writes still open on it, in acceptance order. A beat never written reads as its flash page. A read beat is accepted when it equals the base with every write that must be seen applied, followed by any prefix of the writes that may be seen. A write must be seen when its host B came before the read's AR handshake, and may be seen when it was accepted before the beat returned. This is the interface's rule that the outcome is free, per beat, between a read and a write whose B has not been sent. Where two misses meet on one page, a test marks its reads as exact, and then every write accepted in an earlier cycle must be seen. A write is folded into the base once its B has been sent, it has its DRAM B and no open read was accepted before that B.
+
+A core reset empties the image, so every page reads as its flash copy, since dirty pages are not written back. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
+
+A persistence read closes an epoch, made of the writes accepted after the previous persistence read (a write in the same cycle as the read belongs to the next epoch). It must return SLVERR on every beat when a write of its epoch got DRAM SLVERR or was dropped.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - checks
+   * - host R
+     - data against the model, RRESP (OKAY, SLVERR with zero data, SLVERR on the beat that DRAM marked, SLVERR on a persistence read whose epoch failed), reads of one ID in acceptance order, no interleaving of bursts, RLAST on the last beat, a persistence read completes only after every write accepted before it has its DRAM B, and persistence reads complete in acceptance order
+   * - host B
+     - acceptance order, BID, BRESP (SLVERR for the burst check and for a held page, OKAY otherwise, also for writes that fail later), not before the write's last W beat
+   * - DRAM AR, AW, W
+     - INCR, size 5, at most 128 beats, inside one frame and inside the 8 MiB above DRAM_BASE, IDs as specified, WLAST on the last beat
+   * - DRAM, against the frames
+     - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; DRAM W beats equal the host's data and strobes
+   * - flash
+     - at most one read and one write command open, write data only after its command is accepted, 128 beats with the last marked, the write's CRC matches its data, its data equals the frame that was read out, which must equal the model's image, and a page is never fetched while its writeback is open
+   * - reset
+     - every ready and valid output of the host, DRAM and flash ports is low at each clock edge while ``rst_n`` is low, and ``apb_pready``, ``apb_pslverr`` and ``irq`` while ``apb_presetn`` is low; the host port is not ready before the 259th edge after ``rst_n`` rises (two synchronizer stages, 256 sweep cycles and the output register), STATUS.READY reads 0 for the first 256 cycles, and no APB access completes before the fourth ``apb_pclk`` edge after ``apb_presetn`` rises
+   * - every channel
+     - a valid output holds its payload until it is taken
+   * - APB
+     - PSLVERR as specified, APB registers answer without wait states, register values checked by the tests
+   * - counters
+     - at the end of most tests, FETCH_COUNT, WRITEBACK_COUNT, CRC_ERROR_COUNT, FLASH_ERROR_COUNT, DRAM_ERROR_COUNT and IRQ_STATUS bits 2 to 4 equal what the ports showed since the last core reset, and STATUS shows no MMT entry in use
+
+A watchdog ends a run with BENCH FAIL when host traffic is open and nothing moves for 30,000 cycles, or when the run passes 400,000 cycles. A run stops after eight errors. Its last line is BENCH PASS only when no check failed.
+
+Runs
+----
+
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - findings and cases
+     - cycles
+     - seconds
+   * - ``+test=workload``
+     - sustained hits of 8 to 128 beats on host R and W at once with a DRAM that never stalls, measured over 8,000 cycles of steady traffic; uncontended hit latency; prints both figures and fails below 990 beats per 1,000 cycles or above 6 cycles
+     - DR-11
+     - 20,600
+     - 0.5
+   * - ``+test=misses``
+     - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open
+     - DR-01, DR-02, DR-03
+     - 51,300
+     - 0.9
+   * - ``+test=ordering``
+     - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs
+     - DR-02, DR-04, DR-06
+     - 4,800
+     - 0.1
+   * - ``+test=errors``
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters
+     - DR-06, DR-07
+     - 26,300
+     - 0.4
+   * - ``+test=tables``
+     - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits
+     - DR-01, DR-03
+     - 38,300
+     - 0.6
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
+     - DR-10, murphi_reset
+     - 65,100
+     - 0.9
+   * - ``+test=apb``
+     - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
+     - DR-07
+     - 9,100
+     - 0.1
+   * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
+     - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
+     - DR-01, DR-02, DR-04
+     - 50,500
+     - 0.9
+   * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
+     - as above over four crowded pages with mostly long bursts
+     - DR-02, DR-04
+     - 22,800
+     - 0.5
+   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
+     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
+     - DR-02, DR-03, protocol cases
+     - 8,300
+     - 0.2
+   * - ``+test=murphi_case_b,murphi_case_b_pipeline``
+     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
+     - DR-01, DR-04, protocol cases
+     - 23,800
+     - 0.4
+   * - ``+test=murphi_error_order,murphi_wb_inflight``
+     - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
+     - DR-06, protocol cases
+     - 15,700
+     - 0.3
+
+The twelve runs take about 6 seconds together (``tb/run_bench.sh``, one run at a time).
+
+Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
+
+The protocol-model counterexamples are tests of the same name. For ``murphi_wb_inflight`` the RTL holds the failed fetch until its victim has been read out, so a second fetch of the page cannot overtake the writeback, and the test then checks the victim's flash write and data. The case ``murphi_reset`` is the loss of a persisted write across a core reset. The model expects that loss (every page reads its flash copy after a reset), and the ``resets`` run reads written pages after each core reset.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. Adding ``+trace`` to a run prints every transfer, and a watchdog stop lists the open requests.
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - ``hit_beats_per_kcycle``
+     - at least 990
+     - 1000
+   * - ``hit_ar_latency_cycles``
+     - at most 6
+     - 5
+
+What is not covered
+-------------------
+
+* The final revision (prefetch, CTRL.PREFETCH_EN, DR-05) and the scan ports. ``test_mode`` and ``scan_en`` are held at 0.
+* The order in which the block accepts a second persistence read is not checked, only the order of completion.
+* Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
+* A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
+* ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
+* FAILED_PAGE with two failed writebacks at once, and a failed writeback together with a pending fetch of the same page.
+* The DRAM slave never returns an ID that the block did not issue.
+* Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
