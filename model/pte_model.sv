@@ -4,8 +4,6 @@ package pte_model;
 
   // sizes and codes
   localparam int BEATS_PER_PAGE = 128;
-  localparam int FRAMES = 2048;
-  localparam int WAYS = 8;
   localparam bit [31:0] DRAM_WINDOW = 32'h0080_0000;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -82,10 +80,6 @@ package pte_model;
            && (int'(address[11:5]) + int'(len)) < BEATS_PER_PAGE;
   endfunction
 
-  function automatic bit [31:0] dram_address(bit [31:0] base, int frame, bit [11:0] offset);
-    return base + (frame << 12) + offset;
-  endfunction
-
   // CRC-32C, reflected, table per byte
   bit [31:0] crc_table [256];
   bit crc_table_ready = 0;
@@ -104,13 +98,6 @@ package pte_model;
     if (!crc_table_ready) crc_init();
     for (int k = 0; k < 32; k++)
       state = (state >> 8) ^ crc_table[state[7:0] ^ beat[8*k +: 8]];
-    return state;
-  endfunction
-
-  function automatic bit [31:0] crc_bytes(bit [31:0] state, bit [7:0] data [$]);
-    if (!crc_table_ready) crc_init();
-    foreach (data[k])
-      state = (state >> 8) ^ crc_table[state[7:0] ^ data[k]];
     return state;
   endfunction
 

@@ -72,8 +72,8 @@ module pte_dram_slave
     return {8{32'hDEAD_0000 | 32'(address[20:5])}};
   endfunction
 
-  function automatic void check_burst(string channel, bit [3:0] id, bit [31:0] address, bit [7:0] len,
-                                      bit [2:0] size, bit [1:0] burst);
+  function automatic void check_burst(string channel, bit [31:0] address, bit [7:0] len, bit [2:0] size,
+                                      bit [1:0] burst);
     bit [31:0] offset = address - dram_base;
     if (burst != 2'b01 || size != 3'd5)
       fail($sformatf("DRAM %s burst type %0d size %0d, must be INCR size 5", channel, burst, size));
@@ -99,7 +99,7 @@ module pte_dram_slave
       b.beat = 0;
       if (m_axi_awid != 0 && m_axi_awid != 2)
         fail($sformatf("DRAM AW with ID %0d, only 0 and 2 are issued", m_axi_awid));
-      check_burst("AW", m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
+      check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
       if (m_axi_awid <= 2 && dram_fail_next_b[m_axi_awid] > 0) begin
         b.error = 1;
         dram_fail_next_b[m_axi_awid]--;
@@ -157,7 +157,7 @@ module pte_dram_slave
       b.beat = 0;
       b.ready_cycle = cycle + random_range(dram_latency_min, dram_latency_max);
       b.error_beat = -1;
-      check_burst("AR", m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
+      check_burst("AR", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
       if (m_axi_arid > 1) begin
         fail($sformatf("DRAM AR with ID %0d, only 0 and 1 are issued", m_axi_arid));
       end else begin

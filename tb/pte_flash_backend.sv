@@ -89,14 +89,12 @@ module pte_flash_backend
         if (c.fault == 3) c.data[5][17] = ~c.data[5][17];
         if (!flash_read_count.exists(c.page)) flash_read_count[c.page] = 0;
         flash_read_count[c.page]++;
-        flash_reads_total++;
         read_open = c;
       end else if (c.opcode == FLASH_WRITE) begin
         if (write_open != null) fail("second flash write command while one is outstanding");
         c.fault = next_write_fault(c.page);
         if (!flash_write_count.exists(c.page)) flash_write_count[c.page] = 0;
         flash_write_count[c.page]++;
-        flash_writes_total++;
         write_open = c;
       end else begin
         fail($sformatf("flash command with opcode %0d", c.opcode));
@@ -140,7 +138,7 @@ module pte_flash_backend
       choices.delete();
       foreach (completions[i])
         if (completions[i].ready_cycle <= cycle) choices.push_back(i);
-      if (choices.size() > 0) begin
+      if (choices.size() > 0 && !chance(flash_cpl_gap_pct)) begin
         int pick;
         flash_command c;
         bit [3:0] status;

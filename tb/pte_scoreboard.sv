@@ -141,6 +141,7 @@ module pte_scoreboard
 
   // probes used by the tests
   longint cycles_since_release = 0;
+  longint first_ready_cycle = -1;
   bit latency_probe = 0;
   longint probe_ar_cycle = -1;
   int probe_latency = -1;
@@ -206,6 +207,12 @@ module pte_scoreboard
     reads_open = 0;
     writes_open = 0;
     requests_issued = requests_accepted;
+    tally_fetches = 0;
+    tally_writebacks = 0;
+    tally_flash_errors = 0;
+    tally_crc_errors = 0;
+    tally_dram_errors = 0;
+    irq_events = 0;
     model_reset();
   endfunction
 
@@ -353,6 +360,13 @@ module pte_scoreboard
     end
   endfunction
 
+  function automatic bit overlap_unissued(write_record w, bit [34:0] first_key, int len);
+    for (int k = 0; k <= w.len; k++)
+      if (!w.issued[k] && beat_key(w.address) + k >= first_key && beat_key(w.address) + k <= first_key + len)
+        return 1;
+    return 0;
+  endfunction
+
   // DRAM AW
   function automatic void dram_aw();
     dram_access a = new();
@@ -417,6 +431,12 @@ module pte_scoreboard
       end
       w = issuable[pick];
       a.host_write = w;
+      for (int i = 0; i < pick; i++)
+        if (overlap_unissued(issuable[i], beat_key(w.address) + a.first, a.len)) begin
+          fail($sformatf("DRAM write of host write ID %0d addr %h overtakes the older write ID %0d addr %h len %0d to the same beats",
+                         w.id, w.address, issuable[i].id, issuable[i].address, issuable[i].len));
+          break;
+        end
       for (int k = a.first; k <= a.first + a.len; k++) w.issued[k] = 1;
       if (&(w.issued | ~((128'd1 << (w.len + 1)) - 1))) issuable.delete(pick);
       frame_writes[frame] = writes_on(frame) + 1;
@@ -516,6 +536,10 @@ module pte_scoreboard
     dram_access a;
     if (oldest_access(dram_r_list, m_axi_rid) < 0) return;
     a = dram_r_list[oldest_access(dram_r_list, m_axi_rid)];
+    if (m_axi_rresp != OKAY) begin
+      tally_dram_errors++;
+      irq_events[IRQ_DRAM_READ_ERROR] = 1;
+    end
     if (a.writeback) begin
       a.data[a.beat] = m_axi_rdata;
       if (m_axi_rresp != OKAY) a.error = 1;
@@ -549,11 +573,15 @@ module pte_scoreboard
     end
     a = dram_b_list[oldest_access(dram_b_list, m_axi_bid)];
     dram_b_list.delete(oldest_access(dram_b_list, m_axi_bid));
-    if (m_axi_bresp != OKAY) dram_b_errors_seen++;
+    if (m_axi_bresp != OKAY) begin
+      tally_dram_errors++;
+      irq_events[IRQ_DRAM_WRITE_ERROR] = 1;
+    end
     if (a.fill) begin
       if (m_axi_bresp == OKAY) begin
         frame_filled[a.frame] = 1;
         fills_seen++;
+        tally_fetches++;
       end else begin
         fetch_record f = new();
         f.page = a.page;
@@ -608,6 +636,12 @@ module pte_scoreboard
   function automatic void flash_completion();
     bit [3:0] opcode = fl_cpl_data[39:36];
     bit [3:0] status = fl_cpl_data[35:32];
+    if (status != 0) tally_flash_errors++;
+    if (opcode == FLASH_READ && status == 0 && fl_cpl_data[31:0] != crc_page(flash_read_data)) begin
+      tally_crc_errors++;
+      irq_events[IRQ_CRC_ERROR] = 1;
+    end
+    if (opcode == FLASH_WRITE && status == 0) tally_writebacks++;
     if (opcode == FLASH_READ) begin
       if (status == 0 && fl_cpl_data[31:0] == crc_page(flash_read_data)) begin
         fetch_record f = new();
@@ -686,10 +720,16 @@ module pte_scoreboard
           || fl_rd_ready || fl_cpl_ready)
         fail("a ready or valid output of the host, DRAM or flash port is high while rst_n is low");
       cycles_since_release = 0;
+      first_ready_cycle = -1;
       hold_valid = 0;
     end else begin
       cycles_since_release++;
-      if (cycles_since_release <= 256 && (s_axi_awready || s_axi_arready))
+      if (trace && (s_axi_awready || s_axi_arready) && first_ready_cycle < 0) begin
+        first_ready_cycle = cycles_since_release;
+        note($sformatf("host port ready %0d cycles after rst_n rose", cycles_since_release));
+      end
+      // Two synchronizer stages, 256 sweep cycles and the output register put the first ready at edge 259.
+      if (cycles_since_release <= 258 && (s_axi_awready || s_axi_arready))
         fail($sformatf("host port ready %0d cycles after rst_n rose, before the directory sweep can end",
                        cycles_since_release));
 

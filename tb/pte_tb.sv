@@ -247,6 +247,11 @@ module pte_tb;
 
   always @(negedge apb_presetn) apb_reset_seen = 1;
 
+  // edges of apb_pclk since apb_presetn last rose
+  int apb_edges_since_release = 0;
+  int apb_done_edge = 0;
+  always @(posedge apb_pclk) apb_edges_since_release = apb_presetn ? apb_edges_since_release + 1 : 0;
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit slverr, output bit abandoned);
     int waited = 0;
@@ -271,7 +276,12 @@ module pte_tb;
       if (apb_pready && apb_presetn) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
+        apb_done_edge = apb_edges_since_release + 1;
+        if (apb_done_edge < 4)
+          fail($sformatf("APB access to %h completes at edge %0d after apb_presetn rose, before the two-stage synchronizer can release the domain",
+                         address, apb_done_edge));
         @(posedge apb_pclk);
+        if (trace) note($sformatf("APB access to %h done at edge %0d after apb_presetn rose", address, apb_done_edge));
         if (apb_reset_seen && apb_abandon_on_reset) abandoned = 1;
         break;
       end
@@ -296,6 +306,7 @@ module pte_tb;
     if (slverr != expect_error)
       fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
     if (!slverr && {address[11:2], 2'b00} == REG_DRAM_BASE) dram_base = data & 32'hFFFF_F000;
+    if (!slverr && {address[11:2], 2'b00} == REG_IRQ_STATUS) irq_events &= ~data[4:0];
     if (apb_expect_no_wait && register_exists(address) && !register_is_core(address) && apb_last_wait != 0)
       fail($sformatf("APB register %h waited %0d cycles", address, apb_last_wait));
   endtask
@@ -442,7 +453,7 @@ module pte_tb;
   endtask
 
   task automatic irq_settle();
-    repeat (5) @(posedge apb_pclk);
+    repeat (3) @(posedge apb_pclk);
   endtask
 
   `include "pte_tb_tests.svh"

@@ -1,4 +1,4 @@
-// Shared state of the pte testbench: knobs, stimulus queues, fault plans and reporting
+// Bench state shared by the pte testbench modules
 `timescale 1ns/1ps
 package pte_tb_pkg;
 
@@ -100,6 +100,7 @@ package pte_tb_pkg;
   int flash_cmd_ready_pct = 100;
   int flash_wr_ready_pct = 100;
   int flash_rd_gap_pct = 0;
+  int flash_cpl_gap_pct = 0;
   int flash_read_latency = 20;
   int flash_write_latency = 20;
   bit flash_hold_reads = 0;
@@ -111,15 +112,20 @@ package pte_tb_pkg;
   fault_t flash_write_faults [$];
   int flash_read_count [bit [27:0]];
   int flash_write_count [bit [27:0]];
-  int flash_reads_total = 0;
-  int flash_writes_total = 0;
   int flash_writes_good = 0;
 
   // observed at the DRAM port
   bit [27:0] frame_page [int];
   int fills_seen = 0;
   int writeback_reads_seen = 0;
-  int dram_b_errors_seen = 0;
+
+  // events since the last core reset, as the block's counters should see them
+  int tally_fetches = 0;
+  int tally_writebacks = 0;
+  int tally_flash_errors = 0;
+  int tally_crc_errors = 0;
+  int tally_dram_errors = 0;
+  bit [4:0] irq_events = 0;
 
   // host port summary, kept by the scoreboard
   int requests_issued = 0;
@@ -130,7 +136,6 @@ package pte_tb_pkg;
   int writes_done = 0;
   int read_beats = 0;
   int write_beats = 0;
-  longint last_arvalid_rise = -1;
   longint same_cycle_pairs = 0;
 
   function automatic void default_knobs();
@@ -152,6 +157,7 @@ package pte_tb_pkg;
     flash_cmd_ready_pct = 100;
     flash_wr_ready_pct = 100;
     flash_rd_gap_pct = 0;
+    flash_cpl_gap_pct = 0;
     flash_read_latency = 20;
     flash_write_latency = 20;
     flash_hold_reads = 0;

@@ -38,12 +38,36 @@ task automatic wait_until_flash_writes(bit [27:0] page, int count, int limit = 4
   end
 endtask
 
+// Waits until the DRAM and flash ports have been idle for a while, so that the engines are done
 task automatic settle_engines(int cycles = 1500);
-  wait_quiet();
-  repeat (cycles) begin
+  int idle = 0;
+  wait_drained();
+  for (int waited = 0; idle < 200 || waited < cycles; waited++) begin
     @(posedge clk);
     progress();
+    if (scoreboard.dram_b_list.size() == 0 && scoreboard.dram_r_list.size() == 0 && flash.read_open == null
+        && flash.write_open == null && flash.completions.size() == 0) idle++;
+    else idle = 0;
+    if (waited > 100000) begin
+      fail("the DRAM and flash ports never went idle");
+      break;
+    end
   end
+endtask
+
+// counters and interrupt causes against the events seen at the ports since the last core reset
+task automatic check_counters();
+  bit [31:0] value;
+  settle_engines(500);
+  note($sformatf("counters: %0d fetches, %0d writebacks, %0d flash errors, %0d CRC errors, %0d DRAM errors",
+                 tally_fetches, tally_writebacks, tally_flash_errors, tally_crc_errors, tally_dram_errors));
+  reg_expect(REG_FETCH_COUNT, tally_fetches);
+  reg_expect(REG_WRITEBACK_COUNT, tally_writebacks);
+  reg_expect(REG_FLASH_ERROR_COUNT, tally_flash_errors);
+  reg_expect(REG_CRC_ERROR_COUNT, tally_crc_errors);
+  reg_expect(REG_DRAM_ERROR_COUNT, tally_dram_errors);
+  reg_expect(REG_IRQ_STATUS, {27'h0, irq_events}, 32'h1C);
+  reg_expect(REG_STATUS, 32'h1, 32'hFF01);
 endtask
 
 // eight misses in flight at once take every way of the set
@@ -159,6 +183,7 @@ task automatic test_workload();
   $display("FIGURE hit_ar_latency_cycles %0d", worst_latency);
   if (figure < 990) fail($sformatf("hit throughput %0d beats per 1000 cycles, below 990", figure));
   if (worst_latency > 6) fail($sformatf("hit latency %0d cycles, above 6", worst_latency));
+  check_counters();
 endtask
 
 // misses: merges, one set, dirty victims, writeback then re-fetch
@@ -232,15 +257,16 @@ task automatic test_misses();
   if (reads_of(page) != 1) fail($sformatf("page %h fetched %0d times for two merged misses", page, reads_of(page)));
 
   // writes that arrive while parked writes of their page are still replaying
-  for (int round = 0; round < 4; round++) begin
+  for (int round = 0; round < 8; round++) begin
     page = make_page(53, 3 + round);
-    dram_aw_ready_pct = 30;
+    dram_aw_ready_pct = 50;
+    dram_w_ready_pct = 25;
     flash_read_latency = 100;
     fills0 = fills_seen;
     void'(host_write(1, page_address(page, 2), 70, 60));
     void'(host_write(2, page_address(page, 40), 60, 60));
     while (fills_seen == fills0) @(posedge clk);
-    wait_cycles(round * 4);
+    wait_cycles(round * 12);
     void'(host_write(3, page_address(page, 36), 50, 60));
     void'(host_read(4, page_address(page, 30), 60));
     wait_quiet();
@@ -248,6 +274,26 @@ task automatic test_misses();
     wait_quiet();
   end
   dram_aw_ready_pct = 80;
+  dram_w_ready_pct = 85;
+  flash_read_latency = 30;
+
+  // a write that follows the host B of a parked write whose last piece has not replayed yet
+  for (int round = 0; round < 6; round++) begin
+    int writes_before;
+    page = make_page(54, 3 + round);
+    host_valid_gap_pct = 70;
+    flash_read_latency = 5;
+    dram_w_ready_pct = 30 + 10 * round;
+    writes_before = writes_done;
+    void'(host_write(1, page_address(page, 2), 70, 60));
+    while (writes_done == writes_before) @(posedge clk);
+    host_valid_gap_pct = 0;
+    void'(host_write(2, page_address(page, 60), 20, 60));
+    wait_quiet();
+    void'(host_read(3, page_address(page), 127));
+    wait_quiet();
+  end
+  dram_w_ready_pct = 85;
   flash_read_latency = 30;
 
   // twelve misses to one set, all in flight together
@@ -286,6 +332,7 @@ task automatic test_misses();
   if (writes_of(page) == 0) fail("the dirty page was never written back");
   flash_write_latency = 20;
   settle_engines();
+  check_counters();
 endtask
 
 // ordering: same-ID holds, posted writes, persistence reads
@@ -337,6 +384,18 @@ task automatic test_ordering();
   dram_hold_id0_b = 0;
   wait_quiet();
 
+  // forty posted writes without their DRAM B, then reads and a persistence read of them
+  done = writes_done;
+  dram_hold_id0_b = 1;
+  for (int i = 0; i < 40; i++) void'(host_write(8'(i % 8), page_address(hot[i % 4], 2 * i), 0, 60));
+  wait_cycles(400);
+  note($sformatf("%0d of forty writes have host B with no DRAM B returned", writes_done - done));
+  for (int i = 0; i < 40; i += 5) void'(host_read(8'(i % 3), page_address(hot[i % 4], 2 * i), 0));
+  void'(host_read(9, page_address(hot[1], 120), 3, 1));
+  wait_cycles(300);
+  dram_hold_id0_b = 0;
+  wait_quiet();
+
   // read after posted write, with strobes
   for (int i = 0; i < 4; i++) begin
     void'(host_write(3, page_address(hot[i], 100), 7, 50));
@@ -383,6 +442,7 @@ task automatic test_ordering();
   void'(host_read(12, page_address(make_page(81, 4)), 3, 1));
   void'(host_read(12, page_address(hot[0]), 3));
   wait_quiet();
+  check_counters();
 endtask
 
 // errors: retries, DRAM SLVERR, exhausted fetch and writeback, interrupt and counters
@@ -485,7 +545,7 @@ task automatic test_errors();
   void'(host_read(9, page_address(hot, 120), 7, 1));
   wait_quiet();
   if (reads_of(page) != 4) fail($sformatf("failed fetch made %0d flash reads, expected 4", reads_of(page)));
-  reg_expect(REG_IRQ_STATUS, 32'h02, 32'h02);
+  reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_FETCH_FAILED, 32'h1 << IRQ_FETCH_FAILED);
   expect_count(REG_FETCH_COUNT, fetch0, 0, "FETCH_COUNT");
   failing_pages.delete(page);
   revert_page(page);
@@ -507,7 +567,7 @@ task automatic test_errors();
   settle_engines(2000);
   if (writes_of(victim) != 4) fail($sformatf("failed writeback made %0d flash writes, expected 4", writes_of(victim)));
   reg_expect(REG_STATUS, 32'h3, 32'h3);
-  reg_expect(REG_IRQ_STATUS, 32'h01, 32'h01);
+  reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_WB_FAILED, 32'h1 << IRQ_WB_FAILED);
   reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
   expect_count(REG_FLASH_ERROR_COUNT, flash0, 4, "FLASH_ERROR_COUNT");
   expect_count(REG_WRITEBACK_COUNT, writeback0, 0, "WRITEBACK_COUNT");
@@ -547,6 +607,73 @@ task automatic test_errors();
   void'(host_read(3, page_address(victim), 7));
   wait_quiet();
 
+  // DRAM SLVERR on a host read beat and a writeback read beat released together
+  victim = make_page(154, 1);
+  void'(host_write(0, page_address(victim, 4), 3));
+  for (tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(154, tag)), 0));
+  wait_drained();
+  dram_hold_id1_r = 1;
+  dram_fail_next_r_beat[1] = 0;
+  for (tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(154, tag)), 0));
+  for (int i = 0; i < 3000 && scoreboard.dram_reads_open(1) == 0; i++) @(posedge clk);
+  dram_hold_id0_r = 1;
+  dram_fail_next_r_beat[0] = 0;
+  void'(host_read(9, page_address(hot, 64), 3));
+  for (int i = 0; i < 3000 && scoreboard.dram_reads_open(0) == 0; i++) @(posedge clk);
+  if (scoreboard.dram_reads_open(0) == 0 || scoreboard.dram_reads_open(1) == 0)
+    fail("the host read and the writeback read were not both waiting at DRAM R");
+  dram_hold_id0_r = 0;
+  dram_hold_id1_r = 0;
+  wait_quiet();
+  settle_engines(1500);
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+  held_pages[victim] = 1;
+  void'(host_read(3, page_address(victim), 3));
+  wait_quiet();
+  reg_write(REG_RELEASE, 1);
+  held_pages.delete(victim);
+  revert_page(victim);
+  scoreboard.writebacks.delete(victim);
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+
+  // two failed writebacks held at once, released oldest first
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  for (int k = 0; k < 2; k++) begin
+    victim = make_page(152 + k, 1);
+    plan_write_faults(victim, '{1, 1, 1, 1});
+    void'(host_write(0, page_address(victim, 16), 3));
+    for (tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(152 + k, tag)), 0));
+    wait_drained();
+    evict_set(152 + k);
+    wait_until_flash_writes(victim, 4);
+    settle_engines(1500);
+    held_pages[victim] = 1;
+  end
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(152, 1)});
+  reg_expect(REG_STATUS, 32'h3, 32'h3);
+  void'(host_read(2, page_address(make_page(152, 1)), 3));
+  void'(host_read(2, page_address(make_page(153, 1)), 3));
+  void'(host_write(2, page_address(make_page(153, 1), 40), 1));
+  wait_quiet();
+  reg_write(REG_RELEASE, 1);
+  held_pages.delete(make_page(152, 1));
+  revert_page(make_page(152, 1));
+  scoreboard.writebacks.delete(make_page(152, 1));
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(153, 1)});
+  reg_expect(REG_STATUS, 32'h3, 32'h3);
+  void'(host_read(3, page_address(make_page(152, 1)), 7));
+  void'(host_read(3, page_address(make_page(153, 1)), 7));
+  wait_quiet();
+  reg_write(REG_RELEASE, 1);
+  held_pages.delete(make_page(153, 1));
+  revert_page(make_page(153, 1));
+  scoreboard.writebacks.delete(make_page(153, 1));
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  reg_expect(REG_STATUS, 32'h1, 32'h3);
+  void'(host_read(4, page_address(make_page(153, 1)), 7));
+  wait_quiet();
+  reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_WB_FAILED, 32'h1 << IRQ_WB_FAILED);
+
   // interrupt enable and W1C
   reg_read(REG_IRQ_STATUS, value);
   if (value[4:0] == 0) fail("no IRQ_STATUS bit left to test the interrupt with");
@@ -559,6 +686,7 @@ task automatic test_errors();
   reg_write(REG_IRQ_STATUS, 32'h1F);
   reg_expect(REG_IRQ_STATUS, 0, 32'h1F);
   expect_irq(0);
+  check_counters();
 endtask
 
 // tables: MMT, park slots, parked data, busy ways, AWLEN 127 to a pending page
@@ -623,6 +751,25 @@ task automatic test_tables();
   void'(host_read(1, page_address(page), 127));
   wait_quiet();
 
+  // dirty pages of six sets evicted together, with slow flash writes
+  for (int set = 110; set < 116; set++)
+    for (int tag = 0; tag < 8; tag++) void'(host_write(8'(tag), page_address(make_page(set, tag), tag), 3, 80));
+  wait_drained();
+  flash_write_latency = 300;
+  flash_read_latency = 60;
+  flash_cpl_gap_pct = 95;
+  for (int set = 110; set < 116; set++)
+    for (int tag = 8; tag < 16; tag++) void'(host_read(8'(tag + 8 * (set - 110)), page_address(make_page(set, tag)), 0));
+  for (int set = 110; set < 116; set++) void'(host_read(8'(100 + set), page_address(make_page(set, 0)), 7));
+  wait_quiet();
+  settle_engines(3000);
+  flash_write_latency = 20;
+  flash_read_latency = 8;
+  flash_cpl_gap_pct = 0;
+  for (int set = 110; set < 116; set++)
+    for (int tag = 0; tag < 8; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 15));
+  wait_quiet();
+
   // every way of a set busy with reads in flight, then a miss and same-ID hits
   busy_set_case(104, 60, 0);
 
@@ -638,6 +785,7 @@ task automatic test_tables();
   wait_cycles(400);
   dram_hold_id0_b = 0;
   wait_quiet();
+  check_counters();
 endtask
 
 // resets: each alone, both, minimum length, across a register handshake
@@ -650,15 +798,24 @@ task automatic smoke_traffic(int set);
   wait_quiet();
 endtask
 
-task automatic check_after_reset(bit core, bit apb);
+// With traffic since the reset, the fetch and writeback counters follow the ports and hits and misses go unchecked
+task automatic check_after_reset(bit core, bit apb, bit traffic = 0);
   wait_ready();
   reg_expect(REG_ID, ID_VALUE);
-  if (core) begin
+  if (core && !traffic)
+    for (bit [11:0] address = REG_DRAM_BASE; address <= REG_DRAM_ERROR_COUNT; address += 4)
+      if (register_is_core(address) && address != REG_STATUS) reg_expect(address, 0);
+  if (core && traffic) begin
+    settle_engines(0);
     reg_expect(REG_DRAM_BASE, 0);
-    reg_expect(REG_HIT_COUNT, 0);
     reg_expect(REG_IRQ_STATUS, 0);
     reg_expect(REG_FAILED_PAGE, 0);
+    reg_expect(REG_FETCH_COUNT, tally_fetches);
+    reg_expect(REG_WRITEBACK_COUNT, tally_writebacks);
+    for (bit [11:0] address = REG_CRC_ERROR_COUNT; address <= REG_DRAM_ERROR_COUNT; address += 4)
+      reg_expect(address, 0);
   end
+  reg_expect(REG_STATUS, 32'h1);
   if (apb) begin
     reg_expect(REG_IRQ_ENABLE, 0);
     reg_expect(REG_CTRL, 0);
@@ -748,9 +905,18 @@ task automatic test_resets();
       reg_expect(REG_IRQ_ENABLE, 32'h5);
     end
     wait_quiet();
-    check_after_reset(1, 0);
+    check_after_reset(1, 0, 1);
     reg_expect(REG_IRQ_ENABLE, 32'h5);
   end
+
+  // a persisted write is lost in a core reset, since dirty pages are not written back
+  void'(host_write(1, page_address(pool[5], 8), 7));
+  void'(host_read(1, page_address(pool[5], 8), 7, 1));
+  wait_quiet();
+  core_reset(40.0, 0.33);
+  void'(host_read(2, page_address(pool[5], 8), 7));
+  wait_quiet();
+  check_after_reset(1, 0, 1);
 
   // core reset at eight phases of the clock, each in mid-traffic
   for (int phase = 0; phase < 8; phase++) begin
@@ -995,10 +1161,17 @@ task automatic test_random(int seed);
   flash_cmd_ready_pct = random_range(40, 100);
   flash_wr_ready_pct = random_range(40, 100);
   flash_rd_gap_pct = random_range(0, 20);
+  flash_cpl_gap_pct = random_range(0, 90);
   flash_read_latency = random_range(5, 80);
   flash_write_latency = random_range(5, 80);
-  note($sformatf("DRAM base %h latency %0d-%0d interleave %0d", base, dram_latency_min, dram_latency_max,
-                 dram_interleave));
+  void'($value$plusargs("host_rready_pct=%d", host_rready_pct));
+  void'($value$plusargs("dram_ready_pct=%d", dram_ar_ready_pct));
+  void'($value$plusargs("dram_ready_pct=%d", dram_aw_ready_pct));
+  void'($value$plusargs("dram_ready_pct=%d", dram_w_ready_pct));
+  void'($value$plusargs("flash_latency=%d", flash_read_latency));
+  void'($value$plusargs("flash_latency=%d", flash_write_latency));
+  note($sformatf("DRAM base %h latency %0d-%0d interleave %0d, host R ready %0d%%, DRAM ready %0d%%", base,
+                 dram_latency_min, dram_latency_max, dram_interleave, host_rready_pct, dram_ar_ready_pct));
 
   // odd seeds spread over sets that overflow their ways, even seeds crowd a few pages
   if (seed % 2 == 1) begin
@@ -1017,6 +1190,7 @@ task automatic test_random(int seed);
   if (writebacks != flash_writes_good)
     fail($sformatf("WRITEBACK_COUNT %0d, %0d good flash writes seen", writebacks, flash_writes_good));
   note($sformatf("%0d fetches, %0d writebacks", fetches, writebacks));
+  check_counters();
 endtask
 
 // protocol-model cases, named as in the protocol models document
@@ -1042,6 +1216,7 @@ task automatic test_murphi_case_a();
     if (writes_done == writes_before) fail("persistence read returned before host B of the write it follows");
     wait_quiet();
   end
+  check_counters();
 endtask
 
 // a read of a cold page sent between the pieces of a write to it
@@ -1063,6 +1238,7 @@ task automatic test_murphi_overlap();
     void'(host_read(0, page_address(hot), 3));
     wait_quiet();
   end
+  check_counters();
 endtask
 
 // three parked pieces ahead of a hit write
@@ -1078,10 +1254,11 @@ task automatic test_murphi_write_head();
   void'(host_read(0, page_address(cold), 127));
   void'(host_read(1, page_address(hot), 15));
   wait_quiet();
+  check_counters();
 endtask
 
 // ID-0 reads in flight on every way of a set, a miss to that set, then ID-0 hits behind it
-task automatic busy_set_case(int set, int first_tag, int gap);
+task automatic busy_set_case(int set, int first_tag, int gap, bit with_writes = 0);
   bit [27:0] pages [$];
   for (int tag = 0; tag < 8; tag++) pages.push_back(make_page(set, first_tag + tag));
   warm_pages(pages);
@@ -1094,6 +1271,10 @@ task automatic busy_set_case(int set, int first_tag, int gap);
   void'(host_read(0, page_address(make_page(set, first_tag + 8)), 0));
   if (gap > 0) wait_cycles(gap);
   foreach (pages[i]) void'(host_read(0, page_address(pages[i], 4), 0));
+  if (with_writes) begin
+    foreach (pages[i]) void'(host_write(8'(i), page_address(pages[i], 6), 1));
+    void'(host_write(9, page_address(make_page(set, first_tag + 9)), 3));
+  end
   wait_cycles(300);
   dram_hold_id0_r = 0;
   wait_quiet();
@@ -1105,6 +1286,7 @@ task automatic test_murphi_case_b(int gap);
   busy_set_case(200, 1, gap);
   dram_interleave = 0;
   busy_set_case(201, 1, gap);
+  check_counters();
 endtask
 
 // an exhausted fetch answered behind an earlier read of its ID
@@ -1128,6 +1310,7 @@ task automatic test_murphi_error_order();
   dram_hold_id0_r = 0;
   wait_quiet();
   if (reads_of(cold) != 4) fail($sformatf("failed fetch made %0d flash reads, expected 4", reads_of(cold)));
+  check_counters();
 endtask
 
 // a failed fetch whose dirty victim has not been read out yet
@@ -1164,4 +1347,5 @@ task automatic test_murphi_wb_inflight();
   if (flash_writes_good == good) fail("the dirty victim never reached flash");
   foreach (pages[i]) void'(host_read(2, page_address(pages[i]), 15));
   wait_quiet();
+  check_counters();
 endtask
