@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pte_func.sdc"
+      "constraints/pte_flow.sdc"
     ]
   },
   "goal": {

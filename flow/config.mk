@@ -1,0 +1,64 @@
+export DESIGN_NAME = pte
+export DESIGN_NICKNAME = pte
+export PLATFORM = asap7
+
+PTE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PTE_ROOT
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PTE_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PTE_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export SDC_FILE = $(PTE_ROOT)/constraints/pte_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export PTE_CLOCK_GATE = ICGx1_ASAP7_75t_R
+
+# Macros and corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: a square of side PTE_SIDE without its north-east quarter
+export PTE_SIDE ?= 274
+export PTE_TARGET_UTILIZATION = 50.5
+export PTE_CORE_MARGIN = 2.16
+export DIE_AREA = $(shell awk 'BEGIN { s = $(PTE_SIDE); h = s / 2; \
+  printf "0 0 %g 0 %g %g %g %g %g %g 0 %g", s, s, h, h, h, h, s, s }')
+# The core's inner corner snaps down to the row and site grid, so that no row crosses into the notch.
+export CORE_AREA = $(shell awk 'BEGIN { s = $(PTE_SIDE); h = s / 2; m = $(PTE_CORE_MARGIN); \
+  x = m + 0.054 * int((h - 2 * m) / 0.054 + 1e-6); y = m + 0.27 * int((h - 2 * m) / 0.27 + 1e-6); \
+  printf "%g %g %g %g %g %g %g %g %g %g %g %g", m, m, s - m, m, s - m, y, x, y, x, s - m, m, s - m }')
+export FOOTPRINT_TCL = $(PTE_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PTE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PTE_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PTE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PTE_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+# Routability mode added three and a half minutes to global placement of the base netlist,
+# so congestion is left to global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PTE_ROOT)/flow/supply_connect.tcl
+export PTE_SCAN_CHAINS = 16
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PTE_ROOT)/flow/upper_layer_rc.tcl

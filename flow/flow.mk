@@ -1,0 +1,114 @@
+PTE_FLOW_WORK ?= $(CURDIR)/build/flow
+PTE_FLOW_VARIANT ?= base
+PTE_VERILOG ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+PTE_THREADS ?= 8
+PTE_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_FLOW_VARIANT)
+PTE_REPORTS = $(PTE_FLOW_WORK)/reports/asap7/pte/$(PTE_FLOW_VARIANT)
+PTE_LOGS = $(PTE_FLOW_WORK)/logs/asap7/pte/$(PTE_FLOW_VARIANT)
+PTE_PLACED = $(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_placed.odb
+PTE_OPENROAD = openroad -no_init -no_splash -threads $(PTE_THREADS) -exit
+# The three mode checks run side by side within the same thread budget
+PTE_CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it. KEEP_VARS keeps
+# FOOTPRINT_TCL visible to the placement stage, which would otherwise place the pins again at random.
+PTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  KEEP_VARS=1 \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(PTE_FLOW_WORK) \
+  FLOW_VARIANT=$(PTE_FLOW_VARIANT) \
+  NUM_CORES=$(PTE_THREADS) \
+  VERILOG_FILES="$(abspath $(PTE_VERILOG))" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*"
+
+pte_orfs_value = $(shell $(PTE_ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_REPORTS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
+  PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-cases check-flow-cases flow-times
+
+# Synthesis
+synth: $(PTE_RESULTS)/1_synth.odb
+
+$(PTE_RESULTS)/1_synth.odb: $(PTE_VERILOG) flow/synth.tcl constraints/pte_flow.sdc constraints/pte_func.sdc
+	$(PTE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan
+floorplan: $(PTE_RESULTS)/2_floorplan.odb
+
+$(PTE_RESULTS)/2_1_floorplan.odb: $(PTE_RESULTS)/1_synth.odb flow/config.mk flow/pins.tcl flow/scan_swap.tcl
+	$(PTE_ORFS) do-2_1_floorplan
+
+$(PTE_RESULTS)/2_2_floorplan_macro.odb: $(PTE_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(PTE_ORFS) do-2_2_floorplan_macro
+
+$(PTE_RESULTS)/2_3_floorplan_tapcell.odb: $(PTE_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$(PTE_ORFS) do-2_3_floorplan_tapcell
+
+$(PTE_RESULTS)/2_floorplan.odb: $(PTE_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(PTE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, scan stitching, electrical repair, legalization and the placement checks
+place: $(PTE_PLACED)
+
+$(PTE_RESULTS)/3_3_place_gp.odb: $(PTE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(PTE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PTE_RESULTS)/3_5_place_dp.odb: $(PTE_RESULTS)/3_3_place_gp.odb flow/supply_connect.tcl
+	$(PTE_ORFS) do-3_4_place_resized do-3_5_place_dp
+
+$(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
+    constraints/pte_func.sdc constraints/pte_shift.sdc
+	@pids=""; for mode in flow func shift; do \
+	  $(PTE_CHECK_ENV) $(PTE_TIMING_ENV) PTE_DB=$< PTE_MODE=$$mode \
+	    $(PTE_CHECK_OPENROAD) flow/check_place.tcl > $(PTE_LOGS)/3_9_check_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in flow func shift; do \
+	  grep -E '^(PASS|NOTE|FAIL|wns|tns|\[ERROR)' $(PTE_LOGS)/3_9_check_$$mode.log | head -20; \
+	done; \
+	exit $$status
+	cp $< $@
+	cp $(PTE_RESULTS)/scan_chains.txt $(PTE_FLOW_WORK)/scan_chains_$(PTE_FLOW_VARIANT).txt
+	echo "read_db $@; write_def $(PTE_RESULTS)/3_5_place_dp.def" > $(PTE_RESULTS)/write_def.tcl
+	$(PTE_OPENROAD) $(PTE_RESULTS)/write_def.tcl > /dev/null
+	klayout -zz -r flow/layout_image.py -rd def_file=$(PTE_RESULTS)/3_5_place_dp.def \
+	  -rd png_file=$(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_placed.png \
+	  -rd lefs="$(call pte_orfs_value,TECH_LEF) $(call pte_orfs_value,SC_LEF) $(call pte_orfs_value,ADDITIONAL_LEFS)" \
+	  > $(PTE_LOGS)/3_9_layout_image.log 2>&1
+	test -s $(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_placed.png
+
+# Constraints and taps by sign-off, before routing
+early: $(PTE_PLACED)
+	signoff run signoff/pte.toml --early $(PTE_PLACED) --out build/signoff_early \
+	  > $(PTE_LOGS)/signoff_early.log 2>&1; status=$$?; cat $(PTE_LOGS)/signoff_early.log; exit $$status
+
+# Floorplan and scan targets
+check-floorplan: $(PTE_PLACED)
+	$(PTE_CHECK_ENV) PTE_DB=$(PTE_PLACED) $(PTE_OPENROAD) scripts/check_floorplan.tcl
+
+# Each case damages the placed database in memory. It must be rejected by a FAIL line; a crash is no catch.
+check-floorplan-cases: $(PTE_PLACED)
+	@for case in tests/cases/floorplan/*.tcl; do \
+	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
+	  $(PTE_CHECK_ENV) PTE_DB=$(PTE_PLACED) PTE_CASE=$$case \
+	    $(PTE_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL' $$log; then echo "not rejected: $$case, see $$log"; exit 1; fi; \
+	  echo "rejected $$case: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+check-flow-cases: $(PTE_PLACED)
+	@for case in tests/cases/flow/*.tcl; do \
+	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
+	  $(PTE_CHECK_ENV) $(PTE_TIMING_ENV) PTE_DB=$(PTE_PLACED) PTE_CASE=$$case PTE_MODE=flow \
+	    $(PTE_OPENROAD) flow/check_place.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL' $$log; then echo "not rejected: $$case, see $$log"; exit 1; fi; \
+	  echo "rejected $$case: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+flow-times:
+	@grep -H "Elapsed time" $(PTE_LOGS)/*.log | sed -e 's|.*/||' -e 's/Elapsed time: //' -e 's/\[h:\]min:sec.*//'

@@ -1,0 +1,2 @@
+# Cells that the repair added join the supply nets
+global_connect
