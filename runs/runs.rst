@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is func mode at the slow corner (SS, 5% OCV, 10% on the macros, 30 ps setup uncertainty, ideal clocks, placement parasitics). Area is cells, taps and macros. A dash means the stage that measures the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-base-1
+     - f0e3642
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,151 (94,578 cells)
+     - synth-base-1.rst
+   * - place-base-1
+     - 5801f80
+     - detailed placement
+     - -334.9
+     - -385
+     - not run
+     - not run
+     - \-
+     - 27,550 (85,405 cells at synthesis)
+     - place-base-1.rst
