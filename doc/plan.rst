@@ -1,7 +1,7 @@
 Kairouan-PTE plan
 =================
 
-Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with about 48,000 cells in the base revision, about 8% more in the final revision with prefetch, and 13 SRAM macros.
+Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with about 85,000 cells in the base revision at synthesis (the plan's estimate was 48,000), about 8% more in the final revision with prefetch, and 13 SRAM macros.
 
 This document is the specification of the design inside the ports, with its floorplan and clocking. What is visible at the ports and registers is specified in the Kairouan-PTE interface, and where the two documents touch, that one wins. Unless said otherwise, the timing figures below are for the slow corner (SS, 0.63 V, 100 C) with LVT cells, taken from the kit's Liberty.
 
@@ -261,7 +261,7 @@ Until the first synthesis gives the measured cell area, we use the estimate belo
    * - base start
      - (7,520 + 260 + 13,398) / 41,880 = 50.6%
 
-The estimate is replaced by the measured cell area of the first synthesis, and S is fixed at RTL freeze. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
+The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
 
 Regions
 ~~~~~~~
