@@ -9,10 +9,12 @@ SIGNOFF_CONFIG := signoff/pte.toml
 
 .PHONY: ci test bench mutants coverage early signoff clean
 
-# what CI runs
+# what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
 ci: test
 
-test: bench place early check-floorplan
+test:
+	$(MAKE) -j 2 bench place
+	$(MAKE) early check-floorplan check-floorplan-cases xcheck
 
 # function checks on the RTL
 bench:
