@@ -109,6 +109,25 @@ proc pte_port_buffer {name bterm input output} {
   return $buffer
 }
 
+# A scan_out is gated by test_mode next to its pin. In func mode the port is then a constant, so
+# the last flop of a chain, which can sit anywhere in its band, is not held to the port budget.
+proc pte_port_gate {name bterm input enable output} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $output
+  set core [$block getCoreArea]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gate
+}
+
 # Output nets that a tie, or a buffer behind one, left without loads
 proc pte_remove_dead_drivers {} {
   set block [ord::get_db_block]
@@ -137,6 +156,7 @@ proc pte_remove_dead_drivers {} {
 }
 
 # Stitch
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain index, clock, length, scan_out inverted against scan_in; then the flops from scan_in to scan_out"
 set index 0
@@ -165,7 +185,7 @@ foreach chain $chains {
       $iterm disconnect
     }
   }
-  pte_port_buffer "scan_out_buffer_$index" $scan_out $previous $port_net
+  pte_port_gate "scan_out_gate_$index" $scan_out $previous $test_mode_net $port_net
 
   set length [llength $members]
   puts $chain_file "chain $index $clock $length [expr {$length % 2}]"

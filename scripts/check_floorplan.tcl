@@ -410,7 +410,10 @@ proc reaches_port {net port} {
     }
   }
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+    set master [[[$iterm getInst] getMaster] getName]
+    set gated [expr {[string match AND2* $master] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A"
+      && [[[$iterm getInst] findITerm B] getNet] eq [[[ord::get_db_block] findBTerm test_mode] getNet]}]
+    if { [$iterm isInputSignal] && ([regexp {^(BUF|INV|HB)} $master] || $gated) } {
       foreach output [[$iterm getInst] getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port] } {
           return 1
