@@ -3,7 +3,7 @@ Kairouan-PTE design review
 
 The plan was reviewed against the requirements before design work started. Each finding was shown with a concrete failing case, and the plan was then fixed. The table keeps the result, with the run that covers each fix. Bench runs are runs of the top-level testbench, named as in the Kairouan-PTE verification document. ``make model`` runs the Murphi protocol models, and ``scripts/check_floorplan`` holds the placed design to the floorplan.
 
-No row has been covered by a run yet. The status column says so for each row and is brought up to date as runs pass.
+The status column gives the result of the latest runs. Bench results are for the twelve runs of the testbench on the RTL of the commit named, the models' for ``make model``.
 
 Findings on the plan
 --------------------
@@ -23,73 +23,73 @@ Findings on the plan
      - high
      - Frame-busy tracker in ``pte_order``. The victim choice skips busy ways, and a miss whose set has no free way parks without a frame and retries.
      - bench ``misses`` and ``tables``, ``make model`` (pipeline model)
-     - not yet run
+     - passes (bench runs, commit 5801f80; ``make model``)
    * - DR-02
      - Parked W1 and then parked R1 to one address. After the fill R1 reaches DRAM AR before W1 reaches AW and returns the flash data. A replayed persistence read can also hold DRAM R against a queued writeback read and deadlock.
      - high
      - Replays re-enter the lookup with their frame and pass the cycle-3 checks. Host pieces and replays leave in acceptance order, and nothing goes to DRAM that can be held afterwards.
      - bench ``ordering``, ``make model`` (message model)
-     - not yet run
+     - passes (bench, ``make model``)
    * - DR-03
      - A write with AWLEN 127 to a cold or pending page needs 128 parked rows out of 64. The lookup holds it for ever and the host port stops.
      - high
      - Writes split into pieces of at most 32 beats. A piece parks its descriptor at once and its beats as rows free, with host W held, and the lookup never stalls on what a replay frees.
      - bench ``misses`` (AWLEN 127 to a pending page), ``tables``
-     - not yet run
+     - passes (bench)
    * - DR-04
      - Persistence read AR1 (ID 5) waits for its epoch, and AR2 (ID 5) hits and returns first.
      - high
      - Host reads go to DRAM in acceptance order for each host ID, and a held read holds every later read of its ID until its AR is issued.
      - the bench's per-ID order check in every run, bench ``ordering`` and ``random``
-     - not yet run
+     - passes (bench)
    * - DR-05
      - Final revision. A prefetch entry for hot dirty page Q exists when Q is evicted, and its probe fetches Q before the writeback completes. Or a hit to Q parks on the entry and the entry is then dropped with its list.
      - high
      - A hit never parks. The probe runs every cycle-3 miss check, and a host miss that merges into an unprobed entry becomes its probe.
      - bench runs of the final revision (prefetch cases), ``make model`` where the models include the prefetch requester
-     - not yet run
+     - open: the final revision is not built yet
    * - DR-06
      - Parked write W gets its B, its fetch fails four times and W is dropped. The persistence read after it hangs or returns OKAY. A posted hit write with a DRAM SLVERR does the same.
      - high
      - A failed posted write counts as drained and sets its epoch's error flag. The persistence read that closes the epoch returns SLVERR, and the error is logged over APB.
      - bench ``errors`` (injection with a persistence read)
-     - not yet run
+     - passes (bench)
    * - DR-07
      - The writeback of dirty page A fails four times and retires, A's frame is refilled, and a read of A fetches the old flash copy with a good CRC.
      - high
      - The failed writeback stays in the MMT with its page and answers requests to that page with SLVERR until software releases it.
      - bench ``errors``, ``apb``
-     - not yet run
+     - passes (bench)
    * - DR-08
      - At S of about 236 um the band east of the directory is 48 um wide, and three 64x256 macros with halos do not fit there beside the hub.
      - high
      - The writeback buffers move to the west end of the SE arm, facing the fetch buffers across one engine channel, with the flash write pins beside them. Every region is checked at the real S.
      - placement run and ``scripts/check_floorplan``
-     - not yet run
+     - passes at S = 274 um (run place-base-1)
    * - DR-09
      - With the final at 52% and 13,400 um2 of macros in both revisions, the base starts between 50.1% and 50.7% for S from 230 to 260 um, not near 48%.
      - medium
      - Utilization is counted as cells, taps and macros over the L core. The final starts at 52%, and the base's start is derived (Kairouan-PTE plan, section Outline) and stated, not targeted.
      - ``scripts/check_floorplan`` on both revisions
-     - not yet run
+     - base only: 50.32% at S = 274 um (place-base-1); the final revision is not built yet
    * - DR-10
      - ``rst_n`` falls mid-cycle with ``s_axi_wvalid`` and ``s_axi_wready`` high. A ready register with a synchronous reset accepts one more beat, which the reset then loses.
      - medium
      - Ready and valid outputs are ANDed after their registers with the synchronized reset, which clears at once, and that path is timed as an asynchronous one.
      - bench ``resets`` (reset asserted in every phase of a transfer)
-     - not yet run
+     - passes (bench)
    * - DR-11
      - Single-beat bursts on both channels need two lookups a cycle from one directory port, so each channel gets at most 500 beats per 1,000 cycles.
      - medium
      - The throughput claim is made for bursts of 8 beats or more, and the workload uses bursts of 8 to 128 beats.
      - bench ``workload`` (``FIGURE hit_beats_per_kcycle``)
-     - not yet run
+     - passes: 1,000 beats per 1,000 cycles
    * - DR-12
      - About 450 pins on the lower 118 um of the west edge give 0.26 um a pin, not the 0.3 um the plan first stated.
      - low
      - Figure corrected, and the pins alternate between M4 and M6.
      - pin placement in the floorplan run and ``scripts/check_floorplan`` (pin sides)
-     - not yet run
+     - passes (place-base-1, floorplan check)
 
 The review also recomputed and found sound the macro count and area, the pin count and notch edges, the hit latency, the directory read cycle, the MMT loop at 32 to 48 entries with three requesters, the port delays with registers near their pins, the two-stage CRC, the reset sweep, the 40 ns resets, the scan chain lengths, the SLVT share and the cell estimate. The Kairouan-PTE plan derives each of these again from the kit's figures.
 
@@ -112,17 +112,57 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - Durable writes lost on reset. A core reset or power loss discards writes that a persistence read has already reported durable, because only the volatile directory records which frame holds a page and the reset sweep invalidates it. The next read misses and returns the old flash copy. A dirty victim's only new copy also sits in a volatile page buffer until its flash write completes.
      - high
      - None in this revision. A fix would journal each frame's tag and dirty state in protected DRAM before a write counts as drained, rebuild the directory from it after reset, and refill no dirty victim's frame before its flash completion. It changes the reset and persistence rules, so it stays an open item (Kairouan-PTE plan, section Open item) and needs its own review.
-     - a directed case in bench ``resets`` that expects the loss
-     - open, not yet run
+     - the directed test ``r2_1_persist_across_reset`` (``tb/run_bench.sh --open``), kept out of the sign-off runs because it fails on this revision
+     - open
    * - R2-2
      - Persistence read behind a split write. A persistence read one cycle after a 128-beat write to a cold page leaves the park list as piece 1, the read, then pieces 2 to 4. The read waits for pieces that can only replay after it, and the block deadlocks.
      - high
      - The persistence read, and every read behind it, is held at the host port until every piece of each earlier accepted write has passed cycle 3.
      - bench ``ordering`` and ``make model``
-     - not yet run
+     - passes (bench, ``make model``)
    * - R2-3
      - Frameless miss starved by its set. A read from host ID 0 finds every way of its set busy and waits without a frame. Later ID 0 reads that hit the set are held behind it by the same-ID rule, each keeping its way busy, so the miss never gets a frame and ID 0 hangs.
      - high
      - New host requests to a set that has a fetch entry without a frame are held before cycle 1 until the entry has taken a way.
      - bench ``tables`` and ``make model``
-     - not yet run
+     - passes (bench, ``make model``)
+
+Protocol models
+---------------
+
+The Murphi models (Kairouan-PTE protocol models) found five more cases in which the plan's rules deadlock or reorder. Each fix is a rule of the Kairouan-PTE plan, section Ordering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 7 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - overlap
+     - A plain read of a cold page is looked up between two pieces of an earlier write to that page and parks between them. After the fill it waits for the DRAM B of the second piece, which replays after it.
+     - high
+     - The host port holds a read, and every read behind it, while an earlier write to its page has a piece that has not passed cycle 3.
+     - bench ``murphi_overlap``, ``make model``
+   * - frameless set, pipeline
+     - Requests to a set already in cycles 1 and 2 when a miss goes frameless at cycle 3 escape the hold at cycle 1, and case R2-3 deadlocks again.
+     - high
+     - A host request that reaches cycle 3 while its set has a frameless fetch entry is cancelled and returns to the host port.
+     - bench ``murphi_case_b_pipeline``, ``make model``
+   * - write head
+     - A hit write whose data sits behind a parked write's data on host W takes the DRAM W slot ahead of the replay that would free the parked-data rows, so neither moves.
+     - high
+     - A write piece is looked up only when its first beat is at the head of host W.
+     - bench ``murphi_write_head``, ``make model``
+   * - error order
+     - An SLVERR answer of a failed fetch is sent ahead of an earlier read of the same ID that is still in flight in DRAM.
+     - medium
+     - An SLVERR answer keeps its place among the reads of its ID.
+     - bench ``murphi_error_order``, ``make model``
+   * - wb_inflight kept
+     - A failed fetch invalidates a way whose dirty victim has not been read out, clearing wb_inflight, and a second miss refills the frame before the writeback reads it.
+     - high
+     - The invalidation keeps wb_inflight.
+     - bench ``murphi_wb_inflight``, ``make model``
