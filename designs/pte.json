@@ -61,7 +61,7 @@
     "inc": [
       "tb"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=misses",
@@ -70,8 +70,8 @@
       "+test=tables",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=apb",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head",
       "+test=murphi_case_b,murphi_case_b_pipeline",
       "+test=murphi_error_order,murphi_wb_inflight"

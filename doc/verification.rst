@@ -54,7 +54,7 @@ Checks
    * - host B
      - acceptance order, BID, BRESP (SLVERR for the burst check and for a held page, OKAY otherwise, also for writes that fail later), not before the write's last W beat
    * - DRAM AR, AW, W
-     - INCR, size 5, at most 128 beats, inside one frame and inside the 8 MiB above DRAM_BASE, IDs as specified, WLAST on the last beat
+     - INCR, size 5, at most 128 beats, inside one frame and inside the 8 MiB above DRAM_BASE, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
    * - flash
@@ -87,7 +87,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - sustained hits of 8 to 128 beats on host R and W at once with a DRAM that never stalls, measured over 8,000 cycles of steady traffic; uncontended hit latency; prints both figures and fails below 990 beats per 1,000 cycles or above 6 cycles
      - DR-11
      - 21,000
-     - 0.4
+     - 0.5
    * - ``+test=misses``
      - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open
      - DR-01, DR-02, DR-03
@@ -102,12 +102,12 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters
      - DR-06, DR-07
      - 51,700
-     - 0.8
+     - 0.9
    * - ``+test=tables``
      - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits
      - DR-01, DR-03
-     - 96,400
-     - 1.6
+     - 105,000
+     - 1.8
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
      - DR-10, murphi_reset
@@ -115,19 +115,19 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 1.0
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
-     - DR-07
+     - none
      - 8,900
      - 0.1
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
      - DR-01, DR-02, DR-04
      - 51,400
-     - 0.9
+     - 1.2
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - as above over four crowded pages with mostly long bursts
      - DR-02, DR-04
      - 21,800
-     - 0.4
+     - 0.5
    * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
      - DR-02, DR-03, protocol cases
@@ -137,14 +137,14 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
      - DR-01, DR-04, protocol cases
      - 25,600
-     - 0.4
+     - 0.5
    * - ``+test=murphi_error_order,murphi_wb_inflight``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
      - DR-06, protocol cases
      - 17,500
      - 0.3
 
-The twelve runs take about 7 seconds together (``tb/run_bench.sh``, one run at a time).
+The twelve runs take about 8 seconds together (``tb/run_bench.sh``, one run at a time).
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
@@ -153,7 +153,7 @@ The protocol-model counterexamples are tests of the same name. For ``murphi_wb_i
 Running
 -------
 
-``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. The random test also takes ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
+``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1

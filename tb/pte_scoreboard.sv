@@ -431,6 +431,9 @@ module pte_scoreboard
       end
       w = issuable[pick];
       a.host_write = w;
+      if (w.len < 32 ? (a.first != 0 || a.len != w.len) : a.len > 31)
+        fail($sformatf("DRAM write addr %h len %0d for host write addr %h len %0d: a burst keeps its length, and one over 32 beats goes in pieces of at most 32",
+                       m_axi_awaddr, m_axi_awlen, w.address, w.len));
       for (int i = 0; i < pick; i++)
         if (overlap_unissued(issuable[i], beat_key(w.address) + a.first, a.len)) begin
           fail($sformatf("DRAM write of host write ID %0d addr %h overtakes the older write ID %0d addr %h len %0d to the same beats",

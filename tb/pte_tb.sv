@@ -448,10 +448,6 @@ module pte_tb;
     reg_write(REG_DRAM_BASE, base);
   endtask
 
-  task automatic read_page(bit [27:0] page, bit [7:0] id = 0);
-    void'(host_read(id, page_address(page), 127));
-  endtask
-
   task automatic irq_settle();
     repeat (3) @(posedge apb_pclk);
   endtask

@@ -758,6 +758,9 @@ task automatic test_tables();
   flash_write_latency = 300;
   flash_read_latency = 60;
   flash_cpl_gap_pct = 95;
+  flash_cmd_ready_pct = 15;
+  flash_wr_ready_pct = 40;
+  flash_rd_gap_pct = 30;
   for (int set = 110; set < 116; set++)
     for (int tag = 8; tag < 16; tag++) void'(host_read(8'(tag + 8 * (set - 110)), page_address(make_page(set, tag)), 0));
   for (int set = 110; set < 116; set++) void'(host_read(8'(100 + set), page_address(make_page(set, 0)), 7));
@@ -766,6 +769,9 @@ task automatic test_tables();
   flash_write_latency = 20;
   flash_read_latency = 8;
   flash_cpl_gap_pct = 0;
+  flash_cmd_ready_pct = 100;
+  flash_wr_ready_pct = 100;
+  flash_rd_gap_pct = 0;
   for (int set = 110; set < 116; set++)
     for (int tag = 0; tag < 8; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 15));
   wait_quiet();
@@ -1142,6 +1148,7 @@ endtask
 // random mixed traffic
 task automatic test_random(int seed);
   bit [27:0] pool [$];
+  int requests = 450;
   bit [31:0] base = {9'(random_range(0, 500)), 23'h0};
   int fetches;
   int writebacks;
@@ -1182,7 +1189,8 @@ task automatic test_random(int seed);
     for (int tag = 0; tag < 3; tag++) pool.push_back(make_page(122, tag));
     pool.push_back(make_page(123, 9));
   end
-  random_traffic(pool, 450, 4, 8, 10, seed % 2 == 1 ? 30 : 60);
+  void'($value$plusargs("requests=%d", requests));
+  random_traffic(pool, requests, 4, 8, 10, seed % 2 == 1 ? 30 : 60);
   settle_engines(3000);
   reg_get(REG_FETCH_COUNT, fetches);
   reg_get(REG_WRITEBACK_COUNT, writebacks);
@@ -1193,7 +1201,7 @@ task automatic test_random(int seed);
   check_counters();
 endtask
 
-// protocol-model cases, named as in the protocol models document
+// protocol-model counterexamples
 
 // a persistence read of a cold page one cycle after a 128-beat write to it
 task automatic test_murphi_case_a();

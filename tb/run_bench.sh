@@ -1,6 +1,5 @@
 #!/bin/bash
-# Builds the pte testbench with Verilator and runs every entry of tb/runs.txt.
-# Usage: tb/run_bench.sh [run-pattern]   (from any folder; logs go to build/tb/logs)
+# Build the pte testbench and run the lines of tb/runs.txt that match the optional pattern
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
