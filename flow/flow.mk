@@ -10,9 +10,10 @@ PTE_OPENROAD = openroad -no_init -no_splash -threads $(PTE_THREADS) -exit
 # The three mode checks run side by side within the same thread budget
 PTE_CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
+# ORFS stages run one at a time (-j 1), even when the top make runs the bench beside the flow.
 # DONT_USE_CELLS goes on the command line because the platform overwrites it. KEEP_VARS keeps
 # FOOTPRINT_TCL visible to the placement stage, which would otherwise place the pins again at random.
-PTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PTE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   KEEP_VARS=1 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(PTE_FLOW_WORK) \
