@@ -373,14 +373,14 @@ module pte #(
   );
 
   // lookup and MMT
+  logic [27:0]  mmt_next_page;
+  logic         alloc_wb_next_equal;
   logic [27:0]  mmt_page;
   logic         match_fetch;
-  logic [5:0]   match_fetch_entry;
   logic         match_wb;
   logic [5:0]   match_wb_entry;
   logic         match_failed;
   logic [5:0]   free_first;
-  logic [5:0]   free_second;
   logic [5:0]   descriptor_free;
   logic [5:0]   mmt_descriptor;
   logic         mmt_descriptor_ready;
@@ -393,12 +393,11 @@ module pte #(
   logic [5:0]   alloc_fetch_wait_entry;
   logic         alloc_fetch_failed;
   logic         alloc_wb_valid;
-  logic [5:0]   alloc_wb_entry;
+  logic         alloc_wb_first;
   logic [27:0]  alloc_wb_page;
   logic [10:0]  alloc_wb_frame;
   logic [5:0]   alloc_wb_link;
   logic         park_valid;
-  logic [5:0]   park_entry;
   logic         park_write;
   logic [7:0]   park_id;
   logic [6:0]   park_offset;
@@ -515,14 +514,14 @@ module pte #(
     .way_fetch_pending      (way_fetch_pending),
     .way_wb_inflight        (way_wb_inflight),
     .way_tag                (way_tag),
+    .mmt_next_page          (mmt_next_page),
+    .alloc_wb_next_equal    (alloc_wb_next_equal),
     .mmt_page               (mmt_page),
     .match_fetch            (match_fetch),
-    .match_fetch_entry      (match_fetch_entry),
     .match_wb               (match_wb),
     .match_wb_entry         (match_wb_entry),
     .match_failed           (match_failed),
     .free_first             (free_first),
-    .free_second            (free_second),
     .descriptor_free        (descriptor_free),
     .mmt_descriptor         (mmt_descriptor),
     .mmt_descriptor_ready   (mmt_descriptor_ready),
@@ -535,12 +534,11 @@ module pte #(
     .alloc_fetch_wait_entry (alloc_fetch_wait_entry),
     .alloc_fetch_failed     (alloc_fetch_failed),
     .alloc_wb_valid         (alloc_wb_valid),
-    .alloc_wb_entry         (alloc_wb_entry),
+    .alloc_wb_first         (alloc_wb_first),
     .alloc_wb_page          (alloc_wb_page),
     .alloc_wb_frame         (alloc_wb_frame),
     .alloc_wb_link          (alloc_wb_link),
     .park_valid             (park_valid),
-    .park_entry             (park_entry),
     .park_write             (park_write),
     .park_id                (park_id),
     .park_offset            (park_offset),
@@ -668,14 +666,14 @@ module pte #(
   pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
     .clk                     (clk),
     .reset                   (reset),
+    .next_page               (mmt_next_page),
+    .alloc_wb_next_equal     (alloc_wb_next_equal),
     .lookup_page             (mmt_page),
     .match_fetch             (match_fetch),
-    .match_fetch_entry       (match_fetch_entry),
     .match_wb                (match_wb),
     .match_wb_entry          (match_wb_entry),
     .match_failed            (match_failed),
     .free_first              (free_first),
-    .free_second             (free_second),
     .descriptor_free         (descriptor_free),
     .lookup_descriptor       (mmt_descriptor),
     .lookup_descriptor_ready (mmt_descriptor_ready),
@@ -688,12 +686,11 @@ module pte #(
     .alloc_fetch_wait_entry  (alloc_fetch_wait_entry),
     .alloc_fetch_failed      (alloc_fetch_failed),
     .alloc_wb_valid          (alloc_wb_valid),
-    .alloc_wb_entry          (alloc_wb_entry),
+    .alloc_wb_first          (alloc_wb_first),
     .alloc_wb_page           (alloc_wb_page),
     .alloc_wb_frame          (alloc_wb_frame),
     .alloc_wb_link           (alloc_wb_link),
     .park_valid              (park_valid),
-    .park_entry              (park_entry),
     .park_write              (park_write),
     .park_id                 (park_id),
     .park_offset             (park_offset),

@@ -57,14 +57,14 @@ module pte_lookup (
   input  logic [7:0][19:0] way_tag,
 
   // MMT compare
+  output logic [27:0]      mmt_next_page,
+  output logic             alloc_wb_next_equal,
   output logic [27:0]      mmt_page,
   input  logic             match_fetch,
-  input  logic [5:0]       match_fetch_entry,
   input  logic             match_wb,
   input  logic [5:0]       match_wb_entry,
   input  logic             match_failed,
   input  logic [5:0]       free_first,
-  input  logic [5:0]       free_second,
   input  logic [5:0]       descriptor_free,
   output logic [5:0]       mmt_descriptor,
   input  logic             mmt_descriptor_ready,
@@ -79,12 +79,11 @@ module pte_lookup (
   output logic [5:0]       alloc_fetch_wait_entry,
   output logic             alloc_fetch_failed,
   output logic             alloc_wb_valid,
-  output logic [5:0]       alloc_wb_entry,
+  output logic             alloc_wb_first,
   output logic [27:0]      alloc_wb_page,
   output logic [10:0]      alloc_wb_frame,
   output logic [5:0]       alloc_wb_link,
   output logic             park_valid,
-  output logic [5:0]       park_entry,
   output logic             park_write,
   output logic [7:0]       park_id,
   output logic [6:0]       park_offset,
@@ -223,7 +222,6 @@ module pte_lookup (
   update_t  update_next;
 
   // cycle 1 arbiter
-  logic [1:0] host_in_flight;
   logic       host_room;
   logic       read_ready;
   logic       write_ready;
@@ -237,10 +235,6 @@ module pte_lookup (
   logic       prefer_read;
   logic       host_open;
 
-  assign host_in_flight = {1'b0, stage2_valid && (stage2.host_read || stage2.host_write)}
-                        + {1'b0, stage3_valid && (stage3.host_read || stage3.host_write)};
-  assign host_room = entries_free >= {5'd0, host_in_flight, 1'b0} + 8'd2
-                  && descriptors_free >= {5'd0, host_in_flight} + 7'd1;
   assign read_ready = ar_request_valid && read_room && slot_room;
   assign write_ready = aw_request_valid && disposition_room && slot_room;
   assign replay_ready = replay_valid && slot_room && (replay_write ? stream_room : read_room);
@@ -264,6 +258,35 @@ module pte_lookup (
       prefer_read <= 1'b1;
     end else if (grant_read || grant_write) begin
       prefer_read <= grant_write;
+    end
+  end
+
+  // Admission is decided a cycle ahead, so that cycle 1 starts from a register. The room
+  // for the next cycle counts the request granted now, and the occupancy it is checked
+  // against is one cycle older, so two more entries are kept back than at cycle 1.
+  logic       host_granted;
+  logic       stage2_host;
+  logic       stage3_host;
+  logic [1:0] host_ahead;
+  logic [7:0] entries_needed;
+  logic [6:0] descriptors_needed;
+  logic       room_if_granted;
+  logic       room_if_idle;
+
+  assign host_granted = grant_read || grant_write;
+  assign stage2_host = stage2_valid && (stage2.host_read || stage2.host_write);
+  assign stage3_host = stage3_valid && (stage3.host_read || stage3.host_write);
+  assign host_ahead = {1'b0, stage2_host} + {1'b0, stage3_host};
+  assign entries_needed = stage2_host ? 8'd6 : 8'd4;
+  assign descriptors_needed = {5'd0, host_ahead} + 7'd1;
+  assign room_if_idle = entries_free >= entries_needed && descriptors_free >= descriptors_needed;
+  assign room_if_granted = entries_free >= entries_needed + 8'd2 && descriptors_free >= descriptors_needed + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      host_room <= 1'b0;
+    end else begin
+      host_room <= host_granted ? room_if_granted : room_if_idle;
     end
   end
 
@@ -350,6 +373,7 @@ module pte_lookup (
   assign stage3_read_id = stage3.id;
 
   assign dir_compare_tag = stage2.page[27:8];
+  assign mmt_next_page = stage2.page;
   assign busy_set = stage2.page[7:0];
   assign overlap_frame = stage2.frame;
 
@@ -427,10 +451,13 @@ module pte_lookup (
   logic [7:0] empty_candidate;
   logic [7:0] victim_pool;
   logic [7:0] victim_mask;
+  logic [7:0] victim_masked_pool;
+  logic [7:0] victim_vector;
   logic       victim_found;
   logic [2:0] victim_way;
   logic       victim_wb;
   logic [19:0] victim_tag;
+  logic [7:0] next_tag_equal;
 
   assign hit_vector = effective_match & ~effective_pending;
   assign hit = |hit_vector;
@@ -440,6 +467,12 @@ module pte_lookup (
   assign victim_pool = (|empty_candidate) ? empty_candidate : candidate;
 
 
+  // The victim is the lowest way of the pool at or above the round-robin pointer, or
+  // else the lowest of the pool.
+  assign victim_masked_pool = victim_pool & victim_mask;
+  assign victim_vector = (|victim_masked_pool) ? victim_masked_pool & ~(victim_masked_pool - 8'd1)
+                                               : victim_pool & ~(victim_pool - 8'd1);
+
   always_comb begin
     hit_way = '0;
     for (int w = 7; w >= 0; w--) begin
@@ -448,22 +481,22 @@ module pte_lookup (
       end
     end
     victim_way = '0;
-    for (int w = 7; w >= 0; w--) begin
-      if (victim_pool[w]) begin
-        victim_way = 3'(w);
+    victim_tag = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (victim_vector[w]) begin
+        victim_way = victim_way | 3'(w);
+        victim_tag = victim_tag | effective_tag[w];
       end
-    end
-    for (int w = 7; w >= 0; w--) begin
-      if (victim_pool[w] && victim_mask[w]) begin
-        victim_way = 3'(w);
-      end
+      next_tag_equal[w] = effective_tag[w] == stage2.page[27:8];
     end
   end
 
   assign hit_dirty = effective_dirty[hit_way];
   assign victim_found = |candidate;
-  assign victim_wb = effective_valid[victim_way] && effective_dirty[victim_way];
-  assign victim_tag = effective_tag[victim_way];
+  assign victim_wb = |(victim_vector & effective_valid & effective_dirty);
+
+  // The victim's writeback entry is compared with the request behind in this cycle.
+  assign alloc_wb_next_equal = stage3.page[7:0] == stage2.page[7:0] && |(victim_vector & next_tag_equal);
 
   // cycle 3 decision
   logic        host;
@@ -474,7 +507,6 @@ module pte_lookup (
   logic [10:0] hit_frame;
   logic [10:0] victim_frame;
   logic        allocate_victim;
-  logic [5:0]  park_target;
   logic        replay_read_go;
   logic        replay_write_go;
   logic        replay_drop;
@@ -490,7 +522,6 @@ module pte_lookup (
   assign hit_frame = {stage3.page[7:0], hit_way};
   assign victim_frame = {stage3.page[7:0], victim_way};
   assign allocate_victim = (host_miss || (stage3_valid && stage3.retry)) && victim_found;
-  assign park_target = host_miss ? free_first : match_fetch_entry;
 
   // Valid ways are replaced round robin from a pointer that moves on every allocation,
   // so a dirty page is evicted in its turn even while clean ways are on offer.
@@ -516,14 +547,13 @@ module pte_lookup (
   assign alloc_fetch_wait_entry = match_wb_entry;
   assign alloc_fetch_failed = 1'b0;
   assign alloc_wb_valid = allocate_victim && victim_wb;
-  assign alloc_wb_entry = stage3.retry ? free_first : free_second;
+  assign alloc_wb_first = stage3.retry;
   assign alloc_wb_page = {victim_tag, stage3.page[7:0]};
   assign alloc_wb_frame = victim_frame;
   assign alloc_wb_link = stage3.retry ? stage3.entry : free_first;
 
   // parking
   assign park_valid = host_park || host_miss;
-  assign park_entry = park_target;
   assign park_write = stage3.host_write;
   assign park_id = stage3.id;
   assign park_offset = stage3.offset;

@@ -10,15 +10,15 @@ module pte_mmt #(
   input  logic         clk,
   input  logic         reset,
 
-  // compare at cycle 3
+  // compare set up at cycle 2, decided at cycle 3
+  input  logic [27:0]  next_page,
+  input  logic         alloc_wb_next_equal,
   input  logic [27:0]  lookup_page,
   output logic         match_fetch,
-  output logic [5:0]   match_fetch_entry,
   output logic         match_wb,
   output logic [5:0]   match_wb_entry,
   output logic         match_failed,
   output logic [5:0]   free_first,
-  output logic [5:0]   free_second,
   output logic [5:0]   descriptor_free,
   input  logic [5:0]   lookup_descriptor,
   output logic         lookup_descriptor_ready,
@@ -33,12 +33,11 @@ module pte_mmt #(
   input  logic [5:0]   alloc_fetch_wait_entry,
   input  logic         alloc_fetch_failed,
   input  logic         alloc_wb_valid,
-  input  logic [5:0]   alloc_wb_entry,
+  input  logic         alloc_wb_first,
   input  logic [27:0]  alloc_wb_page,
   input  logic [10:0]  alloc_wb_frame,
   input  logic [5:0]   alloc_wb_link,
   input  logic         park_valid,
-  input  logic [5:0]   park_entry,
   input  logic         park_write,
   input  logic [7:0]   park_id,
   input  logic [6:0]   park_offset,
@@ -208,10 +207,25 @@ module pte_mmt #(
   logic [N-1:0] free_vector;
   logic [N-1:0] first_free_vector;
   logic [N-1:0] second_free_vector;
+  logic [N-1:0] fetch_write;
+  logic [N-1:0] wb_target;
+  logic [N-1:0] wb_write;
+  logic [N-1:0] park_vector;
+  logic         next_same_page;
 
-  always_comb begin
+  // The request behind is compared with every entry in cycle 2, so that cycle 3 starts
+  // from registered match bits. An entry written in that cycle is compared by its new page.
+  assign next_same_page = lookup_page == next_page;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
-      page_equal[i] = e_page[i] == lookup_page;
+      if (fetch_write[i]) begin
+        page_equal[i] <= next_same_page;
+      end else if (wb_write[i]) begin
+        page_equal[i] <= alloc_wb_next_equal;
+      end else begin
+        page_equal[i] <= e_page[i] == next_page;
+      end
     end
   end
 
@@ -223,12 +237,8 @@ module pte_mmt #(
   assign match_failed = |failed_match_vector;
 
   always_comb begin
-    match_fetch_entry = '0;
     match_wb_entry = '0;
     for (int i = 0; i < N; i++) begin
-      if (fetch_match_vector[i]) begin
-        match_fetch_entry = match_fetch_entry | 6'(i);
-      end
       if (wb_match_vector[i]) begin
         match_wb_entry = match_wb_entry | 6'(i);
       end
@@ -241,16 +251,18 @@ module pte_mmt #(
 
   always_comb begin
     free_first = '0;
-    free_second = '0;
     for (int i = 0; i < N; i++) begin
       if (first_free_vector[i]) begin
         free_first = free_first | 6'(i);
       end
-      if (second_free_vector[i]) begin
-        free_second = free_second | 6'(i);
-      end
     end
   end
+
+  // One-hot entry selects, so that the late decision only gates them
+  assign fetch_write = alloc_fetch_valid ? first_free_vector : '0;
+  assign wb_target = alloc_wb_first ? first_free_vector : second_free_vector;
+  assign wb_write = alloc_wb_valid ? wb_target : '0;
+  assign park_vector = alloc_fetch_valid ? first_free_vector : park_valid ? fetch_match_vector : '0;
 
   // Occupancy is counted a cycle late, so two entries are kept back for the last allocation.
   logic [6:0] used_count;
@@ -345,11 +357,11 @@ module pte_mmt #(
   logic         retry_load;
   logic         replay_load;
   logic         update_load;
-  logic [5:0]   fetch_pick;
-  logic [5:0]   wb_pick;
-  logic [5:0]   retry_pick;
-  logic [5:0]   replay_pick;
-  logic [5:0]   update_pick;
+  logic [N-1:0] fetch_pick;
+  logic [N-1:0] wb_pick;
+  logic [N-1:0] retry_pick;
+  logic [N-1:0] replay_pick;
+  logic [N-1:0] update_pick;
   logic         update_pick_close;
   logic         close_commit;
   logic [5:0]   update_entry_index;
@@ -374,11 +386,15 @@ module pte_mmt #(
     end
   end
 
-  function automatic logic [5:0] lowest(input logic [N-1:0] vector);
-    lowest = '0;
-    for (int i = N - 1; i >= 0; i--) begin
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] vector);
+    lowest = vector & ~(vector - 1'b1);
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [N-1:0] vector);
+    encode = '0;
+    for (int i = 0; i < N; i++) begin
       if (vector[i]) begin
-        lowest = 6'(i);
+        encode = encode | 6'(i);
       end
     end
   endfunction
@@ -386,6 +402,7 @@ module pte_mmt #(
   assign fetch_pick = lowest(fetch_ready_vector);
   assign wb_pick = lowest(wb_ready_vector);
   assign retry_pick = lowest(retry_ready_vector);
+
   // Replays go round robin over the entries, so a list whose head must wait (for write
   // data or for an overlapping write's B) cannot starve the others.
   logic [N-1:0] replay_after_mask;
@@ -398,31 +415,41 @@ module pte_mmt #(
     if (reset) begin
       replay_after_mask <= '1;
     end else if (replay_load) begin
-      replay_after_mask <= ~((N'(2) << replay_pick) - 1'b1);
+      replay_after_mask <= ~((replay_pick << 1) - 1'b1);
     end
   end
+
   assign update_pick_close = ~|clear_ready_vector;
   assign update_pick = update_pick_close ? lowest(close_ready_vector) : lowest(clear_ready_vector);
 
   // The request registers share one read port into the entries, so at most one of
-  // them loads in a cycle.
+  // them is picked in a cycle. The pick is registered and the entry is read in the
+  // next cycle, which keeps the choice and the wide read in separate cycles.
   logic         update_want;
   logic         fetch_want;
   logic         wb_want;
   logic         retry_want;
   logic         replay_want;
-  logic [5:0]   read_pick;
+  logic [N-1:0] pick_vector;
+  logic [N-1:0] pick_vector_q;
+  logic [5:0]   pick_entry_q;
+  logic [5:0]   pick_head_q;
+  logic         pick_close_q;
+  logic         pick_update_q;
+  logic         pick_fetch_q;
+  logic         pick_wb_q;
+  logic         pick_retry_q;
+  logic         pick_replay_q;
   logic [27:0]  read_page;
   logic [10:0]  read_frame;
-  logic [5:0]   read_head;
   logic         read_failed;
   logic         read_has_write;
 
-  assign update_want = !update_valid && (|clear_ready_vector || |close_ready_vector);
-  assign fetch_want = !fetch_start_valid && |fetch_ready_vector;
-  assign wb_want = !wb_start_valid && |wb_ready_vector;
-  assign retry_want = !retry_valid && |retry_ready_vector;
-  assign replay_want = !replay_valid && |replay_ready_vector;
+  assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
+  assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
+  assign wb_want = !wb_start_valid && !pick_wb_q && |wb_ready_vector;
+  assign retry_want = !retry_valid && !pick_retry_q && |retry_ready_vector;
+  assign replay_want = !replay_valid && !pick_replay_q && |replay_ready_vector;
 
   assign update_load = update_want;
   assign fetch_load = fetch_want && !update_want;
@@ -432,23 +459,67 @@ module pte_mmt #(
 
   always_comb begin
     if (update_want) begin
-      read_pick = update_pick;
+      pick_vector = update_pick;
     end else if (fetch_want) begin
-      read_pick = fetch_pick;
+      pick_vector = fetch_pick;
     end else if (wb_want) begin
-      read_pick = wb_pick;
+      pick_vector = wb_pick;
     end else if (retry_want) begin
-      read_pick = retry_pick;
+      pick_vector = retry_pick;
     end else begin
-      read_pick = replay_pick;
+      pick_vector = replay_pick;
     end
   end
 
-  assign read_page = e_page[read_pick[ENTRY_WIDTH-1:0]];
-  assign read_frame = e_frame[read_pick[ENTRY_WIDTH-1:0]];
-  assign read_head = e_head[read_pick[ENTRY_WIDTH-1:0]];
-  assign read_failed = e_failed[read_pick[ENTRY_WIDTH-1:0]];
-  assign read_has_write = e_has_write[read_pick[ENTRY_WIDTH-1:0]];
+  // The head of a picked list cannot move before the read, because the entry is marked
+  // as replaying in the cycle it is picked.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_update_q <= 1'b0;
+      pick_fetch_q <= 1'b0;
+      pick_wb_q <= 1'b0;
+      pick_retry_q <= 1'b0;
+      pick_replay_q <= 1'b0;
+    end else begin
+      pick_update_q <= update_load;
+      pick_fetch_q <= fetch_load;
+      pick_wb_q <= wb_load;
+      pick_retry_q <= retry_load;
+      pick_replay_q <= replay_load;
+    end
+  end
+
+  logic [5:0] replay_head;
+
+  always_comb begin
+    replay_head = '0;
+    for (int i = 0; i < N; i++) begin
+      if (replay_pick[i]) begin
+        replay_head = replay_head | e_head[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_vector_q <= pick_vector;
+    pick_entry_q <= encode(pick_vector);
+    pick_close_q <= update_pick_close;
+    pick_head_q <= replay_head;
+  end
+
+  always_comb begin
+    read_page = '0;
+    read_frame = '0;
+    for (int i = 0; i < N; i++) begin
+      if (pick_vector_q[i]) begin
+        read_page = read_page | e_page[i];
+        read_frame = read_frame | e_frame[i];
+      end
+    end
+  end
+
+  assign read_failed = |(pick_vector_q & e_failed);
+  assign read_has_write = |(pick_vector_q & e_has_write);
   assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
 
   // candidate registers
@@ -460,27 +531,27 @@ module pte_mmt #(
       replay_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      if (fetch_load) begin
+      if (pick_fetch_q) begin
         fetch_start_valid <= 1'b1;
       end else if (fetch_start_ready) begin
         fetch_start_valid <= 1'b0;
       end
-      if (wb_load) begin
+      if (pick_wb_q) begin
         wb_start_valid <= 1'b1;
       end else if (wb_start_ready) begin
         wb_start_valid <= 1'b0;
       end
-      if (retry_load) begin
+      if (pick_retry_q) begin
         retry_valid <= 1'b1;
       end else if (retry_grant) begin
         retry_valid <= 1'b0;
       end
-      if (replay_load) begin
+      if (pick_replay_q) begin
         replay_valid <= 1'b1;
       end else if (replay_grant) begin
         replay_valid <= 1'b0;
       end
-      if (update_load) begin
+      if (pick_update_q) begin
         update_valid <= 1'b1;
       end else if (update_grant) begin
         update_valid <= 1'b0;
@@ -489,40 +560,40 @@ module pte_mmt #(
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_load) begin
-      fetch_start_entry <= fetch_pick;
+    if (pick_fetch_q) begin
+      fetch_start_entry <= pick_entry_q;
       fetch_start_page <= read_page;
       fetch_start_frame <= read_frame;
     end
-    if (wb_load) begin
-      wb_start_entry <= wb_pick;
+    if (pick_wb_q) begin
+      wb_start_entry <= pick_entry_q;
       wb_start_page <= read_page;
       wb_start_frame <= read_frame;
     end
-    if (retry_load) begin
-      retry_entry <= retry_pick;
+    if (pick_retry_q) begin
+      retry_entry <= pick_entry_q;
       retry_page <= read_page;
     end
-    if (replay_load) begin
-      replay_entry <= replay_pick;
-      replay_descriptor <= read_head;
-      replay_write <= d_write[read_head];
-      replay_id <= d_id[read_head];
-      replay_offset <= d_offset[read_head];
-      replay_len <= d_len[read_head];
-      replay_epoch <= d_epoch[read_head];
-      replay_force_error <= d_force_error[read_head];
-      replay_persist <= d_persist[read_head];
+    if (pick_replay_q) begin
+      replay_entry <= pick_entry_q;
+      replay_descriptor <= pick_head_q;
+      replay_write <= d_write[pick_head_q];
+      replay_id <= d_id[pick_head_q];
+      replay_offset <= d_offset[pick_head_q];
+      replay_len <= d_len[pick_head_q];
+      replay_epoch <= d_epoch[pick_head_q];
+      replay_force_error <= d_force_error[pick_head_q];
+      replay_persist <= d_persist[pick_head_q];
       replay_frame <= read_frame;
       replay_page <= read_page;
       replay_failed <= read_failed;
     end
-    if (update_load) begin
-      update_entry_index <= update_pick;
-      update_is_close <= update_pick_close;
+    if (pick_update_q) begin
+      update_entry_index <= pick_entry_q;
+      update_is_close <= pick_close_q;
       update_set <= read_frame[10:3];
       update_way <= read_frame[2:0];
-      if (!update_pick_close) begin
+      if (!pick_close_q) begin
         update_entry <= {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, read_page[27:8]};
       end else if (read_failed) begin
         update_entry <= '0;
@@ -559,7 +630,7 @@ module pte_mmt #(
     end else begin
       for (int i = 0; i < N; i++) begin
         // new fetch entry
-        if (alloc_fetch_valid && free_first == 6'(i)) begin
+        if (fetch_write[i]) begin
           e_valid[i] <= 1'b1;
           e_is_wb[i] <= 1'b0;
           e_has_frame[i] <= alloc_fetch_has_frame;
@@ -583,7 +654,7 @@ module pte_mmt #(
         end
 
         // new writeback entry
-        if (alloc_wb_valid && alloc_wb_entry == 6'(i)) begin
+        if (wb_write[i]) begin
           e_valid[i] <= 1'b1;
           e_is_wb[i] <= 1'b1;
           e_has_frame[i] <= 1'b1;
@@ -605,7 +676,7 @@ module pte_mmt #(
         end
 
         // parked request
-        if (park_valid && park_entry == 6'(i)) begin
+        if (park_vector[i]) begin
           e_list_empty[i] <= 1'b0;
           e_closing[i] <= 1'b0;
           e_close_timer[i] <= '0;
@@ -621,7 +692,7 @@ module pte_mmt #(
             e_list_empty[i] <= 1'b1;
           end
         end
-        if (replay_load && replay_pick == 6'(i)) begin
+        if (replay_load && replay_pick[i]) begin
           e_replay_busy[i] <= 1'b1;
         end
 
@@ -633,7 +704,7 @@ module pte_mmt #(
             e_frame_free[i] <= !retry_done_victim_wb;
           end
         end
-        if (retry_load && retry_pick == 6'(i)) begin
+        if (retry_load && retry_pick[i]) begin
           e_retry[i] <= 1'b0;
           e_retry_busy[i] <= 1'b1;
         end else if ((slot_release || close_commit) && e_valid[i] && !e_is_wb[i] && !e_has_frame[i]) begin
@@ -671,15 +742,15 @@ module pte_mmt #(
         end
 
         // engine starts
-        if (fetch_load && fetch_pick == 6'(i)) begin
+        if (fetch_load && fetch_pick[i]) begin
           e_started[i] <= 1'b1;
         end
-        if (wb_load && wb_pick == 6'(i)) begin
+        if (wb_load && wb_pick[i]) begin
           e_wb_started[i] <= 1'b1;
         end
 
         // directory updates
-        if (update_load && update_pick == 6'(i)) begin
+        if (update_load && update_pick[i]) begin
           e_update_busy[i] <= 1'b1;
         end
         if (update_valid && update_grant && update_entry_index == 6'(i)) begin
@@ -694,10 +765,10 @@ module pte_mmt #(
 
         // Closing holds the set for three cycles so that no lookup already in
         // the pipeline can park on the entry after its directory write.
-        if (close_start_vector[i] && !(park_valid && park_entry == 6'(i))) begin
+        if (close_start_vector[i] && !park_vector[i]) begin
           e_closing[i] <= 1'b1;
           e_close_timer[i] <= '0;
-        end else if (e_closing[i] && e_close_timer[i] != 2'd3 && !(park_valid && park_entry == 6'(i))) begin
+        end else if (e_closing[i] && e_close_timer[i] != 2'd3 && !park_vector[i]) begin
           e_close_timer[i] <= e_close_timer[i] + 1'b1;
         end
         if (close_direct_vector[i]) begin
@@ -713,25 +784,27 @@ module pte_mmt #(
     end
   end
 
-  // entry fields without reset
+  // Entry fields without reset. The data is chosen by the free-entry selects, which are
+  // known early, and the late allocation decision only enables the write.
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
-      if (alloc_fetch_valid && free_first == 6'(i)) begin
-        e_page[i] <= alloc_fetch_page;
-        e_frame[i] <= alloc_fetch_frame;
-        e_wait_entry[i] <= alloc_fetch_wait_entry;
+      if (fetch_write[i] || wb_write[i]) begin
+        e_page[i] <= wb_target[i] ? alloc_wb_page : alloc_fetch_page;
       end
-      if (alloc_wb_valid && alloc_wb_entry == 6'(i)) begin
-        e_page[i] <= alloc_wb_page;
-        e_frame[i] <= alloc_wb_frame;
-        e_link[i] <= alloc_wb_link;
-      end
-      if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
+      if (fetch_write[i] || wb_write[i]) begin
+        e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;
+      end else if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
         e_frame[i] <= retry_done_frame;
       end
-      if (park_valid && park_entry == 6'(i)) begin
+      if (fetch_write[i]) begin
+        e_wait_entry[i] <= alloc_fetch_wait_entry;
+      end
+      if (wb_write[i]) begin
+        e_link[i] <= alloc_wb_link;
+      end
+      if (park_vector[i]) begin
         e_tail[i] <= descriptor_free;
-        if (e_list_empty[i] || (alloc_fetch_valid && free_first == 6'(i))) begin
+        if (e_list_empty[i] || fetch_write[i]) begin
           e_head[i] <= descriptor_free;
         end
       end
@@ -755,6 +828,27 @@ module pte_mmt #(
     end
   end
 
+  // A request that parks on an existing entry links behind the tail of its list.
+  logic [5:0] park_tail;
+  logic       park_link;
+
+  always_comb begin
+    park_tail = '0;
+    for (int i = 0; i < N; i++) begin
+      if (fetch_match_vector[i]) begin
+        park_tail = park_tail | e_tail[i];
+      end
+    end
+  end
+
+  assign park_link = park_valid && !alloc_fetch_valid && !(|(fetch_match_vector & e_list_empty));
+
+  always_ff @(posedge clk) begin
+    if (park_link) begin
+      d_next[park_tail] <= descriptor_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (park_valid) begin
       d_write[descriptor_free] <= park_write;
@@ -764,9 +858,6 @@ module pte_mmt #(
       d_epoch[descriptor_free] <= park_epoch;
       d_force_error[descriptor_free] <= park_force_error;
       d_persist[descriptor_free] <= park_persist;
-      if (!e_list_empty[park_entry[ENTRY_WIDTH-1:0]] && !(alloc_fetch_valid && free_first == park_entry)) begin
-        d_next[e_tail[park_entry[ENTRY_WIDTH-1:0]]] <= descriptor_free;
-      end
     end
   end
 
@@ -949,15 +1040,17 @@ module pte_mmt #(
   pop_at_head: assert property (@(posedge clk) disable iff (reset)
     !(replay_done_valid && replay_done_pop) || replay_done_descriptor == replay_entry_head);
   one_list_change: assert property (@(posedge clk) disable iff (reset)
-    !(park_valid && replay_done_valid && replay_done_pop && park_entry == replay_done_entry));
+    !(park_valid && replay_done_valid && replay_done_pop && park_vector[replay_done_entry[ENTRY_WIDTH-1:0]]));
   replay_after_fill: assert property (@(posedge clk) disable iff (reset)
-    !replay_load || e_filled[replay_pick[ENTRY_WIDTH-1:0]] || e_failed[replay_pick[ENTRY_WIDTH-1:0]]);
+    !replay_load || |(replay_pick & (e_filled | e_failed)));
   fetch_frame_free: assert property (@(posedge clk) disable iff (reset)
-    !fetch_load || (e_frame_free[fetch_pick[ENTRY_WIDTH-1:0]] && !e_wait[fetch_pick[ENTRY_WIDTH-1:0]]));
+    !fetch_load || |(fetch_pick & e_frame_free & ~e_wait));
   allocate_free_entry: assert property (@(posedge clk) disable iff (reset)
     !alloc_fetch_valid || !e_valid[free_first[ENTRY_WIDTH-1:0]]);
   allocate_free_wb_entry: assert property (@(posedge clk) disable iff (reset)
-    !alloc_wb_valid || !e_valid[alloc_wb_entry[ENTRY_WIDTH-1:0]]);
+    !alloc_wb_valid || (wb_target != '0 && (wb_target & e_valid) == '0));
+  park_one_entry: assert property (@(posedge clk) disable iff (reset)
+    !park_valid || $onehot(park_vector));
   descriptor_available: assert property (@(posedge clk) disable iff (reset)
     !park_valid || descriptor_free_valid);
   stream_strobes_kept: assert property (@(posedge clk) disable iff (reset)
