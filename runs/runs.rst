@@ -36,3 +36,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 27,550 (85,405 cells at synthesis)
      - place-base-1.rst
+   * - place-base-2
+     - 10247b5
+     - detailed placement
+     - -152.7
+     - -1.3
+     - not run
+     - not run
+     - \-
+     - 27,206 (84,702 cells at synthesis)
+     - place-base-2.rst
