@@ -27,8 +27,12 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
      - port checks, listed below
    * - ``tb/pte_tb.sv``, ``tb/pte_tb_tests.svh``
      - clocks, resets, APB master, helpers and the tests
+   * - ``tb/pte_tb_directed.svh``
+     - directed tests, each aimed at one behaviour that the broader tests missed, and the test of review case R2-1
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
+   * - ``tb/open_runs.txt``
+     - runs of open review cases, which fail on this revision and stay out of the sign-off runs
 
 ``clk`` runs at the period given by ``+period_ns`` and ``apb_pclk`` at 10 ns, with a phase offset that follows the run's name and seed. Every bench module is reset by ``rst_n``, as the controller around the block must be. The random generator is the bench's own, so a run repeats exactly for a given seed.
 
@@ -37,7 +41,7 @@ The model
 
 The model keeps, for every 32-byte beat of the region that has been touched, a base value and the list of writes still open on it, in acceptance order. A beat never written reads as its flash page. A read beat is accepted when it equals the base with every write that must be seen applied, followed by any prefix of the writes that may be seen. A write must be seen when its host B came before the read's AR handshake, and may be seen when it was accepted before the beat returned. This is the interface's rule that the outcome is free, per beat, between a read and a write whose B has not been sent. Where two misses meet on one page, a test marks its reads as exact, and then every write accepted in an earlier cycle must be seen. A write is folded into the base once its B has been sent, it has its DRAM B and no open read was accepted before that B.
 
-A core reset empties the image, so every page reads as its flash copy, since dirty pages are not written back. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
+A core reset empties the image, so every page reads as its flash copy, since dirty pages are not written back. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy. The test of review case R2-1 expects the opposite of the reset rule, so it hands the model the persisted beats itself after its reset (``keep_beat``).
 
 A persistence read closes an epoch, made of the writes accepted after the previous persistence read (a write in the same cycle as the read belongs to the next epoch). It must return SLVERR on every beat when a write of its epoch got DRAM SLVERR or was dropped.
 
@@ -73,7 +77,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +93,22 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 21,000
      - 0.5
    * - ``+test=misses``
-     - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open
+     - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open; then the directed tests ``page_bits``, ``alternate_misses`` and ``writeback_positions`` (see Mutants)
      - DR-01, DR-02, DR-03
-     - 51,900
-     - 0.8
+     - 96,300
+     - 2.6
    * - ``+test=ordering``
-     - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs
+     - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs; then the directed tests ``slot_reuse``, ``persistence_parked`` and ``parked_read_after_write``
      - DR-02, DR-04, DR-06
-     - 6,500
-     - 0.1
+     - 16,300
+     - 0.5
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch`` and ``writeback_retry_alone``
      - DR-06, DR-07
-     - 51,700
-     - 0.9
+     - 65,900
+     - 1.2
    * - ``+test=tables``
-     - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits
+     - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
      - 105,000
      - 1.8
@@ -150,10 +154,104 @@ Every high and medium finding of the design review has a run. DR-05 belongs to t
 
 The protocol-model counterexamples are tests of the same name. For ``murphi_wb_inflight`` the RTL holds the failed fetch until its victim has been read out, so a second fetch of the page cannot overtake the writeback, and the test then checks the victim's flash write and data. The case ``murphi_reset`` is the loss of a persisted write across a core reset. The model expects that loss (every page reads its flash copy after a reset), and the ``resets`` run reads written pages after each core reset.
 
+Mutants
+-------
+
+The sign-off mutants check plants one single-bit fault at a time in the RTL and counts it caught when a run fails or hangs (``signoff run signoff/pte.toml -j 8 --only mutants``). The first draw left survivors that the broad tests could not reach, so we added the directed tests below. Most of them sweep a position or a timing instead of aiming at one bit, because a fault in one MMT entry or one access slot only shows when that entry or slot is in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - directed test
+     - run
+     - what it does
+   * - ``page_bits``
+     - ``misses``
+     - pages with each page-number bit set in turn and with all of them set, written, evicted to flash and fetched again
+   * - ``alternate_misses``
+     - ``misses``
+     - misses from host AW and host AR in alternate cycles, so that new MMT entries are written in consecutive cycles, with the flash stalled
+   * - ``writeback_positions``
+     - ``misses``
+     - a write miss to a set of dirty pages after 0 to 22 other misses, so that the fetch and writeback entries of the eviction take each position of the MMT
+   * - ``slot_reuse``
+     - ``ordering``
+     - posted writes to cold pages with their DRAM B held fill the access slots straight after a reset, then every page is read twice
+   * - ``persistence_parked``
+     - ``ordering``
+     - a plain read and then a persistence read parked on two fetches, with a persistence hit behind them that must complete last
+   * - ``parked_read_after_write``
+     - ``ordering``
+     - a read parked after the host B of a parked write to the same beats, with that write's DRAM B held after the fill
+   * - ``dram_error_pair``
+     - ``errors``
+     - DRAM SLVERR on the last beat of a writeback read and on the host read beat right behind it, both counted in DRAM_ERROR_COUNT
+   * - ``request_after_failed_fetch``
+     - ``errors``
+     - a write and a read to a page while its exhausted fetch still answers sixteen parked reads, after 0 to 23 other misses, which must start a new fetch and keep the write
+   * - ``writeback_retry_alone``
+     - ``errors``
+     - a dirty victim whose flash write fails once and is resent while no fetch waits for the flash
+   * - ``frameless_positions``
+     - ``tables``
+     - a miss without a frame after 0 to 13 other misses, so that it lands at each position of the MMT from 8 on
+
+The draw follows the RTL text, so the draws below moved as the RTL changed between runs. The bar is 26 of 30 over all modules and 14 of 20 in control logic. A mutant that the proof could not settle counts as a survivor, and in some runs the proof of the two directory mutants noted below did not finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all modules
+     - control logic
+   * - default draw
+     - before the directed tests
+     - 23 of 30 (1 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - default draw
+     - with the first five directed tests
+     - 26 of 30 (1 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - ``--seed 2``
+     - with the first five directed tests
+     - 22 of 30 (2 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - default draw, later RTL
+     - with nine directed tests
+     - 27 of 30
+     - 18 of 20
+   * - ``--seed 2``, later RTL
+     - all ten directed tests
+     - SEED2B_ALL
+     - SEED2B_CONTROL
+
+These survivors have no test, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``pte_host_if.sv``, ``ar_descriptors_needed`` margin of 3 turned into 1
+     - It changes only how many reads the host port takes while the park list is nearly full. The lookup keeps its own margin, so nothing overflows, and the interface gives no exact count at which ``s_axi_arready`` must fall.
+   * - ``pte_mmt.sv``, ``e_valid[1]`` stuck at 1 in ``close_direct_vector``
+     - No input reaches it. ``e_closing[1]`` is set only while entry 1 is valid, and every path that clears ``e_valid[1]`` of a fetch entry clears ``e_closing[1]`` in the same cycle.
+   * - ``pte_flash_if.sv``, ``cpl_head_taken`` inverted
+     - Each engine is ready for its completion from its command on, so the completion still goes to it once. The head is then freed one cycle late, which only shows as ``fl_cpl_ready`` low for a cycle when two completions meet, and the interface does not bound that back-pressure.
+   * - ``pte_directory.sv``, ``way_valid[6]`` and ``read_q`` in the way tag
+     - Proved equivalent in the first runs. In a run where the proof does not finish in time they count as survivors.
+   * - ``pte_lookup.sv``, ``stage2_valid`` inverted in ``stage2_read_valid`` (seed 2)
+     - No input reaches it. A read leaves the AR queue at cycle 2, so the next read reaches cycle 1 when the one before it is at cycle 3 or later, and the same-ID check at cycle 3 covers it.
+   * - ``pte_order.sv``, bit 11 of ``slot_write`` never written (seed 2)
+     - The bit has no reset. It shows only when it starts at 0 and slot 11 then holds a posted write with a read of its page behind it. Most sign-off runs start from all ones, where the slot only looks like a write and delays a read.
+   * - ``pte_flash_if.sv``, bit 123 of ``rd_skid_q`` (seed 2)
+     - The fetch engine takes flash read data in every cycle of a page, so the read skid buffer never fills.
+
 Running
 -------
 
-``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
+``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. A failing run prints its first ten BENCH FAIL lines. ``tb/run_bench.sh --open`` runs the lines of ``tb/open_runs.txt`` instead, with logs in ``build/tb/open_logs``, and exits non-zero when one of them fails. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -167,6 +265,15 @@ Running
    * - ``hit_ar_latency_cycles``
      - at most 6
      - 5
+
+Open review cases
+-----------------
+
+Review case R2-1 has its own test, ``r2_1_persist_across_reset``, listed in ``tb/open_runs.txt`` and kept out of ``tb/runs.txt`` because it fails on this revision. It writes 8 beats to a hot page with 70% strobes, waits for the DRAM B, and reads them with a persistence read, which returns OKAY. A core reset of 40 ns then resets the block and the bench modules with it. The DRAM slave keeps its memory and the flash keeps the old page. After the reset the test writes the same DRAM_BASE, gives the model the persisted beats (the model's own reset rule still forgets every page) and reads the 8 beats again. It expects the persisted data and says which copy came back. On the current RTL it prints::
+
+   BENCH FAIL: 1683.5 ns cycle 1683: R2-1: after a core reset, 8 of 8 beats of page 000152c read the older flash copy and 0 neither copy, instead of the persisted write (beat 8 reads 273bfa3c272b7ab8..., expected d8eb2faf8559ec7c...)
+
+The scoreboard also reports each of the 8 beats against the model. This is the loss described in the Kairouan-PTE plan, section Open item.
 
 Faults found
 ------------

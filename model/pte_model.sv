@@ -258,6 +258,13 @@ package pte_model;
     dram_base = 0;
   endfunction
 
+  // A test that expects a beat to outlive a core reset gives its value here
+  function automatic void keep_beat(bit [34:0] key, beat_t value);
+    beat_history h = new();
+    h.base.push_back(value);
+    history[key] = h;
+  endfunction
+
   function automatic void revert_page(bit [27:0] page);
     for (int b = 0; b < BEATS_PER_PAGE; b++)
       if (history.exists({page, b[6:0]})) history.delete({page, b[6:0]});

@@ -291,9 +291,7 @@ module pte_fetch_engine (
       read_inflight_half_q <= 1'b0;
       read_inflight_last_q <= 1'b0;
       head_valid_q <= 1'b0;
-      head_q <= '0;
       skid_valid_q <= 1'b0;
-      skid_q <= '0;
     end else begin
       if (state_q == CHECK && check_good) begin
         fill_aw_valid_q <= 1'b1;
@@ -312,21 +310,29 @@ module pte_fetch_engine (
       if (!head_valid_q || pop) begin
         if (skid_valid_q) begin
           head_valid_q <= 1'b1;
-          head_q <= skid_q;
           skid_valid_q <= read_inflight_q;
-          if (read_inflight_q) begin
-            skid_q <= arriving;
-          end
         end else begin
           head_valid_q <= read_inflight_q;
-          if (read_inflight_q) begin
-            head_q <= arriving;
-          end
         end
       end else if (read_inflight_q) begin
         skid_valid_q <= 1'b1;
-        skid_q <= arriving;
       end
+    end
+  end
+
+  // The beat registers carry no reset, which keeps the core reset off 514 flops.
+  always_ff @(posedge clk) begin
+    if (!head_valid_q || pop) begin
+      if (skid_valid_q) begin
+        head_q <= skid_q;
+        if (read_inflight_q) begin
+          skid_q <= arriving;
+        end
+      end else if (read_inflight_q) begin
+        head_q <= arriving;
+      end
+    end else if (read_inflight_q) begin
+      skid_q <= arriving;
     end
   end
 

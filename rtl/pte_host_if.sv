@@ -153,8 +153,6 @@ module pte_host_if (
   logic epoch_open;
   logic aw_fire;
   logic aw_epoch_in;
-  logic aw_bad_in;
-  logic ar_bad_in;
 
   assign ar_persist_fire = ar_fire && s_axi_aruser[0];
   assign aw_epoch_in = epoch_open ^ ar_persist_fire;
@@ -167,15 +165,18 @@ module pte_host_if (
     end
   end
 
-  assign ar_bad_in = s_axi_arburst != 2'b01 || s_axi_arsize != 3'd5 || s_axi_araddr[4:0] != 5'd0
-                  || ({2'd0, s_axi_araddr[11:5]} + {1'b0, s_axi_arlen}) > 9'd127;
-  assign aw_bad_in = s_axi_awburst != 2'b01 || s_axi_awsize != 3'd5 || s_axi_awaddr[4:0] != 5'd0
-                  || ({2'd0, s_axi_awaddr[11:5]} + {1'b0, s_axi_awlen}) > 9'd127;
+  // The burst check runs on registered fields, which keeps its offset adder off the
+  // input paths.
+  function automatic logic burst_bad(input logic [1:0] burst, input logic [2:0] size, input logic [4:0] low,
+                                     input logic [6:0] offset, input logic [7:0] len);
+    burst_bad = burst != 2'b01 || size != 3'd5 || low != 5'd0 || ({2'd0, offset} + {1'b0, len}) > 9'd127;
+  endfunction
 
   // AR queue
   logic        ar_ready_q;
   logic        ar_head_valid;
-  logic [53:0] ar_head;
+  logic [62:0] ar_head;
+  logic        ar_second_free;
   logic [1:0]  ar_count;
   logic [1:0]  ar_count_next;
   logic        ar_persist_pending;
@@ -189,18 +190,21 @@ module pte_host_if (
   assign s_axi_arready = ar_ready_q && input_enable;
   assign ar_fire = s_axi_arvalid && s_axi_arready;
 
-  pte_fifo #(.WIDTH(54), .DEPTH(2)) u_ar_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (ar_fire),
-    .push_data  ({s_axi_arid, s_axi_araddr[39:12], s_axi_araddr[11:5], s_axi_arlen, ar_bad_in,
-                  s_axi_aruser[0], epoch_open}),
-    .pop        (ar_accept),
-    .head_valid (ar_head_valid),
-    .head_data  (ar_head),
-    .count      (ar_count)
+  // The queue's head is a register rather than a FIFO read mux, because its ID and page
+  // fan out to every hold check.
+  pte_skid #(.WIDTH(63)) u_ar_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (ar_fire),
+    .in_ready  (ar_second_free),
+    .in_data   ({s_axi_arid, s_axi_araddr[39:12], s_axi_araddr[11:5], s_axi_arlen, s_axi_arburst, s_axi_arsize,
+                 s_axi_araddr[4:0], s_axi_aruser[0], epoch_open}),
+    .out_valid (ar_head_valid),
+    .out_ready (ar_accept),
+    .out_data  (ar_head)
   );
 
+  assign ar_count = {1'b0, ar_head_valid} + {1'b0, !ar_second_free};
   assign ar_count_next = ar_count + {1'b0, ar_fire} - {1'b0, ar_accept};
   assign ar_persist_pending_next = ar_persist_fire || (ar_persist_pending && !(ar_accept && ar_head_persist));
 
@@ -233,11 +237,11 @@ module pte_host_if (
     end
   end
 
-  assign ar_request_id = ar_head[53:46];
-  assign ar_request_page = ar_head[45:18];
-  assign ar_request_offset = ar_head[17:11];
-  assign ar_request_len = ar_head[10:3];
-  assign ar_request_bad = ar_head[2];
+  assign ar_request_id = ar_head[62:55];
+  assign ar_request_page = ar_head[54:27];
+  assign ar_request_offset = ar_head[26:20];
+  assign ar_request_len = ar_head[19:12];
+  assign ar_request_bad = burst_bad(ar_head[11:10], ar_head[9:7], ar_head[6:2], ar_request_offset, ar_request_len);
   assign ar_head_persist = ar_head[1];
   assign ar_head_epoch = ar_head[0];
 
@@ -285,13 +289,13 @@ module pte_host_if (
   logic        aw_in_ready;
   logic        aw_skid_valid;
   logic        aw_skid_ready;
-  logic [52:0] aw_skid_data;
+  logic [61:0] aw_skid_data;
   logic        burst_valid;
   logic [7:0]  burst_id;
   logic [27:0] burst_page;
   logic [6:0]  burst_offset;
   logic [7:0]  burst_remaining;
-  logic        burst_bad;
+  logic        burst_refused;
   logic        burst_epoch;
   logic        aw_fresh;
   logic        aw_in_flight;
@@ -311,28 +315,49 @@ module pte_host_if (
   assign s_axi_awready = aw_in_ready && aw_room_q && input_enable;
   assign aw_fire = s_axi_awvalid && s_axi_awready;
 
-  pte_skid #(.WIDTH(53)) u_aw_queue (
+  pte_skid #(.WIDTH(62)) u_aw_queue (
     .clk       (clk),
     .reset     (reset),
     .in_valid  (s_axi_awvalid && aw_room_q && input_enable),
     .in_ready  (aw_in_ready),
-    .in_data   ({s_axi_awid, s_axi_awaddr[39:12], s_axi_awaddr[11:5], s_axi_awlen, aw_bad_in, aw_epoch_in}),
+    .in_data   ({s_axi_awid, s_axi_awaddr[39:12], s_axi_awaddr[11:5], s_axi_awlen, s_axi_awburst, s_axi_awsize,
+                 s_axi_awaddr[4:0], aw_epoch_in}),
     .out_valid (aw_skid_valid),
     .out_ready (aw_skid_ready),
     .out_data  (aw_skid_data)
   );
 
+  // A refused burst belongs to no epoch, so the add is qualified by the burst check a
+  // cycle after acceptance.
+  logic       epoch_fire_q;
+  logic [1:0] epoch_burst_q;
+  logic [2:0] epoch_size_q;
+  logic [4:0] epoch_low_q;
+  logic [6:0] epoch_offset_q;
+  logic [7:0] epoch_len_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      epoch_add_valid <= 1'b0;
+      epoch_fire_q <= 1'b0;
       epoch_add_index <= 1'b0;
       epoch_add_pieces <= '0;
     end else begin
-      epoch_add_valid <= aw_fire && !aw_bad_in;
+      epoch_fire_q <= aw_fire;
       epoch_add_index <= aw_epoch_in;
       epoch_add_pieces <= {1'b0, s_axi_awlen[6:5]} + 3'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    epoch_burst_q <= s_axi_awburst;
+    epoch_size_q <= s_axi_awsize;
+    epoch_low_q <= s_axi_awaddr[4:0];
+    epoch_offset_q <= s_axi_awaddr[11:5];
+    epoch_len_q <= s_axi_awlen;
+  end
+
+  assign epoch_add_valid = epoch_fire_q && !burst_bad(epoch_burst_q, epoch_size_q, epoch_low_q, epoch_offset_q,
+                                                      epoch_len_q);
 
   assign piece_done = aw_accept && aw_request_last_piece;
   assign aw_skid_ready = !burst_valid || piece_done;
@@ -357,11 +382,12 @@ module pte_host_if (
 
   always_ff @(posedge clk) begin
     if (aw_skid_ready && aw_skid_valid) begin
-      burst_id <= aw_skid_data[52:45];
-      burst_page <= aw_skid_data[44:17];
-      burst_offset <= aw_skid_data[16:10];
-      burst_remaining <= aw_skid_data[9:2];
-      burst_bad <= aw_skid_data[1];
+      burst_id <= aw_skid_data[61:54];
+      burst_page <= aw_skid_data[53:26];
+      burst_offset <= aw_skid_data[25:19];
+      burst_remaining <= aw_skid_data[18:11];
+      burst_refused <= burst_bad(aw_skid_data[10:9], aw_skid_data[8:6], aw_skid_data[5:1], aw_skid_data[25:19],
+                                 aw_skid_data[18:11]);
       burst_epoch <= aw_skid_data[0];
     end else if (aw_accept) begin
       burst_offset <= burst_offset + 7'd32;
@@ -373,8 +399,8 @@ module pte_host_if (
   assign aw_request_page = burst_page;
   assign aw_request_offset = burst_offset;
   assign aw_request_len = (burst_remaining > 8'd31) ? 5'd31 : burst_remaining[4:0];
-  assign aw_request_last_piece = burst_bad || burst_remaining <= 8'd31;
-  assign aw_request_bad = burst_bad;
+  assign aw_request_last_piece = burst_refused || burst_remaining <= 8'd31;
+  assign aw_request_bad = burst_refused;
   assign aw_request_epoch = burst_epoch;
   assign aw_query_set = burst_page[7:0];
 
@@ -569,6 +595,7 @@ module pte_host_if (
   assign s_axi_rresp = r_out_data[2:1];
   assign s_axi_rlast = r_out_data[0];
 
+  ar_queue_space: assert property (@(posedge clk) disable iff (reset) !ar_fire || ar_second_free);
   one_persistence_read: assert property (@(posedge clk) disable iff (reset)
     !(ar_fire && s_axi_aruser[0]) || !ar_persist_pending);
   persistence_in_order: assert property (@(posedge clk) disable iff (reset)

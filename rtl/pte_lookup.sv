@@ -220,6 +220,8 @@ module pte_lookup (
   logic     stage3_valid;
   update_t  update_q;
   update_t  update_next;
+  logic [7:0] update_q_ways;
+  logic [7:0] update_next_ways;
 
   // cycle 1 arbiter
   logic       host_room;
@@ -335,7 +337,7 @@ module pte_lookup (
   assign dir_write = grant_update || grant_external;
   assign dir_read = grant_retry || grant_read || grant_write;
   assign dir_set = grant_update ? update_q.set : grant_external ? update_set : stage1.page[7:0];
-  assign dir_write_ways = 8'd1 << (grant_update ? update_q.way : update_way);
+  assign dir_write_ways = grant_update ? update_q_ways : 8'd1 << update_way;
   assign dir_write_entry = grant_update ? update_q.entry : update_entry;
 
   always_ff @(posedge clk) begin
@@ -352,8 +354,7 @@ module pte_lookup (
 
   // cycle 2 confirm and bypass setup
   logic        stage2_cancel;
-  logic        merge_a_valid;
-  logic [2:0]  merge_a_way;
+  logic [7:0]  merge_a_ways;
   logic [23:0] merge_a_entry;
   logic        merge_a_match;
   logic        same_set_ahead;
@@ -390,8 +391,7 @@ module pte_lookup (
     if (stage2.host_read) begin
       stage3.force_error <= ar_force_error;
     end
-    merge_a_valid <= update_q.valid && update_q.set == stage2.page[7:0];
-    merge_a_way <= update_q.way;
+    merge_a_ways <= update_q.set == stage2.page[7:0] ? update_q_ways : 8'd0;
     merge_a_entry <= update_q.entry[23:0];
     merge_a_match <= update_q.entry[20] && update_q.entry[19:0] == stage2.page[27:8];
     same_set_ahead <= stage3_valid && stage3.page[7:0] == stage2.page[7:0];
@@ -420,7 +420,7 @@ module pte_lookup (
       effective_pending[w] = way_fetch_pending[w];
       effective_wb[w] = way_wb_inflight[w];
       effective_tag[w] = way_tag[w];
-      if (merge_a_valid && merge_a_way == 3'(w)) begin
+      if (merge_a_ways[w]) begin
         effective_match[w] = merge_a_match;
         effective_valid[w] = merge_a_entry[20];
         effective_dirty[w] = merge_a_entry[21];
@@ -428,7 +428,7 @@ module pte_lookup (
         effective_wb[w] = merge_a_entry[23];
         effective_tag[w] = merge_a_entry[19:0];
       end
-      if (update_q.valid && same_set_ahead && update_q.way == 3'(w)) begin
+      if (same_set_ahead && update_q_ways[w]) begin
         effective_match[w] = update_q.entry[20] && same_tag_ahead;
         effective_valid[w] = update_q.entry[20];
         effective_dirty[w] = update_q.entry[21];
@@ -443,6 +443,7 @@ module pte_lookup (
 
   // hit and victim
   logic [7:0] hit_vector;
+  logic [7:0] hit_first;
   logic       hit;
   logic [2:0] hit_way;
   logic       hit_dirty;
@@ -491,6 +492,7 @@ module pte_lookup (
     end
   end
 
+  assign hit_first = hit_vector & ~(hit_vector - 8'd1);
   assign hit_dirty = effective_dirty[hit_way];
   assign victim_found = |candidate;
   assign victim_wb = |(victim_vector & effective_valid & effective_dirty);
@@ -619,15 +621,19 @@ module pte_lookup (
   assign disposition_id = stage3.id;
   assign disposition_last_piece = stage3.last_piece;
 
-  // directory writes from this decision
+  // Directory writes from this decision. The way is also kept one-hot, for the bypass
+  // selects and the macro write enables of the next cycle.
   always_comb begin
     update_next = '0;
+    update_next_ways = '0;
     if (allocate_victim) begin
+      update_next_ways = victim_vector;
       update_next.valid = 1'b1;
       update_next.set = stage3.page[7:0];
       update_next.way = victim_way;
       update_next.entry = {1'b0, victim_wb, 1'b1, 1'b0, 1'b1, stage3.page[27:8]};
     end else if (host_hit && stage3.host_write && !hit_dirty) begin
+      update_next_ways = hit_first;
       update_next.valid = 1'b1;
       update_next.set = stage3.page[7:0];
       update_next.way = hit_way;
@@ -638,11 +644,13 @@ module pte_lookup (
   always_ff @(posedge clk) begin
     if (reset) begin
       update_q <= '0;
+      update_q_ways <= '0;
       last_alloc_valid <= 1'b0;
       event_hit <= 1'b0;
       event_miss <= 1'b0;
     end else begin
       update_q <= update_next;
+      update_q_ways <= update_next_ways;
       last_alloc_valid <= slot_alloc_valid;
       event_hit <= host_hit;
       event_miss <= host_miss;
@@ -661,6 +669,8 @@ module pte_lookup (
     !host_hit || !effective_pending[hit_way]);
   pending_has_entry: assert property (@(posedge clk) disable iff (reset)
     !(host && !host_error && !hit && pending) || match_fetch);
+  update_one_way: assert property (@(posedge clk) disable iff (reset)
+    !update_q.valid || update_q_ways == 8'd1 << update_q.way);
   one_stage3_result: assert property (@(posedge clk) disable iff (reset)
     !(park_valid && replay_done_valid));
 

@@ -212,17 +212,39 @@ module pte_mmt #(
   logic [N-1:0] wb_write;
   logic [N-1:0] park_vector;
   logic         next_same_page;
+  logic [N-1:0] wb_page_pending;
+  logic [27:0]  wb_page_q;
+  logic         next_wb_page;
+
+  // The page of a new writeback entry is written a cycle late, because the victim's tag
+  // settles late in cycle 3.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_page_pending <= '0;
+    end else begin
+      wb_page_pending <= wb_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_page_q <= alloc_wb_page;
+  end
 
   // The request behind is compared with every entry in cycle 2, so that cycle 3 starts
-  // from registered match bits. An entry written in that cycle is compared by its new page.
+  // from registered match bits. An entry that is written in that cycle, or whose page is
+  // still on its way, is compared by its new page. A free entry that stays free may
+  // compare wrongly, since it never matches.
   assign next_same_page = lookup_page == next_page;
+  assign next_wb_page = wb_page_q == next_page;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
-      if (fetch_write[i]) begin
-        page_equal[i] <= next_same_page;
-      end else if (wb_write[i]) begin
+      if (wb_target[i]) begin
         page_equal[i] <= alloc_wb_next_equal;
+      end else if (first_free_vector[i]) begin
+        page_equal[i] <= next_same_page;
+      end else if (wb_page_pending[i]) begin
+        page_equal[i] <= next_wb_page;
       end else begin
         page_equal[i] <= e_page[i] == next_page;
       end
@@ -642,7 +664,7 @@ module pte_mmt #(
                       || (alloc_fetch_wait && wb_done_valid && wb_done_error && wb_done_entry == alloc_fetch_wait_entry);
           e_closing[i] <= 1'b0;
           e_close_timer[i] <= '0;
-          e_retry[i] <= !alloc_fetch_has_frame;
+          e_retry[i] <= 1'b1;
           e_retry_busy[i] <= 1'b0;
           e_replay_busy[i] <= 1'b0;
           e_has_write[i] <= 1'b0;
@@ -788,8 +810,10 @@ module pte_mmt #(
   // known early, and the late allocation decision only enables the write.
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
-      if (fetch_write[i] || wb_write[i]) begin
-        e_page[i] <= wb_target[i] ? alloc_wb_page : alloc_fetch_page;
+      if (fetch_write[i]) begin
+        e_page[i] <= alloc_fetch_page;
+      end else if (wb_page_pending[i]) begin
+        e_page[i] <= wb_page_q;
       end
       if (fetch_write[i] || wb_write[i]) begin
         e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;

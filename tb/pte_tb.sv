@@ -453,6 +453,7 @@ module pte_tb;
   endtask
 
   `include "pte_tb_tests.svh"
+  `include "pte_tb_directed.svh"
 
   // run selection
   initial begin
@@ -473,8 +474,10 @@ module pte_tb;
     apb_presetn = 0;
 
     // a run may name several tests, separated by commas
+    name = with_directed(name);
     while (name.len() > 0) begin
       string test;
+      bit known;
       test = name;
       for (int i = 0; i < name.len(); i++)
         if (name[i] == ",") begin
@@ -499,7 +502,10 @@ module pte_tb;
         "murphi_case_b_pipeline": test_murphi_case_b(0);
         "murphi_error_order": test_murphi_error_order();
         "murphi_wb_inflight": test_murphi_wb_inflight();
-        default: fail($sformatf("unknown test %s", test));
+        default: begin
+          run_directed(test, known);
+          if (!known) fail($sformatf("unknown test %s", test));
+        end
       endcase
       wait_quiet();
     end

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build the pte testbench and run the lines of tb/runs.txt that match the optional pattern
+# Build the pte testbench and run the lines of tb/runs.txt, or with --open of tb/open_runs.txt, that match the optional pattern
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +7,12 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 objects=build/tb/obj
 logs=build/tb/logs
+list=tb/runs.txt
+if [ "${1:-}" = "--open" ]; then
+  list=tb/open_runs.txt
+  logs=build/tb/open_logs
+  shift
+fi
 pattern=${1:-.}
 mkdir -p build/tb
 rm -rf "$logs"
@@ -31,8 +37,11 @@ while read -r plusargs; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$logs/$name.log" | tail -n 1)
   printf '%-58s %6.2f s  %s\n' "$plusargs" "$seconds" "$last"
-  [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
-done < tb/runs.txt
+  if [ "$last" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    grep -m 10 '^BENCH FAIL' "$logs/$name.log" | sed 's/^/    /' || true
+  fi
+done < "$list"
 printf 'total %.2f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
 grep -h '^FIGURE' "$logs"/*.log || true
 [ "$failed" -eq 0 ]
