@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/pte.toml
 
-.PHONY: ci test bench mutants coverage early signoff clean
+.PHONY: ci test bench coverage open-tests clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
 ci: test
@@ -19,6 +19,10 @@ test:
 # function checks on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+
+# directed tests of open review cases, expected to fail on this revision
+open-tests:
+	tb/run_bench.sh --open
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
