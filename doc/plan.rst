@@ -149,11 +149,13 @@ When every way of the set is excluded, the miss becomes a fetch entry without a 
 
 Each request is broadcast to the comparator of every entry. The match, the choice of a free entry and the write of the new entry settle in one cycle, so back-to-back misses to one page merge. In the base revision two requesters share that cycle (the lookup's fetch entry and its victim's writeback entry). The free-entry choice only depends on registered valid bits, so the first and second free entries are found in parallel with the compare.
 
-The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
+To fit the cycle, the page compare itself starts at cycle 2, where the request's page is already known, and its result is registered per entry (``page_equal``). An entry written in cycle 2 is compared by its new page through a bypass, and the writeback entry's page, which comes from the victim's tag, is written a cycle late with the same bypass. Cycle 3 then only combines the registered match bits with the entry states and drives one-hot write enables, so back-to-back misses to one page still merge and the decision still settles in cycle 3 (measured at synthesis with +89 ps of slack, commit 00d6e3b).
+
+The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. With 32 entries the tables fill at 27 outstanding misses. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
 
 A write piece parks its descriptor at once and its beats as parked-data rows become free. Host W is held at the piece's first beat until then. Rows are freed by replays, which never wait for host W, so a 128-beat write to a page being fetched drains in four pieces through 64 rows.
 
-When a fill completes (all 128 beats have their DRAM B), the parked requests replay in arrival order. A replay re-enters the lookup arbiter with its frame, skips the directory compare and passes the cycle-3 ordering checks like a hit. It is issued to DRAM only when nothing can hold it afterwards. Replayed writes and host write pieces share DRAM ID 0 and are granted in acceptance order. New requests to the page keep parking until the list is empty, and fetch_pending is then cleared through the update slot.
+When a fill completes (all 128 beats have their DRAM B), the parked requests replay in arrival order. The MMT registers its choice of the next fetch, writeback, retry, replay or directory update before it reads the entry, so each leaves one cycle after the entry becomes ready, and one list replays at most one request every three cycles. A replay re-enters the lookup arbiter with its frame, skips the directory compare and passes the cycle-3 ordering checks like a hit. It is issued to DRAM only when nothing can hold it afterwards. Replayed writes and host write pieces share DRAM ID 0 and are granted in acceptance order. New requests to the page keep parking until the list is empty, and fetch_pending is then cleared through the update slot.
 
 Ordering
 --------

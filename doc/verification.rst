@@ -77,7 +77,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check.
 
 .. list-table::
    :header-rows: 1
@@ -90,65 +90,65 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=workload``
      - sustained hits of 8 to 128 beats on host R and W at once with a DRAM that never stalls, measured over 8,000 cycles of steady traffic; uncontended hit latency; prints both figures and fails below 990 beats per 1,000 cycles or above 6 cycles
      - DR-11
-     - 21,000
-     - 0.5
+     - 21,800
+     - 0.6
    * - ``+test=misses``
      - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open; then the directed tests ``page_bits``, ``alternate_misses`` and ``writeback_positions`` (see Mutants)
      - DR-01, DR-02, DR-03
-     - 96,300
-     - 2.6
+     - 197,100
+     - 4.9
    * - ``+test=ordering``
      - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs; then the directed tests ``slot_reuse``, ``persistence_parked`` and ``parked_read_after_write``
      - DR-02, DR-04, DR-06
-     - 16,300
-     - 0.5
+     - 19,500
+     - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch`` and ``writeback_retry_alone``
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone`` and ``failed_writeback_queue``
      - DR-06, DR-07
-     - 65,900
-     - 1.2
+     - 196,400
+     - 4.9
    * - ``+test=tables``
      - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
-     - 105,000
-     - 1.8
+     - 194,700
+     - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
      - DR-10, murphi_reset
-     - 70,900
-     - 1.0
+     - 71,000
+     - 1.9
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
      - 8,900
-     - 0.1
+     - 0.3
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
      - DR-01, DR-02, DR-04
-     - 51,400
-     - 1.2
+     - 53,200
+     - 1.8
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - as above over four crowded pages with mostly long bursts
      - DR-02, DR-04
-     - 21,800
-     - 0.5
+     - 21,900
+     - 1.2
    * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
      - DR-02, DR-03, protocol cases
      - 11,100
-     - 0.2
+     - 0.5
    * - ``+test=murphi_case_b,murphi_case_b_pipeline``
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
      - DR-01, DR-04, protocol cases
-     - 25,600
-     - 0.5
+     - 25,700
+     - 0.9
    * - ``+test=murphi_error_order,murphi_wb_inflight``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
      - DR-06, protocol cases
      - 17,500
-     - 0.3
+     - 0.4
 
-The twelve runs take about 8 seconds together (``tb/run_bench.sh``, one run at a time).
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
@@ -191,10 +191,13 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
      - a write and a read to a page while its exhausted fetch still answers sixteen parked reads, after 0 to 23 other misses, which must start a new fetch and keep the write
    * - ``writeback_retry_alone``
      - ``errors``
-     - a dirty victim whose flash write fails once and is resent while no fetch waits for the flash
+     - a dirty victim whose flash write fails twice, so that it is resent right behind its own resend while no fetch waits for the flash
+   * - ``failed_writeback_queue``
+     - ``errors``
+     - nine failed writebacks held at once, each shown once in FAILED_PAGE and released in turn
    * - ``frameless_positions``
      - ``tables``
-     - a miss without a frame after 0 to 13 other misses, so that it lands at each position of the MMT from 8 on
+     - a miss without a frame after 0 to 13 other misses, so that it lands at each position of the MMT from 8 on, behind eight write misses to its set
 
 The draw follows the RTL text, so the draws below moved as the RTL changed between runs. The bar is 26 of 30 over all modules and 14 of 20 in control logic. A mutant that the proof could not settle counts as a survivor, and in some runs the proof of the two directory mutants noted below did not finish.
 
@@ -222,9 +225,21 @@ The draw follows the RTL text, so the draws below moved as the RTL changed betwe
      - 27 of 30
      - 18 of 20
    * - ``--seed 2``, later RTL
-     - all ten directed tests
-     - SEED2B_ALL
-     - SEED2B_CONTROL
+     - ten directed tests
+     - 23 of 30 (2 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - ``--seed 2``, later RTL
+     - ten directed tests, two of them sharpened
+     - 25 of 30 (2 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - ``--seed 2``, later RTL
+     - all eleven directed tests
+     - 26 of 30 (2 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - default draw, later RTL
+     - all eleven directed tests
+     - 27 of 30
+     - 18 of 20
 
 These survivors have no test, for the reasons given.
 
@@ -241,8 +256,12 @@ These survivors have no test, for the reasons given.
      - Each engine is ready for its completion from its command on, so the completion still goes to it once. The head is then freed one cycle late, which only shows as ``fl_cpl_ready`` low for a cycle when two completions meet, and the interface does not bound that back-pressure.
    * - ``pte_directory.sv``, ``way_valid[6]`` and ``read_q`` in the way tag
      - Proved equivalent in the first runs. In a run where the proof does not finish in time they count as survivors.
-   * - ``pte_lookup.sv``, ``stage2_valid`` inverted in ``stage2_read_valid`` (seed 2)
-     - No input reaches it. A read leaves the AR queue at cycle 2, so the next read reaches cycle 1 when the one before it is at cycle 3 or later, and the same-ID check at cycle 3 covers it.
+   * - ``pte_mmt.sv``, bit 2 of ``alloc_wb_link`` lost in the write of one entry's ``e_link`` (seed 2)
+     - As we read it, the fault sits in one entry's write port, and it shows only when that entry is the writeback entry of an eviction whose fetch entry has bit 2 set in its index. ``writeback_positions`` puts the pair at positions 0 to 23, and the host port admits no more while the MMT is that full, so the entry it needs is not reached.
+   * - ``pte_mmt.sv``, a constant bit of ``e_close_timer`` at allocation (seed 2)
+     - An entry then closes a cycle sooner. This only matters for a request that reaches cycle 3 in exactly that cycle, and no test hits that cycle yet.
+   * - ``pte_order.sv``, ``slot_write`` dropped from ``overlap_frame_hit`` (seed 2, control)
+     - With this fault the replayed read of ``parked_read_after_write`` still waited for the replayed write's DRAM B, so another rule holds it there. We found no case in which only this check holds a read.
    * - ``pte_order.sv``, bit 11 of ``slot_write`` never written (seed 2)
      - The bit has no reset. It shows only when it starts at 0 and slot 11 then holds a posted write with a read of its page behind it. Most sign-off runs start from all ones, where the slot only looks like a write and delays a read.
    * - ``pte_flash_if.sv``, bit 123 of ``rd_skid_q`` (seed 2)

@@ -5,7 +5,7 @@ function automatic string with_directed(string run);
   case (run)
     "misses": return "misses,page_bits,alternate_misses,writeback_positions";
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
-    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone";
+    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue";
     "tables": return "tables,frameless_positions";
     default: return run;
   endcase
@@ -23,6 +23,7 @@ task automatic run_directed(string test, output bit known);
     "dram_error_pair": test_dram_error_pair();
     "request_after_failed_fetch": test_request_after_failed_fetch();
     "writeback_retry_alone": test_writeback_retry_alone();
+    "failed_writeback_queue": test_failed_writeback_queue();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
     default: known = 0;
@@ -268,7 +269,7 @@ task automatic test_parked_read_after_write();
   check_counters();
 endtask
 
-// A dirty victim whose flash write fails once is resent while no fetch waits for the flash
+// A dirty victim whose flash write fails twice, so it is resent right behind its own resend with no fetch waiting
 task automatic test_writeback_retry_alone();
   int writeback0;
   int flash0;
@@ -283,20 +284,60 @@ task automatic test_writeback_retry_alone();
   reg_get(REG_FLASH_ERROR_COUNT, flash0);
 
   // every way is dirty, so the one miss evicts a dirty page, whichever way it takes
-  for (int tag = 0; tag < 8; tag++) plan_write_faults(make_page(163, tag), '{1});
+  for (int tag = 0; tag < 8; tag++) plan_write_faults(make_page(163, tag), '{1, 1});
   void'(host_read(20, page_address(make_page(163, 50)), 0));
   wait_quiet();
   settle_engines(2000);
   flash_write_faults.delete();
   for (int tag = 0; tag < 8; tag++)
-    if (writes_of(make_page(163, tag)) == 2) resent++;
-  if (resent != 1) fail($sformatf("%0d dirty pages were written to flash twice after one error status, expected 1", resent));
+    if (writes_of(make_page(163, tag)) == 3) resent++;
+  if (resent != 1) fail($sformatf("%0d dirty pages were written to flash three times after two error statuses, expected 1", resent));
   expect_count(REG_WRITEBACK_COUNT, writeback0, 1, "WRITEBACK_COUNT");
-  expect_count(REG_FLASH_ERROR_COUNT, flash0, 1, "FLASH_ERROR_COUNT");
+  expect_count(REG_FLASH_ERROR_COUNT, flash0, 2, "FLASH_ERROR_COUNT");
   check_counters();
 endtask
 
-// A miss without a frame while more and more MMT entries are in use, so it lands at each position in turn
+// Nine failed writebacks held at once, each shown in FAILED_PAGE once and released in turn
+task automatic test_failed_writeback_queue();
+  bit [27:0] victims [$];
+  bit shown [bit [27:0]];
+  bit [31:0] value;
+
+  start_block(32'h0300_0000);
+  flash_read_latency = 4;
+  for (int tag = 0; tag < 8; tag++) victims.push_back(make_page(164, tag));
+  victims.push_back(make_page(165, 0));
+  foreach (victims[i]) begin
+    void'(host_write(8'(i), page_address(victims[i], 2), 1));
+    plan_write_faults(victims[i], '{1, 1, 1, 1});
+  end
+  wait_drained();
+  evict_set(164);
+  evict_set(165);
+  settle_engines(3000);
+  reg_expect(REG_STATUS, 32'h3, 32'h3);
+
+  for (int n = 0; n < victims.size(); n++) begin
+    reg_read(REG_FAILED_PAGE, value);
+    if (!value[31] || !(value[27:0] inside {victims}) || shown.exists(value[27:0])) begin
+      fail($sformatf("FAILED_PAGE reads %h with %0d of %0d failed writebacks released", value, n, victims.size()));
+      break;
+    end
+    shown[value[27:0]] = 1;
+    reg_write(REG_RELEASE, 1);
+    revert_page(value[27:0]);
+    scoreboard.writebacks.delete(value[27:0]);
+  end
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  reg_expect(REG_STATUS, 32'h1, 32'h3);
+  foreach (victims[i]) void'(host_read(8'(i), page_address(victims[i]), 7));
+  wait_quiet();
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
+
+// A miss without a frame while more and more MMT entries are in use, so it lands at each position in turn.
+// The misses ahead of it in its set are writes, so a frame taken twice loses a write.
 task automatic test_frameless_positions();
   start_block(32'h0400_0000);
   flash_read_latency = 4;
@@ -304,7 +345,10 @@ task automatic test_frameless_positions();
     int set = 60 + ahead;
     flash_hold_reads = 1;
     for (int k = 0; k < ahead; k++) void'(host_read(8'(k), page_address(make_page(200 + k, 40 + ahead)), 0));
-    for (int tag = 0; tag < 9; tag++) void'(host_read(8'(20 + tag), page_address(make_page(set, tag), tag), 0));
+    for (int tag = 0; tag < 8; tag++) void'(host_write(8'(20 + tag), page_address(make_page(set, tag), tag), 0));
+    while (requests_accepted != requests_issued) @(posedge clk);
+    wait_cycles(10);
+    void'(host_read(28, page_address(make_page(set, 8), 8), 0));
     wait_cycles(200);
     flash_hold_reads = 0;
     wait_quiet();
