@@ -46,3 +46,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 27,206 (84,702 cells at synthesis)
      - place-base-2.rst
+   * - place-base-3
+     - 9b42afe
+     - detailed placement
+     - -63.9
+     - -5.1
+     - not run
+     - not run
+     - \-
+     - 27,037 (83,797 cells at synthesis)
+     - place-base-3.rst
