@@ -477,18 +477,42 @@ module pte_host_if (
     end
   end
 
+  logic [45:0] disposition_entry;
+  logic [2:0]  disposition_next_read;
+
+  assign disposition_entry = {disposition_dest, disposition_descriptor, disposition_frame, disposition_offset,
+                              disposition_len, disposition_slot, disposition_error, disposition_id,
+                              disposition_last_piece};
+  assign disposition_next_read = disposition_read + 1'b1;
+
   always_ff @(posedge clk) begin
     if (disposition_push) begin
-      disposition_store[disposition_write] <= {disposition_dest, disposition_descriptor, disposition_frame,
-                                               disposition_offset, disposition_len, disposition_slot,
-                                               disposition_error, disposition_id, disposition_last_piece};
+      disposition_store[disposition_write] <= disposition_entry;
+    end
+  end
+
+  // The head is a register, because its destination decides the W router and the park
+  // write enables in the same cycle. A pop only picks between the next entry and a push.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disposition <= '0;
+    end else if (disposition_pop) begin
+      if (disposition_push && disposition_write == disposition_next_read) begin
+        disposition <= disposition_entry;
+      end else begin
+        disposition <= disposition_store[disposition_next_read];
+      end
+    end else if (disposition_push && disposition_write == disposition_read) begin
+      disposition <= disposition_entry;
     end
   end
 
   assign disposition_valid = disposition_count != '0;
-  assign disposition = disposition_store[disposition_read];
   assign second_valid = disposition_count > 4'd1;
-  assign second = disposition_store[disposition_read + 1'b1];
+  assign second = disposition_store[disposition_next_read];
+
+  disposition_head: assert property (@(posedge clk) disable iff (reset)
+    !disposition_valid || disposition == disposition_store[disposition_read]);
 
   assign disposition_room = disposition_count <= 4'd5;
 

@@ -336,7 +336,13 @@ module pte_lookup (
   // directory slot
   assign dir_write = grant_update || grant_external;
   assign dir_read = grant_retry || grant_read || grant_write;
-  assign dir_set = grant_update ? update_q.set : grant_external ? update_set : stage1.page[7:0];
+  // The set is picked without host_open, because the macros see it only with an enable.
+  logic       host_pick_read;
+  logic [7:0] host_set;
+
+  assign host_pick_read = read_ready && (prefer_read || !write_ready);
+  assign host_set = host_pick_read ? ar_request_page[7:0] : aw_request_page[7:0];
+  assign dir_set = grant_update ? update_q.set : grant_external ? update_set : grant_retry ? retry_page[7:0] : host_set;
   assign dir_write_ways = grant_update ? update_q_ways : 8'd1 << update_way;
   assign dir_write_entry = grant_update ? update_q.entry : update_entry;
 
