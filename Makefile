@@ -18,7 +18,7 @@ test:
 
 # function checks on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # directed tests of open review cases, expected to fail on this revision
 open-tests:

@@ -103,14 +103,14 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 19,500
      - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone`` and ``failed_writeback_queue``
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
      - DR-06, DR-07
-     - 196,400
+     - 218,900
      - 4.9
    * - ``+test=tables``
-     - MMT full, park list full, parked data full (each with the flash stalled, then released), AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
+     - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
-     - 194,700
+     - 200,800
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
@@ -118,9 +118,9 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 71,000
      - 1.9
    * - ``+test=apb``
-     - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
+     - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
-     - 8,900
+     - 9,300
      - 0.3
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
@@ -198,6 +198,9 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
    * - ``frameless_positions``
      - ``tables``
      - a miss without a frame after 0 to 13 other misses, so that it lands at each position of the MMT from 8 on, behind eight write misses to its set
+   * - ``request_during_failing_writeback``
+     - ``errors``
+     - a read and a write to a dirty victim while its writeback retries and then fails for good, once with a frame for the new fetch and once without, added for coverage (see Coverage)
 
 The draw follows the RTL text, so the draws below moved as the RTL changed between runs. The bar is 26 of 30 over all modules and 14 of 20 in control logic. A mutant that the proof could not settle counts as a survivor, and in some runs the proof of the two directory mutants noted below did not finish.
 
@@ -240,6 +243,10 @@ The draw follows the RTL text, so the draws below moved as the RTL changed betwe
      - all eleven directed tests
      - 27 of 30
      - 18 of 20
+   * - default draw, later RTL
+     - with the coverage tests added
+     - 27 of 30
+     - 18 of 20
 
 These survivors have no test, for the reasons given.
 
@@ -266,6 +273,73 @@ These survivors have no test, for the reasons given.
      - The bit has no reset. It shows only when it starts at 0 and slot 11 then holds a posted write with a read of its page behind it. Most sign-off runs start from all ones, where the slot only looks like a write and delays a read.
    * - ``pte_flash_if.sv``, bit 123 of ``rd_skid_q`` (seed 2)
      - The fetch engine takes flash read data in every cycle of a page, so the read skid buffer never fills.
+
+Coverage
+--------
+
+The sign-off coverage check builds the bench with Verilator line coverage, runs the twelve sign-off runs and adds them up. It counts every line of the RTL and both arms of every branch, with each module counted once whatever its number of instances. It leaves out constant functions by itself. A plain Verilator report counts them, which is why ``pte_crc32c`` looks low there (its fold and shift matrices come from constant functions) while the check finds it complete. The bar is 90% of lines and 90% of branches.
+
+.. list-table:: Coverage of the sign-off runs
+   :header-rows: 1
+
+   * - bench
+     - lines
+     - branches
+   * - before the coverage work
+     - 98.34% (1478 of 1503)
+     - 97.95% (668 of 682)
+   * - with the new stimulus
+     - 98.80% (1485 of 1503)
+     - 98.68% (673 of 682)
+   * - with the new stimulus and the exclusions below
+     - 99.73% (1480 of 1484)
+     - 99.70% (670 of 672)
+
+The last row is what ``signoff run signoff/pte.toml --only coverage --out build/cov/signoff -j 4`` reports. The first two rows come from the same command with the exclusions taken out of the configuration, the first on the bench before these changes. The check writes every point it did not reach to ``coverage/uncovered.txt`` in its output folder. It gives no figures per module, so the tables here list the points instead.
+
+We reached the missing points with more stimulus in the existing runs, without adding a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - run
+     - point reached
+   * - two core-register accesses back to back, with no idle cycle between them (``apb_back_to_back`` in ``tb/pte_tb.sv``)
+     - ``apb``
+     - ``pte_apb_regs``, a core access that waits for the acknowledge of the previous one to fall before it raises its request
+   * - ``request_during_failing_writeback``
+     - ``errors``
+     - ``pte_mmt``, a fetch that waits for a writeback which then fails for good, and the direct close of a failed entry that never had a frame
+   * - parked data full on a page whose fetch fails
+     - ``tables``
+     - ``pte_free_list`` (parked data rows), a take and a give in the same cycle with one free entry left, because dropped rows are freed while later write beats take them
+   * - a write miss to a set of dirty pages while DRAM AR is stalled and full of host reads
+     - ``tables``
+     - ``pte_wb_engine``, the writeback waiting in READ_ADDRESS for its AR
+
+The additions lengthen the ``errors`` run by about 22,000 cycles and the ``tables`` run by about 6,000. The sign-off bench check then timed the twelve runs at 19.9 seconds together.
+
+The remaining points cannot be reached from the ports. Three of them are excluded in ``signoff/pte.toml`` with these reasons. An exclusion takes out the whole line it matches, so the arms that the runs do reach on those lines leave the count as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module and code
+     - reason
+   * - ``pte_flash_if``, read skid entry (``rd_skid_valid_q``)
+     - The fetch engine is ready for read data from its command until the last beat and takes a beat in every cycle, so the entry never fills.
+   * - ``pte_flash_if``, completion skid entry (``cpl_skid_valid_q``)
+     - Each engine is ready for its one completion from its command on, and a completion with an unknown opcode is dropped at once, so the head is always taken.
+   * - ``pte_reset_sync``, the ``test_mode`` arm
+     - ``test_mode`` is held at 0 in the functional bench. The scan shift simulation of the placed netlist holds it at 1.
+
+Two more points cannot be reached either, but stay counted as missed. In ``pte_fetch_engine`` (line 328) and ``pte_wb_engine`` (line 352), no beat can arrive from the page buffer while the output queue moves its skid entry to the head, because a buffer read is issued only when the two-entry queue has room for it. An exclusion matches on the text of a line, and ``if (read_inflight_q) begin`` also stands on reachable lines of both modules, so we did not exclude them.
+
+Assertions
+~~~~~~~~~~
+
+The RTL carries 32 concurrent assertions (46 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
 
 Running
 -------
@@ -321,7 +395,6 @@ What is not covered
 * Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
 * A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
-* A failed writeback together with a pending fetch of the same page.
-* Requests to a page during the retries of its writeback. The tests wait for the writeback to fail for good first.
+* Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.

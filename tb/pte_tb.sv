@@ -243,7 +243,9 @@ module pte_tb;
   bit apb_reset_seen = 0;
   bit apb_abandon_on_reset = 1;
   bit apb_expect_no_wait = 1;
+  bit apb_back_to_back = 0;
   int apb_last_wait = 0;
+  realtime apb_end_time = -1.0;
 
   always @(negedge apb_presetn) apb_reset_seen = 1;
 
@@ -258,7 +260,8 @@ module pte_tb;
     abandoned = 0;
     slverr = 0;
     rdata = 0;
-    @(posedge apb_pclk);
+    // A back-to-back access starts its setup phase on the edge that completed the one before.
+    if (!apb_back_to_back || $realtime != apb_end_time) @(posedge apb_pclk);
     apb_reset_seen = 0;
     apb_psel <= 1;
     apb_penable <= 0;
@@ -294,6 +297,7 @@ module pte_tb;
     apb_last_wait = waited;
     apb_psel <= 0;
     apb_penable <= 0;
+    apb_end_time = $realtime;
     progress();
   endtask
 

@@ -5,7 +5,7 @@ function automatic string with_directed(string run);
   case (run)
     "misses": return "misses,page_bits,alternate_misses,writeback_positions";
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
-    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue";
+    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
     default: return run;
   endcase
@@ -24,6 +24,7 @@ task automatic run_directed(string test, output bit known);
     "request_after_failed_fetch": test_request_after_failed_fetch();
     "writeback_retry_alone": test_writeback_retry_alone();
     "failed_writeback_queue": test_failed_writeback_queue();
+    "request_during_failing_writeback": test_request_during_failing_writeback();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
     default: known = 0;
@@ -332,6 +333,75 @@ task automatic test_failed_writeback_queue();
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   foreach (victims[i]) void'(host_read(8'(i), page_address(victims[i]), 7));
   wait_quiet();
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
+
+// Requests to a dirty victim while its writeback is still retrying. The fetch they start waits for the
+// writeback, which fails for good, so the fetch fails as well: reads answer SLVERR and writes are dropped.
+// In the second round the evicting misses hold every way of the set, so the waiting fetch has no frame.
+task automatic test_request_during_failing_writeback();
+  bit [31:0] value;
+
+  start_block(32'h0300_0000);
+  flash_read_latency = 4;
+  for (int round = 0; round < 2; round++) begin
+    int set = 166 + round;
+    bit [27:0] victim = make_page(set, 1);
+    int fills_before;
+
+    void'(host_write(0, page_address(victim, 8), 3, 70));
+    for (int tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(set, tag)), 0));
+    wait_drained();
+    settle_engines(200);
+
+    // Eight misses held at the flash take every way, the victim among them. In the first round they fill
+    // before the victim is requested again, so its new fetch finds a frame.
+    plan_write_faults(victim, '{1, 1, 1, 1});
+    flash_write_latency = 1000;
+    flash_hold_reads = 1;
+    fills_before = fills_seen;
+    for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
+    wait_until_flash_writes(victim, 1);
+    if (writes_of(victim) == 0) fail($sformatf("the writeback of victim %h never started", victim));
+    if (round == 0) begin
+      flash_hold_reads = 0;
+      while (fills_seen < fills_before + 8) @(posedge clk);
+    end
+
+    failing_pages[victim] = 1;
+    void'(host_read(20, page_address(victim, 8), 3));
+    void'(host_write(21, page_address(victim, 16), 1, 70));
+    void'(host_read(22, page_address(victim), 127));
+    while (requests_accepted != requests_issued) @(posedge clk);
+    wait_until_flash_writes(victim, 4);
+    if (writes_of(victim) != 4) fail($sformatf("victim %h was written to flash %0d times, expected 4", victim, writes_of(victim)));
+
+    // In the second round the flash reads stay held until the writeback has failed, so the waiting fetch has no frame then.
+    while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
+    wait_cycles(50);
+    flash_hold_reads = 0;
+    wait_quiet();
+    settle_engines(1500);
+    failing_pages.delete(victim);
+    flash_write_latency = 20;
+
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+    held_pages[victim] = 1;
+    void'(host_read(23, page_address(victim, 8), 3));
+    wait_quiet();
+    reg_write(REG_RELEASE, 1);
+    held_pages.delete(victim);
+    revert_page(victim);
+    scoreboard.writebacks.delete(victim);
+    reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+    exact_reads = 1;
+    void'(host_read(24, page_address(victim), 31));
+    wait_quiet();
+    exact_reads = 0;
+  end
+  reg_read(REG_IRQ_STATUS, value);
+  if (!value[IRQ_WB_FAILED]) fail("IRQ_STATUS.WB_FAILED not set by the failed writebacks");
   reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
 endtask

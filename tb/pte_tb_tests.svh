@@ -739,6 +739,24 @@ task automatic test_tables();
   void'(host_read(1, page_address(page), 127));
   wait_quiet();
 
+  // parked data full on a page whose fetch fails, so dropped rows are freed while later beats take them
+  flash_hold_reads = 1;
+  page = make_page(105, 21);
+  plan_read_faults(page, '{1, 1, 1, 1});
+  failing_pages[page] = 1;
+  void'(host_read(0, page_address(page), 0));
+  for (int i = 0; i < 3; i++) void'(host_write(8'(i), page_address(page, 32 * i), 31, 80));
+  wait_cycles(1500);
+  if (w_queue.size() == 0) fail("96 parked write beats were all accepted with the flash stalled");
+  flash_hold_reads = 0;
+  wait_quiet();
+  if (reads_of(page) != 4) fail($sformatf("failed fetch made %0d flash reads, expected 4", reads_of(page)));
+  failing_pages.delete(page);
+  revert_page(page);
+  void'(host_read(1, page_address(page), 127));
+  wait_quiet();
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+
   // AWLEN 127 to a pending page
   flash_hold_reads = 1;
   page = make_page(102, 21);
@@ -775,6 +793,25 @@ task automatic test_tables();
   for (int set = 110; set < 116; set++)
     for (int tag = 0; tag < 8; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 15));
   wait_quiet();
+
+  // a writeback read that meets DRAM AR full of host reads
+  for (int tag = 0; tag < 8; tag++) void'(host_write(8'(tag), page_address(make_page(117, tag), 4), 3, 80));
+  warm_pages('{make_page(118, 0)});
+  wait_drained();
+  settle_engines(200);
+  previous = flash_writes_good;
+  dram_ar_ready_pct = 0;
+  for (int i = 0; i < 4; i++) void'(host_read(8'(i), page_address(make_page(118, 0), 8 * i), 7));
+  wait_cycles(20);
+
+  // Every way is dirty, so the miss evicts a dirty page whichever way it takes. It is a write, because a
+  // read miss would wait in the lookup behind the host reads.
+  void'(host_write(9, page_address(make_page(117, 9)), 0));
+  wait_cycles(300);
+  dram_ar_ready_pct = 100;
+  wait_quiet();
+  settle_engines(500);
+  if (flash_writes_good == previous) fail("a write miss to a set of dirty pages wrote nothing back to flash");
 
   // every way of a set busy with reads in flight, then a miss and same-ID hits
   busy_set_case(104, 60, 0);
@@ -1070,6 +1107,18 @@ task automatic test_apb();
   end
   reg_expect(REG_DRAM_BASE, 32'h1234_5000);
   reg_expect(REG_IRQ_ENABLE, 32'h0A);
+
+  // back-to-back accesses, so a core access starts while the acknowledge of the one before is still high
+  apb_back_to_back = 1;
+  reg_write(REG_DRAM_BASE, 32'h0ABC_D000);
+  reg_expect(REG_DRAM_BASE, 32'h0ABC_D000);
+  reg_expect(REG_STATUS, 32'h1, 32'hFF03);
+  reg_expect(REG_IRQ_ENABLE, 32'h0A);
+  reg_expect(REG_FAILED_PAGE, 0);
+  reg_write(REG_DRAM_BASE, 32'h1234_5678);
+  reg_expect(REG_HIT_COUNT, 0);
+  reg_expect(REG_DRAM_BASE, 32'h1234_5000);
+  apb_back_to_back = 0;
 
   // counters and W1C with traffic
   reg_write(REG_DRAM_BASE, 32'h0500_0000);

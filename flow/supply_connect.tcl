@@ -1,2 +1,0 @@
-# Cells that the repair added join the supply nets
-global_connect
