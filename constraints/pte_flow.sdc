@@ -1,7 +1,8 @@
 source $::env(PTE_ROOT)/constraints/pte_func.sdc
 
 # Flow mode
-# The flow leaves the test controls free so that shift paths get hold repair too; sign-off holds them in each mode.
-unset_case_analysis [get_ports test_mode]
-# Scan enable free, as above
+# The flow leaves the scan enable free, so that shift paths get hold repair too. Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
+# The scan enable switches only in shift mode, where sign-off times its paths against a 10 ns clock, and
+# func mode holds it at 0. Its setup at the 1 ns clock here would only send repair after the 18,000 scan pins.
+set_false_path -setup -from [get_ports scan_en]

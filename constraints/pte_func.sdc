@@ -6,13 +6,20 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock edges
+# Sign-off holds clock pins to 60 ps at the typical corner. The same bound here makes the tree meet it at the slow corner too.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Functional mode keeps the reset bypass and the scan enable off
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode shifts no chain
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for integration leave the driver out, because it would be counted into every arc of the view.
+if { ![info exists ::pte_timing_view] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates

@@ -6,6 +6,10 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock edges
+# Sign-off holds clock pins to 60 ps at the typical corner. The same bound here makes the tree meet it at the slow corner too.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Shift mode bypasses the reset synchronizers to the reset pins
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode selects the scan input of every flop

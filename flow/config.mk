@@ -52,9 +52,19 @@ export GPL_TIMING_DRIVEN = 1
 # so congestion is left to global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
-export POST_RESIZE_TCL = $(PTE_ROOT)/flow/supply_connect.tcl
+export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
 export PTE_SCAN_CHAINS = 16
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Timing repair runs in the hook, after the constraints are read again on the built tree.
+export PRE_CTS_TCL = $(PTE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_post.tcl
+export PTE_FLOW_SDC = $(PTE_ROOT)/constraints/pte_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The macros' address and data pins ask for 50 ps of hold, and the fast corner is read one corner at a time at sign-off.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

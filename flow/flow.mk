@@ -29,7 +29,7 @@ PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_
 PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
   PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-cases check-flow-cases flow-times
+.PHONY: synth floorplan place cts grt route final views early check-floorplan check-floorplan-cases check-flow-cases flow-times
 
 # Synthesis
 synth: $(PTE_RESULTS)/1_synth.odb
@@ -58,7 +58,7 @@ place: $(PTE_PLACED)
 $(PTE_RESULTS)/3_3_place_gp.odb: $(PTE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(PTE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(PTE_RESULTS)/3_5_place_dp.odb: $(PTE_RESULTS)/3_3_place_gp.odb flow/supply_connect.tcl
+$(PTE_RESULTS)/3_5_place_dp.odb: $(PTE_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(PTE_ORFS) do-3_4_place_resized do-3_5_place_dp
 
 $(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
@@ -82,6 +82,54 @@ $(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
 	  -rd lefs="$(call pte_orfs_value,TECH_LEF) $(call pte_orfs_value,SC_LEF) $(call pte_orfs_value,ADDITIONAL_LEFS)" \
 	  > $(PTE_LOGS)/3_9_layout_image.log 2>&1
 	test -s $(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_placed.png
+
+# Clock tree, with timing repair in its hook
+cts: $(PTE_RESULTS)/4_cts.odb
+
+$(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl constraints/pte_flow.sdc
+	$(PTE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# Global routing, with repair on its parasitics and antenna repair
+grt: $(PTE_RESULTS)/5_1_grt.odb
+
+$(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb
+	$(PTE_ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+route: $(PTE_RESULTS)/5_route.odb
+
+$(PTE_RESULTS)/5_route.odb: $(PTE_RESULTS)/5_1_grt.odb
+	$(PTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, reports and the GDS stream
+final: $(PTE_RESULTS)/6_final.gds
+
+$(PTE_RESULTS)/6_final.gds: $(PTE_RESULTS)/5_route.odb flow/upper_layer_rc.tcl
+	$(PTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the mode constraints
+PTE_VIEWS = $(PTE_FLOW_WORK)/views_$(PTE_FLOW_VARIANT)
+
+views: $(PTE_RESULTS)/6_final.gds scripts/views.tcl
+	rm -rf $(PTE_VIEWS)
+	mkdir -p $(PTE_VIEWS)
+	cp $(PTE_RESULTS)/6_final.gds $(PTE_VIEWS)/pte.gds
+	cp $(PTE_RESULTS)/6_final.v $(PTE_VIEWS)/pte.v
+	cp $(PTE_RESULTS)/6_final.spef $(PTE_VIEWS)/pte.spef
+	cp constraints/pte_func.sdc constraints/pte_shift.sdc $(PTE_VIEWS)/
+	for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) libs="$(call pte_orfs_value,SLOW_LIB_FILES)" ;; \
+	    fast) libs="$(call pte_orfs_value,FAST_LIB_FILES)" ;; \
+	    typical) libs="$(call pte_orfs_value,TC_NLDM_LIB_FILES) $(call pte_orfs_value,ADDITIONAL_LIBS)" ;; \
+	  esac; \
+	  PTE_ROOT=$(CURDIR) PTE_CORNER=$$corner PTE_VIEWS=$(PTE_VIEWS) PTE_LIBS="$$libs" \
+	    PTE_DB=$(PTE_RESULTS)/6_final.odb PTE_SPEF=$(PTE_RESULTS)/6_final.spef \
+	    $(PTE_OPENROAD) scripts/views.tcl > $(PTE_LOGS)/7_views_$$corner.log 2>&1 || exit 1; \
+	  test -s $(PTE_VIEWS)/pte_$$corner.lib || exit 1; \
+	done
+	test -s $(PTE_VIEWS)/pte.lef
+	ls -l $(PTE_VIEWS)
 
 # Constraints and taps by sign-off, before routing
 early: $(PTE_PLACED)

@@ -30,8 +30,10 @@ yosys rename -wire t:*DFF*
 
 # Clock gates on register enables
 # The test enable is tied low here and moved to scan_en when the flops are swapped.
-# Enables of fewer than four flops keep their muxes, so that small registers get no gate of their own.
-clockgate -pos $::env(PTE_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# Enables of fewer than 16 flops keep their muxes. After the tree, a gate's clock pin arrives
+# ahead of the registers that launch its enable, and the gating check costs about 150 ps more
+# than a mux in front of D. Below 16 flops that is not worth the saved clock power.
+clockgate -pos $::env(PTE_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size 16
 
 # Flops from the primary Vt only
 techmap -map $::env(LATCH_MAP_FILE)

@@ -1,0 +1,21 @@
+source $::env(PTE_ROOT)/flow/cts_hang.tcl
+
+# Constraints again, on the built tree
+# The port budgets follow the mean clock arrival at the registers, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(PTE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Timing repair and legalization
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

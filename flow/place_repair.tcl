@@ -1,0 +1,13 @@
+# Cells that the repair added join the supply nets
+global_connect
+
+# Setup repair on placement parasitics
+# Electrical repair alone leaves the synchronized core reset, which reaches about 14,000 flops,
+# on a chain of small buffers nearly a period long. The timing repair rebuffers it and the
+# other wide nets before legalization.
+read_sdc $::env(PTE_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
+global_connect
+report_worst_slack -max
+report_tns
