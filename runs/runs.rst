@@ -56,3 +56,23 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 27,037 (83,797 cells at synthesis)
      - place-base-3.rst
+   * - place-base-4
+     - 70a4146
+     - detailed placement
+     - -142.5
+     - -56.1
+     - not run
+     - not run
+     - \-
+     - \- (89,409 cells at synthesis)
+     - place-base-4.rst
+   * - place-base-5
+     - 65f6d54
+     - detailed placement
+     - -6.9
+     - -0.16
+     - not run
+     - not run
+     - \-
+     - 27,611 (89,409 cells at synthesis)
+     - place-base-5.rst
