@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/pte.toml
 
-.PHONY: ci test bench coverage open-tests clean
+.PHONY: ci test bench coverage open-tests signoff clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
 ci: test
@@ -27,9 +27,21 @@ open-tests:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
 
+# Whole sign-off of the base: the flow to GDS and the hand-off views, the command in every mode
+# and corner, and the project's own checks on the final layout. Each part runs whatever the
+# others gave, and any failure fails the target.
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/pte || status=1; \
+	$(MAKE) scan-shift PTE_SCAN_DB=$(PTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-layout-final check-layout-cases || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/flow build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
+include scripts/layout.mk

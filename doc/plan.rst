@@ -1,7 +1,7 @@
 Kairouan-PTE plan
 =================
 
-Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with about 85,000 cells in the base revision at synthesis (the plan's estimate was 48,000), about 8% more in the final revision with prefetch, and 13 SRAM macros.
+Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with about 89,000 cells in the base revision at synthesis (the plan's estimate was 48,000), about 8% more in the final revision with prefetch, and 13 SRAM macros.
 
 This document is the specification of the design inside the ports, with its floorplan and clocking. What is visible at the ports and registers is specified in the Kairouan-PTE interface, and where the two documents touch, that one wins. Unless said otherwise, the timing figures below are for the slow corner (SS, 0.63 V, 100 C) with LVT cells, taken from the kit's Liberty.
 
@@ -209,7 +209,11 @@ Both resets are asserted asynchronously and released through ``pte_reset_sync``.
 
 The minimum reset length follows from the slowest crossing it must clear. A core reset has to reach the APB domain through a two-flop ``pte_sync`` so that the register file abandons a handshake in progress. A level there is seen after at most three ``apb_pclk`` periods (up to one period before the first stage samples it, then two stages). One more period of margin gives four periods, the 40 ns of the Kairouan-PTE interface, section Clocks and resets. In core cycles that is 40 cycles, far more than the five-stage lookup pipeline and the ``clk`` synchronizer need. After the core reset is released, the directory sweep invalidates the 256 sets through the update slot, one set a cycle, and the host port accepts nothing until it ends, about 260 ``clk`` cycles after release. Dirty pages are not written back by a reset.
 
-The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the inner corner, next to the hub. The SRAM clock pins are disconnected before clock tree synthesis and hung on the register tree after it, so the macros are clocked with their neighbouring registers. Clock gates come from ``pte_clock_gate`` and from synthesis on register enables, and their test enable is driven by ``scan_en``.
+The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the inner corner, next to the hub. The SRAM clock pins are disconnected before clock tree synthesis and hung on the register tree after it, each on the leaf net of the buffer nearest its pin, so the macros are clocked with their neighbouring registers. Clock wires are estimated on M5 (19 ohm/um against the platform's average of 51), and the tree is built from BUFx12 to a clock-pin slew of 60 ps at the slow corner, the sign-off bound at the typical one. The constraints are read again once the tree stands, so that the port budgets follow its mean arrival, and timing is repaired after that.
+
+Clock gates come from ``pte_clock_gate`` and from synthesis on register enables, and their test enable is driven by ``scan_en``. Synthesis gates an enable only when it holds 16 flops or more. The tree builder clocks every gate from a shallow tree of its own, so a gate's clock pin arrives about 80 ps ahead of the registers that launch its enable, and the ICGx1 gating check needs 60 to 80 ps of setup on top. For a register of a few bits that costs more slack than the saved clock power is worth (runs record cts-trial-1).
+
+The flow's own SDC is the functional one with ``scan_en`` left free, so that the shift paths get hold repair. It drops the setup check from ``scan_en``, which switches only in shift mode, where sign-off times it against the 10 ns clock.
 
 Scan
 ----
@@ -263,7 +267,7 @@ Until the first synthesis gives the measured cell area, we use the estimate belo
    * - base start
      - (7,520 + 260 + 13,398) / 41,880 = 50.6%
 
-The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
+The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. With the later RTL and synthesis of run place-base-5 (89,409 cells, clock gates only on 16 flops or more) it is at 51.21% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
 
 Regions
 ~~~~~~~

@@ -67,6 +67,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -12,6 +12,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair and legalization
+# The tree leaves about 1,700 failing endpoints, most a few picoseconds short, and the repair
+# takes three seconds an endpoint. Past the worst path it works on the worst 5% of them only.
+set ::env(TNS_END_PERCENT) 5
 repair_timing_helper
 detailed_placement
 check_placement -verbose
