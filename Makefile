@@ -44,4 +44,4 @@ clean:
 include flow/flow.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
--include scripts/layout.mk
+include scripts/layout.mk
