@@ -32,6 +32,8 @@ if { [llength $leaf_drivers] == 0 } {
   error "no buffer of the clk tree drives registers"
 }
 
+# Each leaf takes one macro at most, since a macro clock pin has about 25 fF.
+set used_leaves {}
 foreach name $::pte_macro_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
@@ -40,6 +42,9 @@ foreach name $::pte_macro_clock_pins {
   set best ""
   set best_distance 0
   foreach driver $leaf_drivers {
+    if { [dict exists $used_leaves [[$driver getInst] getName]] } {
+      continue
+    }
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if { $best eq "" || $distance < $best_distance } {
@@ -47,6 +52,7 @@ foreach name $::pte_macro_clock_pins {
       set best_distance $distance
     }
   }
+  dict set used_leaves [[$best getInst] getName] 1
   $pin connect [$best getNet]
   puts [format "Macro %s clock pin on %s, %.1f um from %s" $name [[$best getNet] getName] \
     [expr {$best_distance / 1000.0}] [[$best getInst] getName]]
