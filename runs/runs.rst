@@ -76,3 +76,23 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 27,611 (89,409 cells at synthesis)
      - place-base-5.rst
+   * - cts-base-1
+     - 39958b4
+     - clock tree and repair
+     - -40.1
+     - -0.10
+     - -57.0 ps fast, 107 endpoints
+     - not run
+     - \-
+     - \-
+     - cts-base-1.rst
+   * - route-base-1
+     - 4822f52
+     - global routing, detailed routing stopped in its second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global routing)
+     - 33,969 after the first pass
+     - \-
+     - route-base-1.rst
