@@ -72,4 +72,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(PTE_ROOT)/flow/upper_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PTE_ROOT)/flow/final_pre.tcl

@@ -104,7 +104,7 @@ $(PTE_RESULTS)/5_route.odb: $(PTE_RESULTS)/5_1_grt.odb
 # Final database, reports and the GDS stream
 final: $(PTE_RESULTS)/6_final.gds
 
-$(PTE_RESULTS)/6_final.gds: $(PTE_RESULTS)/5_route.odb flow/upper_layer_rc.tcl
+$(PTE_RESULTS)/6_final.gds: $(PTE_RESULTS)/5_route.odb flow/final_pre.tcl
 	$(PTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the mode constraints
