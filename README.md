@@ -2,9 +2,9 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/place-base-3/placed.png" width="320" alt="placed base revision on the L floorplan">
+<img src="runs/place-base-5/placed.png" width="320" alt="placed base revision on the L floorplan">
 
-The picture is the base revision after detailed placement (run place-base-3): the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface.
+The picture is the base revision after detailed placement (run place-base-5): the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface.
 
 ## Targets and results
 
