@@ -267,7 +267,29 @@ Until the first synthesis gives the measured cell area, we use the estimate belo
    * - base start
      - (7,520 + 260 + 13,398) / 41,880 = 50.6%
 
-The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. With the later RTL and synthesis of run place-base-5 (89,409 cells, clock gates only on 16 flops or more) it is at 51.21% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
+The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. With the later RTL and synthesis of run place-base-5 (89,409 cells, clock gates only on 16 flops or more) it is at 51.21% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%.
+
+At RTL freeze the final revision synthesizes to 96,081 cells (26,387 um2 with the macros), against 89,409 cells (25,600 um2) for the base, so it has 7.5% more cells and 6.4% more cell area. Its floorplan stage (run outline-final-1) at S = 275.5 um places all 13 macros by query in the regions of the plan, the pins on their edges, the taps and the grid, and it starts at 51.99% (14,722 um2 of cells, 229 um2 of taps and 13,398 um2 of macros over an L core of 54,530 um2). The base starts at 50.46% in that outline (13,889 um2 of cells at its floorplan stage). The proposed outline is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - side S
+     - 275.5 um
+   * - die, bounding box
+     - 275.5 x 275.5 um (75,900 um2), L-shaped die 56,925 um2
+   * - core, bounding box
+     - 2.16 to 273.294 um in x and 2.16 to 273.24 um in y (73,499 um2)
+   * - L core
+     - 54,530 um2
+   * - final revision at its start
+     - 51.99%
+   * - base revision at its start
+     - 50.46%
+
+The flow configuration still builds the base at S = 274 um, where all runs so far were made. The next full pass moves both revisions to the proposed outline. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
 
 Regions
 ~~~~~~~

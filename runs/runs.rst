@@ -96,3 +96,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 33,969 after the first pass
      - \-
      - route-base-1.rst
+   * - outline-final-1
+     - 65f6d54 and the prefetch patch
+     - floorplan of the final revision
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28,349 (96,081 cells at synthesis)
+     - outline-final-1.rst
