@@ -45,3 +45,4 @@ include flow/flow.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 include scripts/layout.mk
+include eco/eco.mk

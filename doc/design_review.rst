@@ -46,8 +46,8 @@ Findings on the plan
      - Final revision. A prefetch entry for hot dirty page Q exists when Q is evicted, and its probe fetches Q before the writeback completes. Or a hit to Q parks on the entry and the entry is then dropped with its list.
      - high
      - A hit never parks. The probe runs every cycle-3 miss check, and a host miss that merges into an unprobed entry becomes its probe.
-     - bench runs of the final revision (prefetch cases), ``make model`` where the models include the prefetch requester
-     - open: the final revision is not built yet
+     - prefetch bench tests ``dr05_evicted_before_probe`` and ``dr05_hit_never_parks`` (``make prefetch-bench``), Murphi model ``pte_prefetch.m`` (``make prefetch-model``)
+     - passes on the final revision (bench 16 of 16, model 278,950 states); each test fails on a copy without its rule
    * - DR-06
      - Parked write W gets its B, its fetch fails four times and W is dropped. The persistence read after it hangs or returns OKAY. A posted hit write with a DRAM SLVERR does the same.
      - high
@@ -71,7 +71,7 @@ Findings on the plan
      - medium
      - Utilization is counted as cells, taps and macros over the L core. The final starts at 52%, and the base's start is derived (Kairouan-PTE plan, section Outline) and stated, not targeted.
      - ``scripts/check_floorplan`` on both revisions
-     - base only: 50.32% at S = 274 um (place-base-1); the final revision is not built yet
+     - base 51.04% at S = 274 um (place-base-5, floorplan stage); final 51.99% and base 50.46% at the proposed S = 275.5 um (outline-final-1, floorplan stage only, the final is not placed)
    * - DR-10
      - ``rst_n`` falls mid-cycle with ``s_axi_wvalid`` and ``s_axi_wready`` high. A ready register with a synchronous reset accepts one more beat, which the reset then loses.
      - medium

@@ -1,0 +1,45 @@
+diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
+--- a/tb/pte_tb.sv
++++ b/tb/pte_tb.sv
+@@ -450,6 +450,7 @@
+     apb_presetn = 1;
+     wait_ready();
+     reg_write(REG_DRAM_BASE, base);
++    if ($test$plusargs("prefetch")) reg_write(REG_CTRL, 32'h1);
+   endtask
+ 
+   task automatic irq_settle();
+diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
+--- a/tb/pte_tb_directed.svh
++++ b/tb/pte_tb_directed.svh
+@@ -27,6 +27,12 @@
+     "request_during_failing_writeback": test_request_during_failing_writeback();
+     "frameless_positions": test_frameless_positions();
+     "r2_1_persist_across_reset": r2_1_persist_across_reset();
++    "prefetch_stream": test_prefetch_stream();
++    "prefetch_off": test_prefetch_off();
++    "prefetch_full_table": test_prefetch_full_table();
++    "prefetch_merge": test_prefetch_merge();
++    "dr05_evicted_before_probe": test_dr05_evicted_before_probe();
++    "dr05_hit_never_parks": test_dr05_hit_never_parks();
+     default: known = 0;
+   endcase
+ endtask
+@@ -477,3 +483,5 @@
+     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
+                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+ endtask
++
++`include "pte_prefetch_tests.svh"
+diff -ruN a/model/pte_model.sv b/model/pte_model.sv
+--- a/model/pte_model.sv
++++ b/model/pte_model.sv
+@@ -24,7 +24,7 @@
+   localparam bit [11:0] REG_CRC_ERROR_COUNT = 12'h050;
+   localparam bit [11:0] REG_FLASH_ERROR_COUNT = 12'h054;
+   localparam bit [11:0] REG_DRAM_ERROR_COUNT = 12'h058;
+-  localparam bit [31:0] ID_VALUE = 32'h5054_4501;
++  localparam bit [31:0] ID_VALUE = 32'h5054_4502;
+ 
+   localparam int IRQ_WB_FAILED = 0;
+   localparam int IRQ_FETCH_FAILED = 1;
