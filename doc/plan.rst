@@ -225,7 +225,7 @@ We expect about 100 flops on ``apb_pclk`` in the register file (control and inte
 Final revision
 --------------
 
-``pte_prefetch`` watches host misses and pending hits. A miss to page P+1 where a tracker holds P confirms a stream, and the tracker asks for P+2. The request is a third requester in the compare-and-allocate cycle, merges with any entry for its page, and is dropped unless 12 entries are free. Four free entries would let a prefetch take an entry that a host request admitted a cycle earlier counts on, and that request would then wait at cycle 3. The derivation of the 12 is in the prefetch revision's own document. A new prefetch entry holds no frame and is unprobed. Its probe goes through the lookup and runs every cycle-3 check of a miss: a hot page drops the entry (its list is empty, because a hit never parks), a writeback entry of the page makes it wait for that flash completion, and the victim is chosen there. A host miss that merges into an unprobed entry becomes its probe. The spare directory bit marks a prefetched page until the first host access, which reports the hit to the trackers. Prefetch is enabled by CTRL[0], which resets to off.
+``pte_prefetch`` watches host misses and pending hits. A miss to page P+1 where a tracker holds P confirms a stream, and the tracker asks for P+2. The request is a third requester in the compare-and-allocate cycle, merges with any entry for its page, and is dropped unless 12 entries are free. Four free entries would let a prefetch take an entry that a host request admitted a cycle earlier counts on, and that request would then wait at cycle 3. The 12 are derived in the Kairouan-PTE final revision (prefetch), section The third requester. A new prefetch entry holds no frame and is unprobed. Its probe goes through the lookup and runs every cycle-3 check of a miss: a hot page drops the entry (its list is empty, because a hit never parks), a writeback entry of the page makes it wait for that flash completion, and the victim is chosen there. A host miss that merges into an unprobed entry becomes its probe. The spare directory bit marks a prefetched page until the first host access, which reports the hit to the trackers. Prefetch is enabled by CTRL[0], which resets to off.
 
 The final revision adds no port and keeps the base outline, pins and macro places. It is the prefetch patch in ``eco/`` applied to a copy of the RTL and built from the base's floorplan database.
 
