@@ -8,26 +8,32 @@ The picture is the base revision after detailed placement (run place-base-5): th
 
 ## Targets and results
 
-Targets are the specification's (Kairouan-PTE requirements, Targets; the locked limits in signoff/pte.limits.toml). Figures that rest on the typical-only SRAM models are estimates.
+Targets are the specification's (Kairouan-PTE requirements, Targets; the locked limits in signoff/pte.limits.toml). Figures that rest on the typical-only SRAM models are estimates. Each figure names the run in runs/ that made it and that run's commit.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 | bench workload, f0e3642 |
-| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | bench workload, f0e3642 |
-| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement, 0 at sign-off | -63.9 ps, TNS -5.1 ns at placement (estimate: macros typical only) | place-base-3, 9b42afe |
-| cells | about 48,000 planned; locked planned size 96,000 | 83,797 at synthesis | place-base-3, 9b42afe |
-| base starting utilization over the L core | near 50.5% (final 52%) | 50.32% at S = 274 um | place-base-1, 5801f80 |
-| SLVT share of cells | at most 35% | 12.0% at synthesis | place-base-1, 5801f80 |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,235 and 1 x 86 flops | place-base-1, 5801f80 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) | signoff mutants, 00d6e3b |
-| static IR drop | 2% per rail | not run | |
-| routing, DRC, LVS, hold | clean | not run | |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 | signoff-base-1 bench, 65f1210 |
+| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-1 bench, 65f1210 |
+| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -6.9 ps, TNS -0.16 ns (estimate: macros typical only) | place-base-5, 65f6d54 |
+| core clock after the tree, placement parasitics | 0 at sign-off | setup -40.1 ps (slow), hold -57.0 ps (fast, 107 endpoints) | cts-base-1, 39958b4 |
+| cells | about 48,000 planned; locked planned size 96,000 | 89,409 base, 96,081 final, at synthesis | place-base-5, outline-final-1 |
+| starting utilization over the L core | final 52%, base derived | base 51.04% at S = 274 um; at the proposed S = 275.5 um final 51.99%, base 50.46% | place-base-5, outline-final-1 |
+| SLVT share of cells | at most 35% | 6.8% placed | place-base-5 (own check), 65f6d54 |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,252 and 1 x 86 flops, all shift | place-base-5, cts-base-1 |
+| coverage of lines and branches | 90% | 99.73% and 99.70% | signoff-base-1, 65f1210 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 18 of 20 | signoff-base-1, 65f1210 |
+| clock-tree slew | 60 ps (SDC, every corner) | 292 ps at the slow corner, 292 pins over | cts-base-1 (own check) |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | 97.5 ps at the slow corner | cts-base-1 (own check) |
+| routing, DRC, LVS | clean | detailed routing stopped at 33,969 violations after its first pass | route-base-1, 4822f52 |
+| static IR drop | 2% per rail | see signoff-base-1 | signoff-base-1 |
 
 ## Status
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`), the full RTL with its testbench and reference model (all twelve bench runs pass), the constraints by mode, and the flow through detailed placement on the L floorplan with all 13 macros, pins by interface, the power grid and 16 stitched scan chains.
+RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The proposed outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration still builds the base at S = 274 um, where every run so far was made.
 
-Open, each listed in signoff/pending or below: placed func timing (-63.9 ps against the -50 ps asked at placement, run place-base-3); clock tree, routing, GDS and the whole sign-off run; coverage; the prefetch revision; and the persistence of the directory across a core reset (design review R2-1), whose directed test `make open-tests` fails on this design and is listed in signoff/pending. The design is not signed off.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, and the flow through placement with the placed timing target met. The flow continues through the clock tree, global routing, the final stage, the GDS and the hand-off views (`make views`), and `make signoff` runs the whole sign-off with the project's own checks.
+
+Open, each listed in signoff/pending or below. Detailed routing did not converge in the first full pass (route-base-1), so the whole sign-off run signoff-base-1 was made on the globally routed database with detailed routing skipped, and its routing, parasitics, DRC, LVS and timing results do not describe a real layout. The clock tree misses the 60 ps clock-path slew and the port-register skew (cts-base-1, cts-trial-2), and the tree's repair needed 8,466 hold buffers. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
 
 ## Tools
 
@@ -37,13 +43,17 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make open-tests` | directed tests of open review cases, expected to fail on this revision (R2-1) |
-| `make synth`, `make floorplan`, `make place` | the flow by stage; each saves its database under build/flow |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
+| `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
+| `make signoff` | the base from this checkout to GDS and its views, the whole `signoff run` in both modes, and the project's own checks on the final layout (scan shift, four-state reset, utilization, SLVT, clock skew, insertion and clock-tree slew) |
+| `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-flow-cases` | shows that the placement checks fail on their bad inputs (about nine minutes) |
-| `make xcheck`, `make scan-shift` | the four-state reset check, and the scan shift simulation through every chain of the placed netlist |
+| `make xcheck`, `make scan-shift` | the four-state reset check, and the scan shift simulation through every chain (placed netlist by default, any later database with PTE_SCAN_DB) |
+| `make prefetch-rtl`, `prefetch-bench`, `prefetch-synth`, `prefetch-model` | the final revision: the prefetch patch applied to a copy of the RTL, its bench through `signoff run signoff/pte_prefetch.toml --only lock,design,bench`, its synthesis and its Murphi model |
 
 build/ is the only output folder. Make it a link to a scratch disk if the checkout is small.
 
@@ -55,8 +65,9 @@ build/ is the only output folder. Make it a link to a scratch disk if the checko
 | tb/ | top-level testbench, macro simulation models, own check benches |
 | model/ | reference model for the bench, Murphi protocol models |
 | constraints/ | SDC for the modes func and shift, and the flow's SDC |
-| flow/ | ORFS configuration and the floorplan, macro, pin, grid, tap and scan hooks |
-| scripts/ | the project's own checks |
+| flow/ | ORFS configuration and the floorplan, macro, pin, grid, tap, scan, placement repair, clock tree and final-stage hooks |
+| scripts/ | the project's own checks and the hand-off view script |
+| eco/ | the prefetch patch, its new module and its bench additions |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, design review, protocol models, verification plan, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
