@@ -106,3 +106,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 28,349 (96,081 cells at synthesis)
      - outline-final-1.rst
+   * - signoff-base-1
+     - 65f1210
+     - whole sign-off on the globally routed database, no signal wires
+     - not timed
+     - not timed
+     - not timed
+     - \-
+     - passed (cells, grid and fill only)
+     - \-
+     - signoff-base-1.rst
