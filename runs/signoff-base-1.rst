@@ -53,4 +53,4 @@ The failures fall into four classes.
 
 The register mismatch is the one finding here that the layout does not explain. The outputs that differ include ``m_axi_arsize[2]`` and ``m_axi_awsize[2]``, bits that only ever load a 1 into output registers without reset. Synthesis folds such a register into a constant, while the RTL starts it at a random value, so the two differ until the first burst. The 929 RTL registers without a partner (``u_mmt.e_close_timer[*][1]`` first) are registers that synthesis merged or removed, and their neighbours' next states then differ in the random comparison. The cause of the remaining register differences was not traced in this run.
 
-DRC passed on cells, power grid and fill, but without signal wires it says nothing about routing. The run's own figures (placement, equivalence, power) are in build/signoff/pte/report.json and are not committed, since most of them describe an unrouted layout.
+DRC passed on cells, power grid and fill, but without signal wires it says nothing about routing. The run's own figures (placement, size, equivalence) are in build/signoff/pte/report.json and are not committed, since most of them describe an unrouted layout.

@@ -25,7 +25,8 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | clock-tree slew | 60 ps (SDC, every corner) | 292 ps at the slow corner, 292 pins over | cts-base-1 (own check) |
 | clock skew at port registers | 5% of the period or 30 ps of the mean | 97.5 ps at the slow corner | cts-base-1 (own check) |
 | routing, DRC, LVS | clean | detailed routing stopped at 33,969 violations after its first pass | route-base-1, 4822f52 |
-| static IR drop | 2% per rail | see signoff-base-1 | signoff-base-1 |
+| static IR drop, power | 2% per rail | not measured: no routed layout to extract | signoff-base-1, 65f1210 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, 13 checks pass, every failure listed in signoff/pending | signoff-base-1, 65f1210 |
 
 ## Status
 
@@ -33,7 +34,7 @@ RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is 
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, and the flow through placement with the placed timing target met. The flow continues through the clock tree, global routing, the final stage, the GDS and the hand-off views (`make views`), and `make signoff` runs the whole sign-off with the project's own checks.
 
-Open, each listed in signoff/pending or below. Detailed routing did not converge in the first full pass (route-base-1), so the whole sign-off run signoff-base-1 was made on the globally routed database with detailed routing skipped, and its routing, parasitics, DRC, LVS and timing results do not describe a real layout. The clock tree misses the 60 ps clock-path slew and the port-register skew (cts-base-1, cts-trial-2), and the tree's repair needed 8,466 hold buffers. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
+Open, each listed in signoff/pending or below. Detailed routing did not converge in the first full pass (route-base-1), so the whole sign-off run signoff-base-1 was made on the globally routed database with detailed routing skipped, and its routing, parasitics, DRC, LVS and timing results do not describe a real layout. The clock tree misses the 60 ps clock-path slew and the port-register skew (cts-base-1, cts-trial-2), and the tree's repair needed 8,466 hold buffers. The final netlist does not yet match the RTL in the sign-off's rtl check (12,482 register next states, signoff-base-1). `make views` and `make signoff` were written but not run end to end, because the layout has no detailed routes. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
 
 ## Tools
 
