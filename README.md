@@ -26,7 +26,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | clock skew at port registers | 5% of the period or 30 ps of the mean | 97.5 ps at the slow corner | cts-base-1 (own check) |
 | routing, DRC, LVS | clean | detailed routing stopped at 33,969 violations after its first pass | route-base-1, 4822f52 |
 | static IR drop, power | 2% per rail | not measured: no routed layout to extract | signoff-base-1, 65f1210 |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, 13 checks pass, every failure listed in signoff/pending | signoff-base-1, 65f1210 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, 13 checks pass; structure and crossings since mended, the rest listed in signoff/pending | signoff-base-1, 65f1210 |
 
 ## Status
 
