@@ -105,3 +105,10 @@ Known limitation
 ----------------
 
 A core reset or a power loss loses writes that a persistence read has already reported durable. Their data stays in DRAM, but the directory that locates it is volatile and is cleared by the reset, so later reads return the older flash copy. The chip must not rely on persistence reads for durability across a core reset in this revision (Kairouan-PTE plan, section Open item).
+
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc.
+
+The outline proposed at RTL freeze is S = 275.5 um, with the pins on the same edges as at 274 um. The views have not been produced yet, since the base has no detailed routes so far (runs record route-base-1).

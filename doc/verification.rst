@@ -398,3 +398,10 @@ What is not covered
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
+
+Netlists and the whole sign-off run
+-----------------------------------
+
+The first whole sign-off run (runs record signoff-base-1) took the bench to the synthesized and the final netlists as well. The gate-level bench passed on both, from three random starts and from all ones (gatesim, 24 of 24), the final netlist was proved equal to the synthesized one (equiv, 6 of 6), and bench, coverage and mutants passed again. The rtl check, which compares the final netlist with the RTL by proof and over random cycles, failed: 4 outputs, 12,482 register next states and 18 macro inputs differ, and 929 RTL registers have no partner in the netlist. Two of the outputs are bits of output registers without reset that only ever load a 1, which synthesis folds into constants, while the RTL starts them at a random value. The rest is not yet traced, and the item stands in signoff/pending.
+
+The final revision has its own bench, described in the Kairouan-PTE final revision (prefetch). It passes ``signoff run signoff/pte_prefetch.toml --only lock,design,bench``. Its coverage, mutants and gate-level runs have not been made.
