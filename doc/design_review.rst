@@ -65,13 +65,13 @@ Findings on the plan
      - high
      - The writeback buffers move to the west end of the SE arm, facing the fetch buffers across one engine channel, with the flash write pins beside them. Every region is checked at the real S.
      - placement run and ``scripts/check_floorplan``
-     - passes at S = 274 um (run place-base-1)
+     - passes at S = 274 um (runs place-base-1 and place-base-5); at the proposed 275.5 um the final revision's macros land in their regions at the floorplan stage (outline-final-1), and its cells have not been placed
    * - DR-09
      - With the final at 52% and 13,400 um2 of macros in both revisions, the base starts between 50.1% and 50.7% for S from 230 to 260 um, not near 48%.
      - medium
      - Utilization is counted as cells, taps and macros over the L core. The final starts at 52%, and the base's start is derived (Kairouan-PTE plan, section Outline) and stated, not targeted.
      - ``scripts/check_floorplan`` on both revisions
-     - base 51.04% at S = 274 um (place-base-5, floorplan stage); final 51.99% and base 50.46% at the proposed S = 275.5 um (outline-final-1, floorplan stage only, the final is not placed)
+     - base 51.04% at S = 274 um (place-base-5, floorplan stage); final 51.99% and base 50.46% at the proposed S = 275.5 um (outline-final-1, by ``scripts/check_layout.tcl`` at the floorplan stage; the final is not placed)
    * - DR-10
      - ``rst_n`` falls mid-cycle with ``s_axi_wvalid`` and ``s_axi_wready`` high. A ready register with a synchronous reset accepts one more beat, which the reset then loses.
      - medium
