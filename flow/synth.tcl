@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays to flip-flops, one word at a time, before coarse synthesis
+# Coarse synthesis would otherwise merge an array's words into wider ones, and the flops would
+# take the merged word's name: the RTL's u_mmt.e_close_timer[9][1] came out as
+# u_mmt.e_close_timer[1][9], which the RTL comparison pairs with the wrong register.
+yosys proc
+memory_collect
+memory_map
+
 # Coarse synthesis, flat
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
