@@ -27,7 +27,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: a square of side PTE_SIDE without its north-east quarter
-export PTE_SIDE ?= 274
+export PTE_SIDE ?= 275.5
 export PTE_TARGET_UTILIZATION = 50.5
 export PTE_CORE_MARGIN = 2.16
 export DIE_AREA = $(shell awk 'BEGIN { s = $(PTE_SIDE); h = s / 2; \
@@ -63,6 +63,10 @@ export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_post.tcl
 export PTE_FLOW_SDC = $(PTE_ROOT)/constraints/pte_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The split hook can also pad early leaf groups towards the latest sinks. Six rounds took the
+# skew from 160 to 63 ps but added 5,419 clock buffers and cost the clock-gate enables 74 ps of
+# setup (cts-trial-3), so the padding is left off and hold repair takes the spread.
+export PTE_CLOCK_BALANCE_ROUNDS = 0
 # The macros' address and data pins ask for 50 ps of hold, and the fast corner is read one corner at a time at sign-off.
 export HOLD_SLACK_MARGIN = 10
 

@@ -1,4 +1,5 @@
 source $::env(PTE_ROOT)/flow/cts_hang.tcl
+source $::env(PTE_ROOT)/flow/cts_split.tcl
 
 # Constraints again, on the built tree
 # The port budgets follow the mean clock arrival at the registers, which the tree has just set.
