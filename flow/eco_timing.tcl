@@ -1,0 +1,82 @@
+# Timing ECO on the routed database
+# Runs in the eco variant through the ORFS run target, on the sign-off parasitics of each corner
+# (PTE_ECO_SPEF_SLOW, PTE_ECO_SPEF_FAST). The result is written as 6_1_fill.odb, so that the
+# ORFS final report and GDS stream take it from there.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_eco_in.odb 5_9_eco_in.sdc
+set_propagated_clock [all_clocks]
+
+# Sign-off parasitics
+foreach corner {slow fast} {
+  set spef $::env(PTE_ECO_SPEF_[string toupper $corner])
+  if { ![file exists $spef] } {
+    error "no parasitics for the $corner corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells and places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -repair_tns 100 -verbose
+
+# Legalize the new and resized cells only
+set placed {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again.
+# The router keeps an old wire on a net whose pin moved, which leaves an open or a short.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+  [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Detailed route, fill and supplies
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
