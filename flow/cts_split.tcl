@@ -234,8 +234,17 @@ proc split_net {net} {
       lappend ::split_resized [list $inst [dict get $sizes $master]]
       return 1
     }
+    # A clock gate that drives its branch's first buffer goes up one drive, in its own Vt.
+    if { [regexp {^ICGx([1-4])_ASAP7_75t_(\w+)$} $master -> drive flavor] } {
+      set larger ICGx[expr {$drive + 1}]_ASAP7_75t_$flavor
+      if { [[ord::get_db] findMaster $larger] ne "NULL" } {
+        lappend ::split_resized [list $inst $larger]
+        return 1
+      }
+    }
     if { [llength $loads] == 1 } {
-      return 0
+      add_buffer $net [list [lindex $loads 0 0]] [pin_point $driver]
+      return 1
     }
     set clusters [location_clusters $loads 2]
   }

@@ -86,7 +86,8 @@ $(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
 # Clock tree, with timing repair in its hook
 cts: $(PTE_RESULTS)/4_cts.odb
 
-$(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl constraints/pte_flow.sdc
+$(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hang.tcl flow/cts_split.tcl \
+    constraints/pte_flow.sdc
 	$(PTE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 # Global routing, with repair on its parasitics and antenna repair
