@@ -29,6 +29,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan-out port buffers
+# The chains are stitched after the ports are buffered, so each scan_out port meets its last flop.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+  if { ![string match scan_out* [$port getName]] } {
+    continue
+  }
+  set net [$port getNet]
+  set index [string map {[ "" ] ""} [string range [$port getName] 8 end]]
+  set buffer [odb::dbInst_create $block $port_buffer eco_scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block eco_scan_out_$index]
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -repair_tns 100 -verbose
 
