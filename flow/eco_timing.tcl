@@ -52,11 +52,15 @@ foreach port [$block getBTerms] {
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -repair_tns 100 -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize the new and resized cells only
 set placed {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+       [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend placed $inst
   }
@@ -70,8 +74,12 @@ check_placement -verbose
 # Wires of every net whose pins changed or moved are routed again.
 # The router keeps an old wire on a net whose pin moved, which leaves an open or a short.
 set touched [dict create]
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+  }
   if { [dict exists $before $name] &&
        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
     continue
@@ -89,8 +97,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-  [dict size $touched] nets to route again"
+puts "ECO: $added cells added, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Detailed route, fill and supplies

@@ -116,3 +116,33 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - passed (cells, grid and fill only)
      - \-
      - signoff-base-1.rst
+   * - route-base-2
+     - 4822f52 (tree of cts-base-1)
+     - detailed routing, filler cells, final stage and GDS
+     - see signoff-base-2
+     - see signoff-base-2
+     - see signoff-base-2
+     - 0 (global routing)
+     - 0 after 19 passes, no antenna violation
+     - \-
+     - route-base-2.rst
+   * - signoff-base-2
+     - 7810603 on the layout of route-base-2
+     - whole sign-off, both modes, every corner, routed layout
+     - -90.9 (extracted)
+     - -6.0 (278 endpoints)
+     - -42.7 ps fast, 238 endpoints
+     - \-
+     - 0 (drc and routing pass)
+     - 29,256 (109,085 cells placed)
+     - signoff-base-2.rst
+   * - cts-base-2
+     - d234d83
+     - synthesis to global routing at S = 275.5 um, split clock tree
+     - +0.4 (after the tree repair)
+     - 0
+     - -33.6 ps, 12,473 hold buffers
+     - 0
+     - \-
+     - \- (90,517 cells at synthesis)
+     - cts-base-2.rst
