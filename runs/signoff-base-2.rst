@@ -81,7 +81,7 @@ slack. At the slow corner 278 of 39,583 func endpoints miss setup, by 6 ns in al
       0.0002    1.3023 ^ _156493_/CLK (ICGx1_ASAP7_75t_R)
                                         -0.0909   slack (VIOLATED)
 
-The gate's clock pin arrives 80 ps before the register that launches its enable, because the tree builder put the gates on a shallow tree of their own and padded the register tree's root with three delay buffers. Hold misses at every corner, 238 endpoints at fast with -42.7 ps at worst, mostly scan-in paths between neighbouring flops. Both are for the ECO stage on the routed database (make eco) and for a tree with the gates tapped lower.
+The gate's clock pin arrives 80 ps before the register that launches its enable, because the tree builder put the gates on a shallow tree of their own and padded the register tree's root with three delay buffers. Hold misses at every corner, 238 endpoints at fast with -42.7 ps at worst, the worst of them a scan-in path from one flop to the next (m_axi_wdata[252] to m_axi_wstrb[19]/SI). Both are for the ECO stage on the routed database (make eco) and for a tree with the gates tapped lower.
 
 clocks. The clk port registers spread up to 78.7 ps from their mean against the 50 ps of the limits (752 of 3,363 at the slow corner), and 27 register clock pins see 107.3 ps of slew at the typical corner against the SDC's 60 ps. This is the stock tree of cts-base-1. The split hook of cts-trial-3 meets the slew at the tree stage but is not in this layout.
 

@@ -12,29 +12,29 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 | signoff-base-1 bench, 65f1210 |
-| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-1 bench, 65f1210 |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 | signoff-base-2 bench, 7810603 |
+| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-2 bench, 7810603 |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -6.9 ps, TNS -0.16 ns (estimate: macros typical only) | place-base-5, 65f6d54 |
-| core clock after the tree, placement parasitics | 0 at sign-off | setup -40.1 ps (slow), hold -57.0 ps (fast, 107 endpoints) | cts-base-1, 39958b4 |
-| cells | about 48,000 planned; locked planned size 96,000 | 89,409 base, 96,081 final, at synthesis | place-base-5, outline-final-1 |
-| starting utilization over the L core | final 52%, base derived | base 51.04% at S = 274 um; at the proposed S = 275.5 um final 51.99%, base 50.46% | place-base-5, outline-final-1 |
-| SLVT share of cells | at most 35% | 6.8% placed | place-base-5 (own check), 65f6d54 |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,252 and 1 x 86 flops, all shift | place-base-5, cts-base-1 |
-| coverage of lines and branches | 90% | 99.73% and 99.70% | signoff-base-1, 65f1210 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 18 of 20 | signoff-base-1, 65f1210 |
-| clock-tree slew | 60 ps (SDC, every corner) | 292 ps at the slow corner, 292 pins over | cts-base-1 (own check) |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | 97.5 ps at the slow corner | cts-base-1 (own check) |
-| routing, DRC, LVS | clean | detailed routing stopped at 33,969 violations after its first pass | route-base-1, 4822f52 |
-| static IR drop, power | 2% per rail | not measured: no routed layout to extract | signoff-base-1, 65f1210 |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, 13 checks pass; structure and crossings since mended, the rest listed in signoff/pending | signoff-base-1, 65f1210 |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -90.9 ps (slow, 278 endpoints), hold -42.7 ps (fast, 238 endpoints); estimates where paths touch the macros | signoff-base-2, layout of route-base-2 |
+| cells | about 48,000 planned; locked planned size 96,000 | 89,396 base at synthesis (90,517 with the register-name fix), 109,085 placed; 96,081 final at synthesis | signoff-base-2, cts-base-2, outline-final-1 |
+| starting utilization over the L core | final 52%, base derived | at S = 275.5 um final 51.99%, base 50.46%; the routed base at 274 um ends at 54.69% | outline-final-1, signoff-base-2 (own check) |
+| SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,252 and 1 x 86 flops, all shift on the routed layout | signoff-base-2 (own check) |
+| coverage of lines and branches | 90% | 99.73% and 99.70% | signoff-base-2, 7810603 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | signoff-base-2, 7810603 |
+| clock-tree slew | 60 ps (SDC, every corner) | 251.1 ps at the slow corner on the routed layout (stock tree); 47.7 ps at the tree stage with the split hook | signoff-base-2 and cts-base-2 (own check) |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 78.7 ps at the slow corner | signoff-base-2 |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass (drc on 157 of 784 windows, stock-block rules not judged) | route-base-2, signoff-base-2 |
+| static IR drop, power | 2% per rail | VDD 2.11%, VSS 1.15%; 114.9 mW at the typical corner (estimates: macro power from the typical-only models) | signoff-base-2 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; rtl, ir, slack, clocks and electrical fail and are listed in signoff/pending | signoff-base-2, 7810603 |
 
 ## Status
 
-RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The proposed outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration still builds the base at S = 274 um, where every run so far was made.
+RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration builds the base at this outline since commit d6acfde. The routed layout and the whole sign-off run so far (route-base-2, signoff-base-2) were made at S = 274 um, before it.
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, and the flow through placement with the placed timing target met. The flow continues through the clock tree, global routing, the final stage, the GDS and the hand-off views (`make views`), and `make signoff` runs the whole sign-off with the project's own checks.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, the flow from RTL to a GDS with zero routing violations, the hand-off views (`make views`), and a whole sign-off run on the routed layout in both modes, in which routing, DRC, LVS, the grid, power, gate-level simulation, equivalence and crossings pass.
 
-Open, each listed in signoff/pending or below. Detailed routing did not converge in the first full pass (route-base-1), so the whole sign-off run signoff-base-1 was made on the globally routed database with detailed routing skipped, and its routing, parasitics, DRC, LVS and timing results do not describe a real layout. The clock tree misses the 60 ps clock-path slew and the port-register skew (cts-base-1, cts-trial-2), and the tree's repair needed 8,466 hold buffers. The final netlist does not yet match the RTL in the sign-off's rtl check (12,482 register next states, signoff-base-1). `make views` and `make signoff` were written but not run end to end, because the layout has no detailed routes. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
+Open, each listed in signoff/pending. The layout of signoff-base-2 misses setup by 90.9 ps at the slow corner (clock-gate enables, whose clock pins arrive 80 ps before the registers) and hold at every corner (the worst at scan inputs); its clock tree misses the 60 ps clock-path slew and the port-register skew; 155 data pins exceed 320 ps of slew and the scan_out ports have no buffer; VDD drops 2.11% against 2%. The sign-off's comparison with the RTL fails on that layout because synthesis had named the flops of register arrays by merged words; the synthesis fix (commit 771ba00) passes the comparison on its own netlist, but no layout has been routed from it yet. The clock split hook meets the slew limit at the tree stage (cts-base-2), and the rebuilt base then needed 12,473 hold buffers, with scan inputs as the worst hold endpoints. The scripted ECO stage (`make eco`) repairs timing on the routed database with the sign-off's parasitics. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
 
 ## Tools
 
