@@ -111,4 +111,4 @@ Hand-off views
 
 ``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc.
 
-The outline proposed at RTL freeze is S = 275.5 um, with the pins on the same edges as at 274 um. The views have not been produced yet, since the base has no detailed routes so far (runs record route-base-1).
+The views were first written from the routed layout of route-base-2, which is still at S = 274 um and carries the open items of signoff-base-2. Its models give the clock-to-output delay of s_axi_rvalid as 737 ps at the slow corner and 472 ps at the fast one, for the smallest load of the table. The outline frozen at RTL freeze is S = 275.5 um, with the pins on the same edges as at 274 um, so the views change size with the next routed layout.

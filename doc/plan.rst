@@ -289,7 +289,7 @@ At RTL freeze the final revision synthesizes to 96,081 cells (26,387 um2 with th
    * - base revision at its start
      - 50.46%
 
-The flow configuration still builds the base at S = 274 um, where all runs so far were made. The next full pass moves both revisions to the proposed outline. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
+The flow configuration builds the base at this outline from commit d6acfde on (run cts-base-2). The routed layout of route-base-2 and its sign-off run were made at S = 274 um, before the change. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
 
 Regions
 ~~~~~~~

@@ -402,6 +402,8 @@ What is not covered
 Netlists and the whole sign-off run
 -----------------------------------
 
-The first whole sign-off run (runs record signoff-base-1) took the bench to the synthesized and the final netlists as well. The gate-level bench passed on both, from three random starts and from all ones (gatesim, 24 of 24), the final netlist was proved equal to the synthesized one (equiv, 6 of 6), and bench, coverage and mutants passed again. The rtl check, which compares the final netlist with the RTL by proof and over random cycles, failed: 4 outputs, 12,482 register next states and 18 macro inputs differ, and 929 RTL registers have no partner in the netlist. Two of the outputs are bits of output registers without reset that only ever load a 1, which synthesis folds into constants, while the RTL starts them at a random value. The rest is not yet traced, and the item stands in signoff/pending.
+The whole sign-off run on the routed layout (runs record signoff-base-2) took the bench to the synthesized and the final netlists as well. The gate-level bench passed on both, from three random starts and from all ones (gatesim, 24 of 24), the final netlist was proved equal to the synthesized one (equiv, 6 of 6), and bench, coverage and mutants passed again (90% of the 30 mutants and 90% of the 20 in control logic).
+
+The rtl check, which compares the final netlist with the RTL by proof and over random cycles, failed on that layout: 4 outputs, 12,482 register next states and 18 macro inputs differ, and 929 RTL registers have no partner. The cause was in synthesis. Coarse synthesis merged the words of register arrays into wider words, and each flop took the merged word's name, so that the RTL's u_mmt.e_close_timer[9][1] became u_mmt.e_close_timer[1][9] and was compared with the wrong RTL register. Everything fed by a wrongly paired register then differed. The synthesis script now maps register arrays to flops one word at a time before coarse synthesis (commit 771ba00). On that commit's synthesized netlist the rtl check passes every item, with 64 of 59,554 compare points (the CRC terms) resting on 20,000 random cycles (scratch run rtl-synth-2, described in signoff-base-2). The routed layout predates the fix, so the item stays in signoff/pending until a layout is rebuilt.
 
 The final revision has its own bench, described in the Kairouan-PTE final revision (prefetch). It passes ``signoff run signoff/pte_prefetch.toml --only lock,design,bench``. Its coverage, mutants and gate-level runs have not been made.
