@@ -29,3 +29,5 @@ This is the tree stage of commit 39958b4 on the placed database of place-base-5,
    clk free n=7787 min=223.2 p5=226.3 p50=236.6 p95=284.3 max=328.6
 
 The skew report's worst pair is a clock gate's own clock pin against a register, which is the early gate pin that cts-trial-1 describes. Between registers the latencies at the fast corner spread from 189 to 329 ps, and 90% of them lie within 195 to 285 ps. The first repair after the tree went at about 20 endpoints a minute over all failing endpoints and was stopped after 12 minutes, so the repair now stops at the worst 5%. The repair after global routing is left out of this first pass for the same reason.
+
+The 8,466 above is the repair's own count (RSZ-0032). Counted in the database, the tree stage left 16,347 hold buffers (instances named hold*, all BUFx2_ASAP7_75t_R), 9,461 of them on paths into scan inputs (cts-base-2 gives the method).

@@ -31,3 +31,5 @@ Detailed routing did not converge in the time we had. The first pass took 29.7 m
 The marker places were not read before the run was stopped, so the cause is not settled. Global routing used only a third of M2, which points at pin access in crowded rows rather than at routing demand. The rows were at 51% before the tree, and the tree and its repair added about 9,500 cells, 995 tree buffers and 8,466 hold buffers among them, which the repair put beside the registers it delays. The hold buffers follow from the spread of clock arrivals that cts-base-1 shows. The next pass needs a tree with less spread (cts-trial-2), so that far fewer hold buffers are needed, and a look at the marker places before detailed routing is started again.
 
 To let the whole sign-off run once on this revision, the final stage was run on the globally routed database with detailed routing skipped (run signoff-base-1). That database has no signal wires, so its routing, parasitics, DRC and LVS results say nothing about the real layout.
+
+The hold-buffer figure above is the repair's own count. The database holds 16,347 hold buffers (cts-base-1, counted later).

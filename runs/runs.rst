@@ -141,7 +141,7 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - synthesis to global routing at S = 275.5 um, split clock tree
      - +0.4 (after the tree repair)
      - 0
-     - -33.6 ps, 12,473 hold buffers
+     - -33.6 ps, 13,059 hold buffers
      - 0
      - \-
      - \- (90,517 cells at synthesis)
