@@ -20,7 +20,7 @@ The tree stage::
 
 The first try of this stage stopped in the split hook, which found a clock gate (ICGx1) driving its branch's first buffer with 77 ps of slew and could neither size a gate nor buffer a single load close to its driver. Commit d234d83 sizes the gate up in its own Vt, or buffers the load at the gate, and the second try met the slew limit with 198 new or sized buffers.
 
-After the repair the flow reads setup met (+0.4 ps) on placement parasitics, two corners in one session, and hold 33.6 ps short at scan inputs (m_axi_wstrb[8]$_SDFFE_PN0P_/SI). The repair's own count (RSZ-0032) is 12,473 hold buffers against 8,466 in cts-base-1, but that count understates the cells. Counted in the databases (instances named hold*, all BUFx2_ASAP7_75t_R, by a scratch odb script), the tree stage of this run left 13,059 hold buffers, and cts-base-1 left 16,347, which the routed layout of route-base-2 still carries. The split tree and the new netlist thus need a fifth fewer hold buffers, although the skew is unchanged (158.1 ps in cts-trial-3).
+After the repair the flow reads setup met (+0.4 ps) on placement parasitics, two corners in one session, and hold 33.6 ps short at scan inputs (m_axi_wstrb[8]$_SDFFE_PN0P_/SI). The repair's own count (RSZ-0032) is 12,473 hold buffers against 8,466 in cts-base-1, but that count understates the cells. Counted in the databases by scripts/hold_buffers.tcl (instances named hold*, all BUFx2_ASAP7_75t_R), the tree stage of this run left 13,059 hold buffers, and cts-base-1 left 16,347, which the routed layout of route-base-2 still carries. The split tree and the new netlist thus need a fifth fewer hold buffers, although the skew is unchanged (158.1 ps in cts-trial-3).
 
 Most hold buffers serve the scan chains. Following each hold buffer's output through further hold buffers to its first other load, 8,775 of the 13,059 (67%) end at a scan input here, and 9,461 of the 16,347 (58%) in cts-base-1. The chains are stitched by location before the tree exists, so that a chain often crosses from an early leaf to a late one, where a flop-to-flop scan path has almost no delay to set against the skew. Ordering each chain by clock leaf after the tree is the next step to try, together with moving the gate taps lower in the tree.
 
