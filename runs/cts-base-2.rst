@@ -24,6 +24,32 @@ After the repair the flow reads setup met (+0.4 ps) on placement parasitics, two
 
 Most hold buffers serve the scan chains. Following each hold buffer's output through further hold buffers to its first other load, 8,775 of the 13,059 (67%) end at a scan input here, and 9,461 of the 16,347 (58%) in cts-base-1. The chains are stitched by location before the tree exists, so that a chain often crosses from an early leaf to a late one, where a flop-to-flop scan path has almost no delay to set against the skew. Ordering each chain by clock leaf after the tree is the next step to try, together with moving the gate taps lower in the tree.
 
+The project's clock checks on the tree stage's database (``make check-layout-tree PTE_FLOW_VARIANT=next``, placement parasitics, one corner a session) pass the clock-path slew at every corner and in both modes, and still fail the skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - worst clock-tree slew
+     - 47.7 ps
+     - under 60 ps
+     - under 60 ps
+   * - skew over registers and macro pins
+     - 122.1 ps
+     - 98.2 ps
+     - 84.4 ps
+   * - farthest port register from the mean (bound 30 ps)
+     - 62.7 ps (217 outside)
+     - 53.9 ps (91 outside)
+     - 48.8 ps (50 outside)
+   * - insertion delay (bound 500 ps)
+     - 471.5 ps
+     - 358.5 ps
+     - 293.6 ps
+
 Global routing ended without overflow::
 
    M2             1100808        388689           35.31%             0 /  0 /  0
