@@ -71,9 +71,9 @@ foreach inst $placed {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved are routed again.
-# The router keeps an old wire on a net whose pin moved, which leaves an open or a short.
+# Changed cells
 set touched [dict create]
+set changed {}
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,24 +84,83 @@ foreach inst [$block getInsts] {
        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
     continue
   }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+puts "ECO: $added cells added, [llength $changed] cells new, resized or moved"
+
+# Cells by 5 um bucket, for the neighbours of the changed cells
+set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+}
+
+# Wires of every net on a changed cell, and of every signal net on a cell within reach of
+# one, are routed again. The router keeps an old wire on a net whose pin moved, and stops
+# (DRT-1231) on an untouched pin whose access a new neighbour has blocked.
+proc destroy_wires {changed reach} {
+  upvar buckets buckets bucket_size bucket_size touched touched
+  set block [ord::get_db_block]
+  set reach_dbu [expr {int($reach * [$block getDbUnitsPerMicron])}]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set neighbours [list $inst]
+    if { $reach_dbu > 0 } {
+      for { set bx [expr {([$box xMin] - $reach_dbu) / $bucket_size - 1}] } \
+          { $bx <= ([$box xMax] + $reach_dbu) / $bucket_size } { incr bx } {
+        for { set by [expr {([$box yMin] - $reach_dbu) / $bucket_size - 1}] } \
+            { $by <= ([$box yMax] + $reach_dbu) / $bucket_size } { incr by } {
+          if { ![dict exists $buckets "$bx,$by"] } {
+            continue
+          }
+          foreach other [dict get $buckets "$bx,$by"] {
+            set other_box [$other getBBox]
+            if { [$other_box xMax] >= [$box xMin] - $reach_dbu && [$other_box xMin] <= [$box xMax] + $reach_dbu &&
+                 [$other_box yMax] >= [$box yMin] - $reach_dbu && [$other_box yMin] <= [$box yMax] + $reach_dbu } {
+              lappend neighbours $other
+            }
+          }
+        }
+      }
+    }
+    foreach cell $neighbours {
+      foreach pin [$cell getITerms] {
+        set net [$pin getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+          continue
+        }
+        if { $cell ne $inst && [$net getSigType] eq "CLOCK" } {
+          continue
+        }
+        dict set touched [$net getName] $net
+        set wire [$net getWire]
+        if { $wire ne "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
     }
   }
+  puts "ECO: [dict size $touched] nets to route again within $reach um of the changed cells"
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $added cells added, [dict size $touched] nets to route again"
+
+destroy_wires $changed 0.25
 global_route -end_incremental
 
 # Detailed route, fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A stop on a pin without access point is retried with the wires of a wider neighbourhood gone.
+set routed 0
+foreach reach {0.5 1.0} {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+    set routed 1
+    break
+  }
+  puts "ECO: detailed routing stopped ($message), routing again with a reach of $reach um"
+  destroy_wires $changed $reach
+}
+if { !$routed } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

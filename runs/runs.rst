@@ -146,3 +146,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - \- (90,517 cells at synthesis)
      - cts-base-2.rst
+   * - eco-base-1
+     - 40090cf on the layout of route-base-2
+     - timing ECO, repair done, detailed routing stopped (DRT-1231)
+     - +0.08 (estimate before routing)
+     - \-
+     - +2.4 ps (estimate before routing)
+     - \-
+     - 3,096 when stopped
+     - \-
+     - eco-base-1.rst
