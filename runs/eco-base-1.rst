@@ -20,4 +20,9 @@ Detailed routing then stopped 28 minutes into its first pass, at 70% of the die 
    [ERROR DRT-1231] Pin u_mmt.e_wb_failed\[21\]$_SDFF_PN0_/SE does not have access point
    Error: eco_timing.tcl, 101 DRT-1231
 
-That flop was not touched by the ECO. A new or moved neighbour took the place where the router reached its scan-enable pin, and the pin's old wire no longer fits. So the routed ECO layout was not made, and neither the final stage nor a sign-off run followed. The script now also destroys the signal wires of every cell within 0.25 um of a changed cell (about 15 nets a changed cell, by a scratch count on this layout), and on a stop of the router destroys those within 0.5 um and then 1 um and routes again. It also counted the removed filler cells against the new ones in its message, which is corrected. The stage has not yet been run with these changes to the end.
+That flop was not touched by the ECO. A new or moved neighbour took the place where the router reached its scan-enable pin, and the pin's old wire no longer fits. So the routed ECO layout was not made, and neither the final stage nor a sign-off run followed. The script now also destroys the signal wires of every cell within 0.25 um of a changed cell (about 15 nets a changed cell, by a scratch count on this layout), and on a stop of the router destroys those within 0.5 um and then 1 um and routes again. It also counted the removed filler cells against the new ones in its message, which is corrected. A second try with these changes (the script of commit f8b8cba, twelve threads) repeated the repair to the same figures, rerouted 12,930 nets (the 1,640 changed cells and their neighbours within 0.25 um) and passed the first routing pass without a stop::
+
+   [INFO DRT-0199]   Number of violations = 25670.
+   [INFO DRT-0267] cpu time = 04:26:23, elapsed time = 00:25:11, memory = 41864.20 (MB), peak = 45724.59 (MB)
+
+The second try was stopped in its second pass at the end of the session, so no routed ECO layout exists yet. Its peak of 45.7 GB is close to the machine's 47 GB. With this many nets open again the ECO route costs nearly as much as the first route did, so the next ECO should reach further than the 0.25 um only after a stop, and run at eight threads.

@@ -148,7 +148,7 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - cts-base-2.rst
    * - eco-base-1
      - 40090cf on the layout of route-base-2
-     - timing ECO, repair done, detailed routing stopped (DRT-1231)
+     - timing ECO, repair done; routing stopped on DRT-1231, then in its second pass
      - +0.08 (estimate before routing)
      - \-
      - +2.4 ps (estimate before routing)
