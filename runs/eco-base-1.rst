@@ -25,4 +25,4 @@ That flop was not touched by the ECO. A new or moved neighbour took the place wh
    [INFO DRT-0199]   Number of violations = 25670.
    [INFO DRT-0267] cpu time = 04:26:23, elapsed time = 00:25:11, memory = 41864.20 (MB), peak = 45724.59 (MB)
 
-The second try was stopped in its second pass at the end of the session, so no routed ECO layout exists yet. Its peak of 45.7 GB is close to the machine's 47 GB. With this many nets open again the ECO route costs nearly as much as the first route did, so the next ECO should reach further than the 0.25 um only after a stop, and run at eight threads.
+The second pass had reached 90% of the die with 7,983 violations after about 30 minutes when the second try was stopped at the end of the session, so no routed ECO layout exists yet. Its peak of 45.7 GB is close to the machine's 47 GB. With this many nets open again the ECO route costs nearly as much as the first route did, so the next ECO should reach further than the 0.25 um only after a stop, and run at eight threads.
