@@ -407,3 +407,52 @@ The whole sign-off run on the routed layout (runs record signoff-base-2) took th
 The rtl check, which compares the final netlist with the RTL by proof and over random cycles, failed on that layout: 4 outputs, 12,482 register next states and 18 macro inputs differ, and 929 RTL registers have no partner. The cause was in synthesis. Coarse synthesis merged the words of register arrays into wider words, and each flop took the merged word's name, so that the RTL's u_mmt.e_close_timer[9][1] became u_mmt.e_close_timer[1][9] and was compared with the wrong RTL register. Everything fed by a wrongly paired register then differed. The synthesis script now maps register arrays to flops one word at a time before coarse synthesis (commit 771ba00). On that commit's synthesized netlist the rtl check passes every item, with 64 of 59,554 compare points (the CRC terms) resting on 20,000 random cycles (scratch run rtl-synth-2, described in signoff-base-2). The routed layout predates the fix, so the item stays in signoff/pending until a layout is rebuilt.
 
 The final revision has its own bench, described in the Kairouan-PTE final revision (prefetch). It passes ``signoff run signoff/pte_prefetch.toml --only lock,design,bench``. Its coverage, mutants and gate-level runs have not been made.
+
+Outline of the two revisions
+----------------------------
+
+The final revision must be able to replace the base in the controller without a change around it, so its routed layout keeps the base's outline, macro places and pins. ``make check-outline`` compares the routed databases of the two revisions (``6_final.odb`` of the variants base and prefetch) and their LEF views with ``scripts/compare_outline.tcl``. In the databases it compares the die polygon and its box, the core polygon and its box, the placement blockages and obstructions that belong to no instance, the master, location, orientation and status of every macro, and every top-level pin by name with its direction, signal type and the layer and rectangle of each shape. The L is made by the polygon die and core of the floorplan, which also leaves system-reserved blockages and obstructions over the notch, and by the notch's placement blockage from the macro script, so all of them are compared. In the LEF views it compares SIZE, ORIGIN, the obstructions and every pin's direction, use, shape and port rectangles with their layers. A different top module or macro name (``pte`` against ``pte_prefetch``) is only noted, while pin names must match exactly. Each difference is printed as a FAIL line, and a summary line follows. The check exits with 1 on any difference and with 2 when it cannot run, which covers a missing or unreadable file, a database without pin shapes and a LEF line in a PIN section that it does not parse (an antenna statement among them).
+
+Note that the LEF view from ``write_abstract_lef`` does not carry the L. Its obstructions cover the whole square, so the notch is compared in the databases only.
+
+``make check-outline-cases`` compares the base with a damaged copy of itself. A Tcl case changes the second database in memory and an awk case rewrites the second LEF text as it is read. A case passes when the check exits with 1 and prints the line named after ``expect:``. Every case below was rejected on the routed base of route-base-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - damage
+     - line printed
+   * - ``pin_moved_track.tcl``
+     - ``apb_paddr[1]`` one M4 track (48 nm) up the west edge
+     - ``FAIL database pin apb_paddr[1] shape moved: M4 (0 2.736 0.2 2.76) in base, M4 (0 2.784 0.2 2.808) in final``
+   * - ``pin_other_layer.tcl``
+     - the same pin on M6 in place
+     - ``FAIL database pin apb_paddr[1] layer M4 in base, M6 in final``
+   * - ``die_square.tcl``
+     - the die set to its bounding box
+     - ``FAIL database die polygon (0 0) (274 0) (274 137) (137 137) (137 274) (0 274) in base, (0 0) (274 0) (274 274) (0 274) in final``, and the notch's system-reserved blockage and 30 obstructions only in base
+   * - ``lef_pin_moved_track.awk``
+     - ``apb_paddr[1]`` one M4 track up in the LEF
+     - ``FAIL lef pin apb_paddr[1] shape moved: M4 (0 2.736 0.2 2.76) in base, M4 (0 2.784 0.2 2.808) in final``
+   * - ``lef_pin_other_layer.awk``
+     - the same pin on M6 in the LEF
+     - ``FAIL lef pin apb_paddr[1] layer M4 in base, M6 in final``
+
+We also ran the check on existing layouts, one thread, about 8 seconds and 0.6 GB a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - databases, LEF views
+     - result
+   * - routed base of route-base-2 (S = 274 um) against itself, its LEF view against itself
+     - PASS, no difference
+   * - the same base against the database after global routing of cts-base-2 (S = 275.5 um), LEF against itself
+     - FAIL with 2,196 differences: die and core polygons and boxes, 30 blockage and 60 obstruction lines, 13 macros and 2,089 of 2,113 pins (the 24 at the south end of the west edge and the west end of the south edge kept their places)
+   * - database of cts-base-2 against the final revision's floorplan at S = 275.5 um (outline-final-1), LEF against itself
+     - PASS, no difference, with the top module named ``pte`` in both
+   * - a missing final database, a file that is no database, the synthesized database (pins without shapes), an empty LEF, a LEF with an antenna line or a short RECT in a pin, a case with a Tcl error
+     - status 2, FAIL cannot run
+
+The check has not been run on the two revisions' routed layouts, because the final revision has not been routed yet and has no LEF view.

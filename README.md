@@ -53,6 +53,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make signoff` | the base from this checkout to GDS and its views, the whole `signoff run` in both modes, and the project's own checks on the final layout (scan shift, four-state reset, utilization, SLVT, clock skew, insertion and clock-tree slew) |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
+| `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
 | `make check-flow-cases` | shows that the placement checks fail on their bad inputs (about nine minutes) |
 | `make xcheck`, `make scan-shift` | the four-state reset check, and the scan shift simulation through every chain (placed netlist by default, any later database with PTE_SCAN_DB) |
 | `make prefetch-rtl`, `prefetch-bench`, `prefetch-synth`, `prefetch-model` | the final revision: the prefetch patch applied to a copy of the RTL, its bench through `signoff run signoff/pte_prefetch.toml --only lock,design,bench`, its synthesis and its Murphi model |
