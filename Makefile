@@ -10,11 +10,15 @@ SIGNOFF_CONFIG := signoff/pte.toml
 .PHONY: ci test bench coverage open-tests signoff clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
+# CI places without timing, which takes one minute where the flow's timing-driven global placement
+# takes 25, and legalizes, so that the supply check sees every cell on its rails.
+PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0
+
 ci: test
 
 test:
-	$(MAKE) -j 2 bench place
-	$(MAKE) early check-floorplan check-floorplan-cases xcheck
+	$(MAKE) -j 2 bench place $(PTE_CI_FLOW)
+	$(MAKE) early check-floorplan check-floorplan-cases xcheck $(PTE_CI_FLOW)
 
 # function checks on the RTL
 bench:

@@ -54,6 +54,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
 export PTE_SCAN_CHAINS = 16
+# Electrical repair aims 20% under the slew and capacitance limits, since routed wires load the
+# nets more than the placement estimate (155 pins over 320 ps in signoff-base-2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

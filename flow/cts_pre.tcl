@@ -18,3 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Took [llength $::pte_macro_clock_pins] macro clock pins off the clock ahead of the tree"
+
+if { [info exists ::env(PTE_GATE_CLONES)] && $::env(PTE_GATE_CLONES) } {
+  source $::env(PTE_ROOT)/flow/cts_clone.tcl
+}

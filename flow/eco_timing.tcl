@@ -30,14 +30,22 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Scan-out port buffers
-# The chains are stitched after the ports are buffered, so each scan_out port meets its last flop.
+# Scan-out port buffers, on layouts stitched before the flow buffered these ports
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach port [$block getBTerms] {
   if { ![string match scan_out* [$port getName]] } {
     continue
   }
   set net [$port getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { $buffered } {
+    continue
+  }
   set index [string map {[ "" ] ""} [string range [$port getName] 8 end]]
   set buffer [odb::dbInst_create $block $port_buffer eco_scan_out_buffer_$index]
   set port_net [odb::dbNet_create $block eco_scan_out_$index]

@@ -6,6 +6,7 @@ PTE_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_REPORTS = $(PTE_FLOW_WORK)/reports/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_LOGS = $(PTE_FLOW_WORK)/logs/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_PLACED = $(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_placed.odb
+PTE_GPL_TIMING_DRIVEN ?= 1
 PTE_OPENROAD = openroad -no_init -no_splash -threads $(PTE_THREADS) -exit
 # The three mode checks run side by side within the same thread budget
 PTE_CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
@@ -19,6 +20,7 @@ PTE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(PTE_FLOW_WORK) \
   FLOW_VARIANT=$(PTE_FLOW_VARIANT) \
   NUM_CORES=$(PTE_THREADS) \
+  GPL_TIMING_DRIVEN=$(PTE_GPL_TIMING_DRIVEN) \
   VERILOG_FILES="$(abspath $(PTE_VERILOG))" \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*"
 
@@ -86,7 +88,7 @@ $(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
 # Clock tree, with timing repair in its hook
 cts: $(PTE_RESULTS)/4_cts.odb
 
-$(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hang.tcl flow/cts_split.tcl \
+$(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hang.tcl flow/cts_split.tcl flow/cts_clone.tcl flow/scan_order.tcl \
     constraints/pte_flow.sdc
 	$(PTE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 

@@ -23,8 +23,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid: M5 over the M4 supply pins of every macro
+# The core straps stop at this halo. At the rows' own 2 um halo they could end short of the first
+# rail above a macro, which then fed from its ends only (14.8 mV, signoff-base-2), so they reach
+# 1 um closer.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -88,9 +88,9 @@ for {set i 0} {$i < $core_chains} {incr i} {
 lappend chains [list apb_pclk [pte_serpentine $flops(apb_pclk)]]
 
 # A buffer next to a port, with the port's net on one side
-proc pte_port_buffer {name bterm input output} {
+proc pte_port_buffer {name bterm input output {master BUFx2_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach iterm [$buffer getITerms] {
     if { [$iterm isInputSignal] } {
       $iterm connect $input
@@ -185,7 +185,10 @@ foreach chain $chains {
       $iterm disconnect
     }
   }
-  pte_port_gate "scan_out_gate_$index" $scan_out $previous $test_mode_net $port_net
+  # A buffer drives the port, as at every other output
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  pte_port_gate "scan_out_gate_$index" $scan_out $previous $test_mode_net $gated
+  pte_port_buffer "scan_out_buffer_$index" $scan_out $gated $port_net BUFx4_ASAP7_75t_L
 
   set length [llength $members]
   puts $chain_file "chain $index $clock $length [expr {$length % 2}]"

@@ -95,3 +95,8 @@ min = 990
 [[goal]]
 figure = "bench_hit_ar_latency_cycles"
 max = 6
+
+# outline at RTL freeze: bounding box of the L (side 275.5 um), shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 75901
