@@ -31,15 +31,24 @@ open-tests:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
 
-# Whole sign-off of the base: the flow to GDS and the hand-off views, the command in every mode
-# and corner, and the project's own checks on the final layout. Each part runs whatever the
-# others gave, and any failure fails the target.
+# Whole sign-off of the base: the flow to GDS, a first run of the command for the parasitics that
+# the ECO repairs on, the ECO and its views, then the recorded run on the ECO's layout and the
+# project's own checks on it. Each part runs whatever the others gave, and any failure fails the target.
+PTE_SIGNOFF_LAYOUT := base_eco
+
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/pte || status=1; \
-	$(MAKE) scan-shift PTE_SCAN_DB=$(PTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) views PTE_FLOW_VARIANT=$(PTE_SIGNOFF_LAYOUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(PTE_SIGNOFF_LAYOUT) --record \
+	  --out build/signoff/$(PTE_SIGNOFF_LAYOUT) || status=1; \
+	$(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_SIGNOFF_LAYOUT)/6_final.odb \
+	  PTE_SCAN_DESCRIPTION=$(PTE_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-layout-final check-layout-cases || status=1; \
+	$(MAKE) check-layout-final check-layout-cases PTE_FLOW_VARIANT=$(PTE_SIGNOFF_LAYOUT) \
+	  PTE_LAYOUT_START_DB=$(PTE_RESULTS)/3_5_place_dp.odb || status=1; \
+	$(MAKE) check-flow-cases || status=1; \
 	exit $$status
 
 clean:

@@ -127,6 +127,118 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - bench ``tables`` and ``make model``
      - passes (bench, ``make model``)
 
+Third reading
+-------------
+
+The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 13 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R3-1
+     - A clean victim's table entry stays valid after its page can be fetched again. Clean V sits in way 2, dirty P in way 4. A miss to X evicts P, a miss to P waits for that writeback and takes way 2 as its victim before its fill clears entry 2. A miss to V then fetches V into way 6 and records it, a write to V becomes durable, and power fails during P's flash write. The rebuild maps V to ways 2 and 6.
+     - high
+     - A valid clean victim gets a writeback entry that only clears its table entry, so a miss to V waits for it as for a page under writeback, and the fill waits for its B.
+     - none yet
+     - open
+   * - R3-2
+     - The section Misses and the MMT starts the replays when the fill has its DRAM B, while the section Engines waits for the B of the table write that records the tag. Built to the first, a replayed write can be reported durable before its page is in the table.
+     - high
+     - A fill completes when the recording write has its B, in both sections.
+     - none yet
+     - open
+   * - R3-3
+     - A clearing burst at start-up that gets SLVERR leaves old valid entries, READY still rises, and a later rebuild maps a page to two ways or software must clear again and lose the writes made since.
+     - high
+     - Retry a failed clearing burst, and if it fails again keep READY low with a status bit (INIT_FAILED) until the next core reset.
+     - none yet
+     - open
+   * - R3-4
+     - A table beat that gets SLVERR during a rebuild starts its four frames empty, so a durable dirty page there reads its older flash copy, and its entry stays valid for a later rebuild.
+     - high
+     - Retry the beat, and if it fails again stop the rebuild with READY low and INIT_FAILED set, leaving DRAM untouched.
+     - none yet
+     - open
+   * - R3-5
+     - AXI does not say whether a write answered SLVERR took effect. A recording write with SLVERR that did land leaves a valid entry behind a fetch that fails for good, and a later fetch of the page records it in a second way.
+     - high
+     - After SLVERR an entry holds its old or its new value. A fetch that fails for good writes its entry invalid and keeps the way out of use until that write has OKAY.
+     - none yet
+     - open
+   * - R3-6
+     - A writeback whose flash write succeeded fails for good when its table clear gets SLVERR, with SLVERR answers and a stall until software releases it.
+     - medium
+     - Retry the clearing write up to three times before failing the writeback.
+     - none yet
+     - open
+   * - R3-7
+     - RELEASE is not safe to repeat. An APB reset between the core taking a RELEASE and its acknowledge leaves software unsure, and a repeated write releases the next failed page, whose frame software has not copied.
+     - high
+     - RELEASE carries the page number and acts only when it equals FAILED_PAGE. The interface says, for each core register write, whether an abandoned handshake may have taken effect.
+     - none yet
+     - open
+   * - R3-8
+     - A failed writeback that holds its frame stops every host write. Writes to the fetch's page park until the parked-data rows are full, host W stops behind them, and a persistence read then stops the reads, until software writes RELEASE.
+     - medium
+     - When the victim's writeback fails for good, the way is rewritten invalid with wb_inflight kept, and the fetch goes frameless and chooses another way.
+     - none yet
+     - open
+   * - R3-9
+     - Software cannot tell that a start-up clear was interrupted by a power loss, and a rebuild after it maps random entries.
+     - medium
+     - A marker word in the spare 16 KiB is cleared before a clear and written after its last B, and a rebuild checks it first.
+     - none yet
+     - open
+   * - R3-10
+     - The rebuild does not check for two valid entries of one tag in a set, and the plan does not define a two-way hit.
+     - medium
+     - The rebuild compares each tag with those of its set already read and stops with INIT_FAILED on a duplicate.
+     - none yet
+     - open
+   * - R3-11
+     - The documents do not say that an OKAY B from DRAM means the write survives a core reset or a power loss.
+     - medium
+     - Add the rule to the DRAM port's obligations in the interface.
+     - none yet
+     - open
+   * - R3-12
+     - The W arbiter rule grants table writes only while a fill or writeback runs, which leaves out the start-up clear and the release.
+     - low
+     - Grant ID 3 writes during the start-up clear and whenever the frame table unit holds a request.
+     - none yet
+     - open
+   * - R3-13
+     - The interface puts the fill's clearing write in the cycle of the flash read command, which cannot always hold while another table write waits for its B.
+     - low
+     - State only that the fill's AW waits for the B of the clearing write.
+     - none yet
+     - open
+   * - R3-14
+     - After a release answered SLVERR the order of FAILED_PAGE is unclear.
+     - low
+     - The entry stays the oldest and is shown again at once.
+     - none yet
+     - open
+   * - R3-15
+     - RELEASE discards writes that were reported durable, and the table of reads after a reset has no row for a reset between the release write and its B.
+     - low
+     - Name RELEASE as the one exception to durability, and add the row.
+     - none yet
+     - open
+   * - R3-16
+     - DRAM_BASE can still be written after READY, and a writeback in flight then clears an entry in the wrong table.
+     - low
+     - Take DRAM_BASE writes only until INIT, and ignore them until the next core reset.
+     - none yet
+     - open
+
 Protocol models
 ---------------
 

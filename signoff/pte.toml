@@ -2,10 +2,14 @@ include = "signoff/pte.limits.toml"
 design = "designs/pte.json"
 patience = 4
 
+# layout: the flow variant signed off, base or the ECO's base_eco (-D layout=base_eco)
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow/results/asap7/pte/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pte/base/6_final.odb"
-gds = "build/flow/results/asap7/pte/base/6_final.gds"
+odb = "build/flow/results/asap7/pte/$layout/6_final.odb"
+gds = "build/flow/results/asap7/pte/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
