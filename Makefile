@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/pte.toml
 
-.PHONY: ci test bench coverage open-tests signoff clean
+.PHONY: ci test bench coverage open-tests signoff own-checks clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
@@ -31,24 +31,40 @@ open-tests:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
 
-# Whole sign-off of the base: the flow to GDS, a first run of the command for the parasitics that
-# the ECO repairs on, the ECO and its views, then the recorded run on the ECO's layout and the
-# project's own checks on it. Each part runs whatever the others gave, and any failure fails the target.
-PTE_SIGNOFF_LAYOUT := base_eco
-
-signoff: views
+# Whole sign-off of both revisions. For each: the flow to GDS, a first run of the command for the
+# parasitics that the ECO repairs on, the ECO and its views, then the recorded run on the ECO's
+# layout. Then the project's own checks on the ECO layouts. Each part runs whatever the others gave,
+# and any failure fails the target.
+signoff:
 	@status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/pte || status=1; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) views PTE_FLOW_VARIANT=$(PTE_SIGNOFF_LAYOUT) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(PTE_SIGNOFF_LAYOUT) --record \
-	  --out build/signoff/$(PTE_SIGNOFF_LAYOUT) || status=1; \
-	$(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_SIGNOFF_LAYOUT)/6_final.odb \
-	  PTE_SCAN_DESCRIPTION=$(PTE_RESULTS)/scan_chains_cts.txt || status=1; \
+	$(MAKE) views PTE_FLOW_VARIANT=base_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco --record --out build/signoff/pte_eco || status=1; \
+	$(MAKE) prefetch-views || status=1; \
+	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) --out build/signoff/pte_prefetch || status=1; \
+	$(MAKE) prefetch-eco || status=1; \
+	$(MAKE) views PTE_FLOW_VARIANT=prefetch_eco PTE_VIEW_NAME=pte_prefetch || status=1; \
+	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco --record \
+	  --out build/signoff/pte_prefetch_eco || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on both ECO layouts
+own-checks:
+	@status=0; \
+	for layout in base_eco prefetch_eco; do \
+	  source=$${layout%_eco}; \
+	  $(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$layout/6_final.odb \
+	    PTE_SCAN_DESCRIPTION=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/scan_chains_cts.txt || status=1; \
+	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \
+	    PTE_LAYOUT_START_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/3_5_place_dp.odb \
+	    PTE_LAYOUT_WORK=$(CURDIR)/build/checks_$$layout || status=1; \
+	done; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-layout-final check-layout-cases PTE_FLOW_VARIANT=$(PTE_SIGNOFF_LAYOUT) \
-	  PTE_LAYOUT_START_DB=$(PTE_RESULTS)/3_5_place_dp.odb || status=1; \
-	$(MAKE) check-flow-cases || status=1; \
+	$(MAKE) check-layout-cases check-flow-cases || status=1; \
+	$(MAKE) check-outline check-outline-cases || status=1; \
 	exit $$status
 
 clean:

@@ -57,6 +57,19 @@ prefetch-bench: prefetch-sources
 prefetch-synth: prefetch-rtl
 	$(MAKE) synth PTE_FLOW_VARIANT=prefetch PTE_THREADS=$(PTE_PREFETCH_JOBS) PTE_VERILOG="$(PTE_PREFETCH_VERILOG)"
 
+# Layout of the final revision: the base's scripts on the patched RTL, which give the base's
+# outline, pins and macro places (make check-outline compares them)
+PTE_PREFETCH_FLOW = PTE_FLOW_VARIANT=prefetch PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" PTE_VIEW_NAME=pte_prefetch \
+  PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/pte_prefetch/parasitics/SS.spef \
+  PTE_ECO_SPEF_FAST=$(CURDIR)/build/signoff/pte_prefetch/parasitics/FF.spef
+PTE_PREFETCH_STAGES = prefetch-floorplan prefetch-place prefetch-cts prefetch-grt prefetch-route prefetch-final \
+  prefetch-views prefetch-eco
+
+.PHONY: $(PTE_PREFETCH_STAGES)
+
+$(PTE_PREFETCH_STAGES): prefetch-rtl
+	$(MAKE) $(patsubst prefetch-%,%,$@) $(PTE_PREFETCH_FLOW)
+
 # Murphi model of the prefetch entries, outside CI
 prefetch-model:
 	eco/run_prefetch_model.sh $(PTE_PREFETCH_WORK)/model_check

@@ -112,13 +112,14 @@ $(PTE_RESULTS)/6_final.gds: $(PTE_RESULTS)/5_route.odb flow/final_pre.tcl
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the mode constraints
 PTE_VIEWS = $(PTE_FLOW_WORK)/views_$(PTE_FLOW_VARIANT)
+PTE_VIEW_NAME ?= pte
 
 views: $(PTE_RESULTS)/6_final.gds scripts/views.tcl
 	rm -rf $(PTE_VIEWS)
 	mkdir -p $(PTE_VIEWS)
-	cp $(PTE_RESULTS)/6_final.gds $(PTE_VIEWS)/pte.gds
-	cp $(PTE_RESULTS)/6_final.v $(PTE_VIEWS)/pte.v
-	cp $(PTE_RESULTS)/6_final.spef $(PTE_VIEWS)/pte.spef
+	cp $(PTE_RESULTS)/6_final.gds $(PTE_VIEWS)/$(PTE_VIEW_NAME).gds
+	cp $(PTE_RESULTS)/6_final.v $(PTE_VIEWS)/$(PTE_VIEW_NAME).v
+	cp $(PTE_RESULTS)/6_final.spef $(PTE_VIEWS)/$(PTE_VIEW_NAME).spef
 	cp constraints/pte_func.sdc constraints/pte_shift.sdc $(PTE_VIEWS)/
 	for corner in slow fast typical; do \
 	  case $$corner in \
@@ -126,12 +127,12 @@ views: $(PTE_RESULTS)/6_final.gds scripts/views.tcl
 	    fast) libs="$(call pte_orfs_value,FAST_LIB_FILES)" ;; \
 	    typical) libs="$(call pte_orfs_value,TC_NLDM_LIB_FILES) $(call pte_orfs_value,ADDITIONAL_LIBS)" ;; \
 	  esac; \
-	  PTE_ROOT=$(CURDIR) PTE_CORNER=$$corner PTE_VIEWS=$(PTE_VIEWS) PTE_LIBS="$$libs" \
+	  PTE_ROOT=$(CURDIR) PTE_CORNER=$$corner PTE_VIEWS=$(PTE_VIEWS) PTE_VIEW_NAME=$(PTE_VIEW_NAME) PTE_LIBS="$$libs" \
 	    PTE_DB=$(PTE_RESULTS)/6_final.odb PTE_SPEF=$(PTE_RESULTS)/6_final.spef \
 	    $(PTE_OPENROAD) scripts/views.tcl > $(PTE_LOGS)/7_views_$$corner.log 2>&1 || exit 1; \
-	  test -s $(PTE_VIEWS)/pte_$$corner.lib || exit 1; \
+	  test -s $(PTE_VIEWS)/$(PTE_VIEW_NAME)_$$corner.lib || exit 1; \
 	done
-	test -s $(PTE_VIEWS)/pte.lef
+	test -s $(PTE_VIEWS)/$(PTE_VIEW_NAME).lef
 	ls -l $(PTE_VIEWS)
 
 # Constraints and taps by sign-off, before routing

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 # Each buffer is followed through further hold buffers to its first other loads.
 set total 0
 set scan 0
+set macro 0
 set masters [dict create]
 foreach inst [$block getInsts] {
   if { ![string match hold* [$inst getName]] } {
@@ -19,6 +20,7 @@ foreach inst [$block getInsts] {
   dict incr masters [[$inst getMaster] getName]
   set pending [list $inst]
   set pins {}
+  set at_macro 0
   while { [llength $pending] > 0 } {
     set current [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -34,12 +36,17 @@ foreach inst [$block getInsts] {
           lappend pending [$load getInst]
         } else {
           lappend pins [[$load getMTerm] getName]
+          if { [[[$load getInst] getMaster] isBlock] } {
+            set at_macro 1
+          }
         }
       }
     }
   }
   if { "SI" in $pins } {
     incr scan
+  } elseif { $at_macro } {
+    incr macro
   }
 }
-puts "hold buffers $total ([join [dict keys $masters] {, }]), $scan of them ending at a scan input"
+puts "hold buffers $total ([join [dict keys $masters] {, }]), $scan of them ending at a scan input, $macro at a macro input, [expr {$total - $scan - $macro}] at other functional inputs"

@@ -14,9 +14,11 @@ set ::pte_timing_view 1
 read_sdc $::env(PTE_ROOT)/constraints/pte_func.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name pte_$corner -cell_name pte $out/pte_$corner.lib
+# Both revisions keep the cell name pte, so either drops into the same place
+set name $::env(PTE_VIEW_NAME)
+write_timing_model -library_name ${name}_$corner -cell_name pte $out/${name}_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $out/pte.lef
+  write_abstract_lef -bloat_occupied_layers $out/$name.lef
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -3,10 +3,14 @@ design = "designs/pte_prefetch.json"
 patience = 4
 
 # The design's RTL and bench are patched copies under build/prefetch, made by make prefetch-sources.
+# layout: the flow variant signed off, prefetch or the ECO's prefetch_eco (-D layout=prefetch_eco)
+[vars]
+layout = "prefetch"
+
 [files]
 synth = "build/flow/results/asap7/pte/prefetch/1_2_yosys.v"
-odb = "build/flow/results/asap7/pte/prefetch/6_final.odb"
-gds = "build/flow/results/asap7/pte/prefetch/6_final.gds"
+odb = "build/flow/results/asap7/pte/$layout/6_final.odb"
+gds = "build/flow/results/asap7/pte/$layout/6_final.gds"
 
 # The final revision starts from the base's floorplan database.
 [frozen]
