@@ -1,6 +1,6 @@
 // Kairouan-PTE, persistent-memory tiering engine
 module pte #(
-  parameter int MMT_DEPTH = 32
+  parameter int MMT_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

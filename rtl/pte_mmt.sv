@@ -5,7 +5,7 @@
 // from the head of their list. Parked write beats take one row of u_park_data each,
 // with their strobes in registers beside it and the rows of a piece linked in order.
 module pte_mmt #(
-  parameter int MMT_DEPTH = 32
+  parameter int MMT_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -176,7 +176,7 @@ endtask
 task automatic test_request_after_failed_fetch();
   start_block(32'h0300_0000);
   flash_read_latency = 4;
-  for (int ahead = 0; ahead < 24; ahead++) begin
+  for (int ahead = 0; ahead < 8; ahead++) begin
     bit [27:0] page = make_page(162, 9 + ahead);
 
     flash_hold_reads = 1;
@@ -235,7 +235,7 @@ task automatic test_writeback_positions();
   flash_read_latency = 4;
   for (int tag = 0; tag < 8; tag++) void'(host_write(8'(tag), page_address(make_page(190, tag), tag), 1));
   wait_drained();
-  for (int ahead = 0; ahead < 23; ahead++) begin
+  for (int ahead = 0; ahead < 11; ahead++) begin
     flash_hold_reads = 1;
     for (int k = 0; k < ahead; k++) void'(host_read(8'(30 + k), page_address(make_page(140 + k % 8, 60 + ahead + 32 * (k / 8))), 0));
     void'(host_write(8'(ahead % 8), page_address(make_page(190, 8 + ahead), 4), 1));
@@ -244,7 +244,7 @@ task automatic test_writeback_positions();
     wait_drained();
   end
   settle_engines(1000);
-  for (int tag = 0; tag < 31; tag++) void'(host_read(8'(tag % 8), page_address(make_page(190, tag)), 7));
+  for (int tag = 0; tag < 19; tag++) void'(host_read(8'(tag % 8), page_address(make_page(190, tag)), 7));
   wait_quiet();
   check_counters();
 endtask
@@ -339,7 +339,7 @@ endtask
 
 // Requests to a dirty victim while its writeback is still retrying. The fetch they start waits for the
 // writeback, which fails for good, so the fetch fails as well: reads answer SLVERR and writes are dropped.
-// In the second round the evicting misses hold every way of the set, so the waiting fetch has no frame.
+// In the second round every way of the set is held, so the waiting fetch has no frame.
 task automatic test_request_during_failing_writeback();
   bit [31:0] value;
 
@@ -355,13 +355,23 @@ task automatic test_request_during_failing_writeback();
     wait_drained();
     settle_engines(200);
 
-    // Eight misses held at the flash take every way, the victim among them. In the first round they fill
-    // before the victim is requested again, so its new fetch finds a frame.
+    // In the first round eight misses held at the flash take every way, the victim among them, and fill
+    // before the victim is requested again, so its new fetch finds a frame. In the second round the
+    // other seven ways are busy with reads held at DRAM R and one miss evicts the victim, so the new
+    // fetch finds no way. Busy ways take no MMT entry, which keeps the table below the host port's limit.
     plan_write_faults(victim, '{1, 1, 1, 1});
     flash_write_latency = 1000;
     flash_hold_reads = 1;
     fills_before = fills_seen;
-    for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
+    if (round == 0) begin
+      for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
+    end else begin
+      dram_hold_id0_r = 1;
+      for (int tag = 2; tag < 9; tag++) void'(host_read(8'(90 + tag), page_address(make_page(set, tag)), 0));
+      for (int i = 0; i < 300 && scoreboard.dram_reads_open(0) < 7; i++) @(posedge clk);
+      if (scoreboard.dram_reads_open(0) != 7) fail("the seven reads that keep the ways busy did not all reach DRAM");
+      void'(host_read(8'd100, page_address(make_page(set, 100)), 0));
+    end
     wait_until_flash_writes(victim, 1);
     if (writes_of(victim) == 0) fail($sformatf("the writeback of victim %h never started", victim));
     if (round == 0) begin
@@ -381,6 +391,7 @@ task automatic test_request_during_failing_writeback();
     while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
     wait_cycles(50);
     flash_hold_reads = 0;
+    dram_hold_id0_r = 0;
     wait_quiet();
     settle_engines(1500);
     failing_pages.delete(victim);
@@ -406,25 +417,27 @@ task automatic test_request_during_failing_writeback();
   check_counters();
 endtask
 
-// A miss without a frame while more and more MMT entries are in use, so it lands at each position in turn.
-// The misses ahead of it in its set are writes, so a frame taken twice loses a write.
+// A miss without a frame behind eight write misses to its set, which hold every way. With 16 entries
+// the host port takes it only while 8 are in use, so it lands at position 8 and fills the table to
+// its admission limit. A frame taken twice loses a write.
 task automatic test_frameless_positions();
+  int set = 60;
+  bit [31:0] status;
+
   start_block(32'h0400_0000);
   flash_read_latency = 4;
-  for (int ahead = 0; ahead < 14; ahead++) begin
-    int set = 60 + ahead;
-    flash_hold_reads = 1;
-    for (int k = 0; k < ahead; k++) void'(host_read(8'(k), page_address(make_page(200 + k, 40 + ahead)), 0));
-    for (int tag = 0; tag < 8; tag++) void'(host_write(8'(20 + tag), page_address(make_page(set, tag), tag), 0));
-    while (requests_accepted != requests_issued) @(posedge clk);
-    wait_cycles(10);
-    void'(host_read(28, page_address(make_page(set, 8), 8), 0));
-    wait_cycles(200);
-    flash_hold_reads = 0;
-    wait_quiet();
-    for (int tag = 0; tag < 9; tag++) void'(host_read(8'(20 + tag), page_address(make_page(set, tag)), 15));
-    wait_quiet();
-  end
+  flash_hold_reads = 1;
+  for (int tag = 0; tag < 8; tag++) void'(host_write(8'(20 + tag), page_address(make_page(set, tag), tag), 0));
+  while (requests_accepted != requests_issued) @(posedge clk);
+  wait_cycles(10);
+  void'(host_read(28, page_address(make_page(set, 8), 8), 0));
+  wait_cycles(200);
+  reg_read(REG_STATUS, status);
+  if (status[15:8] != 8'd9) fail($sformatf("STATUS shows %0d MMT entries with the frameless miss behind 8 others", status[15:8]));
+  flash_hold_reads = 0;
+  wait_quiet();
+  for (int tag = 0; tag < 9; tag++) void'(host_read(8'(20 + tag), page_address(make_page(set, tag)), 15));
+  wait_quiet();
   check_counters();
 endtask
 

@@ -706,9 +706,11 @@ task automatic test_tables();
   wait_cycles(1500);
   accepted = reads_open;
   if (ar_queue.size() == 0) fail("sixty-four misses were all accepted with the flash stalled");
+
+  // 16 entries less the admission reserve of 5
   reg_read(REG_STATUS, status);
-  if (int'(status[15:8]) > accepted || status[15:8] < 16)
-    fail($sformatf("STATUS shows %0d MMT entries with %0d misses accepted", status[15:8], accepted));
+  if (status[15:8] != 11 || accepted != 11)
+    fail($sformatf("STATUS shows %0d MMT entries with %0d misses accepted, expected 11", status[15:8], accepted));
   note($sformatf("MMT full after %0d misses", accepted));
   flash_hold_reads = 0;
   wait_quiet();
