@@ -91,7 +91,7 @@ Findings on the plan
      - pin placement in the floorplan run and ``scripts/check_floorplan`` (pin sides)
      - passes (place-base-1, floorplan check)
 
-The review also recomputed and found sound the macro count and area, the pin count and notch edges, the hit latency, the directory read cycle, the MMT loop at 32 to 48 entries with three requesters, the port delays with registers near their pins, the two-stage CRC, the reset sweep, the 40 ns resets, the scan chain lengths, the SLVT share and the cell estimate. The Kairouan-PTE plan derives each of these again from the kit's figures.
+The review also recomputed and found sound the macro count and area, the pin count and notch edges, the hit latency, the directory read cycle, the MMT loop at 32 to 48 entries with three requesters (the plan's budget of that loop also covers the 16 entries now used), the port delays with registers near their pins, the two-stage CRC, the reset sweep, the 40 ns resets, the scan chain lengths, the SLVT share and the cell estimate. The Kairouan-PTE plan derives each of these again from the kit's figures.
 
 Second reading
 --------------

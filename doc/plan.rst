@@ -1,7 +1,7 @@
 Kairouan-PTE plan
 =================
 
-Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with about 89,000 cells in the base revision at synthesis (the plan's estimate was 48,000), about 8% more in the final revision with prefetch, and 13 SRAM macros.
+Kairouan-PTE keeps the hot pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. The host reads and writes the region through a 256-bit AXI4 slave. Every request is looked up in an eight-way directory of 2,048 frames. A hit goes straight to DRAM at the frame's address. A miss parks in the miss-merge table (MMT) while the fetch engine brings the page in from flash, and a dirty victim is first written back to flash by the writeback engine. The block is one flat level in ASAP7 at 1.0 GHz, with 80,788 cells in the base revision at synthesis with a 16-entry MMT (the plan's estimate was 48,000), about 4% more in the final revision with prefetch, and 13 SRAM macros.
 
 This document is the specification of the design inside the ports, with its floorplan and clocking. What is visible at the ports and registers is specified in the Kairouan-PTE interface, and where the two documents touch, that one wins. Unless said otherwise, the timing figures below are for the slow corner (SS, 0.63 V, 100 C) with LVT cells, taken from the kit's Liberty.
 
@@ -151,7 +151,27 @@ Each request is broadcast to the comparator of every entry. The match, the choic
 
 To fit the cycle, the page compare itself starts at cycle 2, where the request's page is already known, and its result is registered per entry (``page_equal``). An entry written in cycle 2 is compared by its new page through a bypass, and the writeback entry's page, which comes from the victim's tag, is written a cycle late with the same bypass. Cycle 3 then only combines the registered match bits with the entry states and drives one-hot write enables, so back-to-back misses to one page still merge and the decision still settles in cycle 3 (measured at synthesis with +89 ps of slack, commit 00d6e3b).
 
-The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. With 32 entries the tables fill at 27 outstanding misses. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
+The MMT has 16 entries (``MMT_DEPTH``). The Kairouan-PTE requirements (section Design) accept 16 to 48 entries once trial synthesis gives the area, and no depth in that range brings the netlist near the estimated 48,000 cells (89,217, 97,473 and 107,751 cells at 16, 32 and 48 entries in the trial of runs record synth-base-1), so we take 16, the accepted depth nearest the estimate. It also gives the shortest MMT loop (section MMT loop). The fetch engine serves one page at a time, so the depth sets how many misses can wait for it, not how fast they are served.
+
+The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
+
+The reserve follows from the pipeline and not from the depth. A host request takes at most two entries at cycle 3, a fetch entry and a writeback entry for a dirty victim. The count that admission reads (``entries_free``) is the number of free entries less two, registered a cycle late, so the two leave room for what cycle 3 took in the cycle before. A fetch entry without a frame counts twice in it, because its retry may still take a writeback entry. Admission for the next cycle then needs two entries for the new request and two for the request now in cycle 3, which is 4 in the count, plus 2 for a host request in cycle 2 and 2 for one granted in the same cycle. An idle pipeline therefore admits a request while at most N - 6 entries are in use, and back-to-back requests while at most N - 10 are counted. The reserve is 5 entries, so with 16 entries the tables fill at 11 outstanding misses to clean victims, whether the misses come one at a time or back to back (27 with 32 entries). Misses with dirty victims take two entries each and fill the table at 6 to 8 outstanding misses. The host port itself takes a new read only while the count shows 6, and 2 more for each read already in its queue, and a new write only while it shows 6. It therefore stops taking requests once 9 entries are in use, and the reads already in its queue take the table on to 11. The park list keeps its 64 descriptors and its reserve of one descriptor for each host request in the pipeline, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MMT_DEPTH
+     - entries in use when an idle pipeline admits the last host request
+     - outstanding misses when full, clean victims
+     - outstanding misses when full, dirty victims
+   * - 16
+     - 10
+     - 11
+     - 6 to 8
+   * - 32
+     - 26
+     - 27
+     - 14 to 16
 
 A write piece parks its descriptor at once and its beats as parked-data rows become free. Host W is held at the piece's first beat until then. Rows are freed by replays, which never wait for host W, so a 128-beat write to a page being fetched drains in four pieces through 64 rows.
 
@@ -225,7 +245,7 @@ We expect about 100 flops on ``apb_pclk`` in the register file (control and inte
 Final revision
 --------------
 
-``pte_prefetch`` watches host misses and pending hits. A miss to page P+1 where a tracker holds P confirms a stream, and the tracker asks for P+2. The request is a third requester in the compare-and-allocate cycle, merges with any entry for its page, and is dropped unless 12 entries are free. Four free entries would let a prefetch take an entry that a host request admitted a cycle earlier counts on, and that request would then wait at cycle 3. The 12 are derived in the Kairouan-PTE final revision (prefetch), section The third requester. A new prefetch entry holds no frame and is unprobed. Its probe goes through the lookup and runs every cycle-3 check of a miss: a hot page drops the entry (its list is empty, because a hit never parks), a writeback entry of the page makes it wait for that flash completion, and the victim is chosen there. A host miss that merges into an unprobed entry becomes its probe. The spare directory bit marks a prefetched page until the first host access, which reports the hit to the trackers. Prefetch is enabled by CTRL[0], which resets to off.
+``pte_prefetch`` watches host misses and pending hits. A miss to page P+1 where a tracker holds P confirms a stream, and the tracker asks for P+2. The request is a third requester in the compare-and-allocate cycle, merges with any entry for its page, and is dropped unless the admission count shows 8 free entries, which with 16 entries leaves room for it while 6 are in use. The two host admissions that follow keep two more entries back, because their count does not show the new entry yet. Without both rules a prefetch could take an entry that an admitted host request counts on, and that request would then wait at cycle 3. The rule is derived in the Kairouan-PTE final revision (prefetch), section The third requester. A new prefetch entry holds no frame and is unprobed. Its probe goes through the lookup and runs every cycle-3 check of a miss: a hot page drops the entry (its list is empty, because a hit never parks), a writeback entry of the page makes it wait for that flash completion, and the victim is chosen there. A host miss that merges into an unprobed entry becomes its probe. The spare directory bit marks a prefetched page until the first host access, which reports the hit to the trackers. Prefetch is enabled by CTRL[0], which resets to off.
 
 The final revision adds no port and keeps the base outline, pins and macro places. It is the prefetch patch in ``eco/`` applied to a copy of the RTL and built from the base's floorplan database.
 
@@ -268,6 +288,8 @@ Until the first synthesis gives the measured cell area, we use the estimate belo
      - (7,520 + 260 + 13,398) / 41,880 = 50.6%
 
 The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. With the later RTL and synthesis of run place-base-5 (89,409 cells, clock gates only on 16 flops or more) it is at 51.21% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%.
+
+Every figure of this section so far is for a 32-entry MMT. With 16 entries the base synthesizes to 80,788 cells and 24,385 um2 with the macros (11,294 um2 of cells, 17,347 flops), against 90,517 cells and 25,709 um2 (12,618 um2 of cells, 18,850 flops) at 32 entries on the same commit of the flow (``make synth``, runs record synth-base-2). The outline below was derived at 32 entries and is not yet derived again from the final revision at 16 entries.
 
 At RTL freeze the final revision synthesizes to 96,081 cells (26,387 um2 with the macros), against 89,409 cells (25,600 um2) for the base, so it has 7.5% more cells and 6.4% more cell area. Its floorplan stage (run outline-final-1) at S = 275.5 um places all 13 macros by query in the regions of the plan, the pins on their edges, the taps and the grid, and it starts at 51.99% (14,722 um2 of cells, 229 um2 of taps and 13,398 um2 of macros over an L core of 54,530 um2). The base starts at 50.46% in that outline (13,889 um2 of cells at its floorplan stage). The proposed outline is therefore:
 
@@ -522,7 +544,7 @@ The loop runs from an entry register through the broadcast, the compare, the dec
      - 581
      - 696
 
-The free-entry choice runs beside the compare from registered valid bits and is not on this path. The loop fits the 970 ps with about 390 ps to spare at depth 16 and 270 ps at 48, so any ``MMT_DEPTH`` from 16 to 48 closes. The third requester of the final revision adds its own compares in parallel and a compare of the requesters' pages with each other, which is shorter than the compare against the entries.
+The free-entry choice runs beside the compare from registered valid bits and is not on this path. The loop fits the 970 ps with about 390 ps to spare at depth 16 and 270 ps at 48, so any ``MMT_DEPTH`` from 16 to 48 closes, and the 16 we use has the most margin. The third requester of the final revision adds its own compares in parallel and a compare of the requesters' pages with each other, which is shorter than the compare against the entries.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -95,8 +95,8 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=misses``
      - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open; then the directed tests ``page_bits``, ``alternate_misses`` and ``writeback_positions`` (see Mutants)
      - DR-01, DR-02, DR-03
-     - 197,100
-     - 4.9
+     - 133,700
+     - 1.8
    * - ``+test=ordering``
      - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs; then the directed tests ``slot_reuse``, ``persistence_parked`` and ``parked_read_after_write``
      - DR-02, DR-04, DR-06
@@ -105,13 +105,13 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=errors``
      - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
      - DR-06, DR-07
-     - 218,900
-     - 4.9
+     - 126,800
+     - 1.5
    * - ``+test=tables``
-     - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
+     - MMT full at 11 entries in STATUS (16 less the admission reserve of 5), park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
-     - 200,800
-     - 5.2
+     - 120,200
+     - 1.7
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
      - DR-10, murphi_reset
@@ -148,7 +148,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 17,500
      - 0.4
 
-The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine.
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, with a 32-entry MMT. With 16 entries ``tb/run_bench.sh`` runs them in 9.2 s, and the rows for ``misses``, ``errors`` and ``tables`` give its figures, since those runs shrank with the depth.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
@@ -173,7 +173,7 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
      - misses from host AW and host AR in alternate cycles, so that new MMT entries are written in consecutive cycles, with the flash stalled
    * - ``writeback_positions``
      - ``misses``
-     - a write miss to a set of dirty pages after 0 to 22 other misses, so that the fetch and writeback entries of the eviction take each position of the MMT
+     - a write miss to a set of dirty pages after 0 to 10 other misses, so that the fetch and writeback entries of the eviction take each position from 0 to 11, the last pair at the admission limit (the host port admits no miss while more than 10 entries are in use, so positions 12 to 15 never hold a host miss's entries)
    * - ``slot_reuse``
      - ``ordering``
      - posted writes to cold pages with their DRAM B held fill the access slots straight after a reset, then every page is read twice
@@ -188,7 +188,7 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
      - DRAM SLVERR on the last beat of a writeback read and on the host read beat right behind it, both counted in DRAM_ERROR_COUNT
    * - ``request_after_failed_fetch``
      - ``errors``
-     - a write and a read to a page while its exhausted fetch still answers sixteen parked reads, after 0 to 23 other misses, which must start a new fetch and keep the write
+     - a write and a read to a page while its exhausted fetch still answers sixteen parked reads, after 0 to 7 other misses, which must start a new fetch and keep the write (the host port takes the sixteen reads only while at most 8 entries are in use, so the failed entry reaches positions 0 to 7)
    * - ``writeback_retry_alone``
      - ``errors``
      - a dirty victim whose flash write fails twice, so that it is resent right behind its own resend while no fetch waits for the flash
@@ -197,7 +197,7 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
      - nine failed writebacks held at once, each shown once in FAILED_PAGE and released in turn
    * - ``frameless_positions``
      - ``tables``
-     - a miss without a frame after 0 to 13 other misses, so that it lands at each position of the MMT from 8 on, behind eight write misses to its set
+     - a miss without a frame behind eight write misses to its set, which lands at position 8 and takes the table to its admission limit; with 16 entries the host port takes no such miss behind more than 8 entries, and ``murphi_case_b`` puts one at position 0 with the ways busy instead
    * - ``request_during_failing_writeback``
      - ``errors``
      - a read and a write to a dirty victim while its writeback retries and then fails for good, once with a frame for the new fetch and once without, added for coverage (see Coverage)
@@ -248,6 +248,8 @@ The draw follows the RTL text, so the draws below moved as the RTL changed betwe
      - 27 of 30
      - 18 of 20
 
+Every draw above was made with a 32-entry MMT. The mutants check has not been run since the depth became 16.
+
 These survivors have no test, for the reasons given.
 
 .. list-table::
@@ -264,7 +266,7 @@ These survivors have no test, for the reasons given.
    * - ``pte_directory.sv``, ``way_valid[6]`` and ``read_q`` in the way tag
      - Proved equivalent in the first runs. In a run where the proof does not finish in time they count as survivors.
    * - ``pte_mmt.sv``, bit 2 of ``alloc_wb_link`` lost in the write of one entry's ``e_link`` (seed 2)
-     - As we read it, the fault sits in one entry's write port, and it shows only when that entry is the writeback entry of an eviction whose fetch entry has bit 2 set in its index. ``writeback_positions`` puts the pair at positions 0 to 23, and the host port admits no more while the MMT is that full, so the entry it needs is not reached.
+     - As we read it, the fault sits in one entry's write port, and it shows only when that entry is the writeback entry of an eviction whose fetch entry has bit 2 set in its index. ``writeback_positions`` puts the pair at positions 0 to 11 (0 to 23 when the MMT had 32 entries), and the host port admits no more while the MMT is that full, so the entry it needs is not reached.
    * - ``pte_mmt.sv``, a constant bit of ``e_close_timer`` at allocation (seed 2)
      - An entry then closes a cycle sooner. This only matters for a request that reaches cycle 3 in exactly that cycle, and no test hits that cycle yet.
    * - ``pte_order.sv``, ``slot_write`` dropped from ``overlap_frame_hit`` (seed 2, control)

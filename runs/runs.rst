@@ -156,3 +156,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 3,096 when stopped
      - \-
      - eco-base-1.rst
+   * - synth-base-2
+     - 6944008
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,385 (80,788 cells)
+     - synth-base-2.rst

@@ -16,7 +16,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-2 bench, 7810603 |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -6.9 ps, TNS -0.16 ns (estimate: macros typical only) | place-base-5, 65f6d54 |
 | setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -90.9 ps (slow, 278 endpoints), hold -42.7 ps (fast, 238 endpoints); estimates where paths touch the macros | signoff-base-2, layout of route-base-2 |
-| cells | about 48,000 planned; locked planned size 96,000 | 89,396 base at synthesis (90,517 with the register-name fix), 109,085 placed; 96,081 final at synthesis | signoff-base-2, cts-base-2, outline-final-1 |
+| cells | about 48,000 planned; locked planned size 96,000 | 80,788 base at synthesis with the 16-entry MMT (90,517 at 32 entries); at 32 entries 109,085 placed and 96,081 final at synthesis | synth-base-2 (`make synth`, 6944008), cts-base-2, outline-final-1 |
 | starting utilization over the L core | final 52%, base derived | at S = 275.5 um final 51.99%, base 50.46%; the routed base at 274 um ends at 54.69% | outline-final-1, signoff-base-2 (own check) |
 | SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,252 and 1 x 86 flops, all shift on the routed layout | signoff-base-2 (own check) |
@@ -30,7 +30,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 ## Status
 
-RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration builds the base at this outline since commit d6acfde. The routed layout and the whole sign-off run so far (route-base-2, signoff-base-2) were made at S = 274 um, before it.
+RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The MMT depth has since been set to 16 entries (Kairouan-PTE plan, section Misses and the MMT). The outline, the layouts and the sign-off runs below were all made at 32 entries, and the outline has not yet been derived again at 16. The outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration builds the base at this outline since commit d6acfde. The routed layout and the whole sign-off run so far (route-base-2, signoff-base-2) were made at S = 274 um, before it.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, the flow from RTL to a GDS with zero routing violations, the hand-off views (`make views`), and a whole sign-off run on the routed layout in both modes, in which routing, DRC, LVS, the grid, power, gate-level simulation, equivalence and crossings pass.
 
