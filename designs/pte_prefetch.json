@@ -74,7 +74,7 @@
       "+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head,murphi_case_b,murphi_case_b_pipeline,murphi_error_order,murphi_wb_inflight",
-      "+test=prefetch_stream,prefetch_off,prefetch_full_table",
+      "+test=prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses",
       "+test=prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks"
     ]
   },

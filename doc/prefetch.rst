@@ -20,7 +20,9 @@ The third requester
 
 The MMT takes one prefetch request every two cycles. In the first cycle the page is compared with every entry, the same way the lookup compares its next request a cycle ahead, and the result is registered. A fetch entry that the lookup allocates in that cycle is compared by its new page. In the second cycle the request is dropped when it matches any entry, fetch or writeback, when the lookup's host request at cycle 3 is to the same page, or when the table is too full. Otherwise it takes the highest free entry, while the lookup takes the lowest one or two, so the three never meet. The lookup's own compare sees a prefetch entry written in the same cycle through a bypass, as it sees its own allocations.
 
-A prefetch entry needs 12 free entries in the admission count that the host port uses (``entries_free``). The count lags the table by a cycle, and up to five host requests admitted before the count shows the new entry may each still take a fetch entry and a writeback entry. The 12 cover those ten, the prefetch entry and the writeback entry that its probe may take. This is stricter than the rule of four free entries in the Kairouan-PTE plan, section Final revision. Four would let a prefetch take an entry that an admitted host request counts on, and the host request would then wait at cycle 3.
+A prefetch entry needs 8 free entries in the admission count that the lookup uses (``entries_free``), and while it may take one the lookup keeps two more entries back for host requests. The count lags the table by a cycle and already leaves room for what cycle 3 took in the cycle before (Kairouan-PTE plan, section Misses and the MMT). Take a prefetch decided in cycle t. The host requests in cycles 1 to 3 at t were admitted on counts that could not know of it, and each may still take a fetch entry and a writeback entry. The 8 cover those six, the prefetch entry and the writeback entry that its probe may take. The host requests admitted in the next two cycles are decided on counts that do not show the new entry yet either, so the MMT raises ``prefetch_reserve`` in cycle t and, if the prefetch took its entry, in cycle t+1, and the lookup then asks for two more entries than usual. From t+2 on the count shows the entry, and shows it twice while it has no frame.
+
+With 16 entries the count shows 14 when the table is empty, so a prefetch is taken while up to 6 entries are in use, for example two misses that confirm a stream and four other misses, or six host misses while the host hits a prefetched page. The first rule we used asked for 12 free entries and nothing of the lookup, because it also had to cover the two host requests admitted after the prefetch. At 16 entries that would allow a prefetch only while at most 2 entries are in use, so a stream would no longer be prefetched beside any other miss. The reserve costs host admission two entries for two cycles per prefetch request, and only when the table is nearly full.
 
 Entries and probes
 ~~~~~~~~~~~~~~~~~~
@@ -76,9 +78,9 @@ Changes by unit
    * - ``pte_prefetch``
      - new: event register, eight trackers with compares against the event page and the page before it, request register
    * - ``pte_mmt``
-     - prefetch compare and allocation, unprobed and prefetch-only flags per entry, probe through the retry request, probe results, match of an unprobed entry for the lookup, the mark in the closing directory write
+     - prefetch compare and allocation, ``prefetch_reserve`` for host admission, unprobed and prefetch-only flags per entry, probe through the retry request, probe results, match of an unprobed entry for the lookup, the mark in the closing directory write
    * - ``pte_lookup``
-     - probe request in the pipeline, probe checks and host-miss merge at cycle 3, the mark bit through the cycle-3 bypasses, mark cleared on the first hit, stream events
+     - two more entries kept back in admission while ``prefetch_reserve`` is set, probe request in the pipeline, probe checks and host-miss merge at cycle 3, the mark bit through the cycle-3 bypasses, mark cleared on the first hit, stream events
    * - ``pte_directory``
      - bit 24 of each way registered beside the other state bits
    * - ``pte``
@@ -87,7 +89,7 @@ Changes by unit
 Timing
 ~~~~~~
 
-We kept every added path between registers at the depth of what the base already has. The prefetch compare runs a cycle ahead from registered pages, and the allocation only combines registered match bits, valid bits and the admission count. The highest free entry is found from the registered valid bits in parallel. At cycle 3 the probe adds two terms to the victim allocation and the unprobed match, which is one AND and an OR over the registered match bits, as ``match_fetch`` is. The trackers compare registered event pages with registered tracker pages and write the request register in the same cycle, 16 compares of 28 bits. None of this has been through placement yet.
+We kept every added path between registers at the depth of what the base already has. The prefetch compare runs a cycle ahead from registered pages, and the allocation only combines registered match bits, valid bits and the admission count. The highest free entry is found from the registered valid bits in parallel. ``prefetch_reserve`` is the OR of two registers, so the admission compare in the lookup gains only one more term in its threshold. At cycle 3 the probe adds two terms to the victim allocation and the unprobed match, which is one AND and an OR over the registered match bits, as ``match_fetch`` is. The trackers compare registered event pages with registered tracker pages and write the request register in the same cycle, 16 compares of 28 bits. None of this has been through placement yet.
 
 Testbench
 ---------
@@ -104,24 +106,26 @@ The bench keeps the base limit of twelve runs. The three runs of the protocol-mo
    * - test
      - what it checks
    * - ``prefetch_stream``
-     - Two misses fetch the third page with no host request for it, and MISS_COUNT counts only the two. The first hit on the prefetched page counts as a hit and fetches the next page, and a second hit does not. A first write to a prefetched page also moves the stream on. Eight pages read back to back come from flash once each, and the ninth is fetched ahead.
+     - Two misses fetch the third page with no host request for it, and MISS_COUNT counts only the two. The first hit on the prefetched page counts as a hit and fetches the next page, and a second hit does not. A first write to a prefetched page also moves the stream on. Four pages read back to back come from flash once each, and the fifth is fetched ahead. A longer burst would hold more than 6 of the 16 entries when its last page asks for the next one, and that request is then dropped.
    * - ``prefetch_off``
      - Nothing is prefetched after both resets. CTRL[0] set by software is kept through a core reset alone, and prefetch goes on. An APB reset alone clears it, and prefetch stops.
    * - ``prefetch_full_table``
-     - With 16 misses held besides the two that confirm the stream, STATUS shows the prefetch entry and the page is fetched after the release. With 17 the request is dropped.
+     - With 4 misses held besides the two that confirm the stream, STATUS shows the prefetch entry and the page is fetched after the release. With 5 the request is dropped.
+   * - ``prefetch_under_misses``
+     - Four rounds, each with a new stream. The first prefetched page of the stream is hit while 6 other misses are held at the flash, STATUS shows the entry that this hit asks for beside the 6, and after the release that page is fetched and hit. The test prints how many of these pages were prefetched and then hit, and fails unless all were.
    * - ``prefetch_merge``
      - The host reaches the requested page 0 to 15 cycles after the stream is confirmed, with reads and writes, and at some gaps its miss merges into the unprobed entry. Each page is read from flash once, and the stream moves on.
    * - ``dr05_evicted_before_probe``
-     - The first case of DR-05. The requested page is hot and dirty, and a miss to its set evicts it 0 to 15 cycles after the stream is confirmed, while the other seven ways wait on a held flash read. The flash write of that writeback takes 4,000 cycles, so a fetch that did not wait for it would read the page long before it completes. Depending on the gap the probe waits for the writeback entry, drops the entry of a hot page, or finds no way and retries later. The page is never read from flash before its writeback completes, and it reads back with the written data.
+     - The first case of DR-05. The requested page is hot and dirty, and a miss to its set evicts it 0 to 15 cycles after the stream is confirmed, while the other seven ways are busy with reads held at DRAM R. Busy ways take no MMT entry, so the prefetch still finds its 8 free entries (with the seven ways held by misses, as in the 32-entry bench, it would not). The flash write of that writeback takes 4,000 cycles, so a fetch that did not wait for it would read the page long before it completes. Depending on the gap the probe waits for the writeback entry, drops the entry of a hot page, or finds no way and retries later. The page is never read from flash before its writeback completes, and it reads back with the written data.
    * - ``dr05_hit_never_parks``
      - The second case of DR-05. The requested page is hot, and a read or write hits it 0 to 15 cycles after the stream is confirmed. At some gaps the hit meets the unprobed entry and does not park on it. Every request completes, and the page is never fetched again.
 
-We checked on a private build of the RTL with display statements (not committed) that the gaps reach the cases they aim at. Over the six tests the host miss merged into an unprobed entry 4 times and the stale probe was then ignored 4 times, the probe waited for a writeback entry 6 times, found no way 6 times and dropped a hot page 26 times, and a host hit met an unprobed entry 4 times. On a further private build we removed each DR-05 rule in turn. Without the probe's wait for the writeback entry, ``dr05_evicted_before_probe`` fails with a flash read of the page before its writeback completes. With a hit allowed to park on an unprobed entry, ``dr05_hit_never_parks`` fails on the MMT assertion ``probe_drop_empty``, and with assertions off on a lost write and stale read data.
+We checked on a private build of the RTL with display statements (not committed) that the gaps reach the cases they aim at. Over the six tests the host miss merged into an unprobed entry 4 times and the stale probe was then ignored 4 times, the probe waited for a writeback entry 6 times, found no way 6 times and dropped a hot page 26 times, and a host hit met an unprobed entry 4 times. On a further private build we removed each DR-05 rule in turn. Without the probe's wait for the writeback entry, ``dr05_evicted_before_probe`` fails with a flash read of the page before its writeback completes. With a hit allowed to park on an unprobed entry, ``dr05_hit_never_parks`` fails on the MMT assertion ``probe_drop_empty``, and with assertions off on a lost write and stale read data. These counts and the two failing builds are from the bench with a 32-entry MMT, in which the seven ways of ``dr05_evicted_before_probe`` waited on held flash reads. They have not been taken again for the 16-entry bench.
 
 Results
 ~~~~~~~
 
-``make prefetch-bench`` runs ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` on the patched copies. Every run passes, and the twelve runs take 20.5 s of simulation together. The workload run gives 1,000 beats per 1,000 cycles and a hit latency of 5 cycles, as in the base revision.
+``make prefetch-bench`` runs ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` on the patched copies. Every run passes, and the twelve runs take 20.9 s of simulation together (16 MMT entries). The workload run gives 1,000 beats per 1,000 cycles and a hit latency of 5 cycles, as in the base revision.
 
 .. list-table::
    :header-rows: 1
@@ -134,16 +138,16 @@ Results
      - 21,765
    * - ``+test=misses``
      - pass
-     - 196,670
+     - 133,670
    * - ``+test=ordering``
      - pass
      - 19,480
    * - ``+test=errors``
      - pass
-     - 218,945
+     - 126,795
    * - ``+test=tables``
      - pass
-     - 200,791
+     - 120,191
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - pass
      - 71,953
@@ -152,19 +156,19 @@ Results
      - 9,304
    * - ``+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5``
      - pass, with prefetch on
-     - 56,290
+     - 66,540
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - pass
      - 21,899
    * - the seven protocol-model cases in one run
      - pass
      - 54,360
-   * - ``+test=prefetch_stream,prefetch_off,prefetch_full_table``
-     - pass
-     - 25,803
+   * - ``+test=prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses``
+     - pass; ``4 of 4 pages prefetched with 6 host misses outstanding were then hit``
+     - 36,884
    * - ``+test=prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks``
      - pass
-     - 132,206
+     - 165,896
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -227,6 +231,8 @@ Both revisions were synthesized with the project's flow (``make synth``, flow va
      - +798
 
 The plan expected about 8% more logic, and the final revision stays within the locked planned size of 96,000 cells times the 1.5 that the size check allows.
+
+These figures are for a 32-entry MMT. With 16 entries, on the same flow, the base synthesizes to 80,788 cells (24,385 um2 with the macros) and the final revision to 84,276 cells (24,861 um2), 4.3% more cells and 4.2% more cell area. The prefetch adds less here because its flags and compares are kept per entry.
 
 Not done
 --------

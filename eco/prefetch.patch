@@ -25,7 +25,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         match_fetch;
    logic         match_wb;
    logic [5:0]   match_wb_entry;
-@@ -414,6 +417,12 @@
+@@ -414,6 +417,13 @@
    logic         retry_done_frame_valid;
    logic [10:0]  retry_done_frame;
    logic         retry_done_victim_wb;
@@ -35,10 +35,11 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
 +  logic         probe_live;
 +  logic         match_fetch_unprobed;
 +  logic [5:0]   match_fetch_entry;
++  logic         prefetch_reserve;
    logic         stream_push;
    logic         stream_discard;
    logic [10:0]  stream_frame;
-@@ -429,6 +438,7 @@
+@@ -429,6 +439,7 @@
    logic         retry_valid;
    logic [5:0]   retry_entry;
    logic [27:0]  retry_page;
@@ -46,7 +47,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         retry_grant;
    logic         replay_valid;
    logic [5:0]   replay_entry;
-@@ -469,6 +479,8 @@
+@@ -469,6 +480,8 @@
    logic         read_room;
    logic         event_hit;
    logic         event_miss;
@@ -55,7 +56,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_lookup u_lookup (
      .clk                    (clk),
-@@ -513,10 +525,12 @@
+@@ -513,10 +526,12 @@
      .way_dirty              (way_dirty),
      .way_fetch_pending      (way_fetch_pending),
      .way_wb_inflight        (way_wb_inflight),
@@ -68,7 +69,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch            (match_fetch),
      .match_wb               (match_wb),
      .match_wb_entry         (match_wb_entry),
-@@ -555,6 +569,12 @@
+@@ -555,6 +570,12 @@
      .retry_done_frame_valid (retry_done_frame_valid),
      .retry_done_frame       (retry_done_frame),
      .retry_done_victim_wb   (retry_done_victim_wb),
@@ -81,7 +82,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push            (stream_push),
      .stream_discard         (stream_discard),
      .stream_frame           (stream_frame),
-@@ -570,6 +590,7 @@
+@@ -570,6 +591,7 @@
      .retry_valid            (retry_valid),
      .retry_entry            (retry_entry),
      .retry_page             (retry_page),
@@ -89,7 +90,15 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant            (retry_grant),
      .replay_valid           (replay_valid),
      .replay_entry           (replay_entry),
-@@ -623,7 +644,9 @@
+@@ -586,6 +608,7 @@
+     .replay_failed          (replay_failed),
+     .replay_grant           (replay_grant),
+     .entries_free           (entries_free),
++    .prefetch_reserve       (prefetch_reserve),
+     .descriptors_free       (descriptors_free),
+     .slot_alloc_valid       (slot_alloc_valid),
+     .slot_alloc_write       (slot_alloc_write),
+@@ -623,7 +646,9 @@
      .disposition_last_piece (disposition_last_piece),
      .disposition_room       (disposition_room),
      .event_hit              (event_hit),
@@ -100,7 +109,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    );
  
    // engines to and from the MMT
-@@ -662,6 +685,10 @@
+@@ -662,6 +687,10 @@
    logic         failed_valid;
    logic [27:0]  failed_page;
    logic [7:0]   mmt_used;
@@ -111,7 +120,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
      .clk                     (clk),
-@@ -669,6 +696,7 @@
+@@ -669,6 +698,7 @@
      .next_page               (mmt_next_page),
      .alloc_wb_next_equal     (alloc_wb_next_equal),
      .lookup_page             (mmt_page),
@@ -119,7 +128,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch             (match_fetch),
      .match_wb                (match_wb),
      .match_wb_entry          (match_wb_entry),
-@@ -707,6 +735,12 @@
+@@ -707,6 +737,12 @@
      .retry_done_frame_valid  (retry_done_frame_valid),
      .retry_done_frame        (retry_done_frame),
      .retry_done_victim_wb    (retry_done_victim_wb),
@@ -132,7 +141,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push             (stream_push),
      .stream_discard          (stream_discard),
      .stream_frame            (stream_frame),
-@@ -722,6 +756,7 @@
+@@ -722,6 +758,7 @@
      .retry_valid             (retry_valid),
      .retry_entry             (retry_entry),
      .retry_page              (retry_page),
@@ -140,17 +149,18 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant             (retry_grant),
      .replay_valid            (replay_valid),
      .replay_entry            (replay_entry),
-@@ -737,6 +772,9 @@
+@@ -737,6 +774,10 @@
      .replay_page             (replay_page),
      .replay_failed           (replay_failed),
      .replay_grant            (replay_grant),
 +    .prefetch_valid          (prefetch_valid),
 +    .prefetch_page           (prefetch_page),
 +    .prefetch_accept         (prefetch_accept),
++    .prefetch_reserve        (prefetch_reserve),
      .entries_free            (entries_free),
      .descriptors_free        (descriptors_free),
      .query_id                (ar_query_id),
-@@ -789,6 +827,18 @@
+@@ -789,6 +830,18 @@
      .used                    (mmt_used)
    );
  
@@ -169,7 +179,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    // ordering
    logic       read_done_valid;
    logic [4:0] read_done_slot;
-@@ -1123,9 +1173,7 @@
+@@ -1123,9 +1176,7 @@
    end
  
    // registers
@@ -255,7 +265,15 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    output logic             retry_grant,
    input  logic             replay_valid,
    input  logic [5:0]       replay_entry,
-@@ -177,7 +187,9 @@
+@@ -133,6 +143,7 @@
+   input  logic             replay_failed,
+   output logic             replay_grant,
+   input  logic [7:0]       entries_free,
++  input  logic             prefetch_reserve,
+   input  logic [6:0]       descriptors_free,
+ 
+   // ordering
+@@ -177,7 +188,9 @@
    input  logic             disposition_room,
  
    output logic             event_hit,
@@ -266,7 +284,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  );
  
    localparam logic [1:0] DEST_DRAM = 2'd0;
-@@ -190,6 +202,7 @@
+@@ -190,6 +203,7 @@
      logic        host_write;
      logic        replay;
      logic        retry;
@@ -274,7 +292,16 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      logic [7:0]  id;
      logic [27:0] page;
      logic [6:0]  offset;
-@@ -296,6 +309,7 @@
+@@ -279,7 +293,7 @@
+   assign stage2_host = stage2_valid && (stage2.host_read || stage2.host_write);
+   assign stage3_host = stage3_valid && (stage3.host_read || stage3.host_write);
+   assign host_ahead = {1'b0, stage2_host} + {1'b0, stage3_host};
+-  assign entries_needed = stage2_host ? 8'd6 : 8'd4;
++  assign entries_needed = (stage2_host ? 8'd6 : 8'd4) + (prefetch_reserve ? 8'd2 : 8'd0);
+   assign descriptors_needed = {5'd0, host_ahead} + 7'd1;
+   assign room_if_idle = entries_free >= entries_needed && descriptors_free >= descriptors_needed;
+   assign room_if_granted = entries_free >= entries_needed + 8'd2 && descriptors_free >= descriptors_needed + 7'd1;
+@@ -296,6 +310,7 @@
      stage1 = '0;
      if (grant_retry) begin
        stage1.retry = 1'b1;
@@ -282,7 +309,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        stage1.entry = retry_entry;
        stage1.page = retry_page;
      end else if (grant_replay) begin
-@@ -361,7 +375,7 @@
+@@ -361,7 +376,7 @@
    // cycle 2 confirm and bypass setup
    logic        stage2_cancel;
    logic [7:0]  merge_a_ways;
@@ -291,7 +318,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic        merge_a_match;
    logic        same_set_ahead;
    logic        same_tag_ahead;
-@@ -398,7 +412,7 @@
+@@ -398,7 +413,7 @@
        stage3.force_error <= ar_force_error;
      end
      merge_a_ways <= update_q.set == stage2.page[7:0] ? update_q_ways : 8'd0;
@@ -300,7 +327,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      merge_a_match <= update_q.entry[20] && update_q.entry[19:0] == stage2.page[27:8];
      same_set_ahead <= stage3_valid && stage3.page[7:0] == stage2.page[7:0];
      same_tag_ahead <= stage3.page[27:8] == stage2.page[27:8];
-@@ -412,6 +426,7 @@
+@@ -412,6 +427,7 @@
    logic [7:0]       effective_dirty;
    logic [7:0]       effective_pending;
    logic [7:0]       effective_wb;
@@ -308,7 +335,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic [7:0][19:0] effective_tag;
    logic [7:0]       effective_busy;
    logic             last_alloc_valid;
-@@ -425,6 +440,7 @@
+@@ -425,6 +441,7 @@
        effective_dirty[w] = way_dirty[w];
        effective_pending[w] = way_fetch_pending[w];
        effective_wb[w] = way_wb_inflight[w];
@@ -316,7 +343,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        effective_tag[w] = way_tag[w];
        if (merge_a_ways[w]) begin
          effective_match[w] = merge_a_match;
-@@ -432,6 +448,7 @@
+@@ -432,6 +449,7 @@
          effective_dirty[w] = merge_a_entry[21];
          effective_pending[w] = merge_a_entry[22];
          effective_wb[w] = merge_a_entry[23];
@@ -324,7 +351,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = merge_a_entry[19:0];
        end
        if (same_set_ahead && update_q_ways[w]) begin
-@@ -440,6 +457,7 @@
+@@ -440,6 +458,7 @@
          effective_dirty[w] = update_q.entry[21];
          effective_pending[w] = update_q.entry[22];
          effective_wb[w] = update_q.entry[23];
@@ -332,7 +359,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = update_q.entry[19:0];
        end
        effective_busy[w] = busy_q[w] || (last_alloc_valid && last_alloc_set == stage3.page[7:0]
-@@ -453,6 +471,7 @@
+@@ -453,6 +472,7 @@
    logic       hit;
    logic [2:0] hit_way;
    logic       hit_dirty;
@@ -340,7 +367,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic       pending;
    logic [7:0] candidate;
    logic [7:0] empty_candidate;
-@@ -500,6 +519,7 @@
+@@ -500,6 +520,7 @@
  
    assign hit_first = hit_vector & ~(hit_vector - 8'd1);
    assign hit_dirty = effective_dirty[hit_way];
@@ -348,7 +375,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    assign victim_found = |candidate;
    assign victim_wb = |(victim_vector & effective_valid & effective_dirty);
  
-@@ -518,8 +538,12 @@
+@@ -518,8 +539,12 @@
    logic        replay_read_go;
    logic        replay_write_go;
    logic        replay_drop;
@@ -361,7 +388,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    assign mmt_descriptor = stage3.descriptor;
  
    assign host = stage3_valid && (stage3.host_read || stage3.host_write);
-@@ -529,7 +553,16 @@
+@@ -529,7 +554,16 @@
    assign host_miss = host && !host_error && !hit && !match_fetch;
    assign hit_frame = {stage3.page[7:0], hit_way};
    assign victim_frame = {stage3.page[7:0], victim_way};
@@ -379,7 +406,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // Valid ways are replaced round robin from a pointer that moves on every allocation,
    // so a dirty page is evicted in its turn even while clean ways are on offer.
-@@ -558,7 +591,7 @@
+@@ -558,7 +592,7 @@
    assign alloc_wb_first = stage3.retry;
    assign alloc_wb_page = {victim_tag, stage3.page[7:0]};
    assign alloc_wb_frame = victim_frame;
@@ -388,7 +415,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // parking
    assign park_valid = host_park || host_miss;
-@@ -576,11 +609,12 @@
+@@ -576,11 +610,12 @@
    assign replay_done_descriptor = stage3.descriptor;
    assign replay_done_pop = replay_read_go || replay_write_go || replay_drop
                          || (stage3.replay && !stage3.write && stage3.failed);
@@ -402,7 +429,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    assign stream_push = replay_write_go || replay_drop;
    assign stream_discard = replay_drop;
-@@ -638,12 +672,12 @@
+@@ -638,12 +673,12 @@
        update_next.set = stage3.page[7:0];
        update_next.way = victim_way;
        update_next.entry = {1'b0, victim_wb, 1'b1, 1'b0, 1'b1, stage3.page[27:8]};
@@ -417,7 +444,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      end
    end
  
-@@ -663,6 +697,10 @@
+@@ -663,6 +698,10 @@
      end
    end
  
@@ -428,7 +455,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    always_ff @(posedge clk) begin
      last_alloc_way <= slot_alloc_frame[2:0];
      last_alloc_set <= slot_alloc_frame[10:3];
-@@ -679,5 +717,7 @@
+@@ -679,5 +718,7 @@
      !update_q.valid || update_q_ways == 8'd1 << update_q.way);
    one_stage3_result: assert property (@(posedge clk) disable iff (reset)
      !(park_valid && replay_done_valid));
@@ -447,7 +474,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +// ahead, and it takes the highest free entry, which the lookup's two never reach
 +// while enough entries are free. Such an entry has no frame until its probe.
  module pte_mmt #(
-   parameter int MMT_DEPTH = 32
+   parameter int MMT_DEPTH = 16
  ) (
 @@ -14,6 +17,7 @@
    input  logic [27:0]  next_page,
@@ -478,7 +505,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    input  logic         retry_grant,
    output logic         replay_valid,
    output logic [5:0]   replay_entry,
-@@ -87,6 +98,11 @@
+@@ -87,6 +98,12 @@
    output logic         replay_failed,
    input  logic         replay_grant,
  
@@ -486,11 +513,12 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +  input  logic         prefetch_valid,
 +  input  logic [27:0]  prefetch_page,
 +  output logic         prefetch_accept,
++  output logic         prefetch_reserve,
 +
    // admission
    output logic [7:0]   entries_free,
    output logic [6:0]   descriptors_free,
-@@ -178,6 +194,8 @@
+@@ -178,6 +195,8 @@
    logic [N-1:0] e_wb_started;
    logic [N-1:0] e_wb_failed;
    logic [5:0]   e_link [N];
@@ -499,7 +527,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // descriptors and rows
    logic [63:0]  d_parked_read;
-@@ -215,6 +233,10 @@
+@@ -215,6 +234,10 @@
    logic [N-1:0] wb_page_pending;
    logic [27:0]  wb_page_q;
    logic         next_wb_page;
@@ -510,7 +538,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // The page of a new writeback entry is written a cycle late, because the victim's tag
    // settles late in cycle 3.
-@@ -236,6 +258,7 @@
+@@ -236,6 +259,7 @@
    // compare wrongly, since it never matches.
    assign next_same_page = lookup_page == next_page;
    assign next_wb_page = wb_page_q == next_page;
@@ -518,7 +546,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < N; i++) begin
-@@ -243,6 +266,8 @@
+@@ -243,6 +267,8 @@
          page_equal[i] <= alloc_wb_next_equal;
        end else if (first_free_vector[i]) begin
          page_equal[i] <= next_same_page;
@@ -527,7 +555,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          page_equal[i] <= next_wb_page;
        end else begin
-@@ -260,13 +285,19 @@
+@@ -260,13 +286,19 @@
  
    always_comb begin
      match_wb_entry = '0;
@@ -547,7 +575,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign free_vector = ~e_valid;
    assign first_free_vector = free_vector & ~(free_vector - 1'b1);
    assign second_free_vector = (free_vector & ~first_free_vector) & ~((free_vector & ~first_free_vector) - 1'b1);
-@@ -305,6 +336,64 @@
+@@ -305,6 +337,76 @@
    assign entries_free = free_estimate[7] ? 8'd0 : free_estimate;
    assign used = {1'b0, used_count};
  
@@ -559,6 +587,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +  logic         prefetch_same_page;
 +  logic         prefetch_room;
 +  logic         prefetch_go;
++  logic         prefetch_taken;
 +
 +  assign prefetch_accept = prefetch_valid && !prefetch_stage_valid;
 +
@@ -600,19 +629,30 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +    end
 +  end
 +
-+  // The count lags the entries by a cycle and host requests admitted before it shows the
-+  // new entry may still take two each, so the prefetch needs 12 where a host request
-+  // needs 4. Twelve covers itself, its probe's writeback entry and five host requests.
++  // The host requests in cycles 1 to 3 were admitted without counting this entry and
++  // may take two each, so the prefetch needs 8 free, which also covers its own entry and
++  // its probe's writeback. The two host admissions that follow cannot see the entry in
++  // the lagging count yet, so the lookup keeps two more back while prefetch_reserve is set.
 +  assign prefetch_same_page = lookup_host && lookup_page == prefetch_stage_page;
-+  assign prefetch_room = entries_free >= 8'd12;
++  assign prefetch_room = entries_free >= 8'd8;
 +  assign prefetch_go = prefetch_stage_valid && !(|(prefetch_equal & e_valid)) && !prefetch_same_page
 +                     && prefetch_room;
 +  assign prefetch_write = prefetch_go ? prefetch_target : '0;
 +
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      prefetch_taken <= 1'b0;
++    end else begin
++      prefetch_taken <= prefetch_go;
++    end
++  end
++
++  assign prefetch_reserve = prefetch_stage_valid || prefetch_taken;
++
    // descriptor and row free lists
    logic       descriptor_free_valid;
    logic [6:0] descriptor_count;
-@@ -341,11 +430,24 @@
+@@ -341,11 +443,24 @@
  
    assign lookup_descriptor_ready = d_data_done[lookup_descriptor];
  
@@ -638,7 +678,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_comb begin
      ar_set_held = 1'b0;
-@@ -392,7 +494,8 @@
+@@ -392,7 +507,8 @@
    assign fetch_ready_vector = e_valid & ~e_is_wb & e_has_frame & e_frame_free & ~e_wait & ~e_started & ~e_failed
                              & ~e_filled;
    assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed;
@@ -648,7 +688,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign replay_ready_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & ~e_list_empty & ~e_replay_busy
                               & ~e_closing;
    assign close_start_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & e_list_empty & ~e_replay_busy
-@@ -462,10 +565,12 @@
+@@ -462,10 +578,12 @@
    logic         pick_wb_q;
    logic         pick_retry_q;
    logic         pick_replay_q;
@@ -661,7 +701,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
    assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
-@@ -527,6 +632,7 @@
+@@ -527,6 +645,7 @@
      pick_entry_q <= encode(pick_vector);
      pick_close_q <= update_pick_close;
      pick_head_q <= replay_head;
@@ -669,7 +709,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    end
  
    always_comb begin
-@@ -542,6 +648,7 @@
+@@ -542,6 +661,7 @@
  
    assign read_failed = |(pick_vector_q & e_failed);
    assign read_has_write = |(pick_vector_q & e_has_write);
@@ -677,7 +717,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
  
    // candidate registers
-@@ -595,6 +702,7 @@
+@@ -595,6 +715,7 @@
      if (pick_retry_q) begin
        retry_entry <= pick_entry_q;
        retry_page <= read_page;
@@ -685,7 +725,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
      end
      if (pick_replay_q) begin
        replay_entry <= pick_entry_q;
-@@ -620,7 +728,7 @@
+@@ -620,7 +741,7 @@
        end else if (read_failed) begin
          update_entry <= '0;
        end else begin
@@ -694,7 +734,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end
      end
    end
-@@ -646,6 +754,8 @@
+@@ -646,6 +767,8 @@
        e_list_empty <= '1;
        e_wb_started <= '0;
        e_wb_failed <= '0;
@@ -703,7 +743,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        for (int i = 0; i < N; i++) begin
          e_close_timer[i] <= '0;
        end
-@@ -673,6 +783,8 @@
+@@ -673,6 +796,8 @@
            e_list_empty[i] <= 1'b1;
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
@@ -712,7 +752,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // new writeback entry
-@@ -695,6 +807,33 @@
+@@ -695,6 +820,33 @@
            e_list_empty[i] <= 1'b1;
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
@@ -746,7 +786,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // parked request
-@@ -702,6 +841,7 @@
+@@ -702,6 +854,7 @@
            e_list_empty[i] <= 1'b0;
            e_closing[i] <= 1'b0;
            e_close_timer[i] <= '0;
@@ -754,7 +794,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
            if (park_write) begin
              e_has_write[i] <= 1'b1;
            end
-@@ -719,9 +859,9 @@
+@@ -719,9 +872,9 @@
          end
  
          // frameless retry
@@ -766,7 +806,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
              e_has_frame[i] <= 1'b1;
              e_frame_free[i] <= !retry_done_victim_wb;
            end
-@@ -733,6 +873,20 @@
+@@ -733,6 +886,20 @@
            e_retry[i] <= 1'b1;
          end
  
@@ -787,7 +827,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          // writeback read out
          if (wb_readout_valid && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
            e_frame_free[i] <= 1'b1;
-@@ -812,6 +966,8 @@
+@@ -812,6 +979,8 @@
      for (int i = 0; i < N; i++) begin
        if (fetch_write[i]) begin
          e_page[i] <= alloc_fetch_page;
@@ -796,7 +836,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          e_page[i] <= wb_page_q;
        end
-@@ -819,8 +975,10 @@
+@@ -819,8 +988,10 @@
          e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;
        end else if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
          e_frame[i] <= retry_done_frame;
@@ -808,7 +848,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          e_wait_entry[i] <= alloc_fetch_wait_entry;
        end
        if (wb_write[i]) begin
-@@ -1079,5 +1237,11 @@
+@@ -1079,5 +1250,11 @@
      !park_valid || descriptor_free_valid);
    stream_strobes_kept: assert property (@(posedge clk) disable iff (reset)
      !stream_read || !park_write_beat);

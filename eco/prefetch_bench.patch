@@ -12,7 +12,7 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -27,6 +27,12 @@
+@@ -27,6 +27,13 @@
      "request_during_failing_writeback": test_request_during_failing_writeback();
      "frameless_positions": test_frameless_positions();
      "r2_1_persist_across_reset": r2_1_persist_across_reset();
@@ -22,10 +22,11 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 +    "prefetch_merge": test_prefetch_merge();
 +    "dr05_evicted_before_probe": test_dr05_evicted_before_probe();
 +    "dr05_hit_never_parks": test_dr05_hit_never_parks();
++    "prefetch_under_misses": test_prefetch_under_misses();
      default: known = 0;
    endcase
  endtask
-@@ -477,3 +483,5 @@
+@@ -490,3 +497,5 @@
      fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                     stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
  endtask

@@ -67,12 +67,13 @@ task automatic test_prefetch_stream();
   void'(host_read(5, page_address(first + 28'd3), 31));
   wait_quiet();
 
-  // eight pages back to back, each fetched once, and the ninth ahead of the host
-  for (int i = 0; i < 8; i++) void'(host_read(8'(16 + i), page_address(fast + 28'(i), 4 * i), 31));
+  // Four pages back to back, each fetched once, and the fifth ahead of the host. A longer
+  // burst would hold more than 6 of the 16 entries when the last page asks for the next.
+  for (int i = 0; i < 4; i++) void'(host_read(8'(16 + i), page_address(fast + 28'(i), 4 * i), 31));
   wait_quiet();
   settle_engines(500);
-  for (int i = 0; i < 8; i++) expect_flash_reads(fast + 28'(i), 1, "fast stream");
-  expect_flash_reads(fast + 28'd8, 1, "ahead of a fast stream");
+  for (int i = 0; i < 4; i++) expect_flash_reads(fast + 28'(i), 1, "fast stream");
+  expect_flash_reads(fast + 28'd4, 1, "ahead of a fast stream");
   check_counters();
 endtask
 
@@ -119,14 +120,15 @@ task automatic test_prefetch_off();
   check_counters();
 endtask
 
-// A request needs 12 free entries in the admission count. With 16 held misses besides
-// the pair that confirms the stream the count shows 12, and with 17 it shows 11.
+// A request needs 8 free entries in the admission count, which 16 entries give with 6 in
+// use. With 4 misses held besides the pair that confirms the stream the count shows 8,
+// and with 5 it shows 7.
 task automatic test_prefetch_full_table();
   start_block(32'h0320_0000);
   reg_write(REG_CTRL, 32'h1);
   flash_read_latency = 10;
   for (int round = 0; round < 2; round++) begin
-    int others = 16 + round;
+    int others = 4 + round;
     int used;
     int expected = others + (round == 0 ? 3 : 2);
     bit [27:0] first = make_page(150 + 4 * round, 40);
@@ -144,6 +146,55 @@ task automatic test_prefetch_full_table();
     settle_engines(300);
     expect_flash_reads(first + 28'd2, round == 0 ? 1 : 0, $sformatf("stream with %0d misses held", others));
   end
+  check_counters();
+endtask
+
+// Streams that go on while other host misses are outstanding. In each round a new stream
+// is confirmed, its first prefetched page is hit with 6 misses held at the flash, and the
+// page that this hit asks for must be fetched and then hit as well. Each round starts a
+// new stream because the trackers are replaced in turn, and the 6 misses of a round take
+// 6 of the 8.
+task automatic test_prefetch_under_misses();
+  int rounds = 4;
+  int prefetched_hits = 0;
+
+  start_block(32'h0360_0000);
+  reg_write(REG_CTRL, 32'h1);
+  flash_read_latency = 10;
+  for (int round = 0; round < rounds; round++) begin
+    bit [27:0] first = make_page(20 + 8 * round, 60);
+    int misses;
+    int after;
+    int used;
+
+    stream_pair(first, 0, 31);
+    wait_quiet();
+    settle_engines(300);
+
+    // six misses outstanding, then the first hit of the stream
+    flash_hold_reads = 1;
+    reg_get(REG_MISS_COUNT, misses);
+    for (int i = 0; i < 6; i++) void'(host_read(8'(16 + i), page_address(make_page(120 + 2 * i, 10 * round + i)), 0));
+    while (requests_accepted != requests_issued) @(posedge clk);
+    void'(host_read(2, page_address(first + 28'd2), 127));
+    wait_cycles(400);
+    mmt_entries_used(used);
+    if (used != 7) fail($sformatf("round %0d: %0d MMT entries in use with 6 misses held, expected 7", round, used));
+    flash_hold_reads = 0;
+    wait_quiet();
+    settle_engines(300);
+    expect_count(REG_MISS_COUNT, misses, 6, $sformatf("MISS_COUNT in round %0d", round));
+
+    // the page asked for under the misses
+    reg_get(REG_MISS_COUNT, misses);
+    void'(host_read(3, page_address(first + 28'd3), 127));
+    wait_quiet();
+    settle_engines(300);
+    reg_get(REG_MISS_COUNT, after);
+    if (reads_of(first + 28'd3) == 1 && after == misses) prefetched_hits++;
+  end
+  note($sformatf("%0d of %0d pages prefetched with 6 host misses outstanding were then hit", prefetched_hits, rounds));
+  if (prefetched_hits != rounds) fail("a stream was not prefetched while host misses were outstanding");
   check_counters();
 endtask
 
@@ -170,10 +221,11 @@ task automatic test_prefetch_merge();
 endtask
 
 // DR-05: page Q is hot and dirty when a stream asks for it, and a miss in Q's set evicts
-// it a few cycles later in each round, the only way left because the other seven wait
-// on a held flash read. The flash write of Q's writeback takes 4,000 cycles, so a fetch
-// that did not wait for it would read Q long before it completes. The scoreboard fails
-// any such read, and the final read must return the written data.
+// it a few cycles later in each round, the only way left because the other seven are busy
+// with reads held at DRAM R. Busy ways take no MMT entry, so the prefetch still finds its
+// 8 free entries. The flash write of Q's writeback takes 4,000 cycles, so a fetch that did
+// not wait for it would read Q long before it completes. The scoreboard fails any such
+// read, and the final read must return the written data.
 task automatic test_dr05_evicted_before_probe();
   start_block(32'h0340_0000);
   reg_write(REG_CTRL, 32'h1);
@@ -181,24 +233,28 @@ task automatic test_dr05_evicted_before_probe();
   for (int gap = 0; gap < 16; gap++) begin
     int set = 62 + 4 * gap;
     bit [27:0] hot = make_page(set, 7);
+    bit [27:0] others [$];
     int written = writes_of(hot);
 
     void'(host_write(0, page_address(hot, 2 * gap), 15, 90));
+    for (int way = 0; way < 7; way++) others.push_back(make_page(set, 20 + way));
+    warm_pages(others, 16);
     wait_drained();
     settle_engines(0);
 
-    // seven ways waiting, then the stream and the eviction
-    flash_hold_reads = 1;
-    for (int way = 0; way < 7; way++) void'(host_read(8'(16 + way), page_address(make_page(set, 20 + way)), 0));
-    while (requests_accepted != requests_issued) @(posedge clk);
-    wait_cycles(8);
+    // seven ways busy, then the stream and the eviction
+    dram_hold_id0_r = 1;
+    foreach (others[i]) void'(host_read(8'(16 + i), page_address(others[i]), 0));
+    for (int i = 0; i < 300 && scoreboard.dram_reads_open(0) < 7; i++) @(posedge clk);
+    if (scoreboard.dram_reads_open(0) != 7) fail($sformatf("gap %0d: only %0d of the seven reads reached DRAM", gap,
+                                                          scoreboard.dram_reads_open(0)));
     stream_pair(hot - 28'd2, 1);
     wait_cycles(gap);
     flash_write_latency = 4000;
     void'(host_read(3, page_address(make_page(set, 40)), 0));
     wait_ar_accepted();
     wait_cycles(30);
-    flash_hold_reads = 0;
+    dram_hold_id0_r = 0;
     wait_quiet();
     settle_engines(0);
     flash_write_latency = 20;
