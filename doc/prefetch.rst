@@ -122,6 +122,14 @@ The bench keeps the base limit of twelve runs. The three runs of the protocol-mo
 
 We checked on a private build of the RTL with display statements (not committed) that the gaps reach the cases they aim at. Over the six tests the host miss merged into an unprobed entry 4 times and the stale probe was then ignored 4 times, the probe waited for a writeback entry 6 times, found no way 6 times and dropped a hot page 26 times, and a host hit met an unprobed entry 4 times. On a further private build we removed each DR-05 rule in turn. Without the probe's wait for the writeback entry, ``dr05_evicted_before_probe`` fails with a flash read of the page before its writeback completes. With a hit allowed to park on an unprobed entry, ``dr05_hit_never_parks`` fails on the MMT assertion ``probe_drop_empty``, and with assertions off on a lost write and stale read data. These counts and the two failing builds are from the bench with a 32-entry MMT, in which the seven ways of ``dr05_evicted_before_probe`` waited on held flash reads. They have not been taken again for the 16-entry bench.
 
+The rule of 8 free entries was checked on a bad input as well. On a private copy of the patched RTL with the former rule (12 free entries, ``prefetch_reserve`` tied low), ``prefetch_under_misses`` fails in every round:
+
+::
+
+   BENCH FAIL: 2058.8 ns cycle 2059: round 0: 6 MMT entries in use with 6 misses held, expected 7
+   [18639] 0 of 4 pages prefetched with 6 host misses outstanding were then hit
+   BENCH FAIL: 18638.8 ns cycle 18639: a stream was not prefetched while host misses were outstanding
+
 Results
 ~~~~~~~
 

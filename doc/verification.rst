@@ -297,7 +297,7 @@ The sign-off coverage check builds the bench with Verilator line coverage, runs 
      - 99.73% (1480 of 1484)
      - 99.70% (670 of 672)
 
-The last row is what ``signoff run signoff/pte.toml --only coverage --out build/cov/signoff -j 4`` reports. The first two rows come from the same command with the exclusions taken out of the configuration, the first on the bench before these changes. The check writes every point it did not reach to ``coverage/uncovered.txt`` in its output folder. It gives no figures per module, so the tables here list the points instead.
+The last row is what ``signoff run signoff/pte.toml --only coverage --out build/cov/signoff -j 4`` reports. With the 16-entry MMT, ``signoff run signoff/pte.toml --only lock,design,bench,coverage`` gives the same 99.73% of lines (1480 of 1484) and 99.70% of branches (670 of 672), with the same four lines and two branches of the engines' ``read_inflight_q`` left, and the bench passes 16 of 16 items in 10.1 s of simulation. The lock check did not apply there, since that run had no locked limits beside it. The first two rows come from the same command with the exclusions taken out of the configuration, the first on the bench before these changes. The check writes every point it did not reach to ``coverage/uncovered.txt`` in its output folder. It gives no figures per module, so the tables here list the points instead.
 
 We reached the missing points with more stimulus in the existing runs, without adding a run.
 
