@@ -356,12 +356,12 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - 0
      - DRAM responses with SLVERR
 
-IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, FETCH_FAILED when a fetch fails for good, DRAM_WRITE_ERROR on a DRAM B with SLVERR, DRAM_READ_ERROR on a DRAM R beat with SLVERR, CRC_ERROR on a fetch attempt with a CRC mismatch. The level of each bit is passed to the APB domain through its own synchronizer, so ``irq`` follows a change within three ``apb_pclk`` cycles.
+IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, FETCH_FAILED when a fetch fails for good (also when it fails with the writeback of its own page), DRAM_WRITE_ERROR on a DRAM B with SLVERR, DRAM_READ_ERROR on a DRAM R beat with SLVERR, CRC_ERROR on a fetch attempt with a CRC mismatch. The level of each bit is passed to the APB domain through its own synchronizer, so ``irq`` follows a change within three ``apb_pclk`` cycles.
 
 Errors
 ------
 
-A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good.
+A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good. It sets IRQ_STATUS.FETCH_FAILED as well as WB_FAILED, and it never reads the page from flash. The page is then held by the failed writeback, so later requests to it are answered with SLVERR until RELEASE, and the first request after RELEASE fetches the older flash copy.
 
 A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. The frame itself is free once read out. Its data is lost to the block, and software can read it from its own record of the failure. This keeps a re-fetch from returning the stale flash copy.
 

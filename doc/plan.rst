@@ -198,6 +198,8 @@ Errors and retries
 
 A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the fill. It is retried up to three times (four attempts). After the fourth failure the parked reads are answered with SLVERR, the parked writes are dropped and flag their persistence epochs, and the way is invalidated. A later request to the page starts a new fetch.
 
+A fetch that waits for the writeback of its own page (a request that came back while the dirty copy was going out) fails with that writeback when it fails for good. It answers its parked reads with SLVERR, drops its parked writes and marks their epochs failed, and invalidates its way, as after four failed attempts. It also sets IRQ_STATUS.FETCH_FAILED, next to the WB_FAILED of the writeback, so that software sees the failed reads as well as the held page (Kairouan-PTE design review, R2-6). It never reads the page from flash, because the flash copy is the stale one.
+
 A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
 
 Resets and clocking

@@ -100,7 +100,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    );
  
    // engines to and from the MMT
-@@ -662,6 +685,10 @@
+@@ -663,6 +686,10 @@
    logic         failed_valid;
    logic [27:0]  failed_page;
    logic [7:0]   mmt_used;
@@ -111,7 +111,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
      .clk                     (clk),
-@@ -669,6 +696,7 @@
+@@ -670,6 +697,7 @@
      .next_page               (mmt_next_page),
      .alloc_wb_next_equal     (alloc_wb_next_equal),
      .lookup_page             (mmt_page),
@@ -119,7 +119,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch             (match_fetch),
      .match_wb                (match_wb),
      .match_wb_entry          (match_wb_entry),
-@@ -707,6 +735,12 @@
+@@ -708,6 +736,12 @@
      .retry_done_frame_valid  (retry_done_frame_valid),
      .retry_done_frame        (retry_done_frame),
      .retry_done_victim_wb    (retry_done_victim_wb),
@@ -132,7 +132,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push             (stream_push),
      .stream_discard          (stream_discard),
      .stream_frame            (stream_frame),
-@@ -722,6 +756,7 @@
+@@ -723,6 +757,7 @@
      .retry_valid             (retry_valid),
      .retry_entry             (retry_entry),
      .retry_page              (retry_page),
@@ -140,7 +140,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant             (retry_grant),
      .replay_valid            (replay_valid),
      .replay_entry            (replay_entry),
-@@ -737,6 +772,9 @@
+@@ -738,6 +773,9 @@
      .replay_page             (replay_page),
      .replay_failed           (replay_failed),
      .replay_grant            (replay_grant),
@@ -150,7 +150,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .entries_free            (entries_free),
      .descriptors_free        (descriptors_free),
      .query_id                (ar_query_id),
-@@ -789,6 +827,18 @@
+@@ -791,6 +829,18 @@
      .used                    (mmt_used)
    );
  
@@ -169,7 +169,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    // ordering
    logic       read_done_valid;
    logic [4:0] read_done_slot;
-@@ -1123,9 +1173,7 @@
+@@ -1125,9 +1175,7 @@
    end
  
    // registers
@@ -490,7 +490,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    // admission
    output logic [7:0]   entries_free,
    output logic [6:0]   descriptors_free,
-@@ -178,6 +194,8 @@
+@@ -179,6 +195,8 @@
    logic [N-1:0] e_wb_started;
    logic [N-1:0] e_wb_failed;
    logic [5:0]   e_link [N];
@@ -499,7 +499,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // descriptors and rows
    logic [63:0]  d_parked_read;
-@@ -215,6 +233,10 @@
+@@ -216,6 +234,10 @@
    logic [N-1:0] wb_page_pending;
    logic [27:0]  wb_page_q;
    logic         next_wb_page;
@@ -510,7 +510,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // The page of a new writeback entry is written a cycle late, because the victim's tag
    // settles late in cycle 3.
-@@ -236,6 +258,7 @@
+@@ -237,6 +259,7 @@
    // compare wrongly, since it never matches.
    assign next_same_page = lookup_page == next_page;
    assign next_wb_page = wb_page_q == next_page;
@@ -518,7 +518,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < N; i++) begin
-@@ -243,6 +266,8 @@
+@@ -244,6 +267,8 @@
          page_equal[i] <= alloc_wb_next_equal;
        end else if (first_free_vector[i]) begin
          page_equal[i] <= next_same_page;
@@ -527,7 +527,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          page_equal[i] <= next_wb_page;
        end else begin
-@@ -260,13 +285,19 @@
+@@ -261,13 +286,19 @@
  
    always_comb begin
      match_wb_entry = '0;
@@ -547,7 +547,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign free_vector = ~e_valid;
    assign first_free_vector = free_vector & ~(free_vector - 1'b1);
    assign second_free_vector = (free_vector & ~first_free_vector) & ~((free_vector & ~first_free_vector) - 1'b1);
-@@ -305,6 +336,64 @@
+@@ -306,6 +337,64 @@
    assign entries_free = free_estimate[7] ? 8'd0 : free_estimate;
    assign used = {1'b0, used_count};
  
@@ -612,7 +612,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    // descriptor and row free lists
    logic       descriptor_free_valid;
    logic [6:0] descriptor_count;
-@@ -341,11 +430,24 @@
+@@ -342,11 +431,24 @@
  
    assign lookup_descriptor_ready = d_data_done[lookup_descriptor];
  
@@ -638,7 +638,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_comb begin
      ar_set_held = 1'b0;
-@@ -392,7 +494,8 @@
+@@ -393,7 +495,8 @@
    assign fetch_ready_vector = e_valid & ~e_is_wb & e_has_frame & e_frame_free & ~e_wait & ~e_started & ~e_failed
                              & ~e_filled;
    assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed;
@@ -648,7 +648,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign replay_ready_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & ~e_list_empty & ~e_replay_busy
                               & ~e_closing;
    assign close_start_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & e_list_empty & ~e_replay_busy
-@@ -462,10 +565,12 @@
+@@ -463,10 +566,12 @@
    logic         pick_wb_q;
    logic         pick_retry_q;
    logic         pick_replay_q;
@@ -661,7 +661,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
    assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
-@@ -527,6 +632,7 @@
+@@ -528,6 +633,7 @@
      pick_entry_q <= encode(pick_vector);
      pick_close_q <= update_pick_close;
      pick_head_q <= replay_head;
@@ -669,7 +669,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    end
  
    always_comb begin
-@@ -542,6 +648,7 @@
+@@ -543,6 +649,7 @@
  
    assign read_failed = |(pick_vector_q & e_failed);
    assign read_has_write = |(pick_vector_q & e_has_write);
@@ -677,7 +677,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
  
    // candidate registers
-@@ -595,6 +702,7 @@
+@@ -596,6 +703,7 @@
      if (pick_retry_q) begin
        retry_entry <= pick_entry_q;
        retry_page <= read_page;
@@ -685,7 +685,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
      end
      if (pick_replay_q) begin
        replay_entry <= pick_entry_q;
-@@ -620,7 +728,7 @@
+@@ -621,7 +729,7 @@
        end else if (read_failed) begin
          update_entry <= '0;
        end else begin
@@ -694,7 +694,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end
      end
    end
-@@ -646,6 +754,8 @@
+@@ -647,6 +755,8 @@
        e_list_empty <= '1;
        e_wb_started <= '0;
        e_wb_failed <= '0;
@@ -703,7 +703,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        for (int i = 0; i < N; i++) begin
          e_close_timer[i] <= '0;
        end
-@@ -673,6 +783,8 @@
+@@ -674,6 +784,8 @@
            e_list_empty[i] <= 1'b1;
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
@@ -712,7 +712,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // new writeback entry
-@@ -695,6 +807,33 @@
+@@ -696,6 +808,33 @@
            e_list_empty[i] <= 1'b1;
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
@@ -746,7 +746,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // parked request
-@@ -702,6 +841,7 @@
+@@ -703,6 +842,7 @@
            e_list_empty[i] <= 1'b0;
            e_closing[i] <= 1'b0;
            e_close_timer[i] <= '0;
@@ -754,7 +754,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
            if (park_write) begin
              e_has_write[i] <= 1'b1;
            end
-@@ -719,9 +859,9 @@
+@@ -720,9 +860,9 @@
          end
  
          // frameless retry
@@ -766,7 +766,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
              e_has_frame[i] <= 1'b1;
              e_frame_free[i] <= !retry_done_victim_wb;
            end
-@@ -733,6 +873,20 @@
+@@ -734,6 +874,20 @@
            e_retry[i] <= 1'b1;
          end
  
@@ -787,7 +787,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          // writeback read out
          if (wb_readout_valid && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
            e_frame_free[i] <= 1'b1;
-@@ -812,6 +966,8 @@
+@@ -813,6 +967,8 @@
      for (int i = 0; i < N; i++) begin
        if (fetch_write[i]) begin
          e_page[i] <= alloc_fetch_page;
@@ -796,7 +796,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          e_page[i] <= wb_page_q;
        end
-@@ -819,8 +975,10 @@
+@@ -820,8 +976,10 @@
          e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;
        end else if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
          e_frame[i] <= retry_done_frame;
@@ -808,7 +808,20 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          e_wait_entry[i] <= alloc_fetch_wait_entry;
        end
        if (wb_write[i]) begin
-@@ -1079,5 +1237,11 @@
+@@ -1066,8 +1224,11 @@
+     end
+   end
+ 
++  logic wait_allocated;
++
++  assign wait_allocated = alloc_fetch_valid || (|probe_vector && !(probe_done_valid && probe_drop));
+   assign wait_failed = wb_done_valid && wb_done_error
+-                    && (|wait_on_done || (alloc_fetch_valid && alloc_fetch_wait && alloc_fetch_wait_entry == wb_done_entry));
++                    && (|wait_on_done || (wait_allocated && alloc_fetch_wait && alloc_fetch_wait_entry == wb_done_entry));
+ 
+   // invariants
+   logic [5:0] replay_entry_head;
+@@ -1092,5 +1253,11 @@
      !park_valid || descriptor_free_valid);
    stream_strobes_kept: assert property (@(posedge clk) disable iff (reset)
      !stream_read || !park_write_beat);

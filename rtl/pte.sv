@@ -657,6 +657,7 @@ module pte #(
   logic         wb_done_valid;
   logic [5:0]   wb_done_entry;
   logic         wb_done_error;
+  logic         wait_fetch_failed;
   logic         slot_release;
   logic         release_pulse;
   logic         failed_valid;
@@ -782,6 +783,7 @@ module pte #(
     .wb_done_valid           (wb_done_valid),
     .wb_done_entry           (wb_done_entry),
     .wb_done_error           (wb_done_error),
+    .wait_failed             (wait_fetch_failed),
     .slot_release            (slot_release),
     .release_pulse           (release_pulse),
     .failed_valid            (failed_valid),
@@ -1149,7 +1151,7 @@ module pte #(
     .event_flash_error      (flash_error_event),
     .event_dram_read_error  (dram_read_event),
     .event_dram_write_error (dram_write_event),
-    .event_fetch_failed     (fetch_done_valid && fetch_done_error),
+    .event_fetch_failed     ((fetch_done_valid && fetch_done_error) || wait_fetch_failed),
     .event_wb_failed        (wb_done_valid && wb_done_error),
     .status_ready           (sweep_done),
     .mmt_used               (mmt_used),

@@ -141,6 +141,7 @@ module pte_mmt #(
   input  logic         wb_done_valid,
   input  logic [5:0]   wb_done_entry,
   input  logic         wb_done_error,
+  output logic         wait_failed,
 
   input  logic         slot_release,
   input  logic         release_pulse,
@@ -1055,6 +1056,18 @@ module pte_mmt #(
 
   assign failed_valid = failed_queue_valid;
   assign failed_page = failed_queue_valid ? e_page[failed_head[ENTRY_WIDTH-1:0]] : 28'd0;
+
+  // A fetch waiting for the writeback of its own page fails with it, and counts as a failed fetch.
+  logic [N-1:0] wait_on_done;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      wait_on_done[i] = e_valid[i] && !e_is_wb[i] && e_wait[i] && e_wait_entry[i] == wb_done_entry;
+    end
+  end
+
+  assign wait_failed = wb_done_valid && wb_done_error
+                    && (|wait_on_done || (alloc_fetch_valid && alloc_fetch_wait && alloc_fetch_wait_entry == wb_done_entry));
 
   // invariants
   logic [5:0] replay_entry_head;
