@@ -12,10 +12,10 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -27,6 +27,12 @@
-     "request_during_failing_writeback": test_request_during_failing_writeback();
-     "frameless_positions": test_frameless_positions();
-     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+@@ -31,6 +31,12 @@
+     "r2_4_retry_at_full_table": r2_4_retry_at_full_table();
+     "r2_5_base_across_resets": r2_5_base_across_resets();
+     "r2_6_fetch_behind_failed_writeback": r2_6_fetch_behind_failed_writeback();
 +    "prefetch_stream": test_prefetch_stream();
 +    "prefetch_off": test_prefetch_off();
 +    "prefetch_full_table": test_prefetch_full_table();
@@ -25,9 +25,9 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -477,3 +483,5 @@
-     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
-                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+@@ -812,3 +818,5 @@
+   reg_write(REG_IRQ_ENABLE, 0);
+   check_counters();
  endtask
 +
 +`include "pte_prefetch_tests.svh"

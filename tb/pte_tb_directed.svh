@@ -5,8 +5,9 @@ function automatic string with_directed(string run);
   case (run)
     "misses": return "misses,page_bits,alternate_misses,writeback_positions";
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
-    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
-    "tables": return "tables,frameless_positions";
+    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback,r2_6_fetch_behind_failed_writeback";
+    "tables": return "tables,frameless_positions,r2_4_retry_at_full_table";
+    "resets": return "resets,r2_5_base_across_resets";
     default: return run;
   endcase
 endfunction
@@ -27,6 +28,9 @@ task automatic run_directed(string test, output bit known);
     "request_during_failing_writeback": test_request_during_failing_writeback();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+    "r2_4_retry_at_full_table": r2_4_retry_at_full_table();
+    "r2_5_base_across_resets": r2_5_base_across_resets();
+    "r2_6_fetch_behind_failed_writeback": r2_6_fetch_behind_failed_writeback();
     default: known = 0;
   endcase
 endtask
@@ -476,4 +480,335 @@ task automatic r2_1_persist_across_reset();
   if (stale + other > 0)
     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+endtask
+
+// review case R2-4: frameless misses retry into dirty victims while the MMT is at its admission limit.
+// In each of three sets, three dirty ways are busy with reads held at DRAM R and five ways are fetch-pending
+// with the flash held, so one more miss waits without a frame. Cold misses then fill the MMT until the host
+// port stops, and the busy reads are released, so every retry wants a writeback entry at once.
+task automatic r2_4_retry_at_full_table();
+  int sets [$] = '{70, 71, 72};
+  bit [31:0] status;
+  int peak = 0;
+  int stopped_at;
+
+  start_block(32'h0400_0000);
+  flash_read_latency = 4;
+  flash_write_latency = 40;
+  foreach (sets[s])
+    for (int tag = 0; tag < 3; tag++)
+      void'(host_write(8'(tag), page_address(make_page(sets[s], tag), 2 * tag), 1, 80));
+  wait_drained();
+  settle_engines(200);
+
+  // five ways fetch-pending, the other three busy
+  flash_hold_reads = 1;
+  dram_hold_id0_r = 1;
+  foreach (sets[s])
+    for (int tag = 10; tag < 15; tag++) void'(host_read(8'(20 + 5 * s + tag - 10), page_address(make_page(sets[s], tag)), 0));
+  foreach (sets[s])
+    for (int tag = 0; tag < 3; tag++) void'(host_read(8'(60 + 3 * s + tag), page_address(make_page(sets[s], tag), 32), 0));
+  for (int i = 0; i < 3000 && scoreboard.dram_reads_open(0) < 9; i++) @(posedge clk);
+  if (scoreboard.dram_reads_open(0) != 9)
+    fail($sformatf("R2-4: %0d of the 9 reads that keep the ways busy reached DRAM", scoreboard.dram_reads_open(0)));
+
+  // one frameless miss in each set, then cold misses elsewhere until the MMT stops the host port
+  foreach (sets[s]) void'(host_read(8'(100 + s), page_address(make_page(sets[s], 20), 4), 3));
+  wait_cycles(100);
+  for (int k = 0; k < 24; k++) void'(host_read(8'(150 + k), page_address(make_page(140 + k, 30), 0), 0));
+  wait_cycles(1500);
+  reg_read(REG_STATUS, status);
+  stopped_at = int'(status[15:8]);
+  note($sformatf("R2-4: host port stopped with %0d reads open, %0d still queued, %0d MMT entries in use",
+                 reads_open, ar_queue.size(), stopped_at));
+  if (ar_queue.size() == 0 || stopped_at < 20)
+    fail($sformatf("R2-4: the host port took %0d cold misses and stopped at %0d MMT entries, short of its admission limit",
+                   24 - ar_queue.size(), stopped_at));
+
+  // every busy way freed in the same cycle
+  dram_hold_id0_r = 0;
+  for (int poll = 0; poll < 16; poll++) begin
+    reg_read(REG_STATUS, status);
+    if (int'(status[15:8]) > peak) peak = int'(status[15:8]);
+  end
+  note($sformatf("R2-4: at most %0d MMT entries in use while the retries wanted writeback entries", peak));
+  if (peak > 32) fail($sformatf("R2-4: STATUS shows %0d MMT entries in use, more than the 32 there are", peak));
+  if (peak <= stopped_at) fail("R2-4: no writeback entry was allocated after the busy ways were freed");
+  flash_hold_reads = 0;
+  wait_quiet();
+  settle_engines(2000);
+
+  // one dirty page of each set went to flash, and every page reads back intact
+  foreach (sets[s]) begin
+    int written = 0;
+    for (int tag = 0; tag < 3; tag++)
+      if (writes_of(make_page(sets[s], tag)) > 0) written++;
+    if (written != 1)
+      fail($sformatf("R2-4: %0d dirty pages of set %0d written back for one retried miss, expected 1", written, sets[s]));
+    if (reads_of(make_page(sets[s], 20)) != 1)
+      fail($sformatf("R2-4: the frameless miss of set %0d was fetched %0d times", sets[s], reads_of(make_page(sets[s], 20))));
+  end
+  exact_reads = 1;
+  foreach (sets[s])
+    for (int tag = 0; tag < 3; tag++) void'(host_read(8'(tag), page_address(make_page(sets[s], tag)), 127));
+  wait_quiet();
+  exact_reads = 0;
+  check_counters();
+endtask
+
+// review case R2-5: the DRAM base in use after an APB reset alone and after a core reset alone
+bit r2_5_watch = 0;
+bit [31:0] r2_5_base = 0;
+int r2_5_seen = 0;
+int r2_5_outside = 0;
+bit [31:0] r2_5_first_outside = 0;
+
+function automatic void r2_5_address(bit [31:0] address);
+  r2_5_seen++;
+  if (address >= r2_5_base && address - r2_5_base < DRAM_WINDOW) return;
+  if (r2_5_outside == 0) r2_5_first_outside = address;
+  r2_5_outside++;
+endfunction
+
+always @(posedge clk)
+  if (r2_5_watch && rst_n) begin
+    if (m_axi_arvalid && m_axi_arready) r2_5_address(m_axi_araddr);
+    if (m_axi_awvalid && m_axi_awready) r2_5_address(m_axi_awaddr);
+  end
+
+task automatic r2_5_expect_base(bit [31:0] base);
+  r2_5_base = base;
+  r2_5_seen = 0;
+  r2_5_outside = 0;
+endtask
+
+task automatic r2_5_check(string phase);
+  if (r2_5_seen == 0) fail($sformatf("R2-5: no DRAM access %s", phase));
+  if (r2_5_outside > 0)
+    fail($sformatf("R2-5: %0d of %0d DRAM addresses %s lie outside the window at %h, the first %h",
+                   r2_5_outside, r2_5_seen, phase, r2_5_base, r2_5_first_outside));
+  note($sformatf("R2-5: %0d DRAM addresses %s, all above %h", r2_5_seen, phase, r2_5_base));
+endtask
+
+// hits, a write, cold misses and a dirty eviction in one set
+task automatic r2_5_traffic(int set, int first_tag);
+  bit [27:0] hot = make_page(set, first_tag);
+  void'(host_read(1, page_address(hot, 8), 7));
+  void'(host_write(2, page_address(hot, 16), 3, 70));
+  wait_quiet();
+  exact_reads = 1;
+  void'(host_read(3, page_address(hot, 16), 3));
+  wait_quiet();
+  exact_reads = 0;
+  for (int tag = 1; tag < 9; tag++) void'(host_read(8'(tag), page_address(make_page(set, first_tag + tag)), 0));
+  wait_quiet();
+  settle_engines(300);
+  void'(host_read(4, page_address(hot, 16), 3));
+  wait_quiet();
+endtask
+
+task automatic r2_5_base_across_resets();
+  bit [31:0] first_base = 32'h2340_0000;
+  bit [31:0] second_base = 32'h0A00_0000;
+  bit [27:0] pool [$];
+
+  start_block(first_base);
+  flash_read_latency = 6;
+  for (int tag = 0; tag < 6; tag++) pool.push_back(make_page(210, tag));
+  r2_5_watch = 1;
+  r2_5_expect_base(first_base);
+  r2_5_traffic(211, 0);
+  r2_5_check("before any reset");
+
+  // APB reset alone in mid-traffic, then traffic from the first core cycle after it
+  r2_5_expect_base(first_base);
+  random_traffic(pool, 12, 0, 5, 0);
+  apb_reset(40.0, 0.47);
+  void'(host_read(5, page_address(pool[0]), 7));
+  void'(host_write(6, page_address(pool[1], 4), 3));
+  wait_quiet();
+  apb_expect_no_wait = 0;
+  reg_expect(REG_ID, ID_VALUE);
+  apb_expect_no_wait = 1;
+  reg_expect(REG_DRAM_BASE, first_base);
+  r2_5_traffic(212, 0);
+  r2_5_check("after an APB reset alone");
+
+  // Core reset alone. DRAM_BASE returns to 0 and the block addresses DRAM from 0 until it is written.
+  random_traffic(pool, 12, 0, 5, 0);
+  wait_cycles(60);
+  core_reset(40.0, 0.29);
+  r2_5_expect_base(0);
+  void'(host_read(5, page_address(pool[2]), 7));
+  wait_ready();
+  reg_expect(REG_DRAM_BASE, 0);
+  reg_expect(REG_IRQ_ENABLE, 0);
+  wait_quiet();
+  r2_5_traffic(213, 0);
+  r2_5_check("after a core reset alone, with DRAM_BASE not written again");
+
+  // a second core reset, a new base, and an APB reset while it is in use
+  core_reset(40.0, 0.63);
+  wait_ready();
+  reg_write(REG_DRAM_BASE, second_base);
+  r2_5_expect_base(second_base);
+  r2_5_traffic(214, 0);
+  random_traffic(pool, 12, 0, 5, 0);
+  apb_reset(40.0, 0.81);
+  wait_quiet();
+  apb_expect_no_wait = 0;
+  reg_expect(REG_DRAM_BASE, second_base);
+  apb_expect_no_wait = 1;
+  r2_5_traffic(215, 0);
+  r2_5_check("at a new base, across a second APB reset");
+  r2_5_watch = 0;
+  check_counters();
+endtask
+
+// review case R2-6: requests parked on a fetch that waits for the writeback of its own page, which fails for good
+int r2_6_beats [bit [7:0]];
+int r2_6_errors [bit [7:0]];
+int r2_6_nonzero [bit [7:0]];
+int r2_6_bresp [bit [7:0]];
+
+always @(posedge clk)
+  if (rst_n) begin
+    if (s_axi_rvalid && s_axi_rready && s_axi_rid >= 8'hA0) begin
+      r2_6_beats[s_axi_rid] = (r2_6_beats.exists(s_axi_rid) ? r2_6_beats[s_axi_rid] : 0) + 1;
+      if (s_axi_rresp == SLVERR) r2_6_errors[s_axi_rid] = (r2_6_errors.exists(s_axi_rid) ? r2_6_errors[s_axi_rid] : 0) + 1;
+      if (s_axi_rdata != 0) r2_6_nonzero[s_axi_rid] = (r2_6_nonzero.exists(s_axi_rid) ? r2_6_nonzero[s_axi_rid] : 0) + 1;
+    end
+    if (s_axi_bvalid && s_axi_bready && s_axi_bid >= 8'hA0) r2_6_bresp[s_axi_bid] = int'(s_axi_bresp);
+  end
+
+// every beat of read ID with SLVERR, with zero data or with DRAM data
+task automatic r2_6_expect_read(bit [7:0] id, int beats, bit zero_data, string what);
+  int seen = r2_6_beats.exists(id) ? r2_6_beats[id] : 0;
+  int errors = r2_6_errors.exists(id) ? r2_6_errors[id] : 0;
+  int nonzero = r2_6_nonzero.exists(id) ? r2_6_nonzero[id] : 0;
+  if (seen != beats || errors != beats || (zero_data && nonzero > 0))
+    fail($sformatf("R2-6: %s (ID %0h) returned %0d beats, %0d with SLVERR and %0d with data, expected %0d beats all SLVERR%s",
+                   what, id, seen, errors, nonzero, beats, zero_data ? " with zero data" : ""));
+endtask
+
+task automatic r2_6_expect_bresp(bit [7:0] id, int resp, string what);
+  if (!r2_6_bresp.exists(id)) fail($sformatf("R2-6: %s (ID %0h) has no B", what, id));
+  else if (r2_6_bresp[id] != resp) fail($sformatf("R2-6: %s (ID %0h) B resp %0d, expected %0d", what, id, r2_6_bresp[id], resp));
+endtask
+
+task automatic r2_6_fetch_behind_failed_writeback();
+  bit [31:0] value;
+
+  start_block(32'h0300_0000);
+  flash_read_latency = 4;
+  reg_write(REG_IRQ_ENABLE, 32'h3);
+  for (int round = 0; round < 2; round++) begin
+    int set = 168 + round;
+    bit [27:0] victim = make_page(set, 1);
+    bit [27:0] hot = make_page(set + 8, 2);
+    int fills_before;
+    int victim_reads;
+    int fetch0;
+
+    r2_6_beats.delete();
+    r2_6_errors.delete();
+    r2_6_nonzero.delete();
+    r2_6_bresp.delete();
+
+    // the victim dirty and the rest of its set clean
+    void'(host_write(0, page_address(victim, 8), 3, 70));
+    for (int tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(set, tag)), 0));
+    warm_pages('{hot});
+    wait_drained();
+    settle_engines(200);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    expect_irq(0);
+    reg_get(REG_FETCH_COUNT, fetch0);
+    victim_reads = reads_of(victim);
+
+    // Eight misses take every way, the victim's among them, and its flash write fails four times.
+    plan_write_faults(victim, '{1, 1, 1, 1});
+    flash_write_latency = 1500;
+    flash_hold_reads = 1;
+    fills_before = fills_seen;
+    for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
+    wait_until_flash_writes(victim, 1);
+    if (writes_of(victim) == 0) fail($sformatf("R2-6: the writeback of victim %h never started", victim));
+
+    // In round 0 the misses fill, so the victim's new fetch gets a frame. In round 1 it waits without one.
+    if (round == 0) begin
+      flash_hold_reads = 0;
+      while (fills_seen < fills_before + 8) @(posedge clk);
+    end
+
+    // requests to the victim while its writeback still retries
+    failing_pages[victim] = 1;
+    if (round == 0) begin
+      void'(host_read(8'hA0, page_address(victim, 8), 3));
+      void'(host_write(8'hA1, page_address(victim, 16), 1, 70));
+      void'(host_read(8'hA2, page_address(victim), 127));
+    end else begin
+      void'(host_write(8'hA1, page_address(victim, 16), 1, 70));
+      void'(host_read(8'hA0, page_address(victim, 8), 3));
+    end
+    while (requests_accepted != requests_issued) @(posedge clk);
+    for (int i = 0; i < 2000 && !r2_6_bresp.exists(8'hA1); i++) @(posedge clk);
+    r2_6_expect_bresp(8'hA1, OKAY, "write parked on the waiting fetch");
+    void'(host_read(8'hA3, page_address(hot, 4), 3, 1));
+    wait_cycles(100);
+    if (writes_of(victim) >= 4 && flash.write_open == null)
+      fail("R2-6: the writeback failed before the requests to its page were parked");
+    wait_until_flash_writes(victim, 4);
+    while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
+    wait_cycles(50);
+    flash_hold_reads = 0;
+    wait_quiet();
+    settle_engines(1500);
+    failing_pages.delete(victim);
+    flash_write_latency = 20;
+
+    // parked reads SLVERR with zero data, the write dropped and its epoch failed, no flash read of the page
+    r2_6_expect_read(8'hA0, 4, 1, "read parked on the waiting fetch");
+    if (round == 0) r2_6_expect_read(8'hA2, 128, 1, "long read parked on the waiting fetch");
+    r2_6_expect_read(8'hA3, 4, 0, "persistence read closing the dropped write's epoch");
+    if (reads_of(victim) != victim_reads)
+      fail($sformatf("R2-6: victim %h read %0d times from flash while its writeback failed", victim, reads_of(victim) - victim_reads));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("R2-6: IRQ_STATUS reads %h, expected WB_FAILED and FETCH_FAILED set", value));
+    expect_irq(1);
+    reg_expect(REG_STATUS, 32'h0000_0103, 32'h0000_FF03);
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+    expect_count(REG_FETCH_COUNT, fetch0, 8, "FETCH_COUNT");
+
+    // later requests to the page answer SLVERR until RELEASE, and a write to it leaves its epoch clean
+    held_pages[victim] = 1;
+    void'(host_read(8'hA4, page_address(victim, 8), 3));
+    void'(host_write(8'hA5, page_address(victim, 24), 1));
+    wait_quiet();
+    void'(host_read(8'hA6, page_address(hot, 8), 1, 1));
+    wait_quiet();
+    r2_6_expect_read(8'hA4, 4, 1, "read of the held page");
+    r2_6_expect_bresp(8'hA5, SLVERR, "write to the held page");
+    if (r2_6_errors.exists(8'hA6)) fail("R2-6: a persistence read after a write to the held page returned SLVERR");
+    if (reads_of(victim) != victim_reads) fail("R2-6: a request to the held page read it from flash");
+
+    // After RELEASE the page is fetched again into a free way and reads its old flash copy.
+    reg_write(REG_RELEASE, 1);
+    held_pages.delete(victim);
+    revert_page(victim);
+    scoreboard.writebacks.delete(victim);
+    reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+    reg_expect(REG_STATUS, 32'h1, 32'hFF03);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    expect_irq(0);
+    exact_reads = 1;
+    void'(host_read(8'hA7, page_address(victim), 31));
+    wait_quiet();
+    exact_reads = 0;
+    if (reads_of(victim) != victim_reads + 1)
+      fail($sformatf("R2-6: victim %h read %0d times from flash after RELEASE, expected 1", victim, reads_of(victim) - victim_reads));
+  end
+  reg_write(REG_IRQ_ENABLE, 0);
+  check_counters();
 endtask

@@ -19,7 +19,7 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # The clock gate cell comes from the kit's own Verilog, read as a library.
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pte_tb -Itb -Mdir "$objects" \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pte_tb -Itb -Mdir "$objects" \
   rtl/*.sv tb/macros/*.sv \
   -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   model/pte_model.sv tb/pte_tb_pkg.sv tb/pte_host_master.sv tb/pte_dram_slave.sv tb/pte_flash_backend.sv \
