@@ -491,6 +491,8 @@ task automatic r2_4_retry_at_full_table();
   bit [31:0] status;
   int peak = 0;
   int stopped_at;
+  int writes_before [int];
+  int reads_before [int];
 
   start_block(32'h0400_0000);
   flash_read_latency = 4;
@@ -500,6 +502,12 @@ task automatic r2_4_retry_at_full_table();
       void'(host_write(8'(tag), page_address(make_page(sets[s], tag), 2 * tag), 1, 80));
   wait_drained();
   settle_engines(200);
+
+  // Earlier tests of the run may have moved these pages, so only the moves from here on count.
+  foreach (sets[s]) begin
+    for (int tag = 0; tag < 3; tag++) writes_before[8 * s + tag] = writes_of(make_page(sets[s], tag));
+    reads_before[s] = reads_of(make_page(sets[s], 20));
+  end
 
   // five ways fetch-pending, the other three busy
   flash_hold_reads = 1;
@@ -541,12 +549,12 @@ task automatic r2_4_retry_at_full_table();
   // one dirty page of each set went to flash, and every page reads back intact
   foreach (sets[s]) begin
     int written = 0;
+    int fetched = reads_of(make_page(sets[s], 20)) - reads_before[s];
     for (int tag = 0; tag < 3; tag++)
-      if (writes_of(make_page(sets[s], tag)) > 0) written++;
+      if (writes_of(make_page(sets[s], tag)) > writes_before[8 * s + tag]) written++;
     if (written != 1)
       fail($sformatf("R2-4: %0d dirty pages of set %0d written back for one retried miss, expected 1", written, sets[s]));
-    if (reads_of(make_page(sets[s], 20)) != 1)
-      fail($sformatf("R2-4: the frameless miss of set %0d was fetched %0d times", sets[s], reads_of(make_page(sets[s], 20))));
+    if (fetched != 1) fail($sformatf("R2-4: the frameless miss of set %0d was fetched %0d times", sets[s], fetched));
   end
   exact_reads = 1;
   foreach (sets[s])
@@ -708,6 +716,7 @@ task automatic r2_6_fetch_behind_failed_writeback();
     bit [27:0] hot = make_page(set + 8, 2);
     int fills_before;
     int victim_reads;
+    int victim_writes;
     int fetch0;
 
     r2_6_beats.delete();
@@ -725,6 +734,7 @@ task automatic r2_6_fetch_behind_failed_writeback();
     expect_irq(0);
     reg_get(REG_FETCH_COUNT, fetch0);
     victim_reads = reads_of(victim);
+    victim_writes = writes_of(victim);
 
     // Eight misses take every way, the victim's among them, and its flash write fails four times.
     plan_write_faults(victim, '{1, 1, 1, 1});
@@ -732,8 +742,8 @@ task automatic r2_6_fetch_behind_failed_writeback();
     flash_hold_reads = 1;
     fills_before = fills_seen;
     for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
-    wait_until_flash_writes(victim, 1);
-    if (writes_of(victim) == 0) fail($sformatf("R2-6: the writeback of victim %h never started", victim));
+    wait_until_flash_writes(victim, victim_writes + 1);
+    if (writes_of(victim) == victim_writes) fail($sformatf("R2-6: the writeback of victim %h never started", victim));
 
     // In round 0 the misses fill, so the victim's new fetch gets a frame. In round 1 it waits without one.
     if (round == 0) begin
@@ -756,9 +766,9 @@ task automatic r2_6_fetch_behind_failed_writeback();
     r2_6_expect_bresp(8'hA1, OKAY, "write parked on the waiting fetch");
     void'(host_read(8'hA3, page_address(hot, 4), 3, 1));
     wait_cycles(100);
-    if (writes_of(victim) >= 4 && flash.write_open == null)
+    if (writes_of(victim) >= victim_writes + 4 && flash.write_open == null)
       fail("R2-6: the writeback failed before the requests to its page were parked");
-    wait_until_flash_writes(victim, 4);
+    wait_until_flash_writes(victim, victim_writes + 4);
     while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
     wait_cycles(50);
     flash_hold_reads = 0;
