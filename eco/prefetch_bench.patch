@@ -25,7 +25,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -812,3 +818,5 @@
+@@ -822,3 +828,5 @@
    reg_write(REG_IRQ_ENABLE, 0);
    check_counters();
  endtask
