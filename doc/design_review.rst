@@ -96,7 +96,7 @@ The review also recomputed and found sound the macro count and area, the pin cou
 Second reading
 --------------
 
-A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults.
+A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults (R2-1 to R2-3). It also left three cases open (R2-4 to R2-6), which directed tests have since answered. Two of them pass on the design as it stood, and their rule is now written in the Kairouan-PTE plan. The third found a missing interrupt bit, which is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,24 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - New host requests to a set that has a fetch entry without a frame are held before cycle 1 until the entry has taken a way.
      - bench ``tables`` and ``make model``
      - passes (bench, ``make model``)
+   * - R2-4
+     - Frameless retry into a dirty victim at a full table. A miss waits without a frame while the MMT is at its admission limit, and a dirty way of its set is then released. The retry needs a writeback entry that the admission never counted, so it can overrun the table, lose the dirty page or wait for ever.
+     - high
+     - None needed in the RTL. A fetch entry without a frame already counts twice in the admission, once for its own entry and once for its writeback entry, so the retry always finds one. The rule is now in the Kairouan-PTE plan, section Misses and the MMT.
+     - directed test ``r2_4_retry_at_full_table`` in bench ``tables``
+     - passes as designed (bench, commit 89fc8f0)
+   * - R2-5
+     - DRAM base across one reset. After an APB reset alone the block might address DRAM from a base that the APB domain reset, and after a core reset alone it might keep the old base while DRAM_BASE reads 0.
+     - medium
+     - None needed in the RTL. DRAM_BASE lives in the core domain and the DRAM port reads it directly, so an APB reset keeps the base in use and a core reset returns it to 0. The Kairouan-PTE interface, sections Reset of the core alone and Reset of the APB domain alone, now says so and tells software to write DRAM_BASE after every core reset.
+     - directed test ``r2_5_base_across_resets`` in bench ``resets``
+     - passes as designed (bench, commit 89fc8f0)
+   * - R2-6
+     - Fetch behind a failed writeback of its own page. The fetch failed as it should (parked reads SLVERR with zero data, parked writes dropped with their epoch failed, no flash read), but IRQ_STATUS.FETCH_FAILED stayed 0, because only the fetch engine's own exhausted fetch raised it.
+     - low
+     - The MMT reports a fetch entry that fails with its writeback, and that report sets FETCH_FAILED beside WB_FAILED.
+     - directed test ``r2_6_fetch_behind_failed_writeback`` in bench ``errors``
+     - fixed in commit 4b3752c, passes (bench, commit 89fc8f0)
 
 Protocol models
 ---------------

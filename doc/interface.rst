@@ -46,10 +46,12 @@ While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash
 
 The APB port keeps working during a core reset. An access to a core register (see the register table) completes with PSLVERR and no effect. An APB register (CTRL, IRQ_ENABLE) keeps its value. ``irq`` drops because every core status bit clears.
 
+DRAM_BASE is a core register, so a core reset returns it to 0, and from the end of the sweep the block addresses DRAM from 0 (frame n at n * 4096) until software writes it again. The block never keeps the base from before the reset. Software that uses another base must therefore write DRAM_BASE after every core reset, before it lets host traffic through.
+
 Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low, so an access that starts then waits until the reset has ended and the domain has left its synchronizer. CTRL and IRQ_ENABLE return to 0 and ``irq`` is low. The core carries on with its traffic. A register handshake that the core had started is abandoned on both sides, and the core's own register values (DRAM_BASE, the counters, the error state) are kept.
+While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low, so an access that starts then waits until the reset has ended and the domain has left its synchronizer. CTRL and IRQ_ENABLE return to 0 and ``irq`` is low. The core carries on with its traffic. A register handshake that the core had started is abandoned on both sides, and the core's own register values (DRAM_BASE, the counters, the error state) are kept. Traffic during and after the APB reset therefore goes to the same DRAM addresses as before it.
 
 Host AXI4 slave
 ---------------

@@ -153,6 +153,8 @@ To fit the cycle, the page compare itself starts at cycle 2, where the request's
 
 The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. With 32 entries the tables fill at 27 outstanding misses. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
 
+A fetch entry without a frame counts twice in that admission count, once for itself and once for the writeback entry that its retry will need if the victim it finally takes is dirty (Kairouan-PTE design review, R2-4). The retry is admitted whatever the occupancy, like a replay, and allocates that writeback entry at cycle 3 in the same way as a miss, so it never waits and never finds the table full. For example, with three sets frameless and the host port stopped at its limit, at least three entries stay free for the three writebacks that the retries start when the busy ways are released.
+
 A write piece parks its descriptor at once and its beats as parked-data rows become free. Host W is held at the piece's first beat until then. Rows are freed by replays, which never wait for host W, so a 128-beat write to a page being fetched drains in four pieces through 64 rows.
 
 When a fill completes (all 128 beats have their DRAM B), the parked requests replay in arrival order. The MMT registers its choice of the next fetch, writeback, retry, replay or directory update before it reads the entry, so each leaves one cycle after the entry becomes ready, and one list replays at most one request every three cycles. A replay re-enters the lookup arbiter with its frame, skips the directory compare and passes the cycle-3 ordering checks like a hit. It is issued to DRAM only when nothing can hold it afterwards. Replayed writes and host write pieces share DRAM ID 0 and are granted in acceptance order. New requests to the page keep parking until the list is empty, and fetch_pending is then cleared through the update slot.
@@ -206,6 +208,8 @@ Resets and clocking
 -------------------
 
 ``clk`` drives nearly every register and all 13 macros. ``apb_pclk`` drives only the register file. Core values cross to the register file by a four-phase request and acknowledge handshake, with ``pte_sync`` on each direction and address and data held stable while they cross. Each crossing is bounded by ``set_max_delay`` of one core period. The interrupt status bits cross as levels through one ``pte_sync`` each.
+
+DRAM_BASE is held in a register of the core domain, in ``pte_apb_regs`` on ``clk``, and the DRAM port reads it directly, with no copy in the APB domain. An APB reset therefore leaves the base in use untouched, and a core reset clears it to 0 together with the directory (Kairouan-PTE design review, R2-5).
 
 Both resets are asserted asynchronously and released through ``pte_reset_sync``. ASAP7 scan flops have no asynchronous reset, so every functional register resets synchronously from the synchronizer's output. Only the two synchronizer flops of each reset are asynchronous, and they stay off the scan chains. ``test_mode`` bypasses each synchronizer to its reset pin. Each ready and valid output is ANDed after its register with the synchronized reset, whose first stage clears at once, so no port accepts or offers a transfer in the cycle in which a reset is asserted.
 

@@ -28,7 +28,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/pte_tb.sv``, ``tb/pte_tb_tests.svh``
      - clocks, resets, APB master, helpers and the tests
    * - ``tb/pte_tb_directed.svh``
-     - directed tests, each aimed at one behaviour that the broader tests missed, and the test of review case R2-1
+     - directed tests, each aimed at one behaviour that the broader tests missed, and the tests of review cases R2-1 and R2-4 to R2-6
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
    * - ``tb/open_runs.txt``
@@ -77,7 +77,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Four runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check.
 
 .. list-table::
    :header-rows: 1
@@ -103,18 +103,18 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 19,500
      - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
-     - DR-06, DR-07
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue``, ``request_during_failing_writeback`` and ``r2_6_fetch_behind_failed_writeback``
+     - DR-06, DR-07, R2-6
      - 218,900
      - 4.9
    * - ``+test=tables``
-     - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
-     - DR-01, DR-03
+     - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed tests ``frameless_positions`` and ``r2_4_retry_at_full_table``
+     - DR-01, DR-03, R2-4
      - 200,800
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
-     - DR-10, murphi_reset
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then the directed test ``r2_5_base_across_resets``
+     - DR-10, murphi_reset, R2-5
      - 71,000
      - 1.9
    * - ``+test=apb``
@@ -339,12 +339,16 @@ Two more points cannot be reached either, but stay counted as missed. In ``pte_f
 Assertions
 ~~~~~~~~~~
 
-The RTL carries 32 concurrent assertions (46 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
+The RTL carries 32 concurrent assertions (``assert property`` in ``rtl/``, 46 after elaboration, since the FIFOs and free lists have several instances), and they run in every bench run. ``tb/run_bench.sh`` builds with ``--assert`` so that the intent is written down, and the sign-off command's bench build and the coverage build compile them as well, because Verilator 5.046 enables assertions by default. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
+
+To see that they are live, we broke the design under two of them in scratch copies of the RTL. The first copy pointed the free list's head update at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The second, built with ``--assert``, let the victim choice in ``pte_lookup`` ignore the frame-busy tracker (``~effective_busy`` dropped from ``candidate``), and ``+test=murphi_case_b`` stopped at 3,044 ns with::
+
+   %Error: pte_lookup.sv:672: Assertion failed in pte_tb.dut.u_lookup.victim_not_busy: 'assert' failed.
 
 Running
 -------
 
-``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. A failing run prints its first ten BENCH FAIL lines. ``tb/run_bench.sh --open`` runs the lines of ``tb/open_runs.txt`` instead, with logs in ``build/tb/open_logs``, and exits non-zero when one of them fails. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
+``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. A failing run prints its first ten BENCH FAIL lines. ``tb/run_bench.sh --open`` runs the lines of ``tb/open_runs.txt`` instead, with logs in ``build/tb/open_logs``, and exits non-zero when one of them fails. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -367,6 +371,46 @@ Review case R2-1 has its own test, ``r2_1_persist_across_reset``, listed in ``tb
    BENCH FAIL: 1683.5 ns cycle 1683: R2-1: after a core reset, 8 of 8 beats of page 000152c read the older flash copy and 0 neither copy, instead of the persisted write (beat 8 reads 273bfa3c272b7ab8..., expected d8eb2faf8559ec7c...)
 
 The scoreboard also reports each of the 8 beats against the model. This is the loss described in the Kairouan-PTE plan, section Open item.
+
+Review cases R2-4 to R2-6
+-------------------------
+
+The second reading of the plan left three cases open, and each now has a directed test behind the sign-off run of its area. We wrote the tests from the interface and the plan and read the RTL only where one failed. Each was seen to fail once on a faulty design. For R2-6 that was the RTL before its fix. R2-4 and R2-5 passed on the design as it stood, so we planted one fault in a scratch copy of the RTL under ``build/`` for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - test (run)
+     - what it checks
+     - result
+     - how it was seen to fail
+   * - ``r2_4_retry_at_full_table`` (``tables``)
+     - In each of three sets, three dirty ways are busy with reads held at DRAM R and five ways are fetch-pending with the flash held, so one more miss per set waits without a frame. Cold misses then fill the MMT until the host port stops (24 entries in use, 3 more held for the frameless entries), and the busy reads are released together, so three retries want a writeback entry at the admission limit. STATUS must never show more than 32 entries and must rise by the new writeback entries, exactly one dirty page of each set must reach flash, each frameless miss must be fetched once, and every page must read back exactly.
+     - passes as designed (peak of 27 entries)
+     - A copy in which a retry takes a dirty victim without allocating its writeback entry (``alloc_wb_valid`` gated with ``!stage3.retry``) hangs. The three frameless misses never complete, and the watchdog reports ``no progress for 30000 cycles: 3 reads and 0 writes open``.
+   * - ``r2_5_base_across_resets`` (``resets``)
+     - Hits, a write, cold misses and a dirty eviction at DRAM_BASE 0x2340_0000, then an APB reset alone in mid-traffic, a core reset alone in mid-traffic with DRAM_BASE left unwritten, a second core reset with the base 0x0A00_0000, and an APB reset while that base is in use. Every DRAM AR and AW address must lie in the 8 MiB above the base that the interface promises (the old one after an APB reset, 0 after a core reset), and DRAM_BASE must read the same.
+     - passes as designed
+     - A copy in which the core reset leaves DRAM_BASE as it was (``pte_apb_regs``) fails with ``register 008 reads 23400000, expected 00000000`` and ``DRAM AW address 23a90000 outside DRAM_BASE 00000000 window``.
+   * - ``r2_6_fetch_behind_failed_writeback`` (``errors``)
+     - A dirty victim's flash write fails four times at 1,500 cycles each. While it retries, reads, a write and then a persistence read of another page arrive, once while the new fetch of the victim has a frame and once while it has none. The write's B must be OKAY, every beat of the parked reads SLVERR with zero data, every beat of the persistence read SLVERR, the page never read from flash, IRQ_STATUS.WB_FAILED and FETCH_FAILED set with ``irq`` high, STATUS.WB_FAILED with one MMT entry, and FAILED_PAGE the victim. A later read must get SLVERR with zero data and a later write a B with SLVERR that leaves its epoch clean. After RELEASE the page must be fetched exactly once and read its older flash copy.
+     - failed, fixed in commit 4b3752c
+     - The RTL before the fix fails in both rounds with ``R2-6: IRQ_STATUS reads 00000001, expected WB_FAILED and FETCH_FAILED set``. Every other check of the test passed there.
+
+The cause of R2-6 sat in the top level. ``event_fetch_failed`` of the register file was driven only by the fetch engine's exhausted fetch (``fetch_done_valid && fetch_done_error``). A fetch entry that waits for a writeback is failed inside the MMT when that writeback reports its final error, without passing through the fetch engine, so it answered its requests correctly but raised no interrupt bit. The MMT now reports such an entry on ``wait_failed``, also when it is allocated in the cycle of the error, and the top level ORs it into the event. The prefetch patch in ``eco/`` was remade against the new base, and there ``wait_failed`` also covers a probe that starts to wait in the cycle of the error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before the fix
+     - after the fix
+   * - ``errors`` with ``r2_6_fetch_behind_failed_writeback``
+     - BENCH FAIL, 2 errors (FETCH_FAILED missing in both rounds)
+     - BENCH PASS
+
+A copy without the admission's reservation for frameless entries (``frameless_count`` taken out of ``free_estimate`` in ``pte_mmt``) still passes ``r2_4_retry_at_full_table``, with 27 entries in use at the stop and a peak of 30. With that fault the host port keeps five entries free, which is enough for three retries. Outnumbering that margin takes at least six frameless sets, or 48 ways that are fetch-pending or busy at once. The admission limit caps the fetch-pending ways and the 32 access slots of ``pte_order`` cap the busy ones, and together they fall short, so we found no way to make the bench show this rule failing. It stays in the plan as the reason the retry never finds the table full.
 
 Faults found
 ------------
@@ -397,6 +441,8 @@ What is not covered
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
+* The admission's reservation for frameless entries, which no bench case can push to failure (see Review cases R2-4 to R2-6).
+* The final revision's ``errors``, ``tables`` and ``resets`` runs, which now carry the tests of review cases R2-4 to R2-6 through the bench patch, passed in a scratch build of the patched copies with unoptimized C++ (``make prefetch-sources``, then the build command of ``tb/run_bench.sh``). Its other runs and its sign-off configuration were not run again, and the sign-off command has not been run on the commit that added the tests.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
 
 Netlists and the whole sign-off run
