@@ -105,18 +105,18 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=errors``
      - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue``, ``request_during_failing_writeback`` and ``r2_6_fetch_behind_failed_writeback``
      - DR-06, DR-07, R2-6
-     - 218,900
-     - 4.9
+     - 247,200
+     - 5.5 (estimate)
    * - ``+test=tables``
      - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed tests ``frameless_positions`` and ``r2_4_retry_at_full_table``
      - DR-01, DR-03, R2-4
-     - 200,800
-     - 5.2
+     - 223,400
+     - 5.8 (estimate)
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then the directed test ``r2_5_base_across_resets``
      - DR-10, murphi_reset, R2-5
-     - 71,000
-     - 1.9
+     - 93,700
+     - 2.5 (estimate)
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
@@ -148,7 +148,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 17,500
      - 0.4
 
-The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine.
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine. The tests of review cases R2-4 to R2-6 lengthen the ``errors``, ``tables`` and ``resets`` runs by about 28,300, 22,600 and 22,700 cycles. Their seconds above are scaled from the earlier times by those cycles, which puts the twelve runs at about 25 seconds, well inside the 40 seconds the sign-off repetitions allow. We could not time them directly: the optimized compile of ``tb/run_bench.sh`` on the final commit was killed twice for lack of memory on the shared machine. The same twelve runs passed in a scratch build of that commit with unoptimized C++ and ``--assert``, and ``tb/run_bench.sh`` on the commit before the tests passed all twelve in 22.4 seconds.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
