@@ -35,14 +35,14 @@ Clocks and resets
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-After ``rst_n`` is released, the core sweeps the 256 directory sets (256 cycles) and invalidates every way. ``s_axi_awready`` and ``s_axi_arready`` stay low until the sweep ends. The register STATUS.READY then reads 1. A host request that is presented during the sweep simply waits.
+After ``rst_n`` is released, the core sweeps the 256 directory sets (256 cycles) and invalidates every way. ``s_axi_awready`` and ``s_axi_arready`` then stay low until software has written INIT and the block has either cleared its frame table or rebuilt the directory from it (section Start-up and the frame table). The register STATUS.READY then reads 1. A host request that is presented before then simply waits.
 
 Each reset must be held low for at least 40 ns (four ``apb_pclk`` periods). The other domain must see a reset of its partner to abandon a register handshake, and its two-stage synchronizer needs up to one period before the first sample and two periods of stages. One period is added as margin. Both resets may be asserted in any order and overlap in any way.
 
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash ports is low, from the cycle in which ``rst_n`` falls (the output registers are ANDed with the synchronizer's asynchronous first stage). A core reset abandons every transaction in flight on those ports: nothing accepted before the reset is answered after it. The host AXI master, the DRAM port's slave and the flash back end must therefore be reset together with the core (they share ``rst_n`` in the controller), so that no response to a transfer issued before the reset arrives after it. Data already in DRAM stays there, but the directory is swept, so every page reads from flash again. Dirty pages are not written back.
+While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash ports is low, from the cycle in which ``rst_n`` falls (the output registers are ANDed with the synchronizer's asynchronous first stage). A core reset abandons every transaction in flight on those ports: nothing accepted before the reset is answered after it. The host AXI master, the DRAM port's slave and the flash back end must therefore be reset together with the core (they share ``rst_n`` in the controller), so that no response to a transfer issued before the reset arrives after it. Data already in DRAM stays there, the frame table included. Dirty pages are not written back. What a later read returns depends on the start that software chooses, as given in the section Start-up and the frame table.
 
 The APB port keeps working during a core reset. An access to a core register (see the register table) completes with PSLVERR and no effect. An APB register (CTRL, IRQ_ENABLE) keeps its value. ``irq`` drops because every core status bit clears.
 
@@ -50,6 +50,134 @@ Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low, so an access that starts then waits until the reset has ended and the domain has left its synchronizer. CTRL and IRQ_ENABLE return to 0 and ``irq`` is low. The core carries on with its traffic. A register handshake that the core had started is abandoned on both sides, and the core's own register values (DRAM_BASE, the counters, the error state) are kept.
+
+Start-up and the frame table
+----------------------------
+
+The block keeps a frame table in DRAM, which names the page held in each frame. DRAM is power-loss protected, so the frames and the table outlive a core reset and a power loss, while every register of the block is lost. After each release of ``rst_n``, software tells the block whether to rebuild its directory from the table or to clear the table. A rebuilt block finds its hot pages in their frames again, dirty data included.
+
+DRAM map
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - DRAM address
+     - size
+     - contents
+   * - ``DRAM_BASE + 0x000_0000`` to ``DRAM_BASE + 0x07F_FFFF``
+     - 8 MiB
+     - frames 0 to 2047, frame f at ``DRAM_BASE + f * 4096``
+   * - ``DRAM_BASE + 0x080_0000`` to ``DRAM_BASE + 0x080_3FFF``
+     - 16 KiB
+     - not accessed by the block
+   * - ``DRAM_BASE + 0x080_4000`` to ``DRAM_BASE + 0x080_7FFF``
+     - 16 KiB
+     - frame table, the 8-byte entry of frame f at ``DRAM_BASE + 0x80_4000 + 8 * f``
+
+The block uses no DRAM outside these 8 MiB + 32 KiB, and ``DRAM_BASE + 0x80_7FFF`` must not pass 0xFFFF_FFFF.
+
+A table entry has the following fields. The block writes the unused bits as 0 and ignores them when it reads the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [19:0]
+     - TAG
+     - host address bits [39:20] of the page in the frame; the set is the frame number's bits [10:3]
+   * - [20]
+     - VALID
+     - 1: the frame holds a whole copy of page {TAG, set} that is at least as new as its flash copy
+   * - [63:21]
+     -
+     - 0
+
+Table accesses use ID 3 on the DRAM port and are always INCR and size 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - bursts
+   * - entry write
+     - one beat (AWLEN 0) at ``DRAM_BASE + 0x80_4000 + 32 * (f / 4)``, WSTRB = ``0xFF << (8 * (f % 4))``, entry in WDATA bits [64 * (f % 4) + 63 : 64 * (f % 4)] and 0 elsewhere
+   * - clear
+     - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data
+   * - rebuild
+     - four reads of 128 beats at the same four addresses, in the same order
+
+Start sequence
+~~~~~~~~~~~~~~
+
+Software runs these steps after every release of ``rst_n``, whether after a power-up, a power loss or a core reset alone.
+
+#. Read STATUS until the read completes without PSLVERR, which shows that the core has left its reset.
+#. Write DRAM_BASE. For a rebuild it must be the value used before the reset.
+#. Write INIT with START = 1 and RESTORE chosen as follows. RESTORE = 1 rebuilds the directory from the table, and is used whenever DRAM kept its contents (a core reset alone, or a power loss with the power-loss protection intact). RESTORE = 0 clears the table, so that every page starts in flash. It must be used at the first power-up and whenever the DRAM contents are in doubt, because a table of random contents maps random data into the region.
+#. Read STATUS until READY is 1. The host port opens when READY rises.
+
+The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
+
+A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty. A DRAM SLVERR on a rebuild beat makes the four frames of that beat start empty and sets IRQ_STATUS.DRAM_READ_ERROR. A DRAM SLVERR on a clearing burst sets IRQ_STATUS.DRAM_WRITE_ERROR, and READY still rises. The table may then hold old entries, so the next start must clear again.
+
+DRAM write order
+~~~~~~~~~~~~~~~~
+
+The block keeps the table entry of a frame valid only while the frame holds a whole copy of its page that is at least as new as flash. To that end it orders its DRAM writes as follows. Each step begins only after the previous one, and "B" is the DRAM B response with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - steps
+   * - fill of frame f with page P (a miss)
+     - #. The entry of f is written invalid (ID 3), in the same cycle as the flash read command.
+       #. After the B of step 1 and a good flash read, f is filled (ID 2, 128 beats).
+       #. After the fill's B, the entry of f is written valid with P's tag (ID 3).
+       #. After the B of step 3, the fetch is done (FETCH_COUNT). The requests parked on P are then replayed, their writes on ID 0, and later requests to P hit.
+   * - writeback of dirty page V from frame f
+     - #. f is read (ID 1) and V is written to flash, again after an error status.
+       #. After a good completion, the entry of f is written invalid (ID 3).
+       #. After the B of step 2, the writeback is done (WRITEBACK_COUNT). Only then may the fill of f begin, and only then may a new fetch of V begin.
+   * - release of a failed writeback of V in frame f
+     - #. After the RELEASE write, the entry of f is written invalid (ID 3).
+       #. After its B, the fill of f may begin, and so may a new fetch of V.
+   * - write to a hot page
+     - no table write; the host write (ID 0) is durable at its B
+   * - clear at start-up
+     - the four clearing bursts, then READY
+
+A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+
+Reads after a reset
+~~~~~~~~~~~~~~~~~~~
+
+A write is durable once it has its DRAM B, which is the point at which a persistence read that waits for it may complete. After a start with RESTORE = 1, every read returns every durable write, whatever the block was doing when the reset came. In particular:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the reset came
+     - a later read returns
+   * - with no page move in flight
+     - the data of every write that had its DRAM B
+   * - during a fill of P, before the B of its step 3
+     - P's flash copy; writes parked on the fill had not been written to DRAM and are lost, and no persistence read can have reported them
+   * - during a fill of P, after the B of its step 3
+     - P's flash copy with every replayed write that had its DRAM B
+   * - during a writeback of V, before the B of its step 2
+     - V's newest data, from its frame, and V is dirty again
+   * - during a writeback of V, after the B of its step 2
+     - V's newest data, from flash
+   * - while a failed writeback of V held its frame
+     - V's newest data, from its frame; FAILED_PAGE and STATUS.WB_FAILED read 0
+   * - with a write accepted whose DRAM B had not arrived
+     - free, per 32-byte beat: the old or the new data
+
+After a start with RESTORE = 0, every page reads its flash copy, and data that was only in DRAM is lost.
 
 Host AXI4 slave
 ---------------
@@ -116,7 +244,7 @@ Writes are posted. B is sent in acceptance order once the last beat has been pas
 Persistence reads
 ~~~~~~~~~~~~~~~~~
 
-A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time. While one waits for its writes, ``s_axi_arready`` stays low, so every later read waits at the port, whatever its ID. A second persistence read is accepted only once the first has gone to DRAM or been answered. A write refused by the burst check belongs to no epoch. A write to a page held by a failed writeback is dropped and counts as drained without marking its epoch failed, because its own B already carried SLVERR.
+A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. Those writes then survive a core reset and a power loss (section Start-up and the frame table, Reads after a reset). "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time. While one waits for its writes, ``s_axi_arready`` stays low, so every later read waits at the port, whatever its ID. A second persistence read is accepted only once the first has gone to DRAM or been answered. A write refused by the burst check belongs to no epoch. A write to a page held by a failed writeback is dropped and counts as drained without marking its epoch failed, because its own B already carried SLVERR.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -141,7 +269,9 @@ Where requests meet
    * - persistence read after a long write to a cold page
      - the read is held at the host port until every piece of every earlier write has been looked up, then waits for their DRAM B
    * - request to a page whose dirty copy is being written back
-     - a new fetch of the page starts only after the writeback's flash completion, so the data returned is the data last written
+     - a new fetch of the page starts only after the writeback is done (flash completion and table entry cleared), so the data returned is the data last written
+   * - request to the page whose fill waits for the frame of a failed writeback
+     - parked until software writes RELEASE and the frame's table entry is cleared, then served as a miss
    * - same-ID reads, one of them held (parked, persistence, posted-write overlap)
      - every later read of that ID waits until the held read's DRAM AR is issued; responses stay in acceptance order
    * - read to a page with a posted write whose DRAM B has not returned
@@ -156,8 +286,8 @@ Where requests meet
      - SLVERR, until software releases the page (RELEASE register)
    * - APB access to a core register while the core is in reset
      - PSLVERR, no effect
-   * - host request while the core is in reset or sweeping
-     - not accepted (ready low) until the sweep ends
+   * - host request while the core is in reset, sweeping, or waiting for INIT and its clear or rebuild
+     - not accepted (ready low) until STATUS.READY is 1
 
 Host obligations
 ~~~~~~~~~~~~~~~~
@@ -180,7 +310,7 @@ DRAM AXI4 master
      - notes
    * - AW
      - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awid[3:0]``, ``m_axi_awaddr[31:0]``, ``m_axi_awlen[7:0]``, ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``
-     - ID 0 host writes and replayed writes, ID 2 fetch fills
+     - ID 0 host writes and replayed writes, ID 2 fetch fills, ID 3 frame table writes
    * - W
      - ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[255:0]``, ``m_axi_wstrb[31:0]``, ``m_axi_wlast``
      - in AW order, whole bursts
@@ -189,16 +319,16 @@ DRAM AXI4 master
      - routed by ID
    * - AR
      - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[3:0]``, ``m_axi_araddr[31:0]``, ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``
-     - ID 0 host reads, ID 1 writeback reads
+     - ID 0 host reads, ID 1 writeback reads, ID 3 frame table reads at start-up
    * - R
      - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[255:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``
      - routed by ID
 
-Every burst is INCR, size 5, at most 128 beats, and stays inside one frame. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
+Every burst is INCR, size 5, at most 128 beats, and stays inside one frame or one 4 KiB quarter of the frame table. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``, or a table address of the section Start-up and the frame table. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
 
-The slave may answer IDs 0, 1 and 2 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
+The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
 
-DRAM SLVERR is handled as follows: on a host read beat it is passed to the host; on a host or replayed write it marks the write failed (see Persistence reads); on a fetch fill it fails that fetch attempt, which is retried; on a writeback read it fails the writeback at once, as if its retries were exhausted.
+DRAM SLVERR is handled as follows: on a host read beat it is passed to the host; on a host or replayed write it marks the write failed (see Persistence reads); on a fetch fill it fails that fetch attempt, which is retried; on a writeback read it fails the writeback at once, as if its retries were exhausted; on a table access it acts as given in the section Start-up and the frame table. Every SLVERR on a B sets IRQ_STATUS.DRAM_WRITE_ERROR and every SLVERR on an R beat sets IRQ_STATUS.DRAM_READ_ERROR, table accesses included.
 
 Flash back end
 --------------
@@ -288,7 +418,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RO
      - core
      - 0
-     - [0] READY (directory sweep done), [1] WB_FAILED (a failed writeback holds a page), [15:8] MMT entries in use
+     - [0] READY (table cleared or directory rebuilt after INIT, host port open), [1] WB_FAILED (a failed writeback holds a page), [15:8] MMT entries in use
    * - 0x010
      - IRQ_STATUS
      - W1C
@@ -306,13 +436,19 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RO
      - core
      - 0
-     - [31] VALID, [27:0] page number of the oldest failed writeback
+     - [31] VALID, [30:28] WAY, [27:0] page number of the oldest failed writeback; its data is in frame ``page[7:0] * 8 + WAY`` until RELEASE
    * - 0x01C
      - RELEASE
      - WO
      - core
      - 0
-     - writing 1 to [0] releases the failed writeback shown in FAILED_PAGE; later requests to that page fetch it from flash
+     - writing 1 to [0] releases the failed writeback shown in FAILED_PAGE; its frame's table entry is cleared, and later requests to that page fetch it from flash
+   * - 0x020
+     - INIT
+     - WO
+     - core
+     - 0
+     - [0] START, [1] RESTORE; the first write with START = 1 after a release of ``rst_n`` rebuilds the directory from the frame table (RESTORE = 1) or clears the table (RESTORE = 0), see Start-up and the frame table; reads 0
    * - 0x040
      - HIT_COUNT
      - RO
@@ -363,7 +499,7 @@ Errors
 
 A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good.
 
-A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. The frame itself is free once read out. Its data is lost to the block, and software can read it from its own record of the failure. This keeps a re-fetch from returning the stale flash copy.
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
 
 Test
 ----

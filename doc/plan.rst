@@ -36,13 +36,16 @@ Units and memories
      - posted-write tracker, frame-busy tracker, persistence epochs with their error flags, reads held for ordering, same-ID order of host reads
    * - DRAM port
      - ``pte_dram_if`` (``u_dram_if``)
-     - AR arbiter (host reads on ID 0, writeback reads on ID 1), AW and W arbiter by whole bursts (host pieces and replays on ID 0, fetch fills on ID 2), R and B routing by ID
+     - AR arbiter (host reads on ID 0, writeback reads on ID 1, frame table reads on ID 3), AW and W arbiter by whole bursts (host pieces and replays on ID 0, fetch fills on ID 2, frame table writes on ID 3), R and B routing by ID
+   * - frame table
+     - ``pte_frame_table`` (``u_frame_table``)
+     - start-up clear of the frame table or rebuild of the directory from it, one table write at a time for the two engines
    * - writeback engine
      - ``pte_wb_engine`` (``u_wb_engine``)
-     - DRAM read of the victim frame into page buffer ``u_buffer[0..1]``, CRC-32C, flash write command and data, retries
+     - DRAM read of the victim frame into page buffer ``u_buffer[0..1]``, CRC-32C, flash write command and data, retries, table entry cleared after the flash completion
    * - fetch engine
      - ``pte_fetch_engine`` (``u_fetch_engine``)
-     - flash read into page buffer ``u_buffer[0..1]``, CRC-32C check against the completion, retries, DRAM fill of the frame, completion to the MMT
+     - flash read into page buffer ``u_buffer[0..1]``, CRC-32C check against the completion, retries, table entry cleared, DRAM fill of the frame, table entry recorded, completion to the MMT
    * - flash port
      - ``pte_flash_if`` (``u_flash_if``)
      - command arbiter between the engines, read data to the fetch engine, write data from the writeback engine, completions routed by opcode
@@ -141,9 +144,9 @@ Read data returns from DRAM R through a register at each end to host R, one beat
 Misses and the MMT
 ------------------
 
-A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The victim is an invalid way if the set has one, otherwise the next eligible way in round-robin order from a pointer that moves on at every allocation, so a dirty page is evicted in its turn. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is dirty, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. The fetch engine writes the frame only after the writeback engine has read it out.
+A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The victim is an invalid way if the set has one, otherwise the next eligible way in round-robin order from a pointer that moves on at every allocation, so a dirty page is evicted in its turn. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is dirty, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. The fetch starts only after that writeback has completed, its flash write and table entry included (section Persistence across resets).
 
-A miss to a page that has a writeback entry allocates a fetch entry that starts only after that writeback's flash completion, so a re-fetch never reads stale flash. A request to a page with a fetch entry parks on that entry's list. This covers a pending hit and a miss to the same page in the same or the following cycle, before the directory write has landed. A request that hits a valid way that is not fetch_pending never parks.
+A miss to a page that has a writeback entry allocates a fetch entry that starts only after that writeback is done (its flash completion and the clearing of its table entry), so a re-fetch never reads stale flash. A request to a page with a fetch entry parks on that entry's list. This covers a pending hit and a miss to the same page in the same or the following cycle, before the directory write has landed. A request that hits a valid way that is not fetch_pending never parks.
 
 When every way of the set is excluded, the miss becomes a fetch entry without a frame and retries its victim choice through the lookup when a way of the set is released. While a set has such an entry, new host requests to that set are held in the host port before cycle 1 (Kairouan-PTE design review, R2-3). Without this hold the set can deadlock. Later reads of the miss's host ID that hit the set are held behind the miss by the same-ID rule, each keeps its way busy while held, and the miss never gets a frame.
 
@@ -185,20 +188,99 @@ These rules make host reads wait on the lookup of earlier writes, so the host mu
 Engines
 -------
 
-The writeback engine reads the victim frame from DRAM on ID 1 as one 128-beat burst into its page buffer, computing the CRC-32C on the way. When the last beat is in, it reports the frame as read out to the MMT, which may then let the fetch fill it. It then sends the write command with the CRC and the 128 data beats. The page stays in the buffer until the flash completion, so a retry never reads DRAM again.
+The writeback engine reads the victim frame from DRAM on ID 1 as one 128-beat burst into its page buffer, computing the CRC-32C on the way. It then sends the write command with the CRC and the 128 data beats. The page stays in the buffer until the flash completion, so a retry never reads DRAM again. After a good completion the engine clears the frame's table entry and waits for its B. Only then does it report the writeback done, which frees the frame for the fill and lets a new fetch of the same page start.
 
-The fetch engine sends the read command, collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC. When every fill beat has its DRAM B, the engine reports the fetch done and the MMT starts the replays.
+The fetch engine clears the frame's table entry and sends the read command in the same cycle. It collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC, and after the clearing write has its B. When the fill has its DRAM B, the engine records the page in the table entry, and when that write has its B, it reports the fetch done and the MMT starts the replays.
 
-Each engine has one operation in flight, so the flash back end sees at most one read and one write command outstanding. The MMT starts a fetch only when its frame is free and its page has no unfinished writeback.
+Each engine has one operation in flight, so the flash back end sees at most one read and one write command outstanding. The MMT starts a fetch only when its frame is free and its page has no unfinished writeback. A frame with a dirty victim is free once the victim's writeback is done.
 
 Each CRC unit folds a 256-bit beat into a 32-bit term in its first stage, so each term bit is an XOR of about 128 data bits (seven levels of XOR2). The second stage multiplies the 32-bit state by the matrix of a 256-bit shift and adds the term. At about 43 ps an XOR2 level, the first stage takes about 300 ps, and the rest of the 970 ps is left for spreading the 256 data bits over the tree, which is where these trees are wire-bound. Each CRC unit therefore sits in the engine channel next to its engine's data register.
 
 Errors and retries
 ------------------
 
-A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the fill. It is retried up to three times (four attempts). After the fourth failure the parked reads are answered with SLVERR, the parked writes are dropped and flag their persistence epochs, and the way is invalidated. A later request to the page starts a new fetch.
+A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the fill or on one of its table writes. It is retried up to three times (four attempts). After the fourth failure the parked reads are answered with SLVERR, the parked writes are dropped and flag their persistence epochs, and the way is invalidated. A later request to the page starts a new fetch.
 
-A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
+A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out or on its table write fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
+
+The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The release is then run through the writeback engine as a writeback with nothing to write: it clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
+
+Persistence across resets
+-------------------------
+
+A write that a persistence read has reported durable must be returned by every later read after a core reset, after a power loss (``rst_n`` and ``apb_presetn`` together) and after a reset in the middle of any fill, eviction or writeback. DRAM is power-loss protected and keeps its contents through both resets, and so does flash. Every register of the block is lost. The directory's macros are volatile as well.
+
+Before this rule, only the directory knew which frame held which page. The reset sweep cleared it, so the next read of a hot page missed and fetched the older flash copy. A dirty victim's newest data was also lost when a reset hit between its read-out and its flash completion, because the fill could overwrite the frame as soon as the read-out was done.
+
+Frame table
+~~~~~~~~~~~
+
+We keep a frame table in protected DRAM, 16 KiB above the 8 MiB frame region. It has one 8-byte entry for each of the 2,048 frames, with the tag of the page in the frame and a valid bit, 16 KiB in all. Four entries share a 32-byte beat, so a single entry is written as a one-beat burst with eight byte strobes. The address, entry format and write bursts are given in the Kairouan-PTE interface, section Start-up and the frame table. The table holds one invariant:
+
+   A valid entry means that its frame holds a whole copy of its page, at least as new as the copy in flash.
+
+Every ordering rule below follows from it. Host writes to a hot page never touch the table, because they only make the frame's copy newer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - failing case without it
+   * - a fill clears the frame's entry, and its AW waits for that write's B
+     - A clean page V sits in frame f. P's fill overwrites half of f and the core is reset. The rebuilt directory maps V to f, whose data is half P's.
+   * - the new tag is written after the fill's B, and the fetch reports done only after that write's B
+     - A parked write to P replays into f, gets its DRAM B and is reported durable. The core is reset before the entry is written, and P reads its flash copy.
+   * - a dirty victim's frame is not filled before its flash completion
+     - The writeback of V has read f out and the fill of P starts. The core is reset before the flash write of V completes. V's newest data was in the page buffer only.
+   * - the writeback clears the entry after its flash completion, and reports done only after that write's B
+     - V is written back from f, and a new miss to V fetches it into f2 of the same set and records V there. A reset before the fill of f clears its entry rebuilds V in two ways, so two ways match.
+   * - a writeback that fails for good keeps its frame and entry until RELEASE
+     - V's writeback fails four times, and P's fill then overwrites f. A reset finds V in neither DRAM nor flash.
+
+Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The table write that clears a fill's frame is issued with the flash read command and normally has its B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
+
+A reset between a table write's AW and its B leaves the entry either old or new. Both states satisfy the invariant, because the frame's data does not change until the write has its B.
+
+The table records no dirty bit, so every page rebuilt from it is marked dirty and is written back when it is evicted. Recording the dirty bit would need a table write ahead of the first write to every clean page, and that write could not count as drained until the table write had its B. That puts a DRAM round trip on the write path of hits for a saving of one flash write per page after a reset.
+
+Start-up and rebuild
+~~~~~~~~~~~~~~~~~~~~
+
+DRAM_BASE is a core register, so after a core reset the block cannot find its table until software has written it again. A software step is therefore needed at every start, and we let software choose the start there. After writing DRAM_BASE, software writes INIT with RESTORE set to rebuild, or clear to clear the table. The firmware knows whether the power-loss protection kept DRAM (a core reset alone, or a power loss with the protection intact) and the block does not. A signature word checked by the hardware would still need DRAM_BASE first, and after a first power-up it can match DRAM's random contents by chance. The host port stays closed until the rebuild or clear is done, and STATUS.READY shows it. The register view and the sequence are in the Kairouan-PTE interface, section Start-up and the frame table.
+
+The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3. A rebuild reads the table as four 128-beat bursts on ID 3 and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves the engines' table writes one at a time, each a one-beat burst on ID 3, and routes the B back to the engine that asked.
+
+A DRAM SLVERR on a table read makes the four frames of that beat start invalid, and it is reported as a DRAM read error. A DRAM SLVERR on a clearing burst is reported as a DRAM write error, and the table may then hold old entries, so software must clear again after another core reset. In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
+
+DRAM traffic
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - DRAM traffic before
+     - with the frame table
+   * - hit (read burst or write piece)
+     - 1 AR or 1 AW, its beats
+     - unchanged
+   * - fill
+     - 1 AW, 128 W beats, 1 B
+     - 3 AW, 130 W beats, 3 B on IDs 2 and 3
+   * - writeback
+     - 1 AR, 128 R beats
+     - 1 AR, 128 R beats, 1 AW, 1 W beat, 1 B on ID 3
+   * - release of a failed writeback
+     - none
+     - 1 AW, 1 W beat, 1 B on ID 3
+   * - start-up clear
+     - none
+     - 4 AW, 512 W beats, 4 B on ID 3
+   * - start-up rebuild
+     - none
+     - 4 AR, 512 R beats on ID 3
+
+The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds at most 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and the table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is a few hundred flops: the start state, a 512-beat counter, the 84 bits of one table beat during a rebuild and one pending write.
 
 Resets and clocking
 -------------------
@@ -207,7 +289,7 @@ Resets and clocking
 
 Both resets are asserted asynchronously and released through ``pte_reset_sync``. ASAP7 scan flops have no asynchronous reset, so every functional register resets synchronously from the synchronizer's output. Only the two synchronizer flops of each reset are asynchronous, and they stay off the scan chains. ``test_mode`` bypasses each synchronizer to its reset pin. Each ready and valid output is ANDed after its register with the synchronized reset, whose first stage clears at once, so no port accepts or offers a transfer in the cycle in which a reset is asserted.
 
-The minimum reset length follows from the slowest crossing it must clear. A core reset has to reach the APB domain through a two-flop ``pte_sync`` so that the register file abandons a handshake in progress. A level there is seen after at most three ``apb_pclk`` periods (up to one period before the first stage samples it, then two stages). One more period of margin gives four periods, the 40 ns of the Kairouan-PTE interface, section Clocks and resets. In core cycles that is 40 cycles, far more than the five-stage lookup pipeline and the ``clk`` synchronizer need. After the core reset is released, the directory sweep invalidates the 256 sets through the update slot, one set a cycle, and the host port accepts nothing until it ends, about 260 ``clk`` cycles after release. Dirty pages are not written back by a reset.
+The minimum reset length follows from the slowest crossing it must clear. A core reset has to reach the APB domain through a two-flop ``pte_sync`` so that the register file abandons a handshake in progress. A level there is seen after at most three ``apb_pclk`` periods (up to one period before the first stage samples it, then two stages). One more period of margin gives four periods, the 40 ns of the Kairouan-PTE interface, section Clocks and resets. In core cycles that is 40 cycles, far more than the five-stage lookup pipeline and the ``clk`` synchronizer need. After the core reset is released, the directory sweep invalidates the 256 sets, one set a cycle. The host port then stays closed until software has written INIT and the frame table unit has cleared the table or rebuilt the directory from it (section Persistence across resets). Dirty pages are not written back by a reset. They stay in their frames, and a rebuild finds them there again.
 
 The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the inner corner, next to the hub. The SRAM clock pins are disconnected before clock tree synthesis and hung on the register tree after it, each on the leaf net of the buffer nearest its pin, so the macros are clocked with their neighbouring registers. Clock wires are estimated on M5 (19 ohm/um against the platform's average of 51), and the tree is built from BUFx12 to a clock-pin slew of 60 ps at the slow corner, the sign-off bound at the typical one. The constraints are read again once the tree stands, so that the port budgets follow its mean arrival, and timing is repaired after that. The tree builder alone leaves overloaded leaf nets and long leaf wires (292 ps at a leaf buffer's input in cts-base-1), so a hook splits every tree net whose slew exceeds 48 ps into location clusters behind new buffers, sizes up close drivers, clock gates included, and repeats long wires, root first, before the constraints are read again. It added 198 buffers in cts-base-2. The hook could also pad early leaves towards the latest sinks, which is switched off because it cost 5,419 clock buffers and 74 ps on the gate enables (cts-trial-3).
 
@@ -558,7 +640,5 @@ An uncontended hit raises ``m_axi_arvalid`` in cycle 5, against the limit of 6 c
 
 Each burst or write piece needs one lookup, and the lookup takes one request a cycle. Host R and host W streaming at once in bursts of L beats need two lookups every L cycles, plus at most one dirty-bit update for each write to a clean page. Single-beat bursts would need two lookups a cycle, which caps each channel at 500 beats per 1,000 cycles. At L = 8 at most 3 of every 8 slots are used, and the pipeline, five cycles deep, looks up the next burst while the current one is still streaming. Updates, replays and same-set holds then fit in the free slots without a gap on the data channels, so the throughput claim of the Kairouan-PTE interface, section Throughput, is made for bursts of 8 to 128 beats.
 
-Open item
----------
+The frame table adds no DRAM traffic to a hit, so neither figure changes. Its reads use a third input of the AR arbiter, which is taken only before the host port opens. That input adds one 2:1 multiplexer in front of the AR port register and no register stage, so an uncontended hit still raises ``m_axi_arvalid`` in cycle 5. Its writes are a fourth source of the AW and W arbiter and are granted only while a fill or a writeback is in progress. The table's own traffic is counted in the section Persistence across resets.
 
-A core reset or a power loss discards writes that a persistence read has already reported durable. Only the volatile directory records which frame holds a page, and the reset sweep invalidates it, so the next read of the page misses and returns the old flash copy. A dirty victim's only new copy is also in a volatile page buffer until its flash write completes. A fix journals each frame's tag and dirty state in protected DRAM before a write counts as drained, rebuilds the directory from it after reset, and refills no dirty victim's frame before its flash completion. It changes the reset and persistence rules, so it is not in this revision.
