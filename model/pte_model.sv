@@ -5,6 +5,8 @@ package pte_model;
   // sizes and codes
   localparam int BEATS_PER_PAGE = 128;
   localparam bit [31:0] DRAM_WINDOW = 32'h0080_0000;
+  localparam bit [31:0] TABLE_OFFSET = 32'h0080_4000;
+  localparam bit [31:0] TABLE_BYTES = 32'h0000_4000;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
@@ -17,6 +19,7 @@ package pte_model;
   localparam bit [11:0] REG_IRQ_ENABLE = 12'h014;
   localparam bit [11:0] REG_FAILED_PAGE = 12'h018;
   localparam bit [11:0] REG_RELEASE = 12'h01C;
+  localparam bit [11:0] REG_INIT = 12'h020;
   localparam bit [11:0] REG_HIT_COUNT = 12'h040;
   localparam bit [11:0] REG_MISS_COUNT = 12'h044;
   localparam bit [11:0] REG_FETCH_COUNT = 12'h048;
@@ -43,7 +46,7 @@ package pte_model;
   function automatic bit register_exists(bit [11:0] offset);
     case ({offset[11:2], 2'b00})
       REG_ID, REG_CTRL, REG_DRAM_BASE, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
-      REG_FAILED_PAGE, REG_RELEASE, REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT,
+      REG_FAILED_PAGE, REG_RELEASE, REG_INIT, REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT,
       REG_WRITEBACK_COUNT, REG_CRC_ERROR_COUNT, REG_FLASH_ERROR_COUNT,
       REG_DRAM_ERROR_COUNT: return 1;
       default: return 0;
@@ -246,7 +249,38 @@ package pte_model;
 
   typedef enum int {MODE_READ, MODE_EXACT, MODE_WRITEBACK} check_mode_t;
 
+  // Beats that a restore must bring back, taken at the last core reset
+  beat_set_t durable [bit [34:0]];
+  bit model_started = 0;
+
+  function automatic beat_set_t durable_values(bit [34:0] key);
+    beat_history h = history[key];
+    beat_set_t set = h.base;
+    foreach (h.writes[i]) begin
+      write_record w;
+      int index;
+      if (!writes.exists(h.writes[i])) continue;
+      w = writes[h.writes[i]];
+      index = int'(key - beat_key(w.address));
+      if (w.lost[index] || !beat_arrived(w, key)) continue;
+      if (w.done[index]) begin
+        set = apply_write(set, w, key);
+      end else begin
+        beat_set_t both = set;
+        foreach (set[j]) add_unique(both, apply_beat(set[j], w.data[index], w.strobe[index]));
+        set = both;
+      end
+    end
+    return set;
+  endfunction
+
+  // A write with its DRAM B is durable, one without it may or may not have landed.
   function automatic void model_reset();
+    if (model_started) begin
+      durable.delete();
+      foreach (history[key]) durable[key] = durable_values(key);
+    end
+    model_started = 0;
     writes.delete();
     history.delete();
     open_reads.delete();
@@ -258,11 +292,16 @@ package pte_model;
     dram_base = 0;
   endfunction
 
-  // A test that expects a beat to outlive a core reset gives its value here
-  function automatic void keep_beat(bit [34:0] key, beat_t value);
-    beat_history h = new();
-    h.base.push_back(value);
-    history[key] = h;
+  // INIT: a restore brings back the durable image, a clear leaves every page to flash
+  function automatic void model_start(bit restore);
+    if (restore)
+      foreach (durable[key]) begin
+        beat_history h = new();
+        h.base = durable[key];
+        history[key] = h;
+      end
+    durable.delete();
+    model_started = 1;
   endfunction
 
   function automatic void revert_page(bit [27:0] page);

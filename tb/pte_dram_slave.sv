@@ -51,6 +51,8 @@ module pte_dram_slave
     longint ready_cycle;
     bit error;
     int error_beat;
+    beat_t data [$];
+    bit [31:0] strobe [$];
   endclass
 
   beat_t memory [bit [26:0]];
@@ -72,15 +74,19 @@ module pte_dram_slave
     return {8{32'hDEAD_0000 | 32'(address[20:5])}};
   endfunction
 
-  function automatic void check_burst(string channel, bit [31:0] address, bit [7:0] len, bit [2:0] size,
-                                      bit [1:0] burst);
+  function automatic void check_burst(string channel, bit [3:0] id, bit [31:0] address, bit [7:0] len,
+                                      bit [2:0] size, bit [1:0] burst);
     bit [31:0] offset = address - dram_base;
     if (burst != 2'b01 || size != 3'd5)
       fail($sformatf("DRAM %s burst type %0d size %0d, must be INCR size 5", channel, burst, size));
     if (address[4:0] != 0 || len > 127 || int'(address[11:5]) + int'(len) > 127)
       fail($sformatf("DRAM %s address %h len %0d leaves its frame", channel, address, len));
-    if (address < dram_base || offset >= DRAM_WINDOW)
+    if (id == 3) begin
+      if (address < dram_base || offset < TABLE_OFFSET || offset >= TABLE_OFFSET + TABLE_BYTES)
+        fail($sformatf("DRAM %s ID 3 address %h outside the frame table of DRAM_BASE %h", channel, address, dram_base));
+    end else if (address < dram_base || offset >= DRAM_WINDOW) begin
       fail($sformatf("DRAM %s address %h outside DRAM_BASE %h window", channel, address, dram_base));
+    end
   endfunction
 
   function automatic void write_memory(bit [31:0] address, beat_t data, bit [31:0] strobe);
@@ -97,10 +103,12 @@ module pte_dram_slave
       b.address = m_axi_awaddr;
       b.len = int'(m_axi_awlen);
       b.beat = 0;
-      if (m_axi_awid != 0 && m_axi_awid != 2)
-        fail($sformatf("DRAM AW with ID %0d, only 0 and 2 are issued", m_axi_awid));
-      check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
-      if (m_axi_awid <= 2 && dram_fail_next_b[m_axi_awid] > 0) begin
+      if (m_axi_awid == 1 || m_axi_awid > 3)
+        fail($sformatf("DRAM AW with ID %0d, only 0, 2 and 3 are issued", m_axi_awid));
+      check_burst("AW", m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
+      if (m_axi_awid <= 3 && dram_fail_skip_b[m_axi_awid] > 0) begin
+        dram_fail_skip_b[m_axi_awid]--;
+      end else if (m_axi_awid <= 3 && dram_fail_next_b[m_axi_awid] > 0) begin
         b.error = 1;
         dram_fail_next_b[m_axi_awid]--;
       end
@@ -116,7 +124,11 @@ module pte_dram_slave
         b = write_bursts[0];
         if (m_axi_wlast != (b.beat == b.len))
           fail($sformatf("DRAM W wlast %0d on beat %0d of len %0d", m_axi_wlast, b.beat, b.len));
-        if (!b.error) write_memory(b.address + 32 * b.beat, m_axi_wdata, m_axi_wstrb);
+        if (!b.error && !dram_commit_at_b) write_memory(b.address + 32 * b.beat, m_axi_wdata, m_axi_wstrb);
+        if (dram_commit_at_b) begin
+          b.data.push_back(m_axi_wdata);
+          b.strobe.push_back(m_axi_wstrb);
+        end
         if (b.beat == b.len) begin
           b.ready_cycle = cycle + random_range(dram_latency_min, dram_latency_max);
           b_list.push_back(b);
@@ -131,14 +143,20 @@ module pte_dram_slave
     if (!m_axi_bvalid || m_axi_bready) begin
       int choices [$];
       choices.delete();
-      for (int i = 0; i < 3; i++)
-        if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b)) choices.push_back(i);
+      for (int i = 0; i < 4; i++)
+        if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b) && !(i == 2 && dram_hold_fill_b)
+            && !(i == 3 && dram_hold_table_b))
+          choices.push_back(i);
       if (choices.size() > 0 && !chance(dram_b_gap_pct)) begin
         int pick;
         dram_burst b;
         pick = choices[random_range(0, choices.size() - 1)];
         b = b_list[head_ready(b_list, pick)];
         b_list.delete(head_ready(b_list, pick));
+
+        // A burst held back until its B lands now, so a reset before the B loses it whole.
+        if (!b.error)
+          foreach (b.data[k]) write_memory(b.address + 32 * k, b.data[k], b.strobe[k]);
         m_axi_bvalid <= 1;
         m_axi_bid <= b.id;
         m_axi_bresp <= b.error ? SLVERR : OKAY;
@@ -157,9 +175,9 @@ module pte_dram_slave
       b.beat = 0;
       b.ready_cycle = cycle + random_range(dram_latency_min, dram_latency_max);
       b.error_beat = -1;
-      check_burst("AR", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
-      if (m_axi_arid > 1) begin
-        fail($sformatf("DRAM AR with ID %0d, only 0 and 1 are issued", m_axi_arid));
+      check_burst("AR", m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
+      if (m_axi_arid == 2 || m_axi_arid > 3) begin
+        fail($sformatf("DRAM AR with ID %0d, only 0, 1 and 3 are issued", m_axi_arid));
       end else begin
         b.error_beat = dram_fail_next_r_beat[m_axi_arid];
         dram_fail_next_r_beat[m_axi_arid] = -1;
@@ -167,11 +185,11 @@ module pte_dram_slave
       end
     end
 
-    // read data, IDs 0 and 1 interleaved by beat
+    // read data, IDs interleaved by beat
     if (!m_axi_rvalid || m_axi_rready) begin
       int choices [$];
       choices.delete();
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < 4; i++)
         if (head_ready(r_list, i) >= 0 && !(i == 0 && dram_hold_id0_r) && !(i == 1 && dram_hold_id1_r))
           choices.push_back(i);
       if (!dram_interleave && r_current >= 0) begin

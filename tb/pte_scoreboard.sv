@@ -100,6 +100,9 @@ module pte_scoreboard
     write_record host_write;
     read_record host_read;
     page_t data;
+    bit table_access;
+    int table_offset;
+    bit [63:0] entry;
   endclass
 
   class fetch_record;
@@ -130,6 +133,12 @@ module pte_scoreboard
   int frame_writes [int];
   fetch_record good_fetches [$];
   dram_access writebacks [bit [27:0]];
+
+  // frame table
+  int clear_bursts = 0;
+  int rebuild_bursts = 0;
+  bit [27:0] wb_clear_page [int];
+  dram_access frame_fill [int];
 
   // flash side
   bit [27:0] flash_read_page_now;
@@ -203,6 +212,10 @@ module pte_scoreboard
     frame_page.delete();
     good_fetches.delete();
     writebacks.delete();
+    clear_bursts = 0;
+    rebuild_bursts = 0;
+    wb_clear_page.delete();
+    frame_fill.delete();
     flash_write_open = 0;
     reads_open = 0;
     writes_open = 0;
@@ -376,7 +389,20 @@ module pte_scoreboard
     a.frame = frame;
     a.len = int'(m_axi_awlen);
     a.beat = 0;
-    if (m_axi_awid == 2) begin
+    if (m_axi_awid == 3) begin
+      a.table_access = 1;
+      a.table_offset = int'(m_axi_awaddr - dram_base - TABLE_OFFSET);
+      if (m_axi_awlen == 127) begin
+        if (init_restore || a.table_offset != 4096 * clear_bursts)
+          fail($sformatf("DRAM table clear burst at %h, expected quarter %0d of a clear", m_axi_awaddr, clear_bursts));
+        clear_bursts++;
+      end else if (m_axi_awlen != 0 || (!init_restore && clear_bursts < 4)) begin
+        fail($sformatf("DRAM table write at %h len %0d, expected a one-beat entry write after the clear",
+                       m_axi_awaddr, m_axi_awlen));
+      end
+      dram_writes.push_back(a);
+      dram_b_list.push_back(a);
+    end else if (m_axi_awid == 2) begin
       int pick = -1;
       a.fill = 1;
       if (m_axi_awlen != 127 || offset != 0)
@@ -399,6 +425,7 @@ module pte_scoreboard
       frame_page[frame] = a.page;
       frame_mapped[frame] = 1;
       frame_filled[frame] = 0;
+      frame_fill[frame] = a;
       dram_writes.push_back(a);
       dram_b_list.push_back(a);
     end else if (m_axi_awid == 0) begin
@@ -448,12 +475,46 @@ module pte_scoreboard
     end
   endfunction
 
+  // One table beat: a zero clearing beat, or one entry in its own eight strobes
+  function automatic void table_w(dram_access a);
+    int lane = -1;
+    bit [63:0] entry;
+    bit [27:0] page;
+    if (a.len == 127) begin
+      if (m_axi_wstrb != 32'hFFFF_FFFF || m_axi_wdata != 0)
+        fail($sformatf("DRAM table clear beat %0d with strobes %h and data %h...", a.beat, m_axi_wstrb, m_axi_wdata[63:0]));
+      return;
+    end
+    for (int q = 0; q < 4; q++)
+      if (m_axi_wstrb == 32'hFF << (8 * q)) lane = q;
+    if (lane < 0) begin
+      fail($sformatf("DRAM table entry write at offset %h with strobes %h, expected one entry's eight", a.table_offset,
+                     m_axi_wstrb));
+      return;
+    end
+    entry = m_axi_wdata[64 * lane +: 64];
+    if ((m_axi_wdata & ~(256'hFFFF_FFFF_FFFF_FFFF << (64 * lane))) != 0 || entry[63:21] != 0)
+      fail($sformatf("DRAM table entry write at offset %h lane %0d carries %h, nonzero outside its fields",
+                     a.table_offset, lane, m_axi_wdata));
+    a.frame = a.table_offset / 32 * 4 + lane;
+    a.entry = entry;
+    page = {entry[19:0], 8'(a.frame >> 3)};
+
+    // A valid entry names a frame that has its fill's DRAM B.
+    if (entry[20] && !(frame_mapped.exists(a.frame) && frame_mapped[a.frame] && frame_filled[a.frame]
+                       && frame_page[a.frame] == page))
+      fail($sformatf("DRAM table entry of frame %0d written valid with page %h, but the frame has no filled copy of it",
+                     a.frame, page));
+  endfunction
+
   // DRAM W
   function automatic void dram_w();
     dram_access a;
     if (dram_writes.size() == 0) return;
     a = dram_writes[0];
-    if (a.fill) begin
+    if (a.table_access) begin
+      table_w(a);
+    end else if (a.fill) begin
       if (m_axi_wdata != a.data[a.beat] || m_axi_wstrb != 32'hFFFF_FFFF)
         fail($sformatf("DRAM fill of page %h beat %0d differs from the flash page", a.page, a.beat));
     end else begin
@@ -482,6 +543,16 @@ module pte_scoreboard
     a.frame = frame;
     a.len = int'(m_axi_arlen);
     a.beat = 0;
+    if (m_axi_arid == 3) begin
+      a.table_access = 1;
+      a.table_offset = int'(m_axi_araddr - dram_base - TABLE_OFFSET);
+      if (!init_restore || m_axi_arlen != 127 || a.table_offset != 4096 * rebuild_bursts)
+        fail($sformatf("DRAM table read at %h len %0d, expected quarter %0d of a rebuild", m_axi_araddr, m_axi_arlen,
+                       rebuild_bursts));
+      rebuild_bursts++;
+      dram_r_list.push_back(a);
+      return;
+    end
     if (!frame_mapped.exists(frame) || !frame_mapped[frame]) begin
       fail($sformatf("DRAM read of frame %0d (ID %0d), which holds no page", frame, m_axi_arid));
       return;
@@ -534,6 +605,18 @@ module pte_scoreboard
     frame_reads[frame] = reads_on(frame) + 1;
   endfunction
 
+  // A rebuild maps every frame whose entry it reads as valid
+  function automatic void rebuild_beat(int index, beat_t data);
+    for (int lane = 0; lane < 4; lane++) begin
+      int frame = 4 * index + lane;
+      bit [63:0] entry = data[64 * lane +: 64];
+      if (!entry[20]) continue;
+      frame_page[frame] = {entry[19:0], 8'(frame >> 3)};
+      frame_mapped[frame] = 1;
+      frame_filled[frame] = 1;
+    end
+  endfunction
+
   // DRAM R
   function automatic void dram_r();
     dram_access a;
@@ -543,7 +626,9 @@ module pte_scoreboard
       tally_dram_errors++;
       irq_events[IRQ_DRAM_READ_ERROR] = 1;
     end
-    if (a.writeback) begin
+    if (a.table_access) begin
+      if (m_axi_rresp == OKAY) rebuild_beat(a.table_offset / 32 + a.beat, m_axi_rdata);
+    end else if (a.writeback) begin
       a.data[a.beat] = m_axi_rdata;
       if (m_axi_rresp != OKAY) a.error = 1;
     end else if (m_axi_rresp != OKAY) begin
@@ -552,6 +637,7 @@ module pte_scoreboard
     a.beat++;
     if (a.beat <= a.len) return;
     dram_r_list.delete(oldest_access(dram_r_list, m_axi_rid));
+    if (a.table_access) return;
     frame_reads[a.frame] = frame_reads[a.frame] - 1;
     if (a.writeback) begin
       writebacks[a.page] = a;
@@ -564,6 +650,27 @@ module pte_scoreboard
             break;
           end
         end
+    end
+  endfunction
+
+  // A fetch counts once its entry is recorded, a writeback once its entry is cleared
+  function automatic void table_b(dram_access a, bit okay);
+    if (a.entry[20]) begin
+      if (okay) begin
+        tally_fetches++;
+      end else if (frame_fill.exists(a.frame)) begin
+        fetch_record f = new();
+        f.page = frame_fill[a.frame].page;
+        f.data = frame_fill[a.frame].data;
+        good_fetches.push_front(f);
+        frame_mapped[a.frame] = 0;
+      end
+    end else if (wb_clear_page.exists(a.frame)) begin
+      if (okay) begin
+        tally_writebacks++;
+        writebacks.delete(wb_clear_page[a.frame]);
+      end
+      wb_clear_page.delete(a.frame);
     end
   endfunction
 
@@ -580,11 +687,12 @@ module pte_scoreboard
       tally_dram_errors++;
       irq_events[IRQ_DRAM_WRITE_ERROR] = 1;
     end
-    if (a.fill) begin
+    if (a.table_access) begin
+      if (a.len == 0) table_b(a, m_axi_bresp == OKAY);
+    end else if (a.fill) begin
       if (m_axi_bresp == OKAY) begin
         frame_filled[a.frame] = 1;
         fills_seen++;
-        tally_fetches++;
       end else begin
         fetch_record f = new();
         f.page = a.page;
@@ -607,7 +715,7 @@ module pte_scoreboard
     bit [27:0] page = fl_cmd_data[59:32];
     if (opcode == FLASH_READ) begin
       if (writebacks.exists(page))
-        if (!writebacks[page].error) fail($sformatf("flash read of page %h before its writeback has a good completion", page));
+        if (!writebacks[page].error) fail($sformatf("flash read of page %h before its writeback has cleared its table entry", page));
       flash_read_page_now = page;
       flash_read_beat = 0;
     end else if (opcode == FLASH_WRITE) begin
@@ -644,7 +752,8 @@ module pte_scoreboard
       tally_crc_errors++;
       irq_events[IRQ_CRC_ERROR] = 1;
     end
-    if (opcode == FLASH_WRITE && status == 0) tally_writebacks++;
+    if (opcode == FLASH_WRITE && status == 0 && writebacks.exists(flash_write_page_now))
+      wb_clear_page[writebacks[flash_write_page_now].frame] = flash_write_page_now;
     if (opcode == FLASH_READ) begin
       if (status == 0 && fl_cpl_data[31:0] == crc_page(flash_read_data)) begin
         fetch_record f = new();
@@ -655,7 +764,6 @@ module pte_scoreboard
         good_fetches.push_back(f);
       end
     end else begin
-      if (status == 0 && writebacks.exists(flash_write_page_now)) writebacks.delete(flash_write_page_now);
       flash_write_open = 0;
     end
   endfunction

@@ -256,6 +256,7 @@ module pte_tb;
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit slverr, output bit abandoned);
+
     int waited = 0;
     abandoned = 0;
     slverr = 0;
@@ -302,9 +303,18 @@ module pte_tb;
   endtask
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+
     bit [31:0] rdata;
     bit slverr;
     bit abandoned;
+    bit starts = {address[11:2], 2'b00} == REG_INIT && data[0] && init_pending && !expect_error;
+
+    // The block may start its clear or rebuild before the access completes on the APB side.
+    if (starts) begin
+      init_pending = 0;
+      init_restore = data[1];
+      model_start(data[1]);
+    end
     apb_access(1, address, data, rdata, slverr, abandoned);
     if (abandoned) return;
     if (slverr != expect_error)
@@ -316,6 +326,7 @@ module pte_tb;
   endtask
 
   task automatic reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+
     bit slverr;
     bit abandoned;
     apb_access(0, address, 0, data, slverr, abandoned);
@@ -327,6 +338,7 @@ module pte_tb;
   endtask
 
   task automatic reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+
     bit [31:0] data;
     reg_read(address, data);
     if ((data & mask) != (expected & mask))
@@ -334,6 +346,7 @@ module pte_tb;
   endtask
 
   task automatic reg_get(bit [11:0] address, output int value);
+
     bit [31:0] data;
     reg_read(address, data);
     value = int'(data);
@@ -387,6 +400,7 @@ module pte_tb;
   endtask
 
   task automatic wait_quiet(int limit = 100000);
+
     int waited = 0;
     while (requests_issued != requests_accepted || w_queue.size() > 0 || reads_open > 0 || writes_open > 0) begin
       @(posedge clk);
@@ -424,12 +438,30 @@ module pte_tb;
     while (scoreboard.last_host_aw_cycle == previous) @(posedge clk);
   endtask
 
+  always @(negedge rst_n) init_pending = 1;
+
   // STATUS is polled raw, since it answers PSLVERR until the core leaves reset
+  task automatic wait_core();
+    bit [31:0] status;
+    bit slverr = 1;
+    bit abandoned;
+    for (int i = 0; i < 60 && slverr; i++) begin
+      apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
+      if (abandoned) slverr = 1;
+    end
+    if (slverr) fail("STATUS still answers PSLVERR long after rst_n rose");
+  endtask
+
+  // A test that has not written INIT since the last core reset gets a clear with DRAM_BASE as it stands.
   task automatic wait_ready();
     bit [31:0] status = 0;
     bit slverr;
     bit abandoned;
-    for (int i = 0; i < 60 && !status[0]; i++) begin
+    if (init_pending) begin
+      wait_core();
+      reg_write(REG_INIT, 32'h1);
+    end
+    for (int i = 0; i < 200 && !status[0]; i++) begin
       apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
       if (slverr || abandoned) status = 0;
       if (status[0] && rst_n && scoreboard.cycles_since_release < 256)
@@ -438,7 +470,16 @@ module pte_tb;
     if (!status[0]) fail("STATUS.READY never rose after reset");
   endtask
 
+  // software's steps after every release of rst_n
+  task automatic start_sequence(bit [31:0] base, bit restore);
+    wait_core();
+    reg_write(REG_DRAM_BASE, base);
+    reg_write(REG_INIT, {30'h0, restore, 1'b1});
+    wait_ready();
+  endtask
+
   task automatic start_block(bit [31:0] base, real reset_ns = 60.0);
+
     default_knobs();
     clock_phase(0.37);
     rst_n = 0;
@@ -448,8 +489,7 @@ module pte_tb;
     rst_n = 1;
     #(3.3);
     apb_presetn = 1;
-    wait_ready();
-    reg_write(REG_DRAM_BASE, base);
+    start_sequence(base, 0);
   endtask
 
   task automatic irq_settle();
@@ -458,6 +498,7 @@ module pte_tb;
 
   `include "pte_tb_tests.svh"
   `include "pte_tb_directed.svh"
+  `include "pte_tb_power.svh"
 
   // run selection
   initial begin

@@ -7,6 +7,7 @@ function automatic string with_directed(string run);
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
+    "resets": return "resets,r2_1_persist_across_reset,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
     default: return run;
   endcase
 endfunction
@@ -27,6 +28,13 @@ task automatic run_directed(string test, output bit known);
     "request_during_failing_writeback": test_request_during_failing_writeback();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+    "power_fill": test_power_fill();
+    "power_eviction": test_power_eviction();
+    "power_core_apb": test_power_core_apb();
+    "power_rebuild": test_power_rebuild();
+    "power_first_start": test_power_first_start();
+    "power_table_errors": test_power_table_errors();
+    "power_held_frame": test_power_held_frame();
     default: known = 0;
   endcase
 endtask
@@ -453,11 +461,7 @@ task automatic r2_1_persist_across_reset();
 
   // The DRAM slave keeps its memory and the flash keeps the old page across the reset.
   core_reset(40.0, 0.37);
-  wait_ready();
-  reg_write(REG_DRAM_BASE, base);
-
-  // The model forgets every page on a core reset, so the persisted beats are given to it here.
-  foreach (persisted[b]) keep_beat({page, 7'(8 + b)}, persisted[b]);
+  start_sequence(base, 1);
   max_errors = 24;
   r2_1_beats.delete();
   r2_1_capture = 1;
@@ -474,6 +478,6 @@ task automatic r2_1_persist_across_reset();
     else other++;
   end
   if (stale + other > 0)
-    fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
+    fail($sformatf("R2-1: after a core reset and a restore, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
 endtask

@@ -93,8 +93,12 @@ package pte_tb_pkg;
   bit dram_hold_id0_r = 0;
   bit dram_hold_id0_b = 0;
   bit dram_hold_id1_r = 0;
-  int dram_fail_next_b [3] = '{0, 0, 0};
-  int dram_fail_next_r_beat [3] = '{-1, -1, -1};
+  bit dram_hold_fill_b = 0;
+  bit dram_hold_table_b = 0;
+  bit dram_commit_at_b = 0;
+  int dram_fail_next_b [4] = '{0, 0, 0, 0};
+  int dram_fail_skip_b [4] = '{0, 0, 0, 0};
+  int dram_fail_next_r_beat [4] = '{-1, -1, -1, -1};
 
   // flash knobs and fault plans: 0 good, 1 error status, 2 stored CRC corrupted, 3 data corrupted
   int flash_cmd_ready_pct = 100;
@@ -113,6 +117,10 @@ package pte_tb_pkg;
   int flash_read_count [bit [27:0]];
   int flash_write_count [bit [27:0]];
   int flash_writes_good = 0;
+
+  // start sequence
+  bit init_pending = 1;
+  bit init_restore = 0;
 
   // observed at the DRAM port
   bit [27:0] frame_page [int];
@@ -154,6 +162,9 @@ package pte_tb_pkg;
     dram_hold_id0_r = 0;
     dram_hold_id0_b = 0;
     dram_hold_id1_r = 0;
+    dram_hold_fill_b = 0;
+    dram_hold_table_b = 0;
+    dram_commit_at_b = 0;
     flash_cmd_ready_pct = 100;
     flash_wr_ready_pct = 100;
     flash_rd_gap_pct = 0;

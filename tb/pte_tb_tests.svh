@@ -9,6 +9,7 @@ task automatic warm_pages(bit [27:0] pages [$], bit [7:0] id = 0);
 endtask
 
 task automatic expect_count(bit [11:0] address, int previous, int delta, string what);
+
   int now;
   reg_get(address, now);
   if (now - previous != delta)
@@ -947,17 +948,19 @@ task automatic test_resets();
     if (round == 2) begin
       reg_expect(REG_IRQ_ENABLE, 32'h5);
     end
+    wait_ready();
     wait_quiet();
     check_after_reset(1, 0, 1);
     reg_expect(REG_IRQ_ENABLE, 32'h5);
   end
 
-  // a persisted write is lost in a core reset, since dirty pages are not written back
+  // a persisted write is lost when the start after a core reset clears the table
   void'(host_write(1, page_address(pool[5], 8), 7));
   void'(host_read(1, page_address(pool[5], 8), 7, 1));
   wait_quiet();
   core_reset(40.0, 0.33);
   void'(host_read(2, page_address(pool[5], 8), 7));
+  wait_ready();
   wait_quiet();
   check_after_reset(1, 0, 1);
 
@@ -1049,8 +1052,8 @@ endtask
 // APB: every register, reset values, W1C, PSLVERR
 task automatic test_apb();
   bit [31:0] value;
-  bit [11:0] unmapped [$] = '{12'h020, 12'h024, 12'h03C, 12'h05C, 12'h060, 12'h100, 12'h800, 12'hFFC};
-  bit [11:0] core_registers [$] = '{REG_DRAM_BASE, REG_STATUS, REG_IRQ_STATUS, REG_FAILED_PAGE, REG_RELEASE,
+  bit [11:0] unmapped [$] = '{12'h028, 12'h024, 12'h03C, 12'h05C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+  bit [11:0] core_registers [$] = '{REG_DRAM_BASE, REG_STATUS, REG_IRQ_STATUS, REG_FAILED_PAGE, REG_RELEASE, REG_INIT,
                                    REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT, REG_WRITEBACK_COUNT,
                                    REG_CRC_ERROR_COUNT, REG_FLASH_ERROR_COUNT, REG_DRAM_ERROR_COUNT};
   bit [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_FAILED_PAGE, REG_HIT_COUNT, REG_MISS_COUNT,

@@ -1,0 +1,540 @@
+// Power loss and reset tests of the pte testbench, included in pte_tb after pte_tb_directed.svh
+
+// port events that can start a reset
+typedef enum int {
+  AT_HOST_AW, AT_TABLE_AW, AT_TABLE_B, AT_TABLE_AR, AT_TABLE_R_BEAT, AT_FLASH_READ_BEAT, AT_FILL_BEAT, AT_FILL_B,
+  AT_WRITEBACK_R_BEAT, AT_FLASH_WRITE_BEAT, AT_FLASH_WRITE_DONE
+} port_event_t;
+
+port_event_t trigger_event;
+bit trigger_armed = 0;
+bit trigger_hit = 0;
+bit trigger_timed_out = 0;
+int trigger_left = 0;
+int trigger_beat = -1;
+int trigger_limit = 0;
+realtime trigger_time = 0;
+
+int watch_aw_ids [$];
+int watch_w_beat = 0;
+int watch_writeback_beat = 0;
+int watch_table_r_beat = 0;
+int watch_flash_read_beat = 0;
+int watch_flash_write_beat = 0;
+bit [27:0] watch_flash_write_page = 0;
+
+task automatic arm_trigger(port_event_t kind, int occurrence = 1, int beat = -1, int limit = 40000);
+  trigger_event = kind;
+  trigger_left = occurrence;
+  trigger_beat = beat;
+  trigger_limit = limit;
+  trigger_hit = 0;
+  trigger_timed_out = 0;
+  trigger_armed = 1;
+endtask
+
+function automatic void port_event(port_event_t kind, int beat = -1);
+  if (!trigger_armed || kind != trigger_event || (trigger_beat >= 0 && beat != trigger_beat)) return;
+  trigger_left--;
+  if (trigger_left > 0) return;
+  trigger_armed = 0;
+  trigger_time = $realtime;
+  trigger_hit = 1;
+endfunction
+
+// Events are taken from the handshakes of each edge, so a reset started from one lands in that same cycle.
+always @(posedge clk) begin
+  if (!rst_n) begin
+    watch_aw_ids.delete();
+    watch_w_beat = 0;
+    watch_writeback_beat = 0;
+    watch_table_r_beat = 0;
+    watch_flash_read_beat = 0;
+    watch_flash_write_beat = 0;
+  end else begin
+    if (s_axi_awvalid && s_axi_awready) port_event(AT_HOST_AW);
+
+    // DRAM writes
+    if (m_axi_awvalid && m_axi_awready) begin
+      watch_aw_ids.push_back(int'(m_axi_awid));
+      if (m_axi_awid == 3 && m_axi_awlen == 0) port_event(AT_TABLE_AW);
+    end
+    if (m_axi_wvalid && m_axi_wready && watch_aw_ids.size() > 0) begin
+      if (watch_aw_ids[0] == 2) port_event(AT_FILL_BEAT, watch_w_beat);
+      watch_w_beat++;
+      if (m_axi_wlast) begin
+        void'(watch_aw_ids.pop_front());
+        watch_w_beat = 0;
+      end
+    end
+    if (m_axi_bvalid && m_axi_bready && m_axi_bid == 3) port_event(AT_TABLE_B);
+    if (m_axi_bvalid && m_axi_bready && m_axi_bid == 2) port_event(AT_FILL_B);
+
+    // DRAM reads
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid == 3) port_event(AT_TABLE_AR);
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid == 1) begin
+      port_event(AT_WRITEBACK_R_BEAT, watch_writeback_beat);
+      watch_writeback_beat = m_axi_rlast ? 0 : watch_writeback_beat + 1;
+    end
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid == 3) begin
+      port_event(AT_TABLE_R_BEAT, watch_table_r_beat);
+      watch_table_r_beat++;
+    end
+
+    // flash
+    if (fl_cmd_valid && fl_cmd_ready && fl_cmd_data[63:60] == FLASH_READ) watch_flash_read_beat = 0;
+    if (fl_cmd_valid && fl_cmd_ready && fl_cmd_data[63:60] == FLASH_WRITE) begin
+      watch_flash_write_page = fl_cmd_data[59:32];
+      watch_flash_write_beat = 0;
+    end
+    if (fl_rd_valid && fl_rd_ready) begin
+      port_event(AT_FLASH_READ_BEAT, watch_flash_read_beat);
+      watch_flash_read_beat++;
+    end
+    if (fl_wr_valid && fl_wr_ready) begin
+      port_event(AT_FLASH_WRITE_BEAT, watch_flash_write_beat);
+      watch_flash_write_beat++;
+    end
+    if (fl_cpl_valid && fl_cpl_ready && fl_cpl_data[39:36] == FLASH_WRITE && fl_cpl_data[35:32] == 0)
+      port_event(AT_FLASH_WRITE_DONE);
+  end
+  if (trigger_armed) trigger_limit--;
+  if (trigger_armed && trigger_limit <= 0) begin
+    trigger_armed = 0;
+    trigger_timed_out = 1;
+    trigger_hit = 1;
+  end
+end
+
+task automatic wait_trigger(string what);
+  wait (trigger_hit);
+  if (trigger_timed_out) fail($sformatf("%s: the port event for the reset never came", what));
+endtask
+
+// Both resets, or one of them, at the minimum length, asserted in the cycle of the trigger or a given number of
+// cycles after it
+task automatic power_loss(bit core = 1, bit apb = 1, int delay = 0);
+  if (delay > 0) wait_cycles(delay);
+  #(clk_period * 0.37);
+  if (core) rst_n = 0;
+  if (apb) apb_presetn = 0;
+  #(40.0);
+  rst_n = 1;
+  apb_presetn = 1;
+  default_knobs();
+endtask
+
+// whole pages, each read once
+task automatic read_pages(bit [27:0] pages [$]);
+  foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i]), 127));
+  wait_quiet();
+endtask
+
+// eight writes of 8 beats, one to each page, made durable by a persistence read
+task automatic dirty_pages(bit [27:0] pages [$]);
+  foreach (pages[i]) void'(host_write(8'(i % 8), page_address(pages[i], 8 * (i % 16)), 7, 70));
+  void'(host_read(9, page_address(pages[0]), 0, 1));
+  wait_drained();
+endtask
+
+function automatic bit [27:0] page_list_of(int set, int first_tag, int count, ref bit [27:0] pages [$]);
+  pages.delete();
+  for (int tag = first_tag; tag < first_tag + count; tag++) pages.push_back(make_page(set, tag));
+  return pages[0];
+endfunction
+
+function automatic bit page_open(bit [27:0] page);
+  foreach (scoreboard.open_read_list[i])
+    if (page_of(scoreboard.open_read_list[i].address) == page) return 1;
+  return 0;
+endfunction
+
+// A fill of a cold page into a frame that holds a clean page, with a write parked on the fill and a persistence read
+// of a dirty page behind it, and a power loss at one step of the fill.
+task automatic power_fill_case(int phase, bit core_only = 0);
+  bit [31:0] base = 32'h0A00_0000;
+  int set = 60 + phase;
+  bit [27:0] clean [$];
+  bit [27:0] dirty [$];
+  bit [27:0] cold = make_page(set, 40);
+  bit [27:0] all [$];
+  int hot_reads;
+  string what = $sformatf("power loss in a fill, step %0d", phase);
+
+  start_block(base);
+  reg_write(REG_IRQ_ENABLE, 32'h3);
+  void'(page_list_of(set, 1, 8, clean));
+  void'(page_list_of(set + 100, 1, 2, dirty));
+  foreach (clean[i]) void'(host_read(8'(i), page_address(clean[i], 3 * i), 0));
+  wait_quiet();
+  dirty_pages(dirty);
+  flash_read_latency = 60;
+
+  // the step of the fill
+  case (phase)
+    0: arm_trigger(AT_HOST_AW);
+    1, 2: begin
+      arm_trigger(AT_TABLE_AW);
+      dram_hold_table_b = 1;
+    end
+    3: arm_trigger(AT_FLASH_READ_BEAT, 1, 64);
+    4: arm_trigger(AT_FILL_BEAT, 1, 64);
+    5: begin
+      arm_trigger(AT_FILL_BEAT, 1, 127);
+      dram_hold_fill_b = 1;
+    end
+    6: arm_trigger(AT_FILL_B);
+    7: begin
+      arm_trigger(AT_TABLE_AW, 2);
+      dram_hold_table_b = 1;
+    end
+    default: arm_trigger(AT_TABLE_B, 2);
+  endcase
+  dram_commit_at_b = !(phase inside {2, 3, 4});
+
+  // the miss, a write parked on it and a persistence read behind the write
+  void'(host_write(1, page_address(cold, 4), 7, 80));
+  void'(host_write(2, page_address(dirty[1], 40), 3));
+  void'(host_read(3, page_address(dirty[0], 16), 3, 1));
+  wait_trigger(what);
+  case (phase)
+    1, 2, 7: power_loss(1, !core_only, 300);
+    5: power_loss(1, !core_only, 100);
+    9: power_loss(1, !core_only, 400);
+    default: power_loss(1, !core_only, 0);
+  endcase
+
+  // restart with the table, then every page
+  if (core_only) reg_expect(REG_IRQ_ENABLE, 32'h3);
+  hot_reads = reads_of(dirty[0]);
+  start_sequence(base, 1);
+  all = clean;
+  all.push_back(cold);
+  foreach (dirty[i]) all.push_back(dirty[i]);
+  read_pages(all);
+  if (reads_of(dirty[0]) != hot_reads) fail($sformatf("%s: dirty page %h was fetched from flash after the restore", what, dirty[0]));
+  check_counters();
+endtask
+
+// An eviction of a dirty page by a miss, with a power loss at one step of its writeback. After the restart every
+// page of the set is evicted once more, so a victim that was not dirty again loses its data.
+task automatic power_eviction_case(int phase, bit core_only = 0);
+  bit [31:0] base = 32'h0B00_0000;
+  int set = 80 + phase;
+  bit [27:0] pages [$];
+  bit [27:0] cold = make_page(set, 40);
+  bit [27:0] victim;
+  string what = $sformatf("power loss in a writeback, step %0d", phase);
+
+  start_block(base);
+  void'(page_list_of(set, 1, 8, pages));
+  dirty_pages(pages);
+  flash_write_latency = 200;
+  dram_commit_at_b = 1;
+  case (phase)
+    0: arm_trigger(AT_WRITEBACK_R_BEAT, 1, 64);
+    1: arm_trigger(AT_FLASH_WRITE_BEAT, 1, 64);
+    2: arm_trigger(AT_FLASH_WRITE_BEAT, 1, 127);
+    3: arm_trigger(AT_FLASH_WRITE_DONE);
+    4: begin
+      arm_trigger(AT_TABLE_AW);
+      dram_hold_table_b = 1;
+    end
+    default: arm_trigger(AT_TABLE_B);
+  endcase
+
+  void'(host_read(1, page_address(cold, 2), 7));
+  void'(host_write(2, page_address(cold, 20), 3));
+  wait_trigger(what);
+
+  // While the clearing write waits for its B, the victim is asked for again.
+  if (phase == 4) begin
+    victim = watch_flash_write_page;
+    void'(host_read(4, page_address(victim, 8), 7));
+    void'(host_write(5, page_address(victim, 60), 1));
+    void'(host_read(6, page_address(pages[0] == victim ? pages[1] : pages[0]), 0, 1));
+  end
+  case (phase)
+    2: power_loss(1, !core_only, 150);
+    4: power_loss(1, !core_only, 300);
+    5: power_loss(1, !core_only, 20);
+    default: power_loss(1, !core_only, 0);
+  endcase
+
+  start_sequence(base, 1);
+  pages.push_back(cold);
+  read_pages(pages);
+  void'(pages.pop_back());
+  evict_set(set);
+  settle_engines(1000);
+  read_pages(pages);
+  check_counters();
+endtask
+
+// fill steps: before the clearing write, its AW with the B held (entry old, then entry new), flash read,
+// DRAM fill, fill beats in with the B held, fill B, recording write with the B held, after the recording B
+task automatic test_power_fill();
+  for (int phase = 0; phase < 10; phase++) power_fill_case(phase);
+endtask
+
+// writeback steps: read-out, flash write, completion held, completion, clearing write with the B held, after its B
+task automatic test_power_eviction();
+  for (int phase = 0; phase < 6; phase++) power_eviction_case(phase);
+endtask
+
+// Core reset alone in a fill and in a writeback, then the APB reset alone while both run
+task automatic test_power_core_apb();
+  bit [27:0] pages [$];
+  bit [27:0] cold;
+  bit [31:0] value;
+  int fetches;
+
+  power_fill_case(4, 1);
+  power_eviction_case(1, 1);
+
+  // APB reset alone during a writeback and the fill behind it
+  start_block(32'h0C00_0000);
+  reg_write(REG_IRQ_ENABLE, 32'h1F);
+  void'(page_list_of(90, 1, 8, pages));
+  dirty_pages(pages);
+  reg_get(REG_FETCH_COUNT, fetches);
+  cold = make_page(90, 40);
+  arm_trigger(AT_FLASH_WRITE_BEAT, 1, 64);
+  void'(host_write(1, page_address(cold, 4), 7, 80));
+  void'(host_read(2, page_address(cold, 4), 7));
+  void'(host_read(3, page_address(pages[0], 16), 3, 1));
+  wait_trigger("APB reset in a writeback");
+  power_loss(0, 1, 0);
+  apb_expect_no_wait = 0;
+  reg_expect(REG_IRQ_ENABLE, 0);
+  apb_expect_no_wait = 1;
+  wait_drained();
+  reg_expect(REG_STATUS, 32'h1, 32'h3);
+  expect_count(REG_FETCH_COUNT, fetches, 1, "FETCH_COUNT");
+  pages.push_back(cold);
+  read_pages(pages);
+  void'(host_read(4, page_address(cold, 4), 7, 1));
+  wait_quiet();
+  check_counters();
+endtask
+
+// A power loss in the rebuild, then a whole start; and a core reset alone at the rebuild's second table read
+task automatic test_power_rebuild();
+  bit [31:0] base = 32'h0D00_0000;
+  bit [27:0] pages [$];
+  bit [27:0] all [$];
+
+  start_block(base);
+  for (int round = 0; round < 2; round++) begin
+    void'(page_list_of(100 + round, 1, 8, pages));
+    dirty_pages(pages);
+    foreach (pages[i]) all.push_back(pages[i]);
+    void'(host_write(1, page_address(make_page(102 + round, 3), 8), 7));
+    void'(host_read(2, page_address(make_page(102 + round, 3)), 0, 1));
+    all.push_back(make_page(102 + round, 3));
+    wait_drained();
+
+    power_loss(1, 1, 0);
+    if (round == 0) arm_trigger(AT_TABLE_R_BEAT, 1, 200);
+    else arm_trigger(AT_TABLE_AR, 2);
+    wait_core();
+    reg_write(REG_DRAM_BASE, base);
+    reg_write(REG_INIT, 32'h3);
+    wait_trigger("reset in a rebuild");
+    power_loss(1, round == 0, 0);
+    start_sequence(base, 1);
+    read_pages(all);
+    check_counters();
+  end
+endtask
+
+// First power-up with random DRAM contents: a start without RESTORE clears the table, and the block starts empty.
+task automatic test_power_first_start();
+  bit [31:0] base = 32'h0E00_0000;
+  bit [27:0] mapped [$];
+  bit [31:0] table_word = (base + TABLE_OFFSET) >> 5;
+  int misses;
+
+  // random table with about half its entries valid, and random frames
+  for (int index = 0; index < 512; index++) begin
+    beat_t value = random_beat();
+    for (int lane = 0; lane < 4; lane++) value[64 * lane + 20] = chance(50);
+    dram.memory[27'(table_word + index)] = value;
+  end
+  for (int frame = 0; frame < 2048; frame += 97) begin
+    beat_t value = dram.memory[27'(table_word + frame / 4)];
+    bit [63:0] entry = value[64 * (frame % 4) +: 64];
+    entry[20] = 1;
+    value[64 * (frame % 4) +: 64] = entry;
+    dram.memory[27'(table_word + frame / 4)] = value;
+    mapped.push_back({entry[19:0], 8'(frame >> 3)});
+    for (int beat = 0; beat < BEATS_PER_PAGE; beat++) dram.memory[27'(((base + frame * 4096) >> 5) + beat)] = random_beat();
+  end
+
+  start_block(base);
+  for (int index = 0; index < 512; index++)
+    if (dram.memory_read(base + TABLE_OFFSET + 32 * index) != 0) begin
+      fail($sformatf("frame table beat %0d reads %h... after a clearing start", index,
+                     dram.memory_read(base + TABLE_OFFSET + 32 * index)));
+      break;
+    end
+  reg_get(REG_MISS_COUNT, misses);
+  exact_reads = 1;
+  read_pages(mapped);
+  exact_reads = 0;
+  expect_count(REG_MISS_COUNT, misses, mapped.size(), "MISS_COUNT");
+  check_counters();
+endtask
+
+// DRAM SLVERR on the clearing and on the recording write of a fill, then on the clearing write of a writeback
+task automatic test_power_table_errors();
+  bit [31:0] base = 32'h0F00_0000;
+  bit [27:0] pages [$];
+  bit [27:0] cold;
+  bit [27:0] victim;
+  bit [31:0] value;
+  int errors0;
+  int writebacks0;
+
+  start_block(base);
+  reg_write(REG_IRQ_ENABLE, 32'h1F);
+  for (int round = 0; round < 2; round++) begin
+    int reads;
+    cold = make_page(110 + round, 5);
+    reg_get(REG_DRAM_ERROR_COUNT, errors0);
+    dram_fail_skip_b[3] = round;
+    dram_fail_next_b[3] = 1;
+    void'(host_write(1, page_address(cold, 10), 7, 80));
+    void'(host_read(2, page_address(cold, 10), 7));
+    void'(host_read(3, page_address(cold, 10), 0, 1));
+    wait_drained();
+    expect_count(REG_DRAM_ERROR_COUNT, errors0, 1, "DRAM_ERROR_COUNT");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    check_counters();
+
+    // the retry has recorded the page, so it comes back without flash
+    power_loss(1, 1, 0);
+    start_sequence(base, 1);
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    reads = reads_of(cold);
+    exact_reads = 1;
+    read_pages('{cold});
+    exact_reads = 0;
+    if (reads_of(cold) != reads) fail($sformatf("page %h was fetched from flash again after the retried table write", cold));
+  end
+
+  // the writeback's clearing write fails: the writeback fails for good with flash already holding the page
+  void'(page_list_of(112, 1, 8, pages));
+  dirty_pages(pages);
+  reg_get(REG_DRAM_ERROR_COUNT, errors0);
+  reg_get(REG_WRITEBACK_COUNT, writebacks0);
+  arm_trigger(AT_FLASH_WRITE_DONE);
+  dram_fail_next_b[3] = 1;
+  cold = make_page(112, 40);
+  void'(host_read(1, page_address(cold), 7));
+  wait_trigger("writeback with a failed table write");
+  victim = watch_flash_write_page;
+  wait_cycles(1500);
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
+  reg_expect(REG_STATUS, 32'h3, 32'h3);
+  reg_expect(REG_IRQ_STATUS, 32'h5, 32'h1F);
+  expect_count(REG_WRITEBACK_COUNT, writebacks0, 0, "WRITEBACK_COUNT");
+  expect_count(REG_DRAM_ERROR_COUNT, errors0, 1, "DRAM_ERROR_COUNT");
+  if (writes_of(victim) != 1) fail($sformatf("victim %h was written to flash %0d times, expected once", victim, writes_of(victim)));
+  if (!page_open(cold)) fail("the miss that chose the failed writeback's frame was answered before RELEASE");
+  held_pages[victim] = 1;
+  void'(host_read(4, page_address(victim, 8), 3));
+  while (reads_open > 1 || requests_accepted != requests_issued) @(posedge clk);
+
+  // Flash holds the victim's newest copy, so after the release it is fetched back whole.
+  reg_write(REG_RELEASE, 1);
+  held_pages.delete(victim);
+  scoreboard.writebacks.delete(victim);
+  wait_quiet();
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  read_pages('{victim});
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
+
+// A writeback that fails for good holds its frame. The miss that chose the frame waits, the victim answers SLVERR,
+// and power is lost before the release, right after the release's table write, and after the fill behind it.
+task automatic test_power_held_frame();
+  bit [31:0] base = 32'h1000_0000;
+  for (int round = 0; round < 3; round++) begin
+    bit [27:0] pages [$];
+    bit [27:0] cold;
+    bit [27:0] victim;
+    bit [31:0] failed;
+    int set = 120 + round;
+    int done;
+    int victim_writes;
+
+    start_block(base);
+    void'(page_list_of(set, 1, 8, pages));
+    dirty_pages(pages);
+    foreach (pages[i]) plan_write_faults(pages[i], '{1, 1, 1, 1});
+    cold = make_page(set, 40);
+    void'(host_write(1, page_address(cold, 6), 3, 80));
+    void'(host_read(2, page_address(cold, 6), 3));
+    while (requests_accepted != requests_issued) @(posedge clk);
+    for (int i = 0; i < 40000 && flash_write_faults.size() > 28; i++) @(posedge clk);
+    wait_cycles(1500);
+    flash_write_faults.delete();
+
+    // the held state
+    reg_read(REG_FAILED_PAGE, failed);
+    victim = failed[27:0];
+    if (!failed[31] || !(victim inside {pages}) || writes_of(victim) != 4)
+      fail($sformatf("FAILED_PAGE reads %h after a writeback failed four times", failed));
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    if (!page_open(cold)) fail("the miss that chose the failed writeback's frame was answered before RELEASE");
+    for (int beat = 0; beat < BEATS_PER_PAGE; beat++) begin
+      beat_t expected;
+      bit [31:0] address = base + (32'(victim[7:0]) * 8 + 32'(failed[30:28])) * 4096 + 32 * beat;
+      if (!beat_matches({victim, beat[6:0]}, dram.memory_read(address), MODE_WRITEBACK, 0, expected)) begin
+        fail($sformatf("frame of FAILED_PAGE way %0d beat %0d holds %h..., the victim's data is %h...", failed[30:28],
+                       beat, dram.memory_read(address)[63:0], expected[63:0]));
+        break;
+      end
+    end
+    held_pages[victim] = 1;
+    done = reads_done;
+    void'(host_read(3, page_address(victim, 8), 3));
+    void'(host_write(4, page_address(victim, 8), 1));
+    while (reads_done == done || requests_accepted != requests_issued || w_queue.size() > 0) @(posedge clk);
+
+    if (round == 0) begin
+      power_loss(1, 1, 20);
+    end else begin
+      arm_trigger(AT_TABLE_B);
+      reg_write(REG_RELEASE, 1);
+      held_pages.delete(victim);
+      revert_page(victim);
+      scoreboard.writebacks.delete(victim);
+      if (round == 1) begin
+        wait_trigger("power loss after the release");
+        power_loss(1, 1, 0);
+      end else begin
+        wait_drained();
+        power_loss(1, 1, 0);
+      end
+    end
+
+    // A restore brings a held victim back hot and dirty, so a second eviction writes it to flash.
+    start_sequence(base, 1);
+    reg_expect(REG_FAILED_PAGE, 0);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+    pages.push_back(cold);
+    read_pages(pages);
+    void'(pages.pop_back());
+    victim_writes = writes_of(victim);
+    evict_set(set);
+    settle_engines(1000);
+    if (round == 0 && writes_of(victim) == victim_writes)
+      fail($sformatf("restored victim %h was not written back when evicted again", victim));
+    read_pages(pages);
+    check_counters();
+  end
+endtask
