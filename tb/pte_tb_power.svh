@@ -198,7 +198,8 @@ task automatic power_fill_case(int phase, bit core_only = 0);
   void'(host_read(3, page_address(dirty[0], 16), 3, 1));
   wait_trigger(what);
   case (phase)
-    1, 2, 7: power_loss(1, !core_only, 300);
+    1, 2: power_loss(1, !core_only, 500);
+    7: power_loss(1, !core_only, 300);
     5: power_loss(1, !core_only, 100);
     9: power_loss(1, !core_only, 400);
     default: power_loss(1, !core_only, 0);
@@ -308,6 +309,7 @@ task automatic test_power_core_apb();
   apb_expect_no_wait = 0;
   reg_expect(REG_IRQ_ENABLE, 0);
   apb_expect_no_wait = 1;
+  reg_expect(REG_DRAM_BASE, 32'h0C00_0000);
   wait_drained();
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   expect_count(REG_FETCH_COUNT, fetches, 1, "FETCH_COUNT");
