@@ -219,6 +219,7 @@ module pte #(
   logic [1:0]   host_r_resp;
   logic         host_r_last;
   logic         sweep_done;
+  logic         table_ready;
   logic [7:0]   entries_free;
   logic [6:0]   descriptors_free;
 
@@ -226,7 +227,7 @@ module pte #(
     .clk                    (clk),
     .reset                  (reset),
     .port_enable            (core_reset_n),
-    .sweep_done             (sweep_done),
+    .sweep_done             (table_ready),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),
     .s_axi_awid             (s_axi_awid),
@@ -353,6 +354,10 @@ module pte #(
   logic [7:0]       way_fetch_pending;
   logic [7:0]       way_wb_inflight;
   logic [7:0][19:0] way_tag;
+  logic             restore_write;
+  logic [7:0]       restore_set;
+  logic [2:0]       restore_way;
+  logic [24:0]      restore_entry;
 
   pte_directory u_directory (
     .clk               (clk),
@@ -362,6 +367,10 @@ module pte #(
     .slot_set          (dir_set),
     .slot_write_ways   (dir_write_ways),
     .slot_write_entry  (dir_write_entry),
+    .restore_write     (restore_write),
+    .restore_set       (restore_set),
+    .restore_way       (restore_way),
+    .restore_entry     (restore_entry),
     .compare_tag       (dir_compare_tag),
     .way_match         (way_match),
     .way_valid         (way_valid),
@@ -393,6 +402,7 @@ module pte #(
   logic [5:0]   alloc_fetch_wait_entry;
   logic         alloc_fetch_failed;
   logic         alloc_wb_valid;
+  logic         alloc_wb_clear;
   logic         alloc_wb_first;
   logic [27:0]  alloc_wb_page;
   logic [10:0]  alloc_wb_frame;
@@ -473,7 +483,7 @@ module pte #(
   pte_lookup u_lookup (
     .clk                    (clk),
     .reset                  (reset),
-    .sweep_done             (sweep_done),
+    .sweep_done             (table_ready),
     .ar_request_valid       (ar_request_valid),
     .ar_request_id          (ar_request_id),
     .ar_request_page        (ar_request_page),
@@ -534,6 +544,7 @@ module pte #(
     .alloc_fetch_wait_entry (alloc_fetch_wait_entry),
     .alloc_fetch_failed     (alloc_fetch_failed),
     .alloc_wb_valid         (alloc_wb_valid),
+    .alloc_wb_clear         (alloc_wb_clear),
     .alloc_wb_first         (alloc_wb_first),
     .alloc_wb_page          (alloc_wb_page),
     .alloc_wb_frame         (alloc_wb_frame),
@@ -652,15 +663,21 @@ module pte #(
   logic [5:0]   wb_start_entry;
   logic [27:0]  wb_start_page;
   logic [10:0]  wb_start_frame;
-  logic         wb_readout_valid;
-  logic [5:0]   wb_readout_entry;
+  logic         clear_start_valid;
+  logic [5:0]   clear_start_entry;
+  logic [10:0]  clear_start_frame;
+  logic         clear_done;
   logic         wb_done_valid;
   logic [5:0]   wb_done_entry;
   logic         wb_done_error;
+  logic         wb_finish_valid;
+  logic [5:0]   wb_finish_entry;
+  logic         wb_finish_error;
   logic         slot_release;
   logic         release_pulse;
   logic         failed_valid;
   logic [27:0]  failed_page;
+  logic [2:0]   failed_way;
   logic [7:0]   mmt_used;
 
   pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
@@ -686,6 +703,7 @@ module pte #(
     .alloc_fetch_wait_entry  (alloc_fetch_wait_entry),
     .alloc_fetch_failed      (alloc_fetch_failed),
     .alloc_wb_valid          (alloc_wb_valid),
+    .alloc_wb_clear          (alloc_wb_clear),
     .alloc_wb_first          (alloc_wb_first),
     .alloc_wb_page           (alloc_wb_page),
     .alloc_wb_frame          (alloc_wb_frame),
@@ -777,15 +795,18 @@ module pte #(
     .wb_start_entry          (wb_start_entry),
     .wb_start_page           (wb_start_page),
     .wb_start_frame          (wb_start_frame),
-    .wb_readout_valid        (wb_readout_valid),
-    .wb_readout_entry        (wb_readout_entry),
-    .wb_done_valid           (wb_done_valid),
-    .wb_done_entry           (wb_done_entry),
-    .wb_done_error           (wb_done_error),
+    .clear_start_valid       (clear_start_valid),
+    .clear_start_entry       (clear_start_entry),
+    .clear_start_frame       (clear_start_frame),
+    .clear_done              (clear_done),
+    .wb_done_valid           (wb_finish_valid),
+    .wb_done_entry           (wb_finish_entry),
+    .wb_done_error           (wb_finish_error),
     .slot_release            (slot_release),
     .release_pulse           (release_pulse),
     .failed_valid            (failed_valid),
     .failed_page             (failed_page),
+    .failed_way              (failed_way),
     .used                    (mmt_used)
   );
 
@@ -851,6 +872,24 @@ module pte #(
   logic [1:0]   fill_b_resp;
   logic         host_read_error;
   logic         host_write_error;
+  logic         table_ar_valid;
+  logic         table_ar_ready;
+  logic [1:0]   table_ar_quarter;
+  logic         table_r_valid;
+  logic         table_r_ready;
+  logic [255:0] table_r_data;
+  logic [1:0]   table_r_resp;
+  logic         table_aw_valid;
+  logic         table_aw_ready;
+  logic [8:0]   table_aw_beat;
+  logic [7:0]   table_aw_len;
+  logic         table_w_valid;
+  logic         table_w_ready;
+  logic [255:0] table_w_data;
+  logic [31:0]  table_w_strb;
+  logic         table_w_last;
+  logic         table_b_valid;
+  logic [1:0]   table_b_resp;
 
   pte_dram_if u_dram_if (
     .clk              (clk),
@@ -943,6 +982,24 @@ module pte #(
     .fill_w_last      (fill_w_last),
     .fill_b_valid     (fill_b_valid),
     .fill_b_resp      (fill_b_resp),
+    .table_ar_valid   (table_ar_valid),
+    .table_ar_ready   (table_ar_ready),
+    .table_ar_quarter (table_ar_quarter),
+    .table_r_valid    (table_r_valid),
+    .table_r_ready    (table_r_ready),
+    .table_r_data     (table_r_data),
+    .table_r_resp     (table_r_resp),
+    .table_aw_valid   (table_aw_valid),
+    .table_aw_ready   (table_aw_ready),
+    .table_aw_beat    (table_aw_beat),
+    .table_aw_len     (table_aw_len),
+    .table_w_valid    (table_w_valid),
+    .table_w_ready    (table_w_ready),
+    .table_w_data     (table_w_data),
+    .table_w_strb     (table_w_strb),
+    .table_w_last     (table_w_last),
+    .table_b_valid    (table_b_valid),
+    .table_b_resp     (table_b_resp),
     .write_done_valid (write_done_valid),
     .write_done_slot  (write_done_slot),
     .write_done_error (write_done_error),
@@ -978,6 +1035,15 @@ module pte #(
   logic [3:0]   wb_cpl_status;
   logic         wb_flash_error;
   logic         wb_dram_error;
+  logic         fetch_table_request;
+  logic [10:0]  fetch_table_frame;
+  logic         fetch_table_record;
+  logic [19:0]  fetch_table_tag;
+  logic         fetch_table_done;
+  logic         wb_table_request;
+  logic [10:0]  wb_table_frame;
+  logic         wb_table_done;
+  logic         table_error;
 
   pte_fetch_engine u_fetch_engine (
     .clk               (clk),
@@ -1007,6 +1073,12 @@ module pte #(
     .fill_w_last       (fill_w_last),
     .fill_b_valid      (fill_b_valid),
     .fill_b_resp       (fill_b_resp),
+    .table_request     (fetch_table_request),
+    .table_frame       (fetch_table_frame),
+    .table_record      (fetch_table_record),
+    .table_tag         (fetch_table_tag),
+    .table_done        (fetch_table_done),
+    .table_error       (table_error),
     .done_valid        (fetch_done_valid),
     .done_entry        (fetch_done_entry),
     .done_error        (fetch_done_error),
@@ -1031,8 +1103,6 @@ module pte #(
     .r_data            (wb_r_data),
     .r_resp            (wb_r_resp),
     .r_last            (wb_r_last),
-    .readout_valid     (wb_readout_valid),
-    .readout_entry     (wb_readout_entry),
     .cmd_valid         (wb_cmd_valid),
     .cmd_ready         (wb_cmd_ready),
     .cmd_page          (wb_cmd_page),
@@ -1044,6 +1114,10 @@ module pte #(
     .cpl_valid         (wb_cpl_valid),
     .cpl_ready         (wb_cpl_ready),
     .cpl_status        (wb_cpl_status),
+    .table_request     (wb_table_request),
+    .table_frame       (wb_table_frame),
+    .table_done        (wb_table_done),
+    .table_error       (table_error),
     .done_valid        (wb_done_valid),
     .done_entry        (wb_done_entry),
     .done_error        (wb_done_error),
@@ -1092,6 +1166,62 @@ module pte #(
     .wb_cpl_ready     (wb_cpl_ready),
     .wb_cpl_status    (wb_cpl_status)
   );
+
+  // frame table
+  logic init_pulse;
+  logic init_restore;
+
+  pte_frame_table u_frame_table (
+    .clk           (clk),
+    .reset         (reset),
+    .sweep_done    (sweep_done),
+    .init_valid    (init_pulse),
+    .init_restore  (init_restore),
+    .ready         (table_ready),
+    .restore_write (restore_write),
+    .restore_set   (restore_set),
+    .restore_way   (restore_way),
+    .restore_entry (restore_entry),
+    .fetch_request (fetch_table_request),
+    .fetch_frame   (fetch_table_frame),
+    .fetch_record  (fetch_table_record),
+    .fetch_tag     (fetch_table_tag),
+    .fetch_done    (fetch_table_done),
+    .wb_request    (wb_table_request),
+    .wb_frame      (wb_table_frame),
+    .wb_done       (wb_table_done),
+    .clear_request (clear_start_valid),
+    .clear_frame   (clear_start_frame),
+    .clear_done    (clear_done),
+    .done_error    (table_error),
+    .ar_valid      (table_ar_valid),
+    .ar_ready      (table_ar_ready),
+    .ar_quarter    (table_ar_quarter),
+    .r_valid       (table_r_valid),
+    .r_ready       (table_r_ready),
+    .r_data        (table_r_data),
+    .r_resp        (table_r_resp),
+    .aw_valid      (table_aw_valid),
+    .aw_ready      (table_aw_ready),
+    .aw_beat       (table_aw_beat),
+    .aw_len        (table_aw_len),
+    .w_valid       (table_w_valid),
+    .w_ready       (table_w_ready),
+    .w_data        (table_w_data),
+    .w_strb        (table_w_strb),
+    .w_last        (table_w_last),
+    .b_valid       (table_b_valid),
+    .b_resp        (table_b_resp)
+  );
+
+  // A writeback entry finishes in the engine, or in the frame table unit when it only
+  // clears the table entry. The two never report in the same cycle, since the engine
+  // reports a cycle after its own table write and table writes are three cycles apart.
+  assign wb_finish_valid = wb_done_valid || clear_done;
+  assign wb_finish_entry = clear_done ? clear_start_entry : wb_done_entry;
+  assign wb_finish_error = clear_done ? table_error : wb_done_error;
+
+  one_writeback_finish: assert property (@(posedge clk) disable iff (reset) !(wb_done_valid && clear_done));
 
   // Two sources can pulse one counter in the same cycle, so the second waits a cycle.
   logic flash_error_event;
@@ -1150,13 +1280,16 @@ module pte #(
     .event_dram_read_error  (dram_read_event),
     .event_dram_write_error (dram_write_event),
     .event_fetch_failed     (fetch_done_valid && fetch_done_error),
-    .event_wb_failed        (wb_done_valid && wb_done_error),
-    .status_ready           (sweep_done),
+    .event_wb_failed        (wb_finish_valid && wb_finish_error),
+    .status_ready           (table_ready),
     .mmt_used               (mmt_used),
     .failed_valid           (failed_valid),
     .failed_page            (failed_page),
+    .failed_way             (failed_way),
     .dram_base              (dram_base),
     .release_pulse          (release_pulse),
+    .init_pulse             (init_pulse),
+    .init_restore           (init_restore),
     .prefetch_enable        (prefetch_enable)
   );
 

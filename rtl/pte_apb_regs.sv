@@ -38,8 +38,11 @@ module pte_apb_regs #(
   input  logic [7:0]  mmt_used,
   input  logic        failed_valid,
   input  logic [27:0] failed_page,
+  input  logic [2:0]  failed_way,
   output logic [19:0] dram_base,
   output logic        release_pulse,
+  output logic        init_pulse,
+  output logic        init_restore,
   output logic        prefetch_enable
 );
 
@@ -54,10 +57,12 @@ module pte_apb_regs #(
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'h005;
   localparam logic [9:0] WORD_FAILED_PAGE = 10'h006;
   localparam logic [9:0] WORD_RELEASE = 10'h007;
+  localparam logic [9:0] WORD_INIT = 10'h008;
   localparam logic [9:0] WORD_HIT_COUNT = 10'h010;
   localparam logic [9:0] WORD_DRAM_ERROR_COUNT = 10'h016;
 
   // Core register index {offset[6], offset[4:2]}
+  localparam logic [3:0] INDEX_INIT = 4'h0;
   localparam logic [3:0] INDEX_DRAM_BASE = 4'h2;
   localparam logic [3:0] INDEX_STATUS = 4'h3;
   localparam logic [3:0] INDEX_IRQ_STATUS = 4'h4;
@@ -112,6 +117,7 @@ module pte_apb_regs #(
                   || word == WORD_IRQ_STATUS
                   || word == WORD_FAILED_PAGE
                   || word == WORD_RELEASE
+                  || word == WORD_INIT
                   || (word >= WORD_HIT_COUNT && word <= WORD_DRAM_ERROR_COUNT);
 
   always_comb begin
@@ -243,6 +249,8 @@ module pte_apb_regs #(
   logic [19:0] dram_base_q;
   logic [4:0]  irq_status_q;
   logic        release_pulse_q;
+  logic        init_pulse_q;
+  logic        init_restore_q;
   logic [4:0]  irq_set;
   logic [4:0]  irq_clear;
 
@@ -281,7 +289,7 @@ module pte_apb_regs #(
       INDEX_DRAM_BASE: core_read_value = {dram_base_q, 12'h0};
       INDEX_STATUS: core_read_value = {16'h0, mmt_used, 6'h0, failed_valid, status_ready};
       INDEX_IRQ_STATUS: core_read_value = {27'h0, irq_status_q};
-      INDEX_FAILED_PAGE: core_read_value = {failed_valid, 3'h0, failed_page};
+      INDEX_FAILED_PAGE: core_read_value = {failed_valid, failed_way, failed_page};
       INDEX_HIT_COUNT: core_read_value = hit_count_q;
       INDEX_MISS_COUNT: core_read_value = miss_count_q;
       INDEX_FETCH_COUNT: core_read_value = fetch_count_q;
@@ -323,17 +331,23 @@ module pte_apb_regs #(
       dram_base_q <= '0;
       irq_status_q <= '0;
       release_pulse_q <= 1'b0;
+      init_pulse_q <= 1'b0;
+      init_restore_q <= 1'b0;
     end else begin
       if (core_write && hold_index_q == INDEX_DRAM_BASE) begin
         dram_base_q <= hold_wdata_q[31:12];
       end
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
       release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[0];
+      init_pulse_q <= core_write && hold_index_q == INDEX_INIT && hold_wdata_q[0];
+      init_restore_q <= hold_wdata_q[1];
     end
   end
 
   assign dram_base = dram_base_q;
   assign release_pulse = release_pulse_q;
+  assign init_pulse = init_pulse_q;
+  assign init_restore = init_restore_q;
 
   // Event counters
   always_ff @(posedge clk) begin

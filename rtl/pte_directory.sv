@@ -2,7 +2,8 @@
 // drives one set into all eight ways in cycle 1, each way compares its entry with
 // the lookup's tag as the macro data arrives in cycle 2, and the hit vector, way
 // states and tags are registered for cycle 3. After reset the module owns the port
-// for 256 cycles and writes every entry to zero.
+// for 256 cycles and writes every entry to zero. The frame table's rebuild then
+// writes one way a cycle through the same port, before the lookup starts.
 module pte_directory (
   input  logic             clk,
   input  logic             reset,
@@ -13,6 +14,12 @@ module pte_directory (
   input  logic [7:0]       slot_set,
   input  logic [7:0]       slot_write_ways,
   input  logic [24:0]      slot_write_entry,
+
+  // rebuild from the frame table
+  input  logic             restore_write,
+  input  logic [7:0]       restore_set,
+  input  logic [2:0]       restore_way,
+  input  logic [24:0]      restore_entry,
 
   // cycle 2 compare
   input  logic [19:0]      compare_tag,
@@ -49,12 +56,23 @@ module pte_directory (
     end
   end
 
-  assign macro_address = sweep_done ? slot_set : sweep_set;
-  assign macro_write_data = sweep_done ? {39'd0, slot_write_entry} : '0;
+  always_comb begin
+    if (!sweep_done) begin
+      macro_address = sweep_set;
+      macro_write_data = '0;
+    end else if (restore_write) begin
+      macro_address = restore_set;
+      macro_write_data = {39'd0, restore_entry};
+    end else begin
+      macro_address = slot_set;
+      macro_write_data = {39'd0, slot_write_entry};
+    end
+  end
 
   for (genvar w = 0; w < 8; w++) begin : g_way
-    assign macro_enable[w] = !sweep_done || slot_read || (slot_write && slot_write_ways[w]);
-    assign macro_write[w] = !sweep_done || (slot_write && slot_write_ways[w]);
+    assign macro_enable[w] = !sweep_done || slot_read || (slot_write && slot_write_ways[w])
+                          || (restore_write && restore_way == 3'(w));
+    assign macro_write[w] = !sweep_done || (slot_write && slot_write_ways[w]) || (restore_write && restore_way == 3'(w));
 
     pte_sram_256x64 u_way (
       .clk          (clk),
@@ -98,5 +116,6 @@ module pte_directory (
   end
 
   one_slot_use: assert property (@(posedge clk) disable iff (reset) !(slot_read && slot_write));
+  rebuild_alone: assert property (@(posedge clk) disable iff (reset) !(restore_write && (slot_read || slot_write)));
 
 endmodule

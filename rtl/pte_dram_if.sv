@@ -1,6 +1,7 @@
 // DRAM AXI4 master port. Host reads (ID 0) and writeback reads (ID 1) share AR
 // by round robin, and AW and W are granted by whole bursts, replays first, then
-// host pieces (both ID 0), alternating with fetch fills (ID 2). A read order queue
+// host pieces (both ID 0), alternating with fetch fills (ID 2). Frame table
+// bursts (ID 3) go ahead of everything on both channels. A read order queue
 // keeps every host read burst, including the error bursts made here, in the order
 // the lookup decided it, and ID 0 beats on R follow that queue to host R.
 module pte_dram_if (
@@ -109,6 +110,26 @@ module pte_dram_if (
   output logic         fill_b_valid,
   output logic [1:0]   fill_b_resp,
 
+  // frame table
+  input  logic         table_ar_valid,
+  output logic         table_ar_ready,
+  input  logic [1:0]   table_ar_quarter,
+  output logic         table_r_valid,
+  input  logic         table_r_ready,
+  output logic [255:0] table_r_data,
+  output logic [1:0]   table_r_resp,
+  input  logic         table_aw_valid,
+  output logic         table_aw_ready,
+  input  logic [8:0]   table_aw_beat,
+  input  logic [7:0]   table_aw_len,
+  input  logic         table_w_valid,
+  output logic         table_w_ready,
+  input  logic [255:0] table_w_data,
+  input  logic [31:0]  table_w_strb,
+  input  logic         table_w_last,
+  output logic         table_b_valid,
+  output logic [1:0]   table_b_resp,
+
   // host write answers
   output logic         write_done_valid,
   output logic [4:0]   write_done_slot,
@@ -121,6 +142,9 @@ module pte_dram_if (
   localparam logic [1:0] SOURCE_HOST = 2'd0;
   localparam logic [1:0] SOURCE_REPLAY = 2'd1;
   localparam logic [1:0] SOURCE_FILL = 2'd2;
+  localparam logic [1:0] SOURCE_TABLE = 2'd3;
+  // frame table at DRAM_BASE + 0x80_4000, in 4 KiB units
+  localparam logic [11:0] TABLE_PAGE = 12'h804;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // read order queue and AR queue
@@ -162,18 +186,31 @@ module pte_dram_if (
   logic        ar_in_ready;
   logic        ar_pick_wb;
   logic        ar_last_wb;
+  logic [11:0] ar_page;
   logic [19:0] ar_page_base;
   logic [46:0] ar_in_data;
   logic [46:0] ar_out_data;
   logic        ar_out_valid;
 
+  // Table reads come only before the host port opens, when nothing else reads.
   assign ar_pick_wb = wb_ar_valid && (!ar_head_valid || !ar_last_wb);
-  assign ar_in_valid = ar_head_valid || wb_ar_valid;
-  assign ar_page_base = dram_base + {9'd0, ar_pick_wb ? wb_ar_frame : ar_head[25:15]};
-  assign ar_in_data = ar_pick_wb ? {4'd1, ar_page_base, 12'd0, 8'd127, 3'd5}
-                                 : {4'd0, ar_page_base, ar_head[14:8], 5'd0, ar_head[7:0], 3'd5};
-  assign ar_pop = ar_in_valid && ar_in_ready && !ar_pick_wb;
-  assign wb_ar_ready = ar_in_ready && ar_pick_wb;
+  assign ar_in_valid = ar_head_valid || wb_ar_valid || table_ar_valid;
+
+  always_comb begin
+    if (table_ar_valid) begin
+      ar_page = {TABLE_PAGE[11:2], table_ar_quarter};
+    end else begin
+      ar_page = {1'b0, ar_pick_wb ? wb_ar_frame : ar_head[25:15]};
+    end
+  end
+
+  assign ar_page_base = dram_base + {8'd0, ar_page};
+  assign ar_in_data = (ar_pick_wb || table_ar_valid) ? {2'd0, table_ar_valid, 1'b1, ar_page_base, 12'd0, 8'd127, 3'd5}
+                                                     : {4'd0, ar_page_base, ar_head[14:8], 5'd0, ar_head[7:0], 3'd5};
+
+  assign ar_pop = ar_in_valid && ar_in_ready && !ar_pick_wb && !table_ar_valid;
+  assign wb_ar_ready = ar_in_ready && ar_pick_wb && !table_ar_valid;
+  assign table_ar_ready = ar_in_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -239,13 +276,27 @@ module pte_dram_if (
   assign order_len = order_head[13:6];
   assign order_force = order_head[5];
 
+  logic r_to_host;
+
+  assign r_to_host = r_id != 4'd1 && r_id != 4'd3;
+
   assign wb_r_valid = r_out_valid && r_id == 4'd1;
   assign wb_r_data = r_out_data[255:0];
   assign wb_r_resp = r_resp;
   assign wb_r_last = r_last;
+  assign table_r_valid = r_out_valid && r_id == 4'd3;
+  assign table_r_data = r_out_data[255:0];
+  assign table_r_resp = r_resp;
 
   assign r_host_ready = host_r_ready && order_head_valid && !order_error;
-  assign r_out_ready = (r_id == 4'd1) ? wb_r_ready : r_host_ready;
+
+  always_comb begin
+    case (r_id)
+      4'd1: r_out_ready = wb_r_ready;
+      4'd3: r_out_ready = table_r_ready;
+      default: r_out_ready = r_host_ready;
+    endcase
+  end
 
   always_comb begin
     if (order_head_valid && order_error) begin
@@ -254,7 +305,7 @@ module pte_dram_if (
       host_r_resp = RESP_SLVERR;
       host_r_last = error_beat == order_len;
     end else begin
-      host_r_valid = order_head_valid && r_out_valid && r_id != 4'd1;
+      host_r_valid = order_head_valid && r_out_valid && r_to_host;
       host_r_data = r_out_data[255:0];
       host_r_resp = order_force ? RESP_SLVERR : r_resp;
       host_r_last = r_last;
@@ -307,7 +358,7 @@ module pte_dram_if (
   logic [288:0] w_in_data;
   logic [288:0] w_out_data;
   logic        w_out_valid;
-  logic [10:0] grant_frame;
+  logic [11:0] grant_page;
   logic [6:0]  grant_offset;
   logic [7:0]  grant_len;
   logic [19:0] aw_page_base;
@@ -321,10 +372,13 @@ module pte_dram_if (
   assign zero_ready = replay_aw_valid || (host_aw_valid && !replay_waiting);
   assign fill_turn = fill_aw_valid && (!zero_ready || !last_fill);
   // One burst may be granted ahead of the one streaming, so its AW reaches DRAM before its data.
-  assign grant = (!w_active || !next_valid) && aw_in_ready && (zero_ready || fill_turn) && issue_count != 6'd32;
+  assign grant = (!w_active || !next_valid) && aw_in_ready && (zero_ready || fill_turn || table_aw_valid)
+              && issue_count != 6'd32;
 
   always_comb begin
-    if (fill_turn) begin
+    if (table_aw_valid) begin
+      grant_source = SOURCE_TABLE;
+    end else if (fill_turn) begin
       grant_source = SOURCE_FILL;
     end else if (replay_aw_valid) begin
       grant_source = SOURCE_REPLAY;
@@ -335,30 +389,36 @@ module pte_dram_if (
 
   always_comb begin
     case (grant_source)
+      SOURCE_TABLE: begin
+        grant_page = TABLE_PAGE + {10'd0, table_aw_beat[8:7]};
+        grant_offset = table_aw_beat[6:0];
+        grant_len = table_aw_len;
+      end
       SOURCE_FILL: begin
-        grant_frame = fill_aw_frame;
+        grant_page = {1'b0, fill_aw_frame};
         grant_offset = 7'd0;
         grant_len = 8'd127;
       end
       SOURCE_REPLAY: begin
-        grant_frame = replay_aw_frame;
+        grant_page = {1'b0, replay_aw_frame};
         grant_offset = replay_aw_offset;
         grant_len = {3'd0, replay_aw_len};
       end
       default: begin
-        grant_frame = host_aw_frame;
+        grant_page = {1'b0, host_aw_frame};
         grant_offset = host_aw_offset;
         grant_len = {3'd0, host_aw_len};
       end
     endcase
   end
 
-  assign aw_page_base = dram_base + {9'd0, grant_frame};
+  assign aw_page_base = dram_base + {8'd0, grant_page};
   assign aw_in_valid = grant;
-  assign aw_in_data = {(grant_source == SOURCE_FILL) ? 4'd2 : 4'd0, aw_page_base, grant_offset, 5'd0, grant_len, 3'd5};
+  assign aw_in_data = {grant_source[1] ? {2'd0, grant_source} : 4'd0, aw_page_base, grant_offset, 5'd0, grant_len, 3'd5};
   assign fill_aw_ready = grant && grant_source == SOURCE_FILL;
   assign replay_aw_ready = grant && grant_source == SOURCE_REPLAY;
   assign host_aw_ready = grant && grant_source == SOURCE_HOST;
+  assign table_aw_ready = grant && grant_source == SOURCE_TABLE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -396,6 +456,11 @@ module pte_dram_if (
         beat_last = fill_w_last;
         w_in_data = {fill_w_data, 32'hFFFF_FFFF, fill_w_last};
       end
+      SOURCE_TABLE: begin
+        beat_valid = table_w_valid;
+        beat_last = table_w_last;
+        w_in_data = {table_w_data, table_w_strb, table_w_last};
+      end
       SOURCE_REPLAY: begin
         beat_valid = replay_w_valid;
         beat_last = replay_w_last;
@@ -413,6 +478,7 @@ module pte_dram_if (
   assign fill_w_ready = (w_active || grant) && w_in_ready && beat_source == SOURCE_FILL;
   assign replay_w_ready = (w_active || grant) && w_in_ready && beat_source == SOURCE_REPLAY;
   assign host_w_ready = (w_active || grant) && w_in_ready && beat_source == SOURCE_HOST;
+  assign table_w_ready = (w_active || grant) && w_in_ready && beat_source == SOURCE_TABLE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -465,7 +531,7 @@ module pte_dram_if (
   pte_fifo #(.WIDTH(5), .DEPTH(32)) u_write_order (
     .clk        (clk),
     .reset      (reset),
-    .push       (grant && grant_source != SOURCE_FILL),
+    .push       (grant && (grant_source == SOURCE_HOST || grant_source == SOURCE_REPLAY)),
     .push_data  ((grant_source == SOURCE_REPLAY) ? replay_aw_slot : host_aw_slot),
     .pop        (write_done_valid),
     .head_valid (order_b_valid),
@@ -493,7 +559,9 @@ module pte_dram_if (
   assign m_axi_bready = b_ready_q && port_enable;
   assign fill_b_valid = b_valid_q && b_id_q == 4'd2;
   assign fill_b_resp = b_resp_q;
-  assign write_done_valid = b_valid_q && b_id_q != 4'd2;
+  assign table_b_valid = b_valid_q && b_id_q == 4'd3;
+  assign table_b_resp = b_resp_q;
+  assign write_done_valid = b_valid_q && b_id_q != 4'd2 && b_id_q != 4'd3;
   assign write_done_slot = order_b_slot;
   assign write_done_error = b_resp_q == RESP_SLVERR;
 
@@ -501,7 +569,7 @@ module pte_dram_if (
     if (reset) begin
       event_write_error <= 1'b0;
     end else begin
-      event_write_error <= write_done_valid && write_done_error;
+      event_write_error <= (write_done_valid || table_b_valid) && write_done_error;
     end
   end
 
@@ -510,6 +578,6 @@ module pte_dram_if (
   write_answer_expected: assert property (@(posedge clk) disable iff (reset)
     !write_done_valid || order_b_valid);
   read_answer_expected: assert property (@(posedge clk) disable iff (reset)
-    !(r_out_valid && r_id != 4'd1) || order_head_valid);
+    !(r_out_valid && r_to_host) || order_head_valid);
 
 endmodule

@@ -1,8 +1,10 @@
-// Fetch engine. It reads one page from flash into its two-macro page buffer
-// while the CRC unit folds every beat, then checks the completion's status
-// and stored CRC. A good page is written to its DRAM frame as one 128-beat
-// burst. A bad status, a CRC mismatch or a DRAM error on the fill's B sends
-// the read command again, up to three times, before the fetch fails.
+// Fetch engine. It clears the frame's table entry and reads one page from flash
+// into its two-macro page buffer while the CRC unit folds every beat, then checks
+// the completion's status and stored CRC. A good page is written to its DRAM frame
+// as one 128-beat burst once the entry is cleared, and the page is recorded in the
+// entry before the fetch is reported done. A bad status, a CRC mismatch or a DRAM
+// error on any of its writes sends the read command again, up to three times,
+// before the fetch fails.
 module pte_fetch_engine (
   input  logic         clk,
   input  logic         reset,
@@ -38,6 +40,14 @@ module pte_fetch_engine (
   input  logic         fill_b_valid,
   input  logic [1:0]   fill_b_resp,
 
+  // frame table entry
+  output logic         table_request,
+  output logic [10:0]  table_frame,
+  output logic         table_record,
+  output logic [19:0]  table_tag,
+  input  logic         table_done,
+  input  logic         table_error,
+
   // result and events
   output logic         done_valid,
   output logic [5:0]   done_entry,
@@ -52,7 +62,8 @@ module pte_fetch_engine (
     COMMAND,
     RECEIVE,
     CHECK,
-    FILL
+    FILL,
+    RECORD
   } state_t;
 
   state_t      state_q;
@@ -60,6 +71,9 @@ module pte_fetch_engine (
   logic [27:0] page_q;
   logic [10:0] frame_q;
   logic [1:0]  attempt_q;
+  logic        table_request_q;
+  logic        table_record_q;
+  logic        cleared_q;
 
   logic        cmd_valid_q;
   logic        rd_ready_q;
@@ -83,6 +97,7 @@ module pte_fetch_engine (
   logic        cpl_fire;
   logic        crc_mismatch;
   logic        check_good;
+  logic        check_ready;
   logic        fill_good;
   logic        attempt_failed;
   logic        retries_left;
@@ -95,9 +110,11 @@ module pte_fetch_engine (
   assign cpl_fire = cpl_valid && cpl_ready;
 
   assign crc_mismatch = computed_crc != stored_crc_q;
-  assign check_good = !status_error_q && !crc_mismatch;
+  assign check_good = !status_error_q && !crc_mismatch && cleared_q;
+  assign check_ready = state_q == CHECK && !table_request_q;
   assign fill_good = !fill_b_resp[1];
-  assign attempt_failed = (state_q == CHECK && !check_good) || (state_q == FILL && fill_b_valid && !fill_good);
+  assign attempt_failed = (check_ready && !check_good) || (state_q == FILL && fill_b_valid && !fill_good)
+                       || (state_q == RECORD && table_done && table_error);
   assign retries_left = attempt_q != 2'd3;
 
   // Control
@@ -138,18 +155,29 @@ module pte_fetch_engine (
           end
         end
 
+        // The fill waits here for the clearing write of the table entry.
         CHECK: begin
-          if (check_good) begin
+          if (check_ready && check_good) begin
             state_q <= FILL;
           end
         end
 
         FILL: begin
           if (fill_b_valid && fill_good) begin
+            state_q <= RECORD;
+          end
+        end
+
+        RECORD: begin
+          if (table_done && !table_error) begin
             done_valid_q <= 1'b1;
             done_error_q <= 1'b0;
             state_q <= IDLE;
           end
+        end
+
+        default: begin
+          state_q <= IDLE;
         end
       endcase
 
@@ -170,6 +198,39 @@ module pte_fetch_engine (
   assign done_valid = done_valid_q;
   assign done_entry = entry_q;
   assign done_error = done_error_q;
+
+  // Table entry
+
+  // The entry is cleared with the first read command and again after a retry
+  // whose clearing write failed, and recorded once the fill has its B.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_request_q <= 1'b0;
+      table_record_q <= 1'b0;
+      cleared_q <= 1'b0;
+    end else begin
+      if (table_done) begin
+        table_request_q <= 1'b0;
+        if (!table_record_q) begin
+          cleared_q <= !table_error;
+        end
+      end else if (start_fire || (attempt_failed && retries_left && !cleared_q)) begin
+        table_request_q <= 1'b1;
+        table_record_q <= 1'b0;
+      end else if (state_q == FILL && fill_b_valid && fill_good) begin
+        table_request_q <= 1'b1;
+        table_record_q <= 1'b1;
+      end
+      if (start_fire) begin
+        cleared_q <= 1'b0;
+      end
+    end
+  end
+
+  assign table_request = table_request_q;
+  assign table_frame = frame_q;
+  assign table_record = table_record_q;
+  assign table_tag = page_q[27:8];
 
   // Flash read
 
@@ -293,7 +354,7 @@ module pte_fetch_engine (
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      if (state_q == CHECK && check_good) begin
+      if (check_ready && check_good) begin
         fill_aw_valid_q <= 1'b1;
         send_beat_q <= '0;
       end else if (fill_aw_ready) begin
@@ -349,7 +410,7 @@ module pte_fetch_engine (
       event_flash_error_q <= 1'b0;
       event_dram_error_q <= 1'b0;
     end else begin
-      event_crc_error_q <= state_q == CHECK && !status_error_q && crc_mismatch;
+      event_crc_error_q <= check_ready && !status_error_q && crc_mismatch;
       event_flash_error_q <= cpl_fire && cpl_status != 4'd0;
       event_dram_error_q <= state_q == FILL && fill_b_valid && !fill_good;
     end

@@ -79,6 +79,7 @@ module pte_lookup (
   output logic [5:0]       alloc_fetch_wait_entry,
   output logic             alloc_fetch_failed,
   output logic             alloc_wb_valid,
+  output logic             alloc_wb_clear,
   output logic             alloc_wb_first,
   output logic [27:0]      alloc_wb_page,
   output logic [10:0]      alloc_wb_frame,
@@ -463,6 +464,7 @@ module pte_lookup (
   logic       victim_found;
   logic [2:0] victim_way;
   logic       victim_wb;
+  logic       victim_clean;
   logic [19:0] victim_tag;
   logic [7:0] next_tag_equal;
 
@@ -501,7 +503,10 @@ module pte_lookup (
   assign hit_first = hit_vector & ~(hit_vector - 8'd1);
   assign hit_dirty = effective_dirty[hit_way];
   assign victim_found = |candidate;
-  assign victim_wb = |(victim_vector & effective_valid & effective_dirty);
+  // Every valid victim gets a writeback entry, a clean one only to clear its table entry.
+  // A new fetch of the victim's page then waits for it, so no two table entries name one page.
+  assign victim_wb = |(victim_vector & effective_valid);
+  assign victim_clean = !(|(victim_vector & effective_dirty));
 
   // The victim's writeback entry is compared with the request behind in this cycle.
   assign alloc_wb_next_equal = stage3.page[7:0] == stage2.page[7:0] && |(victim_vector & next_tag_equal);
@@ -555,6 +560,7 @@ module pte_lookup (
   assign alloc_fetch_wait_entry = match_wb_entry;
   assign alloc_fetch_failed = 1'b0;
   assign alloc_wb_valid = allocate_victim && victim_wb;
+  assign alloc_wb_clear = victim_clean;
   assign alloc_wb_first = stage3.retry;
   assign alloc_wb_page = {victim_tag, stage3.page[7:0]};
   assign alloc_wb_frame = victim_frame;

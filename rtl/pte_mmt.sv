@@ -1,6 +1,7 @@
 // Miss-merge table. Each entry is a fetch (a page coming in from flash, with the
-// list of requests parked on it) or a writeback (an old page going out), and the
-// lookup compares its page with every entry and allocates in the same cycle.
+// list of requests parked on it) or a writeback (an old page going out, or a clean
+// one whose frame table entry is only cleared), and the lookup compares its page
+// with every entry and allocates in the same cycle.
 // Once a fill is done the parked requests go back through the lookup one at a time
 // from the head of their list. Parked write beats take one row of u_park_data each,
 // with their strobes in registers beside it and the rows of a piece linked in order.
@@ -33,6 +34,7 @@ module pte_mmt #(
   input  logic [5:0]   alloc_fetch_wait_entry,
   input  logic         alloc_fetch_failed,
   input  logic         alloc_wb_valid,
+  input  logic         alloc_wb_clear,
   input  logic         alloc_wb_first,
   input  logic [27:0]  alloc_wb_page,
   input  logic [10:0]  alloc_wb_frame,
@@ -136,8 +138,10 @@ module pte_mmt #(
   output logic [5:0]   wb_start_entry,
   output logic [27:0]  wb_start_page,
   output logic [10:0]  wb_start_frame,
-  input  logic         wb_readout_valid,
-  input  logic [5:0]   wb_readout_entry,
+  output logic         clear_start_valid,
+  output logic [5:0]   clear_start_entry,
+  output logic [10:0]  clear_start_frame,
+  input  logic         clear_done,
   input  logic         wb_done_valid,
   input  logic [5:0]   wb_done_entry,
   input  logic         wb_done_error,
@@ -146,6 +150,7 @@ module pte_mmt #(
   input  logic         release_pulse,
   output logic         failed_valid,
   output logic [27:0]  failed_page,
+  output logic [2:0]   failed_way,
   output logic [7:0]   used
 );
 
@@ -177,6 +182,7 @@ module pte_mmt #(
   logic [5:0]   e_tail [N];
   logic [N-1:0] e_wb_started;
   logic [N-1:0] e_wb_failed;
+  logic [N-1:0] e_clear_only;
   logic [5:0]   e_link [N];
 
   // descriptors and rows
@@ -368,6 +374,7 @@ module pte_mmt #(
   // candidate choice
   logic [N-1:0] fetch_ready_vector;
   logic [N-1:0] wb_ready_vector;
+  logic [N-1:0] erase_ready_vector;
   logic [N-1:0] retry_ready_vector;
   logic [N-1:0] replay_ready_vector;
   logic [N-1:0] close_start_vector;
@@ -376,11 +383,13 @@ module pte_mmt #(
   logic [N-1:0] close_direct_vector;
   logic         fetch_load;
   logic         wb_load;
+  logic         erase_load;
   logic         retry_load;
   logic         replay_load;
   logic         update_load;
   logic [N-1:0] fetch_pick;
   logic [N-1:0] wb_pick;
+  logic [N-1:0] erase_pick;
   logic [N-1:0] retry_pick;
   logic [N-1:0] replay_pick;
   logic [N-1:0] update_pick;
@@ -391,7 +400,8 @@ module pte_mmt #(
 
   assign fetch_ready_vector = e_valid & ~e_is_wb & e_has_frame & e_frame_free & ~e_wait & ~e_started & ~e_failed
                             & ~e_filled;
-  assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed;
+  assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & ~e_clear_only;
+  assign erase_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & e_clear_only;
   assign retry_ready_vector = e_valid & ~e_is_wb & ~e_has_frame & e_retry & ~e_retry_busy & ~e_failed;
   assign replay_ready_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & ~e_list_empty & ~e_replay_busy
                              & ~e_closing;
@@ -423,6 +433,7 @@ module pte_mmt #(
 
   assign fetch_pick = lowest(fetch_ready_vector);
   assign wb_pick = lowest(wb_ready_vector);
+  assign erase_pick = lowest(erase_ready_vector);
   assign retry_pick = lowest(retry_ready_vector);
 
   // Replays go round robin over the entries, so a list whose head must wait (for write
@@ -450,6 +461,7 @@ module pte_mmt #(
   logic         update_want;
   logic         fetch_want;
   logic         wb_want;
+  logic         erase_want;
   logic         retry_want;
   logic         replay_want;
   logic [N-1:0] pick_vector;
@@ -460,6 +472,7 @@ module pte_mmt #(
   logic         pick_update_q;
   logic         pick_fetch_q;
   logic         pick_wb_q;
+  logic         pick_erase_q;
   logic         pick_retry_q;
   logic         pick_replay_q;
   logic [27:0]  read_page;
@@ -470,14 +483,16 @@ module pte_mmt #(
   assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
   assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
   assign wb_want = !wb_start_valid && !pick_wb_q && |wb_ready_vector;
+  assign erase_want = !clear_start_valid && !pick_erase_q && |erase_ready_vector;
   assign retry_want = !retry_valid && !pick_retry_q && |retry_ready_vector;
   assign replay_want = !replay_valid && !pick_replay_q && |replay_ready_vector;
 
   assign update_load = update_want;
   assign fetch_load = fetch_want && !update_want;
   assign wb_load = wb_want && !update_want && !fetch_want;
-  assign retry_load = retry_want && !update_want && !fetch_want && !wb_want;
-  assign replay_load = replay_want && !update_want && !fetch_want && !wb_want && !retry_want;
+  assign erase_load = erase_want && !update_want && !fetch_want && !wb_want;
+  assign retry_load = retry_want && !update_want && !fetch_want && !wb_want && !erase_want;
+  assign replay_load = replay_want && !update_want && !fetch_want && !wb_want && !erase_want && !retry_want;
 
   always_comb begin
     if (update_want) begin
@@ -486,6 +501,8 @@ module pte_mmt #(
       pick_vector = fetch_pick;
     end else if (wb_want) begin
       pick_vector = wb_pick;
+    end else if (erase_want) begin
+      pick_vector = erase_pick;
     end else if (retry_want) begin
       pick_vector = retry_pick;
     end else begin
@@ -500,12 +517,14 @@ module pte_mmt #(
       pick_update_q <= 1'b0;
       pick_fetch_q <= 1'b0;
       pick_wb_q <= 1'b0;
+      pick_erase_q <= 1'b0;
       pick_retry_q <= 1'b0;
       pick_replay_q <= 1'b0;
     end else begin
       pick_update_q <= update_load;
       pick_fetch_q <= fetch_load;
       pick_wb_q <= wb_load;
+      pick_erase_q <= erase_load;
       pick_retry_q <= retry_load;
       pick_replay_q <= replay_load;
     end
@@ -549,6 +568,7 @@ module pte_mmt #(
     if (reset) begin
       fetch_start_valid <= 1'b0;
       wb_start_valid <= 1'b0;
+      clear_start_valid <= 1'b0;
       retry_valid <= 1'b0;
       replay_valid <= 1'b0;
       update_valid <= 1'b0;
@@ -562,6 +582,11 @@ module pte_mmt #(
         wb_start_valid <= 1'b1;
       end else if (wb_start_ready) begin
         wb_start_valid <= 1'b0;
+      end
+      if (pick_erase_q) begin
+        clear_start_valid <= 1'b1;
+      end else if (clear_done) begin
+        clear_start_valid <= 1'b0;
       end
       if (pick_retry_q) begin
         retry_valid <= 1'b1;
@@ -591,6 +616,10 @@ module pte_mmt #(
       wb_start_entry <= pick_entry_q;
       wb_start_page <= read_page;
       wb_start_frame <= read_frame;
+    end
+    if (pick_erase_q) begin
+      clear_start_entry <= pick_entry_q;
+      clear_start_frame <= read_frame;
     end
     if (pick_retry_q) begin
       retry_entry <= pick_entry_q;
@@ -646,6 +675,7 @@ module pte_mmt #(
       e_list_empty <= '1;
       e_wb_started <= '0;
       e_wb_failed <= '0;
+      e_clear_only <= '0;
       for (int i = 0; i < N; i++) begin
         e_close_timer[i] <= '0;
       end
@@ -673,6 +703,7 @@ module pte_mmt #(
           e_list_empty[i] <= 1'b1;
           e_wb_started[i] <= 1'b0;
           e_wb_failed[i] <= 1'b0;
+          e_clear_only[i] <= 1'b0;
         end
 
         // new writeback entry
@@ -695,6 +726,7 @@ module pte_mmt #(
           e_list_empty[i] <= 1'b1;
           e_wb_started[i] <= 1'b0;
           e_wb_failed[i] <= 1'b0;
+          e_clear_only[i] <= alloc_wb_clear;
         end
 
         // parked request
@@ -733,8 +765,9 @@ module pte_mmt #(
           e_retry[i] <= 1'b1;
         end
 
-        // writeback read out
-        if (wb_readout_valid && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
+        // The victim's frame is free only once its page is in flash and its table
+        // entry is cleared, so a reset never finds the frame's only new copy lost.
+        if (wb_done_valid && !wb_done_error && e_link[wb_done_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
           e_frame_free[i] <= 1'b1;
           e_update_pending[i] <= 1'b1;
         end
@@ -767,7 +800,7 @@ module pte_mmt #(
         if (fetch_load && fetch_pick[i]) begin
           e_started[i] <= 1'b1;
         end
-        if (wb_load && wb_pick[i]) begin
+        if ((wb_load && wb_pick[i]) || (erase_load && erase_pick[i])) begin
           e_wb_started[i] <= 1'b1;
         end
 
@@ -798,9 +831,12 @@ module pte_mmt #(
           e_closing[i] <= 1'b0;
         end
 
-        // released failed writeback
+        // A released failed writeback clears its table entry before its frame goes
+        // to the fill, as the eviction of a clean page does.
         if (release_pulse && failed_valid && failed_head == 6'(i)) begin
-          e_valid[i] <= 1'b0;
+          e_wb_failed[i] <= 1'b0;
+          e_wb_started[i] <= 1'b0;
+          e_clear_only[i] <= 1'b1;
         end
       end
     end
@@ -1055,6 +1091,7 @@ module pte_mmt #(
 
   assign failed_valid = failed_queue_valid;
   assign failed_page = failed_queue_valid ? e_page[failed_head[ENTRY_WIDTH-1:0]] : 28'd0;
+  assign failed_way = failed_queue_valid ? e_frame[failed_head[ENTRY_WIDTH-1:0]][2:0] : 3'd0;
 
   // invariants
   logic [5:0] replay_entry_head;

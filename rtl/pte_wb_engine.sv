@@ -3,7 +3,8 @@
 // command with the page's CRC and the 128 beats from the buffer. The page
 // stays in the buffer until the completion, and an error status sends the
 // command and data again, up to three times. A DRAM error on the read-out
-// fails the writeback at once.
+// fails the writeback at once. After a good completion the frame's table entry
+// is cleared, and the writeback is done only when that write has its B.
 module pte_wb_engine (
   input  logic         clk,
   input  logic         reset,
@@ -24,8 +25,6 @@ module pte_wb_engine (
   input  logic [255:0] r_data,
   input  logic [1:0]   r_resp,
   input  logic         r_last,
-  output logic         readout_valid,
-  output logic [5:0]   readout_entry,
 
   // flash port
   output logic         cmd_valid,
@@ -40,6 +39,12 @@ module pte_wb_engine (
   output logic         cpl_ready,
   input  logic [3:0]   cpl_status,
 
+  // frame table entry
+  output logic         table_request,
+  output logic [10:0]  table_frame,
+  input  logic         table_done,
+  input  logic         table_error,
+
   // result and events
   output logic         done_valid,
   output logic [5:0]   done_entry,
@@ -53,7 +58,8 @@ module pte_wb_engine (
     READ_ADDRESS,
     READOUT,
     COMMAND,
-    SEND
+    SEND,
+    CLEAR_ENTRY
   } state_t;
 
   state_t      state_q;
@@ -77,7 +83,6 @@ module pte_wb_engine (
   logic cpl_seen_q;
   logic status_error_q;
 
-  logic readout_valid_q;
   logic done_valid_q;
   logic done_error_q;
   logic event_flash_error_q;
@@ -152,9 +157,7 @@ module pte_wb_engine (
         SEND: begin
           if (send_drained && cpl_seen_q) begin
             if (!status_error_q) begin
-              done_valid_q <= 1'b1;
-              done_error_q <= 1'b0;
-              state_q <= IDLE;
+              state_q <= CLEAR_ENTRY;
             end else if (retries_left) begin
               attempt_q <= attempt_q + 2'd1;
               state_q <= COMMAND;
@@ -165,6 +168,18 @@ module pte_wb_engine (
             end
           end
         end
+
+        CLEAR_ENTRY: begin
+          if (table_done) begin
+            done_valid_q <= 1'b1;
+            done_error_q <= table_error;
+            state_q <= IDLE;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
       endcase
     end
   end
@@ -173,6 +188,8 @@ module pte_wb_engine (
   assign done_valid = done_valid_q;
   assign done_entry = entry_q;
   assign done_error = done_error_q;
+  assign table_request = state_q == CLEAR_ENTRY;
+  assign table_frame = frame_q;
 
   // DRAM read-out
 
@@ -189,7 +206,6 @@ module pte_wb_engine (
       receive_beat_q <= '0;
       readout_done_q <= 1'b0;
       dram_error_q <= 1'b0;
-      readout_valid_q <= 1'b0;
     end else begin
       if (start_fire) begin
         ar_valid_q <= 1'b1;
@@ -220,16 +236,12 @@ module pte_wb_engine (
       if (beat_valid_q && beat_last_q) begin
         readout_done_q <= 1'b1;
       end
-
-      readout_valid_q <= r_fire && r_last;
     end
   end
 
   assign ar_valid = ar_valid_q;
   assign ar_frame = frame_q;
   assign r_ready = r_ready_q;
-  assign readout_valid = readout_valid_q;
-  assign readout_entry = entry_q;
 
   // Flash write command and completion
   always_ff @(posedge clk) begin
