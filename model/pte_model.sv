@@ -5,6 +5,8 @@ package pte_model;
   // sizes and codes
   localparam int BEATS_PER_PAGE = 128;
   localparam bit [31:0] DRAM_WINDOW = 32'h0080_0000;
+  localparam bit [31:0] TABLE_OFFSET = 32'h0080_4000;
+  localparam bit [31:0] TABLE_SIZE = 32'h0000_4000;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
@@ -17,6 +19,7 @@ package pte_model;
   localparam bit [11:0] REG_IRQ_ENABLE = 12'h014;
   localparam bit [11:0] REG_FAILED_PAGE = 12'h018;
   localparam bit [11:0] REG_RELEASE = 12'h01C;
+  localparam bit [11:0] REG_INIT = 12'h020;
   localparam bit [11:0] REG_HIT_COUNT = 12'h040;
   localparam bit [11:0] REG_MISS_COUNT = 12'h044;
   localparam bit [11:0] REG_FETCH_COUNT = 12'h048;
@@ -43,7 +46,7 @@ package pte_model;
   function automatic bit register_exists(bit [11:0] offset);
     case ({offset[11:2], 2'b00})
       REG_ID, REG_CTRL, REG_DRAM_BASE, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
-      REG_FAILED_PAGE, REG_RELEASE, REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT,
+      REG_FAILED_PAGE, REG_RELEASE, REG_INIT, REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT,
       REG_WRITEBACK_COUNT, REG_CRC_ERROR_COUNT, REG_FLASH_ERROR_COUNT,
       REG_DRAM_ERROR_COUNT: return 1;
       default: return 0;
@@ -246,7 +249,13 @@ package pte_model;
 
   typedef enum int {MODE_READ, MODE_EXACT, MODE_WRITEBACK} check_mode_t;
 
+  // image and writes at the last core reset, for a start that rebuilds from the frame table
+  beat_history saved_history [bit [34:0]];
+  write_record saved_writes [int];
+
   function automatic void model_reset();
+    saved_history = history;
+    saved_writes = writes;
     writes.delete();
     history.delete();
     open_reads.delete();
@@ -256,13 +265,6 @@ package pte_model;
     held_pages.delete();
     failing_pages.delete();
     dram_base = 0;
-  endfunction
-
-  // A test that expects a beat to outlive a core reset gives its value here
-  function automatic void keep_beat(bit [34:0] key, beat_t value);
-    beat_history h = new();
-    h.base.push_back(value);
-    history[key] = h;
   endfunction
 
   function automatic void revert_page(bit [27:0] page);
@@ -445,6 +447,35 @@ package pte_model;
 
   function automatic void read_closed(read_record r);
     if (open_reads.exists(r.seq)) open_reads.delete(r.seq);
+  endfunction
+
+  // A rebuild after a core reset keeps every write that had its DRAM B. A write
+  // that had not may be in DRAM or not, on each beat.
+  function automatic void model_restore();
+    foreach (saved_history[key]) begin
+      beat_history old = saved_history[key];
+      beat_history h = new();
+      beat_set_t set = old.base;
+      foreach (old.writes[i]) begin
+        write_record w;
+        int index;
+        if (!saved_writes.exists(old.writes[i])) continue;
+        w = saved_writes[old.writes[i]];
+        index = int'(key - beat_key(w.address));
+        if (!beat_arrived(w, key) || w.lost[index]) continue;
+        if (w.done[index]) begin
+          set = apply_write(set, w, key);
+        end else begin
+          beat_set_t both = set;
+          set = apply_write(set, w, key);
+          foreach (both[j]) add_unique(set, both[j]);
+        end
+      end
+      foreach (set[j]) add_unique(h.base, set[j]);
+      history[key] = h;
+    end
+    saved_history.delete();
+    saved_writes.delete();
   endfunction
 
 endpackage

@@ -79,8 +79,9 @@ module pte_dram_slave
       fail($sformatf("DRAM %s burst type %0d size %0d, must be INCR size 5", channel, burst, size));
     if (address[4:0] != 0 || len > 127 || int'(address[11:5]) + int'(len) > 127)
       fail($sformatf("DRAM %s address %h len %0d leaves its frame", channel, address, len));
-    if (address < dram_base || offset >= DRAM_WINDOW)
-      fail($sformatf("DRAM %s address %h outside DRAM_BASE %h window", channel, address, dram_base));
+    if (address < dram_base || (offset >= DRAM_WINDOW && !(offset >= TABLE_OFFSET && offset < TABLE_OFFSET + TABLE_SIZE)))
+      fail($sformatf("DRAM %s address %h outside the frames and the frame table above DRAM_BASE %h", channel, address,
+                     dram_base));
   endfunction
 
   function automatic void write_memory(bit [31:0] address, beat_t data, bit [31:0] strobe);
@@ -97,10 +98,10 @@ module pte_dram_slave
       b.address = m_axi_awaddr;
       b.len = int'(m_axi_awlen);
       b.beat = 0;
-      if (m_axi_awid != 0 && m_axi_awid != 2)
-        fail($sformatf("DRAM AW with ID %0d, only 0 and 2 are issued", m_axi_awid));
+      if (m_axi_awid != 0 && m_axi_awid != 2 && m_axi_awid != 3)
+        fail($sformatf("DRAM AW with ID %0d, only 0, 2 and 3 are issued", m_axi_awid));
       check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
-      if (m_axi_awid <= 2 && dram_fail_next_b[m_axi_awid] > 0) begin
+      if (m_axi_awid <= 3 && dram_fail_next_b[m_axi_awid] > 0) begin
         b.error = 1;
         dram_fail_next_b[m_axi_awid]--;
       end
@@ -131,7 +132,7 @@ module pte_dram_slave
     if (!m_axi_bvalid || m_axi_bready) begin
       int choices [$];
       choices.delete();
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b)) choices.push_back(i);
       if (choices.size() > 0 && !chance(dram_b_gap_pct)) begin
         int pick;
@@ -158,8 +159,8 @@ module pte_dram_slave
       b.ready_cycle = cycle + random_range(dram_latency_min, dram_latency_max);
       b.error_beat = -1;
       check_burst("AR", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
-      if (m_axi_arid > 1) begin
-        fail($sformatf("DRAM AR with ID %0d, only 0 and 1 are issued", m_axi_arid));
+      if (m_axi_arid == 2 || m_axi_arid > 3) begin
+        fail($sformatf("DRAM AR with ID %0d, only 0, 1 and 3 are issued", m_axi_arid));
       end else begin
         b.error_beat = dram_fail_next_r_beat[m_axi_arid];
         dram_fail_next_r_beat[m_axi_arid] = -1;
@@ -171,7 +172,7 @@ module pte_dram_slave
     if (!m_axi_rvalid || m_axi_rready) begin
       int choices [$];
       choices.delete();
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < 4; i++)
         if (head_ready(r_list, i) >= 0 && !(i == 0 && dram_hold_id0_r) && !(i == 1 && dram_hold_id1_r))
           choices.push_back(i);
       if (!dram_interleave && r_current >= 0) begin

@@ -91,6 +91,10 @@ module pte_scoreboard
     bit [3:0] id;
     bit fill;
     bit writeback;
+    bit table_access;
+    int table_beat;
+    bit [31:0] strobe;
+    beat_t word;
     int frame;
     bit [27:0] page;
     int first;
@@ -131,6 +135,13 @@ module pte_scoreboard
   fetch_record good_fetches [$];
   dram_access writebacks [bit [27:0]];
 
+  // frame table as DRAM holds it after each B, known from the start's clear or rebuild
+  bit table_valid [int];
+  bit [19:0] table_tag [int];
+  bit table_started = 0;
+  int table_bursts_done = 0;
+  int releases_pending = 0;
+
   // flash side
   bit [27:0] flash_read_page_now;
   page_t flash_read_data;
@@ -152,6 +163,25 @@ module pte_scoreboard
 
   function automatic int frame_of(bit [31:0] address);
     return int'((address - dram_base) >> 12);
+  endfunction
+
+  function automatic bit is_table_address(bit [31:0] address);
+    return address - dram_base >= TABLE_OFFSET && address - dram_base < TABLE_OFFSET + TABLE_SIZE;
+  endfunction
+
+  function automatic bit table_names(int frame, bit [27:0] page);
+    return table_valid.exists(frame) && table_valid[frame] && {table_tag[frame], 8'(frame >> 3)} == page;
+  endfunction
+
+  // The bench gives the table that DRAM holds when software starts the block with a rebuild.
+  function automatic void restore_entry(int frame, bit valid, bit [19:0] tag);
+    table_valid[frame] = valid;
+    table_tag[frame] = tag;
+    if (valid) begin
+      frame_page[frame] = {tag, 8'(frame >> 3)};
+      frame_mapped[frame] = 1;
+      frame_filled[frame] = 1;
+    end
   endfunction
 
   function automatic int oldest_read(bit [7:0] id);
@@ -203,6 +233,11 @@ module pte_scoreboard
     frame_page.delete();
     good_fetches.delete();
     writebacks.delete();
+    table_valid.delete();
+    table_tag.delete();
+    table_started = 0;
+    table_bursts_done = 0;
+    releases_pending = 0;
     flash_write_open = 0;
     reads_open = 0;
     writes_open = 0;
@@ -376,6 +411,18 @@ module pte_scoreboard
     a.frame = frame;
     a.len = int'(m_axi_awlen);
     a.beat = 0;
+    if (m_axi_awid == 3) begin
+      a.table_access = 1;
+      a.table_beat = int'((m_axi_awaddr - dram_base - TABLE_OFFSET) >> 5);
+      if (!is_table_address(m_axi_awaddr))
+        fail($sformatf("DRAM AW on ID 3 at %h, outside the frame table", m_axi_awaddr));
+      else if (table_started ? m_axi_awlen != 0 : (m_axi_awlen != 127 || offset != 0))
+        fail($sformatf("DRAM table AW addr %h len %0d: one beat for an entry, 128 beats for the clear before READY",
+                       m_axi_awaddr, m_axi_awlen));
+      dram_writes.push_back(a);
+      dram_b_list.push_back(a);
+      return;
+    end
     if (m_axi_awid == 2) begin
       int pick = -1;
       a.fill = 1;
@@ -396,6 +443,14 @@ module pte_scoreboard
       if (reads_on(frame) != 0 || writes_on(frame) != 0)
         fail($sformatf("DRAM fill of frame %0d while %0d reads and %0d writes of its old page are in flight",
                        frame, reads_on(frame), writes_on(frame)));
+      if (!table_valid.exists(frame) || table_valid[frame])
+        fail($sformatf("DRAM fill of frame %0d before its table entry is cleared", frame));
+      foreach (writebacks[page])
+        if (writebacks[page].frame == frame) begin
+          fail($sformatf("DRAM fill of frame %0d before the writeback of page %h from it has a good flash completion or a release",
+                         frame, page));
+          break;
+        end
       frame_page[frame] = a.page;
       frame_mapped[frame] = 1;
       frame_filled[frame] = 0;
@@ -411,6 +466,8 @@ module pte_scoreboard
       if (!frame_filled[frame])
         fail($sformatf("DRAM write to frame %0d before its fill has its DRAM B", frame));
       a.page = frame_page[frame];
+      if (!table_names(frame, a.page))
+        fail($sformatf("DRAM write to frame %0d before its table entry names page %h", frame, a.page));
       foreach (issuable[i]) begin
         write_record c = issuable[i];
         int first = (int'(offset) - int'(c.address[11:0])) / 32;
@@ -453,7 +510,23 @@ module pte_scoreboard
     dram_access a;
     if (dram_writes.size() == 0) return;
     a = dram_writes[0];
-    if (a.fill) begin
+    if (a.table_access) begin
+      if (a.len == 127) begin
+        if (m_axi_wdata != 0 || m_axi_wstrb != 32'hFFFF_FFFF)
+          fail($sformatf("DRAM table clear beat %0d is not zero with every strobe", a.beat));
+      end else begin
+        int lane = -1;
+        for (int k = 0; k < 4; k++)
+          if (m_axi_wstrb == 32'hFF << (8 * k)) lane = k;
+        if (lane < 0)
+          fail($sformatf("DRAM table entry write with strobe %h, not one 8-byte entry", m_axi_wstrb));
+        else if (m_axi_wdata[64 * lane + 21 +: 43] != 0)
+          fail($sformatf("DRAM table entry write with unused bits set: %h", m_axi_wdata[64 * lane +: 64]));
+        a.strobe = m_axi_wstrb;
+        a.word = m_axi_wdata;
+        a.frame = 4 * a.table_beat + (lane < 0 ? 0 : lane);
+      end
+    end else if (a.fill) begin
       if (m_axi_wdata != a.data[a.beat] || m_axi_wstrb != 32'hFFFF_FFFF)
         fail($sformatf("DRAM fill of page %h beat %0d differs from the flash page", a.page, a.beat));
     end else begin
@@ -482,6 +555,14 @@ module pte_scoreboard
     a.frame = frame;
     a.len = int'(m_axi_arlen);
     a.beat = 0;
+    if (m_axi_arid == 3) begin
+      a.table_access = 1;
+      if (!is_table_address(m_axi_araddr) || m_axi_arlen != 127 || offset != 0 || table_started)
+        fail($sformatf("DRAM table AR addr %h len %0d: only whole quarters of the table before READY", m_axi_araddr,
+                       m_axi_arlen));
+      dram_r_list.push_back(a);
+      return;
+    end
     if (!frame_mapped.exists(frame) || !frame_mapped[frame]) begin
       fail($sformatf("DRAM read of frame %0d (ID %0d), which holds no page", frame, m_axi_arid));
       return;
@@ -527,6 +608,8 @@ module pte_scoreboard
                          r.address, seq));
           break;
         end
+      if (!table_names(frame, a.page))
+        fail($sformatf("DRAM read of frame %0d before its table entry names page %h", frame, a.page));
       r.dram_issued = 1;
       a.host_read = r;
       dram_r_list.push_back(a);
@@ -542,6 +625,15 @@ module pte_scoreboard
     if (m_axi_rresp != OKAY) begin
       tally_dram_errors++;
       irq_events[IRQ_DRAM_READ_ERROR] = 1;
+    end
+    if (a.table_access) begin
+      a.beat++;
+      if (a.beat > a.len) begin
+        dram_r_list.delete(oldest_access(dram_r_list, m_axi_rid));
+        table_bursts_done++;
+        table_started = table_bursts_done == 4;
+      end
+      return;
     end
     if (a.writeback) begin
       a.data[a.beat] = m_axi_rdata;
@@ -567,6 +659,43 @@ module pte_scoreboard
     end
   endfunction
 
+  // A table entry is recorded only after its page's fill, names no page twice in a set,
+  // and is cleared under a writeback only after its good flash completion or a release.
+  function automatic void table_write_done(dram_access a);
+    if (a.len == 127) begin
+      for (int f = 4 * a.table_beat; f < 4 * a.table_beat + 512; f++) table_valid[f] = 0;
+      table_bursts_done++;
+      table_started = table_bursts_done == 4;
+      return;
+    end
+    if (a.word[64 * (a.frame % 4) + 20]) begin
+      bit [19:0] tag = a.word[64 * (a.frame % 4) +: 20];
+      bit [27:0] page = {tag, 8'(a.frame >> 3)};
+      if (!frame_mapped.exists(a.frame) || !frame_mapped[a.frame] || frame_page[a.frame] != page
+          || !frame_filled[a.frame])
+        fail($sformatf("table entry of frame %0d names page %h before that page's fill has its DRAM B", a.frame, page));
+      for (int way = 0; way < 8; way++) begin
+        int other = (a.frame & ~7) + way;
+        if (other != a.frame && table_names(other, page))
+          fail($sformatf("table entries of frames %0d and %0d both name page %h", a.frame, other, page));
+      end
+      table_valid[a.frame] = 1;
+      table_tag[a.frame] = tag;
+    end else begin
+      foreach (writebacks[page])
+        if (writebacks[page].frame == a.frame) begin
+          if (releases_pending == 0)
+            fail($sformatf("table entry of frame %0d cleared before the writeback of page %h has a good flash completion",
+                           a.frame, page));
+          else
+            releases_pending--;
+          writebacks.delete(page);
+          break;
+        end
+      table_valid[a.frame] = 0;
+    end
+  endfunction
+
   // DRAM B
   function automatic void dram_b();
     dram_access a;
@@ -580,7 +709,9 @@ module pte_scoreboard
       tally_dram_errors++;
       irq_events[IRQ_DRAM_WRITE_ERROR] = 1;
     end
-    if (a.fill) begin
+    if (a.table_access) begin
+      if (m_axi_bresp == OKAY) table_write_done(a);
+    end else if (a.fill) begin
       if (m_axi_bresp == OKAY) begin
         frame_filled[a.frame] = 1;
         fills_seen++;

@@ -305,7 +305,11 @@ module pte_tb;
     bit [31:0] rdata;
     bit slverr;
     bit abandoned;
+    bit release_write = {address[11:2], 2'b00} == REG_RELEASE && data[0];
+    // The release clears its table entry before this access can complete on the APB side.
+    if (release_write) scoreboard.releases_pending++;
     apb_access(1, address, data, rdata, slverr, abandoned);
+    if (release_write && (slverr || abandoned) && scoreboard.releases_pending > 0) scoreboard.releases_pending--;
     if (abandoned) return;
     if (slverr != expect_error)
       fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
@@ -400,6 +404,22 @@ module pte_tb;
     wait_cycles(4);
   endtask
 
+  // every accepted write has its DRAM B, with up to the given number of reads left open
+  task automatic wait_open(int reads, int limit = 100000);
+    int waited = 0;
+    while (requests_issued != requests_accepted || w_queue.size() > 0 || reads_open > reads || writes_open > 0
+           || scoreboard.undrained.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not settle in %0d cycles: %0d reads and %0d writes open, %0d reads may stay",
+                       limit, reads_open, writes_open, reads));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
   // every accepted write has its DRAM B
   task automatic wait_drained(int limit = 20000);
     int waited = 0;
@@ -425,20 +445,44 @@ module pte_tb;
   endtask
 
   // STATUS is polled raw, since it answers PSLVERR until the core leaves reset
-  task automatic wait_ready();
+  task automatic wait_core(output bit [31:0] status);
+    bit slverr = 1;
+    bit abandoned;
+    for (int i = 0; i < 60 && slverr; i++) begin
+      apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
+      if (abandoned) slverr = 1;
+    end
+    if (slverr) fail("core registers never answered after reset");
+  endtask
+
+  // The start sequence of software: INIT once the core answers, then READY. A rebuild
+  // hands the scoreboard the frame table that DRAM holds and the model its saved image.
+  task automatic wait_ready(bit restore = 0);
     bit [31:0] status = 0;
     bit slverr;
     bit abandoned;
-    for (int i = 0; i < 60 && !status[0]; i++) begin
+    wait_core(status);
+    if (!status[0]) begin
+      if (restore) begin
+        model_restore();
+        for (int frame = 0; frame < 2048; frame++) begin
+          beat_t beat = dram.memory_read(dram_base + TABLE_OFFSET + 32 * (frame / 4));
+          scoreboard.restore_entry(frame, beat[64 * (frame % 4) + 20], beat[64 * (frame % 4) +: 20]);
+        end
+      end
+      reg_write(REG_INIT, {30'd0, restore, 1'b1});
+    end
+    for (int i = 0; i < 400 && !status[0]; i++) begin
       apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
       if (slverr || abandoned) status = 0;
       if (status[0] && rst_n && scoreboard.cycles_since_release < 256)
         fail($sformatf("STATUS.READY reads 1 only %0d cycles after rst_n rose", scoreboard.cycles_since_release));
     end
-    if (!status[0]) fail("STATUS.READY never rose after reset");
+    if (!status[0]) fail("STATUS.READY never rose after INIT");
   endtask
 
-  task automatic start_block(bit [31:0] base, real reset_ns = 60.0);
+  task automatic start_block(bit [31:0] base, real reset_ns = 60.0, bit restore = 0);
+    bit [31:0] status;
     default_knobs();
     clock_phase(0.37);
     rst_n = 0;
@@ -448,8 +492,9 @@ module pte_tb;
     rst_n = 1;
     #(3.3);
     apb_presetn = 1;
-    wait_ready();
+    wait_core(status);
     reg_write(REG_DRAM_BASE, base);
+    wait_ready(restore);
   endtask
 
   task automatic irq_settle();

@@ -7,6 +7,7 @@ function automatic string with_directed(string run);
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
+    "resets": return "resets,r2_1_persist_across_reset";
     default: return run;
   endcase
 endfunction
@@ -149,8 +150,8 @@ task automatic test_dram_error_pair();
   dram_hold_id1_r = 0;
   @(posedge clk);
   dram_hold_id0_r = 0;
-  wait_quiet();
-  settle_engines(1500);
+  wait_open(1);
+  settle_engines(1500, 1);
   expect_count(REG_DRAM_ERROR_COUNT, dram0, 2, "DRAM_ERROR_COUNT");
   reg_expect(REG_IRQ_STATUS, 32'h08, 32'h08);
 
@@ -159,11 +160,10 @@ task automatic test_dram_error_pair();
   if (!failed[31] || failed[7:0] != 8'd161) fail($sformatf("FAILED_PAGE reads %h after a writeback read with SLVERR", failed));
   held_pages[failed[27:0]] = 1;
   void'(host_read(22, page_address(failed[27:0]), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(failed[27:0]);
   revert_page(failed[27:0]);
-  scoreboard.writebacks.delete(failed[27:0]);
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   void'(host_read(22, page_address(failed[27:0]), 7));
   wait_quiet();
@@ -313,9 +313,9 @@ task automatic test_failed_writeback_queue();
     plan_write_faults(victims[i], '{1, 1, 1, 1});
   end
   wait_drained();
-  evict_set(164);
-  evict_set(165);
-  settle_engines(3000);
+  evict_set(164, 8);
+  evict_set(165, 9, 110);
+  settle_engines(3000, 9);
   reg_expect(REG_STATUS, 32'h3, 32'h3);
 
   for (int n = 0; n < victims.size(); n++) begin
@@ -327,7 +327,6 @@ task automatic test_failed_writeback_queue();
     shown[value[27:0]] = 1;
     reg_write(REG_RELEASE, 1);
     revert_page(value[27:0]);
-    scoreboard.writebacks.delete(value[27:0]);
   end
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
@@ -366,7 +365,7 @@ task automatic test_request_during_failing_writeback();
     if (writes_of(victim) == 0) fail($sformatf("the writeback of victim %h never started", victim));
     if (round == 0) begin
       flash_hold_reads = 0;
-      while (fills_seen < fills_before + 8) @(posedge clk);
+      while (fills_seen < fills_before + 7) @(posedge clk);
     end
 
     failing_pages[victim] = 1;
@@ -381,19 +380,18 @@ task automatic test_request_during_failing_writeback();
     while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
     wait_cycles(50);
     flash_hold_reads = 0;
-    wait_quiet();
-    settle_engines(1500);
+    wait_open(1);
+    settle_engines(1500, 1);
     failing_pages.delete(victim);
     flash_write_latency = 20;
 
-    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
     held_pages[victim] = 1;
     void'(host_read(23, page_address(victim, 8), 3));
-    wait_quiet();
+    wait_open(1);
     reg_write(REG_RELEASE, 1);
     held_pages.delete(victim);
     revert_page(victim);
-    scoreboard.writebacks.delete(victim);
     reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
     exact_reads = 1;
     void'(host_read(24, page_address(victim), 31));
@@ -440,6 +438,7 @@ task automatic r2_1_persist_across_reset();
   bit [27:0] page = make_page(44, 21);
   host_request write;
   beat_t persisted [8];
+  bit [31:0] status;
   int stale = 0;
   int other = 0;
 
@@ -451,13 +450,12 @@ task automatic r2_1_persist_across_reset();
   wait_quiet();
   foreach (persisted[b]) persisted[b] = apply_beat(flash_beat(page, 8 + b), write.data[b], write.strobe[b]);
 
-  // The DRAM slave keeps its memory and the flash keeps the old page across the reset.
+  // The DRAM slave keeps its memory and the flash keeps the old page across the reset,
+  // and software starts the block again with a rebuild from the frame table.
   core_reset(40.0, 0.37);
-  wait_ready();
+  wait_core(status);
   reg_write(REG_DRAM_BASE, base);
-
-  // The model forgets every page on a core reset, so the persisted beats are given to it here.
-  foreach (persisted[b]) keep_beat({page, 7'(8 + b)}, persisted[b]);
+  wait_ready(1);
   max_errors = 24;
   r2_1_beats.delete();
   r2_1_capture = 1;

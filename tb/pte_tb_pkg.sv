@@ -93,8 +93,8 @@ package pte_tb_pkg;
   bit dram_hold_id0_r = 0;
   bit dram_hold_id0_b = 0;
   bit dram_hold_id1_r = 0;
-  int dram_fail_next_b [3] = '{0, 0, 0};
-  int dram_fail_next_r_beat [3] = '{-1, -1, -1};
+  int dram_fail_next_b [4] = '{0, 0, 0, 0};
+  int dram_fail_next_r_beat [4] = '{-1, -1, -1, -1};
 
   // flash knobs and fault plans: 0 good, 1 error status, 2 stored CRC corrupted, 3 data corrupted
   int flash_cmd_ready_pct = 100;

@@ -39,9 +39,10 @@ task automatic wait_until_flash_writes(bit [27:0] page, int count, int limit = 4
 endtask
 
 // Waits until the DRAM and flash ports have been idle for a while, so that the engines are done
-task automatic settle_engines(int cycles = 1500);
+task automatic settle_engines(int cycles = 1500, int reads_left = 0);
   int idle = 0;
-  wait_drained();
+  if (reads_left == 0) wait_drained();
+  else wait_open(reads_left);
   for (int waited = 0; idle < 200 || waited < cycles; waited++) begin
     @(posedge clk);
     progress();
@@ -71,11 +72,14 @@ task automatic check_counters();
 endtask
 
 // eight misses in flight at once take every way of the set
-task automatic evict_set(int set);
+// A read that takes the frame of a writeback that failed for good stays parked until RELEASE,
+// so a test may leave that many reads open. A later read of its ID would wait behind it.
+task automatic evict_set(int set, int reads_left = 0, int first_id = 100);
   int latency = flash_read_latency;
   flash_read_latency = 300;
-  for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
-  wait_quiet();
+  for (int tag = 100; tag < 108; tag++) void'(host_read(8'(first_id + tag - 100), page_address(make_page(set, tag)), 0));
+  if (reads_left == 0) wait_quiet();
+  else wait_open(reads_left);
   flash_read_latency = latency;
 endtask
 
@@ -562,24 +566,23 @@ task automatic test_errors();
   void'(host_write(0, page_address(victim, 8), 15, 70));
   for (tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(150, tag)), 0));
   wait_drained();
-  evict_set(150);
+  evict_set(150, 1);
   wait_until_flash_writes(victim, 4);
-  settle_engines(2000);
+  settle_engines(2000, 1);
   if (writes_of(victim) != 4) fail($sformatf("failed writeback made %0d flash writes, expected 4", writes_of(victim)));
   reg_expect(REG_STATUS, 32'h3, 32'h3);
   reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_WB_FAILED, 32'h1 << IRQ_WB_FAILED);
-  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
   expect_count(REG_FLASH_ERROR_COUNT, flash0, 4, "FLASH_ERROR_COUNT");
   expect_count(REG_WRITEBACK_COUNT, writeback0, 0, "WRITEBACK_COUNT");
   held_pages[victim] = 1;
   void'(host_read(3, page_address(victim), 15));
   void'(host_write(4, page_address(victim, 8), 3));
   void'(host_read(3, page_address(hot), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(victim);
   revert_page(victim);
-  scoreboard.writebacks.delete(victim);
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   void'(host_read(3, page_address(victim), 127));
@@ -592,18 +595,17 @@ task automatic test_errors();
   for (tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(151, tag)), 0));
   wait_drained();
   dram_fail_next_r_beat[1] = 10;
-  evict_set(151);
-  settle_engines(2000);
+  evict_set(151, 1);
+  settle_engines(2000, 1);
   if (writes_of(victim) != 0) fail("a writeback with DRAM SLVERR was still sent to flash");
-  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
   reg_expect(REG_IRQ_STATUS, 32'h09, 32'h09);
   held_pages[victim] = 1;
   void'(host_read(3, page_address(victim), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(victim);
   revert_page(victim);
-  scoreboard.writebacks.delete(victim);
   void'(host_read(3, page_address(victim), 7));
   wait_quiet();
 
@@ -624,16 +626,16 @@ task automatic test_errors();
     fail("the host read and the writeback read were not both waiting at DRAM R");
   dram_hold_id0_r = 0;
   dram_hold_id1_r = 0;
-  wait_quiet();
-  settle_engines(1500);
-  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+  wait_open(1);
+  settle_engines(1500, 1);
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
   held_pages[victim] = 1;
   void'(host_read(3, page_address(victim), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(victim);
   revert_page(victim);
-  scoreboard.writebacks.delete(victim);
+  wait_quiet();
   reg_write(REG_IRQ_STATUS, 32'h1F);
 
   // two failed writebacks held at once, released oldest first
@@ -643,31 +645,29 @@ task automatic test_errors();
     plan_write_faults(victim, '{1, 1, 1, 1});
     void'(host_write(0, page_address(victim, 16), 3));
     for (tag = 2; tag < 9; tag++) void'(host_read(1, page_address(make_page(152 + k, tag)), 0));
-    wait_drained();
-    evict_set(152 + k);
+    wait_open(k);
+    evict_set(152 + k, k + 1, 100 + 10 * k);
     wait_until_flash_writes(victim, 4);
-    settle_engines(1500);
+    settle_engines(1500, k + 1);
     held_pages[victim] = 1;
   end
-  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(152, 1)});
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(152, 1)}, 32'h8FFF_FFFF);
   reg_expect(REG_STATUS, 32'h3, 32'h3);
   void'(host_read(2, page_address(make_page(152, 1)), 3));
   void'(host_read(2, page_address(make_page(153, 1)), 3));
   void'(host_write(2, page_address(make_page(153, 1), 40), 1));
-  wait_quiet();
+  wait_open(2);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(make_page(152, 1));
   revert_page(make_page(152, 1));
-  scoreboard.writebacks.delete(make_page(152, 1));
-  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(153, 1)});
+  reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, make_page(153, 1)}, 32'h8FFF_FFFF);
   reg_expect(REG_STATUS, 32'h3, 32'h3);
   void'(host_read(3, page_address(make_page(152, 1)), 7));
   void'(host_read(3, page_address(make_page(153, 1)), 7));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(make_page(153, 1));
   revert_page(make_page(153, 1));
-  scoreboard.writebacks.delete(make_page(153, 1));
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   void'(host_read(4, page_address(make_page(153, 1)), 7));
@@ -947,17 +947,19 @@ task automatic test_resets();
     if (round == 2) begin
       reg_expect(REG_IRQ_ENABLE, 32'h5);
     end
+    wait_ready();
     wait_quiet();
     check_after_reset(1, 0, 1);
     reg_expect(REG_IRQ_ENABLE, 32'h5);
   end
 
-  // a persisted write is lost in a core reset, since dirty pages are not written back
+  // a persisted write outlives a core reset when software rebuilds from the frame table
   void'(host_write(1, page_address(pool[5], 8), 7));
   void'(host_read(1, page_address(pool[5], 8), 7, 1));
   wait_quiet();
   core_reset(40.0, 0.33);
   void'(host_read(2, page_address(pool[5], 8), 7));
+  wait_ready(1);
   wait_quiet();
   check_after_reset(1, 0, 1);
 
@@ -1049,7 +1051,7 @@ endtask
 // APB: every register, reset values, W1C, PSLVERR
 task automatic test_apb();
   bit [31:0] value;
-  bit [11:0] unmapped [$] = '{12'h020, 12'h024, 12'h03C, 12'h05C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+  bit [11:0] unmapped [$] = '{12'h02C, 12'h024, 12'h03C, 12'h05C, 12'h060, 12'h100, 12'h800, 12'hFFC};
   bit [11:0] core_registers [$] = '{REG_DRAM_BASE, REG_STATUS, REG_IRQ_STATUS, REG_FAILED_PAGE, REG_RELEASE,
                                    REG_HIT_COUNT, REG_MISS_COUNT, REG_FETCH_COUNT, REG_WRITEBACK_COUNT,
                                    REG_CRC_ERROR_COUNT, REG_FLASH_ERROR_COUNT, REG_DRAM_ERROR_COUNT};
