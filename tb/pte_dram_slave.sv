@@ -133,7 +133,8 @@ module pte_dram_slave
       int choices [$];
       choices.delete();
       for (int i = 0; i < 4; i++)
-        if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b)) choices.push_back(i);
+        if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b) && !(i == 3 && dram_hold_id3_b))
+          choices.push_back(i);
       if (choices.size() > 0 && !chance(dram_b_gap_pct)) begin
         int pick;
         dram_burst b;

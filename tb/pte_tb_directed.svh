@@ -7,7 +7,7 @@ function automatic string with_directed(string run);
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
-    "resets": return "resets,r2_1_persist_across_reset";
+    "resets": return "resets,r2_1_persist_across_reset,table_write_order";
     default: return run;
   endcase
 endfunction
@@ -28,6 +28,7 @@ task automatic run_directed(string test, output bit known);
     "request_during_failing_writeback": test_request_during_failing_writeback();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+    "table_write_order": test_table_write_order();
     default: known = 0;
   endcase
 endtask
@@ -474,4 +475,34 @@ task automatic r2_1_persist_across_reset();
   if (stale + other > 0)
     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+endtask
+
+// Frame table writes held at their DRAM B: the fill waits for the write that clears its
+// frame's entry, and the requests parked on the fill wait for the write that records the page.
+task automatic test_table_write_order();
+  bit [27:0] page = make_page(47, 31);
+  int fills_before;
+
+  start_block(32'h0500_0000);
+  flash_read_latency = 4;
+  fills_before = fills_seen;
+  dram_hold_id3_b = 1;
+  void'(host_write(1, page_address(page, 4), 3, 80));
+  void'(host_read(2, page_address(page), 15));
+  wait_cycles(800);
+  if (fills_seen != fills_before) fail("a fill had its DRAM B while the clearing write of its table entry waited");
+
+  // The B of the recording write is held from the fill's own B on.
+  dram_hold_id3_b = 0;
+  while (fills_seen == fills_before) @(posedge clk);
+  dram_hold_id3_b = 1;
+  wait_cycles(800);
+  if (reads_open != 1) fail($sformatf("%0d reads open while the recording write waited, expected the parked one", reads_open));
+  dram_hold_id3_b = 0;
+  wait_quiet();
+  exact_reads = 1;
+  void'(host_read(3, page_address(page), 15));
+  wait_quiet();
+  exact_reads = 0;
+  check_counters();
 endtask
