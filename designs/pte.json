@@ -14,6 +14,7 @@
     "rtl/pte_fetch_engine.sv",
     "rtl/pte_wb_engine.sv",
     "rtl/pte_apb_regs.sv",
+    "rtl/pte_frame_table.sv",
     "rtl/pte_dram_if.sv",
     "rtl/pte_directory.sv",
     "rtl/pte_order.sv",

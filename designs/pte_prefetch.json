@@ -14,6 +14,7 @@
     "build/prefetch/rtl/pte_fetch_engine.sv",
     "build/prefetch/rtl/pte_wb_engine.sv",
     "build/prefetch/rtl/pte_apb_regs.sv",
+    "build/prefetch/rtl/pte_frame_table.sv",
     "build/prefetch/rtl/pte_dram_if.sv",
     "build/prefetch/rtl/pte_directory.sv",
     "build/prefetch/rtl/pte_order.sv",

@@ -1,15 +1,15 @@
 diff -ruN a/rtl/pte.sv b/rtl/pte.sv
 --- a/rtl/pte.sv
 +++ b/rtl/pte.sv
-@@ -352,6 +352,7 @@
+@@ -353,6 +353,7 @@
    logic [7:0]       way_dirty;
    logic [7:0]       way_fetch_pending;
    logic [7:0]       way_wb_inflight;
 +  logic [7:0]       way_prefetched;
    logic [7:0][19:0] way_tag;
- 
-   pte_directory u_directory (
-@@ -368,6 +369,7 @@
+   logic             restore_write;
+   logic [7:0]       restore_set;
+@@ -377,6 +378,7 @@
      .way_dirty         (way_dirty),
      .way_fetch_pending (way_fetch_pending),
      .way_wb_inflight   (way_wb_inflight),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .way_tag           (way_tag),
      .sweep_done        (sweep_done)
    );
-@@ -376,6 +378,7 @@
+@@ -385,6 +387,7 @@
    logic [27:0]  mmt_next_page;
    logic         alloc_wb_next_equal;
    logic [27:0]  mmt_page;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         match_fetch;
    logic         match_wb;
    logic [5:0]   match_wb_entry;
-@@ -414,6 +417,12 @@
+@@ -424,6 +427,12 @@
    logic         retry_done_frame_valid;
    logic [10:0]  retry_done_frame;
    logic         retry_done_victim_wb;
@@ -38,7 +38,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         stream_push;
    logic         stream_discard;
    logic [10:0]  stream_frame;
-@@ -429,6 +438,7 @@
+@@ -439,6 +448,7 @@
    logic         retry_valid;
    logic [5:0]   retry_entry;
    logic [27:0]  retry_page;
@@ -46,7 +46,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         retry_grant;
    logic         replay_valid;
    logic [5:0]   replay_entry;
-@@ -469,6 +479,8 @@
+@@ -479,6 +489,8 @@
    logic         read_room;
    logic         event_hit;
    logic         event_miss;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_lookup u_lookup (
      .clk                    (clk),
-@@ -513,10 +525,12 @@
+@@ -523,10 +535,12 @@
      .way_dirty              (way_dirty),
      .way_fetch_pending      (way_fetch_pending),
      .way_wb_inflight        (way_wb_inflight),
@@ -68,7 +68,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch            (match_fetch),
      .match_wb               (match_wb),
      .match_wb_entry         (match_wb_entry),
-@@ -555,6 +569,12 @@
+@@ -566,6 +580,12 @@
      .retry_done_frame_valid (retry_done_frame_valid),
      .retry_done_frame       (retry_done_frame),
      .retry_done_victim_wb   (retry_done_victim_wb),
@@ -81,7 +81,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push            (stream_push),
      .stream_discard         (stream_discard),
      .stream_frame           (stream_frame),
-@@ -570,6 +590,7 @@
+@@ -581,6 +601,7 @@
      .retry_valid            (retry_valid),
      .retry_entry            (retry_entry),
      .retry_page             (retry_page),
@@ -89,7 +89,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant            (retry_grant),
      .replay_valid           (replay_valid),
      .replay_entry           (replay_entry),
-@@ -623,7 +644,9 @@
+@@ -634,7 +655,9 @@
      .disposition_last_piece (disposition_last_piece),
      .disposition_room       (disposition_room),
      .event_hit              (event_hit),
@@ -100,9 +100,9 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    );
  
    // engines to and from the MMT
-@@ -662,6 +685,10 @@
-   logic         failed_valid;
+@@ -679,6 +702,10 @@
    logic [27:0]  failed_page;
+   logic [2:0]   failed_way;
    logic [7:0]   mmt_used;
 +  logic         prefetch_enable;
 +  logic         prefetch_valid;
@@ -111,7 +111,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
      .clk                     (clk),
-@@ -669,6 +696,7 @@
+@@ -686,6 +713,7 @@
      .next_page               (mmt_next_page),
      .alloc_wb_next_equal     (alloc_wb_next_equal),
      .lookup_page             (mmt_page),
@@ -119,7 +119,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch             (match_fetch),
      .match_wb                (match_wb),
      .match_wb_entry          (match_wb_entry),
-@@ -707,6 +735,12 @@
+@@ -725,6 +753,12 @@
      .retry_done_frame_valid  (retry_done_frame_valid),
      .retry_done_frame        (retry_done_frame),
      .retry_done_victim_wb    (retry_done_victim_wb),
@@ -132,7 +132,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push             (stream_push),
      .stream_discard          (stream_discard),
      .stream_frame            (stream_frame),
-@@ -722,6 +756,7 @@
+@@ -740,6 +774,7 @@
      .retry_valid             (retry_valid),
      .retry_entry             (retry_entry),
      .retry_page              (retry_page),
@@ -140,7 +140,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant             (retry_grant),
      .replay_valid            (replay_valid),
      .replay_entry            (replay_entry),
-@@ -737,6 +772,9 @@
+@@ -755,6 +790,9 @@
      .replay_page             (replay_page),
      .replay_failed           (replay_failed),
      .replay_grant            (replay_grant),
@@ -150,7 +150,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .entries_free            (entries_free),
      .descriptors_free        (descriptors_free),
      .query_id                (ar_query_id),
-@@ -789,6 +827,18 @@
+@@ -810,6 +848,18 @@
      .used                    (mmt_used)
    );
  
@@ -169,7 +169,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    // ordering
    logic       read_done_valid;
    logic [4:0] read_done_slot;
-@@ -1123,9 +1173,7 @@
+@@ -1253,9 +1303,7 @@
    end
  
    // registers
@@ -183,7 +183,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
 diff -ruN a/rtl/pte_directory.sv b/rtl/pte_directory.sv
 --- a/rtl/pte_directory.sv
 +++ b/rtl/pte_directory.sv
-@@ -23,6 +23,7 @@
+@@ -30,6 +30,7 @@
    output logic [7:0]       way_dirty,
    output logic [7:0]       way_fetch_pending,
    output logic [7:0]       way_wb_inflight,
@@ -191,7 +191,7 @@ diff -ruN a/rtl/pte_directory.sv b/rtl/pte_directory.sv
    output logic [7:0][19:0] way_tag,
  
    output logic             sweep_done
-@@ -73,12 +74,14 @@
+@@ -91,12 +92,14 @@
          way_dirty[w] <= 1'b0;
          way_fetch_pending[w] <= 1'b0;
          way_wb_inflight[w] <= 1'b0;
@@ -234,7 +234,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    input  logic             match_fetch,
    input  logic             match_wb,
    input  logic [5:0]       match_wb_entry,
-@@ -100,6 +103,12 @@
+@@ -101,6 +104,12 @@
    output logic             retry_done_frame_valid,
    output logic [10:0]      retry_done_frame,
    output logic             retry_done_victim_wb,
@@ -247,7 +247,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    output logic             stream_push,
    output logic             stream_discard,
    output logic [10:0]      stream_frame,
-@@ -117,6 +126,7 @@
+@@ -118,6 +127,7 @@
    input  logic             retry_valid,
    input  logic [5:0]       retry_entry,
    input  logic [27:0]      retry_page,
@@ -255,7 +255,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    output logic             retry_grant,
    input  logic             replay_valid,
    input  logic [5:0]       replay_entry,
-@@ -177,7 +187,9 @@
+@@ -178,7 +188,9 @@
    input  logic             disposition_room,
  
    output logic             event_hit,
@@ -266,7 +266,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  );
  
    localparam logic [1:0] DEST_DRAM = 2'd0;
-@@ -190,6 +202,7 @@
+@@ -191,6 +203,7 @@
      logic        host_write;
      logic        replay;
      logic        retry;
@@ -274,7 +274,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      logic [7:0]  id;
      logic [27:0] page;
      logic [6:0]  offset;
-@@ -296,6 +309,7 @@
+@@ -297,6 +310,7 @@
      stage1 = '0;
      if (grant_retry) begin
        stage1.retry = 1'b1;
@@ -282,7 +282,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        stage1.entry = retry_entry;
        stage1.page = retry_page;
      end else if (grant_replay) begin
-@@ -361,7 +375,7 @@
+@@ -362,7 +376,7 @@
    // cycle 2 confirm and bypass setup
    logic        stage2_cancel;
    logic [7:0]  merge_a_ways;
@@ -291,7 +291,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic        merge_a_match;
    logic        same_set_ahead;
    logic        same_tag_ahead;
-@@ -398,7 +412,7 @@
+@@ -399,7 +413,7 @@
        stage3.force_error <= ar_force_error;
      end
      merge_a_ways <= update_q.set == stage2.page[7:0] ? update_q_ways : 8'd0;
@@ -300,7 +300,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      merge_a_match <= update_q.entry[20] && update_q.entry[19:0] == stage2.page[27:8];
      same_set_ahead <= stage3_valid && stage3.page[7:0] == stage2.page[7:0];
      same_tag_ahead <= stage3.page[27:8] == stage2.page[27:8];
-@@ -412,6 +426,7 @@
+@@ -413,6 +427,7 @@
    logic [7:0]       effective_dirty;
    logic [7:0]       effective_pending;
    logic [7:0]       effective_wb;
@@ -308,7 +308,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic [7:0][19:0] effective_tag;
    logic [7:0]       effective_busy;
    logic             last_alloc_valid;
-@@ -425,6 +440,7 @@
+@@ -426,6 +441,7 @@
        effective_dirty[w] = way_dirty[w];
        effective_pending[w] = way_fetch_pending[w];
        effective_wb[w] = way_wb_inflight[w];
@@ -316,7 +316,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        effective_tag[w] = way_tag[w];
        if (merge_a_ways[w]) begin
          effective_match[w] = merge_a_match;
-@@ -432,6 +448,7 @@
+@@ -433,6 +449,7 @@
          effective_dirty[w] = merge_a_entry[21];
          effective_pending[w] = merge_a_entry[22];
          effective_wb[w] = merge_a_entry[23];
@@ -324,7 +324,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = merge_a_entry[19:0];
        end
        if (same_set_ahead && update_q_ways[w]) begin
-@@ -440,6 +457,7 @@
+@@ -441,6 +458,7 @@
          effective_dirty[w] = update_q.entry[21];
          effective_pending[w] = update_q.entry[22];
          effective_wb[w] = update_q.entry[23];
@@ -332,7 +332,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = update_q.entry[19:0];
        end
        effective_busy[w] = busy_q[w] || (last_alloc_valid && last_alloc_set == stage3.page[7:0]
-@@ -453,6 +471,7 @@
+@@ -454,6 +472,7 @@
    logic       hit;
    logic [2:0] hit_way;
    logic       hit_dirty;
@@ -340,15 +340,15 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic       pending;
    logic [7:0] candidate;
    logic [7:0] empty_candidate;
-@@ -500,6 +519,7 @@
+@@ -502,6 +521,7 @@
  
    assign hit_first = hit_vector & ~(hit_vector - 8'd1);
    assign hit_dirty = effective_dirty[hit_way];
 +  assign hit_prefetched = |(hit_first & effective_prefetched);
    assign victim_found = |candidate;
-   assign victim_wb = |(victim_vector & effective_valid & effective_dirty);
- 
-@@ -518,8 +538,12 @@
+   // Every valid victim gets a writeback entry, a clean one only to clear its table entry.
+   // A new fetch of the victim's page then waits for it, so no two table entries name one page.
+@@ -523,8 +543,12 @@
    logic        replay_read_go;
    logic        replay_write_go;
    logic        replay_drop;
@@ -361,7 +361,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    assign mmt_descriptor = stage3.descriptor;
  
    assign host = stage3_valid && (stage3.host_read || stage3.host_write);
-@@ -529,7 +553,16 @@
+@@ -534,7 +558,16 @@
    assign host_miss = host && !host_error && !hit && !match_fetch;
    assign hit_frame = {stage3.page[7:0], hit_way};
    assign victim_frame = {stage3.page[7:0], victim_way};
@@ -379,7 +379,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // Valid ways are replaced round robin from a pointer that moves on every allocation,
    // so a dirty page is evicted in its turn even while clean ways are on offer.
-@@ -558,7 +591,7 @@
+@@ -564,7 +597,7 @@
    assign alloc_wb_first = stage3.retry;
    assign alloc_wb_page = {victim_tag, stage3.page[7:0]};
    assign alloc_wb_frame = victim_frame;
@@ -388,7 +388,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // parking
    assign park_valid = host_park || host_miss;
-@@ -576,11 +609,12 @@
+@@ -582,11 +615,12 @@
    assign replay_done_descriptor = stage3.descriptor;
    assign replay_done_pop = replay_read_go || replay_write_go || replay_drop
                          || (stage3.replay && !stage3.write && stage3.failed);
@@ -402,7 +402,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    assign stream_push = replay_write_go || replay_drop;
    assign stream_discard = replay_drop;
-@@ -638,12 +672,12 @@
+@@ -644,12 +678,12 @@
        update_next.set = stage3.page[7:0];
        update_next.way = victim_way;
        update_next.entry = {1'b0, victim_wb, 1'b1, 1'b0, 1'b1, stage3.page[27:8]};
@@ -417,7 +417,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      end
    end
  
-@@ -663,6 +697,10 @@
+@@ -669,6 +703,10 @@
      end
    end
  
@@ -428,7 +428,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    always_ff @(posedge clk) begin
      last_alloc_way <= slot_alloc_frame[2:0];
      last_alloc_set <= slot_alloc_frame[10:3];
-@@ -679,5 +717,7 @@
+@@ -685,5 +723,7 @@
      !update_q.valid || update_q_ways == 8'd1 << update_q.way);
    one_stage3_result: assert property (@(posedge clk) disable iff (reset)
      !(park_valid && replay_done_valid));
@@ -439,7 +439,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
 diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 --- a/rtl/pte_mmt.sv
 +++ b/rtl/pte_mmt.sv
-@@ -4,6 +4,9 @@
+@@ -5,6 +5,9 @@
  // Once a fill is done the parked requests go back through the lookup one at a time
  // from the head of their list. Parked write beats take one row of u_park_data each,
  // with their strobes in registers beside it and the rows of a piece linked in order.
@@ -449,7 +449,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  module pte_mmt #(
    parameter int MMT_DEPTH = 32
  ) (
-@@ -14,6 +17,7 @@
+@@ -15,6 +18,7 @@
    input  logic [27:0]  next_page,
    input  logic         alloc_wb_next_equal,
    input  logic [27:0]  lookup_page,
@@ -457,7 +457,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    output logic         match_fetch,
    output logic         match_wb,
    output logic [5:0]   match_wb_entry,
-@@ -54,6 +58,12 @@
+@@ -56,6 +60,12 @@
    input  logic         retry_done_frame_valid,
    input  logic [10:0]  retry_done_frame,
    input  logic         retry_done_victim_wb,
@@ -470,7 +470,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    input  logic         stream_push,
    input  logic         stream_discard,
    input  logic [10:0]  stream_frame,
-@@ -71,6 +81,7 @@
+@@ -73,6 +83,7 @@
    output logic         retry_valid,
    output logic [5:0]   retry_entry,
    output logic [27:0]  retry_page,
@@ -478,7 +478,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    input  logic         retry_grant,
    output logic         replay_valid,
    output logic [5:0]   replay_entry,
-@@ -87,6 +98,11 @@
+@@ -89,6 +100,11 @@
    output logic         replay_failed,
    input  logic         replay_grant,
  
@@ -490,16 +490,16 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    // admission
    output logic [7:0]   entries_free,
    output logic [6:0]   descriptors_free,
-@@ -178,6 +194,8 @@
-   logic [N-1:0] e_wb_started;
+@@ -184,6 +200,8 @@
    logic [N-1:0] e_wb_failed;
+   logic [N-1:0] e_clear_only;
    logic [5:0]   e_link [N];
 +  logic [N-1:0] e_unprobed;
 +  logic [N-1:0] e_prefetch_only;
  
    // descriptors and rows
    logic [63:0]  d_parked_read;
-@@ -215,6 +233,10 @@
+@@ -221,6 +239,10 @@
    logic [N-1:0] wb_page_pending;
    logic [27:0]  wb_page_q;
    logic         next_wb_page;
@@ -510,7 +510,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // The page of a new writeback entry is written a cycle late, because the victim's tag
    // settles late in cycle 3.
-@@ -236,6 +258,7 @@
+@@ -242,6 +264,7 @@
    // compare wrongly, since it never matches.
    assign next_same_page = lookup_page == next_page;
    assign next_wb_page = wb_page_q == next_page;
@@ -518,7 +518,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < N; i++) begin
-@@ -243,6 +266,8 @@
+@@ -249,6 +272,8 @@
          page_equal[i] <= alloc_wb_next_equal;
        end else if (first_free_vector[i]) begin
          page_equal[i] <= next_same_page;
@@ -527,7 +527,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          page_equal[i] <= next_wb_page;
        end else begin
-@@ -260,13 +285,19 @@
+@@ -266,13 +291,19 @@
  
    always_comb begin
      match_wb_entry = '0;
@@ -547,7 +547,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign free_vector = ~e_valid;
    assign first_free_vector = free_vector & ~(free_vector - 1'b1);
    assign second_free_vector = (free_vector & ~first_free_vector) & ~((free_vector & ~first_free_vector) - 1'b1);
-@@ -305,6 +336,64 @@
+@@ -311,6 +342,64 @@
    assign entries_free = free_estimate[7] ? 8'd0 : free_estimate;
    assign used = {1'b0, used_count};
  
@@ -612,7 +612,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    // descriptor and row free lists
    logic       descriptor_free_valid;
    logic [6:0] descriptor_count;
-@@ -341,11 +430,24 @@
+@@ -347,11 +436,24 @@
  
    assign lookup_descriptor_ready = d_data_done[lookup_descriptor];
  
@@ -638,18 +638,18 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_comb begin
      ar_set_held = 1'b0;
-@@ -392,7 +494,8 @@
-   assign fetch_ready_vector = e_valid & ~e_is_wb & e_has_frame & e_frame_free & ~e_wait & ~e_started & ~e_failed
+@@ -402,7 +504,8 @@
                              & ~e_filled;
-   assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed;
+   assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & ~e_clear_only;
+   assign erase_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & e_clear_only;
 -  assign retry_ready_vector = e_valid & ~e_is_wb & ~e_has_frame & e_retry & ~e_retry_busy & ~e_failed;
 +  assign retry_ready_vector = e_valid & ~e_is_wb & ~e_has_frame & (e_retry | e_unprobed) & ~e_retry_busy
 +                            & ~e_failed;
    assign replay_ready_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & ~e_list_empty & ~e_replay_busy
                               & ~e_closing;
    assign close_start_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & e_list_empty & ~e_replay_busy
-@@ -462,10 +565,12 @@
-   logic         pick_wb_q;
+@@ -475,10 +578,12 @@
+   logic         pick_erase_q;
    logic         pick_retry_q;
    logic         pick_replay_q;
 +  logic         pick_probe_q;
@@ -661,7 +661,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
    assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
-@@ -527,6 +632,7 @@
+@@ -546,6 +651,7 @@
      pick_entry_q <= encode(pick_vector);
      pick_close_q <= update_pick_close;
      pick_head_q <= replay_head;
@@ -669,7 +669,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    end
  
    always_comb begin
-@@ -542,6 +648,7 @@
+@@ -561,6 +667,7 @@
  
    assign read_failed = |(pick_vector_q & e_failed);
    assign read_has_write = |(pick_vector_q & e_has_write);
@@ -677,7 +677,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
  
    // candidate registers
-@@ -595,6 +702,7 @@
+@@ -624,6 +731,7 @@
      if (pick_retry_q) begin
        retry_entry <= pick_entry_q;
        retry_page <= read_page;
@@ -685,7 +685,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
      end
      if (pick_replay_q) begin
        replay_entry <= pick_entry_q;
-@@ -620,7 +728,7 @@
+@@ -649,7 +757,7 @@
        end else if (read_failed) begin
          update_entry <= '0;
        end else begin
@@ -694,28 +694,28 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end
      end
    end
-@@ -646,6 +754,8 @@
-       e_list_empty <= '1;
+@@ -676,6 +784,8 @@
        e_wb_started <= '0;
        e_wb_failed <= '0;
+       e_clear_only <= '0;
 +      e_unprobed <= '0;
 +      e_prefetch_only <= '0;
        for (int i = 0; i < N; i++) begin
          e_close_timer[i] <= '0;
        end
-@@ -673,6 +783,8 @@
-           e_list_empty[i] <= 1'b1;
+@@ -704,6 +814,8 @@
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
+           e_clear_only[i] <= 1'b0;
 +          e_unprobed[i] <= 1'b0;
 +          e_prefetch_only[i] <= 1'b0;
          end
  
          // new writeback entry
-@@ -695,6 +807,33 @@
-           e_list_empty[i] <= 1'b1;
+@@ -727,6 +839,34 @@
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
+           e_clear_only[i] <= alloc_wb_clear;
 +          e_unprobed[i] <= 1'b0;
 +          e_prefetch_only[i] <= 1'b0;
 +        end
@@ -741,12 +741,13 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +          e_list_empty[i] <= 1'b1;
 +          e_wb_started[i] <= 1'b0;
 +          e_wb_failed[i] <= 1'b0;
++          e_clear_only[i] <= 1'b0;
 +          e_unprobed[i] <= 1'b1;
 +          e_prefetch_only[i] <= 1'b1;
          end
  
          // parked request
-@@ -702,6 +841,7 @@
+@@ -734,6 +874,7 @@
            e_list_empty[i] <= 1'b0;
            e_closing[i] <= 1'b0;
            e_close_timer[i] <= '0;
@@ -754,7 +755,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
            if (park_write) begin
              e_has_write[i] <= 1'b1;
            end
-@@ -719,9 +859,9 @@
+@@ -751,9 +892,9 @@
          end
  
          // frameless retry
@@ -766,7 +767,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
              e_has_frame[i] <= 1'b1;
              e_frame_free[i] <= !retry_done_victim_wb;
            end
-@@ -733,6 +873,20 @@
+@@ -765,6 +906,20 @@
            e_retry[i] <= 1'b1;
          end
  
@@ -784,10 +785,10 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +          end
 +        end
 +
-         // writeback read out
-         if (wb_readout_valid && e_link[wb_readout_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
-           e_frame_free[i] <= 1'b1;
-@@ -812,6 +966,8 @@
+         // The victim's frame is free only once its page is in flash and its table
+         // entry is cleared, so a reset never finds the frame's only new copy lost.
+         if (wb_done_valid && !wb_done_error && e_link[wb_done_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
+@@ -848,6 +1003,8 @@
      for (int i = 0; i < N; i++) begin
        if (fetch_write[i]) begin
          e_page[i] <= alloc_fetch_page;
@@ -796,7 +797,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          e_page[i] <= wb_page_q;
        end
-@@ -819,8 +975,10 @@
+@@ -855,8 +1012,10 @@
          e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;
        end else if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
          e_frame[i] <= retry_done_frame;
@@ -808,7 +809,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          e_wait_entry[i] <= alloc_fetch_wait_entry;
        end
        if (wb_write[i]) begin
-@@ -1079,5 +1237,11 @@
+@@ -1116,5 +1275,11 @@
      !park_valid || descriptor_free_valid);
    stream_strobes_kept: assert property (@(posedge clk) disable iff (reset)
      !stream_read || !park_write_beat);

@@ -1,10 +1,10 @@
 diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -450,6 +450,7 @@
-     apb_presetn = 1;
-     wait_ready();
+@@ -495,6 +495,7 @@
+     wait_core(status);
      reg_write(REG_DRAM_BASE, base);
+     wait_ready(restore);
 +    if ($test$plusargs("prefetch")) reg_write(REG_CTRL, 32'h1);
    endtask
  
@@ -12,7 +12,7 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -27,6 +27,12 @@
+@@ -28,6 +28,12 @@
      "request_during_failing_writeback": test_request_during_failing_writeback();
      "frameless_positions": test_frameless_positions();
      "r2_1_persist_across_reset": r2_1_persist_across_reset();
@@ -25,7 +25,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -477,3 +483,5 @@
+@@ -475,3 +481,5 @@
      fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                     stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
  endtask
@@ -34,7 +34,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 diff -ruN a/model/pte_model.sv b/model/pte_model.sv
 --- a/model/pte_model.sv
 +++ b/model/pte_model.sv
-@@ -24,7 +24,7 @@
+@@ -27,7 +27,7 @@
    localparam bit [11:0] REG_CRC_ERROR_COUNT = 12'h050;
    localparam bit [11:0] REG_FLASH_ERROR_COUNT = 12'h054;
    localparam bit [11:0] REG_DRAM_ERROR_COUNT = 12'h058;
