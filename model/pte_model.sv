@@ -6,7 +6,7 @@ package pte_model;
   localparam int BEATS_PER_PAGE = 128;
   localparam bit [31:0] DRAM_WINDOW = 32'h0080_0000;
   localparam bit [31:0] TABLE_OFFSET = 32'h0080_4000;
-  localparam bit [31:0] TABLE_BYTES = 32'h0000_4000;
+  localparam bit [31:0] TABLE_SIZE = 32'h0000_4000;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
@@ -249,38 +249,13 @@ package pte_model;
 
   typedef enum int {MODE_READ, MODE_EXACT, MODE_WRITEBACK} check_mode_t;
 
-  // Beats that a restore must bring back, taken at the last core reset
-  beat_set_t durable [bit [34:0]];
-  bit model_started = 0;
+  // image and writes at the last core reset, for a start that rebuilds from the frame table
+  beat_history saved_history [bit [34:0]];
+  write_record saved_writes [int];
 
-  function automatic beat_set_t durable_values(bit [34:0] key);
-    beat_history h = history[key];
-    beat_set_t set = h.base;
-    foreach (h.writes[i]) begin
-      write_record w;
-      int index;
-      if (!writes.exists(h.writes[i])) continue;
-      w = writes[h.writes[i]];
-      index = int'(key - beat_key(w.address));
-      if (w.lost[index] || !beat_arrived(w, key)) continue;
-      if (w.done[index]) begin
-        set = apply_write(set, w, key);
-      end else begin
-        beat_set_t both = set;
-        foreach (set[j]) add_unique(both, apply_beat(set[j], w.data[index], w.strobe[index]));
-        set = both;
-      end
-    end
-    return set;
-  endfunction
-
-  // A write with its DRAM B is durable, one without it may or may not have landed.
   function automatic void model_reset();
-    if (model_started) begin
-      durable.delete();
-      foreach (history[key]) durable[key] = durable_values(key);
-    end
-    model_started = 0;
+    saved_history = history;
+    saved_writes = writes;
     writes.delete();
     history.delete();
     open_reads.delete();
@@ -290,18 +265,6 @@ package pte_model;
     held_pages.delete();
     failing_pages.delete();
     dram_base = 0;
-  endfunction
-
-  // INIT: a restore brings back the durable image, a clear leaves every page to flash
-  function automatic void model_start(bit restore);
-    if (restore)
-      foreach (durable[key]) begin
-        beat_history h = new();
-        h.base = durable[key];
-        history[key] = h;
-      end
-    durable.delete();
-    model_started = 1;
   endfunction
 
   function automatic void revert_page(bit [27:0] page);
@@ -484,6 +447,35 @@ package pte_model;
 
   function automatic void read_closed(read_record r);
     if (open_reads.exists(r.seq)) open_reads.delete(r.seq);
+  endfunction
+
+  // A rebuild after a core reset keeps every write that had its DRAM B. A write
+  // that had not may be in DRAM or not, on each beat.
+  function automatic void model_restore();
+    foreach (saved_history[key]) begin
+      beat_history old = saved_history[key];
+      beat_history h = new();
+      beat_set_t set = old.base;
+      foreach (old.writes[i]) begin
+        write_record w;
+        int index;
+        if (!saved_writes.exists(old.writes[i])) continue;
+        w = saved_writes[old.writes[i]];
+        index = int'(key - beat_key(w.address));
+        if (!beat_arrived(w, key) || w.lost[index]) continue;
+        if (w.done[index]) begin
+          set = apply_write(set, w, key);
+        end else begin
+          beat_set_t both = set;
+          set = apply_write(set, w, key);
+          foreach (both[j]) add_unique(set, both[j]);
+        end
+      end
+      foreach (set[j]) add_unique(h.base, set[j]);
+      history[key] = h;
+    end
+    saved_history.delete();
+    saved_writes.delete();
   endfunction
 
 endpackage

@@ -74,19 +74,16 @@ module pte_dram_slave
     return {8{32'hDEAD_0000 | 32'(address[20:5])}};
   endfunction
 
-  function automatic void check_burst(string channel, bit [3:0] id, bit [31:0] address, bit [7:0] len,
-                                      bit [2:0] size, bit [1:0] burst);
+  function automatic void check_burst(string channel, bit [31:0] address, bit [7:0] len, bit [2:0] size,
+                                      bit [1:0] burst);
     bit [31:0] offset = address - dram_base;
     if (burst != 2'b01 || size != 3'd5)
       fail($sformatf("DRAM %s burst type %0d size %0d, must be INCR size 5", channel, burst, size));
     if (address[4:0] != 0 || len > 127 || int'(address[11:5]) + int'(len) > 127)
       fail($sformatf("DRAM %s address %h len %0d leaves its frame", channel, address, len));
-    if (id == 3) begin
-      if (address < dram_base || offset < TABLE_OFFSET || offset >= TABLE_OFFSET + TABLE_BYTES)
-        fail($sformatf("DRAM %s ID 3 address %h outside the frame table of DRAM_BASE %h", channel, address, dram_base));
-    end else if (address < dram_base || offset >= DRAM_WINDOW) begin
-      fail($sformatf("DRAM %s address %h outside DRAM_BASE %h window", channel, address, dram_base));
-    end
+    if (address < dram_base || (offset >= DRAM_WINDOW && !(offset >= TABLE_OFFSET && offset < TABLE_OFFSET + TABLE_SIZE)))
+      fail($sformatf("DRAM %s address %h outside the frames and the frame table above DRAM_BASE %h", channel, address,
+                     dram_base));
   endfunction
 
   function automatic void write_memory(bit [31:0] address, beat_t data, bit [31:0] strobe);
@@ -103,9 +100,9 @@ module pte_dram_slave
       b.address = m_axi_awaddr;
       b.len = int'(m_axi_awlen);
       b.beat = 0;
-      if (m_axi_awid == 1 || m_axi_awid > 3)
+      if (m_axi_awid != 0 && m_axi_awid != 2 && m_axi_awid != 3)
         fail($sformatf("DRAM AW with ID %0d, only 0, 2 and 3 are issued", m_axi_awid));
-      check_burst("AW", m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
+      check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
       if (m_axi_awid <= 3 && dram_fail_skip_b[m_axi_awid] > 0) begin
         dram_fail_skip_b[m_axi_awid]--;
       end else if (m_axi_awid <= 3 && dram_fail_next_b[m_axi_awid] > 0) begin
@@ -145,7 +142,7 @@ module pte_dram_slave
       choices.delete();
       for (int i = 0; i < 4; i++)
         if (head_ready(b_list, i) >= 0 && !(i == 0 && dram_hold_id0_b) && !(i == 2 && dram_hold_fill_b)
-            && !(i == 3 && dram_hold_table_b))
+            && !(i == 3 && dram_hold_id3_b))
           choices.push_back(i);
       if (choices.size() > 0 && !chance(dram_b_gap_pct)) begin
         int pick;
@@ -175,7 +172,7 @@ module pte_dram_slave
       b.beat = 0;
       b.ready_cycle = cycle + random_range(dram_latency_min, dram_latency_max);
       b.error_beat = -1;
-      check_burst("AR", m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
+      check_burst("AR", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
       if (m_axi_arid == 2 || m_axi_arid > 3) begin
         fail($sformatf("DRAM AR with ID %0d, only 0, 1 and 3 are issued", m_axi_arid));
       end else begin
@@ -185,7 +182,7 @@ module pte_dram_slave
       end
     end
 
-    // read data, IDs interleaved by beat
+    // read data, IDs 0 and 1 interleaved by beat
     if (!m_axi_rvalid || m_axi_rready) begin
       int choices [$];
       choices.delete();

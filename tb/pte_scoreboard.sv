@@ -91,6 +91,10 @@ module pte_scoreboard
     bit [3:0] id;
     bit fill;
     bit writeback;
+    bit table_access;
+    int table_beat;
+    bit [31:0] strobe;
+    beat_t word;
     int frame;
     bit [27:0] page;
     int first;
@@ -100,9 +104,6 @@ module pte_scoreboard
     write_record host_write;
     read_record host_read;
     page_t data;
-    bit table_access;
-    int table_offset;
-    bit [63:0] entry;
   endclass
 
   class fetch_record;
@@ -134,10 +135,13 @@ module pte_scoreboard
   fetch_record good_fetches [$];
   dram_access writebacks [bit [27:0]];
 
-  // frame table
-  int clear_bursts = 0;
-  int rebuild_bursts = 0;
-  bit [27:0] wb_clear_page [int];
+  // frame table as DRAM holds it after each B, known from the start's clear or rebuild
+  bit table_valid [int];
+  bit [19:0] table_tag [int];
+  bit table_started = 0;
+  int table_bursts_done = 0;
+  int releases_pending = 0;
+  bit [27:0] writeback_clear_page [int];
   dram_access frame_fill [int];
 
   // flash side
@@ -161,6 +165,25 @@ module pte_scoreboard
 
   function automatic int frame_of(bit [31:0] address);
     return int'((address - dram_base) >> 12);
+  endfunction
+
+  function automatic bit is_table_address(bit [31:0] address);
+    return address - dram_base >= TABLE_OFFSET && address - dram_base < TABLE_OFFSET + TABLE_SIZE;
+  endfunction
+
+  function automatic bit table_names(int frame, bit [27:0] page);
+    return table_valid.exists(frame) && table_valid[frame] && {table_tag[frame], 8'(frame >> 3)} == page;
+  endfunction
+
+  // The bench gives the table that DRAM holds when software starts the block with a rebuild.
+  function automatic void restore_entry(int frame, bit valid, bit [19:0] tag);
+    table_valid[frame] = valid;
+    table_tag[frame] = tag;
+    if (valid) begin
+      frame_page[frame] = {tag, 8'(frame >> 3)};
+      frame_mapped[frame] = 1;
+      frame_filled[frame] = 1;
+    end
   endfunction
 
   function automatic int oldest_read(bit [7:0] id);
@@ -212,9 +235,12 @@ module pte_scoreboard
     frame_page.delete();
     good_fetches.delete();
     writebacks.delete();
-    clear_bursts = 0;
-    rebuild_bursts = 0;
-    wb_clear_page.delete();
+    table_valid.delete();
+    table_tag.delete();
+    table_started = 0;
+    table_bursts_done = 0;
+    releases_pending = 0;
+    writeback_clear_page.delete();
     frame_fill.delete();
     flash_write_open = 0;
     reads_open = 0;
@@ -391,18 +417,17 @@ module pte_scoreboard
     a.beat = 0;
     if (m_axi_awid == 3) begin
       a.table_access = 1;
-      a.table_offset = int'(m_axi_awaddr - dram_base - TABLE_OFFSET);
-      if (m_axi_awlen == 127) begin
-        if (init_restore || a.table_offset != 4096 * clear_bursts)
-          fail($sformatf("DRAM table clear burst at %h, expected quarter %0d of a clear", m_axi_awaddr, clear_bursts));
-        clear_bursts++;
-      end else if (m_axi_awlen != 0 || (!init_restore && clear_bursts < 4)) begin
-        fail($sformatf("DRAM table write at %h len %0d, expected a one-beat entry write after the clear",
+      a.table_beat = int'((m_axi_awaddr - dram_base - TABLE_OFFSET) >> 5);
+      if (!is_table_address(m_axi_awaddr))
+        fail($sformatf("DRAM AW on ID 3 at %h, outside the frame table", m_axi_awaddr));
+      else if (table_started ? m_axi_awlen != 0 : (m_axi_awlen != 127 || offset != 0))
+        fail($sformatf("DRAM table AW addr %h len %0d: one beat for an entry, 128 beats for the clear before READY",
                        m_axi_awaddr, m_axi_awlen));
-      end
       dram_writes.push_back(a);
       dram_b_list.push_back(a);
-    end else if (m_axi_awid == 2) begin
+      return;
+    end
+    if (m_axi_awid == 2) begin
       int pick = -1;
       a.fill = 1;
       if (m_axi_awlen != 127 || offset != 0)
@@ -422,6 +447,14 @@ module pte_scoreboard
       if (reads_on(frame) != 0 || writes_on(frame) != 0)
         fail($sformatf("DRAM fill of frame %0d while %0d reads and %0d writes of its old page are in flight",
                        frame, reads_on(frame), writes_on(frame)));
+      if (!table_valid.exists(frame) || table_valid[frame])
+        fail($sformatf("DRAM fill of frame %0d before its table entry is cleared", frame));
+      foreach (writebacks[page])
+        if (writebacks[page].frame == frame) begin
+          fail($sformatf("DRAM fill of frame %0d before the writeback of page %h from it has a good flash completion or a release",
+                         frame, page));
+          break;
+        end
       frame_page[frame] = a.page;
       frame_mapped[frame] = 1;
       frame_filled[frame] = 0;
@@ -438,6 +471,8 @@ module pte_scoreboard
       if (!frame_filled[frame])
         fail($sformatf("DRAM write to frame %0d before its fill has its DRAM B", frame));
       a.page = frame_page[frame];
+      if (!table_names(frame, a.page))
+        fail($sformatf("DRAM write to frame %0d before its table entry names page %h", frame, a.page));
       foreach (issuable[i]) begin
         write_record c = issuable[i];
         int first = (int'(offset) - int'(c.address[11:0])) / 32;
@@ -475,45 +510,27 @@ module pte_scoreboard
     end
   endfunction
 
-  // One table beat: a zero clearing beat, or one entry in its own eight strobes
-  function automatic void table_w(dram_access a);
-    int lane = -1;
-    bit [63:0] entry;
-    bit [27:0] page;
-    if (a.len == 127) begin
-      if (m_axi_wstrb != 32'hFFFF_FFFF || m_axi_wdata != 0)
-        fail($sformatf("DRAM table clear beat %0d with strobes %h and data %h...", a.beat, m_axi_wstrb, m_axi_wdata[63:0]));
-      return;
-    end
-    for (int q = 0; q < 4; q++)
-      if (m_axi_wstrb == 32'hFF << (8 * q)) lane = q;
-    if (lane < 0) begin
-      fail($sformatf("DRAM table entry write at offset %h with strobes %h, expected one entry's eight", a.table_offset,
-                     m_axi_wstrb));
-      return;
-    end
-    entry = m_axi_wdata[64 * lane +: 64];
-    if ((m_axi_wdata & ~(256'hFFFF_FFFF_FFFF_FFFF << (64 * lane))) != 0 || entry[63:21] != 0)
-      fail($sformatf("DRAM table entry write at offset %h lane %0d carries %h, nonzero outside its fields",
-                     a.table_offset, lane, m_axi_wdata));
-    a.frame = a.table_offset / 32 * 4 + lane;
-    a.entry = entry;
-    page = {entry[19:0], 8'(a.frame >> 3)};
-
-    // A valid entry names a frame that has its fill's DRAM B.
-    if (entry[20] && !(frame_mapped.exists(a.frame) && frame_mapped[a.frame] && frame_filled[a.frame]
-                       && frame_page[a.frame] == page))
-      fail($sformatf("DRAM table entry of frame %0d written valid with page %h, but the frame has no filled copy of it",
-                     a.frame, page));
-  endfunction
-
   // DRAM W
   function automatic void dram_w();
     dram_access a;
     if (dram_writes.size() == 0) return;
     a = dram_writes[0];
     if (a.table_access) begin
-      table_w(a);
+      if (a.len == 127) begin
+        if (m_axi_wdata != 0 || m_axi_wstrb != 32'hFFFF_FFFF)
+          fail($sformatf("DRAM table clear beat %0d is not zero with every strobe", a.beat));
+      end else begin
+        int lane = -1;
+        for (int k = 0; k < 4; k++)
+          if (m_axi_wstrb == 32'hFF << (8 * k)) lane = k;
+        if (lane < 0)
+          fail($sformatf("DRAM table entry write with strobe %h, not one 8-byte entry", m_axi_wstrb));
+        else if (m_axi_wdata[64 * lane + 21 +: 43] != 0)
+          fail($sformatf("DRAM table entry write with unused bits set: %h", m_axi_wdata[64 * lane +: 64]));
+        a.strobe = m_axi_wstrb;
+        a.word = m_axi_wdata;
+        a.frame = 4 * a.table_beat + (lane < 0 ? 0 : lane);
+      end
     end else if (a.fill) begin
       if (m_axi_wdata != a.data[a.beat] || m_axi_wstrb != 32'hFFFF_FFFF)
         fail($sformatf("DRAM fill of page %h beat %0d differs from the flash page", a.page, a.beat));
@@ -545,11 +562,9 @@ module pte_scoreboard
     a.beat = 0;
     if (m_axi_arid == 3) begin
       a.table_access = 1;
-      a.table_offset = int'(m_axi_araddr - dram_base - TABLE_OFFSET);
-      if (!init_restore || m_axi_arlen != 127 || a.table_offset != 4096 * rebuild_bursts)
-        fail($sformatf("DRAM table read at %h len %0d, expected quarter %0d of a rebuild", m_axi_araddr, m_axi_arlen,
-                       rebuild_bursts));
-      rebuild_bursts++;
+      if (!is_table_address(m_axi_araddr) || m_axi_arlen != 127 || offset != 0 || table_started)
+        fail($sformatf("DRAM table AR addr %h len %0d: only whole quarters of the table before READY", m_axi_araddr,
+                       m_axi_arlen));
       dram_r_list.push_back(a);
       return;
     end
@@ -598,23 +613,13 @@ module pte_scoreboard
                          r.address, seq));
           break;
         end
+      if (!table_names(frame, a.page))
+        fail($sformatf("DRAM read of frame %0d before its table entry names page %h", frame, a.page));
       r.dram_issued = 1;
       a.host_read = r;
       dram_r_list.push_back(a);
     end
     frame_reads[frame] = reads_on(frame) + 1;
-  endfunction
-
-  // A rebuild maps every frame whose entry it reads as valid
-  function automatic void rebuild_beat(int index, beat_t data);
-    for (int lane = 0; lane < 4; lane++) begin
-      int frame = 4 * index + lane;
-      bit [63:0] entry = data[64 * lane +: 64];
-      if (!entry[20]) continue;
-      frame_page[frame] = {entry[19:0], 8'(frame >> 3)};
-      frame_mapped[frame] = 1;
-      frame_filled[frame] = 1;
-    end
   endfunction
 
   // DRAM R
@@ -627,8 +632,15 @@ module pte_scoreboard
       irq_events[IRQ_DRAM_READ_ERROR] = 1;
     end
     if (a.table_access) begin
-      if (m_axi_rresp == OKAY) rebuild_beat(a.table_offset / 32 + a.beat, m_axi_rdata);
-    end else if (a.writeback) begin
+      a.beat++;
+      if (a.beat > a.len) begin
+        dram_r_list.delete(oldest_access(dram_r_list, m_axi_rid));
+        table_bursts_done++;
+        table_started = table_bursts_done == 4;
+      end
+      return;
+    end
+    if (a.writeback) begin
       a.data[a.beat] = m_axi_rdata;
       if (m_axi_rresp != OKAY) a.error = 1;
     end else if (m_axi_rresp != OKAY) begin
@@ -637,7 +649,6 @@ module pte_scoreboard
     a.beat++;
     if (a.beat <= a.len) return;
     dram_r_list.delete(oldest_access(dram_r_list, m_axi_rid));
-    if (a.table_access) return;
     frame_reads[a.frame] = frame_reads[a.frame] - 1;
     if (a.writeback) begin
       writebacks[a.page] = a;
@@ -653,25 +664,59 @@ module pte_scoreboard
     end
   endfunction
 
-  // A fetch counts once its entry is recorded, a writeback once its entry is cleared
-  function automatic void table_b(dram_access a, bit okay);
-    if (a.entry[20]) begin
-      if (okay) begin
-        tally_fetches++;
-      end else if (frame_fill.exists(a.frame)) begin
-        fetch_record f = new();
-        f.page = frame_fill[a.frame].page;
-        f.data = frame_fill[a.frame].data;
-        good_fetches.push_front(f);
-        frame_mapped[a.frame] = 0;
-      end
-    end else if (wb_clear_page.exists(a.frame)) begin
-      if (okay) begin
-        tally_writebacks++;
-        writebacks.delete(wb_clear_page[a.frame]);
-      end
-      wb_clear_page.delete(a.frame);
+  // A table entry is recorded only after its page's fill, names no page twice in a set,
+  // and is cleared under a writeback only after its good flash completion or a release.
+  function automatic void table_write_done(dram_access a);
+    if (a.len == 127) begin
+      for (int f = 4 * a.table_beat; f < 4 * a.table_beat + 512; f++) table_valid[f] = 0;
+      table_bursts_done++;
+      table_started = table_bursts_done == 4;
+      return;
     end
+    if (a.word[64 * (a.frame % 4) + 20]) begin
+      bit [19:0] tag = a.word[64 * (a.frame % 4) +: 20];
+      bit [27:0] page = {tag, 8'(a.frame >> 3)};
+      if (!frame_mapped.exists(a.frame) || !frame_mapped[a.frame] || frame_page[a.frame] != page
+          || !frame_filled[a.frame])
+        fail($sformatf("table entry of frame %0d names page %h before that page's fill has its DRAM B", a.frame, page));
+      for (int way = 0; way < 8; way++) begin
+        int other = (a.frame & ~7) + way;
+        if (other != a.frame && table_names(other, page))
+          fail($sformatf("table entries of frames %0d and %0d both name page %h", a.frame, other, page));
+      end
+      table_valid[a.frame] = 1;
+      table_tag[a.frame] = tag;
+      tally_fetches++;
+    end else begin
+      if (writeback_clear_page.exists(a.frame)) begin
+        tally_writebacks++;
+        writeback_clear_page.delete(a.frame);
+      end
+      foreach (writebacks[page])
+        if (writebacks[page].frame == a.frame) begin
+          if (releases_pending == 0)
+            fail($sformatf("table entry of frame %0d cleared before the writeback of page %h has a good flash completion",
+                           a.frame, page));
+          else
+            releases_pending--;
+          writebacks.delete(page);
+          break;
+        end
+      table_valid[a.frame] = 0;
+    end
+  endfunction
+
+  // A recording write with SLVERR fails its fetch attempt, which fills again. A clearing write with SLVERR
+  // fails its writeback for good.
+  function automatic void table_write_failed(dram_access a);
+    if (a.word[64 * (a.frame % 4) + 20] && frame_fill.exists(a.frame)) begin
+      fetch_record f = new();
+      f.page = frame_fill[a.frame].page;
+      f.data = frame_fill[a.frame].data;
+      good_fetches.push_front(f);
+      frame_mapped[a.frame] = 0;
+    end
+    if (writeback_clear_page.exists(a.frame)) writeback_clear_page.delete(a.frame);
   endfunction
 
   // DRAM B
@@ -688,7 +733,8 @@ module pte_scoreboard
       irq_events[IRQ_DRAM_WRITE_ERROR] = 1;
     end
     if (a.table_access) begin
-      if (a.len == 0) table_b(a, m_axi_bresp == OKAY);
+      if (m_axi_bresp == OKAY) table_write_done(a);
+      else if (a.len == 0) table_write_failed(a);
     end else if (a.fill) begin
       if (m_axi_bresp == OKAY) begin
         frame_filled[a.frame] = 1;
@@ -715,7 +761,7 @@ module pte_scoreboard
     bit [27:0] page = fl_cmd_data[59:32];
     if (opcode == FLASH_READ) begin
       if (writebacks.exists(page))
-        if (!writebacks[page].error) fail($sformatf("flash read of page %h before its writeback has cleared its table entry", page));
+        if (!writebacks[page].error) fail($sformatf("flash read of page %h before its writeback has a good completion", page));
       flash_read_page_now = page;
       flash_read_beat = 0;
     end else if (opcode == FLASH_WRITE) begin
@@ -753,7 +799,7 @@ module pte_scoreboard
       irq_events[IRQ_CRC_ERROR] = 1;
     end
     if (opcode == FLASH_WRITE && status == 0 && writebacks.exists(flash_write_page_now))
-      wb_clear_page[writebacks[flash_write_page_now].frame] = flash_write_page_now;
+      writeback_clear_page[writebacks[flash_write_page_now].frame] = flash_write_page_now;
     if (opcode == FLASH_READ) begin
       if (status == 0 && fl_cpl_data[31:0] == crc_page(flash_read_data)) begin
         fetch_record f = new();
@@ -764,6 +810,7 @@ module pte_scoreboard
         good_fetches.push_back(f);
       end
     end else begin
+      if (status == 0 && writebacks.exists(flash_write_page_now)) writebacks.delete(flash_write_page_now);
       flash_write_open = 0;
     end
   endfunction

@@ -256,7 +256,6 @@ module pte_tb;
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit slverr, output bit abandoned);
-
     int waited = 0;
     abandoned = 0;
     slverr = 0;
@@ -303,19 +302,14 @@ module pte_tb;
   endtask
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
-
     bit [31:0] rdata;
     bit slverr;
     bit abandoned;
-    bit starts = {address[11:2], 2'b00} == REG_INIT && data[0] && init_pending && !expect_error;
-
-    // The block may start its clear or rebuild before the access completes on the APB side.
-    if (starts) begin
-      init_pending = 0;
-      init_restore = data[1];
-      model_start(data[1]);
-    end
+    bit release_write = {address[11:2], 2'b00} == REG_RELEASE && data[0];
+    // The release clears its table entry before this access can complete on the APB side.
+    if (release_write) scoreboard.releases_pending++;
     apb_access(1, address, data, rdata, slverr, abandoned);
+    if (release_write && (slverr || abandoned) && scoreboard.releases_pending > 0) scoreboard.releases_pending--;
     if (abandoned) return;
     if (slverr != expect_error)
       fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
@@ -326,7 +320,6 @@ module pte_tb;
   endtask
 
   task automatic reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
-
     bit slverr;
     bit abandoned;
     apb_access(0, address, 0, data, slverr, abandoned);
@@ -338,7 +331,6 @@ module pte_tb;
   endtask
 
   task automatic reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
-
     bit [31:0] data;
     reg_read(address, data);
     if ((data & mask) != (expected & mask))
@@ -346,7 +338,6 @@ module pte_tb;
   endtask
 
   task automatic reg_get(bit [11:0] address, output int value);
-
     bit [31:0] data;
     reg_read(address, data);
     value = int'(data);
@@ -400,7 +391,6 @@ module pte_tb;
   endtask
 
   task automatic wait_quiet(int limit = 100000);
-
     int waited = 0;
     while (requests_issued != requests_accepted || w_queue.size() > 0 || reads_open > 0 || writes_open > 0) begin
       @(posedge clk);
@@ -408,6 +398,22 @@ module pte_tb;
       if (waited > limit) begin
         fail($sformatf("traffic did not complete in %0d cycles: %0d reads and %0d writes open",
                        limit, reads_open, writes_open));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // every accepted write has its DRAM B, with up to the given number of reads left open
+  task automatic wait_open(int reads, int limit = 100000);
+    int waited = 0;
+    while (requests_issued != requests_accepted || w_queue.size() > 0 || reads_open > reads || writes_open > 0
+           || scoreboard.undrained.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not settle in %0d cycles: %0d reads and %0d writes open, %0d reads may stay",
+                       limit, reads_open, writes_open, reads));
         finish_run();
       end
     end
@@ -438,48 +444,55 @@ module pte_tb;
     while (scoreboard.last_host_aw_cycle == previous) @(posedge clk);
   endtask
 
-  always @(negedge rst_n) init_pending = 1;
-
   // STATUS is polled raw, since it answers PSLVERR until the core leaves reset
-  task automatic wait_core();
-    bit [31:0] status;
+  task automatic wait_core(output bit [31:0] status);
     bit slverr = 1;
     bit abandoned;
     for (int i = 0; i < 60 && slverr; i++) begin
       apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
       if (abandoned) slverr = 1;
     end
-    if (slverr) fail("STATUS still answers PSLVERR long after rst_n rose");
+    if (slverr) fail("core registers never answered after reset");
   endtask
 
-  // A test that has not written INIT since the last core reset gets a clear with DRAM_BASE as it stands.
-  task automatic wait_ready();
+  task automatic restore_views();
+    model_restore();
+    for (int frame = 0; frame < 2048; frame++) begin
+      beat_t beat = dram.memory_read(dram_base + TABLE_OFFSET + 32 * (frame / 4));
+      scoreboard.restore_entry(frame, beat[64 * (frame % 4) + 20], beat[64 * (frame % 4) +: 20]);
+    end
+  endtask
+
+  // software's steps after every release of rst_n
+  task automatic start_sequence(bit [31:0] base, bit restore);
+    bit [31:0] status;
+    wait_core(status);
+    reg_write(REG_DRAM_BASE, base);
+    wait_ready(restore);
+  endtask
+
+  // The start sequence of software: INIT once the core answers, then READY. A rebuild
+  // hands the scoreboard the frame table that DRAM holds and the model its saved image.
+  task automatic wait_ready(bit restore = 0);
     bit [31:0] status = 0;
     bit slverr;
     bit abandoned;
-    if (init_pending) begin
-      wait_core();
-      reg_write(REG_INIT, 32'h1);
+    wait_core(status);
+    if (!status[0]) begin
+      if (restore) restore_views();
+      reg_write(REG_INIT, {30'd0, restore, 1'b1});
     end
-    for (int i = 0; i < 200 && !status[0]; i++) begin
+    for (int i = 0; i < 400 && !status[0]; i++) begin
       apb_access(0, REG_STATUS, 0, status, slverr, abandoned);
       if (slverr || abandoned) status = 0;
       if (status[0] && rst_n && scoreboard.cycles_since_release < 256)
         fail($sformatf("STATUS.READY reads 1 only %0d cycles after rst_n rose", scoreboard.cycles_since_release));
     end
-    if (!status[0]) fail("STATUS.READY never rose after reset");
+    if (!status[0]) fail("STATUS.READY never rose after INIT");
   endtask
 
-  // software's steps after every release of rst_n
-  task automatic start_sequence(bit [31:0] base, bit restore);
-    wait_core();
-    reg_write(REG_DRAM_BASE, base);
-    reg_write(REG_INIT, {30'h0, restore, 1'b1});
-    wait_ready();
-  endtask
-
-  task automatic start_block(bit [31:0] base, real reset_ns = 60.0);
-
+  task automatic start_block(bit [31:0] base, real reset_ns = 60.0, bit restore = 0);
+    bit [31:0] status;
     default_knobs();
     clock_phase(0.37);
     rst_n = 0;
@@ -489,7 +502,9 @@ module pte_tb;
     rst_n = 1;
     #(3.3);
     apb_presetn = 1;
-    start_sequence(base, 0);
+    wait_core(status);
+    reg_write(REG_DRAM_BASE, base);
+    wait_ready(restore);
   endtask
 
   task automatic irq_settle();

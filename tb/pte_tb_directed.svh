@@ -7,7 +7,7 @@ function automatic string with_directed(string run);
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
-    "resets": return "resets,r2_1_persist_across_reset,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
+    "resets": return "resets,r2_1_persist_across_reset,table_write_order,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
     default: return run;
   endcase
 endfunction
@@ -28,6 +28,7 @@ task automatic run_directed(string test, output bit known);
     "request_during_failing_writeback": test_request_during_failing_writeback();
     "frameless_positions": test_frameless_positions();
     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+    "table_write_order": test_table_write_order();
     "power_fill": test_power_fill();
     "power_eviction": test_power_eviction();
     "power_core_apb": test_power_core_apb();
@@ -157,8 +158,8 @@ task automatic test_dram_error_pair();
   dram_hold_id1_r = 0;
   @(posedge clk);
   dram_hold_id0_r = 0;
-  wait_quiet();
-  settle_engines(1500);
+  wait_open(1);
+  settle_engines(1500, 1);
   expect_count(REG_DRAM_ERROR_COUNT, dram0, 2, "DRAM_ERROR_COUNT");
   reg_expect(REG_IRQ_STATUS, 32'h08, 32'h08);
 
@@ -167,11 +168,10 @@ task automatic test_dram_error_pair();
   if (!failed[31] || failed[7:0] != 8'd161) fail($sformatf("FAILED_PAGE reads %h after a writeback read with SLVERR", failed));
   held_pages[failed[27:0]] = 1;
   void'(host_read(22, page_address(failed[27:0]), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(failed[27:0]);
   revert_page(failed[27:0]);
-  scoreboard.writebacks.delete(failed[27:0]);
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   void'(host_read(22, page_address(failed[27:0]), 7));
   wait_quiet();
@@ -321,9 +321,9 @@ task automatic test_failed_writeback_queue();
     plan_write_faults(victims[i], '{1, 1, 1, 1});
   end
   wait_drained();
-  evict_set(164);
-  evict_set(165);
-  settle_engines(3000);
+  evict_set(164, 8);
+  evict_set(165, 9, 110);
+  settle_engines(3000, 9);
   reg_expect(REG_STATUS, 32'h3, 32'h3);
 
   for (int n = 0; n < victims.size(); n++) begin
@@ -335,7 +335,6 @@ task automatic test_failed_writeback_queue();
     shown[value[27:0]] = 1;
     reg_write(REG_RELEASE, 1);
     revert_page(value[27:0]);
-    scoreboard.writebacks.delete(value[27:0]);
   end
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
@@ -374,7 +373,7 @@ task automatic test_request_during_failing_writeback();
     if (writes_of(victim) == 0) fail($sformatf("the writeback of victim %h never started", victim));
     if (round == 0) begin
       flash_hold_reads = 0;
-      while (fills_seen < fills_before + 8) @(posedge clk);
+      while (fills_seen < fills_before + 7) @(posedge clk);
     end
 
     failing_pages[victim] = 1;
@@ -389,19 +388,18 @@ task automatic test_request_during_failing_writeback();
     while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
     wait_cycles(50);
     flash_hold_reads = 0;
-    wait_quiet();
-    settle_engines(1500);
+    wait_open(1);
+    settle_engines(1500, 1);
     failing_pages.delete(victim);
     flash_write_latency = 20;
 
-    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
     held_pages[victim] = 1;
     void'(host_read(23, page_address(victim, 8), 3));
-    wait_quiet();
+    wait_open(1);
     reg_write(REG_RELEASE, 1);
     held_pages.delete(victim);
     revert_page(victim);
-    scoreboard.writebacks.delete(victim);
     reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
     exact_reads = 1;
     void'(host_read(24, page_address(victim), 31));
@@ -448,6 +446,7 @@ task automatic r2_1_persist_across_reset();
   bit [27:0] page = make_page(44, 21);
   host_request write;
   beat_t persisted [8];
+  bit [31:0] status;
   int stale = 0;
   int other = 0;
 
@@ -459,9 +458,12 @@ task automatic r2_1_persist_across_reset();
   wait_quiet();
   foreach (persisted[b]) persisted[b] = apply_beat(flash_beat(page, 8 + b), write.data[b], write.strobe[b]);
 
-  // The DRAM slave keeps its memory and the flash keeps the old page across the reset.
+  // The DRAM slave keeps its memory and the flash keeps the old page across the reset,
+  // and software starts the block again with a rebuild from the frame table.
   core_reset(40.0, 0.37);
-  start_sequence(base, 1);
+  wait_core(status);
+  reg_write(REG_DRAM_BASE, base);
+  wait_ready(1);
   max_errors = 24;
   r2_1_beats.delete();
   r2_1_capture = 1;
@@ -478,6 +480,36 @@ task automatic r2_1_persist_across_reset();
     else other++;
   end
   if (stale + other > 0)
-    fail($sformatf("R2-1: after a core reset and a restore, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
+    fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+endtask
+
+// Frame table writes held at their DRAM B: the fill waits for the write that clears its
+// frame's entry, and the requests parked on the fill wait for the write that records the page.
+task automatic test_table_write_order();
+  bit [27:0] page = make_page(47, 31);
+  int fills_before;
+
+  start_block(32'h0500_0000);
+  flash_read_latency = 4;
+  fills_before = fills_seen;
+  dram_hold_id3_b = 1;
+  void'(host_write(1, page_address(page, 4), 3, 80));
+  void'(host_read(2, page_address(page), 15));
+  wait_cycles(800);
+  if (fills_seen != fills_before) fail("a fill had its DRAM B while the clearing write of its table entry waited");
+
+  // The B of the recording write is held from the fill's own B on.
+  dram_hold_id3_b = 0;
+  while (fills_seen == fills_before) @(posedge clk);
+  dram_hold_id3_b = 1;
+  wait_cycles(800);
+  if (reads_open != 1) fail($sformatf("%0d reads open while the recording write waited, expected the parked one", reads_open));
+  dram_hold_id3_b = 0;
+  wait_quiet();
+  exact_reads = 1;
+  void'(host_read(3, page_address(page), 15));
+  wait_quiet();
+  exact_reads = 0;
+  check_counters();
 endtask

@@ -92,9 +92,9 @@ package pte_tb_pkg;
   bit dram_interleave = 1;
   bit dram_hold_id0_r = 0;
   bit dram_hold_id0_b = 0;
+  bit dram_hold_id3_b = 0;
   bit dram_hold_id1_r = 0;
   bit dram_hold_fill_b = 0;
-  bit dram_hold_table_b = 0;
   bit dram_commit_at_b = 0;
   int dram_fail_next_b [4] = '{0, 0, 0, 0};
   int dram_fail_skip_b [4] = '{0, 0, 0, 0};
@@ -117,10 +117,6 @@ package pte_tb_pkg;
   int flash_read_count [bit [27:0]];
   int flash_write_count [bit [27:0]];
   int flash_writes_good = 0;
-
-  // start sequence
-  bit init_pending = 1;
-  bit init_restore = 0;
 
   // observed at the DRAM port
   bit [27:0] frame_page [int];
@@ -161,9 +157,9 @@ package pte_tb_pkg;
     dram_interleave = 1;
     dram_hold_id0_r = 0;
     dram_hold_id0_b = 0;
+    dram_hold_id3_b = 0;
     dram_hold_id1_r = 0;
     dram_hold_fill_b = 0;
-    dram_hold_table_b = 0;
     dram_commit_at_b = 0;
     flash_cmd_ready_pct = 100;
     flash_wr_ready_pct = 100;

@@ -125,7 +125,7 @@ task automatic power_loss(bit core = 1, bit apb = 1, int delay = 0);
 endtask
 
 // whole pages, each read once
-task automatic read_pages(bit [27:0] pages [$]);
+task automatic read_whole_pages(bit [27:0] pages [$]);
   foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i]), 127));
   wait_quiet();
 endtask
@@ -175,7 +175,7 @@ task automatic power_fill_case(int phase, bit core_only = 0);
     0: arm_trigger(AT_HOST_AW);
     1, 2: begin
       arm_trigger(AT_TABLE_AW);
-      dram_hold_table_b = 1;
+      dram_hold_id3_b = 1;
     end
     3: arm_trigger(AT_FLASH_READ_BEAT, 1, 64);
     4: arm_trigger(AT_FILL_BEAT, 1, 64);
@@ -186,7 +186,7 @@ task automatic power_fill_case(int phase, bit core_only = 0);
     6: arm_trigger(AT_FILL_B);
     7: begin
       arm_trigger(AT_TABLE_AW, 2);
-      dram_hold_table_b = 1;
+      dram_hold_id3_b = 1;
     end
     default: arm_trigger(AT_TABLE_B, 2);
   endcase
@@ -212,7 +212,7 @@ task automatic power_fill_case(int phase, bit core_only = 0);
   all = clean;
   all.push_back(cold);
   foreach (dirty[i]) all.push_back(dirty[i]);
-  read_pages(all);
+  read_whole_pages(all);
   if (reads_of(dirty[0]) != hot_reads) fail($sformatf("%s: dirty page %h was fetched from flash after the restore", what, dirty[0]));
   check_counters();
 endtask
@@ -239,7 +239,7 @@ task automatic power_eviction_case(int phase, bit core_only = 0);
     3: arm_trigger(AT_FLASH_WRITE_DONE);
     4: begin
       arm_trigger(AT_TABLE_AW);
-      dram_hold_table_b = 1;
+      dram_hold_id3_b = 1;
     end
     default: arm_trigger(AT_TABLE_B);
   endcase
@@ -264,11 +264,11 @@ task automatic power_eviction_case(int phase, bit core_only = 0);
 
   start_sequence(base, 1);
   pages.push_back(cold);
-  read_pages(pages);
+  read_whole_pages(pages);
   void'(pages.pop_back());
   evict_set(set);
   settle_engines(1000);
-  read_pages(pages);
+  read_whole_pages(pages);
   check_counters();
 endtask
 
@@ -314,7 +314,7 @@ task automatic test_power_core_apb();
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   expect_count(REG_FETCH_COUNT, fetches, 1, "FETCH_COUNT");
   pages.push_back(cold);
-  read_pages(pages);
+  read_whole_pages(pages);
   void'(host_read(4, page_address(cold, 4), 7, 1));
   wait_quiet();
   check_counters();
@@ -325,6 +325,7 @@ task automatic test_power_rebuild();
   bit [31:0] base = 32'h0D00_0000;
   bit [27:0] pages [$];
   bit [27:0] all [$];
+  bit [31:0] status;
 
   start_block(base);
   for (int round = 0; round < 2; round++) begin
@@ -339,13 +340,14 @@ task automatic test_power_rebuild();
     power_loss(1, 1, 0);
     if (round == 0) arm_trigger(AT_TABLE_R_BEAT, 1, 200);
     else arm_trigger(AT_TABLE_AR, 2);
-    wait_core();
+    wait_core(status);
     reg_write(REG_DRAM_BASE, base);
+    restore_views();
     reg_write(REG_INIT, 32'h3);
     wait_trigger("reset in a rebuild");
     power_loss(1, round == 0, 0);
     start_sequence(base, 1);
-    read_pages(all);
+    read_whole_pages(all);
     check_counters();
   end
 endtask
@@ -382,7 +384,7 @@ task automatic test_power_first_start();
     end
   reg_get(REG_MISS_COUNT, misses);
   exact_reads = 1;
-  read_pages(mapped);
+  read_whole_pages(mapped);
   exact_reads = 0;
   expect_count(REG_MISS_COUNT, misses, mapped.size(), "MISS_COUNT");
   check_counters();
@@ -421,7 +423,7 @@ task automatic test_power_table_errors();
     reg_write(REG_IRQ_ENABLE, 32'h1F);
     reads = reads_of(cold);
     exact_reads = 1;
-    read_pages('{cold});
+    read_whole_pages('{cold});
     exact_reads = 0;
     if (reads_of(cold) != reads) fail($sformatf("page %h was fetched from flash again after the retried table write", cold));
   end
@@ -455,7 +457,7 @@ task automatic test_power_table_errors();
   scoreboard.writebacks.delete(victim);
   wait_quiet();
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
-  read_pages('{victim});
+  read_whole_pages('{victim});
   reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
 endtask
@@ -529,14 +531,14 @@ task automatic test_power_held_frame();
     reg_expect(REG_FAILED_PAGE, 0);
     reg_expect(REG_STATUS, 32'h1, 32'h3);
     pages.push_back(cold);
-    read_pages(pages);
+    read_whole_pages(pages);
     void'(pages.pop_back());
     victim_writes = writes_of(victim);
     evict_set(set);
     settle_engines(1000);
     if (round == 0 && writes_of(victim) == victim_writes)
       fail($sformatf("restored victim %h was not written back when evicted again", victim));
-    read_pages(pages);
+    read_whole_pages(pages);
     check_counters();
   end
 endtask
