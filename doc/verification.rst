@@ -20,19 +20,21 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/pte_host_master.sv``
      - host AXI master: several IDs, bursts of 1 to 128 beats, strobes, persistence reads, an AW and an AR presented in the same cycle on request, R and B back-pressure
    * - ``tb/pte_dram_slave.sv``
-     - DRAM slave: memory image kept across a core reset, latency, back-pressure on every channel, R beats of IDs 0 and 1 interleaved, B and R out of order across IDs, SLVERR on a chosen B or R beat
+     - DRAM slave: memory image kept across both resets, as protected DRAM keeps it, IDs 0 to 3, latency, back-pressure on every channel, R beats interleaved across IDs, B and R out of order across IDs, SLVERR on a chosen B or R beat (or the one after a given number of bursts), the B of fills or of frame table writes held on request, and on request a write burst that lands only when its B is sent, so that a reset before the B loses it whole
    * - ``tb/pte_flash_backend.sv``
-     - flash back end: page image with its stored CRC-32C, latency, 128 read beats and then a completion, write commands with 128 data beats, error status, corrupted stored CRC or data
+     - flash back end: page image with its stored CRC-32C, kept across both resets, latency, 128 read beats and then a completion, write commands with 128 data beats, a page written only when its good completion is taken, error status, corrupted stored CRC or data
    * - ``tb/pte_scoreboard.sv``
      - port checks, listed below
    * - ``tb/pte_tb.sv``, ``tb/pte_tb_tests.svh``
      - clocks, resets, APB master, helpers and the tests
    * - ``tb/pte_tb_directed.svh``
-     - directed tests, each aimed at one behaviour that the broader tests missed, and the test of review case R2-1
+     - directed tests, each aimed at one behaviour that the broader tests missed, the test of review case R2-1 and the order of frame table writes
+   * - ``tb/pte_tb_power.svh``
+     - power loss and resets at each step of a fill, a writeback, a rebuild and a held frame, with a watcher that starts a reset on a handshake at the DRAM or flash port
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
    * - ``tb/open_runs.txt``
-     - runs of open review cases, which fail on this revision and stay out of the sign-off runs
+     - runs of open review cases, which fail on this revision and stay out of the sign-off runs (empty since R2-1 passes)
 
 ``clk`` runs at the period given by ``+period_ns`` and ``apb_pclk`` at 10 ns, with a phase offset that follows the run's name and seed. Every bench module is reset by ``rst_n``, as the controller around the block must be. The random generator is the bench's own, so a run repeats exactly for a given seed.
 
@@ -41,7 +43,7 @@ The model
 
 The model keeps, for every 32-byte beat of the region that has been touched, a base value and the list of writes still open on it, in acceptance order. A beat never written reads as its flash page. A read beat is accepted when it equals the base with every write that must be seen applied, followed by any prefix of the writes that may be seen. A write must be seen when its host B came before the read's AR handshake, and may be seen when it was accepted before the beat returned. This is the interface's rule that the outcome is free, per beat, between a read and a write whose B has not been sent. Where two misses meet on one page, a test marks its reads as exact, and then every write accepted in an earlier cycle must be seen. A write is folded into the base once its B has been sent, it has its DRAM B and no open read was accepted before that B.
 
-A core reset empties the image, so every page reads as its flash copy, since dirty pages are not written back. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy. The test of review case R2-1 expects the opposite of the reset rule, so it hands the model the persisted beats itself after its reset (``keep_beat``).
+A core reset saves the image and empties it. A start that clears the frame table leaves every page to its flash copy. A start that rebuilds from the table (RESTORE) brings the saved image back with the rule of the Kairouan-PTE interface, section Reads after a reset: on each beat, every write that had its DRAM B is applied, and a write that was accepted without its DRAM B may or may not be, so both values are allowed. The same start hands the scoreboard the frames that the DRAM image of the table names, so it knows which page each rebuilt frame holds. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
 
 A persistence read closes an epoch, made of the writes accepted after the previous persistence read (a write in the same cycle as the read belongs to the next epoch). It must return SLVERR on every beat when a write of its epoch got DRAM SLVERR or was dropped.
 
@@ -58,9 +60,11 @@ Checks
    * - host B
      - acceptance order, BID, BRESP (SLVERR for the burst check and for a held page, OKAY otherwise, also for writes that fail later), not before the write's last W beat
    * - DRAM AR, AW, W
-     - INCR, size 5, at most 128 beats, inside one frame and inside the 8 MiB above DRAM_BASE, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
+     - INCR, size 5, at most 128 beats, inside one frame of the 8 MiB above DRAM_BASE or one quarter of the frame table, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
+   * - DRAM, frame table
+     - the clear is four zero bursts of 128 beats with every strobe, in order, before READY, and a rebuild four reads of 128 beats; every later table write is one beat with the eight strobes of one entry and zero in its unused bits; a fill waits for the B of the write that clears its frame's entry; an entry is written valid only with the page whose fill has its DRAM B; host accesses reach a frame only while its entry names their page; no two entries of a set name one page; an entry under a writeback is cleared only after its good flash completion or a release; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
    * - flash
      - at most one read and one write command open, write data only after its command is accepted, 128 beats with the last marked, the write's CRC matches its data, its data equals the frame that was read out, which must equal the model's image, and a page is never fetched while its writeback is open
    * - reset
@@ -359,14 +363,60 @@ Running
      - at most 6
      - 5
 
-Open review cases
------------------
+Persistence across resets
+-------------------------
 
-Review case R2-1 has its own test, ``r2_1_persist_across_reset``, listed in ``tb/open_runs.txt`` and kept out of ``tb/runs.txt`` because it fails on this revision. It writes 8 beats to a hot page with 70% strobes, waits for the DRAM B, and reads them with a persistence read, which returns OKAY. A core reset of 40 ns then resets the block and the bench modules with it. The DRAM slave keeps its memory and the flash keeps the old page. After the reset the test writes the same DRAM_BASE, gives the model the persisted beats (the model's own reset rule still forgets every page) and reads the 8 beats again. It expects the persisted data and says which copy came back. On the current RTL it prints::
+The tests of ``tb/pte_tb_power.svh`` check the rule of the Kairouan-PTE plan, section Persistence across resets: after a start with RESTORE, every read returns every write that had its DRAM B before the reset, whatever the block was doing when it came. They run behind ``resets``, together with ``r2_1_persist_across_reset`` and ``table_write_order``.
 
-   BENCH FAIL: 1683.5 ns cycle 1683: R2-1: after a core reset, 8 of 8 beats of page 000152c read the older flash copy and 0 neither copy, instead of the persisted write (beat 8 reads 273bfa3c272b7ab8..., expected d8eb2faf8559ec7c...)
+A power loss is both resets at their minimum length of 40 ns, asserted 0.37 ns after the clock edge of a chosen handshake at the DRAM or flash port, or a given number of cycles later. A watcher in the bench counts the handshakes of each edge (fill beats, writeback beats, flash beats, table writes by their entry, their B) and starts the reset from the one the test names, so the bench never looks inside the block. After the reset the test runs the software start (STATUS until it answers, DRAM_BASE, INIT with START and RESTORE, STATUS until READY) and reads the pages back. The model allows, on each beat, the newest data of the writes with a DRAM B, plus the newer writes that had not drained, and nothing else.
 
-The scoreboard also reports each of the 8 beats against the model. This is the loss described in the Kairouan-PTE plan, section Open item.
+Two knobs of the DRAM slave make the order of the block's writes visible. With ``dram_commit_at_b`` a burst lands in memory only when its B is sent, so a write whose B had not come is lost in the power loss, which is the harsher of the two outcomes the interface allows. ``dram_hold_id3_b`` and ``dram_hold_fill_b`` hold the B of table writes or of fills, so that a step of the block that does not wait for that B runs ahead in the time the test gives it before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - seen to fail with
+     - result
+   * - ``power_fill``
+     - a fill of a cold page into a frame that holds a clean page, with a write parked on the fill and a persistence read behind it, and a power loss at eight steps: at the miss's AW, before the clearing write; 500 cycles after the clearing write's AW with its B held; at flash read beat 64; at fill beat 64 with the half-written frame in DRAM; 100 cycles after the last fill beat with the fill's B held; at the fill's B; 300 cycles after the recording write with its B held; 40 cycles after the recording write's B. Every clean page, the cold page and two dirty pages are read back, and a dirty page must come back from its frame without a flash read.
+     - MUT_FILL
+     - RES_FILL
+   * - ``power_eviction``
+     - a miss that evicts a dirty page of a full set, and a power loss in its writeback: read-out beat 64, flash write beat 64, 150 cycles after the last flash write beat with the completion still out, at the completion, 300 cycles after the clearing write's AW with its B held while the victim is requested again, and 20 cycles after the clearing write's B. The victim and the miss are read back whole after each restart. At the end every page of the set is evicted, so a page that a restore did not mark dirty loses its data, and all 14 pages are read from flash.
+     - MUT_EVICT
+     - RES_EVICT
+   * - ``power_core_apb``
+     - the core reset alone at fill beat 64 and at flash write beat 64 (IRQ_ENABLE must keep its value), then the APB reset alone at flash write beat 64 of a writeback with a fill behind it: the traffic drains, READY stays 1, DRAM_BASE and FETCH_COUNT keep their values, IRQ_ENABLE reads 0, and the pages and a persistence read come back right
+     - MUT_CORE
+     - RES_CORE
+   * - ``power_rebuild``
+     - a power loss at beat 200 of a rebuild, and a core reset alone at its second table read, each followed by a whole start with RESTORE and a read of 18 written pages
+     - MUT_REBUILD
+     - RES_REBUILD
+   * - ``power_first_start``
+     - random frame table and frame contents in DRAM, with 11 entries marked valid over random frames, then a power-up with INIT without RESTORE: the table reads zero afterwards, and the 11 pages that the random entries name read their flash copies, each a miss
+     - MUT_FIRST
+     - RES_FIRST
+   * - ``power_table_errors``
+     - DRAM SLVERR on the clearing and then on the recording write of a fill: DRAM_ERROR_COUNT and DRAM_WRITE_ERROR once, FETCH_COUNT once, the parked write kept, and after a power loss the page comes back hot; then SLVERR on the clearing write of a writeback whose flash write completed: the writeback fails for good (FAILED_PAGE, WB_FAILED, no WRITEBACK_COUNT), the miss that chose its frame waits, the victim answers SLVERR, and after RELEASE it comes back whole from flash
+     - MUT_TABLE
+     - RES_TABLE
+   * - ``power_held_frame``
+     - a writeback that fails four times holds its frame: FAILED_PAGE and its way, the frame still holds the victim's data, the miss that chose it waits, the victim answers SLVERR. Then a power loss before RELEASE (the victim comes back hot and dirty, FAILED_PAGE and WB_FAILED read 0, and a second eviction writes it to flash), at the B of the release's table write, and after the fill behind the release
+     - MUT_HELD
+     - RES_HELD
+
+Each mutant is one change in a copy of the RTL under ``build/``, built with the same bench and run on ``resets``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - first failure on ``resets``
+MUTANT_ROWS
 
 Faults found
 ------------

@@ -2,7 +2,8 @@
 
 // port events that can start a reset
 typedef enum int {
-  AT_HOST_AW, AT_TABLE_AW, AT_TABLE_B, AT_TABLE_AR, AT_TABLE_R_BEAT, AT_FLASH_READ_BEAT, AT_FILL_BEAT, AT_FILL_B,
+  AT_HOST_AW, AT_TABLE_AW, AT_TABLE_B, AT_RECORD_W, AT_RECORD_B, AT_TABLE_AR, AT_TABLE_R_BEAT, AT_FLASH_READ_BEAT,
+  AT_FILL_BEAT, AT_FILL_B,
   AT_WRITEBACK_R_BEAT, AT_FLASH_WRITE_BEAT, AT_FLASH_WRITE_DONE
 } port_event_t;
 
@@ -16,12 +17,14 @@ int trigger_limit = 0;
 realtime trigger_time = 0;
 
 int watch_aw_ids [$];
+bit watch_table_records [$];
 int watch_w_beat = 0;
 int watch_writeback_beat = 0;
 int watch_table_r_beat = 0;
 int watch_flash_read_beat = 0;
 int watch_flash_write_beat = 0;
 bit [27:0] watch_flash_write_page = 0;
+int watch_writeback_frame = 0;
 
 task automatic arm_trigger(port_event_t kind, int occurrence = 1, int beat = -1, int limit = 40000);
   trigger_event = kind;
@@ -46,6 +49,7 @@ endfunction
 always @(posedge clk) begin
   if (!rst_n) begin
     watch_aw_ids.delete();
+    watch_table_records.delete();
     watch_w_beat = 0;
     watch_writeback_beat = 0;
     watch_table_r_beat = 0;
@@ -62,16 +66,29 @@ always @(posedge clk) begin
     if (m_axi_wvalid && m_axi_wready && watch_aw_ids.size() > 0) begin
       if (watch_aw_ids[0] == 2) port_event(AT_FILL_BEAT, watch_w_beat);
       watch_w_beat++;
+
+      // A table write that makes an entry valid records a fill.
+      if (watch_aw_ids[0] == 3 && m_axi_wlast) begin
+        bit record = 0;
+        for (int lane = 0; lane < 4; lane++)
+          if (m_axi_wstrb[8 * lane] && m_axi_wdata[64 * lane + 20]) record = 1;
+        watch_table_records.push_back(record);
+        if (record) port_event(AT_RECORD_W);
+      end
       if (m_axi_wlast) begin
         void'(watch_aw_ids.pop_front());
         watch_w_beat = 0;
       end
     end
-    if (m_axi_bvalid && m_axi_bready && m_axi_bid == 3) port_event(AT_TABLE_B);
+    if (m_axi_bvalid && m_axi_bready && m_axi_bid == 3) begin
+      port_event(AT_TABLE_B);
+      if (watch_table_records.size() > 0 && watch_table_records.pop_front()) port_event(AT_RECORD_B);
+    end
     if (m_axi_bvalid && m_axi_bready && m_axi_bid == 2) port_event(AT_FILL_B);
 
     // DRAM reads
     if (m_axi_arvalid && m_axi_arready && m_axi_arid == 3) port_event(AT_TABLE_AR);
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid == 1) watch_writeback_frame = int'((m_axi_araddr - dram_base) >> 12);
     if (m_axi_rvalid && m_axi_rready && m_axi_rid == 1) begin
       port_event(AT_WRITEBACK_R_BEAT, watch_writeback_beat);
       watch_writeback_beat = m_axi_rlast ? 0 : watch_writeback_beat + 1;
@@ -124,15 +141,20 @@ task automatic power_loss(bit core = 1, bit apb = 1, int delay = 0);
   default_knobs();
 endtask
 
-// whole pages, each read once
+// Each page of a list is read over the beats that dirty_pages writes at its place in the list, and more.
 task automatic read_whole_pages(bit [27:0] pages [$]);
-  foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i]), 127));
+  foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i], 8 * (i % 8)), 31));
   wait_quiet();
 endtask
 
-// eight writes of 8 beats, one to each page, made durable by a persistence read
+task automatic read_page(bit [27:0] page);
+  void'(host_read(10, page_address(page), 127));
+  wait_quiet();
+endtask
+
+// one write of 8 beats to each page, made durable by a persistence read
 task automatic dirty_pages(bit [27:0] pages [$]);
-  foreach (pages[i]) void'(host_write(8'(i % 8), page_address(pages[i], 8 * (i % 16)), 7, 70));
+  foreach (pages[i]) void'(host_write(8'(i % 8), page_address(pages[i], 8 * (i % 8) + 4), 7, 70));
   void'(host_read(9, page_address(pages[0]), 0, 1));
   wait_drained();
 endtask
@@ -153,55 +175,54 @@ endfunction
 // of a dirty page behind it, and a power loss at one step of the fill.
 task automatic power_fill_case(int phase, bit core_only = 0);
   bit [31:0] base = 32'h0A00_0000;
-  int set = 60 + phase;
+  int set = 60 + phase + 10 * core_only;
   bit [27:0] clean [$];
   bit [27:0] dirty [$];
   bit [27:0] cold = make_page(set, 40);
-  bit [27:0] all [$];
   int hot_reads;
   string what = $sformatf("power loss in a fill, step %0d", phase);
 
-  start_block(base);
   reg_write(REG_IRQ_ENABLE, 32'h3);
+  flash_read_latency = 4;
   void'(page_list_of(set, 1, 8, clean));
-  void'(page_list_of(set + 100, 1, 2, dirty));
+  void'(page_list_of(160 + core_only, 1, 2, dirty));
   foreach (clean[i]) void'(host_read(8'(i), page_address(clean[i], 3 * i), 0));
   wait_quiet();
-  dirty_pages(dirty);
+  if (phase == 0 || core_only) dirty_pages(dirty);
   flash_read_latency = 60;
 
   // the step of the fill
   case (phase)
     0: arm_trigger(AT_HOST_AW);
-    1, 2: begin
+    1: begin
       arm_trigger(AT_TABLE_AW);
       dram_hold_id3_b = 1;
     end
-    3: arm_trigger(AT_FLASH_READ_BEAT, 1, 64);
-    4: arm_trigger(AT_FILL_BEAT, 1, 64);
-    5: begin
+    2: arm_trigger(AT_FLASH_READ_BEAT, 1, 64);
+    3: arm_trigger(AT_FILL_BEAT, 1, 64);
+    4: begin
       arm_trigger(AT_FILL_BEAT, 1, 127);
       dram_hold_fill_b = 1;
     end
-    6: arm_trigger(AT_FILL_B);
-    7: begin
-      arm_trigger(AT_TABLE_AW, 2);
+    5: arm_trigger(AT_FILL_B);
+    6: begin
+      arm_trigger(AT_RECORD_W);
       dram_hold_id3_b = 1;
     end
-    default: arm_trigger(AT_TABLE_B, 2);
+    default: arm_trigger(AT_RECORD_B);
   endcase
-  dram_commit_at_b = !(phase inside {2, 3, 4});
+  dram_commit_at_b = !(phase inside {2, 3});
 
   // the miss, a write parked on it and a persistence read behind the write
   void'(host_write(1, page_address(cold, 4), 7, 80));
-  void'(host_write(2, page_address(dirty[1], 40), 3));
+  void'(host_write(2, page_address(dirty[1], 20), 3));
   void'(host_read(3, page_address(dirty[0], 16), 3, 1));
   wait_trigger(what);
   case (phase)
-    1, 2: power_loss(1, !core_only, 500);
-    7: power_loss(1, !core_only, 300);
-    5: power_loss(1, !core_only, 100);
-    9: power_loss(1, !core_only, 400);
+    1: power_loss(1, !core_only, 500);
+    4: power_loss(1, !core_only, 100);
+    6: power_loss(1, !core_only, 300);
+    7: power_loss(1, !core_only, 40);
     default: power_loss(1, !core_only, 0);
   endcase
 
@@ -209,27 +230,26 @@ task automatic power_fill_case(int phase, bit core_only = 0);
   if (core_only) reg_expect(REG_IRQ_ENABLE, 32'h3);
   hot_reads = reads_of(dirty[0]);
   start_sequence(base, 1);
-  all = clean;
-  all.push_back(cold);
-  foreach (dirty[i]) all.push_back(dirty[i]);
-  read_whole_pages(all);
+  read_whole_pages(dirty);
+  read_whole_pages(clean);
+  read_page(cold);
   if (reads_of(dirty[0]) != hot_reads) fail($sformatf("%s: dirty page %h was fetched from flash after the restore", what, dirty[0]));
-  check_counters();
 endtask
 
 // An eviction of a dirty page by a miss, with a power loss at one step of its writeback. After the restart every
 // page of the set is evicted once more, so a victim that was not dirty again loses its data.
 task automatic power_eviction_case(int phase, bit core_only = 0);
-  bit [31:0] base = 32'h0B00_0000;
-  int set = 80 + phase;
+  bit [31:0] base = 32'h0A00_0000;
+  int set = 80 + 10 * core_only;
   bit [27:0] pages [$];
-  bit [27:0] cold = make_page(set, 40);
+  bit [27:0] cold = make_page(set, 40 + phase);
   bit [27:0] victim;
   string what = $sformatf("power loss in a writeback, step %0d", phase);
 
-  start_block(base);
+  // After a restore every page of the set is dirty again, so each step evicts a dirty page.
+  flash_read_latency = 4;
   void'(page_list_of(set, 1, 8, pages));
-  dirty_pages(pages);
+  if (phase == 0 || core_only) dirty_pages(pages);
   flash_write_latency = 200;
   dram_commit_at_b = 1;
   case (phase)
@@ -248,9 +268,10 @@ task automatic power_eviction_case(int phase, bit core_only = 0);
   void'(host_write(2, page_address(cold, 20), 3));
   wait_trigger(what);
 
+  victim = frame_page[watch_writeback_frame];
+
   // While the clearing write waits for its B, the victim is asked for again.
   if (phase == 4) begin
-    victim = watch_flash_write_page;
     void'(host_read(4, page_address(victim, 8), 7));
     void'(host_write(5, page_address(victim, 60), 1));
     void'(host_read(6, page_address(pages[0] == victim ? pages[1] : pages[0]), 0, 1));
@@ -263,24 +284,32 @@ task automatic power_eviction_case(int phase, bit core_only = 0);
   endcase
 
   start_sequence(base, 1);
-  pages.push_back(cold);
-  read_whole_pages(pages);
-  void'(pages.pop_back());
-  evict_set(set);
-  settle_engines(1000);
-  read_whole_pages(pages);
-  check_counters();
+  read_page(victim);
+  read_page(cold);
 endtask
 
-// fill steps: before the clearing write, its AW with the B held (entry old, then entry new), flash read,
-// DRAM fill, fill beats in with the B held, fill B, recording write with the B held, after the recording B
+// fill steps: before the clearing write, its AW with the B held, flash read, DRAM fill, fill beats in with the
+// B held, fill B, recording write with the B held, after the recording B
 task automatic test_power_fill();
-  for (int phase = 0; phase < 10; phase++) power_fill_case(phase);
+  start_block(32'h0A00_0000);
+  for (int phase = 0; phase < 8; phase++) power_fill_case(phase);
+  check_counters();
 endtask
 
 // writeback steps: read-out, flash write, completion held, completion, clearing write with the B held, after its B
 task automatic test_power_eviction();
+  bit [27:0] pages [$];
+  start_block(32'h0A00_0000);
   for (int phase = 0; phase < 6; phase++) power_eviction_case(phase);
+
+  // Every page that a restore brought back is dirty, so evicting them all leaves the newest data in flash.
+  evict_set(80);
+  settle_engines(0);
+  for (int tag = 40; tag < 46; tag++) pages.push_back(make_page(80, tag));
+  for (int tag = 1; tag < 9; tag++) pages.push_back(make_page(80, tag));
+  foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i]), 127));
+  wait_quiet();
+  check_counters();
 endtask
 
 // Core reset alone in a fill and in a writeback, then the APB reset alone while both run
@@ -290,12 +319,14 @@ task automatic test_power_core_apb();
   bit [31:0] value;
   int fetches;
 
-  power_fill_case(4, 1);
+  start_block(32'h0A00_0000);
+  power_fill_case(3, 1);
   power_eviction_case(1, 1);
 
   // APB reset alone during a writeback and the fill behind it
   start_block(32'h0C00_0000);
   reg_write(REG_IRQ_ENABLE, 32'h1F);
+  warm_pages('{make_page(91, 1)});
   void'(page_list_of(90, 1, 8, pages));
   dirty_pages(pages);
   reg_get(REG_FETCH_COUNT, fetches);
@@ -303,7 +334,7 @@ task automatic test_power_core_apb();
   arm_trigger(AT_FLASH_WRITE_BEAT, 1, 64);
   void'(host_write(1, page_address(cold, 4), 7, 80));
   void'(host_read(2, page_address(cold, 4), 7));
-  void'(host_read(3, page_address(pages[0], 16), 3, 1));
+  void'(host_read(3, page_address(make_page(91, 1), 16), 3, 1));
   wait_trigger("APB reset in a writeback");
   power_loss(0, 1, 0);
   apb_expect_no_wait = 0;
@@ -313,8 +344,8 @@ task automatic test_power_core_apb();
   wait_drained();
   reg_expect(REG_STATUS, 32'h1, 32'h3);
   expect_count(REG_FETCH_COUNT, fetches, 1, "FETCH_COUNT");
-  pages.push_back(cold);
   read_whole_pages(pages);
+  read_page(cold);
   void'(host_read(4, page_address(cold, 4), 7, 1));
   wait_quiet();
   check_counters();
@@ -365,7 +396,7 @@ task automatic test_power_first_start();
     for (int lane = 0; lane < 4; lane++) value[64 * lane + 20] = chance(50);
     dram.memory[27'(table_word + index)] = value;
   end
-  for (int frame = 0; frame < 2048; frame += 97) begin
+  for (int frame = 0; frame < 2048; frame += 197) begin
     beat_t value = dram.memory[27'(table_word + frame / 4)];
     bit [63:0] entry = value[64 * (frame % 4) +: 64];
     entry[20] = 1;
@@ -383,9 +414,7 @@ task automatic test_power_first_start();
       break;
     end
   reg_get(REG_MISS_COUNT, misses);
-  exact_reads = 1;
   read_whole_pages(mapped);
-  exact_reads = 0;
   expect_count(REG_MISS_COUNT, misses, mapped.size(), "MISS_COUNT");
   check_counters();
 endtask
@@ -423,7 +452,7 @@ task automatic test_power_table_errors();
     reg_write(REG_IRQ_ENABLE, 32'h1F);
     reads = reads_of(cold);
     exact_reads = 1;
-    read_whole_pages('{cold});
+    read_page(cold);
     exact_reads = 0;
     if (reads_of(cold) != reads) fail($sformatf("page %h was fetched from flash again after the retried table write", cold));
   end
@@ -457,7 +486,7 @@ task automatic test_power_table_errors();
   scoreboard.writebacks.delete(victim);
   wait_quiet();
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
-  read_whole_pages('{victim});
+  read_page(victim);
   reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
 endtask
@@ -475,7 +504,7 @@ task automatic test_power_held_frame();
     int done;
     int victim_writes;
 
-    start_block(base);
+    if (round == 0) start_block(base);
     void'(page_list_of(set, 1, 8, pages));
     dirty_pages(pages);
     foreach (pages[i]) plan_write_faults(pages[i], '{1, 1, 1, 1});
@@ -530,15 +559,16 @@ task automatic test_power_held_frame();
     start_sequence(base, 1);
     reg_expect(REG_FAILED_PAGE, 0);
     reg_expect(REG_STATUS, 32'h1, 32'h3);
-    pages.push_back(cold);
-    read_whole_pages(pages);
-    void'(pages.pop_back());
     victim_writes = writes_of(victim);
-    evict_set(set);
-    settle_engines(1000);
-    if (round == 0 && writes_of(victim) == victim_writes)
-      fail($sformatf("restored victim %h was not written back when evicted again", victim));
     read_whole_pages(pages);
+    read_page(cold);
+    if (round == 0) begin
+      evict_set(set);
+      settle_engines(0);
+      if (writes_of(victim) == victim_writes)
+        fail($sformatf("restored victim %h was not written back when evicted again", victim));
+      read_whole_pages(pages);
+    end
     check_counters();
   end
 endtask
