@@ -117,10 +117,10 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 200,800
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
-     - DR-10, murphi_reset
-     - 71,000
-     - 1.9
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
+     - DR-10, murphi_reset, R2-1
+     - RESETS_CYCLES
+     - RESETS_SECONDS
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
@@ -447,6 +447,8 @@ What is not covered
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
+* A power loss is taken at one cycle of each step of a fill, a writeback, a rebuild and a release, not swept across every cycle, and only on the DRAM slave's two outcomes for a write without its B (landed at its W beats, or lost whole). A write that lands in part is not modelled.
+* A reset during the start-up clear, and the INIT writes after the first, are not tested.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
 
 Netlists and the whole sign-off run

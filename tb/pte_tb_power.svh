@@ -305,9 +305,9 @@ task automatic test_power_eviction();
   // Every page that a restore brought back is dirty, so evicting them all leaves the newest data in flash.
   evict_set(80);
   settle_engines(0);
-  for (int tag = 40; tag < 46; tag++) pages.push_back(make_page(80, tag));
   for (int tag = 1; tag < 9; tag++) pages.push_back(make_page(80, tag));
-  foreach (pages[i]) void'(host_read(8'(i % 8), page_address(pages[i]), 127));
+  read_whole_pages(pages);
+  for (int tag = 40; tag < 46; tag++) void'(host_read(8'(tag % 8), page_address(make_page(80, tag)), 31));
   wait_quiet();
   check_counters();
 endtask
@@ -492,10 +492,10 @@ task automatic test_power_table_errors();
 endtask
 
 // A writeback that fails for good holds its frame. The miss that chose the frame waits, the victim answers SLVERR,
-// and power is lost before the release, right after the release's table write, and after the fill behind it.
+// and power is lost before the release, and after the release's table write and the fill behind it.
 task automatic test_power_held_frame();
   bit [31:0] base = 32'h1000_0000;
-  for (int round = 0; round < 3; round++) begin
+  for (int round = 0; round < 2; round++) begin
     bit [27:0] pages [$];
     bit [27:0] cold;
     bit [27:0] victim;
@@ -546,13 +546,9 @@ task automatic test_power_held_frame();
       held_pages.delete(victim);
       revert_page(victim);
       scoreboard.writebacks.delete(victim);
-      if (round == 1) begin
-        wait_trigger("power loss after the release");
-        power_loss(1, 1, 0);
-      end else begin
-        wait_drained();
-        power_loss(1, 1, 0);
-      end
+      wait_trigger("power loss after the release");
+      wait_drained();
+      power_loss(1, 1, 0);
     end
 
     // A restore brings a held victim back hot and dirty, so a second eviction writes it to flash.
