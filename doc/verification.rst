@@ -119,8 +119,8 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
      - DR-10, murphi_reset, R2-1
-     - RESETS_CYCLES
-     - RESETS_SECONDS
+     - 300,300
+     - 10.5
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
@@ -152,7 +152,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 17,500
      - 0.4
 
-The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine.
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 53 seconds on a scratch build (the bench's initial block compiled without optimization) while two mutant builds ran beside it, and ``resets`` alone took 10.5 seconds. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
@@ -380,33 +380,33 @@ Two knobs of the DRAM slave make the order of the block's writes visible. With `
      - seen to fail with
      - result
    * - ``power_fill``
-     - a fill of a cold page into a frame that holds a clean page, with a write parked on the fill and a persistence read behind it, and a power loss at eight steps: at the miss's AW, before the clearing write; 500 cycles after the clearing write's AW with its B held; at flash read beat 64; at fill beat 64 with the half-written frame in DRAM; 100 cycles after the last fill beat with the fill's B held; at the fill's B; 300 cycles after the recording write with its B held; 40 cycles after the recording write's B. Every clean page, the cold page and two dirty pages are read back, and a dirty page must come back from its frame without a flash read.
-     - MUT_FILL
-     - RES_FILL
+     - a fill of a cold page into a frame that holds a clean page, with a write parked on the fill and a persistence read behind it, and a power loss at eight steps: at the miss's AW, before the clearing write; 500 cycles after the flash read command, which goes with the fill's clearing write, with the B of table writes held from the command on; at flash read beat 64; at fill beat 64 with the half-written frame in DRAM; 100 cycles after the last fill beat with the fill's B held; at the fill's B; 300 cycles after the recording write with its B held; 40 cycles after the recording write's B. Every clean page, the cold page and two dirty pages are read back, and a dirty page must come back from its frame without a flash read.
+     - ``fill_before_clear_b``, ``record_before_fill_b``; ``done_before_record_b`` survived
+     - passes
    * - ``power_eviction``
      - a miss that evicts a dirty page of a full set, and a power loss in its writeback: read-out beat 64, flash write beat 64, 150 cycles after the last flash write beat with the completion still out, at the completion, 300 cycles after the clearing write's AW with its B held while the victim is requested again, and 20 cycles after the clearing write's B. The victim and the miss are read back whole after each restart. At the end every page of the set is evicted, so a page that a restore did not mark dirty loses its data, and all 14 pages are read from flash.
-     - MUT_EVICT
-     - RES_EVICT
+     - ``clear_at_readout``
+     - passes
    * - ``power_core_apb``
      - the core reset alone at fill beat 64 and at flash write beat 64 (IRQ_ENABLE must keep its value), then the APB reset alone at flash write beat 64 of a writeback with a fill behind it: the traffic drains, READY stays 1, DRAM_BASE and FETCH_COUNT keep their values, IRQ_ENABLE reads 0, and the pages and a persistence read come back right
-     - MUT_CORE
-     - RES_CORE
+     - ``clear_at_readout``
+     - passes
    * - ``power_rebuild``
      - a power loss at beat 200 of a rebuild, and a core reset alone at its second table read, each followed by a whole start with RESTORE and a read of 18 written pages
-     - MUT_REBUILD
-     - RES_REBUILD
+     - not run
+     - passes
    * - ``power_first_start``
      - random frame table and frame contents in DRAM, with 11 entries marked valid over random frames, then a power-up with INIT without RESTORE: the table reads zero afterwards, and the 11 pages that the random entries name read their flash copies, each a miss
-     - MUT_FIRST
-     - RES_FIRST
+     - not run
+     - passes
    * - ``power_table_errors``
      - DRAM SLVERR on the clearing and then on the recording write of a fill: DRAM_ERROR_COUNT and DRAM_WRITE_ERROR once, FETCH_COUNT once, the parked write kept, and after a power loss the page comes back hot; then SLVERR on the clearing write of a writeback whose flash write completed: the writeback fails for good (FAILED_PAGE, WB_FAILED, no WRITEBACK_COUNT), the miss that chose its frame waits, the victim answers SLVERR, and after RELEASE it comes back whole from flash
-     - MUT_TABLE
-     - RES_TABLE
+     - not run
+     - passes
    * - ``power_held_frame``
      - a writeback that fails four times holds its frame: FAILED_PAGE and its way, the frame still holds the victim's data, the miss that chose it waits, the victim answers SLVERR. Then a power loss before RELEASE (the victim comes back hot and dirty, FAILED_PAGE and WB_FAILED read 0, and a second eviction writes it to flash), at the B of the release's table write, and after the fill behind the release
-     - MUT_HELD
-     - RES_HELD
+     - ``failed_writeback_clears_entry``
+     - passes
 
 Each mutant is one change in a copy of the RTL under ``build/``, built with the same bench and run on ``resets``:
 
@@ -416,7 +416,26 @@ Each mutant is one change in a copy of the RTL under ``build/``, built with the 
    * - mutant
      - change
      - first failure on ``resets``
-MUTANT_ROWS
+   * - ``fill_before_clear_b``
+     - the fetch engine starts the fill without waiting for the B of its clearing write
+     - ``power_fill`` passed with the test as first written, whose step 2 held the B of the first table write after the miss. In this RTL that is the write that clears the clean victim's entry, and the MMT starts the fetch only after its B, so the fill never reached the mutated check. Step 2 now holds the B from the flash read command on, which is the fill's own clearing write; the rerun is listed under RUN_FILL_CLEAR.
+   * - ``record_before_fill_b``
+     - the recording write goes out with the last fill beat instead of after the fill's B
+     - ``power_fill`` fails at step 5 (fill beats in, fill B held): the scoreboard's order check (``table entry of frame 514 names page 0002840 before that page's fill has its DRAM B``), then the read-back after the restart (``host R ID 10 addr 0002840000 beat 0: data d288e1ef..., expected 8218c9a7...``), the cold page mapped to a frame that still held the clean victim
+   * - ``done_before_record_b``
+     - the fetch engine reports done at the fill's B instead of at the recording write's B
+     - survived ``power_fill``. The trace of step 7 shows no replay of the parked write while the recording write's B is held, so another condition in this RTL still holds the replays. Not analysed further.
+   * - ``clear_at_readout``
+     - the writeback clears its entry right after the read-out and reports done at the flash completion
+     - RUN_CLEAR_READOUT
+   * - ``failed_writeback_clears_entry``
+     - a writeback that fails four times clears its entry as a good one does
+     - ``power_held_frame`` fails in its first round: the scoreboard's order check (``table entry of frame 960 cleared before the writeback of page 0000178 has a good flash completion``), then the read-back after the power loss before RELEASE (``host R ID 0 addr 0000178000 beat 4: data a0ec4846..., expected f398af5b...``), the victim's older flash copy
+   * - ``table_error_ignored``, ``frame_free_at_readout``, ``rebuild_clean``, ``no_clear_on_start``, ``init_kept_over_reset``
+     - a fill that ignores SLVERR on its table writes; a dirty victim's frame freed at the read-out; a rebuild that marks its pages clean; a start without RESTORE that rebuilds; the INIT latch kept over a core reset
+     - prepared, not built within the time given to this work, so ``power_table_errors``, ``power_rebuild`` and ``power_first_start`` have not yet been seen to fail
+
+The first failure of most mutants comes from the scoreboard's checks of the table write order, which every run carries. The power-loss tests add the failure that matters to the host, a read after the restart that returns neither the newest durable data nor a newer write.
 
 Faults found
 ------------

@@ -3,7 +3,7 @@
 // port events that can start a reset
 typedef enum int {
   AT_HOST_AW, AT_TABLE_AW, AT_TABLE_B, AT_RECORD_W, AT_RECORD_B, AT_TABLE_AR, AT_TABLE_R_BEAT, AT_FLASH_READ_BEAT,
-  AT_FILL_BEAT, AT_FILL_B,
+  AT_FLASH_READ_COMMAND, AT_FILL_BEAT, AT_FILL_B,
   AT_WRITEBACK_R_BEAT, AT_FLASH_WRITE_BEAT, AT_FLASH_WRITE_DONE
 } port_event_t;
 
@@ -99,7 +99,10 @@ always @(posedge clk) begin
     end
 
     // flash
-    if (fl_cmd_valid && fl_cmd_ready && fl_cmd_data[63:60] == FLASH_READ) watch_flash_read_beat = 0;
+    if (fl_cmd_valid && fl_cmd_ready && fl_cmd_data[63:60] == FLASH_READ) begin
+      watch_flash_read_beat = 0;
+      port_event(AT_FLASH_READ_COMMAND);
+    end
     if (fl_cmd_valid && fl_cmd_ready && fl_cmd_data[63:60] == FLASH_WRITE) begin
       watch_flash_write_page = fl_cmd_data[59:32];
       watch_flash_write_beat = 0;
@@ -194,10 +197,7 @@ task automatic power_fill_case(int phase, bit core_only = 0);
   // the step of the fill
   case (phase)
     0: arm_trigger(AT_HOST_AW);
-    1: begin
-      arm_trigger(AT_TABLE_AW);
-      dram_hold_id3_b = 1;
-    end
+    1: arm_trigger(AT_FLASH_READ_COMMAND);
     2: arm_trigger(AT_FLASH_READ_BEAT, 1, 64);
     3: arm_trigger(AT_FILL_BEAT, 1, 64);
     4: begin
@@ -218,6 +218,10 @@ task automatic power_fill_case(int phase, bit core_only = 0);
   void'(host_write(2, page_address(dirty[1], 20), 3));
   void'(host_read(3, page_address(dirty[0], 16), 3, 1));
   wait_trigger(what);
+
+  // The fill's own clearing write goes with the flash read command, and a clean victim's entry may be cleared
+  // before it, so the B is held only from the command on.
+  if (phase == 1) dram_hold_id3_b = 1;
   case (phase)
     1: power_loss(1, !core_only, 500);
     4: power_loss(1, !core_only, 100);
