@@ -119,7 +119,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
      - DR-10, murphi_reset, R2-1
-     - 300,300
+     - 300,400
      - 10.5
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
@@ -427,7 +427,7 @@ Each mutant is one change in a copy of the RTL under ``build/``, built with the 
      - survived ``power_fill``. The trace of step 7 shows no replay of the parked write while the recording write's B is held, so another condition in this RTL still holds the replays. Not analysed further.
    * - ``clear_at_readout``
      - the writeback clears its entry right after the read-out and reports done at the flash completion
-     - RUN_CLEAR_READOUT
+     - ``power_eviction`` and ``power_core_apb`` fail at the first eviction, on the scoreboard's order check (``table entry of frame 640 cleared before the writeback of page 0000150 has a good flash completion``). Both runs reach the limit of eight errors during that eviction, before the power loss, so their read-back was not reached with this mutant
    * - ``failed_writeback_clears_entry``
      - a writeback that fails four times clears its entry as a good one does
      - ``power_held_frame`` fails in its first round: the scoreboard's order check (``table entry of frame 960 cleared before the writeback of page 0000178 has a good flash completion``), then the read-back after the power loss before RELEASE (``host R ID 0 addr 0000178000 beat 4: data a0ec4846..., expected f398af5b...``), the victim's older flash copy
