@@ -111,9 +111,9 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
    * - R2-1
      - Durable writes lost on reset. A core reset or power loss discards writes that a persistence read has already reported durable, because only the volatile directory records which frame holds a page and the reset sweep invalidates it. The next read misses and returns the old flash copy. A dirty victim's only new copy also sits in a volatile page buffer until its flash write completes.
      - high
-     - None in this revision. A fix would journal each frame's tag and dirty state in protected DRAM before a write counts as drained, rebuild the directory from it after reset, and refill no dirty victim's frame before its flash completion. It changes the reset and persistence rules, so it stays an open item (Kairouan-PTE plan, section Open item) and needs its own review.
-     - the directed test ``r2_1_persist_across_reset`` (``make open-tests``), kept out of the sign-off runs because it fails on this revision
-     - open: the test fails as expected, all 8 beats of the page read the older flash copy (commit 00d6e3b)
+     - A frame table in protected DRAM, one 8-byte entry (tag, valid) per frame (Kairouan-PTE plan, section Persistence across resets). A fill clears its frame's entry before its data and records the page after its DRAM B and before any replay. A victim's entry is cleared after its flash completion, or at once for a clean page, and the frame is filled and the page fetched again only after that. A writeback that fails for good keeps its frame and entry until RELEASE. After every core reset software writes INIT, and the block rebuilds the directory from the table, every page dirty, or clears the table, with the host port closed until then.
+     - the directed tests ``r2_1_persist_across_reset`` and ``table_write_order`` and the rebuild of the ``resets`` run; the scoreboard's frame table checks in every run; the tests of a reset in each phase of a page move are written separately and not run yet
+     - passes (bench runs, RTL of commit fef1a7f, bench of commit 2c8240b)
    * - R2-2
      - Persistence read behind a split write. A persistence read one cycle after a 128-beat write to a cold page leaves the park list as piece 1, the read, then pieces 2 to 4. The read waits for pieces that can only replay after it, and the block deadlocks.
      - high

@@ -101,10 +101,10 @@ The Makefile builds each revision's views. They appear under ``build/flow/result
 
 The block's supply pins are its M9 straps, and M8 and M9 carry power only. Signals use M1 to M7. The block's own static drop is held to 2% of 0.7 V from those straps, with the SRAMs counted at 3 mW per directory macro and 5 mW per 64x256 macro, which are estimates from abstract models. The chip's drop down to the straps comes on top.
 
-Known limitation
-----------------
+Start-up
+--------
 
-A core reset or a power loss loses writes that a persistence read has already reported durable. Their data stays in DRAM, but the directory that locates it is volatile and is cleared by the reset, so later reads return the older flash copy. The chip must not rely on persistence reads for durability across a core reset in this revision (Kairouan-PTE plan, section Open item).
+The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB above DRAM_BASE, so the chip must leave 8 MiB + 32 KiB of that DRAM to it. After every release of ``rst_n`` the host port stays closed until firmware has written DRAM_BASE and INIT, and STATUS.READY shows when it opens. Firmware sets INIT.RESTORE after a core reset or a power loss in which the DRAM kept its contents, so that writes reported durable by persistence reads are found again, and clears it at the first power-up. The sequence is given in the Kairouan-PTE interface, section Start-up and the frame table. A writeback that fails for good holds its frame until firmware writes RELEASE, and reads of the host ID that waits on it stall until then, so the WB_FAILED interrupt must be served.
 
 Hand-off views
 --------------

@@ -103,7 +103,7 @@ Table accesses use ID 3 on the DRAM port and are always INCR and size 5.
    * - access
      - bursts
    * - entry write
-     - one beat (AWLEN 0) at ``DRAM_BASE + 0x80_4000 + 32 * (f / 4)``, WSTRB = ``0xFF << (8 * (f % 4))``, entry in WDATA bits [64 * (f % 4) + 63 : 64 * (f % 4)] and 0 elsewhere
+     - one beat (AWLEN 0) at ``DRAM_BASE + 0x80_4000 + 32 * (f / 4)``, WSTRB = ``0xFF << (8 * (f % 4))``, the entry in each of the four 64-bit lanes of WDATA, of which only the strobed one is written
    * - clear
      - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data
    * - rebuild
@@ -133,8 +133,11 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
 
    * - operation
      - steps
+   * - eviction of a clean page V from frame f (a miss)
+     - #. The entry of f is written invalid (ID 3).
+       #. After its B, the fill of f may begin (its own steps below), and so may a new fetch of V.
    * - fill of frame f with page P (a miss)
-     - #. The entry of f is written invalid (ID 3), in the same cycle as the flash read command.
+     - #. The entry of f is written invalid (ID 3), issued when the fetch starts, together with the flash read command.
        #. After the B of step 1 and a good flash read, f is filled (ID 2, 128 beats).
        #. After the fill's B, the entry of f is written valid with P's tag (ID 3).
        #. After the B of step 3, the fetch is done (FETCH_COUNT). The requests parked on P are then replayed, their writes on ID 0, and later requests to P hit.
@@ -150,7 +153,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - clear at start-up
      - the four clearing bursts, then READY
 
-A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~
@@ -270,6 +273,8 @@ Where requests meet
      - the read is held at the host port until every piece of every earlier write has been looked up, then waits for their DRAM B
    * - request to a page whose dirty copy is being written back
      - a new fetch of the page starts only after the writeback is done (flash completion and table entry cleared), so the data returned is the data last written
+   * - request to a clean page just evicted
+     - a new fetch of the page starts only after the table entry of its old frame is cleared
    * - request to the page whose fill waits for the frame of a failed writeback
      - parked until software writes RELEASE and the frame's table entry is cleared, then served as a miss
    * - same-ID reads, one of them held (parked, persistence, posted-write overlap)
@@ -412,7 +417,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RW
      - core
      - 0
-     - [31:12] DRAM address of frame 0; [11:0] read 0. Write it only while no host traffic is in flight.
+     - [31:12] DRAM address of frame 0; [11:0] read 0. Write it before INIT, with no host traffic in flight. The frame table moves with it, so a change after READY leaves the table at the new address uncleared.
    * - 0x00C
      - STATUS
      - RO
@@ -499,7 +504,7 @@ Errors
 
 A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good.
 
-A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
 
 Test
 ----

@@ -144,7 +144,7 @@ Read data returns from DRAM R through a register at each end to host R, one beat
 Misses and the MMT
 ------------------
 
-A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The victim is an invalid way if the set has one, otherwise the next eligible way in round-robin order from a pointer that moves on at every allocation, so a dirty page is evicted in its turn. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is dirty, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. The fetch starts only after that writeback has completed, its flash write and table entry included (section Persistence across resets).
+A miss to a page with no MMT entry allocates a fetch entry and picks a victim way that is neither fetch_pending nor wb_inflight nor busy in the frame-busy tracker. The victim is an invalid way if the set has one, otherwise the next eligible way in round-robin order from a pointer that moves on at every allocation, so a dirty page is evicted in its turn. The directory entry is written with the new tag and fetch_pending. A frame is therefore reused only when no access to its old page is in flight or held. If the victim is valid, a writeback entry with the old page number is allocated in the same cycle and wb_inflight is set. For a dirty victim the entry is a writeback to flash, and for a clean one it only clears the frame's table entry. The fetch starts only after that entry has completed, the flash write and the table entry included (section Persistence across resets).
 
 A miss to a page that has a writeback entry allocates a fetch entry that starts only after that writeback is done (its flash completion and the clearing of its table entry), so a re-fetch never reads stale flash. A request to a page with a fetch entry parks on that entry's list. This covers a pending hit and a miss to the same page in the same or the following cycle, before the directory write has landed. A request that hits a valid way that is not fetch_pending never parks.
 
@@ -190,7 +190,7 @@ Engines
 
 The writeback engine reads the victim frame from DRAM on ID 1 as one 128-beat burst into its page buffer, computing the CRC-32C on the way. It then sends the write command with the CRC and the 128 data beats. The page stays in the buffer until the flash completion, so a retry never reads DRAM again. After a good completion the engine clears the frame's table entry and waits for its B. Only then does it report the writeback done, which frees the frame for the fill and lets a new fetch of the same page start.
 
-The fetch engine clears the frame's table entry and sends the read command in the same cycle. It collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC, and after the clearing write has its B. When the fill has its DRAM B, the engine records the page in the table entry, and when that write has its B, it reports the fetch done and the MMT starts the replays.
+The fetch engine asks for the frame's table entry to be cleared as it sends the read command. It collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC, and after the clearing write has its B. When the fill has its DRAM B, the engine records the page in the table entry, and when that write has its B, it reports the fetch done and the MMT starts the replays.
 
 Each engine has one operation in flight, so the flash back end sees at most one read and one write command outstanding. The MMT starts a fetch only when its frame is free and its page has no unfinished writeback. A frame with a dirty victim is free once the victim's writeback is done.
 
@@ -203,7 +203,9 @@ A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the
 
 A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out or on its table write fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
 
-The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The release is then run through the writeback engine as a writeback with nothing to write: it clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
+The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The entry then turns into a clear-only writeback entry: the frame table unit clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
+
+The price is that the parked requests wait for software. A parked read holds every later read of its host ID, and a held read holds the host port's AR queue behind it, so a host that issues another read on that ID stalls its reads until the release. The interrupt WB_FAILED tells software to act. A fetch could instead give up the frame and choose another victim, but that needs the directory entry of the frame rewritten under the fetch and a frameless retry, and we kept the simpler hold.
 
 Persistence across resets
 -------------------------
@@ -234,6 +236,8 @@ Every ordering rule below follows from it. Host writes to a hot page never touch
      - The writeback of V has read f out and the fill of P starts. The core is reset before the flash write of V completes. V's newest data was in the page buffer only.
    * - the writeback clears the entry after its flash completion, and reports done only after that write's B
      - V is written back from f, and a new miss to V fetches it into f2 of the same set and records V there. A reset before the fill of f clears its entry rebuilds V in two ways, so two ways match.
+   * - a clean victim's entry is cleared by its own MMT entry, and a new fetch of the page waits for it
+     - Clean V in f is evicted by P, whose fetch waits behind others. A new miss to V fetches it into f2 and records it before P's fetch clears f. A reset then rebuilds V in two ways. The bench found this case on the first version of the RTL.
    * - a writeback that fails for good keeps its frame and entry until RELEASE
      - V's writeback fails four times, and P's fill then overwrites f. A reset finds V in neither DRAM nor flash.
 
@@ -248,7 +252,7 @@ Start-up and rebuild
 
 DRAM_BASE is a core register, so after a core reset the block cannot find its table until software has written it again. A software step is therefore needed at every start, and we let software choose the start there. After writing DRAM_BASE, software writes INIT with RESTORE set to rebuild, or clear to clear the table. The firmware knows whether the power-loss protection kept DRAM (a core reset alone, or a power loss with the protection intact) and the block does not. A signature word checked by the hardware would still need DRAM_BASE first, and after a first power-up it can match DRAM's random contents by chance. The host port stays closed until the rebuild or clear is done, and STATUS.READY shows it. The register view and the sequence are in the Kairouan-PTE interface, section Start-up and the frame table.
 
-The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3. A rebuild reads the table as four 128-beat bursts on ID 3 and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves the engines' table writes one at a time, each a one-beat burst on ID 3, and routes the B back to the engine that asked.
+The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3. A rebuild reads the table as four 128-beat bursts on ID 3 and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
 
 A DRAM SLVERR on a table read makes the four frames of that beat start invalid, and it is reported as a DRAM read error. A DRAM SLVERR on a clearing burst is reported as a DRAM write error, and the table may then hold old entries, so software must clear again after another core reset. In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
 
@@ -270,7 +274,7 @@ DRAM traffic
    * - writeback
      - 1 AR, 128 R beats
      - 1 AR, 128 R beats, 1 AW, 1 W beat, 1 B on ID 3
-   * - release of a failed writeback
+   * - eviction of a clean page, release of a failed writeback
      - none
      - 1 AW, 1 W beat, 1 B on ID 3
    * - start-up clear
@@ -280,7 +284,7 @@ DRAM traffic
      - none
      - 4 AR, 512 R beats on ID 3
 
-The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds at most 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and the table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is a few hundred flops: the start state, a 512-beat counter, the 84 bits of one table beat during a rebuild and one pending write.
+The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and a miss with a clean victim 3 AW and 3 W beats to 128. The table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is about 170 flops: the start state, a 512-beat counter, the 84 bits of one table beat during a rebuild and the entry being written. The MMT gains one flag per entry and a start register for clear-only entries.
 
 Resets and clocking
 -------------------

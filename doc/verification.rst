@@ -14,13 +14,13 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - file
      - contents
    * - ``model/pte_model.sv``
-     - reference model: register map, burst rule, DRAM address, CRC-32C, flash page contents, the image of the region with the writes still open on each 32-byte beat, persistence epochs
+     - reference model: register map, burst rule, DRAM address and frame table address, CRC-32C, flash page contents, the image of the region with the writes still open on each 32-byte beat, the image saved at a core reset for a rebuild, persistence epochs
    * - ``tb/pte_tb_pkg.sv``
      - bench state shared by the modules: knobs, stimulus queues, flash fault plans, the random generator, error reporting
    * - ``tb/pte_host_master.sv``
      - host AXI master: several IDs, bursts of 1 to 128 beats, strobes, persistence reads, an AW and an AR presented in the same cycle on request, R and B back-pressure
    * - ``tb/pte_dram_slave.sv``
-     - DRAM slave: memory image kept across a core reset, latency, back-pressure on every channel, R beats of IDs 0 and 1 interleaved, B and R out of order across IDs, SLVERR on a chosen B or R beat
+     - DRAM slave: memory image kept across a core reset (frame table included), latency, back-pressure on every channel, R beats of IDs 0 and 1 interleaved, B and R out of order across IDs, SLVERR on a chosen B or R beat
    * - ``tb/pte_flash_backend.sv``
      - flash back end: page image with its stored CRC-32C, latency, 128 read beats and then a completion, write commands with 128 data beats, error status, corrupted stored CRC or data
    * - ``tb/pte_scoreboard.sv``
@@ -32,7 +32,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
    * - ``tb/open_runs.txt``
-     - runs of open review cases, which fail on this revision and stay out of the sign-off runs
+     - runs of open review cases, which fail on this revision and stay out of the sign-off runs; empty at present
 
 ``clk`` runs at the period given by ``+period_ns`` and ``apb_pclk`` at 10 ns, with a phase offset that follows the run's name and seed. Every bench module is reset by ``rst_n``, as the controller around the block must be. The random generator is the bench's own, so a run repeats exactly for a given seed.
 
@@ -41,7 +41,7 @@ The model
 
 The model keeps, for every 32-byte beat of the region that has been touched, a base value and the list of writes still open on it, in acceptance order. A beat never written reads as its flash page. A read beat is accepted when it equals the base with every write that must be seen applied, followed by any prefix of the writes that may be seen. A write must be seen when its host B came before the read's AR handshake, and may be seen when it was accepted before the beat returned. This is the interface's rule that the outcome is free, per beat, between a read and a write whose B has not been sent. Where two misses meet on one page, a test marks its reads as exact, and then every write accepted in an earlier cycle must be seen. A write is folded into the base once its B has been sent, it has its DRAM B and no open read was accepted before that B.
 
-A core reset empties the image, so every page reads as its flash copy, since dirty pages are not written back. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy. The test of review case R2-1 expects the opposite of the reset rule, so it hands the model the persisted beats itself after its reset (``keep_beat``).
+A core reset empties the image and saves it. When software then clears the frame table, every page reads as its flash copy. When software rebuilds from the table (INIT.RESTORE), the model takes the saved image back (``model_restore``): on each beat, every write that had its DRAM B before the reset is applied, and every write that had not may be present or absent. At the same point the bench reads the frame table out of the DRAM slave's memory and gives it to the scoreboard, which then knows which frame holds which page. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
 
 A persistence read closes an epoch, made of the writes accepted after the previous persistence read (a write in the same cycle as the read belongs to the next epoch). It must return SLVERR on every beat when a write of its epoch got DRAM SLVERR or was dropped.
 
@@ -59,6 +59,8 @@ Checks
      - acceptance order, BID, BRESP (SLVERR for the burst check and for a held page, OKAY otherwise, also for writes that fail later), not before the write's last W beat
    * - DRAM AR, AW, W
      - INCR, size 5, at most 128 beats, inside one frame and inside the 8 MiB above DRAM_BASE, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
+   * - frame table (DRAM ID 3)
+     - before READY only: four 128-beat clearing bursts of zeros with every strobe, or four 128-beat reads, inside the table; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received); host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
    * - flash
@@ -77,7 +79,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, from ``tb/run_bench.sh`` at the commit named in the Kairouan-PTE design review, row R2-1.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 19,500
      - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS, the evicting read parked on the held frame until RELEASE), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
      - DR-06, DR-07
      - 218,900
      - 4.9
@@ -113,8 +115,8 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 200,800
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps)
-     - DR-10, murphi_reset
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); a persisted write read back after a core reset and a rebuild, every other core reset followed by a clear; then the directed tests ``r2_1_persist_across_reset`` and ``table_write_order``
+     - DR-10, murphi_reset, R2-1
      - 71,000
      - 1.9
    * - ``+test=apb``
@@ -201,6 +203,12 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
    * - ``request_during_failing_writeback``
      - ``errors``
      - a read and a write to a dirty victim while its writeback retries and then fails for good, once with a frame for the new fetch and once without, added for coverage (see Coverage)
+   * - ``r2_1_persist_across_reset``
+     - ``resets``
+     - the test of review case R2-1 (see Review case R2-1)
+   * - ``table_write_order``
+     - ``resets``
+     - a miss with the DRAM B of frame table writes held, first the write that clears the frame's entry and then the one that records the page, so that a fill or a replay that does not wait for them reaches DRAM early
 
 The draw follows the RTL text, so the draws below moved as the RTL changed between runs. The bar is 26 of 30 over all modules and 14 of 20 in control logic. A mutant that the proof could not settle counts as a survivor, and in some runs the proof of the two directory mutants noted below did not finish.
 
@@ -339,7 +347,7 @@ Two more points cannot be reached either, but stay counted as missed. In ``pte_f
 Assertions
 ~~~~~~~~~~
 
-The RTL carries 32 concurrent assertions (46 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
+The RTL carries 36 concurrent assertions (50 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
 
 Running
 -------
@@ -359,14 +367,34 @@ Running
      - at most 6
      - 5
 
-Open review cases
------------------
+Review case R2-1
+----------------
 
-Review case R2-1 has its own test, ``r2_1_persist_across_reset``, listed in ``tb/open_runs.txt`` and kept out of ``tb/runs.txt`` because it fails on this revision. It writes 8 beats to a hot page with 70% strobes, waits for the DRAM B, and reads them with a persistence read, which returns OKAY. A core reset of 40 ns then resets the block and the bench modules with it. The DRAM slave keeps its memory and the flash keeps the old page. After the reset the test writes the same DRAM_BASE, gives the model the persisted beats (the model's own reset rule still forgets every page) and reads the 8 beats again. It expects the persisted data and says which copy came back. On the current RTL it prints::
+Review case R2-1 has its own test, ``r2_1_persist_across_reset``, which runs behind the ``resets`` run. It writes 8 beats to a hot page with 70% strobes, waits for the DRAM B, and reads them with a persistence read, which returns OKAY. A core reset of 40 ns then resets the block and the bench modules with it. The DRAM slave keeps its memory, the frame table included, and the flash keeps the old page. After the reset the test writes the same DRAM_BASE and INIT with RESTORE set, and reads the 8 beats again. It expects the persisted data and says which copy came back. Before the frame table, the test was kept in ``tb/open_runs.txt`` and printed::
 
    BENCH FAIL: 1683.5 ns cycle 1683: R2-1: after a core reset, 8 of 8 beats of page 000152c read the older flash copy and 0 neither copy, instead of the persisted write (beat 8 reads 273bfa3c272b7ab8..., expected d8eb2faf8559ec7c...)
 
-The scoreboard also reports each of the 8 beats against the model. This is the loss described in the Kairouan-PTE plan, section Open item.
+It passes on the RTL with the frame table, and ``tb/open_runs.txt`` is now empty.
+
+To see that the frame table checks fail on a bad design, we built the bench (at ``-O0``, in a scratch folder) from copies of the RTL with one write-order rule broken each. The first RTL with the frame table gave clean victims no entry of their own, and the ``misses`` and ``tables`` runs stopped on the duplicate-entry check (see Faults found).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule broken
+     - run
+     - first failures
+   * - the fill does not wait for the clearing write (``pte_fetch_engine``)
+     - ``table_write_order``
+     - a fill had its DRAM B while the clearing write of its table entry waited; DRAM read of frame 376 before its table entry names page 0001f2f
+   * - the fetch reports done at the fill's B, before the recording write's B
+     - ``table_write_order``
+     - DRAM read of frame 376 before its table entry names page 0001f2f; DRAM write to frame 376 before its table entry names page 0001f2f
+   * - a dirty victim's frame is free at once, as before the frame table (``pte_mmt``)
+     - ``misses``
+     - DRAM fill of frame 726 before the writeback of page 0001e5a from it has a good flash completion or a release
+
+The first two survive the ``misses`` and ``random`` runs, because there the clearing write has its B long before the flash read ends, which is why ``table_write_order`` holds the table's B. The tests of a reset in each phase of a fill, an eviction and a writeback are written separately from the Kairouan-PTE interface, section Start-up and the frame table, and are not part of this bench yet.
 
 Faults found
 ------------
@@ -386,12 +414,16 @@ While the RTL was brought up, the bench stopped on these faults, and each has si
      - a hit write overtook the last replayed piece of an older parked write to the same beats, so the older data stayed
    * - ``resets``
      - FAILED_PAGE not cleared by the core reset (seen from a random start state)
+   * - ``misses``, ``tables``
+     - two frame table entries named one page: a clean page evicted by a fetch that waited was fetched again into another way and recorded before the first fetch cleared the old entry (the check on duplicate entries); clean victims now get a clear-only writeback entry that a new fetch of the page waits for
 
 What is not covered
 -------------------
 
 * The final revision (prefetch, CTRL.PREFETCH_EN, DR-05) and the scan ports. ``test_mode`` and ``scan_en`` are held at 0.
 * The order in which the block accepts a second persistence read is not checked, only the order of completion.
+* A held frame stalls later reads of the parked read's host ID, so the tests of failed writebacks give the evicting reads IDs of their own. The stall itself is not checked.
+* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM SLVERR on frame table accesses is not injected, and DRAM_BASE is not changed between a reset and the rebuild.
 * Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
 * A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.

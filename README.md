@@ -34,7 +34,7 @@ RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is 
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, the flow from RTL to a GDS with zero routing violations, the hand-off views (`make views`), and a whole sign-off run on the routed layout in both modes, in which routing, DRC, LVS, the grid, power, gate-level simulation, equivalence and crossings pass.
 
-Open, each listed in signoff/pending. The layout of signoff-base-2 misses setup by 90.9 ps at the slow corner (clock-gate enables, whose clock pins arrive 80 ps before the registers) and hold at every corner (the worst at scan inputs); its clock tree misses the 60 ps clock-path slew and the port-register skew; 155 data pins exceed 320 ps of slew and the scan_out ports have no buffer; VDD drops 2.11% against 2%. The sign-off's comparison with the RTL fails on that layout because synthesis had named the flops of register arrays by merged words; the synthesis fix (commit 771ba00) passes the comparison on its own netlist, but no layout has been routed from it yet. The clock split hook meets the slew limit at the tree stage (cts-base-2), and the rebuilt base then carried 13,059 hold buffers after its tree repair, against 16,347 in the routed layout, two thirds of them on paths into scan inputs. The scripted ECO stage (`make eco`) repairs timing on the routed database with the sign-off's parasitics. Its first run reached +0.08 ps of setup and +2.4 ps of hold before routing (estimates), and its detailed routing stopped on a pin that had lost its access (eco-base-1). The script now reroutes the changed cells' close neighbours too, which has not been run to the end. The persistence of the directory across a core reset (design review R2-1) has a directed test, `make open-tests`, which fails on this design. The design is not signed off.
+Open, each listed in signoff/pending. The layout of signoff-base-2 misses setup by 90.9 ps at the slow corner (clock-gate enables, whose clock pins arrive 80 ps before the registers) and hold at every corner (the worst at scan inputs); its clock tree misses the 60 ps clock-path slew and the port-register skew; 155 data pins exceed 320 ps of slew and the scan_out ports have no buffer; VDD drops 2.11% against 2%. The sign-off's comparison with the RTL fails on that layout because synthesis had named the flops of register arrays by merged words; the synthesis fix (commit 771ba00) passes the comparison on its own netlist, but no layout has been routed from it yet. The clock split hook meets the slew limit at the tree stage (cts-base-2), and the rebuilt base then carried 13,059 hold buffers after its tree repair, against 16,347 in the routed layout, two thirds of them on paths into scan inputs. The scripted ECO stage (`make eco`) repairs timing on the routed database with the sign-off's parasitics. Its first run reached +0.08 ps of setup and +2.4 ps of hold before routing (estimates), and its detailed routing stopped on a pin that had lost its access (eco-base-1). The script now reroutes the changed cells' close neighbours too, which has not been run to the end. Writes reported durable by a persistence read now survive a core reset and a power loss through a frame table in the protected DRAM (design review R2-1), which firmware clears or rebuilds through INIT after every reset. The design is not signed off.
 
 ## Tools
 
@@ -47,7 +47,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make open-tests` | directed tests of open review cases, expected to fail on this revision (R2-1) |
+| `make open-tests` | directed tests of open review cases, expected to fail on this revision (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
 | `make eco` | timing ECO on the routed database with the parasitics of the last whole sign-off run, as the variant base_eco, then its final stage and GDS |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
