@@ -12,10 +12,10 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -28,6 +28,12 @@
-     "request_during_failing_writeback": test_request_during_failing_writeback();
+@@ -29,6 +29,12 @@
      "frameless_positions": test_frameless_positions();
      "r2_1_persist_across_reset": r2_1_persist_across_reset();
+     "table_write_order": test_table_write_order();
 +    "prefetch_stream": test_prefetch_stream();
 +    "prefetch_off": test_prefetch_off();
 +    "prefetch_full_table": test_prefetch_full_table();
@@ -25,9 +25,9 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -475,3 +481,5 @@
-     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
-                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+@@ -506,3 +512,5 @@
+   exact_reads = 0;
+   check_counters();
  endtask
 +
 +`include "pte_prefetch_tests.svh"
