@@ -113,7 +113,7 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - high
      - A frame table in protected DRAM, one 8-byte entry (tag, valid) per frame (Kairouan-PTE plan, section Persistence across resets). A fill clears its frame's entry before its data and records the page after its DRAM B and before any replay. A victim's entry is cleared after its flash completion, or at once for a clean page, and the frame is filled and the page fetched again only after that. A writeback that fails for good keeps its frame and entry until RELEASE. After every core reset software writes INIT, and the block rebuilds the directory from the table, every page dirty, or clears the table, with the host port closed until then.
      - the directed tests ``r2_1_persist_across_reset`` and ``table_write_order`` and the rebuild of the ``resets`` run; the scoreboard's frame table checks in every run; the tests of a reset in each phase of a page move are written separately and not run yet
-     - passes (bench runs, RTL of commit fef1a7f, bench of commit 2c8240b)
+     - passes (the twelve bench runs at commit a754dd7, built at ``-O0`` because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler)
    * - R2-2
      - Persistence read behind a split write. A persistence read one cycle after a 128-beat write to a cold page leaves the park list as piece 1, the read, then pieces 2 to 4. The read waits for pieces that can only replay after it, and the block deadlocks.
      - high

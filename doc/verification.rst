@@ -79,7 +79,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, from ``tb/run_bench.sh`` at the commit named in the Kairouan-PTE design review, row R2-1.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -92,62 +92,62 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=workload``
      - sustained hits of 8 to 128 beats on host R and W at once with a DRAM that never stalls, measured over 8,000 cycles of steady traffic; uncontended hit latency; prints both figures and fails below 990 beats per 1,000 cycles or above 6 cycles
      - DR-11
-     - 21,800
+     - 21,400
      - 0.6
    * - ``+test=misses``
      - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open; then the directed tests ``page_bits``, ``alternate_misses`` and ``writeback_positions`` (see Mutants)
      - DR-01, DR-02, DR-03
-     - 197,100
+     - 203,600
      - 4.9
    * - ``+test=ordering``
      - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs; then the directed tests ``slot_reuse``, ``persistence_parked`` and ``parked_read_after_write``
      - DR-02, DR-04, DR-06
-     - 19,500
+     - 21,600
      - 0.6
    * - ``+test=errors``
      - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS, the evicting read parked on the held frame until RELEASE), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
      - DR-06, DR-07
-     - 218,900
+     - 217,300
      - 4.9
    * - ``+test=tables``
      - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
-     - 200,800
+     - 211,000
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); a persisted write read back after a core reset and a rebuild, every other core reset followed by a clear; then the directed tests ``r2_1_persist_across_reset`` and ``table_write_order``
      - DR-10, murphi_reset, R2-1
-     - 71,000
+     - 125,700
      - 1.9
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
-     - 9,300
+     - 10,500
      - 0.3
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
      - DR-01, DR-02, DR-04
-     - 53,200
+     - 62,500
      - 1.8
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - as above over four crowded pages with mostly long bursts
      - DR-02, DR-04
-     - 21,900
+     - 28,100
      - 1.2
    * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
      - DR-02, DR-03, protocol cases
-     - 11,100
+     - 12,600
      - 0.5
    * - ``+test=murphi_case_b,murphi_case_b_pipeline``
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
      - DR-01, DR-04, protocol cases
-     - 25,700
+     - 27,800
      - 0.9
    * - ``+test=murphi_error_order,murphi_wb_inflight``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
      - DR-06, protocol cases
-     - 17,500
+     - 19,800
      - 0.4
 
 The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine.
