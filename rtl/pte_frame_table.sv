@@ -117,8 +117,10 @@ module pte_frame_table (
     end else begin
       case (state_q)
         WAIT_INIT: begin
-          if (sweep_done && init_seen_q) begin
-            state_q <= restore_q ? REBUILD : CLEAR;
+          if (sweep_done && init_seen_q && restore_q) begin
+            state_q <= REBUILD;
+          end else if (sweep_done && init_seen_q) begin
+            state_q <= CLEAR;
           end
         end
 

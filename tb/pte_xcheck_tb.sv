@@ -1,4 +1,4 @@
-// Four-state reset check of pte with every input held
+// Four-state reset check of pte with every input held but the APB write of INIT
 `timescale 1ns/1ps
 
 module pte_xcheck_tb;
@@ -206,7 +206,29 @@ module pte_xcheck_tb;
     end
   end
 
-  // reset, sweep and the run after it
+  // APB write, repeated while the core answers PSLVERR from its reset
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic error;
+    error = 1'b1;
+    while (error) begin
+      @(posedge apb_pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= address;
+      apb_pwdata <= data;
+      @(posedge apb_pclk);
+      apb_penable <= 1'b1;
+      @(posedge apb_pclk);
+      while (apb_pready !== 1'b1) @(posedge apb_pclk);
+      error = apb_pslverr;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+  endtask
+
+  // reset, sweep, INIT with a clear and the run after it
+  // The DRAM never answers here, so the start is complete once the first clearing burst is offered.
   initial begin
     int sweep_cycles;
     bit sweep_ended;
@@ -219,17 +241,20 @@ module pte_xcheck_tb;
     @(posedge clk);
     checking = 1'b1;
 
+    fork
+      apb_write(12'h020, 32'h1);
+    join_none
     sweep_cycles = 1;
-    while (s_axi_awready !== 1'b1 && sweep_cycles < SWEEP_LIMIT) begin
+    while (m_axi_awvalid !== 1'b1 && sweep_cycles < SWEEP_LIMIT) begin
       @(posedge clk);
       sweep_cycles++;
     end
-    sweep_ended = s_axi_awready === 1'b1;
+    sweep_ended = m_axi_awvalid === 1'b1;
     if (sweep_ended) begin
-      $display("sweep ended %0d cycles after the reset release", sweep_cycles);
+      $display("sweep ended and the table clear started %0d cycles after the reset release", sweep_cycles);
     end else begin
-      $display("sweep not ended %0d cycles after the reset release (s_axi_awready is %b)", sweep_cycles,
-               s_axi_awready);
+      $display("table clear not started %0d cycles after the reset release (m_axi_awvalid is %b)", sweep_cycles,
+               m_axi_awvalid);
     end
 
     repeat (CYCLES_AFTER_SWEEP) @(posedge clk);
