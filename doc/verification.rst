@@ -14,7 +14,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - file
      - contents
    * - ``model/pte_model.sv``
-     - reference model: register map, burst rule, DRAM address, CRC-32C, flash page contents, the image of the region with the writes still open on each 32-byte beat, persistence epochs
+     - reference model: register map, burst rule, DRAM address and frame table address, CRC-32C, flash page contents, the image of the region with the writes still open on each 32-byte beat, the image saved at a core reset for a rebuild, persistence epochs
    * - ``tb/pte_tb_pkg.sv``
      - bench state shared by the modules: knobs, stimulus queues, flash fault plans, the random generator, error reporting
    * - ``tb/pte_host_master.sv``
@@ -34,7 +34,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
    * - ``tb/open_runs.txt``
-     - runs of open review cases, which fail on this revision and stay out of the sign-off runs (empty since R2-1 passes)
+     - runs of open review cases, which fail on this revision and stay out of the sign-off runs; empty at present
 
 ``clk`` runs at the period given by ``+period_ns`` and ``apb_pclk`` at 10 ns, with a phase offset that follows the run's name and seed. Every bench module is reset by ``rst_n``, as the controller around the block must be. The random generator is the bench's own, so a run repeats exactly for a given seed.
 
@@ -43,7 +43,7 @@ The model
 
 The model keeps, for every 32-byte beat of the region that has been touched, a base value and the list of writes still open on it, in acceptance order. A beat never written reads as its flash page. A read beat is accepted when it equals the base with every write that must be seen applied, followed by any prefix of the writes that may be seen. A write must be seen when its host B came before the read's AR handshake, and may be seen when it was accepted before the beat returned. This is the interface's rule that the outcome is free, per beat, between a read and a write whose B has not been sent. Where two misses meet on one page, a test marks its reads as exact, and then every write accepted in an earlier cycle must be seen. A write is folded into the base once its B has been sent, it has its DRAM B and no open read was accepted before that B.
 
-A core reset saves the image and empties it. A start that clears the frame table leaves every page to its flash copy. A start that rebuilds from the table (RESTORE) brings the saved image back with the rule of the Kairouan-PTE interface, section Reads after a reset: on each beat, every write that had its DRAM B is applied, and a write that was accepted without its DRAM B may or may not be, so both values are allowed. The same start hands the scoreboard the frames that the DRAM image of the table names, so it knows which page each rebuilt frame holds. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
+A core reset empties the image and saves it. When software then clears the frame table, every page reads as its flash copy. When software rebuilds from the table (INIT.RESTORE), the model takes the saved image back (``model_restore``): on each beat, every write that had its DRAM B before the reset is applied, and every write that had not may be present or absent. At the same point the bench reads the frame table out of the DRAM slave's memory and gives it to the scoreboard, which then knows which frame holds which page. Writes dropped by a failed fetch, writes to a page held by a failed writeback and writes that fail the burst check never enter the image. A write piece that gets DRAM SLVERR is not stored by the DRAM slave and is lost in the model too. A test that releases a failed page, or that lets a fetch fail, returns that page to its flash copy.
 
 A persistence read closes an epoch, made of the writes accepted after the previous persistence read (a write in the same cycle as the read belongs to the next epoch). It must return SLVERR on every beat when a write of its epoch got DRAM SLVERR or was dropped.
 
@@ -61,10 +61,10 @@ Checks
      - acceptance order, BID, BRESP (SLVERR for the burst check and for a held page, OKAY otherwise, also for writes that fail later), not before the write's last W beat
    * - DRAM AR, AW, W
      - INCR, size 5, at most 128 beats, inside one frame of the 8 MiB above DRAM_BASE or one quarter of the frame table, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
+   * - frame table (DRAM ID 3)
+     - before READY only: four 128-beat clearing bursts of zeros with every strobe, or four 128-beat reads, inside the table; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received); host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
-   * - DRAM, frame table
-     - the clear is four zero bursts of 128 beats with every strobe, in order, before READY, and a rebuild four reads of 128 beats; every later table write is one beat with the eight strobes of one entry and zero in its unused bits; a fill waits for the B of the write that clears its frame's entry; an entry is written valid only with the page whose fill has its DRAM B; host accesses reach a frame only while its entry names their page; no two entries of a set name one page; an entry under a writeback is cleared only after its good flash completion or a release; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
    * - flash
      - at most one read and one write command open, write data only after its command is accepted, 128 beats with the last marked, the write's CRC matches its data, its data equals the frame that was read out, which must equal the model's image, and a page is never fetched while its writeback is open
    * - reset
@@ -81,7 +81,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets. Three runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The times are for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -94,62 +94,62 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=workload``
      - sustained hits of 8 to 128 beats on host R and W at once with a DRAM that never stalls, measured over 8,000 cycles of steady traffic; uncontended hit latency; prints both figures and fails below 990 beats per 1,000 cycles or above 6 cycles
      - DR-11
-     - 21,800
+     - 21,400
      - 0.6
    * - ``+test=misses``
      - cold misses and hits with MISS_COUNT, HIT_COUNT and FETCH_COUNT, two misses to one page in one cycle and in consecutive cycles, a write followed by a read of a pending page, writes that arrive while parked writes of their page replay, twelve misses to one set in flight together, dirty victims with WRITEBACK_COUNT, a dirty page requested again while its writeback is open; then the directed tests ``page_bits``, ``alternate_misses`` and ``writeback_positions`` (see Mutants)
      - DR-01, DR-02, DR-03
-     - 197,100
+     - 203,600
      - 4.9
    * - ``+test=ordering``
      - same-ID reads behind a parked read, behind a persistence read and behind a read over a posted write, forty posted writes with DRAM B held (the posted-write tracker fills) followed by reads and a persistence read of them, read after posted write with strobes, a persistence read and a write accepted in one cycle (the read must complete while the write's fetch is stalled), a persistence read after a 128-beat write to a cold page, persistence reads of several IDs; then the directed tests ``slot_reuse``, ``persistence_parked`` and ``parked_read_after_write``
      - DR-02, DR-04, DR-06
-     - 19,500
+     - 21,600
      - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS, the evicting read parked on the held frame until RELEASE), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue`` and ``request_during_failing_writeback``
      - DR-06, DR-07
-     - 218,900
+     - 217,300
      - 4.9
    * - ``+test=tables``
      - MMT full, park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
      - DR-01, DR-03
-     - 200,800
+     - 211,000
      - 5.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); a persisted write read back after a core reset and a rebuild, every other core reset followed by a clear; then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
      - DR-10, murphi_reset, R2-1
      - 300,400
      - 10.5
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
-     - 9,300
+     - 10,500
      - 0.3
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
      - DR-01, DR-02, DR-04
-     - 53,200
+     - 62,500
      - 1.8
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - as above over four crowded pages with mostly long bursts
      - DR-02, DR-04
-     - 21,900
+     - 28,100
      - 1.2
    * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
      - DR-02, DR-03, protocol cases
-     - 11,100
+     - 12,600
      - 0.5
    * - ``+test=murphi_case_b,murphi_case_b_pipeline``
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
      - DR-01, DR-04, protocol cases
-     - 25,700
+     - 27,800
      - 0.9
    * - ``+test=murphi_error_order,murphi_wb_inflight``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
      - DR-06, protocol cases
-     - 17,500
+     - 19,800
      - 0.4
 
 The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 53 seconds on a scratch build (the bench's initial block compiled without optimization) while two mutant builds ran beside it, and ``resets`` alone took 10.5 seconds. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds.
@@ -205,6 +205,12 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
    * - ``request_during_failing_writeback``
      - ``errors``
      - a read and a write to a dirty victim while its writeback retries and then fails for good, once with a frame for the new fetch and once without, added for coverage (see Coverage)
+   * - ``r2_1_persist_across_reset``
+     - ``resets``
+     - the test of review case R2-1 (see Review case R2-1)
+   * - ``table_write_order``
+     - ``resets``
+     - a miss with the DRAM B of frame table writes held, first the write that clears the frame's entry and then the one that records the page, so that a fill or a replay that does not wait for them reaches DRAM early
 
 The draw follows the RTL text, so the draws below moved as the RTL changed between runs. The bar is 26 of 30 over all modules and 14 of 20 in control logic. A mutant that the proof could not settle counts as a survivor, and in some runs the proof of the two directory mutants noted below did not finish.
 
@@ -343,7 +349,7 @@ Two more points cannot be reached either, but stay counted as missed. In ``pte_f
 Assertions
 ~~~~~~~~~~
 
-The RTL carries 32 concurrent assertions (46 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
+The RTL carries 36 concurrent assertions (50 after elaboration, since the FIFOs and free lists have several instances). Verilator 5.046 compiles assertions by default, without ``--assert``, so the sign-off bench, the coverage build and ``tb/run_bench.sh`` already evaluate them. A failed assertion prints an ``%Error`` and stops the run, which the sign-off bench check counts as a failure. None fires in the twelve runs. To see that they are live, we built the bench once from a copy of the RTL with the free list's head update pointing at the wrong entry, and the ``ordering`` run stopped on ``head_register`` at 459 ns. The mutants check reads the RTL through Yosys without assertions, so they play no part there.
 
 Running
 -------
@@ -362,6 +368,35 @@ Running
    * - ``hit_ar_latency_cycles``
      - at most 6
      - 5
+
+Review case R2-1
+----------------
+
+Review case R2-1 has its own test, ``r2_1_persist_across_reset``, which runs behind the ``resets`` run. It writes 8 beats to a hot page with 70% strobes, waits for the DRAM B, and reads them with a persistence read, which returns OKAY. A core reset of 40 ns then resets the block and the bench modules with it. The DRAM slave keeps its memory, the frame table included, and the flash keeps the old page. After the reset the test writes the same DRAM_BASE and INIT with RESTORE set, and reads the 8 beats again. It expects the persisted data and says which copy came back. Before the frame table, the test was kept in ``tb/open_runs.txt`` and printed::
+
+   BENCH FAIL: 1683.5 ns cycle 1683: R2-1: after a core reset, 8 of 8 beats of page 000152c read the older flash copy and 0 neither copy, instead of the persisted write (beat 8 reads 273bfa3c272b7ab8..., expected d8eb2faf8559ec7c...)
+
+It passes on the RTL with the frame table, and ``tb/open_runs.txt`` is now empty.
+
+To see that the frame table checks fail on a bad design, we built the bench (at ``-O0``, in a scratch folder) from copies of the RTL with one write-order rule broken each. The first RTL with the frame table gave clean victims no entry of their own, and the ``misses`` and ``tables`` runs stopped on the duplicate-entry check (see Faults found).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule broken
+     - run
+     - first failures
+   * - the fill does not wait for the clearing write (``pte_fetch_engine``)
+     - ``table_write_order``
+     - a fill had its DRAM B while the clearing write of its table entry waited; DRAM read of frame 376 before its table entry names page 0001f2f
+   * - the fetch reports done at the fill's B, before the recording write's B
+     - ``table_write_order``
+     - DRAM read of frame 376 before its table entry names page 0001f2f; DRAM write to frame 376 before its table entry names page 0001f2f
+   * - a dirty victim's frame is free at once, as before the frame table (``pte_mmt``)
+     - ``misses``
+     - DRAM fill of frame 726 before the writeback of page 0001e5a from it has a good flash completion or a release
+
+The first two survive the ``misses`` and ``random`` runs, because there the clearing write has its B long before the flash read ends, which is why ``table_write_order`` holds the table's B. The tests of a reset in each phase of a fill, an eviction and a writeback follow in the next section.
 
 Persistence across resets
 -------------------------
@@ -455,12 +490,16 @@ While the RTL was brought up, the bench stopped on these faults, and each has si
      - a hit write overtook the last replayed piece of an older parked write to the same beats, so the older data stayed
    * - ``resets``
      - FAILED_PAGE not cleared by the core reset (seen from a random start state)
+   * - ``misses``, ``tables``
+     - two frame table entries named one page: a clean page evicted by a fetch that waited was fetched again into another way and recorded before the first fetch cleared the old entry (the check on duplicate entries); clean victims now get a clear-only writeback entry that a new fetch of the page waits for
 
 What is not covered
 -------------------
 
 * The final revision (prefetch, CTRL.PREFETCH_EN, DR-05) and the scan ports. ``test_mode`` and ``scan_en`` are held at 0.
 * The order in which the block accepts a second persistence read is not checked, only the order of completion.
+* A held frame stalls later reads of the parked read's host ID, so the tests of failed writebacks give the evicting reads IDs of their own. The stall itself is not checked.
+* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM SLVERR on frame table accesses is not injected, and DRAM_BASE is not changed between a reset and the rebuild.
 * Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
 * A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
