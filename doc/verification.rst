@@ -453,7 +453,7 @@ Each mutant is one change in a copy of the RTL under ``build/``, built with the 
      - first failure on ``resets``
    * - ``fill_before_clear_b``
      - the fetch engine starts the fill without waiting for the B of its clearing write
-     - ``power_fill`` passed with the test as first written, whose step 2 held the B of the first table write after the miss. In this RTL that is the write that clears the clean victim's entry, and the MMT starts the fetch only after its B, so the fill never reached the mutated check. Step 2 now holds the B from the flash read command on, which is the fill's own clearing write; the rerun is listed under RUN_FILL_CLEAR.
+     - ``power_fill`` passed with the test as first written, whose step 2 held the B of the first table write after the miss. In this RTL that is the write that clears the clean victim's entry, and the MMT starts the fetch only after its B, so the fill never reached the mutated check. Step 2 now holds the B from the flash read command on, which is the fill's own clearing write. The rerun with that step passed as well, so ``power_fill`` has not been seen to fail on this rule, and the cause was not found in the time given. ``table_write_order`` fails on the same change (section Review case R2-1).
    * - ``record_before_fill_b``
      - the recording write goes out with the last fill beat instead of after the fill's B
      - ``power_fill`` fails at step 5 (fill beats in, fill B held): the scoreboard's order check (``table entry of frame 514 names page 0002840 before that page's fill has its DRAM B``), then the read-back after the restart (``host R ID 10 addr 0002840000 beat 0: data d288e1ef..., expected 8218c9a7...``), the cold page mapped to a frame that still held the clean victim
