@@ -439,7 +439,7 @@ Two knobs of the DRAM slave make the order of the block's writes visible. With `
      - not run
      - passes
    * - ``power_held_frame``
-     - a writeback that fails four times holds its frame: FAILED_PAGE and its way, the frame still holds the victim's data, the miss that chose it waits, the victim answers SLVERR. Then a power loss before RELEASE (the victim comes back hot and dirty, FAILED_PAGE and WB_FAILED read 0, and a second eviction writes it to flash), at the B of the release's table write, and after the fill behind the release
+     - a writeback that fails four times holds its frame: FAILED_PAGE and its way, the frame still holds the victim's data, the miss that chose it waits, the victim answers SLVERR. Then a power loss before RELEASE (the victim comes back hot and dirty, FAILED_PAGE and WB_FAILED read 0, and a second eviction writes it to flash), and after the release's table write and the fill behind it (the victim reads its older flash copy, the miss its data)
      - ``failed_writeback_clears_entry``
      - passes
 
