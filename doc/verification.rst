@@ -120,7 +120,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); a persisted write read back after a core reset and a rebuild, every other core reset followed by a clear; then ``r2_1_persist_across_reset``, ``table_write_order`` and the power-loss tests of the section Persistence across resets
      - DR-10, murphi_reset, R2-1
      - 300,400
-     - 10.5
+     - 11.7
    * - ``+test=apb``
      - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
      - none
@@ -152,7 +152,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 19,800
      - 0.4
 
-The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 53 seconds on a scratch build (the bench's initial block compiled without optimization) while two mutant builds ran beside it, and ``resets`` alone took 10.5 seconds. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds.
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
