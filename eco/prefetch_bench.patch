@@ -1,10 +1,10 @@
 diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -450,6 +450,7 @@
-     apb_presetn = 1;
-     wait_ready();
+@@ -505,6 +505,7 @@
+     wait_core(status);
      reg_write(REG_DRAM_BASE, base);
+     wait_ready(restore);
 +    if ($test$plusargs("prefetch")) reg_write(REG_CTRL, 32'h1);
    endtask
  
@@ -12,30 +12,29 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -27,6 +27,13 @@
-     "request_during_failing_writeback": test_request_during_failing_writeback();
-     "frameless_positions": test_frameless_positions();
-     "r2_1_persist_across_reset": r2_1_persist_across_reset();
+@@ -36,6 +36,12 @@
+     "power_first_start": test_power_first_start();
+     "power_table_errors": test_power_table_errors();
+     "power_held_frame": test_power_held_frame();
 +    "prefetch_stream": test_prefetch_stream();
 +    "prefetch_off": test_prefetch_off();
 +    "prefetch_full_table": test_prefetch_full_table();
 +    "prefetch_merge": test_prefetch_merge();
 +    "dr05_evicted_before_probe": test_dr05_evicted_before_probe();
 +    "dr05_hit_never_parks": test_dr05_hit_never_parks();
-+    "prefetch_under_misses": test_prefetch_under_misses();
      default: known = 0;
    endcase
  endtask
-@@ -490,3 +497,5 @@
-     fail($sformatf("R2-1: after a core reset, %0d of 8 beats of page %h read the older flash copy and %0d neither copy, instead of the persisted write (beat 8 reads %h..., expected %h...)",
-                    stale, page, other, r2_1_beats[0][63:0], persisted[0][63:0]));
+@@ -513,3 +519,5 @@
+   exact_reads = 0;
+   check_counters();
  endtask
 +
 +`include "pte_prefetch_tests.svh"
 diff -ruN a/model/pte_model.sv b/model/pte_model.sv
 --- a/model/pte_model.sv
 +++ b/model/pte_model.sv
-@@ -24,7 +24,7 @@
+@@ -27,7 +27,7 @@
    localparam bit [11:0] REG_CRC_ERROR_COUNT = 12'h050;
    localparam bit [11:0] REG_FLASH_ERROR_COUNT = 12'h054;
    localparam bit [11:0] REG_DRAM_ERROR_COUNT = 12'h058;

@@ -7,7 +7,7 @@ function automatic string with_directed(string run);
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback,r2_6_fetch_behind_failed_writeback";
     "tables": return "tables,frameless_positions,r2_4_retry_at_full_table";
-    "resets": return "resets,r2_5_base_across_resets";
+    "resets": return "resets,r2_5_base_across_resets,r2_1_persist_across_reset,table_write_order,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
     default: return run;
   endcase
 endfunction
@@ -31,6 +31,14 @@ task automatic run_directed(string test, output bit known);
     "r2_4_retry_at_full_table": r2_4_retry_at_full_table();
     "r2_5_base_across_resets": r2_5_base_across_resets();
     "r2_6_fetch_behind_failed_writeback": r2_6_fetch_behind_failed_writeback();
+    "table_write_order": test_table_write_order();
+    "power_fill": test_power_fill();
+    "power_eviction": test_power_eviction();
+    "power_core_apb": test_power_core_apb();
+    "power_rebuild": test_power_rebuild();
+    "power_first_start": test_power_first_start();
+    "power_table_errors": test_power_table_errors();
+    "power_held_frame": test_power_held_frame();
     default: known = 0;
   endcase
 endtask
@@ -153,8 +161,8 @@ task automatic test_dram_error_pair();
   dram_hold_id1_r = 0;
   @(posedge clk);
   dram_hold_id0_r = 0;
-  wait_quiet();
-  settle_engines(1500);
+  wait_open(1);
+  settle_engines(1500, 1);
   expect_count(REG_DRAM_ERROR_COUNT, dram0, 2, "DRAM_ERROR_COUNT");
   reg_expect(REG_IRQ_STATUS, 32'h08, 32'h08);
 
@@ -163,11 +171,10 @@ task automatic test_dram_error_pair();
   if (!failed[31] || failed[7:0] != 8'd161) fail($sformatf("FAILED_PAGE reads %h after a writeback read with SLVERR", failed));
   held_pages[failed[27:0]] = 1;
   void'(host_read(22, page_address(failed[27:0]), 3));
-  wait_quiet();
+  wait_open(1);
   reg_write(REG_RELEASE, 1);
   held_pages.delete(failed[27:0]);
   revert_page(failed[27:0]);
-  scoreboard.writebacks.delete(failed[27:0]);
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   void'(host_read(22, page_address(failed[27:0]), 7));
   wait_quiet();
@@ -317,9 +324,9 @@ task automatic test_failed_writeback_queue();
     plan_write_faults(victims[i], '{1, 1, 1, 1});
   end
   wait_drained();
-  evict_set(164);
-  evict_set(165);
-  settle_engines(3000);
+  evict_set(164, 8);
+  evict_set(165, 9, 110);
+  settle_engines(3000, 9);
   reg_expect(REG_STATUS, 32'h3, 32'h3);
 
   for (int n = 0; n < victims.size(); n++) begin
@@ -331,7 +338,6 @@ task automatic test_failed_writeback_queue();
     shown[value[27:0]] = 1;
     reg_write(REG_RELEASE, 1);
     revert_page(value[27:0]);
-    scoreboard.writebacks.delete(value[27:0]);
   end
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
@@ -380,7 +386,7 @@ task automatic test_request_during_failing_writeback();
     if (writes_of(victim) == 0) fail($sformatf("the writeback of victim %h never started", victim));
     if (round == 0) begin
       flash_hold_reads = 0;
-      while (fills_seen < fills_before + 8) @(posedge clk);
+      while (fills_seen < fills_before + 7) @(posedge clk);
     end
 
     failing_pages[victim] = 1;
@@ -396,19 +402,18 @@ task automatic test_request_during_failing_writeback();
     wait_cycles(50);
     flash_hold_reads = 0;
     dram_hold_id0_r = 0;
-    wait_quiet();
-    settle_engines(1500);
+    wait_open(1);
+    settle_engines(1500, 1);
     failing_pages.delete(victim);
     flash_write_latency = 20;
 
-    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
     held_pages[victim] = 1;
     void'(host_read(23, page_address(victim, 8), 3));
-    wait_quiet();
+    wait_open(1);
     reg_write(REG_RELEASE, 1);
     held_pages.delete(victim);
     revert_page(victim);
-    scoreboard.writebacks.delete(victim);
     reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
     exact_reads = 1;
     void'(host_read(24, page_address(victim), 31));
@@ -457,6 +462,7 @@ task automatic r2_1_persist_across_reset();
   bit [27:0] page = make_page(44, 21);
   host_request write;
   beat_t persisted [8];
+  bit [31:0] status;
   int stale = 0;
   int other = 0;
 
@@ -468,13 +474,12 @@ task automatic r2_1_persist_across_reset();
   wait_quiet();
   foreach (persisted[b]) persisted[b] = apply_beat(flash_beat(page, 8 + b), write.data[b], write.strobe[b]);
 
-  // The DRAM slave keeps its memory and the flash keeps the old page across the reset.
+  // The DRAM slave keeps its memory and the flash keeps the old page across the reset,
+  // and software starts the block again with a rebuild from the frame table.
   core_reset(40.0, 0.37);
-  wait_ready();
+  wait_core(status);
   reg_write(REG_DRAM_BASE, base);
-
-  // The model forgets every page on a core reset, so the persisted beats are given to it here.
-  foreach (persisted[b]) keep_beat({page, 7'(8 + b)}, persisted[b]);
+  wait_ready(1);
   max_errors = 24;
   r2_1_beats.delete();
   r2_1_capture = 1;
@@ -572,6 +577,36 @@ task automatic r2_4_retry_at_full_table();
   exact_reads = 1;
   foreach (sets[s])
     for (int tag = 0; tag < 3; tag++) void'(host_read(8'(tag), page_address(make_page(sets[s], tag)), 127));
+  wait_quiet();
+  exact_reads = 0;
+  check_counters();
+endtask
+
+// Frame table writes held at their DRAM B: the fill waits for the write that clears its
+// frame's entry, and the requests parked on the fill wait for the write that records the page.
+task automatic test_table_write_order();
+  bit [27:0] page = make_page(47, 31);
+  int fills_before;
+
+  start_block(32'h0500_0000);
+  flash_read_latency = 4;
+  fills_before = fills_seen;
+  dram_hold_id3_b = 1;
+  void'(host_write(1, page_address(page, 4), 3, 80));
+  void'(host_read(2, page_address(page), 15));
+  wait_cycles(800);
+  if (fills_seen != fills_before) fail("a fill had its DRAM B while the clearing write of its table entry waited");
+
+  // The B of the recording write is held from the fill's own B on.
+  dram_hold_id3_b = 0;
+  while (fills_seen == fills_before) @(posedge clk);
+  dram_hold_id3_b = 1;
+  wait_cycles(800);
+  if (reads_open != 1) fail($sformatf("%0d reads open while the recording write waited, expected the parked one", reads_open));
+  dram_hold_id3_b = 0;
+  wait_quiet();
+  exact_reads = 1;
+  void'(host_read(3, page_address(page), 15));
   wait_quiet();
   exact_reads = 0;
   check_counters();

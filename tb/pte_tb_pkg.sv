@@ -92,9 +92,13 @@ package pte_tb_pkg;
   bit dram_interleave = 1;
   bit dram_hold_id0_r = 0;
   bit dram_hold_id0_b = 0;
+  bit dram_hold_id3_b = 0;
   bit dram_hold_id1_r = 0;
-  int dram_fail_next_b [3] = '{0, 0, 0};
-  int dram_fail_next_r_beat [3] = '{-1, -1, -1};
+  bit dram_hold_fill_b = 0;
+  bit dram_commit_at_b = 0;
+  int dram_fail_next_b [4] = '{0, 0, 0, 0};
+  int dram_fail_skip_b [4] = '{0, 0, 0, 0};
+  int dram_fail_next_r_beat [4] = '{-1, -1, -1, -1};
 
   // flash knobs and fault plans: 0 good, 1 error status, 2 stored CRC corrupted, 3 data corrupted
   int flash_cmd_ready_pct = 100;
@@ -153,7 +157,10 @@ package pte_tb_pkg;
     dram_interleave = 1;
     dram_hold_id0_r = 0;
     dram_hold_id0_b = 0;
+    dram_hold_id3_b = 0;
     dram_hold_id1_r = 0;
+    dram_hold_fill_b = 0;
+    dram_commit_at_b = 0;
     flash_cmd_ready_pct = 100;
     flash_wr_ready_pct = 100;
     flash_rd_gap_pct = 0;
