@@ -6,6 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 out=${1:?build folder}
 threads=4
 limit=300
+memory=$((8 * 1024 * 1024))
 mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
@@ -37,6 +38,16 @@ runs=(
 "overlap_plan|pte_pipeline|WORKLOAD=3 REQUESTS=2 PARK_SLOTS=3 OVERLAP_HOLD=false CHECK_LIVENESS=true|$deadlock"
 "write_head|pte_pipeline|WORKLOAD=4 REQUESTS=3 PARK_SLOTS=3 CHECK_LIVENESS=true|pass"
 "write_head_plan|pte_pipeline|WORKLOAD=4 REQUESTS=3 PARK_SLOTS=3 W_HEAD_HOLD=false CHECK_LIVENESS=true|$deadlock"
+"power_loss|pte_power_loss|-|pass"
+"power_loss_plan|pte_power_loss|REQUESTS=2 VICTIM_HOLD=false|rebuild maps a page to two ways"
+"power_loss_reads|pte_power_loss|REQUESTS=2 VICTIM_HOLD=false TABLE_CHECKS=false|a frame holds at most one page"
+"power_loss_abort|pte_power_loss|WAYS=3 PAGES=4 ABORT_CLEAR=false|rebuild maps a page to two ways"
+"power_fill_clear|pte_power_loss|REQUESTS=2 CLEAR_BEFORE_FILL=false|valid table entry without a whole copy"
+"power_fill_record|pte_power_loss|REQUESTS=2 RECORD_AFTER_FILL=false|valid table entry without a whole copy"
+"power_record_done|pte_power_loss|REQUESTS=2 DONE_AFTER_RECORD=false|durable write lost"
+"power_wb_flash|pte_power_loss|REQUESTS=2 WRITEBACK_BEFORE_FILL=false|durable write lost"
+"power_wb_clear|pte_power_loss|REQUESTS=2 WRITEBACK_CLEARS=false|rebuild maps a page to two ways"
+"power_wb_failed|pte_power_loss|REQUESTS=2 FAILED_KEEPS_FRAME=false|durable write lost"
 )
 
 printf '%-22s %-10s %12s %8s  %s\n' run result states seconds detail | tee -a "$summary"
@@ -61,8 +72,13 @@ for entry in "${runs[@]}"; do
         done
     fi
 
+    # The power loss model ends its workload in a rule that can always fire, so any
+    # other state without a rule to fire is a deadlock.
+    stuck=off
+    [ "$model" = pte_power_loss ] && stuck=stuck
+
     if [ -z "$result" ]; then
-        if ! rumur --deadlock-detection off --threads "$threads" --output "$dir/model.c" "$dir/model.m" > "$dir/rumur.log" 2>&1; then
+        if ! rumur --deadlock-detection "$stuck" --threads "$threads" --output "$dir/model.c" "$dir/model.m" > "$dir/rumur.log" 2>&1; then
             result="FAIL"
             detail="rumur failed, see $dir/rumur.log"
         elif ! gcc -std=c11 -O2 -mcx16 -o "$dir/verifier" "$dir/model.c" -lpthread > "$dir/gcc.log" 2>&1; then
@@ -75,12 +91,12 @@ for entry in "${runs[@]}"; do
     seconds="-"
     if [ -z "$result" ]; then
         start=$(date +%s)
-        timeout "$limit" "$dir/verifier" > "$dir/verifier.log" 2>&1
+        ( ulimit -v "$memory"; timeout "$limit" "$dir/verifier" ) > "$dir/verifier.log" 2>&1
         status=$?
         seconds=$(( $(date +%s) - start ))
         states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$dir/verifier.log" | tail -1)
         [ -n "$states" ] || states="-"
-        error=$(grep -E -m1 'Assertion failed|Invariant .* failed|liveness property .* violated|read of undefined|runtime error' "$dir/verifier.log")
+        error=$(grep -E -m1 'Assertion failed|[Ii]nvariant .* failed|liveness property .* violated|deadlock|read of undefined|runtime error|[Oo]ut of memory' "$dir/verifier.log")
 
         if [ "$status" -eq 124 ]; then
             result="FAIL"
