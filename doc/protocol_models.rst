@@ -328,7 +328,7 @@ What the models leave out
 * The pipeline model has no flash errors and no reset. The message model allows one flash error and no retries. A retry that then succeeds is only a slower completion, and the plan's three retries are not checked one by one.
 * DRAM SLVERR and CRC mismatches are not modelled apart from flash error status.
 * Writes are sent on host ID 0 only, because host B is ordered across all IDs.
-* The power loss model has one set of two ways, and three ways only in the run that finds murphi_abort_clear. The three-way model with the whole proposed rule was not run to completion.
+* The power loss model has one set of two ways, and three ways only in the run that finds murphi_abort_clear. With the whole proposed rule, the three-way model was run by hand with ``--bound 16`` (11,804,163 states in 210 seconds) and found no error. That depth covers the 13 steps of murphi_abort_clear, but the run is not complete and is not part of ``make model``.
 * It models no fetch or writeback retries, no CRC mismatch and no DRAM SLVERR, on the data or on a table write. A flash error fails the operation for good.
 * It starts only with RESTORE = 1 and folds the rebuild into the power loss step. A start that clears the table, a reset during a clear, and a reset of the APB domain alone are not modelled.
 * Host writes land in one step, although the interface leaves a write without its DRAM B free per beat. A flash write lands at its completion, and a power loss during a flash program is left to the flash back end.
