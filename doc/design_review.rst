@@ -112,7 +112,7 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - Durable writes lost on reset. A core reset or power loss discards writes that a persistence read has already reported durable, because only the volatile directory records which frame holds a page and the reset sweep invalidates it. The next read misses and returns the old flash copy. A dirty victim's only new copy also sits in a volatile page buffer until its flash write completes.
      - high
      - A frame table in protected DRAM, one 8-byte entry (tag, valid) per frame (Kairouan-PTE plan, section Persistence across resets). A fill clears its frame's entry before its data and records the page after its DRAM B and before any replay. A victim's entry is cleared after its flash completion, or at once for a clean page, and the frame is filled and the page fetched again only after that. A writeback that fails for good keeps its frame and entry until RELEASE. After every core reset software writes INIT, and the block rebuilds the directory from the table, every page dirty, or clears the table, with the host port closed until then.
-     - the directed tests ``r2_1_persist_across_reset`` and ``table_write_order`` and the rebuild of the ``resets`` run; the scoreboard's frame table checks in every run; the tests of a reset in each phase of a page move are written separately and not run yet
+     - the directed tests ``r2_1_persist_across_reset`` and ``table_write_order`` and the rebuild of the ``resets`` run; the scoreboard's frame table checks in every run; the power-loss tests ``power_fill``, ``power_eviction``, ``power_core_apb``, ``power_rebuild``, ``power_first_start``, ``power_table_errors`` and ``power_held_frame`` behind the ``resets`` run (three of them not yet seen to fail on a planted fault), and the Murphi power-loss model (``make model``)
      - passes (the twelve bench runs at commit a754dd7, built at ``-O0`` because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler)
    * - R2-2
      - Persistence read behind a split write. A persistence read one cycle after a 128-beat write to a cold page leaves the park list as piece 1, the read, then pieces 2 to 4. The read waits for pieces that can only replay after it, and the block deadlocks.
@@ -164,14 +164,14 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - A clean victim's table entry stays valid after its page can be fetched again. Clean V sits in way 2, dirty P in way 4. A miss to X evicts P, a miss to P waits for that writeback and takes way 2 as its victim before its fill clears entry 2. A miss to V then fetches V into way 6 and records it, a write to V becomes durable, and power fails during P's flash write. The rebuild maps V to ways 2 and 6.
      - high
      - A valid clean victim gets a writeback entry that only clears its table entry, so a miss to V waits for it as for a page under writeback, and the fill waits for its B.
-     - none yet
-     - open
+     - the scoreboard check that no two ways hold one page, which found this case on the first frame table RTL; the Murphi power-loss model (run ``power_loss_plan`` finds it without the rule)
+     - fixed: a clean victim gets a clear-only writeback entry (Kairouan-PTE plan, section Persistence across resets), merged at commit f73afa3
    * - R3-2
      - The section Misses and the MMT starts the replays when the fill has its DRAM B, while the section Engines waits for the B of the table write that records the tag. Built to the first, a replayed write can be reported durable before its page is in the table.
      - high
      - A fill completes when the recording write has its B, in both sections.
-     - none yet
-     - open
+     - ``table_write_order`` holds the recording write's B and checks that the parked read waits
+     - fixed in the plan text; the RTL already followed the section Engines
    * - R3-3
      - A clearing burst at start-up that gets SLVERR leaves old valid entries, READY still rises, and a later rebuild maps a page to two ways or software must clear again and lose the writes made since.
      - high

@@ -180,7 +180,7 @@ A fetch entry without a frame counts twice in that admission count, once for its
 
 A write piece parks its descriptor at once and its beats as parked-data rows become free. Host W is held at the piece's first beat until then. Rows are freed by replays, which never wait for host W, so a 128-beat write to a page being fetched drains in four pieces through 64 rows.
 
-When a fill completes (all 128 beats have their DRAM B), the parked requests replay in arrival order. The MMT registers its choice of the next fetch, writeback, retry, replay or directory update before it reads the entry, so each leaves one cycle after the entry becomes ready, and one list replays at most one request every three cycles. A replay re-enters the lookup arbiter with its frame, skips the directory compare and passes the cycle-3 ordering checks like a hit. It is issued to DRAM only when nothing can hold it afterwards. Replayed writes and host write pieces share DRAM ID 0 and are granted in acceptance order. New requests to the page keep parking until the list is empty, and fetch_pending is then cleared through the update slot.
+When a fill completes (all 128 beats have their DRAM B, and then the table write that records the page has its B, section Persistence across resets), the parked requests replay in arrival order. The MMT registers its choice of the next fetch, writeback, retry, replay or directory update before it reads the entry, so each leaves one cycle after the entry becomes ready, and one list replays at most one request every three cycles. A replay re-enters the lookup arbiter with its frame, skips the directory compare and passes the cycle-3 ordering checks like a hit. It is issued to DRAM only when nothing can hold it afterwards. Replayed writes and host write pieces share DRAM ID 0 and are granted in acceptance order. New requests to the page keep parking until the list is empty, and fetch_pending is then cleared through the update slot.
 
 Ordering
 --------
