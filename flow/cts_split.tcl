@@ -168,11 +168,12 @@ proc location_clusters {loads k} {
 proc add_buffer {net loads point} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::split_cell]
-  while { [$block findInst clock_split_$::split_serial] ne "NULL" || [$block findNet clock_split_$::split_serial] ne "NULL" } {
+  while { [$block findInst clock_split_$::split_serial] ne "NULL" || [$block findNet clock_split_net_$::split_serial] ne "NULL" } {
     incr ::split_serial
   }
   set inst [odb::dbInst_create $block $master clock_split_$::split_serial]
-  set output [odb::dbNet_create $block clock_split_$::split_serial]
+  # A net may not share its instance's name in the written Verilog
+  set output [odb::dbNet_create $block clock_split_net_$::split_serial]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect

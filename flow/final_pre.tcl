@@ -14,3 +14,16 @@ proc odb::dbObstruction_destroy { obstruction } {
   }
   odb::pte_destroy_obstruction $obstruction
 }
+
+# Nets named like an instance
+# Verilog gives nets and instances one name space, so a net that shares an instance's name stops
+# any tool that reads the written netlist (the clock split hook named both alike up to route-base-3).
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared an instance's name"
