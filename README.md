@@ -2,9 +2,9 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/place-base-5/placed.png" width="320" alt="placed base revision on the L floorplan">
+<img src="runs/route-base-3/layout.png" width="320" alt="routed base revision on the L floorplan, cells and macros without the wires">
 
-The picture is the base revision after detailed placement (run place-base-5): the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface.
+The picture is the routed base revision of run route-base-3, drawn without its wires and fillers: the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface, and the cells are drawn in one colour.
 
 ## Targets and results
 
@@ -30,11 +30,13 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 ## Status
 
-RTL freeze: the base RTL of commit 70a4146 is frozen, and the final revision is the prefetch patch in eco/ applied to a copy of it. The MMT depth has since been set to 16 entries (Kairouan-PTE plan, section Misses and the MMT). The outline, the layouts and the sign-off runs below were all made at 32 entries, and the outline has not yet been derived again at 16. The outline is S = 275.5 um: a die of 275.5 x 275.5 um as a bounding box (L-shaped die 56,925 um2), a core of 2.16 to 273.294 um by 2.16 to 273.24 um (73,499 um2 as a bounding box) and an L core of 54,530 um2, where the final revision starts at 51.99% and the base at 50.46% (Kairouan-PTE plan, section Outline). The flow configuration builds the base at this outline since commit d6acfde. The routed layout and the whole sign-off run so far (route-base-2, signoff-base-2) were made at S = 274 um, before it.
+RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose, in four ways that the design review and the trial synthesis called for. A frame table in the protected DRAM keeps every write that a persistence read has reported durable across a core reset and a power loss (design review R2-1, with INIT in the start sequence). The MMT has 16 entries instead of 32, the accepted depth nearest the cell estimate (synth-base-2). A fetch that fails with its own page's writeback now raises FETCH_FAILED (R2-6), and review cases R2-4 and R2-5 have directed tests that pass. A third reading of the frame table found 16 faults (R3-1 to R3-16 in doc/design_review.rst). R3-1 and R3-2 are fixed, and the rest are open, among them six of high severity. RTL freeze is therefore not declared again. The outline has not been derived again for the smaller design (the base synthesizes to 81,694 cells with the frame table and 16 entries, in the CI flow of commit c1c7834), and the final revision's patch was brought onto the changed RTL but its layout was not run.
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the Murphi protocol models (`make model`, `make prefetch-model`), the full RTL with its testbench and reference model, coverage in CI, the prefetch revision as a patch with its own bench (`make prefetch-bench`), the constraints by mode, the flow from RTL to a GDS with zero routing violations, the hand-off views (`make views`), and a whole sign-off run on the routed layout in both modes, in which routing, DRC, LVS, the grid, power, gate-level simulation, equivalence and crossings pass.
+Layout: the routed base of route-base-3 was built from the RTL of commit 771ba00 (32 entries, before the changes above) by the flow of commit 00d2389 at S = 275.5 um, with its final stage at commit c1c7834. Against the first full pass it carries scan chains ordered by clock arrival (hold buffers 5,705 against 13,059, of them 1,244 at scan inputs against 8,775), scan_out port buffers, electrical repair with 20% margin, and core straps that feed the first rail above every macro. Detailed routing ended with no violation in 2 h 14 min at eight threads, with a 40.2 GB peak. Its clock tree meets the 60 ps slew at every corner but spreads 144 ps at the slow corner, with port registers up to 85.6 ps from the mean, and its insertion delay is 494 ps. Tree changes for the clock-gate enables (level balancing, gate cloning with and without the gate nets left to the gates) were tried and dropped (cts-trial-4).
 
-Open, each listed in signoff/pending. The layout of signoff-base-2 misses setup by 90.9 ps at the slow corner (clock-gate enables, whose clock pins arrive 80 ps before the registers) and hold at every corner (the worst at scan inputs); its clock tree misses the 60 ps clock-path slew and the port-register skew; 155 data pins exceed 320 ps of slew and the scan_out ports have no buffer; VDD drops 2.11% against 2%. The sign-off's comparison with the RTL fails on that layout because synthesis had named the flops of register arrays by merged words; the synthesis fix (commit 771ba00) passes the comparison on its own netlist, but no layout has been routed from it yet. The clock split hook meets the slew limit at the tree stage (cts-base-2), and the rebuilt base then carried 13,059 hold buffers after its tree repair, against 16,347 in the routed layout, two thirds of them on paths into scan inputs. The scripted ECO stage (`make eco`) repairs timing on the routed database with the sign-off's parasitics. Its first run reached +0.08 ps of setup and +2.4 ps of hold before routing (estimates), and its detailed routing stopped on a pin that had lost its access (eco-base-1). The script now reroutes the changed cells' close neighbours too, which has not been run to the end. Writes reported durable by a persistence read now survive a core reset and a power loss through a frame table in the protected DRAM (design review R2-1), which firmware clears or rebuilds through INIT after every reset. The design is not signed off.
+Sign-off: see the table above and runs/route-base-3.rst for the sign-off items run on this layout. The design is not signed off, and each open item is in signoff/pending.
+
+Not run this far: a whole `signoff run --record` on route-base-3, the ECO on it, the layout and sign-off of the final revision, `make signoff` from a clean checkout, and the release.
 
 ## Tools
 
@@ -44,14 +46,16 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage`, beside the flow through placement in the variant ci (global placement without timing, then legalization, about 20 minutes less than the flow's timing-driven placement) with its placement checks; then `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests of open review cases, expected to fail on this revision (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
 | `make eco` | timing ECO on the routed database with the parasitics of the last whole sign-off run, as the variant base_eco, then its final stage and GDS |
+| `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
-| `make signoff` | the base from this checkout to GDS and its views, the whole `signoff run` in both modes, and the project's own checks on the final layout (scan shift, four-state reset, utilization, SLVT, clock skew, insertion and clock-tree slew) |
+| `make signoff` | both revisions from this checkout to GDS, a first `signoff run` of each for the parasitics of its ECO, the ECOs and their views, the recorded `signoff run --record` of each ECO layout in both modes and every corner, then `make own-checks` |
+| `make own-checks` | the project's own checks on both ECO layouts: scan shift through every chain (in the chain order of the tree stage), layout checks (utilization, SLVT, clock skew, insertion, clock-tree slew), four-state reset, the bad-input cases of the layout and placement checks, and the outline comparison of the two revisions |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
 | `make check-flow-cases` | shows that the placement checks fail on their bad inputs (about nine minutes) |
