@@ -25,7 +25,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         match_fetch;
    logic         match_wb;
    logic [5:0]   match_wb_entry;
-@@ -424,6 +427,12 @@
+@@ -424,6 +427,13 @@
    logic         retry_done_frame_valid;
    logic [10:0]  retry_done_frame;
    logic         retry_done_victim_wb;
@@ -35,10 +35,11 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
 +  logic         probe_live;
 +  logic         match_fetch_unprobed;
 +  logic [5:0]   match_fetch_entry;
++  logic         prefetch_reserve;
    logic         stream_push;
    logic         stream_discard;
    logic [10:0]  stream_frame;
-@@ -439,6 +448,7 @@
+@@ -439,6 +449,7 @@
    logic         retry_valid;
    logic [5:0]   retry_entry;
    logic [27:0]  retry_page;
@@ -46,7 +47,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    logic         retry_grant;
    logic         replay_valid;
    logic [5:0]   replay_entry;
-@@ -479,6 +489,8 @@
+@@ -479,6 +490,8 @@
    logic         read_room;
    logic         event_hit;
    logic         event_miss;
@@ -55,7 +56,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_lookup u_lookup (
      .clk                    (clk),
-@@ -523,10 +535,12 @@
+@@ -523,10 +536,12 @@
      .way_dirty              (way_dirty),
      .way_fetch_pending      (way_fetch_pending),
      .way_wb_inflight        (way_wb_inflight),
@@ -68,7 +69,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch            (match_fetch),
      .match_wb               (match_wb),
      .match_wb_entry         (match_wb_entry),
-@@ -566,6 +580,12 @@
+@@ -566,6 +581,12 @@
      .retry_done_frame_valid (retry_done_frame_valid),
      .retry_done_frame       (retry_done_frame),
      .retry_done_victim_wb   (retry_done_victim_wb),
@@ -81,7 +82,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push            (stream_push),
      .stream_discard         (stream_discard),
      .stream_frame           (stream_frame),
-@@ -581,6 +601,7 @@
+@@ -581,6 +602,7 @@
      .retry_valid            (retry_valid),
      .retry_entry            (retry_entry),
      .retry_page             (retry_page),
@@ -89,7 +90,15 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant            (retry_grant),
      .replay_valid           (replay_valid),
      .replay_entry           (replay_entry),
-@@ -634,7 +655,9 @@
+@@ -597,6 +619,7 @@
+     .replay_failed          (replay_failed),
+     .replay_grant           (replay_grant),
+     .entries_free           (entries_free),
++    .prefetch_reserve       (prefetch_reserve),
+     .descriptors_free       (descriptors_free),
+     .slot_alloc_valid       (slot_alloc_valid),
+     .slot_alloc_write       (slot_alloc_write),
+@@ -634,7 +657,9 @@
      .disposition_last_piece (disposition_last_piece),
      .disposition_room       (disposition_room),
      .event_hit              (event_hit),
@@ -100,7 +109,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    );
  
    // engines to and from the MMT
-@@ -679,6 +702,10 @@
+@@ -680,6 +705,10 @@
    logic [27:0]  failed_page;
    logic [2:0]   failed_way;
    logic [7:0]   mmt_used;
@@ -111,7 +120,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
  
    pte_mmt #(.MMT_DEPTH(MMT_DEPTH)) u_mmt (
      .clk                     (clk),
-@@ -686,6 +713,7 @@
+@@ -687,6 +716,7 @@
      .next_page               (mmt_next_page),
      .alloc_wb_next_equal     (alloc_wb_next_equal),
      .lookup_page             (mmt_page),
@@ -119,7 +128,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .match_fetch             (match_fetch),
      .match_wb                (match_wb),
      .match_wb_entry          (match_wb_entry),
-@@ -725,6 +753,12 @@
+@@ -726,6 +756,12 @@
      .retry_done_frame_valid  (retry_done_frame_valid),
      .retry_done_frame        (retry_done_frame),
      .retry_done_victim_wb    (retry_done_victim_wb),
@@ -132,7 +141,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .stream_push             (stream_push),
      .stream_discard          (stream_discard),
      .stream_frame            (stream_frame),
-@@ -740,6 +774,7 @@
+@@ -741,6 +777,7 @@
      .retry_valid             (retry_valid),
      .retry_entry             (retry_entry),
      .retry_page              (retry_page),
@@ -140,17 +149,18 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
      .retry_grant             (retry_grant),
      .replay_valid            (replay_valid),
      .replay_entry            (replay_entry),
-@@ -755,6 +790,9 @@
+@@ -756,6 +793,10 @@
      .replay_page             (replay_page),
      .replay_failed           (replay_failed),
      .replay_grant            (replay_grant),
 +    .prefetch_valid          (prefetch_valid),
 +    .prefetch_page           (prefetch_page),
 +    .prefetch_accept         (prefetch_accept),
++    .prefetch_reserve        (prefetch_reserve),
      .entries_free            (entries_free),
      .descriptors_free        (descriptors_free),
      .query_id                (ar_query_id),
-@@ -810,6 +848,18 @@
+@@ -812,6 +853,18 @@
      .used                    (mmt_used)
    );
  
@@ -169,7 +179,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    // ordering
    logic       read_done_valid;
    logic [4:0] read_done_slot;
-@@ -1253,9 +1303,7 @@
+@@ -1255,9 +1308,7 @@
    end
  
    // registers
@@ -255,7 +265,15 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    output logic             retry_grant,
    input  logic             replay_valid,
    input  logic [5:0]       replay_entry,
-@@ -178,7 +188,9 @@
+@@ -134,6 +144,7 @@
+   input  logic             replay_failed,
+   output logic             replay_grant,
+   input  logic [7:0]       entries_free,
++  input  logic             prefetch_reserve,
+   input  logic [6:0]       descriptors_free,
+ 
+   // ordering
+@@ -178,7 +189,9 @@
    input  logic             disposition_room,
  
    output logic             event_hit,
@@ -266,7 +284,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  );
  
    localparam logic [1:0] DEST_DRAM = 2'd0;
-@@ -191,6 +203,7 @@
+@@ -191,6 +204,7 @@
      logic        host_write;
      logic        replay;
      logic        retry;
@@ -274,7 +292,16 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      logic [7:0]  id;
      logic [27:0] page;
      logic [6:0]  offset;
-@@ -297,6 +310,7 @@
+@@ -280,7 +294,7 @@
+   assign stage2_host = stage2_valid && (stage2.host_read || stage2.host_write);
+   assign stage3_host = stage3_valid && (stage3.host_read || stage3.host_write);
+   assign host_ahead = {1'b0, stage2_host} + {1'b0, stage3_host};
+-  assign entries_needed = stage2_host ? 8'd6 : 8'd4;
++  assign entries_needed = (stage2_host ? 8'd6 : 8'd4) + (prefetch_reserve ? 8'd2 : 8'd0);
+   assign descriptors_needed = {5'd0, host_ahead} + 7'd1;
+   assign room_if_idle = entries_free >= entries_needed && descriptors_free >= descriptors_needed;
+   assign room_if_granted = entries_free >= entries_needed + 8'd2 && descriptors_free >= descriptors_needed + 7'd1;
+@@ -297,6 +311,7 @@
      stage1 = '0;
      if (grant_retry) begin
        stage1.retry = 1'b1;
@@ -282,7 +309,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        stage1.entry = retry_entry;
        stage1.page = retry_page;
      end else if (grant_replay) begin
-@@ -362,7 +376,7 @@
+@@ -362,7 +377,7 @@
    // cycle 2 confirm and bypass setup
    logic        stage2_cancel;
    logic [7:0]  merge_a_ways;
@@ -291,7 +318,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic        merge_a_match;
    logic        same_set_ahead;
    logic        same_tag_ahead;
-@@ -399,7 +413,7 @@
+@@ -399,7 +414,7 @@
        stage3.force_error <= ar_force_error;
      end
      merge_a_ways <= update_q.set == stage2.page[7:0] ? update_q_ways : 8'd0;
@@ -300,7 +327,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      merge_a_match <= update_q.entry[20] && update_q.entry[19:0] == stage2.page[27:8];
      same_set_ahead <= stage3_valid && stage3.page[7:0] == stage2.page[7:0];
      same_tag_ahead <= stage3.page[27:8] == stage2.page[27:8];
-@@ -413,6 +427,7 @@
+@@ -413,6 +428,7 @@
    logic [7:0]       effective_dirty;
    logic [7:0]       effective_pending;
    logic [7:0]       effective_wb;
@@ -308,7 +335,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic [7:0][19:0] effective_tag;
    logic [7:0]       effective_busy;
    logic             last_alloc_valid;
-@@ -426,6 +441,7 @@
+@@ -426,6 +442,7 @@
        effective_dirty[w] = way_dirty[w];
        effective_pending[w] = way_fetch_pending[w];
        effective_wb[w] = way_wb_inflight[w];
@@ -316,7 +343,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
        effective_tag[w] = way_tag[w];
        if (merge_a_ways[w]) begin
          effective_match[w] = merge_a_match;
-@@ -433,6 +449,7 @@
+@@ -433,6 +450,7 @@
          effective_dirty[w] = merge_a_entry[21];
          effective_pending[w] = merge_a_entry[22];
          effective_wb[w] = merge_a_entry[23];
@@ -324,7 +351,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = merge_a_entry[19:0];
        end
        if (same_set_ahead && update_q_ways[w]) begin
-@@ -441,6 +458,7 @@
+@@ -441,6 +459,7 @@
          effective_dirty[w] = update_q.entry[21];
          effective_pending[w] = update_q.entry[22];
          effective_wb[w] = update_q.entry[23];
@@ -332,7 +359,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
          effective_tag[w] = update_q.entry[19:0];
        end
        effective_busy[w] = busy_q[w] || (last_alloc_valid && last_alloc_set == stage3.page[7:0]
-@@ -454,6 +472,7 @@
+@@ -454,6 +473,7 @@
    logic       hit;
    logic [2:0] hit_way;
    logic       hit_dirty;
@@ -340,7 +367,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    logic       pending;
    logic [7:0] candidate;
    logic [7:0] empty_candidate;
-@@ -502,6 +521,7 @@
+@@ -502,6 +522,7 @@
  
    assign hit_first = hit_vector & ~(hit_vector - 8'd1);
    assign hit_dirty = effective_dirty[hit_way];
@@ -348,7 +375,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    assign victim_found = |candidate;
    // Every valid victim gets a writeback entry, a clean one only to clear its table entry.
    // A new fetch of the victim's page then waits for it, so no two table entries name one page.
-@@ -523,8 +543,12 @@
+@@ -523,8 +544,12 @@
    logic        replay_read_go;
    logic        replay_write_go;
    logic        replay_drop;
@@ -361,7 +388,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    assign mmt_descriptor = stage3.descriptor;
  
    assign host = stage3_valid && (stage3.host_read || stage3.host_write);
-@@ -534,7 +558,16 @@
+@@ -534,7 +559,16 @@
    assign host_miss = host && !host_error && !hit && !match_fetch;
    assign hit_frame = {stage3.page[7:0], hit_way};
    assign victim_frame = {stage3.page[7:0], victim_way};
@@ -379,7 +406,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // Valid ways are replaced round robin from a pointer that moves on every allocation,
    // so a dirty page is evicted in its turn even while clean ways are on offer.
-@@ -564,7 +597,7 @@
+@@ -564,7 +598,7 @@
    assign alloc_wb_first = stage3.retry;
    assign alloc_wb_page = {victim_tag, stage3.page[7:0]};
    assign alloc_wb_frame = victim_frame;
@@ -388,7 +415,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    // parking
    assign park_valid = host_park || host_miss;
-@@ -582,11 +615,12 @@
+@@ -582,11 +616,12 @@
    assign replay_done_descriptor = stage3.descriptor;
    assign replay_done_pop = replay_read_go || replay_write_go || replay_drop
                          || (stage3.replay && !stage3.write && stage3.failed);
@@ -402,7 +429,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
  
    assign stream_push = replay_write_go || replay_drop;
    assign stream_discard = replay_drop;
-@@ -644,12 +678,12 @@
+@@ -644,12 +679,12 @@
        update_next.set = stage3.page[7:0];
        update_next.way = victim_way;
        update_next.entry = {1'b0, victim_wb, 1'b1, 1'b0, 1'b1, stage3.page[27:8]};
@@ -417,7 +444,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
      end
    end
  
-@@ -669,6 +703,10 @@
+@@ -669,6 +704,10 @@
      end
    end
  
@@ -428,7 +455,7 @@ diff -ruN a/rtl/pte_lookup.sv b/rtl/pte_lookup.sv
    always_ff @(posedge clk) begin
      last_alloc_way <= slot_alloc_frame[2:0];
      last_alloc_set <= slot_alloc_frame[10:3];
-@@ -685,5 +723,7 @@
+@@ -685,5 +724,7 @@
      !update_q.valid || update_q_ways == 8'd1 << update_q.way);
    one_stage3_result: assert property (@(posedge clk) disable iff (reset)
      !(park_valid && replay_done_valid));
@@ -447,7 +474,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +// ahead, and it takes the highest free entry, which the lookup's two never reach
 +// while enough entries are free. Such an entry has no frame until its probe.
  module pte_mmt #(
-   parameter int MMT_DEPTH = 32
+   parameter int MMT_DEPTH = 16
  ) (
 @@ -15,6 +18,7 @@
    input  logic [27:0]  next_page,
@@ -478,7 +505,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    input  logic         retry_grant,
    output logic         replay_valid,
    output logic [5:0]   replay_entry,
-@@ -89,6 +100,11 @@
+@@ -89,6 +100,12 @@
    output logic         replay_failed,
    input  logic         replay_grant,
  
@@ -486,11 +513,12 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +  input  logic         prefetch_valid,
 +  input  logic [27:0]  prefetch_page,
 +  output logic         prefetch_accept,
++  output logic         prefetch_reserve,
 +
    // admission
    output logic [7:0]   entries_free,
    output logic [6:0]   descriptors_free,
-@@ -184,6 +200,8 @@
+@@ -185,6 +202,8 @@
    logic [N-1:0] e_wb_failed;
    logic [N-1:0] e_clear_only;
    logic [5:0]   e_link [N];
@@ -499,7 +527,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // descriptors and rows
    logic [63:0]  d_parked_read;
-@@ -221,6 +239,10 @@
+@@ -222,6 +241,10 @@
    logic [N-1:0] wb_page_pending;
    logic [27:0]  wb_page_q;
    logic         next_wb_page;
@@ -510,7 +538,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    // The page of a new writeback entry is written a cycle late, because the victim's tag
    // settles late in cycle 3.
-@@ -242,6 +264,7 @@
+@@ -243,6 +266,7 @@
    // compare wrongly, since it never matches.
    assign next_same_page = lookup_page == next_page;
    assign next_wb_page = wb_page_q == next_page;
@@ -518,7 +546,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < N; i++) begin
-@@ -249,6 +272,8 @@
+@@ -250,6 +274,8 @@
          page_equal[i] <= alloc_wb_next_equal;
        end else if (first_free_vector[i]) begin
          page_equal[i] <= next_same_page;
@@ -527,7 +555,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          page_equal[i] <= next_wb_page;
        end else begin
-@@ -266,13 +291,19 @@
+@@ -267,13 +293,19 @@
  
    always_comb begin
      match_wb_entry = '0;
@@ -547,7 +575,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign free_vector = ~e_valid;
    assign first_free_vector = free_vector & ~(free_vector - 1'b1);
    assign second_free_vector = (free_vector & ~first_free_vector) & ~((free_vector & ~first_free_vector) - 1'b1);
-@@ -311,6 +342,64 @@
+@@ -312,6 +344,76 @@
    assign entries_free = free_estimate[7] ? 8'd0 : free_estimate;
    assign used = {1'b0, used_count};
  
@@ -559,6 +587,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +  logic         prefetch_same_page;
 +  logic         prefetch_room;
 +  logic         prefetch_go;
++  logic         prefetch_taken;
 +
 +  assign prefetch_accept = prefetch_valid && !prefetch_stage_valid;
 +
@@ -600,19 +629,30 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
 +    end
 +  end
 +
-+  // The count lags the entries by a cycle and host requests admitted before it shows the
-+  // new entry may still take two each, so the prefetch needs 12 where a host request
-+  // needs 4. Twelve covers itself, its probe's writeback entry and five host requests.
++  // The host requests in cycles 1 to 3 were admitted without counting this entry and
++  // may take two each, so the prefetch needs 8 free, which also covers its own entry and
++  // its probe's writeback. The two host admissions that follow cannot see the entry in
++  // the lagging count yet, so the lookup keeps two more back while prefetch_reserve is set.
 +  assign prefetch_same_page = lookup_host && lookup_page == prefetch_stage_page;
-+  assign prefetch_room = entries_free >= 8'd12;
++  assign prefetch_room = entries_free >= 8'd8;
 +  assign prefetch_go = prefetch_stage_valid && !(|(prefetch_equal & e_valid)) && !prefetch_same_page
 +                     && prefetch_room;
 +  assign prefetch_write = prefetch_go ? prefetch_target : '0;
 +
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      prefetch_taken <= 1'b0;
++    end else begin
++      prefetch_taken <= prefetch_go;
++    end
++  end
++
++  assign prefetch_reserve = prefetch_stage_valid || prefetch_taken;
++
    // descriptor and row free lists
    logic       descriptor_free_valid;
    logic [6:0] descriptor_count;
-@@ -347,11 +436,24 @@
+@@ -348,11 +450,24 @@
  
    assign lookup_descriptor_ready = d_data_done[lookup_descriptor];
  
@@ -638,7 +678,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    always_comb begin
      ar_set_held = 1'b0;
-@@ -402,7 +504,8 @@
+@@ -403,7 +518,8 @@
                              & ~e_filled;
    assign wb_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & ~e_clear_only;
    assign erase_ready_vector = e_valid & e_is_wb & ~e_wb_started & ~e_wb_failed & e_clear_only;
@@ -648,7 +688,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign replay_ready_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & ~e_list_empty & ~e_replay_busy
                               & ~e_closing;
    assign close_start_vector = e_valid & ~e_is_wb & (e_filled | e_failed) & e_list_empty & ~e_replay_busy
-@@ -475,10 +578,12 @@
+@@ -476,10 +592,12 @@
    logic         pick_erase_q;
    logic         pick_retry_q;
    logic         pick_replay_q;
@@ -661,7 +701,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
  
    assign update_want = !update_valid && !pick_update_q && (|clear_ready_vector || |close_ready_vector);
    assign fetch_want = !fetch_start_valid && !pick_fetch_q && |fetch_ready_vector;
-@@ -546,6 +651,7 @@
+@@ -547,6 +665,7 @@
      pick_entry_q <= encode(pick_vector);
      pick_close_q <= update_pick_close;
      pick_head_q <= replay_head;
@@ -669,7 +709,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    end
  
    always_comb begin
-@@ -561,6 +667,7 @@
+@@ -562,6 +681,7 @@
  
    assign read_failed = |(pick_vector_q & e_failed);
    assign read_has_write = |(pick_vector_q & e_has_write);
@@ -677,7 +717,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
    assign close_commit = (update_valid && update_grant && update_is_close) || |close_direct_vector;
  
    // candidate registers
-@@ -624,6 +731,7 @@
+@@ -625,6 +745,7 @@
      if (pick_retry_q) begin
        retry_entry <= pick_entry_q;
        retry_page <= read_page;
@@ -685,7 +725,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
      end
      if (pick_replay_q) begin
        replay_entry <= pick_entry_q;
-@@ -649,7 +757,7 @@
+@@ -650,7 +771,7 @@
        end else if (read_failed) begin
          update_entry <= '0;
        end else begin
@@ -694,7 +734,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end
      end
    end
-@@ -676,6 +784,8 @@
+@@ -677,6 +798,8 @@
        e_wb_started <= '0;
        e_wb_failed <= '0;
        e_clear_only <= '0;
@@ -703,7 +743,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        for (int i = 0; i < N; i++) begin
          e_close_timer[i] <= '0;
        end
-@@ -704,6 +814,8 @@
+@@ -705,6 +828,8 @@
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
            e_clear_only[i] <= 1'b0;
@@ -712,7 +752,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // new writeback entry
-@@ -727,6 +839,34 @@
+@@ -728,6 +853,34 @@
            e_wb_started[i] <= 1'b0;
            e_wb_failed[i] <= 1'b0;
            e_clear_only[i] <= alloc_wb_clear;
@@ -747,7 +787,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          end
  
          // parked request
-@@ -734,6 +874,7 @@
+@@ -735,6 +888,7 @@
            e_list_empty[i] <= 1'b0;
            e_closing[i] <= 1'b0;
            e_close_timer[i] <= '0;
@@ -755,7 +795,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
            if (park_write) begin
              e_has_write[i] <= 1'b1;
            end
-@@ -751,9 +892,9 @@
+@@ -752,9 +906,9 @@
          end
  
          // frameless retry
@@ -767,7 +807,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
              e_has_frame[i] <= 1'b1;
              e_frame_free[i] <= !retry_done_victim_wb;
            end
-@@ -765,6 +906,20 @@
+@@ -766,6 +920,20 @@
            e_retry[i] <= 1'b1;
          end
  
@@ -788,7 +828,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          // The victim's frame is free only once its page is in flash and its table
          // entry is cleared, so a reset never finds the frame's only new copy lost.
          if (wb_done_valid && !wb_done_error && e_link[wb_done_entry[ENTRY_WIDTH-1:0]] == 6'(i)) begin
-@@ -848,6 +1003,8 @@
+@@ -849,6 +1017,8 @@
      for (int i = 0; i < N; i++) begin
        if (fetch_write[i]) begin
          e_page[i] <= alloc_fetch_page;
@@ -797,7 +837,7 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
        end else if (wb_page_pending[i]) begin
          e_page[i] <= wb_page_q;
        end
-@@ -855,8 +1012,10 @@
+@@ -856,8 +1026,10 @@
          e_frame[i] <= wb_target[i] ? alloc_wb_frame : alloc_fetch_frame;
        end else if (retry_done_valid && retry_done_frame_valid && retry_done_entry == 6'(i)) begin
          e_frame[i] <= retry_done_frame;
@@ -809,7 +849,20 @@ diff -ruN a/rtl/pte_mmt.sv b/rtl/pte_mmt.sv
          e_wait_entry[i] <= alloc_fetch_wait_entry;
        end
        if (wb_write[i]) begin
-@@ -1116,5 +1275,11 @@
+@@ -1103,8 +1275,11 @@
+     end
+   end
+ 
++  logic wait_allocated;
++
++  assign wait_allocated = alloc_fetch_valid || (|probe_vector && !(probe_done_valid && probe_drop));
+   assign wait_failed = wb_done_valid && wb_done_error
+-                    && (|wait_on_done || (alloc_fetch_valid && alloc_fetch_wait && alloc_fetch_wait_entry == wb_done_entry));
++                    && (|wait_on_done || (wait_allocated && alloc_fetch_wait && alloc_fetch_wait_entry == wb_done_entry));
+ 
+   // invariants
+   logic [5:0] replay_entry_head;
+@@ -1129,5 +1304,11 @@
      !park_valid || descriptor_free_valid);
    stream_strobes_kept: assert property (@(posedge clk) disable iff (reset)
      !stream_read || !park_write_beat);

@@ -12,7 +12,7 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -36,6 +36,12 @@
+@@ -39,6 +39,13 @@
      "power_first_start": test_power_first_start();
      "power_table_errors": test_power_table_errors();
      "power_held_frame": test_power_held_frame();
@@ -22,11 +22,12 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 +    "prefetch_merge": test_prefetch_merge();
 +    "dr05_evicted_before_probe": test_dr05_evicted_before_probe();
 +    "dr05_hit_never_parks": test_dr05_hit_never_parks();
++    "prefetch_under_misses": test_prefetch_under_misses();
      default: known = 0;
    endcase
  endtask
-@@ -513,3 +519,5 @@
-   exact_reads = 0;
+@@ -870,3 +877,5 @@
+   reg_write(REG_IRQ_ENABLE, 0);
    check_counters();
  endtask
 +
