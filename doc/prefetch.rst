@@ -39,15 +39,24 @@ A new prefetch entry is unprobed and holds no frame. It counts as frameless in t
    * - the page held by a failed writeback
      - the entry is dropped, so the page is never fetched from flash
    * - a writeback entry of the page
-     - the entry takes its victim way and waits for that writeback's flash completion before it starts
+     - the entry takes its victim way and waits until that writeback entry is done before it starts
    * - neither, with a way free to take
-     - the victim is chosen and the directory written as for a host miss, with a writeback entry for a dirty victim
+     - the victim is chosen and the directory written as for a host miss, with a writeback entry for any valid victim (clear-only when it is clean)
    * - neither, with no way free
      - the entry becomes an ordinary frameless entry, holds its set and retries when a way is released
 
 A host miss that finds an unprobed entry of its page parks on it and does the probe's work in the same cycle, and the probe that is still on its way is then ignored. The lookup learns that the entry is still unprobed from the MMT at cycle 3, in the same way as for the match itself. A host request that hits never parks, even when an unprobed entry of its page exists, and the probe then drops the entry.
 
 Once probed, a prefetch entry is fetched, filled and closed like any fetch entry. If no host request parked on it, the closing directory write sets bit 24 of the entry, the spare bit that the Kairouan-PTE plan (section Units and memories) keeps for this mark, which marks the page as prefetched. The first host hit on a marked page reports it to the trackers and clears the mark through the directory update slot, in the same write that sets the dirty bit for a first write. Any later hit is an ordinary hit. A failed prefetch fetch is handled as any failed fetch, with no list to answer.
+
+Frame table
+~~~~~~~~~~~
+
+A prefetch fill keeps the write order of every fill in the frame table (Kairouan-PTE plan, section Persistence across resets). Its frame's entry is cleared with the flash read command, and the page is recorded after the fill, so a prefetched page survives a core reset like any other hot page. The rebuild writes bit 24 as zero. A prefetched page that the host had not reached before the reset therefore comes back as an ordinary dirty page, and its first hit moves no stream.
+
+In the base, every valid victim takes a writeback entry, and a clean victim's entry only clears its table entry. A probe that finds such a clear-only entry of its page waits for it like any writeback entry, so a page is never recorded in two frames. A prefetch entry is written with the clear-only flag clear, because the slot it takes may last have held a clear-only entry. The 8 free entries already count a writeback entry for the probe, so clean victims change nothing in the admission rule.
+
+When the writeback that a probed entry waits for fails for good, the entry fails and FETCH_FAILED is raised, as for a host fetch (Kairouan-PTE design review, R2-6). This also holds when the probe starts to wait in the cycle of the error. The failed writeback keeps its frame until RELEASE, and a later probe of that page drops its entry.
 
 Registers
 ~~~~~~~~~
@@ -78,7 +87,7 @@ Changes by unit
    * - ``pte_prefetch``
      - new: event register, eight trackers with compares against the event page and the page before it, request register
    * - ``pte_mmt``
-     - prefetch compare and allocation, ``prefetch_reserve`` for host admission, unprobed and prefetch-only flags per entry, probe through the retry request, probe results, match of an unprobed entry for the lookup, the mark in the closing directory write
+     - prefetch compare and allocation, ``prefetch_reserve`` for host admission, unprobed and prefetch-only flags per entry, clear-only flag cleared on a prefetch entry, probe through the retry request, probe results, ``wait_failed`` for a probe that waits, match of an unprobed entry for the lookup, the mark in the closing directory write
    * - ``pte_lookup``
      - two more entries kept back in admission while ``prefetch_reserve`` is set, probe request in the pipeline, probe checks and host-miss merge at cycle 3, the mark bit through the cycle-3 bypasses, mark cleared on the first hit, stream events
    * - ``pte_directory``
