@@ -131,13 +131,13 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - high
      - None needed in the RTL. A fetch entry without a frame already counts twice in the admission, once for its own entry and once for its writeback entry, so the retry always finds one. The rule is now in the Kairouan-PTE plan, section Misses and the MMT.
      - directed test ``r2_4_retry_at_full_table`` in bench ``tables``
-     - passes as designed (bench, commit 89fc8f0)
+     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
    * - R2-5
      - DRAM base across one reset. After an APB reset alone the block might address DRAM from a base that the APB domain reset, and after a core reset alone it might keep the old base while DRAM_BASE reads 0.
      - medium
      - None needed in the RTL. DRAM_BASE lives in the core domain and the DRAM port reads it directly, so an APB reset keeps the base in use and a core reset returns it to 0. The Kairouan-PTE interface, sections Reset of the core alone and Reset of the APB domain alone, now says so and tells software to write DRAM_BASE after every core reset.
      - directed test ``r2_5_base_across_resets`` in bench ``resets``
-     - passes as designed (bench, commit 89fc8f0)
+     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
    * - R2-6
      - Fetch behind a failed writeback of its own page. The fetch failed as it should (parked reads SLVERR with zero data, parked writes dropped with their epoch failed, no flash read), but IRQ_STATUS.FETCH_FAILED stayed 0, because only the fetch engine's own exhausted fetch raised it.
      - low
@@ -152,8 +152,7 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 13 10
-
+   :widths: 6 34 7 30 13 10; on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
    * - id
      - failing case
      - severity

@@ -166,3 +166,23 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - 24,385 (80,788 cells)
      - synth-base-2.rst
+   * - cts-trial-4
+     - 771ba00 (placement of cts-base-2)
+     - tree, four trials (scan order kept; level balancing, gate cloning dropped)
+     - +0.9 (scan order, after repair)
+     - 0
+     - +7.8 ps, 5,743 hold buffers
+     - \-
+     - \-
+     - \-
+     - cts-trial-4.rst
+   * - route-base-3
+     - 771ba00, flow of 00d2389, final stage of c1c7834
+     - detailed routing and final
+     - -0.0 (after the tree repair)
+     - 0
+     - +6.6 ps after the tree repair, 5,705 hold buffers
+     - 0
+     - 0 (router), 0 antenna
+     - \- (90,517 cells at synthesis)
+     - route-base-3.rst

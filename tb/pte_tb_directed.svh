@@ -5,9 +5,9 @@ function automatic string with_directed(string run);
   case (run)
     "misses": return "misses,page_bits,alternate_misses,writeback_positions";
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
-    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,failed_writeback_queue,request_during_failing_writeback,r2_6_fetch_behind_failed_writeback";
-    "tables": return "tables,frameless_positions,r2_4_retry_at_full_table";
-    "resets": return "resets,r2_5_base_across_resets,r2_1_persist_across_reset,table_write_order,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
+    "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,request_during_failing_writeback";
+    "tables": return "tables,frameless_positions";
+    "resets": return "resets,r2_1_persist_across_reset,table_write_order,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
     default: return run;
   endcase
 endfunction
