@@ -59,3 +59,48 @@ The router ran at eight threads, so that its peak stays near the machine's free 
    [INFO DRT-0199]   Number of violations = 3039.
 
 The first pass leaves about the same count as route-base-2 (33,969), with the same make-up: on M2, 9,285 end-of-line keep-out, 6,138 recheck and 3,301 short violations, and on M3 3,904 recheck and 1,921 spacing. These are the pin-access and end-of-line rules of the lowest signal layers among dense standard cells, and the router clears them in its next passes as it did before. The report of the first pass is not written by the flow, so where on the die they sit was not mapped.
+
+After the next passes (4,420, then 3,039, then 35 and 25) the router ended with no violation in 2 h 14 min, and antenna repair found no violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:12:04, elapsed time = 02:13:35, memory = 36986.03 (MB), peak = 40224.09 (MB)
+
+The router's own peak was 40.2 GB in its second pass (43.2 GB at ten threads in route-base-2), so eight threads keep it near, not under, the 38 GB we aimed at.
+
+Final stage
+-----------
+
+The sign-off's netlist reader stopped on the first written netlist: the clock split hook had named 174 nets like their buffers (clock_split_N), and Verilog gives nets and instances one name space. The hook now names its nets apart, and the final stage renames any such net (commit c1c7834, "Renamed 174 nets that shared an instance's name"), so the final stage of this layout was run again from its filled database at that commit.
+
+Sign-off items on this layout
+-----------------------------
+
+There was no time for a whole run before the end of the session, so three groups ran on their own (``signoff run signoff/pte.toml --only ...`` from a checkout of commit 9b337fc, whose RTL is the one this layout was built from), with the pending list of signoff-base-2. Against signoff-base-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff-base-2
+     - route-base-3
+   * - setup, func, slow corner
+     - -90.9 ps, 278 endpoints
+     - -61.7 ps, 117 endpoints (worst fl_wr_ready to u_flash_if.wr_skid_q[241])
+   * - hold, slow / typical / fast (same in shift)
+     - -10.9 / -30.5 / -42.7 ps, 10 / 52 / 238 endpoints
+     - -10.9 / -13.7 / -17.2 ps, 9 / 30 / 93 endpoints
+   * - data pins over 320 ps of slew, slow / typical / fast
+     - 155 / \- / 165
+     - 15 / 4 / 25
+   * - static IR drop, VDD / VSS
+     - 2.11% / 1.15%
+     - 0.99% / 1.05% (passes)
+   * - power
+     - passes
+     - passes
+
+The IR item fails only on the pending row that it no longer needs, and the row is removed. The drop map (scripts/ir_map.py on the sign-off's voltage report) is runs/route-base-3/ir_vdd.png, against runs/signoff-base-2/ir_vdd.png, where the single hot row above the writeback buffer is gone. IR and power are estimates, since the macros' power comes from the typical-only SRAM models.
+
+The project's scan shift simulation passes through all 16 chains on the final database in the chain order of the tree stage (SCAN PASS, both bad-input cases rejected).
+
+Not run on this layout: the whole sign-off run with --record, the clocks and rtl groups had not finished when the session's results were written, the ECO, the views, and the project's layout checks on the final database (utilization, SLVT, skew and slew after routing).
