@@ -14,19 +14,20 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | --- | --- | --- | --- |
 | hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 | signoff-base-2 bench, 7810603 |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-2 bench, 7810603 |
-| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -6.9 ps, TNS -0.16 ns (estimate: macros typical only) | place-base-5, 65f6d54 |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -90.9 ps (slow, 278 endpoints), hold -42.7 ps (fast, 238 endpoints); estimates where paths touch the macros | signoff-base-2, layout of route-base-2 |
-| cells | about 48,000 planned; locked planned size 96,000 | 80,788 base at synthesis with the 16-entry MMT (90,517 at 32 entries); at 32 entries 109,085 placed and 96,081 final at synthesis | synth-base-2 (`make synth`, 6944008), cts-base-2, outline-final-1 |
-| starting utilization over the L core | final 52%, base derived | at S = 275.5 um final 51.99%, base 50.46%; the routed base at 274 um ends at 54.69% | outline-final-1, signoff-base-2 (own check) |
+| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -3.5 ps, TNS -0.03 ns (estimate: macros typical only) | route-base-3 (placement), 00d2389 |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -61.7 ps (slow, 117 endpoints), hold -17.2 ps (fast, 93 endpoints); estimates where paths touch the macros | route-base-3, `--only slack` (signoff-base-2: -90.9 and -42.7 ps) |
+| cells | about 48,000 planned; locked planned size 96,000 | 81,694 base at synthesis with the 16-entry MMT and the frame table (80,788 with 16 entries before the frame table, 90,517 at 32); route-base-3 was built at 32 entries | CI flow of c1c7834, synth-base-2, route-base-3 |
+| starting utilization over the L core | final 52%, base derived | at S = 275.5 um final 51.99%, base 50.46% (32 entries); the placed base of route-base-3 at 50.87%; with 16 entries and the frame table the CI placement reads 49.78%, and the outline has not been derived again | outline-final-1, route-base-3, CI flow of c1c7834 |
 | SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,252 and 1 x 86 flops, all shift on the routed layout | signoff-base-2 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,250 or 1,251 and 1 x 86 flops, ordered by clock arrival after the tree; all shift on the routed layout | route-base-3 (own check) |
 | coverage of lines and branches | 90% | 99.73% and 99.70% | signoff-base-2, 7810603 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | signoff-base-2, 7810603 |
-| clock-tree slew | 60 ps (SDC, every corner) | 251.1 ps at the slow corner on the routed layout (stock tree); 47.7 ps at the tree stage with the split hook | signoff-base-2 and cts-base-2 (own check) |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 78.7 ps at the slow corner | signoff-base-2 |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass (drc on 157 of 784 windows, stock-block rules not judged) | route-base-2, signoff-base-2 |
-| static IR drop, power | 2% per rail | VDD 2.11%, VSS 1.15%; 114.9 mW at the typical corner (estimates: macro power from the typical-only models) | signoff-base-2 |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; rtl, ir, slack, clocks and electrical fail and are listed in signoff/pending | signoff-base-2, 7810603 |
+| clock-tree slew | 60 ps (SDC, every corner) | 47.7 ps at the slow corner at the tree stage, every corner and mode passes; not yet measured after routing | route-base-3 tree stage (own check) |
+| hold buffers (tree design aim) | fewer than 4,000 | 5,705: 1,244 at scan inputs, 291 at macro inputs, 4,170 at other inputs (13,059 in cts-base-2) | route-base-3 (scripts/hold_buffers.tcl) |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 85.6 ps at the slow corner at the tree stage (the DRAM write skid registers), skew 144.1 ps over all sinks, insertion 494.3 ps | route-base-3 tree stage (own check) |
+| routing, DRC, LVS | clean | 0 router violations and 0 antenna violations (route-base-3); drc and lvs passed on route-base-2 (drc on 157 of 784 windows, stock-block rules not judged) and were not run on route-base-3 | route-base-3, signoff-base-2 |
+| static IR drop, power | 2% per rail | VDD 0.99%, VSS 1.05% (was 2.11% and 1.15%); power passes (estimates: macro power from the typical-only models) | route-base-3, `--only ir,power` |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | last whole run SIGNOFF OPEN, 23 checks pass (signoff-base-2); route-base-3 has had only its slack, electrical, ir and power groups | signoff-base-2, 7810603; route-base-3 |
 
 ## Status
 
@@ -34,7 +35,7 @@ RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose
 
 Layout: the routed base of route-base-3 was built from the RTL of commit 771ba00 (32 entries, before the changes above) by the flow of commit 00d2389 at S = 275.5 um, with its final stage at commit c1c7834. Against the first full pass it carries scan chains ordered by clock arrival (hold buffers 5,705 against 13,059, of them 1,244 at scan inputs against 8,775), scan_out port buffers, electrical repair with 20% margin, and core straps that feed the first rail above every macro. Detailed routing ended with no violation in 2 h 14 min at eight threads, with a 40.2 GB peak. Its clock tree meets the 60 ps slew at every corner but spreads 144 ps at the slow corner, with port registers up to 85.6 ps from the mean, and its insertion delay is 494 ps. Tree changes for the clock-gate enables (level balancing, gate cloning with and without the gate nets left to the gates) were tried and dropped (cts-trial-4).
 
-Sign-off: see the table above and runs/route-base-3.rst for the sign-off items run on this layout. The design is not signed off, and each open item is in signoff/pending.
+Sign-off on route-base-3: the slack, electrical, IR and power groups ran on their own (runs/route-base-3.rst). Setup improved from -90.9 to -61.7 ps, the worst hold from -42.7 to -17.2 ps, the data pins over 320 ps of slew from 155 to 15, and the IR drop now passes at 0.99% on VDD (map in runs/route-base-3/ir_vdd.png). The scan shift passes through every chain on the routed layout. The design is not signed off, and each open item is in signoff/pending.
 
 Not run this far: a whole `signoff run --record` on route-base-3, the ECO on it, the layout and sign-off of the final revision, `make signoff` from a clean checkout, and the release.
 
