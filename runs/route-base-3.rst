@@ -98,9 +98,12 @@ There was no time for a whole run before the end of the session, so three groups
    * - power
      - passes
      - passes
+   * - comparison with the RTL (outputs, registers, macro inputs)
+     - fails (register-array names)
+     - passes (65 of 59,554 compare points rest on 20,000 random cycles, scan_out ports not compared)
 
-The IR item fails only on the pending row that it no longer needs, and the row is removed. The drop map (scripts/ir_map.py on the sign-off's voltage report) is runs/route-base-3/ir_vdd.png, against runs/signoff-base-2/ir_vdd.png, where the single hot row above the writeback buffer is gone. IR and power are estimates, since the macros' power comes from the typical-only SRAM models.
+The IR and rtl items fail only on the pending rows that they no longer need, and those rows are removed. The drop map (scripts/ir_map.py on the sign-off's voltage report) is runs/route-base-3/ir_vdd.png, against runs/signoff-base-2/ir_vdd.png, where the single hot row above the writeback buffer is gone. IR and power are estimates, since the macros' power comes from the typical-only SRAM models.
 
 The project's scan shift simulation passes through all 16 chains on the final database in the chain order of the tree stage (SCAN PASS, both bad-input cases rejected).
 
-Not run on this layout: the whole sign-off run with --record, the clocks and rtl groups had not finished when the session's results were written, the ECO, the views, and the project's layout checks on the final database (utilization, SLVT, skew and slew after routing).
+Not run on this layout: the whole sign-off run with --record, the clocks group had not finished when the session's results were written, the ECO, the views, and the project's layout checks on the final database (utilization, SLVT, skew and slew after routing).
