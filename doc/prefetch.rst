@@ -142,50 +142,73 @@ The rule of 8 free entries was checked on a bad input as well. On a private copy
 Results
 ~~~~~~~
 
-``make prefetch-bench`` runs ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` on the patched copies. Every run passes, and the twelve runs take 20.9 s of simulation together (16 MMT entries). The workload run gives 1,000 beats per 1,000 cycles and a hit latency of 5 cycles, as in the base revision.
+``make prefetch-bench`` runs ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` on the patched copies. On the base with the 16-entry MMT, the R2-6 interrupt and the frame table, both patches apply with no offset or fuzz and the bench builds. Nine of the twelve runs pass, both prefetch runs and the random run with prefetch on among them, and the twelve take 31.9 s of simulation together. The workload run gives 1,000 beats per 1,000 cycles and a hit latency of 5 cycles, as in the base revision.
+
+The three failing runs stop in base tests that came in with the merge of the review cases and the frame table, with prefetch off. We ran the base bench the same way (``signoff run signoff/pte.toml --only lock,design,bench``), and it fails the same three runs at the same cycles with the same messages:
+
+::
+
+   errors: no progress for 30000 cycles: 7 reads and 0 writes open (failed_writeback_queue, cycle 125537)
+   tables: R2-4: 0 of the 9 reads that keep the ways busy reached DRAM (cycle 132194)
+   resets: R2-5: 22 of 45 DRAM addresses before any reset lie outside the window at 23400000, the first 23c074c0
+
+In each of the four R2-5 checks the first address outside the window lies 8 MiB or more above the base, in the frame table, which the test's window of the frame region does not allow for. The other two have not been analysed. These misses belong to the base bench, and the final revision's bench does not pass until they are fixed there. In ``resets`` the power-loss tests behind R2-5 ran and reported no error. In ``errors`` the watchdog ended the run, so ``request_during_failing_writeback`` and ``r2_6_fetch_behind_failed_writeback`` were not run on either revision.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-     - cycles
+     - simulated (us)
+     - seconds
    * - ``+test=workload``
      - pass
-     - 21,765
+     - 21
+     - 0.72
    * - ``+test=misses``
      - pass
-     - 133,670
+     - 139
+     - 3.20
    * - ``+test=ordering``
      - pass
-     - 19,480
+     - 22
+     - 0.63
    * - ``+test=errors``
-     - pass
-     - 126,795
+     - fail in ``failed_writeback_queue``, as in the base
+     - 126
+     - 3.69
    * - ``+test=tables``
-     - pass
-     - 120,191
+     - fail in ``r2_4_retry_at_full_table``, as in the base
+     - 152
+     - 4.20
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - pass
-     - 71,953
+     - fail in ``r2_5_base_across_resets``, as in the base
+     - 325
+     - 8.29
    * - ``+test=apb``
      - pass
-     - 9,304
+     - 10
+     - 0.28
    * - ``+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5``
      - pass, with prefetch on
-     - 66,540
+     - 58
+     - 1.91
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
      - pass
-     - 21,899
+     - 28
+     - 0.92
    * - the seven protocol-model cases in one run
      - pass
-     - 54,360
+     - 60
+     - 1.66
    * - ``+test=prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses``
-     - pass; ``4 of 4 pages prefetched with 6 host misses outstanding were then hit``
-     - 36,884
+     - pass, ``4 of 4 pages prefetched with 6 host misses outstanding were then hit``
+     - 40
+     - 0.75
    * - ``+test=prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks``
      - pass
-     - 165,896
+     - 175
+     - 5.63
 
 Protocol model
 ~~~~~~~~~~~~~~
