@@ -552,7 +552,7 @@ What is not covered
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * The admission's reservation for frameless entries, which no bench case can push to failure (see Review cases R2-4 to R2-6).
-* On the merged base with the frame table, the base bench and the final revision's bench (``signoff run --only lock,design,bench`` on each) both fail the ``errors``, ``tables`` and ``resets`` runs, in ``failed_writeback_queue``, ``r2_4_retry_at_full_table`` and ``r2_5_base_across_resets``. The other nine runs pass on both. The results are in the Kairouan-PTE final revision (prefetch), section Results.
+* On the merged base with the frame table, the base bench and the final revision's bench (``signoff run --only lock,design,bench`` on each) both fail the ``errors``, ``tables`` and ``resets`` runs, in ``failed_writeback_queue``, ``r2_4_retry_at_full_table`` and ``r2_5_base_across_resets``. The other nine runs pass on both. The results are in the Kairouan-PTE final revision (prefetch), section Results. Those tests and ``r2_6_fetch_behind_failed_writeback``, which the watchdog kept from running, have since moved to the open runs as listed misses. The base bench without them is judged by CI, and the final revision's bench has not been run again since.
 * A power loss is taken at one cycle of each step of a fill, a writeback, a rebuild and a release, not swept across every cycle, and only on the DRAM slave's two outcomes for a write without its B (landed at its W beats, or lost whole). A write that lands in part is not modelled.
 * A reset during the start-up clear, and the INIT writes after the first, are not tested.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
@@ -564,7 +564,7 @@ The whole sign-off run on the routed layout (runs record signoff-base-2) took th
 
 The rtl check, which compares the final netlist with the RTL by proof and over random cycles, failed on that layout: 4 outputs, 12,482 register next states and 18 macro inputs differ, and 929 RTL registers have no partner. The cause was in synthesis. Coarse synthesis merged the words of register arrays into wider words, and each flop took the merged word's name, so that the RTL's u_mmt.e_close_timer[9][1] became u_mmt.e_close_timer[1][9] and was compared with the wrong RTL register. Everything fed by a wrongly paired register then differed. The synthesis script now maps register arrays to flops one word at a time before coarse synthesis (commit 771ba00). On that commit's synthesized netlist the rtl check passes every item, with 64 of 59,554 compare points (the CRC terms) resting on 20,000 random cycles (scratch run rtl-synth-2, described in signoff-base-2). The routed layout predates the fix, so the item stays in signoff/pending until a layout is rebuilt.
 
-The final revision has its own bench, described in the Kairouan-PTE final revision (prefetch). On the merged base it fails the same three runs of ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` as the base bench. Its coverage, mutants and gate-level runs have not been made.
+The final revision has its own bench, described in the Kairouan-PTE final revision (prefetch). On the merged base it failed the same three runs of ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` as the base bench, in the base tests that are now listed misses, and it was not run again after they moved. Its coverage, mutants and gate-level runs have not been made.
 
 Outline of the two revisions
 ----------------------------
