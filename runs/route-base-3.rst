@@ -98,6 +98,12 @@ There was no time for a whole run before the end of the session, so three groups
    * - power
      - passes
      - passes
+   * - port registers over 50 ps from the mean, slow / typical / fast
+     - 752 at the slow corner (78.7 ps)
+     - 17 / 13 / 1 (worst 88.7 ps, u_mmt.stream_last_q)
+   * - clock-path slew
+     - 107.3 ps (fails)
+     - passes
    * - comparison with the RTL (outputs, registers, macro inputs)
      - fails (register-array names)
      - passes (65 of 59,554 compare points rest on 20,000 random cycles, scan_out ports not compared)
@@ -106,4 +112,4 @@ The IR and rtl items fail only on the pending rows that they no longer need, and
 
 The project's scan shift simulation passes through all 16 chains on the final database in the chain order of the tree stage (SCAN PASS, both bad-input cases rejected).
 
-Not run on this layout: the whole sign-off run with --record, the clocks group had not finished when the session's results were written, the ECO, the views, and the project's layout checks on the final database (utilization, SLVT, skew and slew after routing).
+Not run on this layout: the whole sign-off run with --record, the ECO, the views, and the project's layout checks on the final database (utilization, SLVT, skew and slew after routing).

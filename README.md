@@ -27,7 +27,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 85.6 ps at the slow corner at the tree stage (the DRAM write skid registers), skew 144.1 ps over all sinks, insertion 494.3 ps | route-base-3 tree stage (own check) |
 | routing, DRC, LVS | clean | 0 router violations and 0 antenna violations (route-base-3); drc and lvs passed on route-base-2 (drc on 157 of 784 windows, stock-block rules not judged) and were not run on route-base-3 | route-base-3, signoff-base-2 |
 | static IR drop, power | 2% per rail | VDD 0.99%, VSS 1.05% (was 2.11% and 1.15%); power passes (estimates: macro power from the typical-only models) | route-base-3, `--only ir,power` |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | last whole run SIGNOFF OPEN, 23 checks pass (signoff-base-2); route-base-3 has had only its slack, electrical, ir, power and rtl groups | signoff-base-2, 7810603; route-base-3 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | last whole run SIGNOFF OPEN, 23 checks pass (signoff-base-2); route-base-3 has had only its slack, clocks, electrical, ir, power and rtl groups | signoff-base-2, 7810603; route-base-3 |
 
 ## Status
 
@@ -35,7 +35,7 @@ RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose
 
 Layout: the routed base of route-base-3 was built from the RTL of commit 771ba00 (32 entries, before the changes above) by the flow of commit 00d2389 at S = 275.5 um, with its final stage at commit c1c7834. Against the first full pass it carries scan chains ordered by clock arrival (hold buffers 5,705 against 13,059, of them 1,244 at scan inputs against 8,775), scan_out port buffers, electrical repair with 20% margin, and core straps that feed the first rail above every macro. Detailed routing ended with no violation in 2 h 14 min at eight threads, with a 40.2 GB peak. Its clock tree meets the 60 ps slew at every corner but spreads 144 ps at the slow corner, with port registers up to 85.6 ps from the mean, and its insertion delay is 494 ps. Tree changes for the clock-gate enables (level balancing, gate cloning with and without the gate nets left to the gates) were tried and dropped (cts-trial-4).
 
-Sign-off on route-base-3: the slack, electrical, IR and power groups ran on their own (runs/route-base-3.rst). Setup improved from -90.9 to -61.7 ps, the worst hold from -42.7 to -17.2 ps, the data pins over 320 ps of slew from 155 to 15, and the IR drop now passes at 0.99% on VDD (map in runs/route-base-3/ir_vdd.png). The comparison with the RTL passes on the routed layout. The scan shift passes through every chain on the routed layout. The design is not signed off, and each open item is in signoff/pending.
+Sign-off on route-base-3: the slack, electrical, IR and power groups ran on their own (runs/route-base-3.rst). Setup improved from -90.9 to -61.7 ps, the worst hold from -42.7 to -17.2 ps, the data pins over 320 ps of slew from 155 to 15, and the IR drop now passes at 0.99% on VDD (map in runs/route-base-3/ir_vdd.png). The comparison with the RTL and the clock-path slew pass on the routed layout, and 17 port registers lie more than 50 ps from the mean at the slow corner (752 before). The scan shift passes through every chain on the routed layout. The design is not signed off, and each open item is in signoff/pending.
 
 Not run this far: a whole `signoff run --record` on route-base-3, the ECO on it, the layout and sign-off of the final revision, `make signoff` from a clean checkout, and the release.
 
