@@ -12,7 +12,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (also with the frame table) | bench of the merged RTL, workload run; signoff-base-2 bench, 7810603 |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (also with the frame table; hit latency 5 cycles) | CI dry run of df34e57 |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-2 bench, 7810603 |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -3.5 ps, TNS -0.03 ns (estimate: macros typical only) | route-base-3 (placement), 00d2389 |
 | setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -61.7 ps (slow, 117 endpoints), hold -17.2 ps (fast, 93 endpoints); estimates where paths touch the macros | route-base-3, `--only slack` (signoff-base-2: -90.9 and -42.7 ps) |
@@ -21,7 +21,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,250 or 1,251 and 1 x 86 flops, ordered by clock arrival after the tree; all shift on the routed layout | route-base-3 (own check) |
 | coverage of lines and branches | 90% | passes on the RTL with the frame table and 16 entries (CI dry run of 72f4752); 99.73% and 99.70% at 32 entries before it | CI dry run of 72f4752; signoff-base-2, 7810603 |
-| mutants caught | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%, listed in signoff/pending with its seven survivors); the control draw passes | CI dry run of 72f4752 |
+| mutants caught | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%, listed in signoff/pending with its seven survivors); 90% of the control draw | CI dry runs of 72f4752 and df34e57 |
 | clock-tree slew | 60 ps (SDC, every corner) | 47.7 ps at the slow corner at the tree stage, every corner and mode passes; not yet measured after routing | route-base-3 tree stage (own check) |
 | hold buffers (tree design aim) | fewer than 4,000 | 5,705: 1,244 at scan inputs, 291 at macro inputs, 4,170 at other inputs (13,059 in cts-base-2) | route-base-3 (scripts/hold_buffers.tcl) |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 85.6 ps at the slow corner at the tree stage (the DRAM write skid registers), skew 144.1 ps over all sinks, insertion 494.3 ps | route-base-3 tree stage (own check) |
