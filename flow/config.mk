@@ -66,7 +66,10 @@ export PRE_CTS_TCL = $(PTE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_post.tcl
 export PTE_FLOW_SDC = $(PTE_ROOT)/constraints/pte_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock buffers in SLVT. The LVT tree of route-base-3 had 494 ps of insertion at the slow corner, and
+# the 5% derates act on every picosecond of it below the common point.
+export PTE_CLOCK_VT ?= SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PTE_CLOCK_VT)
 # The split hook can also pad early leaf groups towards the latest sinks. Six rounds took the
 # skew from 160 to 63 ps but added 5,419 clock buffers and cost the clock-gate enables 74 ps of
 # setup (cts-trial-3), so the padding is left off and hold repair takes the spread.

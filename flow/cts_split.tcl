@@ -5,7 +5,7 @@
 # up to 11 ps more slew than the slow one on the stock tree's long clock wires.
 set ::split_limit 60.0
 set ::split_target 48.0
-set ::split_cell BUFx12_ASAP7_75t_L
+set ::split_cell $::env(CTS_BUF_LIST)
 set ::split_radius 22.0
 set ::split_cap 26.0
 set ::split_wire_cap 0.172
@@ -228,7 +228,8 @@ proc split_net {net} {
       add_buffer $net [lmap load $loads { lindex $load 0 }] $location
       return 1
     }
-    set sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set vt $::env(PTE_CLOCK_VT)
+    set sizes [list BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx24_ASAP7_75t_$vt]
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if { [dict exists $sizes $master] } {

@@ -173,7 +173,6 @@ module pte_flash_if (
       wr_head_valid_q <= 1'b0;
       wr_head_q <= '0;
       wr_skid_valid_q <= 1'b0;
-      wr_skid_q <= '0;
     end else if (wr_head_free) begin
       if (wr_skid_valid_q) begin
         wr_head_valid_q <= 1'b1;
@@ -187,6 +186,15 @@ module pte_flash_if (
       end
     end else if (wr_accept) begin
       wr_skid_valid_q <= 1'b1;
+    end
+  end
+
+  // The skid takes the beat in every cycle in which it is empty, so that fl_wr_ready does not
+  // reach its 257 enables (the worst setup path of route-base-3 ran from that port to them).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_skid_q <= '0;
+    end else if (!wr_skid_valid_q) begin
       wr_skid_q <= {wb_wr_last, wb_wr_data};
     end
   end

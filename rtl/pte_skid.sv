@@ -38,6 +38,8 @@ module pte_skid #(
     end
   end
 
+  // The skid data takes the input in every cycle in which the skid is empty, not only on
+  // skid_load, so that out_ready (often a port) reaches the valid bits and out_data alone.
   // The low RESET_WIDTH bits (IDs, responses, last) are reset so that the port shows
   // known values from reset, and the wide data above them is not.
   for (genvar b = 0; b < WIDTH; b++) begin : g_bit
@@ -46,14 +48,17 @@ module pte_skid #(
         if (reset) begin
           out_data[b] <= 1'b0;
           skid_data[b] <= 1'b0;
-        end else if (out_load) begin
-          if (skid_valid) begin
-            out_data[b] <= skid_data[b];
-          end else if (in_valid) begin
-            out_data[b] <= in_data[b];
+        end else begin
+          if (out_load) begin
+            if (skid_valid) begin
+              out_data[b] <= skid_data[b];
+            end else if (in_valid) begin
+              out_data[b] <= in_data[b];
+            end
           end
-        end else if (skid_load) begin
-          skid_data[b] <= in_data[b];
+          if (!skid_valid) begin
+            skid_data[b] <= in_data[b];
+          end
         end
       end
     end else begin : g_plain
@@ -64,7 +69,8 @@ module pte_skid #(
           end else if (in_valid) begin
             out_data[b] <= in_data[b];
           end
-        end else if (skid_load) begin
+        end
+        if (!skid_valid) begin
           skid_data[b] <= in_data[b];
         end
       end
