@@ -2,12 +2,14 @@ include = "signoff/pte.limits.toml"
 design = "designs/pte.json"
 patience = 4
 
-# layout: the flow variant signed off, base or the ECO's base_eco (-D layout=base_eco)
+# layout: the flow variant signed off, base or the ECO's base_eco (-D layout=base_eco);
+# netlist: the variant whose synthesis it was built from
 [vars]
 layout = "base"
+netlist = "base"
 
 [files]
-synth = "build/flow/results/asap7/pte/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/pte/$netlist/1_2_yosys.v"
 odb = "build/flow/results/asap7/pte/$layout/6_final.odb"
 gds = "build/flow/results/asap7/pte/$layout/6_final.gds"
 

@@ -3,12 +3,14 @@ design = "designs/pte_prefetch.json"
 patience = 4
 
 # The design's RTL and bench are patched copies under build/prefetch, made by make prefetch-sources.
-# layout: the flow variant signed off, prefetch or the ECO's prefetch_eco (-D layout=prefetch_eco)
+# layout: the flow variant signed off, prefetch or the ECO's prefetch_eco (-D layout=prefetch_eco);
+# netlist: the variant whose synthesis it was built from
 [vars]
 layout = "prefetch"
+netlist = "prefetch"
 
 [files]
-synth = "build/flow/results/asap7/pte/prefetch/1_2_yosys.v"
+synth = "build/flow/results/asap7/pte/$netlist/1_2_yosys.v"
 odb = "build/flow/results/asap7/pte/$layout/6_final.odb"
 gds = "build/flow/results/asap7/pte/$layout/6_final.gds"
 
