@@ -152,7 +152,7 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 13 10; on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+   :widths: 6 34 7 30 13 10
    * - id
      - failing case
      - severity
@@ -174,15 +174,15 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-3
      - A clearing burst at start-up that gets SLVERR leaves old valid entries, READY still rises, and a later rebuild maps a page to two ways or software must clear again and lose the writes made since.
      - high
-     - Retry a failed clearing burst, and if it fails again keep READY low with a status bit (INIT_FAILED) until the next core reset.
-     - none yet
-     - open
+     - Retry a failed clearing burst, and if it fails again keep READY low with a status bit (INIT_FAILED) until the next core reset. The bursts now go one at a time, each after the B of the one before, so the failed one is written again on its own.
+     - directed test ``r3_3_clear_errors`` in bench ``apb``; the scoreboard's check of the clear order in every run
+     - fixed (STATUS.INIT_FAILED, Kairouan-PTE interface, section Start-up and the frame table)
    * - R3-4
      - A table beat that gets SLVERR during a rebuild starts its four frames empty, so a durable dirty page there reads its older flash copy, and its entry stays valid for a later rebuild.
      - high
-     - Retry the beat, and if it fails again stop the rebuild with READY low and INIT_FAILED set, leaving DRAM untouched.
-     - none yet
-     - open
+     - Retry the beat, and if it fails again stop the rebuild with READY low and INIT_FAILED set, leaving DRAM untouched. The rebuild reads one burst at a time, drops the rest of a burst after a failed beat and reads again from that beat to the end of its quarter.
+     - directed test ``r3_4_rebuild_errors`` in bench ``apb``; the scoreboard's check of the rebuild reads in every run
+     - fixed
    * - R3-5
      - AXI does not say whether a write answered SLVERR took effect. A recording write with SLVERR that did land leaves a valid entry behind a fetch that fails for good, and a later fetch of the page records it in a second way.
      - high

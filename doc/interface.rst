@@ -107,9 +107,9 @@ Table accesses use ID 3 on the DRAM port and are always INCR and size 5.
    * - entry write
      - one beat (AWLEN 0) at ``DRAM_BASE + 0x80_4000 + 32 * (f / 4)``, WSTRB = ``0xFF << (8 * (f % 4))``, the entry in each of the four 64-bit lanes of WDATA, of which only the strobed one is written
    * - clear
-     - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data
+     - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data, each after the B of the one before; a burst answered SLVERR is written once more before the next
    * - rebuild
-     - four reads of 128 beats at the same four addresses, in the same order
+     - four reads of 128 beats at the same four addresses, in the same order, one at a time; after a beat answered SLVERR, the rest of its burst and then one read from that beat to the end of its 4 KiB quarter
 
 Start sequence
 ~~~~~~~~~~~~~~
@@ -119,11 +119,13 @@ Software runs these steps after every release of ``rst_n``, whether after a powe
 #. Read STATUS until the read completes without PSLVERR, which shows that the core has left its reset.
 #. Write DRAM_BASE. For a rebuild it must be the value used before the reset.
 #. Write INIT with START = 1 and RESTORE chosen as follows. RESTORE = 1 rebuilds the directory from the table, and is used whenever DRAM kept its contents (a core reset alone, or a power loss with the power-loss protection intact). RESTORE = 0 clears the table, so that every page starts in flash. It must be used at the first power-up and whenever the DRAM contents are in doubt, because a table of random contents maps random data into the region.
-#. Read STATUS until READY is 1. The host port opens when READY rises.
+#. Read STATUS until READY or INIT_FAILED is 1. The host port opens when READY rises. INIT_FAILED shows that the table could not be cleared or read (see below), and the port then stays closed until the next core reset.
 
 The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
 
-A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty. A DRAM SLVERR on a rebuild beat makes the four frames of that beat start empty and sets IRQ_STATUS.DRAM_READ_ERROR. A DRAM SLVERR on a clearing burst sets IRQ_STATUS.DRAM_WRITE_ERROR, and READY still rises. The table may then hold old entries, so the next start must clear again.
+A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty.
+
+A table access answered SLVERR at start-up is made once more. A clearing burst is written again. For a rebuild beat, the block takes the rest of that burst without using it and then reads from that beat to the end of its quarter, so a SLVERR on beat 201 is followed by a read of beats 201 to 255 (ARLEN 54). Each SLVERR sets IRQ_STATUS.DRAM_WRITE_ERROR or DRAM_READ_ERROR. If the second attempt also gets SLVERR, the start stops: READY stays 0 and STATUS.INIT_FAILED reads 1 until the next core reset. A stopped rebuild has written nothing to DRAM, so software may reset the core and rebuild again. A stopped clear leaves the table partly cleared, so the next start must clear again.
 
 DRAM write order
 ~~~~~~~~~~~~~~~~
@@ -153,7 +155,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - write to a hot page
      - no table write; the host write (ID 0) is durable at its B
    * - clear at start-up
-     - the four clearing bursts, then READY
+     - the four clearing bursts, each after the B of the one before, then READY
 
 A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
 
@@ -294,7 +296,7 @@ Where requests meet
    * - APB access to a core register while the core is in reset
      - PSLVERR, no effect
    * - host request while the core is in reset, sweeping, or waiting for INIT and its clear or rebuild
-     - not accepted (ready low) until STATUS.READY is 1
+     - not accepted (ready low) until STATUS.READY is 1, which after INIT_FAILED takes a core reset and a new start
 
 Host obligations
 ~~~~~~~~~~~~~~~~
@@ -425,7 +427,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RO
      - core
      - 0
-     - [0] READY (table cleared or directory rebuilt after INIT, host port open), [1] WB_FAILED (a failed writeback holds a page), [15:8] MMT entries in use
+     - [0] READY (table cleared or directory rebuilt after INIT, host port open), [1] WB_FAILED (a failed writeback holds a page), [2] INIT_FAILED (the clear or rebuild stopped after a table access failed twice; set until the next core reset, with READY 0), [15:8] MMT entries in use
    * - 0x010
      - IRQ_STATUS
      - W1C

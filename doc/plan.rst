@@ -276,9 +276,11 @@ Start-up and rebuild
 
 DRAM_BASE is a core register, so after a core reset the block cannot find its table until software has written it again. A software step is therefore needed at every start, and we let software choose the start there. After writing DRAM_BASE, software writes INIT with RESTORE set to rebuild, or clear to clear the table. The firmware knows whether the power-loss protection kept DRAM (a core reset alone, or a power loss with the protection intact) and the block does not. A signature word checked by the hardware would still need DRAM_BASE first, and after a first power-up it can match DRAM's random contents by chance. The host port stays closed until the rebuild or clear is done, and STATUS.READY shows it. The register view and the sequence are in the Kairouan-PTE interface, section Start-up and the frame table.
 
-The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3. A rebuild reads the table as four 128-beat bursts on ID 3 and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
+The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3, each after the B of the one before. A rebuild reads the table as four 128-beat bursts on ID 3, one at a time, and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
 
-A DRAM SLVERR on a table read makes the four frames of that beat start invalid, and it is reported as a DRAM read error. A DRAM SLVERR on a clearing burst is reported as a DRAM write error, and the table may then hold old entries, so software must clear again after another core reset. In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
+A start must not go on past a table access that failed. A clearing burst answered SLVERR can leave old valid entries, and a later rebuild would then map a page into two ways (Kairouan-PTE design review, R3-3). A table beat answered SLVERR in a rebuild would start its four frames empty, so a durable dirty page in one of them would read its older flash copy, while its entry stays valid for the next rebuild (R3-4). The unit therefore tries each such access once more. A failed clearing burst is written again before the next one starts. After a failed rebuild beat the unit takes the rest of that burst and drops it, and then reads again from the failed beat to the end of its 4 KiB quarter. For example, a SLVERR on beat 201 (the second beat of set 100) is followed by a read of beats 201 to 255 with ARLEN 54. If the second attempt also gets SLVERR, the unit stops. READY stays low and STATUS.INIT_FAILED is set until the next core reset, and later INIT writes are ignored. A stopped rebuild has written nothing to DRAM, so software can reset the core and rebuild again. Every SLVERR is also reported as a DRAM read or write error.
+
+In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
 
 DRAM traffic
 ~~~~~~~~~~~~
@@ -308,7 +310,7 @@ DRAM traffic
      - none
      - 4 AR, 512 R beats on ID 3
 
-The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and a miss with a clean victim 3 AW and 3 W beats to 128. The table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is about 170 flops: the start state, a 512-beat counter, the 84 bits of one table beat during a rebuild and the entry being written. The MMT gains one flag per entry and a start register for clear-only entries.
+The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and a miss with a clean victim 3 AW and 3 W beats to 128. The table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is about 180 flops: the start state, a 512-beat counter and the beat counter of the read in flight, the 84 bits of one table beat during a rebuild and the entry being written. The MMT gains one flag per entry and a start register for clear-only entries.
 
 Resets and clocking
 -------------------

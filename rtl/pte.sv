@@ -876,7 +876,8 @@ module pte #(
   logic         host_write_error;
   logic         table_ar_valid;
   logic         table_ar_ready;
-  logic [1:0]   table_ar_quarter;
+  logic [8:0]   table_ar_beat;
+  logic [7:0]   table_ar_len;
   logic         table_r_valid;
   logic         table_r_ready;
   logic [255:0] table_r_data;
@@ -986,7 +987,8 @@ module pte #(
     .fill_b_resp      (fill_b_resp),
     .table_ar_valid   (table_ar_valid),
     .table_ar_ready   (table_ar_ready),
-    .table_ar_quarter (table_ar_quarter),
+    .table_ar_beat    (table_ar_beat),
+    .table_ar_len     (table_ar_len),
     .table_r_valid    (table_r_valid),
     .table_r_ready    (table_r_ready),
     .table_r_data     (table_r_data),
@@ -1172,6 +1174,7 @@ module pte #(
   // frame table
   logic init_pulse;
   logic init_restore;
+  logic init_failed;
 
   pte_frame_table u_frame_table (
     .clk           (clk),
@@ -1180,6 +1183,7 @@ module pte #(
     .init_valid    (init_pulse),
     .init_restore  (init_restore),
     .ready         (table_ready),
+    .init_failed   (init_failed),
     .restore_write (restore_write),
     .restore_set   (restore_set),
     .restore_way   (restore_way),
@@ -1198,7 +1202,8 @@ module pte #(
     .done_error    (table_error),
     .ar_valid      (table_ar_valid),
     .ar_ready      (table_ar_ready),
-    .ar_quarter    (table_ar_quarter),
+    .ar_beat       (table_ar_beat),
+    .ar_len        (table_ar_len),
     .r_valid       (table_r_valid),
     .r_ready       (table_r_ready),
     .r_data        (table_r_data),
@@ -1284,6 +1289,7 @@ module pte #(
     .event_fetch_failed     ((fetch_done_valid && fetch_done_error) || wait_fetch_failed),
     .event_wb_failed        (wb_finish_valid && wb_finish_error),
     .status_ready           (table_ready),
+    .status_init_failed     (init_failed),
     .mmt_used               (mmt_used),
     .failed_valid           (failed_valid),
     .failed_page            (failed_page),

@@ -35,6 +35,7 @@ module pte_apb_regs #(
   input  logic        event_fetch_failed,
   input  logic        event_wb_failed,
   input  logic        status_ready,
+  input  logic        status_init_failed,
   input  logic [7:0]  mmt_used,
   input  logic        failed_valid,
   input  logic [27:0] failed_page,
@@ -287,7 +288,7 @@ module pte_apb_regs #(
   always_comb begin
     case (hold_index_q)
       INDEX_DRAM_BASE: core_read_value = {dram_base_q, 12'h0};
-      INDEX_STATUS: core_read_value = {16'h0, mmt_used, 6'h0, failed_valid, status_ready};
+      INDEX_STATUS: core_read_value = {16'h0, mmt_used, 5'h0, status_init_failed, failed_valid, status_ready};
       INDEX_IRQ_STATUS: core_read_value = {27'h0, irq_status_q};
       INDEX_FAILED_PAGE: core_read_value = {failed_valid, failed_way, failed_page};
       INDEX_HIT_COUNT: core_read_value = hit_count_q;

@@ -113,7 +113,8 @@ module pte_dram_if (
   // frame table
   input  logic         table_ar_valid,
   output logic         table_ar_ready,
-  input  logic [1:0]   table_ar_quarter,
+  input  logic [8:0]   table_ar_beat,
+  input  logic [7:0]   table_ar_len,
   output logic         table_r_valid,
   input  logic         table_r_ready,
   output logic [255:0] table_r_data,
@@ -198,15 +199,22 @@ module pte_dram_if (
 
   always_comb begin
     if (table_ar_valid) begin
-      ar_page = {TABLE_PAGE[11:2], table_ar_quarter};
+      ar_page = {TABLE_PAGE[11:2], table_ar_beat[8:7]};
     end else begin
       ar_page = {1'b0, ar_pick_wb ? wb_ar_frame : ar_head[25:15]};
     end
   end
 
   assign ar_page_base = dram_base + {8'd0, ar_page};
-  assign ar_in_data = (ar_pick_wb || table_ar_valid) ? {2'd0, table_ar_valid, 1'b1, ar_page_base, 12'd0, 8'd127, 3'd5}
-                                                     : {4'd0, ar_page_base, ar_head[14:8], 5'd0, ar_head[7:0], 3'd5};
+  always_comb begin
+    if (table_ar_valid) begin
+      ar_in_data = {4'b0011, ar_page_base, table_ar_beat[6:0], 5'd0, table_ar_len, 3'd5};
+    end else if (ar_pick_wb) begin
+      ar_in_data = {4'b0001, ar_page_base, 12'd0, 8'd127, 3'd5};
+    end else begin
+      ar_in_data = {4'd0, ar_page_base, ar_head[14:8], 5'd0, ar_head[7:0], 3'd5};
+    end
+  end
 
   assign ar_pop = ar_in_valid && ar_in_ready && !ar_pick_wb && !table_ar_valid;
   assign wb_ar_ready = ar_in_ready && ar_pick_wb && !table_ar_valid;

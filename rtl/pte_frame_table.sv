@@ -1,7 +1,9 @@
 // Frame table in protected DRAM, one 8-byte entry (tag and valid) per frame.
 // After a core reset it waits for the directory sweep and for INIT, then either
 // clears the table with four 128-beat bursts or reads it back and writes every
-// entry into its directory way, one way a cycle. Once ready it writes single
+// entry into its directory way, one way a cycle. A table access answered SLVERR
+// at start-up is made once more, and a second SLVERR stops the start with ready
+// low and init_failed set until the next core reset. Once ready it writes single
 // entries for the fetch and writeback engines and the MMT, one at a time, on
 // DRAM ID 3.
 module pte_frame_table (
@@ -13,6 +15,7 @@ module pte_frame_table (
   input  logic         init_valid,
   input  logic         init_restore,
   output logic         ready,
+  output logic         init_failed,
 
   // directory rebuild
   output logic         restore_write,
@@ -37,7 +40,8 @@ module pte_frame_table (
   // DRAM port
   output logic         ar_valid,
   input  logic         ar_ready,
-  output logic [1:0]   ar_quarter,
+  output logic [8:0]   ar_beat,
+  output logic [7:0]   ar_len,
   input  logic         r_valid,
   output logic         r_ready,
   input  logic [255:0] r_data,
@@ -61,21 +65,27 @@ module pte_frame_table (
     REBUILD,
     IDLE,
     ENTRY,
-    ENTRY_B
+    ENTRY_B,
+    FAILED
   } state_t;
 
   state_t      state_q;
   logic        init_seen_q;
   logic        restore_q;
-  logic [2:0]  burst_q;
+  logic [1:0]  burst_q;
   logic [9:0]  beat_q;
-  logic [2:0]  b_count_q;
+  logic        second_q;
   logic        aw_sent_q;
   logic        w_sent_q;
   logic [1:0]  serve_q;
   logic [10:0] entry_frame_q;
   logic        entry_valid_q;
   logic [19:0] entry_tag_q;
+
+  // rebuild read in flight
+  logic        read_active_q;
+  logic [8:0]  receive_q;
+  logic        discard_q;
 
   // rebuild beat held while its four ways are written
   logic        hold_valid_q;
@@ -86,11 +96,17 @@ module pte_frame_table (
   logic aw_fire;
   logic w_fire;
   logic r_fire;
+  logic r_take;
+  logic r_error;
+  logic b_error;
   logic hold_done;
 
   assign aw_fire = aw_valid && aw_ready;
   assign w_fire = w_valid && w_ready;
   assign r_fire = r_valid && r_ready;
+  assign r_take = r_fire && state_q == REBUILD && !discard_q;
+  assign r_error = r_resp[1];
+  assign b_error = b_resp[1];
   assign hold_done = hold_valid_q && hold_lane_q == 2'd3;
 
   // start
@@ -110,7 +126,7 @@ module pte_frame_table (
       state_q <= WAIT_INIT;
       burst_q <= '0;
       beat_q <= '0;
-      b_count_q <= '0;
+      second_q <= 1'b0;
       aw_sent_q <= 1'b0;
       w_sent_q <= 1'b0;
       serve_q <= '0;
@@ -124,24 +140,41 @@ module pte_frame_table (
           end
         end
 
+        // Each clearing burst waits for the B of the one before, so that a
+        // burst answered SLVERR can be sent once more on its own.
         CLEAR: begin
           if (aw_fire) begin
-            burst_q <= burst_q + 3'd1;
+            aw_sent_q <= 1'b1;
           end
           if (w_fire) begin
             beat_q <= beat_q + 10'd1;
           end
           if (b_valid) begin
-            b_count_q <= b_count_q + 3'd1;
-            if (b_count_q == 3'd3) begin
-              state_q <= IDLE;
+            aw_sent_q <= 1'b0;
+            beat_q <= '0;
+            if (b_error && second_q) begin
+              state_q <= FAILED;
+            end else if (b_error) begin
+              second_q <= 1'b1;
+            end else begin
+              second_q <= 1'b0;
+              burst_q <= burst_q + 2'd1;
+              if (burst_q == 2'd3) begin
+                state_q <= IDLE;
+              end
             end
           end
         end
 
+        // A beat answered SLVERR is read again from a new burst that starts at
+        // it, so second_q marks the first beat taken after such an error.
         REBUILD: begin
-          if (ar_valid && ar_ready) begin
-            burst_q <= burst_q + 3'd1;
+          if (r_take && r_error && second_q) begin
+            state_q <= FAILED;
+          end else if (r_take && r_error) begin
+            second_q <= 1'b1;
+          end else if (r_take) begin
+            second_q <= 1'b0;
           end
           if (hold_done) begin
             beat_q <= beat_q + 10'd1;
@@ -186,6 +219,11 @@ module pte_frame_table (
           end
         end
 
+        // Held until the next core reset. Beats still due to a rebuild read are taken and dropped.
+        FAILED: begin
+          state_q <= FAILED;
+        end
+
         default: begin
           state_q <= IDLE;
         end
@@ -194,6 +232,7 @@ module pte_frame_table (
   end
 
   assign ready = state_q == IDLE || state_q == ENTRY || state_q == ENTRY_B;
+  assign init_failed = state_q == FAILED;
 
   // entry to write
   always_ff @(posedge clk) begin
@@ -213,7 +252,7 @@ module pte_frame_table (
   assign fetch_done = state_q == ENTRY_B && b_valid && serve_q == 2'd0;
   assign wb_done = state_q == ENTRY_B && b_valid && serve_q == 2'd1;
   assign clear_done = state_q == ENTRY_B && b_valid && serve_q == 2'd2;
-  assign done_error = b_resp[1];
+  assign done_error = b_error;
 
   // DRAM write channels
   logic [63:0] entry_word;
@@ -222,10 +261,10 @@ module pte_frame_table (
 
   always_comb begin
     if (state_q == CLEAR) begin
-      aw_valid = burst_q[2] == 1'b0;
-      aw_beat = {burst_q[1:0], 7'd0};
+      aw_valid = !aw_sent_q;
+      aw_beat = {burst_q, 7'd0};
       aw_len = 8'd127;
-      w_valid = !beat_q[9];
+      w_valid = !beat_q[7];
       w_data = '0;
       w_strb = 32'hFFFF_FFFF;
       w_last = beat_q[6:0] == 7'd127;
@@ -240,18 +279,41 @@ module pte_frame_table (
     end
   end
 
-  // DRAM read channels
-  assign ar_valid = state_q == REBUILD && burst_q[2] == 1'b0;
-  assign ar_quarter = burst_q[1:0];
-  assign r_ready = state_q == REBUILD && (!hold_valid_q || hold_done);
+  // Each rebuild read runs from the next beat to rebuild to the end of its 4 KiB quarter.
+  assign ar_valid = state_q == REBUILD && !read_active_q && !hold_valid_q && !beat_q[9];
+  assign ar_beat = beat_q[8:0];
+  assign ar_len = {1'b0, ~beat_q[6:0]};
+  assign r_ready = (state_q == REBUILD && (discard_q || !hold_valid_q || hold_done)) || state_q == FAILED;
 
   // rebuild
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_active_q <= 1'b0;
+      receive_q <= '0;
+      discard_q <= 1'b0;
+    end else begin
+      if (ar_valid && ar_ready) begin
+        read_active_q <= 1'b1;
+        receive_q <= beat_q[8:0];
+        discard_q <= 1'b0;
+      end else if (r_fire) begin
+        receive_q <= receive_q + 9'd1;
+        if (receive_q[6:0] == 7'd127) begin
+          read_active_q <= 1'b0;
+        end
+        if (r_take && r_error) begin
+          discard_q <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_valid_q <= 1'b0;
       hold_lane_q <= '0;
     end else begin
-      if (r_fire) begin
+      if (r_take && !r_error) begin
         hold_valid_q <= 1'b1;
       end else if (hold_done) begin
         hold_valid_q <= 1'b0;
@@ -262,11 +324,10 @@ module pte_frame_table (
     end
   end
 
-  // A beat read with SLVERR rebuilds its four frames as empty.
   always_ff @(posedge clk) begin
-    if (r_fire) begin
+    if (r_take && !r_error) begin
       for (int lane = 0; lane < 4; lane++) begin
-        hold_valid_bits_q[lane] <= r_data[64 * lane + 20] && !r_resp[1];
+        hold_valid_bits_q[lane] <= r_data[64 * lane + 20];
         hold_tag_q[lane] <= r_data[64 * lane +: 20];
       end
     end
@@ -280,6 +341,8 @@ module pte_frame_table (
   one_request_served: assert property (@(posedge clk) disable iff (reset)
     $onehot0({fetch_done, wb_done, clear_done}));
   clear_beat_after_header: assert property (@(posedge clk) disable iff (reset)
-    !(state_q == CLEAR && w_fire) || burst_q != 3'd0 || aw_fire);
+    !(state_q == CLEAR && w_fire) || aw_sent_q || aw_fire);
+  rebuild_one_read: assert property (@(posedge clk) disable iff (reset)
+    !(ar_valid && ar_ready) || !read_active_q);
 
 endmodule

@@ -86,6 +86,18 @@ module pte_dram_slave
                      dram_base));
   endfunction
 
+  // takes one listed table beat in the given range, if there is one
+  function automatic bit table_fault(bit [31:0] address, int beats);
+    bit [31:0] offset = address - dram_base - TABLE_OFFSET;
+    if (address - dram_base < TABLE_OFFSET || offset >= TABLE_SIZE) return 0;
+    foreach (dram_fail_table_beats[i])
+      if (dram_fail_table_beats[i] >= int'(offset >> 5) && dram_fail_table_beats[i] < int'(offset >> 5) + beats) begin
+        dram_fail_table_beats.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void write_memory(bit [31:0] address, beat_t data, bit [31:0] strobe);
     memory[address[31:5]] = apply_beat(memory_read(address), data, strobe);
   endfunction
@@ -103,7 +115,9 @@ module pte_dram_slave
       if (m_axi_awid != 0 && m_axi_awid != 2 && m_axi_awid != 3)
         fail($sformatf("DRAM AW with ID %0d, only 0, 2 and 3 are issued", m_axi_awid));
       check_burst("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
-      if (m_axi_awid <= 3 && dram_fail_skip_b[m_axi_awid] > 0) begin
+      if (m_axi_awid == 3 && table_fault(m_axi_awaddr, int'(m_axi_awlen) + 1)) begin
+        b.error = 1;
+      end else if (m_axi_awid <= 3 && dram_fail_skip_b[m_axi_awid] > 0) begin
         dram_fail_skip_b[m_axi_awid]--;
       end else if (m_axi_awid <= 3 && dram_fail_next_b[m_axi_awid] > 0) begin
         b.error = 1;
@@ -201,7 +215,7 @@ module pte_dram_slave
         m_axi_rvalid <= 1;
         m_axi_rid <= b.id;
         m_axi_rdata <= memory_read(b.address + 32 * b.beat);
-        m_axi_rresp <= (b.beat == b.error_beat) ? SLVERR : OKAY;
+        m_axi_rresp <= (b.beat == b.error_beat || (b.id == 3 && table_fault(b.address + 32 * b.beat, 1))) ? SLVERR : OKAY;
         m_axi_rlast <= (b.beat == b.len);
         if (b.beat == b.len) begin
           r_list.delete(head_ready(r_list, pick));

@@ -139,7 +139,9 @@ module pte_scoreboard
   bit table_valid [int];
   bit [19:0] table_tag [int];
   bit table_started = 0;
-  int table_bursts_done = 0;
+  int table_quarters_cleared = 0;
+  bit table_clear_open = 0;
+  bit table_beats_read [int];
   int releases_pending = 0;
   bit [27:0] writeback_clear_page [int];
   dram_access frame_fill [int];
@@ -238,7 +240,9 @@ module pte_scoreboard
     table_valid.delete();
     table_tag.delete();
     table_started = 0;
-    table_bursts_done = 0;
+    table_quarters_cleared = 0;
+    table_clear_open = 0;
+    table_beats_read.delete();
     releases_pending = 0;
     writeback_clear_page.delete();
     frame_fill.delete();
@@ -423,6 +427,10 @@ module pte_scoreboard
       else if (table_started ? m_axi_awlen != 0 : (m_axi_awlen != 127 || offset != 0))
         fail($sformatf("DRAM table AW addr %h len %0d: one beat for an entry, 128 beats for the clear before READY",
                        m_axi_awaddr, m_axi_awlen));
+      else if (!table_started && (table_clear_open || a.table_beat != 128 * table_quarters_cleared))
+        fail($sformatf("DRAM table clear AW at beat %0d with %0d quarters cleared%s: the clear goes in quarter order, each burst after the B of the one before",
+                       a.table_beat, table_quarters_cleared, table_clear_open ? " and a burst open" : ""));
+      if (!table_started) table_clear_open = 1;
       dram_writes.push_back(a);
       dram_b_list.push_back(a);
       return;
@@ -562,9 +570,13 @@ module pte_scoreboard
     a.beat = 0;
     if (m_axi_arid == 3) begin
       a.table_access = 1;
-      if (!is_table_address(m_axi_araddr) || m_axi_arlen != 127 || offset != 0 || table_started)
-        fail($sformatf("DRAM table AR addr %h len %0d: only whole quarters of the table before READY", m_axi_araddr,
-                       m_axi_arlen));
+      a.table_beat = int'((m_axi_araddr - dram_base - TABLE_OFFSET) >> 5);
+      if (!is_table_address(m_axi_araddr) || int'(offset[11:5]) + a.len != 127 || table_started)
+        fail($sformatf("DRAM table AR addr %h len %0d: only reads to the end of a table quarter before READY",
+                       m_axi_araddr, m_axi_arlen));
+      else if (a.table_beat != table_beats_read.size() || oldest_access(dram_r_list, 3) >= 0)
+        fail($sformatf("DRAM table AR at beat %0d with %0d beats read: the rebuild reads in order, one burst at a time, from the first beat not yet read",
+                       a.table_beat, table_beats_read.size()));
       dram_r_list.push_back(a);
       return;
     end
@@ -632,11 +644,12 @@ module pte_scoreboard
       irq_events[IRQ_DRAM_READ_ERROR] = 1;
     end
     if (a.table_access) begin
+      if (m_axi_rresp != OKAY) a.error = 1;
+      if (!a.error) table_beats_read[a.table_beat + a.beat] = 1;
       a.beat++;
       if (a.beat > a.len) begin
         dram_r_list.delete(oldest_access(dram_r_list, m_axi_rid));
-        table_bursts_done++;
-        table_started = table_bursts_done == 4;
+        table_started = table_beats_read.size() == 512;
       end
       return;
     end
@@ -669,8 +682,9 @@ module pte_scoreboard
   function automatic void table_write_done(dram_access a);
     if (a.len == 127) begin
       for (int f = 4 * a.table_beat; f < 4 * a.table_beat + 512; f++) table_valid[f] = 0;
-      table_bursts_done++;
-      table_started = table_bursts_done == 4;
+      table_quarters_cleared++;
+      table_clear_open = 0;
+      table_started = table_quarters_cleared == 4;
       return;
     end
     if (a.word[64 * (a.frame % 4) + 20]) begin
@@ -735,6 +749,7 @@ module pte_scoreboard
     if (a.table_access) begin
       if (m_axi_bresp == OKAY) table_write_done(a);
       else if (a.len == 0) table_write_failed(a);
+      else table_clear_open = 0;
     end else if (a.fill) begin
       if (m_axi_bresp == OKAY) begin
         frame_filled[a.frame] = 1;

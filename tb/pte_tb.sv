@@ -564,6 +564,7 @@ module pte_tb;
         "murphi_wb_inflight": test_murphi_wb_inflight();
         default: begin
           run_directed(test, known);
+          if (!known) run_table_start(test, known);
           if (!known) fail($sformatf("unknown test %s", test));
         end
       endcase

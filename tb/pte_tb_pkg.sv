@@ -100,6 +100,10 @@ package pte_tb_pkg;
   int dram_fail_skip_b [4] = '{0, 0, 0, 0};
   int dram_fail_next_r_beat [4] = '{-1, -1, -1, -1};
 
+  // Frame table beats (0 to 511) that answer SLVERR, once for each time listed: an R beat at that beat, or a
+  // table write burst that covers it
+  int dram_fail_table_beats [$];
+
   // flash knobs and fault plans: 0 good, 1 error status, 2 stored CRC corrupted, 3 data corrupted
   int flash_cmd_ready_pct = 100;
   int flash_wr_ready_pct = 100;
@@ -161,6 +165,7 @@ package pte_tb_pkg;
     dram_hold_id1_r = 0;
     dram_hold_fill_b = 0;
     dram_commit_at_b = 0;
+    dram_fail_table_beats.delete();
     flash_cmd_ready_pct = 100;
     flash_wr_ready_pct = 100;
     flash_rd_gap_pct = 0;

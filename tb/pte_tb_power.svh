@@ -387,14 +387,11 @@ task automatic test_power_rebuild();
   end
 endtask
 
-// First power-up with random DRAM contents: a start without RESTORE clears the table, and the block starts empty.
-task automatic test_power_first_start();
-  bit [31:0] base = 32'h0E00_0000;
-  bit [27:0] mapped [$];
+// A random frame table with about half its entries valid, and random data in every 197th frame, whose entry is made
+// valid and whose page is returned
+function automatic void random_table(bit [31:0] base, ref bit [27:0] mapped [$]);
   bit [31:0] table_word = (base + TABLE_OFFSET) >> 5;
-  int misses;
-
-  // random table with about half its entries valid, and random frames
+  mapped.delete();
   for (int index = 0; index < 512; index++) begin
     beat_t value = random_beat();
     for (int lane = 0; lane < 4; lane++) value[64 * lane + 20] = chance(50);
@@ -409,14 +406,25 @@ task automatic test_power_first_start();
     mapped.push_back({entry[19:0], 8'(frame >> 3)});
     for (int beat = 0; beat < BEATS_PER_PAGE; beat++) dram.memory[27'(((base + frame * 4096) >> 5) + beat)] = random_beat();
   end
+endfunction
 
-  start_block(base);
+function automatic int table_beats_nonzero(bit [31:0] base);
+  int count = 0;
   for (int index = 0; index < 512; index++)
-    if (dram.memory_read(base + TABLE_OFFSET + 32 * index) != 0) begin
-      fail($sformatf("frame table beat %0d reads %h... after a clearing start", index,
-                     dram.memory_read(base + TABLE_OFFSET + 32 * index)));
-      break;
-    end
+    if (dram.memory_read(base + TABLE_OFFSET + 32 * index) != 0) count++;
+  return count;
+endfunction
+
+// First power-up with random DRAM contents: a start without RESTORE clears the table, and the block starts empty.
+task automatic test_power_first_start();
+  bit [31:0] base = 32'h0E00_0000;
+  bit [27:0] mapped [$];
+  int misses;
+
+  random_table(base, mapped);
+  start_block(base);
+  if (table_beats_nonzero(base) > 0)
+    fail($sformatf("%0d frame table beats are not zero after a clearing start", table_beats_nonzero(base)));
   reg_get(REG_MISS_COUNT, misses);
   read_whole_pages(mapped);
   expect_count(REG_MISS_COUNT, misses, mapped.size(), "MISS_COUNT");
@@ -571,4 +579,148 @@ task automatic test_power_held_frame();
     end
     check_counters();
   end
+endtask
+
+// Frame table start with SLVERR on its accesses, invalidating table writes that need a retry, and DRAM_BASE after
+// INIT (review cases R3-3, R3-4, R3-6 and R3-16)
+task automatic run_table_start(string test, output bit known);
+  known = 1;
+  case (test)
+    "r3_3_clear_errors": r3_3_clear_errors();
+    "r3_4_rebuild_errors": r3_4_rebuild_errors();
+    default: known = 0;
+  endcase
+endtask
+
+int dram_aw_count = 0;
+int dram_ar_count = 0;
+
+always @(posedge clk) begin
+  if (m_axi_awvalid && m_axi_awready) dram_aw_count++;
+  if (m_axi_arvalid && m_axi_arready) dram_ar_count++;
+end
+
+// A power loss and a start whose table accesses answer SLVERR at the listed table beats. STATUS is returned once it
+// shows READY or INIT_FAILED.
+task automatic faulty_start(bit [31:0] base, bit restore, int beats [$], output bit [31:0] status);
+  power_loss(1, 1, 0);
+  wait_core(status);
+  reg_write(REG_DRAM_BASE, base);
+  if (restore) restore_views();
+  dram_fail_table_beats = beats;
+  reg_write(REG_INIT, {30'd0, restore, 1'b1});
+  status = 0;
+  for (int i = 0; i < 400 && status[2:0] == 0; i++) reg_read(REG_STATUS, status);
+  if (dram_fail_table_beats.size() > 0)
+    fail($sformatf("%0d of the planned frame table faults were never reached", dram_fail_table_beats.size()));
+endtask
+
+// After INIT_FAILED the host port stays closed, DRAM is not written and a second INIT is ignored.
+task automatic expect_start_stopped(string what);
+  int accepted = requests_accepted;
+  int writes = dram_aw_count;
+  int reads = dram_ar_count;
+  void'(host_read(1, page_address(make_page(1, 1)), 0));
+  reg_write(REG_INIT, 32'h1);
+  wait_cycles(2000);
+  reg_expect(REG_STATUS, 32'h4, 32'h7);
+  if (requests_accepted != accepted) fail($sformatf("%s: a host read was accepted after INIT_FAILED", what));
+  if (dram_aw_count != writes || dram_ar_count != reads)
+    fail($sformatf("%s: %0d DRAM writes and %0d reads after INIT_FAILED", what, dram_aw_count - writes,
+                   dram_ar_count - reads));
+endtask
+
+// review case R3-3: a clearing burst answered SLVERR is written once more, and a second SLVERR on it stops the
+// start with READY low and INIT_FAILED set until the next core reset
+task automatic r3_3_clear_errors();
+  bit [31:0] base = 32'h1100_0000;
+  bit [27:0] mapped [$];
+  bit [31:0] status;
+  int misses;
+
+  // third burst fails once
+  random_table(base, mapped);
+  faulty_start(base, 0, '{300}, status);
+  if (status[2:0] != 3'b001)
+    fail($sformatf("R3-3: STATUS reads %h after a clear whose third burst failed once, expected READY", status));
+  if (table_beats_nonzero(base) > 0)
+    fail($sformatf("R3-3: %0d frame table beats are not zero after a clear whose third burst failed once",
+                   table_beats_nonzero(base)));
+  reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
+  reg_get(REG_MISS_COUNT, misses);
+  read_whole_pages(mapped);
+  expect_count(REG_MISS_COUNT, misses, mapped.size(), "MISS_COUNT");
+  check_counters();
+
+  // second burst fails twice
+  random_table(base, mapped);
+  faulty_start(base, 0, '{200, 200}, status);
+  if (status[2:0] != 3'b100)
+    fail($sformatf("R3-3: STATUS reads %h after a clear whose second burst failed twice, expected INIT_FAILED", status));
+  expect_start_stopped("R3-3");
+  reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
+  reg_expect(REG_DRAM_ERROR_COUNT, 2);
+
+  // the next start clears the whole table
+  faulty_start(base, 0, '{}, status);
+  if (status[2:0] != 3'b001) fail($sformatf("R3-3: STATUS reads %h after a clear with no fault", status));
+  if (table_beats_nonzero(base) > 0)
+    fail($sformatf("R3-3: %0d frame table beats are not zero after the clear", table_beats_nonzero(base)));
+  read_whole_pages(mapped);
+  check_counters();
+endtask
+
+// review case R3-4: a table beat answered SLVERR in a rebuild is read again, and a second SLVERR on it stops the
+// rebuild with READY low, INIT_FAILED set and DRAM untouched
+task automatic r3_4_rebuild_errors();
+  bit [31:0] base = 32'h1200_0000;
+  bit [27:0] pages [$];
+  bit [27:0] all [$];
+  bit [31:0] status;
+  beat_t image [512];
+  int reads [$];
+
+  // Ways 4 to 7 of sets 63 and 100 have their entries in table beats 127 and 201, the last beat of the first quarter
+  // and one inside the second.
+  start_block(base);
+  void'(page_list_of(63, 1, 8, pages));
+  dirty_pages(pages);
+  foreach (pages[i]) all.push_back(pages[i]);
+  void'(page_list_of(100, 1, 8, pages));
+  dirty_pages(pages);
+  foreach (pages[i]) all.push_back(pages[i]);
+  foreach (all[i]) reads.push_back(reads_of(all[i]));
+
+  // each beat fails once
+  faulty_start(base, 1, '{127, 201}, status);
+  if (status[2:0] != 3'b001)
+    fail($sformatf("R3-4: STATUS reads %h after a rebuild in which two beats failed once, expected READY", status));
+  reg_expect(REG_IRQ_STATUS, 32'h8, 32'h1F);
+  read_whole_pages(all);
+  foreach (all[i])
+    if (reads_of(all[i]) != reads[i])
+      fail($sformatf("R3-4: dirty page %h was fetched from flash after a rebuild that read its table beat again", all[i]));
+  check_counters();
+
+  // beat 201 fails twice
+  for (int index = 0; index < 512; index++) image[index] = dram.memory_read(base + TABLE_OFFSET + 32 * index);
+  faulty_start(base, 1, '{201, 201}, status);
+  if (status[2:0] != 3'b100)
+    fail($sformatf("R3-4: STATUS reads %h after a rebuild in which a beat failed twice, expected INIT_FAILED", status));
+  expect_start_stopped("R3-4");
+  reg_expect(REG_IRQ_STATUS, 32'h8, 32'h1F);
+  for (int index = 0; index < 512; index++)
+    if (dram.memory_read(base + TABLE_OFFSET + 32 * index) != image[index]) begin
+      fail($sformatf("R3-4: frame table beat %0d changed in a rebuild that stopped", index));
+      break;
+    end
+
+  // the next start rebuilds every page into its frame
+  faulty_start(base, 1, '{}, status);
+  if (status[2:0] != 3'b001) fail($sformatf("R3-4: STATUS reads %h after a rebuild with no fault", status));
+  read_whole_pages(all);
+  foreach (all[i])
+    if (reads_of(all[i]) != reads[i])
+      fail($sformatf("R3-4: dirty page %h was fetched from flash after the rebuild", all[i]));
+  check_counters();
 endtask
