@@ -192,9 +192,9 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-6
      - A writeback whose flash write succeeded fails for good when its table clear gets SLVERR, with SLVERR answers and a stall until software releases it.
      - medium
-     - Retry the clearing write up to three times before failing the writeback.
-     - none yet
-     - open
+     - Retry the clearing write up to three times before failing the writeback. The frame table unit does this for every invalidating write it serves, so a clean eviction and a release get the same retries.
+     - directed test ``r3_6_entry_clear_retry`` in bench ``apb``; ``power_table_errors`` for the writeback that fails at the fourth attempt
+     - fixed
    * - R3-7
      - RELEASE is not safe to repeat. An APB reset between the core taking a RELEASE and its acknowledge leaves software unsure, and a repeated write releases the next failed page, whose frame software has not copied.
      - high

@@ -157,7 +157,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - clear at start-up
      - the four clearing bursts, each after the B of the one before, then READY
 
-A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. The table write of a writeback, of the eviction of a clean page and of a release is sent again after SLVERR, up to three times. A writeback whose fourth attempt also gets SLVERR fails as a SLVERR on its read-out does, and so does the eviction of a clean page. The page is then held as a failed writeback (see Errors) until RELEASE. A release whose fourth attempt gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~

@@ -225,7 +225,7 @@ A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the
 
 A fetch that waits for the writeback of its own page (a request that came back while the dirty copy was going out) fails with that writeback when it fails for good. It answers its parked reads with SLVERR, drops its parked writes and marks their epochs failed, and invalidates its way, as after four failed attempts. It also sets IRQ_STATUS.FETCH_FAILED, next to the WB_FAILED of the writeback, so that software sees the failed reads as well as the held page (Kairouan-PTE design review, R2-6). It never reads the page from flash, because the flash copy is the stale one.
 
-A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out or on its table write fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
+A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out fails it at once. A SLVERR on the table write that clears its entry only sends that write again, up to three times, and the writeback fails when the fourth attempt gets SLVERR as well. By then flash holds the page, and writing an entry invalid twice does no harm, so failing at the first SLVERR would only hold the page and stall its requests until software releases it (Kairouan-PTE design review, R3-6). An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
 
 The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The entry then turns into a clear-only writeback entry: the frame table unit clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
 
@@ -280,7 +280,7 @@ The frame table unit (``pte_frame_table``) waits for the directory sweep and for
 
 A start must not go on past a table access that failed. A clearing burst answered SLVERR can leave old valid entries, and a later rebuild would then map a page into two ways (Kairouan-PTE design review, R3-3). A table beat answered SLVERR in a rebuild would start its four frames empty, so a durable dirty page in one of them would read its older flash copy, while its entry stays valid for the next rebuild (R3-4). The unit therefore tries each such access once more. A failed clearing burst is written again before the next one starts. After a failed rebuild beat the unit takes the rest of that burst and drops it, and then reads again from the failed beat to the end of its 4 KiB quarter. For example, a SLVERR on beat 201 (the second beat of set 100) is followed by a read of beats 201 to 255 with ARLEN 54. If the second attempt also gets SLVERR, the unit stops. READY stays low and STATUS.INIT_FAILED is set until the next core reset, and later INIT writes are ignored. A stopped rebuild has written nothing to DRAM, so software can reset the core and rebuild again. Every SLVERR is also reported as a DRAM read or write error.
 
-In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
+In the engines, the fill's own table writes with SLVERR fail the fetch attempt, as a SLVERR on the fill does, and the fetch engine retries the whole attempt. The unit sends an invalidating table write of the writeback engine or of a clear-only entry again after SLVERR, up to three times, and reports the error only with the fourth (see the section Errors and retries).
 
 DRAM traffic
 ~~~~~~~~~~~~

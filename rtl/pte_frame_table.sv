@@ -5,7 +5,8 @@
 // at start-up is made once more, and a second SLVERR stops the start with ready
 // low and init_failed set until the next core reset. Once ready it writes single
 // entries for the fetch and writeback engines and the MMT, one at a time, on
-// DRAM ID 3.
+// DRAM ID 3, and sends an invalidating entry write again after SLVERR up to
+// three times.
 module pte_frame_table (
   input  logic         clk,
   input  logic         reset,
@@ -78,6 +79,7 @@ module pte_frame_table (
   logic        aw_sent_q;
   logic        w_sent_q;
   logic [1:0]  serve_q;
+  logic [1:0]  attempt_q;
   logic [10:0] entry_frame_q;
   logic        entry_valid_q;
   logic [19:0] entry_tag_q;
@@ -100,6 +102,7 @@ module pte_frame_table (
   logic r_error;
   logic b_error;
   logic hold_done;
+  logic entry_again;
 
   assign aw_fire = aw_valid && aw_ready;
   assign w_fire = w_valid && w_ready;
@@ -108,6 +111,10 @@ module pte_frame_table (
   assign r_error = r_resp[1];
   assign b_error = b_resp[1];
   assign hold_done = hold_valid_q && hold_lane_q == 2'd3;
+
+  // A fill's own table write is not sent again here, since a failed write fails
+  // the fetch attempt, which the fetch engine retries whole.
+  assign entry_again = b_error && serve_q != 2'd0 && attempt_q != 2'd3;
 
   // start
   always_ff @(posedge clk) begin
@@ -130,6 +137,7 @@ module pte_frame_table (
       aw_sent_q <= 1'b0;
       w_sent_q <= 1'b0;
       serve_q <= '0;
+      attempt_q <= '0;
     end else begin
       case (state_q)
         WAIT_INIT: begin
@@ -187,6 +195,7 @@ module pte_frame_table (
         IDLE: begin
           aw_sent_q <= 1'b0;
           w_sent_q <= 1'b0;
+          attempt_q <= '0;
           if (fetch_request) begin
             serve_q <= 2'd0;
             state_q <= ENTRY;
@@ -214,7 +223,12 @@ module pte_frame_table (
         // The engine drops its request in the cycle after done, which is back in IDLE,
         // so done is taken straight from the B and the request is not served twice.
         ENTRY_B: begin
-          if (b_valid) begin
+          if (b_valid && entry_again) begin
+            aw_sent_q <= 1'b0;
+            w_sent_q <= 1'b0;
+            attempt_q <= attempt_q + 2'd1;
+            state_q <= ENTRY;
+          end else if (b_valid) begin
             state_q <= IDLE;
           end
         end
@@ -250,8 +264,8 @@ module pte_frame_table (
   end
 
   assign fetch_done = state_q == ENTRY_B && b_valid && serve_q == 2'd0;
-  assign wb_done = state_q == ENTRY_B && b_valid && serve_q == 2'd1;
-  assign clear_done = state_q == ENTRY_B && b_valid && serve_q == 2'd2;
+  assign wb_done = state_q == ENTRY_B && b_valid && !entry_again && serve_q == 2'd1;
+  assign clear_done = state_q == ENTRY_B && b_valid && !entry_again && serve_q == 2'd2;
   assign done_error = b_error;
 
   // DRAM write channels

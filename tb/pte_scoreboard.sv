@@ -144,6 +144,7 @@ module pte_scoreboard
   bit table_beats_read [int];
   int releases_pending = 0;
   bit [27:0] writeback_clear_page [int];
+  int clear_failures [int];
   dram_access frame_fill [int];
 
   // flash side
@@ -245,6 +246,7 @@ module pte_scoreboard
     table_beats_read.delete();
     releases_pending = 0;
     writeback_clear_page.delete();
+    clear_failures.delete();
     frame_fill.delete();
     flash_write_open = 0;
     reads_open = 0;
@@ -706,6 +708,7 @@ module pte_scoreboard
         tally_writebacks++;
         writeback_clear_page.delete(a.frame);
       end
+      if (clear_failures.exists(a.frame)) clear_failures.delete(a.frame);
       foreach (writebacks[page])
         if (writebacks[page].frame == a.frame) begin
           if (releases_pending == 0)
@@ -720,8 +723,8 @@ module pte_scoreboard
     end
   endfunction
 
-  // A recording write with SLVERR fails its fetch attempt, which fills again. A clearing write with SLVERR
-  // fails its writeback for good.
+  // A recording write with SLVERR fails its fetch attempt, which fills again. A clearing write is sent again
+  // after SLVERR, and the fourth SLVERR fails its writeback for good.
   function automatic void table_write_failed(dram_access a);
     if (a.word[64 * (a.frame % 4) + 20] && frame_fill.exists(a.frame)) begin
       fetch_record f = new();
@@ -730,7 +733,13 @@ module pte_scoreboard
       good_fetches.push_front(f);
       frame_mapped[a.frame] = 0;
     end
-    if (writeback_clear_page.exists(a.frame)) writeback_clear_page.delete(a.frame);
+    if (!a.word[64 * (a.frame % 4) + 20]) begin
+      clear_failures[a.frame] = clear_failures.exists(a.frame) ? clear_failures[a.frame] + 1 : 1;
+      if (clear_failures[a.frame] == 4) begin
+        clear_failures.delete(a.frame);
+        if (writeback_clear_page.exists(a.frame)) writeback_clear_page.delete(a.frame);
+      end
+    end
   endfunction
 
   // DRAM B

@@ -431,7 +431,8 @@ task automatic test_power_first_start();
   check_counters();
 endtask
 
-// DRAM SLVERR on the clearing and on the recording write of a fill, then on the clearing write of a writeback
+// DRAM SLVERR on the clearing and on the recording write of a fill, then four times on the clearing write of a
+// writeback
 task automatic test_power_table_errors();
   bit [31:0] base = 32'h0F00_0000;
   bit [27:0] pages [$];
@@ -469,13 +470,13 @@ task automatic test_power_table_errors();
     if (reads_of(cold) != reads) fail($sformatf("page %h was fetched from flash again after the retried table write", cold));
   end
 
-  // the writeback's clearing write fails: the writeback fails for good with flash already holding the page
+  // the writeback's clearing write fails four times: the writeback fails for good with flash already holding the page
   void'(page_list_of(112, 1, 8, pages));
   dirty_pages(pages);
   reg_get(REG_DRAM_ERROR_COUNT, errors0);
   reg_get(REG_WRITEBACK_COUNT, writebacks0);
   arm_trigger(AT_FLASH_WRITE_DONE);
-  dram_fail_next_b[3] = 1;
+  dram_fail_next_b[3] = 4;
   cold = make_page(112, 40);
   void'(host_read(1, page_address(cold), 7));
   wait_trigger("writeback with a failed table write");
@@ -485,7 +486,7 @@ task automatic test_power_table_errors();
   reg_expect(REG_STATUS, 32'h3, 32'h3);
   reg_expect(REG_IRQ_STATUS, 32'h5, 32'h1F);
   expect_count(REG_WRITEBACK_COUNT, writebacks0, 0, "WRITEBACK_COUNT");
-  expect_count(REG_DRAM_ERROR_COUNT, errors0, 1, "DRAM_ERROR_COUNT");
+  expect_count(REG_DRAM_ERROR_COUNT, errors0, 4, "DRAM_ERROR_COUNT");
   if (writes_of(victim) != 1) fail($sformatf("victim %h was written to flash %0d times, expected once", victim, writes_of(victim)));
   if (!page_open(cold)) fail("the miss that chose the failed writeback's frame was answered before RELEASE");
   held_pages[victim] = 1;
@@ -588,6 +589,7 @@ task automatic run_table_start(string test, output bit known);
   case (test)
     "r3_3_clear_errors": r3_3_clear_errors();
     "r3_4_rebuild_errors": r3_4_rebuild_errors();
+    "r3_6_entry_clear_retry": r3_6_entry_clear_retry();
     default: known = 0;
   endcase
 endtask
@@ -722,5 +724,56 @@ task automatic r3_4_rebuild_errors();
   foreach (all[i])
     if (reads_of(all[i]) != reads[i])
       fail($sformatf("R3-4: dirty page %h was fetched from flash after the rebuild", all[i]));
+  check_counters();
+endtask
+
+// review case R3-6: an invalidating table write answered SLVERR is sent again up to three times, so a dirty page's
+// writeback and a clean page's eviction both complete after three SLVERR
+task automatic r3_6_entry_clear_retry();
+  bit [31:0] base = 32'h1300_0000;
+  bit [27:0] pages [$];
+  bit [27:0] cold;
+  bit [27:0] victim;
+  int errors0;
+  int writebacks0;
+
+  start_block(base);
+  reg_write(REG_IRQ_ENABLE, 32'h1F);
+
+  // dirty victim
+  void'(page_list_of(114, 1, 8, pages));
+  dirty_pages(pages);
+  reg_get(REG_DRAM_ERROR_COUNT, errors0);
+  reg_get(REG_WRITEBACK_COUNT, writebacks0);
+  arm_trigger(AT_FLASH_WRITE_DONE);
+  dram_fail_next_b[3] = 3;
+  cold = make_page(114, 40);
+  void'(host_read(1, page_address(cold), 7));
+  wait_trigger("R3-6: writeback with three failed table writes");
+  victim = watch_flash_write_page;
+  wait_quiet(20000);
+  expect_count(REG_WRITEBACK_COUNT, writebacks0, 1, "WRITEBACK_COUNT");
+  expect_count(REG_DRAM_ERROR_COUNT, errors0, 3, "DRAM_ERROR_COUNT");
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  reg_expect(REG_STATUS, 32'h1, 32'h7);
+  reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  read_page(victim);
+  check_counters();
+
+  // clean victim, whose fill waits for the fourth attempt
+  void'(page_list_of(115, 1, 8, pages));
+  foreach (pages[i]) void'(host_read(8'(i), page_address(pages[i]), 0));
+  wait_quiet();
+  reg_get(REG_DRAM_ERROR_COUNT, errors0);
+  dram_fail_next_b[3] = 3;
+  cold = make_page(115, 40);
+  void'(host_read(1, page_address(cold), 7));
+  wait_quiet(20000);
+  expect_count(REG_DRAM_ERROR_COUNT, errors0, 3, "DRAM_ERROR_COUNT");
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  read_whole_pages(pages);
   check_counters();
 endtask
