@@ -70,7 +70,7 @@
       "+test=errors",
       "+test=tables",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry",
+      "+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry,r3_16_base_after_init",
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head",

@@ -253,8 +253,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - DRAM_BASE can still be written after READY, and a writeback in flight then clears an entry in the wrong table.
      - low
      - Take DRAM_BASE writes only until INIT, and ignore them until the next core reset.
-     - none yet
-     - open
+     - directed test ``r3_16_base_after_init`` in bench ``apb``; ``apb`` itself checks a write after INIT
+     - fixed
 
 Protocol models
 ---------------

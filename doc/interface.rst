@@ -46,7 +46,7 @@ While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash
 
 The APB port keeps working during a core reset. An access to a core register (see the register table) completes with PSLVERR and no effect. An APB register (CTRL, IRQ_ENABLE) keeps its value. ``irq`` drops because every core status bit clears.
 
-DRAM_BASE is a core register, so a core reset returns it to 0, and from the end of the sweep the block addresses DRAM from 0 (frame n at n * 4096) until software writes it again. The block never keeps the base from before the reset. Software that uses another base must therefore write DRAM_BASE after every core reset, before it lets host traffic through.
+DRAM_BASE is a core register, so a core reset returns it to 0, and from the end of the sweep the block addresses DRAM from 0 (frame n at n * 4096) until software writes it again. The block never keeps the base from before the reset. Software that uses another base must therefore write DRAM_BASE after every core reset, before it writes INIT.
 
 Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +121,7 @@ Software runs these steps after every release of ``rst_n``, whether after a powe
 #. Write INIT with START = 1 and RESTORE chosen as follows. RESTORE = 1 rebuilds the directory from the table, and is used whenever DRAM kept its contents (a core reset alone, or a power loss with the power-loss protection intact). RESTORE = 0 clears the table, so that every page starts in flash. It must be used at the first power-up and whenever the DRAM contents are in doubt, because a table of random contents maps random data into the region.
 #. Read STATUS until READY or INIT_FAILED is 1. The host port opens when READY rises. INIT_FAILED shows that the table could not be cleared or read (see below), and the port then stays closed until the next core reset.
 
-The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
+The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. DRAM_BASE takes writes only until that INIT write and ignores them from then until the next core reset, so the table cannot move while the block writes to it. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
 
 A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty.
 
@@ -421,7 +421,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RW
      - core
      - 0
-     - [31:12] DRAM address of frame 0; [11:0] read 0. Write it before INIT, with no host traffic in flight. The frame table moves with it, so a change after READY leaves the table at the new address uncleared.
+     - [31:12] DRAM address of frame 0; [11:0] read 0. Writes are taken after a release of ``rst_n`` until the first INIT write with START = 1, and ignored from then until the next core reset.
    * - 0x00C
      - STATUS
      - RO

@@ -317,7 +317,7 @@ Resets and clocking
 
 ``clk`` drives nearly every register and all 13 macros. ``apb_pclk`` drives only the register file. Core values cross to the register file by a four-phase request and acknowledge handshake, with ``pte_sync`` on each direction and address and data held stable while they cross. Each crossing is bounded by ``set_max_delay`` of one core period. The interrupt status bits cross as levels through one ``pte_sync`` each.
 
-DRAM_BASE is held in a register of the core domain, in ``pte_apb_regs`` on ``clk``, and the DRAM port reads it directly, with no copy in the APB domain. An APB reset therefore leaves the base in use untouched, and a core reset clears it to 0 together with the directory (Kairouan-PTE design review, R2-5).
+DRAM_BASE is held in a register of the core domain, in ``pte_apb_regs`` on ``clk``, and the DRAM port reads it directly, with no copy in the APB domain. An APB reset therefore leaves the base in use untouched, and a core reset clears it to 0 together with the directory (Kairouan-PTE design review, R2-5). The register takes writes only until the first INIT write with START after a core reset and ignores them from then on. A change of base under traffic would send the clearing write of a writeback in flight to a table at the new address (Kairouan-PTE design review, R3-16).
 
 Both resets are asserted asynchronously and released through ``pte_reset_sync``. ASAP7 scan flops have no asynchronous reset, so every functional register resets synchronously from the synchronizer's output. Only the two synchronizer flops of each reset are asynchronous, and they stay off the scan chains. ``test_mode`` bypasses each synchronizer to its reset pin. Each ready and valid output is ANDed after its register with the synchronized reset, whose first stage clears at once, so no port accepts or offers a transfer in the cycle in which a reset is asserted.
 

@@ -3,6 +3,8 @@
 // domain and is reached by a four-phase request and acknowledge, each passed
 // through a pte_sync, with the access held in registers that stay stable
 // while it crosses. A core reset seen during an access ends it with PSLVERR.
+// DRAM_BASE takes writes only until the first INIT with START after a core
+// reset, so the frame table never moves under a table write in flight.
 module pte_apb_regs #(
   parameter int REVISION = 1
 ) (
@@ -248,6 +250,7 @@ module pte_apb_regs #(
   logic [31:0] core_read_value;
 
   logic [19:0] dram_base_q;
+  logic        base_locked_q;
   logic [4:0]  irq_status_q;
   logic        release_pulse_q;
   logic        init_pulse_q;
@@ -330,13 +333,17 @@ module pte_apb_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       dram_base_q <= '0;
+      base_locked_q <= 1'b0;
       irq_status_q <= '0;
       release_pulse_q <= 1'b0;
       init_pulse_q <= 1'b0;
       init_restore_q <= 1'b0;
     end else begin
-      if (core_write && hold_index_q == INDEX_DRAM_BASE) begin
+      if (core_write && hold_index_q == INDEX_DRAM_BASE && !base_locked_q) begin
         dram_base_q <= hold_wdata_q[31:12];
+      end
+      if (core_write && hold_index_q == INDEX_INIT && hold_wdata_q[0]) begin
+        base_locked_q <= 1'b1;
       end
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
       release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[0];

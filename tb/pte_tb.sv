@@ -220,6 +220,10 @@ module pte_tb;
   // resets
   always @(negedge rst_n) scoreboard.latency_probe = 0;
 
+  // DRAM_BASE takes writes from the release of rst_n until the first INIT with START
+  bit base_locked = 0;
+  always @(negedge rst_n) base_locked = 0;
+
   task automatic clock_phase(real fraction);
     @(posedge clk);
     #(clk_period * fraction);
@@ -313,7 +317,8 @@ module pte_tb;
     if (abandoned) return;
     if (slverr != expect_error)
       fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
-    if (!slverr && {address[11:2], 2'b00} == REG_DRAM_BASE) dram_base = data & 32'hFFFF_F000;
+    if (!slverr && {address[11:2], 2'b00} == REG_DRAM_BASE && !base_locked) dram_base = data & 32'hFFFF_F000;
+    if (!slverr && {address[11:2], 2'b00} == REG_INIT && data[0]) base_locked = 1;
     if (!slverr && {address[11:2], 2'b00} == REG_IRQ_STATUS) irq_events &= ~data[4:0];
     if (apb_expect_no_wait && register_exists(address) && !register_is_core(address) && apb_last_wait != 0)
       fail($sformatf("APB register %h waited %0d cycles", address, apb_last_wait));

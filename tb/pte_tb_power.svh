@@ -590,6 +590,7 @@ task automatic run_table_start(string test, output bit known);
     "r3_3_clear_errors": r3_3_clear_errors();
     "r3_4_rebuild_errors": r3_4_rebuild_errors();
     "r3_6_entry_clear_retry": r3_6_entry_clear_retry();
+    "r3_16_base_after_init": r3_16_base_after_init();
     default: known = 0;
   endcase
 endtask
@@ -775,5 +776,52 @@ task automatic r3_6_entry_clear_retry();
   reg_expect(REG_IRQ_STATUS, 32'h4, 32'h1F);
   reg_write(REG_IRQ_STATUS, 32'h1F);
   read_whole_pages(pages);
+  check_counters();
+endtask
+
+// review case R3-16: DRAM_BASE takes writes only until INIT, and ignores them until the next core reset, also while
+// a writeback is in flight and before the rebuild has ended
+task automatic r3_16_base_after_init();
+  bit [31:0] base = 32'h1400_0000;
+  bit [31:0] status;
+  bit [27:0] pages [$];
+  bit [27:0] cold = make_page(116, 40);
+
+  power_loss(1, 1, 0);
+  wait_core(status);
+  reg_write(REG_DRAM_BASE, 32'h1500_0000);
+  reg_write(REG_DRAM_BASE, base);
+  reg_expect(REG_DRAM_BASE, base);
+  wait_ready();
+  reg_write(REG_DRAM_BASE, 32'h1500_0000);
+  reg_expect(REG_DRAM_BASE, base);
+
+  // written during a dirty victim's flash write
+  void'(page_list_of(116, 1, 8, pages));
+  dirty_pages(pages);
+  flash_write_latency = 200;
+  arm_trigger(AT_FLASH_WRITE_BEAT, 1, 64);
+  void'(host_read(1, page_address(cold), 7));
+  wait_trigger("R3-16: DRAM_BASE written in a writeback");
+  reg_write(REG_DRAM_BASE, 32'h1600_0000);
+  wait_quiet();
+  reg_expect(REG_DRAM_BASE, base);
+  read_whole_pages(pages);
+  check_counters();
+
+  // written after the INIT of a rebuild, before READY
+  core_reset(40.0, 0.43);
+  wait_core(status);
+  reg_expect(REG_DRAM_BASE, 0);
+  reg_write(REG_DRAM_BASE, base);
+  restore_views();
+  reg_write(REG_INIT, 32'h3);
+  reg_write(REG_DRAM_BASE, 32'h1700_0000);
+  reg_expect(REG_DRAM_BASE, base);
+  status = 0;
+  for (int i = 0; i < 400 && !status[0]; i++) reg_read(REG_STATUS, status);
+  if (!status[0]) fail("R3-16: STATUS.READY never rose after INIT");
+  read_whole_pages(pages);
+  read_page(cold);
   check_counters();
 endtask

@@ -1043,9 +1043,12 @@ task automatic test_resets();
 
   // each reset across every cycle of a register handshake
   for (int step = 0; step < 64; step++) sweep_core_reset(0.9 * step, step % 2 == 0);
+
+  // DRAM_BASE takes writes only until INIT, so the APB resets cross its writes before INIT
+  core_reset(40.0, 0.5);
+  wait_core(value);
   for (int step = 0; step < 30; step++) sweep_apb_reset(1.9 * step, step % 2 == 0);
   reg_write(REG_DRAM_BASE, 0);
-  core_reset(40.0, 0.5);
   check_after_reset(1, 0);
   smoke_traffic(40);
 endtask
@@ -1070,9 +1073,9 @@ task automatic test_apb();
   apb_presetn = 1;
   #(7.0);
   rst_n = 1;
-  wait_ready();
+  wait_core(value);
 
-  // reset values
+  // reset values, and DRAM_BASE before INIT
   reg_read(REG_ID, value);
   revision = int'(value[7:0]);
   if (value[31:8] != 24'h505445 || (revision != 1 && revision != 2))
@@ -1080,7 +1083,7 @@ task automatic test_apb();
   for (bit [11:0] address = 12'h004; address <= 12'h058; address += 4)
     if (register_exists(address) && address != REG_STATUS)
       reg_expect(address, register_reset_value(address));
-  reg_expect(REG_STATUS, 32'h1);
+  reg_expect(REG_STATUS, 32'h0);
   reg_expect(REG_ID + 12'h3, ID_VALUE);
 
   // read and write
@@ -1116,7 +1119,7 @@ task automatic test_apb();
   apb_back_to_back = 1;
   reg_write(REG_DRAM_BASE, 32'h0ABC_D000);
   reg_expect(REG_DRAM_BASE, 32'h0ABC_D000);
-  reg_expect(REG_STATUS, 32'h1, 32'hFF03);
+  reg_expect(REG_STATUS, 32'h0, 32'hFF07);
   reg_expect(REG_IRQ_ENABLE, 32'h0A);
   reg_expect(REG_FAILED_PAGE, 0);
   reg_write(REG_DRAM_BASE, 32'h1234_5678);
@@ -1124,8 +1127,13 @@ task automatic test_apb();
   reg_expect(REG_DRAM_BASE, 32'h1234_5000);
   apb_back_to_back = 0;
 
-  // counters and W1C with traffic
+  // INIT, after which DRAM_BASE ignores writes
   reg_write(REG_DRAM_BASE, 32'h0500_0000);
+  wait_ready();
+  reg_write(REG_DRAM_BASE, 32'h0600_0000);
+  reg_expect(REG_DRAM_BASE, 32'h0500_0000);
+
+  // counters and W1C with traffic
   reg_write(REG_IRQ_ENABLE, 0);
   reg_get(REG_MISS_COUNT, miss0);
   reg_get(REG_HIT_COUNT, hit0);
@@ -1177,14 +1185,15 @@ task automatic test_apb();
       reg_write(REG_CTRL, 0);
     end
   join
-  wait_ready();
+  wait_core(value);
   reg_expect(REG_DRAM_BASE, 0);
+  reg_write(REG_DRAM_BASE, 32'h0500_0000);
+  wait_ready();
   reg_expect(REG_IRQ_STATUS, 0);
   reg_expect(REG_IRQ_ENABLE, 32'h10);
   expect_irq(0);
 
   // irq and IRQ_ENABLE in an APB reset
-  reg_write(REG_DRAM_BASE, 32'h0500_0000);
   plan_read_faults(make_page(9, 7), '{2});
   void'(host_read(0, page_address(make_page(9, 7)), 7));
   wait_quiet();
