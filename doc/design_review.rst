@@ -148,7 +148,7 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
 Third reading
 -------------
 
-The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve.
+The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve. R3-1 to R3-4, R3-6 and R3-16 are now fixed in the RTL, and R3-11, R3-13 and R3-15 in the text of the interface and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +223,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - The documents do not say that an OKAY B from DRAM means the write survives a core reset or a power loss.
      - medium
      - Add the rule to the DRAM port's obligations in the interface.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, section DRAM AXI4 master); the bench's DRAM slave stores a burst at its W beats or at its B, never after
+     - fixed in the interface text
    * - R3-12
      - The W arbiter rule grants table writes only while a fill or writeback runs, which leaves out the start-up clear and the release.
      - low
@@ -235,8 +235,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - The interface puts the fill's clearing write in the cycle of the flash read command, which cannot always hold while another table write waits for its B.
      - low
      - State only that the fill's AW waits for the B of the clearing write.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, section DRAM write order); the scoreboard checks that a fill follows the B of its clearing write
+     - fixed in the interface and plan text
    * - R3-14
      - After a release answered SLVERR the order of FAILED_PAGE is unclear.
      - low
@@ -247,8 +247,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - RELEASE discards writes that were reported durable, and the table of reads after a reset has no row for a reset between the release write and its B.
      - low
      - Name RELEASE as the one exception to durability, and add the row.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, sections Reads after a reset and Errors); ``power_held_frame`` covers a power loss after the release's B
+     - fixed in the interface text
    * - R3-16
      - DRAM_BASE can still be written after READY, and a writeback in flight then clears an entry in the wrong table.
      - low

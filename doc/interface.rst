@@ -141,7 +141,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
      - #. The entry of f is written invalid (ID 3).
        #. After its B, the fill of f may begin (its own steps below), and so may a new fetch of V.
    * - fill of frame f with page P (a miss)
-     - #. The entry of f is written invalid (ID 3), issued when the fetch starts, together with the flash read command.
+     - #. The entry of f is written invalid (ID 3). The flash read command may go before or after this write.
        #. After the B of step 1 and a good flash read, f is filled (ID 2, 128 beats).
        #. After the fill's B, the entry of f is written valid with P's tag (ID 3).
        #. After the B of step 3, the fetch is done (FETCH_COUNT). The requests parked on P are then replayed, their writes on ID 0, and later requests to P hit.
@@ -162,7 +162,7 @@ A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~
 
-A write is durable once it has its DRAM B, which is the point at which a persistence read that waits for it may complete. After a start with RESTORE = 1, every read returns every durable write, whatever the block was doing when the reset came. In particular:
+A write is durable once it has its DRAM B, which is the point at which a persistence read that waits for it may complete. After a start with RESTORE = 1, every read returns every durable write, whatever the block was doing when the reset came. The one exception is RELEASE. Software gives up the frame's copy of a failed writeback's page, and writes to that page that had reached only its frame are lost, even when a persistence read has reported them. In particular:
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,10 @@ A write is durable once it has its DRAM B, which is the point at which a persist
      - V's newest data, from flash
    * - while a failed writeback of V held its frame
      - V's newest data, from its frame; FAILED_PAGE and STATUS.WB_FAILED read 0
+   * - after the RELEASE write of failed page V, before the B of its table write
+     - free: V's newest data from its frame, with V dirty again, or V's older flash copy
+   * - after the RELEASE write of failed page V, after the B of its table write
+     - V's older flash copy
    * - with a write accepted whose DRAM B had not arrived
      - free, per 32-byte beat: the old or the new data
 
@@ -335,7 +339,7 @@ DRAM AXI4 master
 
 Every burst is INCR, size 5, at most 128 beats, and stays inside one frame or one 4 KiB quarter of the frame table. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``, or a table address of the section Start-up and the frame table. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
 
-The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
+The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. It answers a write with OKAY only once the written data will survive a core reset and a power loss. The block counts a write as durable at that B, and it orders its frame table writes by their B (section DRAM write order). ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
 
 DRAM SLVERR is handled as follows: on a host read beat it is passed to the host; on a host or replayed write it marks the write failed (see Persistence reads); on a fetch fill it fails that fetch attempt, which is retried; on a writeback read it fails the writeback at once, as if its retries were exhausted; on a table access it acts as given in the section Start-up and the frame table. Every SLVERR on a B sets IRQ_STATUS.DRAM_WRITE_ERROR and every SLVERR on an R beat sets IRQ_STATUS.DRAM_READ_ERROR, table accesses included.
 
@@ -508,7 +512,7 @@ Errors
 
 A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good. It sets IRQ_STATUS.FETCH_FAILED as well as WB_FAILED, and it never reads the page from flash. The page is then held by the failed writeback, so later requests to it are answered with SLVERR until RELEASE, and the first request after RELEASE fetches the older flash copy.
 
-A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order), and writes to the page that reached only its frame are lost with it (see Reads after a reset). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
 
 Test
 ----

@@ -265,7 +265,7 @@ Every ordering rule below follows from it. Host writes to a hot page never touch
    * - a writeback that fails for good keeps its frame and entry until RELEASE
      - V's writeback fails four times, and P's fill then overwrites f. A reset finds V in neither DRAM nor flash.
 
-Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The table write that clears a fill's frame is issued with the flash read command and normally has its B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
+Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The fetch engine asks for the table write that clears a fill's frame when it sends the flash read command. The write can wait behind another table write, and only the fill's AW waits for its B. It normally has that B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
 
 A reset between a table write's AW and its B leaves the entry either old or new. Both states satisfy the invariant, because the frame's data does not change until the write has its B.
 
