@@ -20,7 +20,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/pte_host_master.sv``
      - host AXI master: several IDs, bursts of 1 to 128 beats, strobes, persistence reads, an AW and an AR presented in the same cycle on request, R and B back-pressure
    * - ``tb/pte_dram_slave.sv``
-     - DRAM slave: memory image kept across both resets, as protected DRAM keeps it, IDs 0 to 3, latency, back-pressure on every channel, R beats interleaved across IDs, B and R out of order across IDs, SLVERR on a chosen B or R beat (or the one after a given number of bursts), the B of fills or of frame table writes held on request, and on request a write burst that lands only when its B is sent, so that a reset before the B loses it whole
+     - DRAM slave: memory image kept across both resets, as protected DRAM keeps it, IDs 0 to 3, latency, back-pressure on every channel, R beats interleaved across IDs, B and R out of order across IDs, SLVERR on a chosen B or R beat (or the one after a given number of bursts) and on chosen frame table beats (their R beat, or a write burst that covers them), the B of fills or of frame table writes held on request, and on request a write burst that lands only when its B is sent, so that a reset before the B loses it whole
    * - ``tb/pte_flash_backend.sv``
      - flash back end: page image with its stored CRC-32C, kept across both resets, latency, 128 read beats and then a completion, write commands with 128 data beats, a page written only when its good completion is taken, error status, corrupted stored CRC or data
    * - ``tb/pte_scoreboard.sv``
@@ -30,7 +30,7 @@ Around ``dut`` sit a host AXI master, a DRAM AXI slave, a flash back end, an APB
    * - ``tb/pte_tb_directed.svh``
      - directed tests, each aimed at one behaviour that the broader tests missed, the tests of review cases R2-1 and R2-4 to R2-6 and the order of frame table writes
    * - ``tb/pte_tb_power.svh``
-     - power loss and resets at each step of a fill, a writeback, a rebuild and a held frame, with a watcher that starts a reset on a handshake at the DRAM or flash port
+     - power loss and resets at each step of a fill, a writeback, a rebuild and a held frame, with a watcher that starts a reset on a handshake at the DRAM or flash port, and the tests of review cases R3-3, R3-4, R3-6 and R3-16
    * - ``tb/runs.txt``, ``tb/run_bench.sh``
      - the list of runs with their plusargs, and the script that builds the bench and runs them
    * - ``tb/open_runs.txt``
@@ -62,7 +62,7 @@ Checks
    * - DRAM AR, AW, W
      - INCR, size 5, at most 128 beats, inside one frame of the 8 MiB above DRAM_BASE or one quarter of the frame table, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
    * - frame table (DRAM ID 3)
-     - before READY only: four 128-beat clearing bursts of zeros with every strobe, or four 128-beat reads, inside the table; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received); host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
+     - before READY only: 128-beat clearing bursts of zeros with every strobe, in quarter order, each after the B of the one before and a burst answered SLVERR once more, or reads one at a time, each from the first table beat not yet read without SLVERR to the end of its quarter; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received); host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
    * - flash
@@ -121,11 +121,11 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - DR-10, murphi_reset, R2-5
      - 93,700
      - 2.5 (estimate)
-   * - ``+test=apb``
-     - every register's reset value, read and write masks, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset
-     - none
-     - 10,500
-     - 0.3
+   * - ``+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry,r3_16_base_after_init``
+     - every register's reset value, read and write masks before INIT, read-only writes ignored, PSLVERR on unmapped addresses, W1C, back-to-back accesses, a DRAM_BASE write after INIT ignored, ``irq`` against IRQ_ENABLE, PSLVERR and ``irq`` during a core reset, IRQ_ENABLE and ``irq`` in an APB reset; then the tests of review cases R3-3, R3-4, R3-6 and R3-16 (see Review cases R3-3 to R3-16)
+     - R3-3, R3-4, R3-6, R3-16
+     - 67,900
+     - 5.2 at ``-O0`` (0.8 for ``apb`` alone)
    * - ``+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5``
      - 450 random requests over 30 pages, three sets overflowing their ways, 4% outside the burst rule, 8% persistence reads, random latency and back-pressure everywhere, from a random start state
      - DR-01, DR-02, DR-04
@@ -441,7 +441,7 @@ Two knobs of the DRAM slave make the order of the block's writes visible. With `
      - not run
      - passes
    * - ``power_table_errors``
-     - DRAM SLVERR on the clearing and then on the recording write of a fill: DRAM_ERROR_COUNT and DRAM_WRITE_ERROR once, FETCH_COUNT once, the parked write kept, and after a power loss the page comes back hot; then SLVERR on the clearing write of a writeback whose flash write completed: the writeback fails for good (FAILED_PAGE, WB_FAILED, no WRITEBACK_COUNT), the miss that chose its frame waits, the victim answers SLVERR, and after RELEASE it comes back whole from flash
+     - DRAM SLVERR on the clearing and then on the recording write of a fill: DRAM_ERROR_COUNT and DRAM_WRITE_ERROR once, FETCH_COUNT once, the parked write kept, and after a power loss the page comes back hot; then SLVERR on all four attempts of the clearing write of a writeback whose flash write completed: the writeback fails for good (FAILED_PAGE, WB_FAILED, no WRITEBACK_COUNT), the miss that chose its frame waits, the victim answers SLVERR, and after RELEASE it comes back whole from flash
      - not run
      - passes
    * - ``power_held_frame``
@@ -518,6 +518,40 @@ The cause of R2-6 sat in the top level. ``event_fetch_failed`` of the register f
 
 A copy without the admission's reservation for frameless entries (``frameless_count`` taken out of ``free_estimate`` in ``pte_mmt``) still passes ``r2_4_retry_at_full_table``, with 27 entries in use at the stop and a peak of 30. With that fault the host port keeps five entries free, which is enough for three retries. Outnumbering that margin takes at least six frameless sets, or 48 ways that are fetch-pending or busy at once. The admission limit caps the fetch-pending ways and the 32 access slots of ``pte_order`` cap the busy ones, and together they fall short, so we found no way to make the bench show this rule failing. It stays in the plan as the reason the retry never finds the table full.
 
+Review cases R3-3 to R3-16
+--------------------------
+
+The third reading of the plan found faults in the start-up of the frame table and in its table writes. Four of them changed the RTL, and each has a directed test in ``tb/pte_tb_power.svh`` behind the ``apb`` run. A knob of the DRAM slave (``dram_fail_table_beats``) answers SLVERR at chosen table beats, once for each time a beat is listed, on its R beat or on a write burst that covers it. Each test was seen to fail on the RTL before the fix, built with the new bench in a scratch folder under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - test (run)
+     - what it checks
+     - result
+     - how it was seen to fail
+   * - ``r3_3_clear_errors`` (``apb``)
+     - A random table with about half its entries valid, then a start without RESTORE whose third clearing burst gets SLVERR once: READY, the whole table zero, DRAM_WRITE_ERROR, and the pages that the random entries named are misses. Then the second burst gets SLVERR twice: STATUS reads INIT_FAILED with READY 0, a host read is not accepted, a second INIT is ignored and DRAM sees no access for 2,000 cycles. A core reset and a clear without faults bring the block up with the table zero.
+     - passes
+     - The RTL before the fix fails with ``R3-3: 128 frame table beats are not zero after a clear whose third burst failed once``, after the scoreboard's new order check (``DRAM table clear AW at beat 128 with 0 quarters cleared and a burst open``).
+   * - ``r3_4_rebuild_errors`` (``apb``)
+     - Sixteen dirty pages in sets 63 and 100, whose ways 4 to 7 have their entries in table beats 127 and 201, the last beat of a quarter and one inside the next. A rebuild in which each of the two beats gets SLVERR once must bring every page back from its frame with no flash read, and set DRAM_READ_ERROR. A rebuild in which beat 201 gets SLVERR twice must stop with INIT_FAILED, READY 0 and the table unchanged, accept no host read and ignore a second INIT. A later rebuild without faults brings every page back.
+     - passes
+     - The RTL before the fix fails on the scoreboard's new order check (``DRAM table AR at beat 128 with 0 beats read``), and, with the error limit of a scratch copy raised to 60, on the read-back of the dirty pages: ``host R ID 4 addr 000053f400 beat 4: data f6ae1764f6be97e0..., expected dfaec52a9b219a13...``, a page of set 63 that came back as its older flash copy.
+   * - ``r3_6_entry_clear_retry`` (``apb``)
+     - The clearing write of a dirty victim's writeback gets SLVERR three times after a good flash completion: the writeback completes (WRITEBACK_COUNT, no WB_FAILED, no FAILED_PAGE), DRAM_ERROR_COUNT rises by 3, and the miss behind it and the victim read back right. Then the clear-only write of a clean victim gets SLVERR three times, and the fill behind it waits for the fourth attempt. ``power_table_errors`` now gives the writeback four SLVERR and expects it to fail for good.
+     - passes
+     - The RTL before the fix holds the page as a failed writeback, and the miss that chose its frame never completes (``traffic did not complete in 20000 cycles: 1 reads and 0 writes open``).
+   * - ``r3_16_base_after_init`` (``apb``)
+     - Two DRAM_BASE writes before INIT (the second is kept), one after READY, one during a dirty victim's flash write, whose clearing write must still reach the table at the first base, and after a core reset one between the INIT of a rebuild and READY. Every write after INIT must leave DRAM_BASE as it was, and every DRAM address must stay above the base that was taken.
+     - passes
+     - The RTL before the fix fails with ``register 008 reads 15000000, expected 14000000`` and ``DRAM AW address 15805d00 outside the frames and the frame table above DRAM_BASE 14000000``.
+
+The twelve runs pass with these tests in ``signoff run signoff/pte.toml --only lock,design,bench`` (16 of 16 bench items, 12.0 s of simulation in its ``-O1`` build). The ``-Os`` build of ``tb/run_bench.sh`` was killed twice on the shared machine, so the times in the table above come from an ``-O0`` build of the same sources, in which all twelve runs pass in 82 s.
+
+The ``apb`` run itself now checks the register masks of DRAM_BASE before INIT and a write after INIT that is ignored, and the ``resets`` run sweeps the APB reset across DRAM_BASE writes before INIT.
+
 Faults found
 ------------
 
@@ -545,16 +579,16 @@ What is not covered
 * The final revision (prefetch, CTRL.PREFETCH_EN, DR-05) and the scan ports. ``test_mode`` and ``scan_en`` are held at 0.
 * The order in which the block accepts a second persistence read is not checked, only the order of completion.
 * A held frame stalls later reads of the parked read's host ID, so the tests of failed writebacks give the evicting reads IDs of their own. The stall itself is not checked.
-* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM SLVERR on frame table accesses is not injected, and DRAM_BASE is not changed between a reset and the rebuild.
+* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM_BASE is not changed between a reset and the rebuild.
 * Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
-* A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
+* DRAM_BASE ignores writes after INIT, so its value cannot change while pages are hot. ``r3_16_base_after_init`` writes it after INIT, during a writeback and during a rebuild.
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * The admission's reservation for frameless entries, which no bench case can push to failure (see Review cases R2-4 to R2-6).
 * On the merged base with the frame table, the base bench and the final revision's bench (``signoff run --only lock,design,bench`` on each) both fail the ``errors``, ``tables`` and ``resets`` runs, in ``failed_writeback_queue``, ``r2_4_retry_at_full_table`` and ``r2_5_base_across_resets``. The other nine runs pass on both. The results are in the Kairouan-PTE final revision (prefetch), section Results. Those tests and ``r2_6_fetch_behind_failed_writeback``, which the watchdog kept from running, have since moved to the open runs as listed misses. The base bench without them is judged by CI, and the final revision's bench has not been run again since.
 * A power loss is taken at one cycle of each step of a fill, a writeback, a rebuild and a release, not swept across every cycle, and only on the DRAM slave's two outcomes for a write without its B (landed at its W beats, or lost whole). A write that lands in part is not modelled.
-* A reset during the start-up clear, and the INIT writes after the first, are not tested.
+* A reset during the start-up clear is not tested. An INIT write after the first is tested only after INIT_FAILED.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.
 
 Netlists and the whole sign-off run

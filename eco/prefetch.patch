@@ -179,7 +179,7 @@ diff -ruN a/rtl/pte.sv b/rtl/pte.sv
    // ordering
    logic       read_done_valid;
    logic [4:0] read_done_slot;
-@@ -1255,9 +1308,7 @@
+@@ -1260,9 +1313,7 @@
    end
  
    // registers

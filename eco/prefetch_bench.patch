@@ -1,7 +1,7 @@
 diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -505,6 +505,7 @@
+@@ -510,6 +510,7 @@
      wait_core(status);
      reg_write(REG_DRAM_BASE, base);
      wait_ready(restore);
