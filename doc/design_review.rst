@@ -153,6 +153,7 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
 .. list-table::
    :header-rows: 1
    :widths: 6 34 7 30 13 10
+
    * - id
      - failing case
      - severity
