@@ -148,11 +148,12 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
 Third reading
 -------------
 
-The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve.
+The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve. R3-1 to R3-4, R3-6 and R3-16 are now fixed in the RTL, and R3-11, R3-13 and R3-15 in the text of the interface and the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 13 10; on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+   :widths: 6 34 7 30 13 10
+
    * - id
      - failing case
      - severity
@@ -174,15 +175,15 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-3
      - A clearing burst at start-up that gets SLVERR leaves old valid entries, READY still rises, and a later rebuild maps a page to two ways or software must clear again and lose the writes made since.
      - high
-     - Retry a failed clearing burst, and if it fails again keep READY low with a status bit (INIT_FAILED) until the next core reset.
-     - none yet
-     - open
+     - Retry a failed clearing burst, and if it fails again keep READY low with a status bit (INIT_FAILED) until the next core reset. The bursts now go one at a time, each after the B of the one before, so the failed one is written again on its own.
+     - directed test ``r3_3_clear_errors`` in bench ``apb``; the scoreboard's check of the clear order in every run
+     - fixed (STATUS.INIT_FAILED, Kairouan-PTE interface, section Start-up and the frame table)
    * - R3-4
      - A table beat that gets SLVERR during a rebuild starts its four frames empty, so a durable dirty page there reads its older flash copy, and its entry stays valid for a later rebuild.
      - high
-     - Retry the beat, and if it fails again stop the rebuild with READY low and INIT_FAILED set, leaving DRAM untouched.
-     - none yet
-     - open
+     - Retry the beat, and if it fails again stop the rebuild with READY low and INIT_FAILED set, leaving DRAM untouched. The rebuild reads one burst at a time, drops the rest of a burst after a failed beat and reads again from that beat to the end of its quarter.
+     - directed test ``r3_4_rebuild_errors`` in bench ``apb``; the scoreboard's check of the rebuild reads in every run
+     - fixed
    * - R3-5
      - AXI does not say whether a write answered SLVERR took effect. A recording write with SLVERR that did land leaves a valid entry behind a fetch that fails for good, and a later fetch of the page records it in a second way.
      - high
@@ -192,9 +193,9 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-6
      - A writeback whose flash write succeeded fails for good when its table clear gets SLVERR, with SLVERR answers and a stall until software releases it.
      - medium
-     - Retry the clearing write up to three times before failing the writeback.
-     - none yet
-     - open
+     - Retry the clearing write up to three times before failing the writeback. The frame table unit does this for every invalidating write it serves, so a clean eviction and a release get the same retries.
+     - directed test ``r3_6_entry_clear_retry`` in bench ``apb``; ``power_table_errors`` for the writeback that fails at the fourth attempt
+     - fixed
    * - R3-7
      - RELEASE is not safe to repeat. An APB reset between the core taking a RELEASE and its acknowledge leaves software unsure, and a repeated write releases the next failed page, whose frame software has not copied.
      - high
@@ -223,8 +224,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - The documents do not say that an OKAY B from DRAM means the write survives a core reset or a power loss.
      - medium
      - Add the rule to the DRAM port's obligations in the interface.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, section DRAM AXI4 master); the bench's DRAM slave stores a burst at its W beats or at its B, never after
+     - fixed in the interface text
    * - R3-12
      - The W arbiter rule grants table writes only while a fill or writeback runs, which leaves out the start-up clear and the release.
      - low
@@ -235,8 +236,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - The interface puts the fill's clearing write in the cycle of the flash read command, which cannot always hold while another table write waits for its B.
      - low
      - State only that the fill's AW waits for the B of the clearing write.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, section DRAM write order); the scoreboard checks that a fill follows the B of its clearing write
+     - fixed in the interface and plan text
    * - R3-14
      - After a release answered SLVERR the order of FAILED_PAGE is unclear.
      - low
@@ -247,14 +248,14 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - RELEASE discards writes that were reported durable, and the table of reads after a reset has no row for a reset between the release write and its B.
      - low
      - Name RELEASE as the one exception to durability, and add the row.
-     - none yet
-     - open
+     - text only (Kairouan-PTE interface, sections Reads after a reset and Errors); ``power_held_frame`` covers a power loss after the release's B
+     - fixed in the interface text
    * - R3-16
      - DRAM_BASE can still be written after READY, and a writeback in flight then clears an entry in the wrong table.
      - low
      - Take DRAM_BASE writes only until INIT, and ignore them until the next core reset.
-     - none yet
-     - open
+     - directed test ``r3_16_base_after_init`` in bench ``apb``; ``apb`` itself checks a write after INIT
+     - fixed
 
 Protocol models
 ---------------

@@ -46,7 +46,7 @@ While ``rst_n`` is low, every ready and valid output of the host, DRAM and flash
 
 The APB port keeps working during a core reset. An access to a core register (see the register table) completes with PSLVERR and no effect. An APB register (CTRL, IRQ_ENABLE) keeps its value. ``irq`` drops because every core status bit clears.
 
-DRAM_BASE is a core register, so a core reset returns it to 0, and from the end of the sweep the block addresses DRAM from 0 (frame n at n * 4096) until software writes it again. The block never keeps the base from before the reset. Software that uses another base must therefore write DRAM_BASE after every core reset, before it lets host traffic through.
+DRAM_BASE is a core register, so a core reset returns it to 0, and from the end of the sweep the block addresses DRAM from 0 (frame n at n * 4096) until software writes it again. The block never keeps the base from before the reset. Software that uses another base must therefore write DRAM_BASE after every core reset, before it writes INIT.
 
 Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,9 +107,9 @@ Table accesses use ID 3 on the DRAM port and are always INCR and size 5.
    * - entry write
      - one beat (AWLEN 0) at ``DRAM_BASE + 0x80_4000 + 32 * (f / 4)``, WSTRB = ``0xFF << (8 * (f % 4))``, the entry in each of the four 64-bit lanes of WDATA, of which only the strobed one is written
    * - clear
-     - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data
+     - four writes of 128 beats at ``DRAM_BASE + 0x80_4000 + k * 4096`` (k = 0 to 3, in that order), all strobes set, zero data, each after the B of the one before; a burst answered SLVERR is written once more before the next
    * - rebuild
-     - four reads of 128 beats at the same four addresses, in the same order
+     - four reads of 128 beats at the same four addresses, in the same order, one at a time; after a beat answered SLVERR, the rest of its burst and then one read from that beat to the end of its 4 KiB quarter
 
 Start sequence
 ~~~~~~~~~~~~~~
@@ -119,11 +119,13 @@ Software runs these steps after every release of ``rst_n``, whether after a powe
 #. Read STATUS until the read completes without PSLVERR, which shows that the core has left its reset.
 #. Write DRAM_BASE. For a rebuild it must be the value used before the reset.
 #. Write INIT with START = 1 and RESTORE chosen as follows. RESTORE = 1 rebuilds the directory from the table, and is used whenever DRAM kept its contents (a core reset alone, or a power loss with the power-loss protection intact). RESTORE = 0 clears the table, so that every page starts in flash. It must be used at the first power-up and whenever the DRAM contents are in doubt, because a table of random contents maps random data into the region.
-#. Read STATUS until READY is 1. The host port opens when READY rises.
+#. Read STATUS until READY or INIT_FAILED is 1. The host port opens when READY rises. INIT_FAILED shows that the table could not be cleared or read (see below), and the port then stays closed until the next core reset.
 
-The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
+The block acts on INIT only after the directory sweep, so INIT may be written while the sweep still runs. Only the first INIT write with START = 1 after a release of ``rst_n`` is acted on. Later writes are ignored until the next core reset. DRAM_BASE takes writes only until that INIT write and ignores them from then until the next core reset, so the table cannot move while the block writes to it. A clear takes at least 512 cycles and a rebuild at least 2,048 cycles, each plus the DRAM latency of its bursts. A reset during a clear leaves the table partly cleared, and the next start must clear again. A reset during a rebuild changes nothing in DRAM, and the next start may rebuild again. A reset of the APB domain alone changes nothing here.
 
-A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty. A DRAM SLVERR on a rebuild beat makes the four frames of that beat start empty and sets IRQ_STATUS.DRAM_READ_ERROR. A DRAM SLVERR on a clearing burst sets IRQ_STATUS.DRAM_WRITE_ERROR, and READY still rises. The table may then hold old entries, so the next start must clear again.
+A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty.
+
+A table access answered SLVERR at start-up is made once more. A clearing burst is written again. For a rebuild beat, the block takes the rest of that burst without using it and then reads from that beat to the end of its quarter, so a SLVERR on beat 201 is followed by a read of beats 201 to 255 (ARLEN 54). Each SLVERR sets IRQ_STATUS.DRAM_WRITE_ERROR or DRAM_READ_ERROR. If the second attempt also gets SLVERR, the start stops: READY stays 0 and STATUS.INIT_FAILED reads 1 until the next core reset. A stopped rebuild has written nothing to DRAM, so software may reset the core and rebuild again. A stopped clear leaves the table partly cleared, so the next start must clear again.
 
 DRAM write order
 ~~~~~~~~~~~~~~~~
@@ -139,7 +141,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
      - #. The entry of f is written invalid (ID 3).
        #. After its B, the fill of f may begin (its own steps below), and so may a new fetch of V.
    * - fill of frame f with page P (a miss)
-     - #. The entry of f is written invalid (ID 3), issued when the fetch starts, together with the flash read command.
+     - #. The entry of f is written invalid (ID 3). The flash read command may go before or after this write.
        #. After the B of step 1 and a good flash read, f is filled (ID 2, 128 beats).
        #. After the fill's B, the entry of f is written valid with P's tag (ID 3).
        #. After the B of step 3, the fetch is done (FETCH_COUNT). The requests parked on P are then replayed, their writes on ID 0, and later requests to P hit.
@@ -153,14 +155,14 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - write to a hot page
      - no table write; the host write (ID 0) is durable at its B
    * - clear at start-up
-     - the four clearing bursts, then READY
+     - the four clearing bursts, each after the B of the one before, then READY
 
-A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. The table write of a writeback, of the eviction of a clean page and of a release is sent again after SLVERR, up to three times. A writeback whose fourth attempt also gets SLVERR fails as a SLVERR on its read-out does, and so does the eviction of a clean page. The page is then held as a failed writeback (see Errors) until RELEASE. A release whose fourth attempt gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~
 
-A write is durable once it has its DRAM B, which is the point at which a persistence read that waits for it may complete. After a start with RESTORE = 1, every read returns every durable write, whatever the block was doing when the reset came. In particular:
+A write is durable once it has its DRAM B, which is the point at which a persistence read that waits for it may complete. After a start with RESTORE = 1, every read returns every durable write, whatever the block was doing when the reset came. The one exception is RELEASE. Software gives up the frame's copy of a failed writeback's page, and writes to that page that had reached only its frame are lost, even when a persistence read has reported them. In particular:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +181,10 @@ A write is durable once it has its DRAM B, which is the point at which a persist
      - V's newest data, from flash
    * - while a failed writeback of V held its frame
      - V's newest data, from its frame; FAILED_PAGE and STATUS.WB_FAILED read 0
+   * - after the RELEASE write of failed page V, before the B of its table write
+     - free: V's newest data from its frame, with V dirty again, or V's older flash copy
+   * - after the RELEASE write of failed page V, after the B of its table write
+     - V's older flash copy
    * - with a write accepted whose DRAM B had not arrived
      - free, per 32-byte beat: the old or the new data
 
@@ -294,7 +300,7 @@ Where requests meet
    * - APB access to a core register while the core is in reset
      - PSLVERR, no effect
    * - host request while the core is in reset, sweeping, or waiting for INIT and its clear or rebuild
-     - not accepted (ready low) until STATUS.READY is 1
+     - not accepted (ready low) until STATUS.READY is 1, which after INIT_FAILED takes a core reset and a new start
 
 Host obligations
 ~~~~~~~~~~~~~~~~
@@ -333,7 +339,7 @@ DRAM AXI4 master
 
 Every burst is INCR, size 5, at most 128 beats, and stays inside one frame or one 4 KiB quarter of the frame table. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``, or a table address of the section Start-up and the frame table. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
 
-The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
+The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. It answers a write with OKAY only once the written data will survive a core reset and a power loss. The block counts a write as durable at that B, and it orders its frame table writes by their B (section DRAM write order). ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
 
 DRAM SLVERR is handled as follows: on a host read beat it is passed to the host; on a host or replayed write it marks the write failed (see Persistence reads); on a fetch fill it fails that fetch attempt, which is retried; on a writeback read it fails the writeback at once, as if its retries were exhausted; on a table access it acts as given in the section Start-up and the frame table. Every SLVERR on a B sets IRQ_STATUS.DRAM_WRITE_ERROR and every SLVERR on an R beat sets IRQ_STATUS.DRAM_READ_ERROR, table accesses included.
 
@@ -419,13 +425,13 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RW
      - core
      - 0
-     - [31:12] DRAM address of frame 0; [11:0] read 0. Write it before INIT, with no host traffic in flight. The frame table moves with it, so a change after READY leaves the table at the new address uncleared.
+     - [31:12] DRAM address of frame 0; [11:0] read 0. Writes are taken after a release of ``rst_n`` until the first INIT write with START = 1, and ignored from then until the next core reset.
    * - 0x00C
      - STATUS
      - RO
      - core
      - 0
-     - [0] READY (table cleared or directory rebuilt after INIT, host port open), [1] WB_FAILED (a failed writeback holds a page), [15:8] MMT entries in use
+     - [0] READY (table cleared or directory rebuilt after INIT, host port open), [1] WB_FAILED (a failed writeback holds a page), [2] INIT_FAILED (the clear or rebuild stopped after a table access failed twice; set until the next core reset, with READY 0), [15:8] MMT entries in use
    * - 0x010
      - IRQ_STATUS
      - W1C
@@ -506,7 +512,7 @@ Errors
 
 A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good. It sets IRQ_STATUS.FETCH_FAILED as well as WB_FAILED, and it never reads the page from flash. The page is then held by the failed writeback, so later requests to it are answered with SLVERR until RELEASE, and the first request after RELEASE fetches the older flash copy.
 
-A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order), and writes to the page that reached only its frame are lost with it (see Reads after a reset). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
 
 Test
 ----

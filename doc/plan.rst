@@ -225,7 +225,7 @@ A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the
 
 A fetch that waits for the writeback of its own page (a request that came back while the dirty copy was going out) fails with that writeback when it fails for good. It answers its parked reads with SLVERR, drops its parked writes and marks their epochs failed, and invalidates its way, as after four failed attempts. It also sets IRQ_STATUS.FETCH_FAILED, next to the WB_FAILED of the writeback, so that software sees the failed reads as well as the held page (Kairouan-PTE design review, R2-6). It never reads the page from flash, because the flash copy is the stale one.
 
-A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out or on its table write fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
+A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out fails it at once. A SLVERR on the table write that clears its entry only sends that write again, up to three times, and the writeback fails when the fourth attempt gets SLVERR as well. By then flash holds the page, and writing an entry invalid twice does no harm, so failing at the first SLVERR would only hold the page and stall its requests until software releases it (Kairouan-PTE design review, R3-6). An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
 
 The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The entry then turns into a clear-only writeback entry: the frame table unit clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
 
@@ -265,7 +265,7 @@ Every ordering rule below follows from it. Host writes to a hot page never touch
    * - a writeback that fails for good keeps its frame and entry until RELEASE
      - V's writeback fails four times, and P's fill then overwrites f. A reset finds V in neither DRAM nor flash.
 
-Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The table write that clears a fill's frame is issued with the flash read command and normally has its B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
+Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The fetch engine asks for the table write that clears a fill's frame when it sends the flash read command. The write can wait behind another table write, and only the fill's AW waits for its B. It normally has that B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
 
 A reset between a table write's AW and its B leaves the entry either old or new. Both states satisfy the invariant, because the frame's data does not change until the write has its B.
 
@@ -276,9 +276,11 @@ Start-up and rebuild
 
 DRAM_BASE is a core register, so after a core reset the block cannot find its table until software has written it again. A software step is therefore needed at every start, and we let software choose the start there. After writing DRAM_BASE, software writes INIT with RESTORE set to rebuild, or clear to clear the table. The firmware knows whether the power-loss protection kept DRAM (a core reset alone, or a power loss with the protection intact) and the block does not. A signature word checked by the hardware would still need DRAM_BASE first, and after a first power-up it can match DRAM's random contents by chance. The host port stays closed until the rebuild or clear is done, and STATUS.READY shows it. The register view and the sequence are in the Kairouan-PTE interface, section Start-up and the frame table.
 
-The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3. A rebuild reads the table as four 128-beat bursts on ID 3 and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
+The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3, each after the B of the one before. A rebuild reads the table as four 128-beat bursts on ID 3, one at a time, and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
 
-A DRAM SLVERR on a table read makes the four frames of that beat start invalid, and it is reported as a DRAM read error. A DRAM SLVERR on a clearing burst is reported as a DRAM write error, and the table may then hold old entries, so software must clear again after another core reset. In the engines, a table write with SLVERR fails the fetch attempt or the writeback, as a SLVERR on their own data does.
+A start must not go on past a table access that failed. A clearing burst answered SLVERR can leave old valid entries, and a later rebuild would then map a page into two ways (Kairouan-PTE design review, R3-3). A table beat answered SLVERR in a rebuild would start its four frames empty, so a durable dirty page in one of them would read its older flash copy, while its entry stays valid for the next rebuild (R3-4). The unit therefore tries each such access once more. A failed clearing burst is written again before the next one starts. After a failed rebuild beat the unit takes the rest of that burst and drops it, and then reads again from the failed beat to the end of its 4 KiB quarter. For example, a SLVERR on beat 201 (the second beat of set 100) is followed by a read of beats 201 to 255 with ARLEN 54. If the second attempt also gets SLVERR, the unit stops. READY stays low and STATUS.INIT_FAILED is set until the next core reset, and later INIT writes are ignored. A stopped rebuild has written nothing to DRAM, so software can reset the core and rebuild again. Every SLVERR is also reported as a DRAM read or write error.
+
+In the engines, the fill's own table writes with SLVERR fail the fetch attempt, as a SLVERR on the fill does, and the fetch engine retries the whole attempt. The unit sends an invalidating table write of the writeback engine or of a clear-only entry again after SLVERR, up to three times, and reports the error only with the fourth (see the section Errors and retries).
 
 DRAM traffic
 ~~~~~~~~~~~~
@@ -308,14 +310,14 @@ DRAM traffic
      - none
      - 4 AR, 512 R beats on ID 3
 
-The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and a miss with a clean victim 3 AW and 3 W beats to 128. The table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is about 170 flops: the start state, a 512-beat counter, the 84 bits of one table beat during a rebuild and the entry being written. The MMT gains one flag per entry and a start register for clear-only entries.
+The flash port moves at most one page in and one page out every 128 cycles. A miss with a dirty victim therefore adds 3 AW and 3 W beats to the 256 page beats it moves, about 1.2%, and a miss with a clean victim 3 AW and 3 W beats to 128. The table traffic takes at most 3 of every 128 W cycles while misses stream. Hits add nothing, so the hit figures in the section Latency and throughput hold unchanged, and the workload run measures them again. The unit itself is about 180 flops: the start state, a 512-beat counter and the beat counter of the read in flight, the 84 bits of one table beat during a rebuild and the entry being written. The MMT gains one flag per entry and a start register for clear-only entries.
 
 Resets and clocking
 -------------------
 
 ``clk`` drives nearly every register and all 13 macros. ``apb_pclk`` drives only the register file. Core values cross to the register file by a four-phase request and acknowledge handshake, with ``pte_sync`` on each direction and address and data held stable while they cross. Each crossing is bounded by ``set_max_delay`` of one core period. The interrupt status bits cross as levels through one ``pte_sync`` each.
 
-DRAM_BASE is held in a register of the core domain, in ``pte_apb_regs`` on ``clk``, and the DRAM port reads it directly, with no copy in the APB domain. An APB reset therefore leaves the base in use untouched, and a core reset clears it to 0 together with the directory (Kairouan-PTE design review, R2-5).
+DRAM_BASE is held in a register of the core domain, in ``pte_apb_regs`` on ``clk``, and the DRAM port reads it directly, with no copy in the APB domain. An APB reset therefore leaves the base in use untouched, and a core reset clears it to 0 together with the directory (Kairouan-PTE design review, R2-5). The register takes writes only until the first INIT write with START after a core reset and ignores them from then on. A change of base under traffic would send the clearing write of a writeback in flight to a table at the new address (Kairouan-PTE design review, R3-16).
 
 Both resets are asserted asynchronously and released through ``pte_reset_sync``. ASAP7 scan flops have no asynchronous reset, so every functional register resets synchronously from the synchronizer's output. Only the two synchronizer flops of each reset are asynchronous, and they stay off the scan chains. ``test_mode`` bypasses each synchronizer to its reset pin. Each ready and valid output is ANDed after its register with the synchronized reset, whose first stage clears at once, so no port accepts or offers a transfer in the cycle in which a reset is asserted.
 

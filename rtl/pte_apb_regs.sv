@@ -3,6 +3,8 @@
 // domain and is reached by a four-phase request and acknowledge, each passed
 // through a pte_sync, with the access held in registers that stay stable
 // while it crosses. A core reset seen during an access ends it with PSLVERR.
+// DRAM_BASE takes writes only until the first INIT with START after a core
+// reset, so the frame table never moves under a table write in flight.
 module pte_apb_regs #(
   parameter int REVISION = 1
 ) (
@@ -35,6 +37,7 @@ module pte_apb_regs #(
   input  logic        event_fetch_failed,
   input  logic        event_wb_failed,
   input  logic        status_ready,
+  input  logic        status_init_failed,
   input  logic [7:0]  mmt_used,
   input  logic        failed_valid,
   input  logic [27:0] failed_page,
@@ -247,6 +250,7 @@ module pte_apb_regs #(
   logic [31:0] core_read_value;
 
   logic [19:0] dram_base_q;
+  logic        base_locked_q;
   logic [4:0]  irq_status_q;
   logic        release_pulse_q;
   logic        init_pulse_q;
@@ -287,7 +291,7 @@ module pte_apb_regs #(
   always_comb begin
     case (hold_index_q)
       INDEX_DRAM_BASE: core_read_value = {dram_base_q, 12'h0};
-      INDEX_STATUS: core_read_value = {16'h0, mmt_used, 6'h0, failed_valid, status_ready};
+      INDEX_STATUS: core_read_value = {16'h0, mmt_used, 5'h0, status_init_failed, failed_valid, status_ready};
       INDEX_IRQ_STATUS: core_read_value = {27'h0, irq_status_q};
       INDEX_FAILED_PAGE: core_read_value = {failed_valid, failed_way, failed_page};
       INDEX_HIT_COUNT: core_read_value = hit_count_q;
@@ -329,13 +333,17 @@ module pte_apb_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       dram_base_q <= '0;
+      base_locked_q <= 1'b0;
       irq_status_q <= '0;
       release_pulse_q <= 1'b0;
       init_pulse_q <= 1'b0;
       init_restore_q <= 1'b0;
     end else begin
-      if (core_write && hold_index_q == INDEX_DRAM_BASE) begin
+      if (core_write && hold_index_q == INDEX_DRAM_BASE && !base_locked_q) begin
         dram_base_q <= hold_wdata_q[31:12];
+      end
+      if (core_write && hold_index_q == INDEX_INIT && hold_wdata_q[0]) begin
+        base_locked_q <= 1'b1;
       end
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
       release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[0];
