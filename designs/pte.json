@@ -75,7 +75,7 @@
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head",
       "+test=murphi_case_b,murphi_case_b_pipeline",
-      "+test=murphi_error_order,murphi_wb_inflight"
+      "+test=murphi_error_order,murphi_wb_inflight,fill_clear_error"
     ]
   },
   "spec": "doc/plan.rst",

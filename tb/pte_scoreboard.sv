@@ -143,6 +143,7 @@ module pte_scoreboard
   int releases_pending = 0;
   bit [27:0] writeback_clear_page [int];
   dram_access frame_fill [int];
+  bit entry_cleared [int];
 
   // flash side
   bit [27:0] flash_read_page_now;
@@ -242,6 +243,7 @@ module pte_scoreboard
     releases_pending = 0;
     writeback_clear_page.delete();
     frame_fill.delete();
+    entry_cleared.delete();
     flash_write_open = 0;
     reads_open = 0;
     writes_open = 0;
@@ -449,6 +451,9 @@ module pte_scoreboard
                        frame, reads_on(frame), writes_on(frame)));
       if (!table_valid.exists(frame) || table_valid[frame])
         fail($sformatf("DRAM fill of frame %0d before its table entry is cleared", frame));
+      else if (!entry_cleared.exists(frame) || !entry_cleared[frame])
+        fail($sformatf("DRAM fill of frame %0d with no good clearing write of its table entry since the last record or failed clear",
+                       frame));
       foreach (writebacks[page])
         if (writebacks[page].frame == frame) begin
           fail($sformatf("DRAM fill of frame %0d before the writeback of page %h from it has a good flash completion or a release",
@@ -686,6 +691,7 @@ module pte_scoreboard
       end
       table_valid[a.frame] = 1;
       table_tag[a.frame] = tag;
+      entry_cleared[a.frame] = 0;
       tally_fetches++;
     end else begin
       if (writeback_clear_page.exists(a.frame)) begin
@@ -703,12 +709,14 @@ module pte_scoreboard
           break;
         end
       table_valid[a.frame] = 0;
+      entry_cleared[a.frame] = 1;
     end
   endfunction
 
   // A recording write with SLVERR fails its fetch attempt, which fills again. A clearing write with SLVERR
-  // fails its writeback for good.
+  // fails its writeback for good, or the fetch attempt, whose retry must clear again before it fills.
   function automatic void table_write_failed(dram_access a);
+    if (!a.word[64 * (a.frame % 4) + 20]) entry_cleared[a.frame] = 0;
     if (a.word[64 * (a.frame % 4) + 20] && frame_fill.exists(a.frame)) begin
       fetch_record f = new();
       f.page = frame_fill[a.frame].page;

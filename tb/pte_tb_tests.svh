@@ -1410,3 +1410,42 @@ task automatic test_murphi_wb_inflight();
   wait_quiet();
   check_counters();
 endtask
+
+// A fill whose clearing write gets DRAM SLVERR fails that attempt, so the retry reads the page from flash again
+// and clears the entry again before it fills. First into an empty way, then over a clean victim whose own
+// clearing write passes.
+task automatic test_fill_clear_error();
+  bit [27:0] pages [$];
+  bit [27:0] cold;
+
+  start_block(32'h0400_0000);
+  flash_read_latency = 4;
+  for (int round = 0; round < 2; round++) begin
+    int errors_before;
+    cold = make_page(90 + round, 30);
+    if (round == 1) begin
+      pages.delete();
+      for (int tag = 0; tag < 8; tag++) pages.push_back(make_page(91, tag));
+      warm_pages(pages);
+      settle_engines(200);
+    end
+    reg_get(REG_DRAM_ERROR_COUNT, errors_before);
+
+    dram_fail_skip_b[3] = round;
+    dram_fail_next_b[3] = 1;
+    void'(host_write(1, page_address(cold, 3), 1, 80));
+    void'(host_read(2, page_address(cold), 7));
+    wait_drained();
+    if (dram_fail_next_b[3] != 0) fail("no clearing write of the fill reached DRAM");
+    if (reads_of(cold) != 2)
+      fail($sformatf("page %h read %0d times from flash after a failed clearing write, expected 2", cold, reads_of(cold)));
+    expect_count(REG_DRAM_ERROR_COUNT, errors_before, 1, "DRAM_ERROR_COUNT");
+
+    exact_reads = 1;
+    void'(host_read(3, page_address(cold), 7));
+    wait_quiet();
+    exact_reads = 0;
+  end
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
