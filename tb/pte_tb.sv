@@ -562,6 +562,7 @@ module pte_tb;
         "murphi_case_b_pipeline": test_murphi_case_b(0);
         "murphi_error_order": test_murphi_error_order();
         "murphi_wb_inflight": test_murphi_wb_inflight();
+        "close_window_writes": test_close_window_writes();
         "fill_clear_error": test_fill_clear_error();
         default: begin
           run_directed(test, known);

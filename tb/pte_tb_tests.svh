@@ -1411,6 +1411,39 @@ task automatic test_murphi_wb_inflight();
   check_counters();
 endtask
 
+// DRAM handshakes that tests time their requests from
+longint table_b_cycle = -1;
+
+always @(posedge clk)
+  if (rst_n && m_axi_bvalid && m_axi_bready && m_axi_bid == 3) table_b_cycle = cycle;
+
+// A write to a page sent at each of 24 delays after the recording write of its fetch. Once the parked write has
+// replayed, the entry closes, and the host port must hold a write to its set until it has gone. A write looked
+// up then would park on an entry that is about to close, or hit a way whose pending bit is being cleared.
+task automatic test_close_window_writes();
+  start_block(32'h0200_0000);
+  flash_read_latency = 4;
+  for (int delay = 0; delay < 24; delay++) begin
+    bit [27:0] page = make_page(60 + delay, 77);
+    int fills = fills_seen;
+    longint recorded;
+
+    void'(host_write(1, page_address(page, 2), 0));
+    while (fills_seen == fills) @(posedge clk);
+    recorded = table_b_cycle;
+    while (table_b_cycle == recorded) @(posedge clk);
+    wait_cycles(delay);
+    void'(host_write(2, page_address(page, 2), 0, 70));
+    wait_quiet();
+
+    exact_reads = 1;
+    void'(host_read(3, page_address(page), 3));
+    wait_quiet();
+    exact_reads = 0;
+  end
+  check_counters();
+endtask
+
 // A fill whose clearing write gets DRAM SLVERR fails that attempt, so the retry reads the page from flash again
 // and clears the entry again before it fills. First into an empty way, then over a clean victim whose own
 // clearing write passes.
