@@ -74,7 +74,7 @@
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head,close_window_writes",
-      "+test=murphi_case_b,murphi_case_b_pipeline",
+      "+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold",
       "+test=murphi_error_order,murphi_wb_inflight,fill_clear_error"
     ]
   },

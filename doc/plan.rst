@@ -158,7 +158,7 @@ The MMT has 16 entries (``MMT_DEPTH``). The Kairouan-PTE requirements (section D
 
 The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
 
-The reserve follows from the pipeline and not from the depth. A host request takes at most two entries at cycle 3, a fetch entry and a writeback entry for a dirty victim. The count that admission reads (``entries_free``) is the number of free entries less two, registered a cycle late, so the two leave room for what cycle 3 took in the cycle before. A fetch entry without a frame counts twice in it, because its retry may still take a writeback entry. Admission for the next cycle then needs two entries for the new request and two for the request now in cycle 3, which is 4 in the count, plus 2 for a host request in cycle 2 and 2 for one granted in the same cycle. An idle pipeline therefore admits a request while at most N - 6 entries are in use, and back-to-back requests while at most N - 10 are counted. The reserve is 5 entries, so with 16 entries the tables fill at 11 outstanding misses to clean victims, whether the misses come one at a time or back to back (27 with 32 entries). Misses with dirty victims take two entries each and fill the table at 6 to 8 outstanding misses. The host port itself takes a new read only while the count shows 6, and 2 more for each read already in its queue, and a new write only while it shows 6. It therefore stops taking requests once 9 entries are in use, and the reads already in its queue take the table on to 11. The park list keeps its 64 descriptors and its reserve of one descriptor for each host request in the pipeline, as before.
+The reserve follows from the pipeline and not from the depth. A host request takes at most two entries at cycle 3, a fetch entry and a writeback entry for a dirty victim. The count that admission reads (``entries_free``) is the number of free entries less two, registered a cycle late, so the two leave room for what cycle 3 took in the cycle before. A fetch entry without a frame counts twice in it, because its retry may still take a writeback entry. Admission for the next cycle then needs two entries for the new request and two for the request now in cycle 3, which is 4 in the count, plus 2 for a host request in cycle 2 and 2 for one granted in the same cycle. An idle pipeline therefore admits a request while at most N - 6 entries are in use, and back-to-back requests while at most N - 10 are counted. The reserve is 5 entries, so with 16 entries the tables fill at 11 outstanding misses to clean victims, whether the misses come one at a time or back to back (27 with 32 entries). Misses with dirty victims take two entries each and fill the table at 6 to 8 outstanding misses. The host port itself takes a new read only while the count shows 6, and 2 more for each read already in its queue, and a new write only while it shows 6. It therefore stops taking requests once 9 entries are in use, and the reads already in its queue take the table on to 11. The park list keeps its 64 descriptors and its reserve of one descriptor for each host request in the pipeline, as before. The host port counts the park list the same way. It takes a new read only while 3 descriptors are free, and 1 more for each read already in its queue, and a new write only while 3 are free, so reads parked one at a time on a page under fetch stop at 62 of the 64 descriptors.
 
 .. list-table::
    :header-rows: 1

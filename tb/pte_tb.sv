@@ -563,6 +563,7 @@ module pte_tb;
         "murphi_error_order": test_murphi_error_order();
         "murphi_wb_inflight": test_murphi_wb_inflight();
         "close_window_writes": test_close_window_writes();
+        "park_list_threshold": test_park_list_threshold();
         "fill_clear_error": test_fill_clear_error();
         default: begin
           run_directed(test, known);

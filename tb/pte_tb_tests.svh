@@ -1444,6 +1444,32 @@ task automatic test_close_window_writes();
   check_counters();
 endtask
 
+// Reads parked one at a time on a page whose flash data is held, each with an ID of its own. The host port takes
+// a read only while the park list shows three free descriptors, so of the 64 it fills 62 and then holds the next
+// read at AR until the fetch is done.
+task automatic test_park_list_threshold();
+  bit [27:0] page = make_page(33, 5);
+  int parked = -1;
+
+  start_block(32'h0200_0000);
+  flash_hold_reads = 1;
+  for (int i = 0; i < 64 && parked < 0; i++) begin
+    int accepted = requests_accepted;
+    void'(host_read(8'(i), page_address(page, i), 0));
+    for (int waited = 0; waited < 200 && requests_accepted == accepted; waited++) @(posedge clk);
+    if (requests_accepted == accepted) parked = i;
+    else wait_cycles(10);
+  end
+  if (parked != 62) fail($sformatf("host port took %0d reads parked on one page, expected 62 of the 64 descriptors",
+                                   parked < 0 ? 64 : parked));
+
+  flash_hold_reads = 0;
+  wait_quiet();
+  void'(host_read(64, page_address(page, 64), 63));
+  wait_quiet();
+  check_counters();
+endtask
+
 // A fill whose clearing write gets DRAM SLVERR fails that attempt, so the retry reads the page from flash again
 // and clears the entry again before it fills. First into an empty way, then over a clean victim whose own
 // clearing write passes.
