@@ -1417,30 +1417,48 @@ longint table_b_cycle = -1;
 always @(posedge clk)
   if (rst_n && m_axi_bvalid && m_axi_bready && m_axi_bid == 3) table_b_cycle = cycle;
 
-// A write to a page sent at each of 24 delays after the recording write of its fetch. Once the parked write has
-// replayed, the entry closes, and the host port must hold a write to its set until it has gone. A write looked
-// up then would park on an entry that is about to close, or hit a way whose pending bit is being cleared.
+// A write to a page sent at 8 delays after the recording write of its fetch, with the fetch entry at each
+// position from 0 to 8. Once the parked write has replayed, the entry closes, and the host port must hold a write
+// to its set until it has gone. A write looked up then would park on an entry that is about to close, or hit a way
+// whose pending bit is being cleared. Misses to other pages, fetched first, take the entries below the probe.
 task automatic test_close_window_writes();
+  int filler = 0;
+  int probe = 0;
+
   start_block(32'h0200_0000);
   flash_read_latency = 4;
-  for (int delay = 0; delay < 24; delay++) begin
-    bit [27:0] page = make_page(60 + delay, 77);
-    int fills = fills_seen;
-    longint recorded;
+  for (int position = 0; position <= 8; position++)
+    for (int delay = 5; delay < 13; delay++) begin
+      bit [27:0] page = make_page(20 + probe % 40, 77 + probe / 40);
+      int fills = fills_seen;
+      int accepted = requests_accepted;
+      longint recorded;
 
-    void'(host_write(1, page_address(page, 2), 0));
-    while (fills_seen == fills) @(posedge clk);
-    recorded = table_b_cycle;
-    while (table_b_cycle == recorded) @(posedge clk);
-    wait_cycles(delay);
-    void'(host_write(2, page_address(page, 2), 0, 70));
-    wait_quiet();
+      flash_hold_reads = 1;
+      for (int k = 0; k < position; k++) begin
+        void'(host_read(8'(10 + k), page_address(make_page(100 + filler % 64, 300 + filler / 64)), 0));
+        filler++;
+      end
+      while (requests_accepted != accepted + position) @(posedge clk);
+      wait_cycles(8);
+      void'(host_write(1, page_address(page, 2), 0));
+      wait_aw_accepted();
+      wait_cycles(8);
+      flash_hold_reads = 0;
 
-    exact_reads = 1;
-    void'(host_read(3, page_address(page), 3));
-    wait_quiet();
-    exact_reads = 0;
-  end
+      while (fills_seen != fills + position + 1) @(posedge clk);
+      recorded = table_b_cycle;
+      while (table_b_cycle == recorded) @(posedge clk);
+      wait_cycles(delay);
+      void'(host_write(2, page_address(page, 2), 0, 70));
+      wait_quiet();
+
+      exact_reads = 1;
+      void'(host_read(3, page_address(page), 3));
+      wait_quiet();
+      exact_reads = 0;
+      probe++;
+    end
   check_counters();
 endtask
 
