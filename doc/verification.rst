@@ -62,7 +62,7 @@ Checks
    * - DRAM AR, AW, W
      - INCR, size 5, at most 128 beats, inside one frame of the 8 MiB above DRAM_BASE or one quarter of the frame table, IDs as specified, WLAST on the last beat, a host read keeps its length, a host write keeps its length up to 32 beats and goes in pieces of at most 32 beats above that
    * - frame table (DRAM ID 3)
-     - before READY only: four 128-beat clearing bursts of zeros with every strobe, or four 128-beat reads, inside the table; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received); host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
+     - before READY only: four 128-beat clearing bursts of zeros with every strobe, or four 128-beat reads, inside the table; after READY only one-beat entry writes with the strobes of exactly one 8-byte entry and its unused bits zero; a fill only once its frame's entry has been cleared (B received), by a clearing write that came after the last record of the entry and after any clearing write of it that got SLVERR; host reads and writes, replays included, only to a frame whose entry names their page; an entry names a page only after that page's fill has its DRAM B, and never a page that another entry of the set names; the entry of a frame under writeback is cleared only after the writeback's good flash completion or a RELEASE, and the frame is not filled before; FETCH_COUNT counts a fetch at the B of its recording write and WRITEBACK_COUNT a writeback at the B of its clearing write
    * - DRAM, against the frames
      - a fill is one frame of a page whose flash read completed with good status and CRC, and carries that page's data; host reads and writes reach only a frame that holds their page after its fill has its DRAM B; a writeback read never meets a host write in flight on its frame; a fill never meets an access in flight on its frame; a host read is never issued before the DRAM B of a posted write to its page; a write never reaches DRAM ahead of an older write to the same beats; DRAM W beats equal the host's data and strobes
    * - flash
@@ -136,23 +136,25 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - DR-02, DR-04
      - 28,100
      - 1.2
-   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
-     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
+   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head,close_window_writes``
+     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; a write to a page sent at 8 delays after the recording write of its fetch, across the close of its MMT entry, with the entry at each position from 0 to 8 (see Mutants)
      - DR-02, DR-03, protocol cases
-     - 12,600
-     - 0.5
-   * - ``+test=murphi_case_b,murphi_case_b_pipeline``
-     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
+     - 122,000
+     - 1.8 (estimate)
+   * - ``+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold``
+     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; reads of their own IDs parked one at a time on a page whose flash data is held, where the host port must stop at 62 of the 64 park descriptors
      - DR-01, DR-04, protocol cases
-     - 27,800
-     - 0.9
-   * - ``+test=murphi_error_order,murphi_wb_inflight``
-     - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
+     - 31,300
+     - 0.5
+   * - ``+test=murphi_error_order,murphi_wb_inflight,fill_clear_error``
+     - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out; DRAM SLVERR on the clearing write of a fill, into an empty way and over a clean victim, which must fail the attempt so that the page is read from flash twice and the entry cleared again before the fill
      - DR-06, protocol cases
-     - 19,800
-     - 0.4
+     - 25,600
+     - 0.5
 
 The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds. The tests of review cases R2-4 to R2-6 add about 28,300, 22,600 and 22,700 cycles to the ``errors``, ``tables`` and ``resets`` runs on top of that, and the merged bench has not been timed as a whole.
+
+The three tests added for the mutants of the 16-entry draw (``close_window_writes``, ``park_list_threshold`` and ``fill_clear_error``) add 109,000, 3,500 and 5,800 cycles to the last three runs. The sign-off bench check passed all twelve runs with the first version of ``close_window_writes`` (10,000 cycles, the entry only at position 0), and the binary it built ran the twelve one after another in 13.2 seconds on a machine at a load of about 15. The seconds of the last two rows are from that pass. The present version passed on a scratch build of the same bench and has not been timed by the sign-off bench check, so its row is estimated at the same rate.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
@@ -258,7 +260,34 @@ The draw follows the RTL text, so the draws below moved as the RTL changed betwe
      - 27 of 30
      - 18 of 20
 
-Every draw above was made with a 32-entry MMT. The mutants check has not been run since the depth became 16.
+Every draw above was made with a 32-entry MMT.
+
+With 16 entries and the frame table, the default draw caught 23 of 30 over all modules and 18 of 20 in control logic. Two of the seven survivors, the RELEASE of a failed entry and ``wait_failed``, sit in logic whose directed tests are listed misses (``failed_writeback_queue`` and ``r2_6_fetch_behind_failed_writeback``). For the other five we read the change from the check's report, applied it by hand to a scratch copy of the RTL under ``build/``, selectable at run time, and ran the new test on that copy and on the design. The report does not say which entry's compare the AW set hold mutant hits. The check's mutated netlist shows that it is entry 8, which no test put a closing fetch entry in, so the test now places the entry at every position from 0 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - mutant
+     - test (run)
+     - result
+   * - ``pte_mmt.sv``, the set compare of entry 8 in ``aw_set_held`` stuck at 0, so the host port does not hold a write for the set of entry 8
+     - ``close_window_writes`` (``murphi_case_a`` line)
+     - Passes on the design. On the copy, at position 8, the write sent 8 cycles after the recording write's B parks on the closing entry and is lost (``DRAM read for host read addr 0004e2f000 issued before the DRAM B of posted write seq 135``, then ``host R ID 3 addr 0004e2f000 beat 2: data 0392a844..., expected 139129a1...``), and at the next delay the assertion ``pending_has_entry`` of ``pte_lookup`` stops the run. The first version of the test, with the entry always at position 0, failed the same way on a copy with the compare stuck for every entry but passed the check's own mutant.
+   * - ``pte_fetch_engine.sv``, ``cleared_q`` held at 1 in every cycle without a table write done, so a failed clearing write no longer fails the fetch attempt
+     - ``fill_clear_error`` (``murphi_error_order`` line), and the scoreboard's rule that a fill follows a good clearing write of its entry
+     - Passes on the design. On the copy both rounds fail, first at the scoreboard (``DRAM fill of frame 720 with no good clearing write of its table entry since the last record or failed clear``), then in the test (``page 0001e5a read 1 times from flash after a failed clearing write, expected 2``). The check's own mutant fails the same way in its run.
+   * - ``pte_host_if.sv``, the descriptor margin of ``ar_descriptors_needed`` 3 turned into 1
+     - ``park_list_threshold`` (``murphi_case_b`` line)
+     - Passes on the design, with 62 reads parked. On the copy: ``host port took 64 reads parked on one page, expected 62 of the 64 descriptors``. The check's own mutant fails the same way in its run.
+   * - ``pte_directory.sv``, ``way_valid[6]`` held at 0 in every cycle without a directory read
+     - none, equivalent
+     - All twelve sign-off runs pass on the copy (with the first version of ``close_window_writes``), as the argument below expects.
+   * - ``pte_mmt.sv``, ``e_valid[1]`` stuck at 1 in ``close_direct_vector``
+     - none, equivalent
+     - All twelve sign-off runs pass on the copy (with the first version of ``close_window_writes``), as the argument below expects.
+
+The way-valid mutant cannot change an output. ``way_valid`` is read only at cycle 3, by a host request or a frameless retry, and each of them read the directory in cycle 1, so the register was loaded in the cycle before and holds the value just read. The mutant only clears the register in the cycles after, when nothing reads it. The close mutant cannot change an output either. ``e_closing`` of an entry is set only while the entry is a valid fetch entry, a new entry starts with it clear, and the two paths that free a fetch entry (the closing directory update and the direct close) clear it in the same cycle. A writeback entry never closes. ``e_closing[1]`` therefore implies ``e_valid[1]``, and forcing the valid term to 1 in that AND changes nothing. The proof of the check did not settle either within its time, so both stay survivors of the draw.
 
 These survivors have no test, for the reasons given.
 
@@ -267,14 +296,12 @@ These survivors have no test, for the reasons given.
 
    * - mutant
      - reason
-   * - ``pte_host_if.sv``, ``ar_descriptors_needed`` margin of 3 turned into 1
-     - It changes only how many reads the host port takes while the park list is nearly full. The lookup keeps its own margin, so nothing overflows, and the interface gives no exact count at which ``s_axi_arready`` must fall.
    * - ``pte_mmt.sv``, ``e_valid[1]`` stuck at 1 in ``close_direct_vector``
-     - No input reaches it. ``e_closing[1]`` is set only while entry 1 is valid, and every path that clears ``e_valid[1]`` of a fetch entry clears ``e_closing[1]`` in the same cycle.
+     - No input reaches it (see the table above).
    * - ``pte_flash_if.sv``, ``cpl_head_taken`` inverted
      - Each engine is ready for its completion from its command on, so the completion still goes to it once. The head is then freed one cycle late, which only shows as ``fl_cpl_ready`` low for a cycle when two completions meet, and the interface does not bound that back-pressure.
    * - ``pte_directory.sv``, ``way_valid[6]`` and ``read_q`` in the way tag
-     - Proved equivalent in the first runs. In a run where the proof does not finish in time they count as survivors.
+     - Proved equivalent in the first runs. In a run where the proof does not finish in time they count as survivors. The way-valid mutant of the 16-entry draw is argued above.
    * - ``pte_mmt.sv``, bit 2 of ``alloc_wb_link`` lost in the write of one entry's ``e_link`` (seed 2)
      - As we read it, the fault sits in one entry's write port, and it shows only when that entry is the writeback entry of an eviction whose fetch entry has bit 2 set in its index. ``writeback_positions`` puts the pair at positions 0 to 11 (0 to 23 when the MMT had 32 entries), and the host port admits no more while the MMT is that full, so the entry it needs is not reached.
    * - ``pte_mmt.sv``, a constant bit of ``e_close_timer`` at allocation (seed 2)
