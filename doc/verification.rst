@@ -289,6 +289,13 @@ With 16 entries and the frame table, the default draw caught 23 of 30 over all m
 
 The way-valid mutant cannot change an output. ``way_valid`` is read only at cycle 3, by a host request or a frameless retry, and each of them read the directory in cycle 1, so the register was loaded in the cycle before and holds the value just read. The mutant only clears the register in the cycles after, when nothing reads it. The close mutant cannot change an output either. ``e_closing`` of an entry is set only while the entry is a valid fetch entry, a new entry starts with it clear, and the two paths that free a fetch entry (the closing directory update and the direct close) clear it in the same cycle. A writeback entry never closes. ``e_closing[1]`` therefore implies ``e_valid[1]``, and forcing the valid term to 1 in that AND changes nothing. The proof of the check did not settle either within its time, so both stay survivors of the draw.
 
+With the three tests, ``signoff run signoff/pte.toml -j 4 --only lock,design,mutants`` gives::
+
+   PASS all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   PASS control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors left are the two equivalent mutants above, the RELEASE of a failed entry and ``wait_failed`` over all modules, and ``read_q`` in the way tag and ``cpl_head_taken`` in control logic. That run did not repeat the bench check. The bench check of the run before it passed 16 of 16 items with the first version of ``close_window_writes``, and the present version passed its run on a scratch build of the same bench.
+
 These survivors have no test, for the reasons given.
 
 .. list-table::

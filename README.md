@@ -21,7 +21,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,250 or 1,251 and 1 x 86 flops, ordered by clock arrival after the tree; all shift on the routed layout | route-base-3 (own check) |
 | coverage of lines and branches | 90% | passes on the RTL with the frame table and 16 entries (CI dry run of 72f4752); 99.73% and 99.70% at 32 entries before it | CI dry run of 72f4752; signoff-base-2, 7810603 |
-| mutants caught | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%, listed in signoff/pending with its seven survivors); 90% of the control draw | CI dry runs of 72f4752 and df34e57 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) of the control draw | `signoff run --only lock,design,mutants` on branch mut (9d1114f); before it 23 of 30 in the CI dry runs of 72f4752 and df34e57 |
 | clock-tree slew | 60 ps (SDC, every corner) | 47.7 ps at the slow corner at the tree stage, every corner and mode passes; not yet measured after routing | route-base-3 tree stage (own check) |
 | hold buffers (tree design aim) | fewer than 4,000 | 5,705: 1,244 at scan inputs, 291 at macro inputs, 4,170 at other inputs (13,059 in cts-base-2) | route-base-3 (scripts/hold_buffers.tcl) |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 85.6 ps at the slow corner at the tree stage (the DRAM write skid registers), skew 144.1 ps over all sinks, insertion 494.3 ps | route-base-3 tree stage (own check) |
