@@ -140,7 +140,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; a write to a page sent at 8 delays after the recording write of its fetch, across the close of its MMT entry, with the entry at each position from 0 to 8 (see Mutants)
      - DR-02, DR-03, protocol cases
      - 122,000
-     - 1.8 (estimate)
+     - 1.8 (estimate), 2.3 on the mutants check's netlist
    * - ``+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold``
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; reads of their own IDs parked one at a time on a page whose flash data is held, where the host port must stop at 62 of the 64 park descriptors
      - DR-01, DR-04, protocol cases
@@ -294,7 +294,7 @@ With the three tests, ``signoff run signoff/pte.toml -j 4 --only lock,design,mut
    PASS all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    PASS control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
-The survivors left are the two equivalent mutants above, the RELEASE of a failed entry and ``wait_failed`` over all modules, and ``read_q`` in the way tag and ``cpl_head_taken`` in control logic. That run did not repeat the bench check. The bench check of the run before it passed 16 of 16 items with the first version of ``close_window_writes``, and the present version passed its run on a scratch build of the same bench.
+The survivors left are the two equivalent mutants above, the RELEASE of a failed entry and ``wait_failed`` over all modules, and ``read_q`` in the way tag and ``cpl_head_taken`` in control logic. That run did not repeat the bench check. Its own unmutated runs, on the netlist it mutates, passed all twelve in 17.0 seconds together, 2.3 of them in the ``murphi_case_a`` line. The bench check of the run before it passed 16 of 16 items with the first version of ``close_window_writes``.
 
 These survivors have no test, for the reasons given.
 
