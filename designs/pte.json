@@ -73,9 +73,9 @@
       "+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry,r3_16_base_after_init",
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=murphi_case_a,murphi_overlap,murphi_write_head",
-      "+test=murphi_case_b,murphi_case_b_pipeline",
-      "+test=murphi_error_order,murphi_wb_inflight"
+      "+test=murphi_case_a,murphi_overlap,murphi_write_head,close_window_writes",
+      "+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold",
+      "+test=murphi_error_order,murphi_wb_inflight,fill_clear_error"
     ]
   },
   "spec": "doc/plan.rst",

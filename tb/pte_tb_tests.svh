@@ -1419,3 +1419,119 @@ task automatic test_murphi_wb_inflight();
   wait_quiet();
   check_counters();
 endtask
+
+// DRAM handshakes that tests time their requests from
+longint table_b_cycle = -1;
+
+always @(posedge clk)
+  if (rst_n && m_axi_bvalid && m_axi_bready && m_axi_bid == 3) table_b_cycle = cycle;
+
+// A write to a page sent at 8 delays after the recording write of its fetch, with the fetch entry at each
+// position from 0 to 8. Once the parked write has replayed, the entry closes, and the host port must hold a write
+// to its set until it has gone. A write looked up then would park on an entry that is about to close, or hit a way
+// whose pending bit is being cleared. Misses to other pages, fetched first, take the entries below the probe.
+task automatic test_close_window_writes();
+  int filler = 0;
+  int probe = 0;
+
+  start_block(32'h0200_0000);
+  flash_read_latency = 4;
+  for (int position = 0; position <= 8; position++)
+    for (int delay = 5; delay < 13; delay++) begin
+      bit [27:0] page = make_page(20 + probe % 40, 77 + probe / 40);
+      int fills = fills_seen;
+      int accepted = requests_accepted;
+      longint recorded;
+
+      flash_hold_reads = 1;
+      for (int k = 0; k < position; k++) begin
+        void'(host_read(8'(10 + k), page_address(make_page(100 + filler % 64, 300 + filler / 64)), 0));
+        filler++;
+      end
+      while (requests_accepted != accepted + position) @(posedge clk);
+      wait_cycles(8);
+      void'(host_write(1, page_address(page, 2), 0));
+      wait_aw_accepted();
+      wait_cycles(8);
+      flash_hold_reads = 0;
+
+      while (fills_seen != fills + position + 1) @(posedge clk);
+      recorded = table_b_cycle;
+      while (table_b_cycle == recorded) @(posedge clk);
+      wait_cycles(delay);
+      void'(host_write(2, page_address(page, 2), 0, 70));
+      wait_quiet();
+
+      exact_reads = 1;
+      void'(host_read(3, page_address(page), 3));
+      wait_quiet();
+      exact_reads = 0;
+      probe++;
+    end
+  check_counters();
+endtask
+
+// Reads parked one at a time on a page whose flash data is held, each with an ID of its own. The host port takes
+// a read only while the park list shows three free descriptors, so of the 64 it fills 62 and then holds the next
+// read at AR until the fetch is done.
+task automatic test_park_list_threshold();
+  bit [27:0] page = make_page(33, 5);
+  int parked = -1;
+
+  start_block(32'h0200_0000);
+  flash_hold_reads = 1;
+  for (int i = 0; i < 64 && parked < 0; i++) begin
+    int accepted = requests_accepted;
+    void'(host_read(8'(i), page_address(page, i), 0));
+    for (int waited = 0; waited < 200 && requests_accepted == accepted; waited++) @(posedge clk);
+    if (requests_accepted == accepted) parked = i;
+    else wait_cycles(10);
+  end
+  if (parked != 62) fail($sformatf("host port took %0d reads parked on one page, expected 62 of the 64 descriptors",
+                                   parked < 0 ? 64 : parked));
+
+  flash_hold_reads = 0;
+  wait_quiet();
+  void'(host_read(64, page_address(page, 64), 63));
+  wait_quiet();
+  check_counters();
+endtask
+
+// A fill whose clearing write gets DRAM SLVERR fails that attempt, so the retry reads the page from flash again
+// and clears the entry again before it fills. First into an empty way, then over a clean victim whose own
+// clearing write passes.
+task automatic test_fill_clear_error();
+  bit [27:0] pages [$];
+  bit [27:0] cold;
+
+  start_block(32'h0400_0000);
+  flash_read_latency = 4;
+  for (int round = 0; round < 2; round++) begin
+    int errors_before;
+    cold = make_page(90 + round, 30);
+    if (round == 1) begin
+      pages.delete();
+      for (int tag = 0; tag < 8; tag++) pages.push_back(make_page(91, tag));
+      warm_pages(pages);
+      settle_engines(200);
+    end
+    reg_get(REG_DRAM_ERROR_COUNT, errors_before);
+
+    dram_fail_skip_b[3] = round;
+    dram_fail_next_b[3] = 1;
+    void'(host_write(1, page_address(cold, 3), 1, 80));
+    void'(host_read(2, page_address(cold), 7));
+    wait_drained();
+    if (dram_fail_next_b[3] != 0) fail("no clearing write of the fill reached DRAM");
+    if (reads_of(cold) != 2)
+      fail($sformatf("page %h read %0d times from flash after a failed clearing write, expected 2", cold, reads_of(cold)));
+    expect_count(REG_DRAM_ERROR_COUNT, errors_before, 1, "DRAM_ERROR_COUNT");
+
+    exact_reads = 1;
+    void'(host_read(3, page_address(cold), 7));
+    wait_quiet();
+    exact_reads = 0;
+  end
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
