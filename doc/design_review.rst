@@ -96,7 +96,7 @@ The review also recomputed and found sound the macro count and area, the pin cou
 Second reading
 --------------
 
-A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults (R2-1 to R2-3). It also left three cases open (R2-4 to R2-6), which directed tests have since answered. Two of them pass on the design as it stood, and their rule is now written in the Kairouan-PTE plan. The third found a missing interrupt bit, which is fixed.
+A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults (R2-1 to R2-3). It also left three cases open (R2-4 to R2-6), which directed tests have since answered. Two of them pass on the design as it stood, and their rule is now written in the Kairouan-PTE plan. The third found a missing interrupt bit, which is fixed. The three tests were refitted to the RTL with the frame table and 16 MMT entries, on which they pass.
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +130,20 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - Frameless retry into a dirty victim at a full table. A miss waits without a frame while the MMT is at its admission limit, and a dirty way of its set is then released. The retry needs a writeback entry that the admission never counted, so it can overrun the table, lose the dirty page or wait for ever.
      - high
      - None needed in the RTL. A fetch entry without a frame already counts twice in the admission, once for its own entry and once for its writeback entry, so the retry always finds one. The rule is now in the Kairouan-PTE plan, section Misses and the MMT.
-     - directed test ``r2_4_retry_at_full_table`` in bench ``tables``
-     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+     - directed test ``r2_4_retry_at_full_table`` in the bench run ``murphi_case_b``
+     - passes as designed on the RTL with the frame table and 16 MMT entries. The test had made 15 ways fetch-pending, which 16 entries cannot hold, and now keeps most ways busy instead.
    * - R2-5
      - DRAM base across one reset. After an APB reset alone the block might address DRAM from a base that the APB domain reset, and after a core reset alone it might keep the old base while DRAM_BASE reads 0.
      - medium
      - None needed in the RTL. DRAM_BASE lives in the core domain and the DRAM port reads it directly, so an APB reset keeps the base in use and a core reset returns it to 0. The Kairouan-PTE interface, sections Reset of the core alone and Reset of the APB domain alone, now says so and tells software to write DRAM_BASE after every core reset.
-     - directed test ``r2_5_base_across_resets`` in bench ``resets``
-     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+     - directed test ``r2_5_base_across_resets`` in the bench run ``murphi_case_a``
+     - passes as designed on the RTL with the frame table. The test's address window had left out the frame table and now takes it in.
    * - R2-6
      - Fetch behind a failed writeback of its own page. The fetch failed as it should (parked reads SLVERR with zero data, parked writes dropped with their epoch failed, no flash read), but IRQ_STATUS.FETCH_FAILED stayed 0, because only the fetch engine's own exhausted fetch raised it.
      - low
      - The MMT reports a fetch entry that fails with its writeback, and that report sets FETCH_FAILED beside WB_FAILED.
-     - directed test ``r2_6_fetch_behind_failed_writeback`` in bench ``errors``
-     - fixed in commit 4b3752c, passes (bench, commit 89fc8f0)
+     - directed test ``r2_6_fetch_behind_failed_writeback`` in the bench run ``murphi_error_order``
+     - fixed in commit 4b3752c, and passes on the RTL with the frame table. The test now expects the miss that took the failed writeback's frame to wait for RELEASE.
 
 Third reading
 -------------
@@ -152,7 +152,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 30 13 10; on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+   :widths: 6 34 7 30 13 10
+
    * - id
      - failing case
      - severity

@@ -81,7 +81,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). The three protocol-case runs name the tests of review cases R2-4 to R2-6 and ``failed_writeback_queue`` in their own lists. A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -107,18 +107,18 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 21,600
      - 0.6
    * - ``+test=errors``
-     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone``, ``failed_writeback_queue``, ``request_during_failing_writeback`` and ``r2_6_fetch_behind_failed_writeback``
-     - DR-06, DR-07, R2-6
+     - stored CRC mismatch and corrupted data then success, flash error status, DRAM SLVERR on a read beat, on a posted write (closing persistence read SLVERR) and on a fill, exhausted fetch (parked reads SLVERR, parked writes dropped, closing persistence read SLVERR, a later request fetches again), exhausted writeback (SLVERR until RELEASE, FAILED_PAGE, STATUS), DRAM SLVERR on a writeback read, DRAM SLVERR on a host read beat and a writeback read beat in neighbouring cycles, two failed writebacks held at once and released oldest first, IRQ_STATUS, IRQ_ENABLE, ``irq`` and the error counters; then the directed tests ``dram_error_pair``, ``request_after_failed_fetch``, ``writeback_retry_alone`` and ``request_during_failing_writeback``
+     - DR-06, DR-07
      - 247,200
      - 5.5 (estimate)
    * - ``+test=tables``
-     - MMT full at 11 entries in STATUS (16 less the admission reserve of 5), park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed tests ``frameless_positions`` and ``r2_4_retry_at_full_table``
-     - DR-01, DR-03, R2-4
+     - MMT full at 11 entries in STATUS (16 less the admission reserve of 5), park list full, parked data full (each with the flash stalled, then released), parked data full on a page whose fetch fails, AWLEN 127 to a pending page, 48 dirty pages of six sets evicted together with slow flash writes, a writeback read held behind host reads at a stalled DRAM AR, every way of a set busy with reads or with writes in flight followed by a miss and same-ID hits; then the directed test ``frameless_positions``
+     - DR-01, DR-03
      - 223,400
      - 5.8 (estimate)
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then the directed test ``r2_5_base_across_resets``
-     - DR-10, murphi_reset, R2-5
+     - both resets at 40 ns from a random start state, the core reset alone in mid-traffic at eight phases of the clock and once for 300 ns, an access in the first cycle after each reset, PSLVERR during a core reset, the APB reset alone in mid-traffic, an APB access started during the APB reset, both resets overlapping in four orders, and each reset swept across an APB-to-core register transfer (core reset in 0.9 ns steps, APB reset in 1.9 ns steps); then the directed tests ``r2_1_persist_across_reset`` and ``table_write_order`` and the power-loss tests
+     - DR-10, murphi_reset, R2-1
      - 93,700
      - 2.5 (estimate)
    * - ``+test=apb``
@@ -136,20 +136,20 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - DR-02, DR-04
      - 28,100
      - 1.2
-   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head``
-     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write
-     - DR-02, DR-03, protocol cases
-     - 12,600
+   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head,r2_5_base_across_resets``
+     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; the test of review case R2-5 (see below)
+     - DR-02, DR-03, protocol cases, R2-5
+     - 36,900
      - 0.5
-   * - ``+test=murphi_case_b,murphi_case_b_pipeline``
-     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits
-     - DR-01, DR-04, protocol cases
-     - 27,800
+   * - ``+test=murphi_case_b,murphi_case_b_pipeline,r2_4_retry_at_full_table``
+     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; the test of review case R2-4 (see below)
+     - DR-01, DR-04, protocol cases, R2-4
+     - 46,000
      - 0.9
-   * - ``+test=murphi_error_order,murphi_wb_inflight``
-     - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out
-     - DR-06, protocol cases
-     - 19,800
+   * - ``+test=murphi_error_order,murphi_wb_inflight,failed_writeback_queue,r2_6_fetch_behind_failed_writeback``
+     - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out; five failed writebacks held at once (see Mutants); the test of review case R2-6 (see below)
+     - DR-06, DR-07, protocol cases, R2-6
+     - 59,700
      - 0.4
 
 The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds. The tests of review cases R2-4 to R2-6 add about 28,300, 22,600 and 22,700 cycles to the ``errors``, ``tables`` and ``resets`` runs on top of that, and the merged bench has not been timed as a whole.
@@ -197,8 +197,8 @@ The sign-off mutants check plants one single-bit fault at a time in the RTL and 
      - ``errors``
      - a dirty victim whose flash write fails twice, so that it is resent right behind its own resend while no fetch waits for the flash
    * - ``failed_writeback_queue``
-     - ``errors``
-     - nine failed writebacks held at once, each shown once in FAILED_PAGE and released in turn
+     - ``murphi_error_order``
+     - five failed writebacks held at once, each shown once in FAILED_PAGE and released in turn; each also holds the fetch that chose its frame, so the five take 10 of the 16 MMT entries, and the host port admits no sixth miss
    * - ``frameless_positions``
      - ``tables``
      - a miss without a frame behind eight write misses to its set, which lands at position 8 and takes the table to its admission limit; with 16 entries the host port takes no such miss behind more than 8 entries, and ``murphi_case_b`` puts one at position 0 with the ways busy instead
@@ -481,42 +481,64 @@ The first failure of most mutants comes from the scoreboard's checks of the tabl
 Review cases R2-4 to R2-6
 -------------------------
 
-The second reading of the plan left three cases open, and each now has a directed test behind the sign-off run of its area. We wrote the tests from the interface and the plan and read the RTL only where one failed. Each was seen to fail once on a faulty design. For R2-6 that was the RTL before its fix. R2-4 and R2-5 passed on the design as it stood, so we planted one fault in a scratch copy of the RTL under ``build/`` for each.
+The second reading of the plan left three cases open, and each has a directed test. We wrote the tests from the interface and the plan and read the RTL only where one failed. Each was seen to fail once on a faulty design. For R2-6 that was the RTL before its fix. R2-4 and R2-5 passed on the design as it stood, so we planted one fault in a scratch copy of the RTL under ``build/`` for each.
+
+On the RTL merged with the frame table and 16 MMT entries, the three tests and ``failed_writeback_queue`` failed and were kept in ``tb/open_runs.txt`` as listed misses. In each of them the test, not the RTL, had assumed the earlier design, so we refitted the tests and kept the case each one answers:
+
+* ``r2_5_base_across_resets`` took only the 8 MiB of frames above the base as its window and counted the frame table's writes as outside (``R2-5: 22 of 45 DRAM addresses before any reset lie outside the window at 23400000, the first 23c074c0``). The window now takes in the frame table at DRAM_BASE + 0x80_4000.
+* ``r2_4_retry_at_full_table`` made five ways of each of three sets fetch-pending, which needs 15 MMT entries. The host port stopped at 11, and the nine reads meant to keep the other ways busy waited behind the cold misses (``R2-4: 0 of the 9 reads that keep the ways busy reached DRAM``). Busy ways take no entry, but the DRAM port keeps at most 14 host reads open, so the test now uses two sets, each with six busy ways and two fetch-pending ones.
+* ``r2_6_fetch_behind_failed_writeback`` waited for eight fills, and the watchdog stopped it with one read open. A writeback that fails for good now keeps its frame until RELEASE, so the miss that took the victim's frame waits with its read parked. The test now expects the other fills before RELEASE and the last one after it. In its second round the eight fetch-pending misses and the frameless fetch also kept the host port from taking the read of the victim, so that round now keeps seven ways busy with reads held at DRAM R, as ``request_during_failing_writeback`` does. The test also no longer expects way 0 in FAILED_PAGE, since the interface leaves the way to the block.
+* ``failed_writeback_queue`` held nine failed writebacks at once. Each one now holds the fetch that chose its frame too, so nine would need 18 entries, and the test hung with seven reads open. With the host port's limit five can be held, and the test now holds five.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 40 14 28
 
-   * - test (run)
+   * - test
      - what it checks
      - result
      - how it was seen to fail
-   * - ``r2_4_retry_at_full_table`` (``tables``)
-     - In each of three sets, three dirty ways are busy with reads held at DRAM R and five ways are fetch-pending with the flash held, so one more miss per set waits without a frame. Cold misses then fill the MMT until the host port stops (24 entries in use, 3 more held for the frameless entries), and the busy reads are released together, so three retries want a writeback entry at the admission limit. STATUS must never show more than 32 entries and must rise by the new writeback entries, exactly one dirty page of each set must reach flash, each frameless miss must be fetched once, and every page must read back exactly.
-     - passes as designed (peak of 27 entries)
-     - A copy in which a retry takes a dirty victim without allocating its writeback entry (``alloc_wb_valid`` gated with ``!stage3.retry``) hangs. The three frameless misses never complete, and the watchdog reports ``no progress for 30000 cycles: 3 reads and 0 writes open``.
-   * - ``r2_5_base_across_resets`` (``resets``)
-     - Hits, a write, cold misses and a dirty eviction at DRAM_BASE 0x2340_0000, then an APB reset alone in mid-traffic, a core reset alone in mid-traffic with DRAM_BASE left unwritten, a second core reset with the base 0x0A00_0000, and an APB reset while that base is in use. Every DRAM AR and AW address must lie in the 8 MiB above the base that the interface promises (the old one after an APB reset, 0 after a core reset), and DRAM_BASE must read the same.
+   * - ``r2_4_retry_at_full_table``
+     - In each of two sets, six dirty ways are busy with reads held at DRAM R and two ways are fetch-pending with the flash held, so one more miss per set waits without a frame. Cold misses then fill the MMT until the host port stops (8 entries in use, with 2 more counted for the frameless entries), and the busy reads are released together, so both retries want a writeback entry at the admission limit. STATUS must never show more than 16 entries and must rise by the new writeback entries, exactly one dirty page of each set must reach flash, each frameless miss must be fetched once, and every page must read back exactly.
+     - passes as designed (peak of 10 entries)
+     - A copy in which a retry takes a dirty victim without allocating its writeback entry (``alloc_wb_valid`` gated with ``!stage3.retry``) hangs, and the watchdog reports ``no progress for 30000 cycles: 2 reads and 0 writes open``.
+   * - ``r2_5_base_across_resets``
+     - Hits, a write, cold misses and a dirty eviction at DRAM_BASE 0x2340_0000, then an APB reset alone in mid-traffic, a core reset alone in mid-traffic with DRAM_BASE left unwritten, a second core reset with the base 0x0A00_0000, and an APB reset while that base is in use. Every DRAM AR and AW address must lie in the frames or the frame table above the base that the interface promises (the old one after an APB reset, 0 after a core reset), and DRAM_BASE must read the same.
      - passes as designed
-     - A copy in which the core reset leaves DRAM_BASE as it was (``pte_apb_regs``) fails with ``register 008 reads 23400000, expected 00000000`` and ``DRAM AW address 23a90000 outside DRAM_BASE 00000000 window``.
-   * - ``r2_6_fetch_behind_failed_writeback`` (``errors``)
-     - A dirty victim's flash write fails four times at 1,500 cycles each. While it retries, reads, a write and then a persistence read of another page arrive, once while the new fetch of the victim has a frame and once while it has none. The write's B must be OKAY, every beat of the parked reads SLVERR with zero data, every beat of the persistence read SLVERR, the page never read from flash, IRQ_STATUS.WB_FAILED and FETCH_FAILED set with ``irq`` high, STATUS.WB_FAILED with one MMT entry, and FAILED_PAGE the victim. A later read must get SLVERR with zero data and a later write a B with SLVERR that leaves its epoch clean. After RELEASE the page must be fetched exactly once and read its older flash copy.
+     - A copy in which the core reset leaves DRAM_BASE as it was (``pte_apb_regs``) fails with ``DRAM AW address 23c04000 outside the frames and the frame table above DRAM_BASE 00000000``, from the clear after the core reset.
+   * - ``r2_6_fetch_behind_failed_writeback``
+     - A dirty victim's flash write fails four times at 1,500 cycles each. While it retries, reads, a write and then a persistence read of another page arrive, once while the new fetch of the victim has a frame and once while it has none. The write's B must be OKAY, every beat of the parked reads SLVERR with zero data, every beat of the persistence read SLVERR, the page never read from flash, IRQ_STATUS.WB_FAILED and FETCH_FAILED set with ``irq`` high, STATUS.WB_FAILED with two MMT entries (the failed writeback and the fetch that waits for its frame), and FAILED_PAGE the victim. A later read must get SLVERR with zero data and a later write a B with SLVERR that leaves its epoch clean. After RELEASE the waiting fetch must fill, and the page must be fetched exactly once and read its older flash copy.
      - failed, fixed in commit 4b3752c
-     - The RTL before the fix fails in both rounds with ``R2-6: IRQ_STATUS reads 00000001, expected WB_FAILED and FETCH_FAILED set``. Every other check of the test passed there.
+     - The RTL before the fix failed in both rounds with ``R2-6: IRQ_STATUS reads 00000001, expected WB_FAILED and FETCH_FAILED set``, and so does the merged RTL with ``wait_failed`` taken out of the event.
+   * - ``failed_writeback_queue``
+     - Five misses to a set of dirty pages whose flash writes fail four times. STATUS must show WB_FAILED and 10 entries, FAILED_PAGE must show each failed page once, oldest first, as each is released, and every page must read back, the released ones from flash.
+     - passes
+     - A copy whose queue of failed writebacks holds two (``u_failed`` with a depth of 2) stops on the assertion ``push_when_full`` of that queue.
 
 The cause of R2-6 sat in the top level. ``event_fetch_failed`` of the register file was driven only by the fetch engine's exhausted fetch (``fetch_done_valid && fetch_done_error``). A fetch entry that waits for a writeback is failed inside the MMT when that writeback reports its final error, without passing through the fetch engine, so it answered its requests correctly but raised no interrupt bit. The MMT now reports such an entry on ``wait_failed``, also when it is allocated in the cycle of the error, and the top level ORs it into the event. The prefetch patch in ``eco/`` was remade against the new base, and there ``wait_failed`` also covers a probe that starts to wait in the cycle of the error.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - before the fix
-     - after the fix
-   * - ``errors`` with ``r2_6_fetch_behind_failed_writeback``
-     - BENCH FAIL, 2 errors (FETCH_FAILED missing in both rounds)
+   * - test
+     - on the merged RTL, before the refit
+     - after the refit
+   * - ``r2_4_retry_at_full_table``
+     - BENCH FAIL, 0 of 9 busy reads at DRAM, host port stopped at 11 entries
+     - BENCH PASS, stopped at 8 entries, peak 10
+   * - ``r2_5_base_across_resets``
+     - BENCH FAIL, 22 of 45 addresses outside before any reset
+     - BENCH PASS
+   * - ``r2_6_fetch_behind_failed_writeback``
+     - BENCH FAIL, watchdog with 1 read open
+     - BENCH PASS
+   * - ``failed_writeback_queue``
+     - BENCH FAIL, watchdog with 7 reads open
      - BENCH PASS
 
-A copy without the admission's reservation for frameless entries (``frameless_count`` taken out of ``free_estimate`` in ``pte_mmt``) still passes ``r2_4_retry_at_full_table``, with 27 entries in use at the stop and a peak of 30. With that fault the host port keeps five entries free, which is enough for three retries. Outnumbering that margin takes at least six frameless sets, or 48 ways that are fetch-pending or busy at once. The admission limit caps the fetch-pending ways and the 32 access slots of ``pte_order`` cap the busy ones, and together they fall short, so we found no way to make the bench show this rule failing. It stays in the plan as the reason the retry never finds the table full.
+The admission's reservation for frameless entries still cannot be shown failing by the bench. With 16 entries the host port stops at about 10 entries in use, and a retry adds one writeback entry. Outnumbering the reserve would take six or more frameless sets, or 48 ways that are fetch-pending or busy at once, while the MMT holds at most 16 fetch-pending ways and the DRAM port at most 14 busy reads. The rule stays in the plan as the reason the retry never finds the table full.
+
+The planted faults were built together in one scratch copy of the RTL (``-O0``), and each test was run alone on it. Each failed with the message of its own fault.
 
 Faults found
 ------------
@@ -552,7 +574,7 @@ What is not covered
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * The admission's reservation for frameless entries, which no bench case can push to failure (see Review cases R2-4 to R2-6).
-* On the merged base with the frame table, the base bench and the final revision's bench (``signoff run --only lock,design,bench`` on each) both fail the ``errors``, ``tables`` and ``resets`` runs, in ``failed_writeback_queue``, ``r2_4_retry_at_full_table`` and ``r2_5_base_across_resets``. The other nine runs pass on both. The results are in the Kairouan-PTE final revision (prefetch), section Results. Those tests and ``r2_6_fetch_behind_failed_writeback``, which the watchdog kept from running, have since moved to the open runs as listed misses. The base bench without them is judged by CI, and the final revision's bench has not been run again since.
+* The final revision's bench has not been run on the refitted tests. Its patch still applies without offset or fuzz.
 * A power loss is taken at one cycle of each step of a fill, a writeback, a rebuild and a release, not swept across every cycle, and only on the DRAM slave's two outcomes for a write without its B (landed at its W beats, or lost whole). A write that lands in part is not modelled.
 * A reset during the start-up clear, and the INIT writes after the first, are not tested.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.

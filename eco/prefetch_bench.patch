@@ -26,7 +26,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -870,3 +877,5 @@
+@@ -894,3 +901,5 @@
    reg_write(REG_IRQ_ENABLE, 0);
    check_counters();
  endtask

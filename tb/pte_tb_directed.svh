@@ -309,30 +309,31 @@ task automatic test_writeback_retry_alone();
   check_counters();
 endtask
 
-// Nine failed writebacks held at once, each shown in FAILED_PAGE once and released in turn
+// Five failed writebacks held at once, each shown in FAILED_PAGE once and released in turn. Each one keeps
+// its frame and, with it, the fetch that chose the frame, so five take 10 of the 16 MMT entries and the
+// host port takes no further miss. Every way of the set is dirty, so each of the five misses evicts one.
 task automatic test_failed_writeback_queue();
-  bit [27:0] victims [$];
+  bit [27:0] dirty [$];
   bit shown [bit [27:0]];
   bit [31:0] value;
+  int held = 5;
 
   start_block(32'h0300_0000);
   flash_read_latency = 4;
-  for (int tag = 0; tag < 8; tag++) victims.push_back(make_page(164, tag));
-  victims.push_back(make_page(165, 0));
-  foreach (victims[i]) begin
-    void'(host_write(8'(i), page_address(victims[i], 2), 1));
-    plan_write_faults(victims[i], '{1, 1, 1, 1});
+  for (int tag = 0; tag < 8; tag++) dirty.push_back(make_page(164, tag));
+  foreach (dirty[i]) begin
+    void'(host_write(8'(i), page_address(dirty[i], 2), 1));
+    plan_write_faults(dirty[i], '{1, 1, 1, 1});
   end
   wait_drained();
-  evict_set(164, 8);
-  evict_set(165, 9, 110);
-  settle_engines(3000, 9);
-  reg_expect(REG_STATUS, 32'h3, 32'h3);
+  for (int tag = 100; tag < 100 + held; tag++) void'(host_read(8'(tag), page_address(make_page(164, tag)), 0));
+  settle_engines(3000, held);
+  reg_expect(REG_STATUS, {16'h0, 8'(2 * held), 8'h3}, 32'hFF03);
 
-  for (int n = 0; n < victims.size(); n++) begin
+  for (int n = 0; n < held; n++) begin
     reg_read(REG_FAILED_PAGE, value);
-    if (!value[31] || !(value[27:0] inside {victims}) || shown.exists(value[27:0])) begin
-      fail($sformatf("FAILED_PAGE reads %h with %0d of %0d failed writebacks released", value, n, victims.size()));
+    if (!value[31] || !(value[27:0] inside {dirty}) || shown.exists(value[27:0])) begin
+      fail($sformatf("FAILED_PAGE reads %h with %0d of %0d failed writebacks released", value, n, held));
       break;
     end
     shown[value[27:0]] = 1;
@@ -341,7 +342,8 @@ task automatic test_failed_writeback_queue();
   end
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
   reg_expect(REG_STATUS, 32'h1, 32'h3);
-  foreach (victims[i]) void'(host_read(8'(i), page_address(victims[i]), 7));
+  flash_write_faults.delete();
+  foreach (dirty[i]) void'(host_read(8'(i), page_address(dirty[i]), 7));
   wait_quiet();
   reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
@@ -501,11 +503,13 @@ task automatic r2_1_persist_across_reset();
 endtask
 
 // review case R2-4: frameless misses retry into dirty victims while the MMT is at its admission limit.
-// In each of three sets, three dirty ways are busy with reads held at DRAM R and five ways are fetch-pending
-// with the flash held, so one more miss waits without a frame. Cold misses then fill the MMT until the host
+// In each of two sets, six dirty ways are busy with reads held at DRAM R and two ways are fetch-pending
+// with the flash held, so one more miss waits without a frame. Busy ways take no MMT entry, and the DRAM
+// port keeps at most 14 host reads open, which sets the mix. Cold misses then fill the MMT until the host
 // port stops, and the busy reads are released, so every retry wants a writeback entry at once.
 task automatic r2_4_retry_at_full_table();
-  int sets [$] = '{70, 71, 72};
+  int sets [$] = '{70, 71};
+  int mmt_entries = 16;
   bit [31:0] status;
   int peak = 0;
   int stopped_at;
@@ -516,40 +520,42 @@ task automatic r2_4_retry_at_full_table();
   flash_read_latency = 4;
   flash_write_latency = 40;
   foreach (sets[s])
-    for (int tag = 0; tag < 3; tag++)
+    for (int tag = 0; tag < 6; tag++)
       void'(host_write(8'(tag), page_address(make_page(sets[s], tag), 2 * tag), 1, 80));
   wait_drained();
   settle_engines(200);
 
   // Earlier tests of the run may have moved these pages, so only the moves from here on count.
   foreach (sets[s]) begin
-    for (int tag = 0; tag < 3; tag++) writes_before[8 * s + tag] = writes_of(make_page(sets[s], tag));
+    for (int tag = 0; tag < 6; tag++) writes_before[8 * s + tag] = writes_of(make_page(sets[s], tag));
     reads_before[s] = reads_of(make_page(sets[s], 20));
   end
 
-  // five ways fetch-pending, the other three busy
+  // two ways fetch-pending, the other six busy
   flash_hold_reads = 1;
   dram_hold_id0_r = 1;
   foreach (sets[s])
-    for (int tag = 10; tag < 15; tag++) void'(host_read(8'(20 + 5 * s + tag - 10), page_address(make_page(sets[s], tag)), 0));
+    for (int tag = 10; tag < 12; tag++) void'(host_read(8'(20 + 2 * s + tag - 10), page_address(make_page(sets[s], tag)), 0));
   foreach (sets[s])
-    for (int tag = 0; tag < 3; tag++) void'(host_read(8'(60 + 3 * s + tag), page_address(make_page(sets[s], tag), 32), 0));
-  for (int i = 0; i < 3000 && scoreboard.dram_reads_open(0) < 9; i++) @(posedge clk);
-  if (scoreboard.dram_reads_open(0) != 9)
-    fail($sformatf("R2-4: %0d of the 9 reads that keep the ways busy reached DRAM", scoreboard.dram_reads_open(0)));
+    for (int tag = 0; tag < 6; tag++) void'(host_read(8'(60 + 6 * s + tag), page_address(make_page(sets[s], tag), 32), 0));
+  for (int i = 0; i < 3000 && scoreboard.dram_reads_open(0) < 12; i++) @(posedge clk);
+  if (scoreboard.dram_reads_open(0) != 12)
+    fail($sformatf("R2-4: %0d of the 12 reads that keep the ways busy reached DRAM", scoreboard.dram_reads_open(0)));
 
-  // one frameless miss in each set, then cold misses elsewhere until the MMT stops the host port
+  // One frameless miss in each set, then cold misses elsewhere until the MMT stops the host port. The port
+  // takes a read only while its count shows 6, so it stops once the entries in use and the frameless
+  // entries, which count twice, reach 9.
   foreach (sets[s]) void'(host_read(8'(100 + s), page_address(make_page(sets[s], 20), 4), 3));
   wait_cycles(100);
-  for (int k = 0; k < 24; k++) void'(host_read(8'(150 + k), page_address(make_page(140 + k, 30), 0), 0));
+  for (int k = 0; k < 12; k++) void'(host_read(8'(150 + k), page_address(make_page(140 + k, 30), 0), 0));
   wait_cycles(1500);
   reg_read(REG_STATUS, status);
   stopped_at = int'(status[15:8]);
   note($sformatf("R2-4: host port stopped with %0d reads open, %0d still queued, %0d MMT entries in use",
                  reads_open, ar_queue.size(), stopped_at));
-  if (ar_queue.size() == 0 || stopped_at < 20)
+  if (ar_queue.size() == 0 || stopped_at + sets.size() < 9)
     fail($sformatf("R2-4: the host port took %0d cold misses and stopped at %0d MMT entries, short of its admission limit",
-                   24 - ar_queue.size(), stopped_at));
+                   12 - ar_queue.size(), stopped_at));
 
   // every busy way freed in the same cycle
   dram_hold_id0_r = 0;
@@ -558,7 +564,8 @@ task automatic r2_4_retry_at_full_table();
     if (int'(status[15:8]) > peak) peak = int'(status[15:8]);
   end
   note($sformatf("R2-4: at most %0d MMT entries in use while the retries wanted writeback entries", peak));
-  if (peak > 32) fail($sformatf("R2-4: STATUS shows %0d MMT entries in use, more than the 32 there are", peak));
+  if (peak > mmt_entries)
+    fail($sformatf("R2-4: STATUS shows %0d MMT entries in use, more than the %0d there are", peak, mmt_entries));
   if (peak <= stopped_at) fail("R2-4: no writeback entry was allocated after the busy ways were freed");
   flash_hold_reads = 0;
   wait_quiet();
@@ -568,7 +575,7 @@ task automatic r2_4_retry_at_full_table();
   foreach (sets[s]) begin
     int written = 0;
     int fetched = reads_of(make_page(sets[s], 20)) - reads_before[s];
-    for (int tag = 0; tag < 3; tag++)
+    for (int tag = 0; tag < 6; tag++)
       if (writes_of(make_page(sets[s], tag)) > writes_before[8 * s + tag]) written++;
     if (written != 1)
       fail($sformatf("R2-4: %0d dirty pages of set %0d written back for one retried miss, expected 1", written, sets[s]));
@@ -576,7 +583,7 @@ task automatic r2_4_retry_at_full_table();
   end
   exact_reads = 1;
   foreach (sets[s])
-    for (int tag = 0; tag < 3; tag++) void'(host_read(8'(tag), page_address(make_page(sets[s], tag)), 127));
+    for (int tag = 0; tag < 6; tag++) void'(host_read(8'(tag), page_address(make_page(sets[s], tag)), 127));
   wait_quiet();
   exact_reads = 0;
   check_counters();
@@ -619,9 +626,11 @@ int r2_5_seen = 0;
 int r2_5_outside = 0;
 bit [31:0] r2_5_first_outside = 0;
 
+// the frames and the frame table above the expected base
 function automatic void r2_5_address(bit [31:0] address);
+  bit [31:0] offset = address - r2_5_base;
   r2_5_seen++;
-  if (address >= r2_5_base && address - r2_5_base < DRAM_WINDOW) return;
+  if (address >= r2_5_base && (offset < DRAM_WINDOW || (offset >= TABLE_OFFSET && offset < TABLE_OFFSET + TABLE_SIZE))) return;
   if (r2_5_outside == 0) r2_5_first_outside = address;
   r2_5_outside++;
 endfunction
@@ -766,6 +775,7 @@ task automatic r2_6_fetch_behind_failed_writeback();
     int victim_reads;
     int victim_writes;
     int fetch0;
+    int misses;
 
     r2_6_beats.delete();
     r2_6_errors.delete();
@@ -784,19 +794,29 @@ task automatic r2_6_fetch_behind_failed_writeback();
     victim_reads = reads_of(victim);
     victim_writes = writes_of(victim);
 
-    // Eight misses take every way, the victim's among them, and its flash write fails four times.
+    // In round 0 eight misses take every way, the victim's among them. In round 1 the other seven ways are
+    // busy with reads held at DRAM R and one miss takes the victim's way, which leaves the MMT room for the
+    // requests below. The victim's flash write fails four times, and the miss that took its frame then
+    // waits for RELEASE with its read parked, while the other misses fill.
     plan_write_faults(victim, '{1, 1, 1, 1});
     flash_write_latency = 1500;
     flash_hold_reads = 1;
     fills_before = fills_seen;
-    for (int tag = 100; tag < 108; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
+    misses = round == 0 ? 8 : 1;
+    if (round == 1) begin
+      dram_hold_id0_r = 1;
+      for (int tag = 2; tag < 9; tag++) void'(host_read(8'(90 + tag), page_address(make_page(set, tag)), 0));
+      for (int i = 0; i < 300 && scoreboard.dram_reads_open(0) < 7; i++) @(posedge clk);
+      if (scoreboard.dram_reads_open(0) != 7) fail("R2-6: the seven reads that keep the ways busy did not all reach DRAM");
+    end
+    for (int tag = 100; tag < 100 + misses; tag++) void'(host_read(8'(tag), page_address(make_page(set, tag)), 0));
     wait_until_flash_writes(victim, victim_writes + 1);
     if (writes_of(victim) == victim_writes) fail($sformatf("R2-6: the writeback of victim %h never started", victim));
 
-    // In round 0 the misses fill, so the victim's new fetch gets a frame. In round 1 it waits without one.
+    // In round 0 the other misses fill, so the victim's new fetch gets a frame. In round 1 it waits without one.
     if (round == 0) begin
       flash_hold_reads = 0;
-      while (fills_seen < fills_before + 8) @(posedge clk);
+      while (fills_seen < fills_before + 7) @(posedge clk);
     end
 
     // requests to the victim while its writeback still retries
@@ -820,8 +840,9 @@ task automatic r2_6_fetch_behind_failed_writeback();
     while (flash.write_open != null || flash.completions.size() > 0) @(posedge clk);
     wait_cycles(50);
     flash_hold_reads = 0;
-    wait_quiet();
-    settle_engines(1500);
+    dram_hold_id0_r = 0;
+    wait_open(1);
+    settle_engines(1500, 1);
     failing_pages.delete(victim);
     flash_write_latency = 20;
 
@@ -835,28 +856,31 @@ task automatic r2_6_fetch_behind_failed_writeback();
     if (value[1:0] != 2'b11)
       fail($sformatf("R2-6: IRQ_STATUS reads %h, expected WB_FAILED and FETCH_FAILED set", value));
     expect_irq(1);
-    reg_expect(REG_STATUS, 32'h0000_0103, 32'h0000_FF03);
-    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim});
-    expect_count(REG_FETCH_COUNT, fetch0, 8, "FETCH_COUNT");
+    reg_expect(REG_STATUS, 32'h0000_0203, 32'h0000_FF03);
+    reg_expect(REG_FAILED_PAGE, {1'b1, 3'b0, victim}, 32'h8FFF_FFFF);
+    expect_count(REG_FETCH_COUNT, fetch0, misses - 1, "FETCH_COUNT");
 
     // later requests to the page answer SLVERR until RELEASE, and a write to it leaves its epoch clean
     held_pages[victim] = 1;
     void'(host_read(8'hA4, page_address(victim, 8), 3));
     void'(host_write(8'hA5, page_address(victim, 24), 1));
-    wait_quiet();
+    wait_open(1);
     void'(host_read(8'hA6, page_address(hot, 8), 1, 1));
-    wait_quiet();
+    wait_open(1);
     r2_6_expect_read(8'hA4, 4, 1, "read of the held page");
     r2_6_expect_bresp(8'hA5, SLVERR, "write to the held page");
     if (r2_6_errors.exists(8'hA6)) fail("R2-6: a persistence read after a write to the held page returned SLVERR");
     if (reads_of(victim) != victim_reads) fail("R2-6: a request to the held page read it from flash");
 
-    // After RELEASE the page is fetched again into a free way and reads its old flash copy.
+    // RELEASE hands the frame to the waiting fill, and the page is then fetched again and reads its old flash copy.
     reg_write(REG_RELEASE, 1);
     held_pages.delete(victim);
     revert_page(victim);
     scoreboard.writebacks.delete(victim);
     reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+    wait_quiet();
+    settle_engines(200);
+    expect_count(REG_FETCH_COUNT, fetch0, misses, "FETCH_COUNT");
     reg_expect(REG_STATUS, 32'h1, 32'hFF03);
     reg_write(REG_IRQ_STATUS, 32'h1F);
     expect_irq(0);
