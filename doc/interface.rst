@@ -53,6 +53,29 @@ Reset of the APB domain alone
 
 While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low, so an access that starts then waits until the reset has ended and the domain has left its synchronizer. CTRL and IRQ_ENABLE return to 0 and ``irq`` is low. The core carries on with its traffic. A register handshake that the core had started is abandoned on both sides, and the core's own register values (DRAM_BASE, the counters, the error state) are kept. Traffic during and after the APB reset therefore goes to the same DRAM addresses as before it.
 
+The core may have acted on a write whose handshake was abandoned, so software cannot tell from the access whether the write took effect. The table gives, for each core register that takes writes, what such a write may have done and what writing it again does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - abandoned write
+     - the same write again
+   * - DRAM_BASE
+     - may have taken effect
+     - writes the same value, no other effect
+   * - IRQ_STATUS
+     - may have cleared its bits
+     - also clears any of those bits set since, so software reads IRQ_STATUS again first
+   * - RELEASE
+     - may have released the page
+     - acts only if FAILED_PAGE still shows that page, that is, if the first write did not act
+   * - INIT
+     - may have started the clear or the rebuild
+     - acts only if the first write did not, because only the first INIT after a release of ``rst_n`` is acted on
+
+A write to a read-only core register has no effect either way. A core reset also abandons the handshake, but it returns every core register to its reset value, and software then runs the start sequence again.
+
 Start-up and the frame table
 ----------------------------
 
@@ -155,7 +178,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - clear at start-up
      - the four clearing bursts, then READY
 
-A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry again. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+After a write with SLVERR a table entry holds either its old or its new value, because AXI leaves open whether such a write took effect. A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry invalid again before its fill. A fetch that fails for good writes the entry of its frame invalid, again after each SLVERR, and answers its parked reads with SLVERR only after that write has OKAY. Until then the frame takes no other page. A writeback whose table write gets SLVERR fails at once, as a SLVERR on its read-out does, and so does the eviction of a clean page: the page is then held as a failed writeback (see Errors) until RELEASE. A release whose table write gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~
@@ -449,7 +472,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - WO
      - core
      - 0
-     - writing 1 to [0] releases the failed writeback shown in FAILED_PAGE; its frame's table entry is cleared, and later requests to that page fetch it from flash
+     - [31] RELEASE, [27:0] page number; a write with [31] = 1 releases the failed writeback shown in FAILED_PAGE only while FAILED_PAGE.VALID is 1 and its page equals [27:0], and any other write is ignored, so software writes back the value read from FAILED_PAGE; the frame's table entry is then cleared, and later requests to that page fetch it from flash; reads 0
    * - 0x020
      - INIT
      - WO
@@ -504,9 +527,9 @@ IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, F
 Errors
 ------
 
-A fetch that still fails after three retries answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good. It sets IRQ_STATUS.FETCH_FAILED as well as WB_FAILED, and it never reads the page from flash. The page is then held by the failed writeback, so later requests to it are answered with SLVERR until RELEASE, and the first request after RELEASE fetches the older flash copy.
+A fetch that still fails after three retries writes its frame's table entry invalid (see DRAM write order), then answers its parked reads with SLVERR, drops its parked writes (marking their persistence epochs failed) and invalidates the way. A later request to the page starts a new fetch. A fetch that waits for a writeback of its own page fails in the same way if that writeback fails for good. It sets IRQ_STATUS.FETCH_FAILED as well as WB_FAILED, and it never reads the page from flash. The page is then held by the failed writeback, so later requests to it are answered with SLVERR until RELEASE, and the first request after RELEASE fetches the older flash copy.
 
-A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
+A writeback that still fails after three retries keeps its page number in the MMT in a failed state, sets IRQ_STATUS.WB_FAILED and STATUS.WB_FAILED, and shows the page in FAILED_PAGE. Every later request to that page is answered with SLVERR (reads with zero data, writes dropped) until software writes RELEASE with the value read from FAILED_PAGE. This keeps a re-fetch from returning the stale flash copy. The frame keeps the page's data and its table entry until RELEASE, so software can read the data at ``DRAM_BASE + (FAILED_PAGE[7:0] * 8 + FAILED_PAGE.WAY) * 4096``, and a core reset before RELEASE brings the page back as a dirty hot page. The page that chose the frame for its fill waits for it, and requests to that page stay parked until the release. A parked read holds every later read of its ID, and the reads behind those at the host port, so software must release promptly when WB_FAILED is raised. RELEASE clears the frame's table entry (see DRAM write order). Until that write has its B, a request to the failed page is treated as a request to a page under writeback, and afterwards it fetches the page from flash.
 
 Test
 ----

@@ -223,11 +223,13 @@ Errors and retries
 
 A fetch attempt fails on a CRC mismatch, an error status or a DRAM SLVERR on the fill or on one of its table writes. It is retried up to three times (four attempts). After the fourth failure the parked reads are answered with SLVERR, the parked writes are dropped and flag their persistence epochs, and the way is invalidated. A later request to the page starts a new fetch.
 
+AXI does not say whether a write answered with SLVERR took effect, so after an SLVERR a table entry holds either its old or its new value. A recording write with SLVERR may therefore have left the entry valid, although the fetch goes on to fail. The retry clears the entry again before its fill. A fetch that fails for good writes the entry of its frame invalid, and repeats that write until it has OKAY, before it reports the failure. Until then its way stays fetch-pending, so no other page is filled into the frame and no later fetch of the page can record it in a second way (Kairouan-PTE design review, R3-5). Without this, a rebuild after such a second record would map one page to two ways.
+
 A fetch that waits for the writeback of its own page (a request that came back while the dirty copy was going out) fails with that writeback when it fails for good. It answers its parked reads with SLVERR, drops its parked writes and marks their epochs failed, and invalidates its way, as after four failed attempts. It also sets IRQ_STATUS.FETCH_FAILED, next to the WB_FAILED of the writeback, so that software sees the failed reads as well as the held page (Kairouan-PTE design review, R2-6). It never reads the page from flash, because the flash copy is the stale one.
 
 A writeback with an error status is resent from its buffer up to three times. A DRAM SLVERR on the read-out or on its table write fails it at once. An exhausted writeback stays in the MMT in a failed state with its page number, raises the interrupt and answers every later request to that page with SLVERR until software releases it over APB. Otherwise a re-fetch would return the stale flash copy with a good CRC. The failed entry counts as used in the admission check, and the register view is given in the Kairouan-PTE interface, section Errors.
 
-The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The entry then turns into a clear-only writeback entry: the frame table unit clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
+The failed writeback also keeps its frame. The frame still holds the only good copy of the page and the table entry still names it, so the data survives a reset and software can read it from DRAM. The fetch that chose the frame waits, with its parked requests, until software writes RELEASE. The write carries the page number, and the block acts on it only while FAILED_PAGE shows that page (Kairouan-PTE design review, R3-7). An APB reset can abandon the write after the core has taken it, and software that repeats it then releases nothing, where a bare release bit would release the next failed page before its frame has been copied. The entry then turns into a clear-only writeback entry: the frame table unit clears the table entry, and its done frees the frame. Until then a request to the page counts as a request to a page under writeback, so a new fetch of it waits for the clearing write. If the frame were handed to the fill at once, as before, a reset after the fill would find neither the page's data nor a table entry for it.
 
 The price is that the parked requests wait for software. A parked read holds every later read of its host ID, and a held read holds the host port's AR queue behind it, so a host that issues another read on that ID stalls its reads until the release. The interrupt WB_FAILED tells software to act. A fetch could instead give up the frame and choose another victim, but that needs the directory entry of the frame rewritten under the fetch and a frameless retry, and we kept the simpler hold.
 
