@@ -73,8 +73,8 @@
       "+test=apb",
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=murphi_case_a,murphi_overlap,murphi_write_head,r2_5_base_across_resets",
-      "+test=murphi_case_b,murphi_case_b_pipeline,r2_4_retry_at_full_table",
+      "+test=murphi_case_a,murphi_overlap,murphi_write_head,r2_5_base_across_resets,r3_7_repeated_release",
+      "+test=murphi_case_b,murphi_case_b_pipeline,r2_4_retry_at_full_table,r3_5_recording_write_error",
       "+test=murphi_error_order,murphi_wb_inflight,failed_writeback_queue,r2_6_fetch_behind_failed_writeback"
     ]
   },

@@ -187,9 +187,9 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-5
      - AXI does not say whether a write answered SLVERR took effect. A recording write with SLVERR that did land leaves a valid entry behind a fetch that fails for good, and a later fetch of the page records it in a second way.
      - high
-     - After SLVERR an entry holds its old or its new value. A fetch that fails for good writes its entry invalid and keeps the way out of use until that write has OKAY.
-     - none yet
-     - open
+     - After SLVERR an entry holds its old or its new value. A fetch that fails for good writes its entry invalid and keeps the way out of use until that write has OKAY. A retry after a recording write with SLVERR clears the entry again before its fill.
+     - directed test ``r3_5_recording_write_error`` in the bench run ``murphi_case_b``, with the DRAM slave letting a write answered with SLVERR land
+     - fixed
    * - R3-6
      - A writeback whose flash write succeeded fails for good when its table clear gets SLVERR, with SLVERR answers and a stall until software releases it.
      - medium
@@ -200,8 +200,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - RELEASE is not safe to repeat. An APB reset between the core taking a RELEASE and its acknowledge leaves software unsure, and a repeated write releases the next failed page, whose frame software has not copied.
      - high
      - RELEASE carries the page number and acts only when it equals FAILED_PAGE. The interface says, for each core register write, whether an abandoned handshake may have taken effect.
-     - none yet
-     - open
+     - directed test ``r3_7_repeated_release`` in the bench run ``murphi_case_a``
+     - fixed
    * - R3-8
      - A failed writeback that holds its frame stops every host write. Writes to the fetch's page park until the parked-data rows are full, host W stops behind them, and a persistence read then stops the reads, until software writes RELEASE.
      - medium

@@ -104,7 +104,7 @@ The block's supply pins are its M9 straps, and M8 and M9 carry power only. Signa
 Start-up
 --------
 
-The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB above DRAM_BASE, so the chip must leave 8 MiB + 32 KiB of that DRAM to it. After every release of ``rst_n`` the host port stays closed until firmware has written DRAM_BASE and INIT, and STATUS.READY shows when it opens. Firmware sets INIT.RESTORE after a core reset or a power loss in which the DRAM kept its contents, so that writes reported durable by persistence reads are found again, and clears it at the first power-up. The sequence is given in the Kairouan-PTE interface, section Start-up and the frame table. A writeback that fails for good holds its frame until firmware writes RELEASE, and reads of the host ID that waits on it stall until then, so the WB_FAILED interrupt must be served.
+The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB above DRAM_BASE, so the chip must leave 8 MiB + 32 KiB of that DRAM to it. After every release of ``rst_n`` the host port stays closed until firmware has written DRAM_BASE and INIT, and STATUS.READY shows when it opens. Firmware sets INIT.RESTORE after a core reset or a power loss in which the DRAM kept its contents, so that writes reported durable by persistence reads are found again, and clears it at the first power-up. The sequence is given in the Kairouan-PTE interface, section Start-up and the frame table. A writeback that fails for good holds its frame until firmware writes RELEASE, and reads of the host ID that waits on it stall until then, so the WB_FAILED interrupt must be served. Firmware releases the page by writing the value it read from FAILED_PAGE to RELEASE. A core register write that an APB reset abandoned may already have acted, and the Kairouan-PTE interface, section Reset of the APB domain alone, says for each register whether the write may simply be repeated.
 
 Hand-off views
 --------------

@@ -81,7 +81,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). The three protocol-case runs name the tests of review cases R2-4 to R2-6 and ``failed_writeback_queue`` in their own lists. A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). The three protocol-case runs name the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in their own lists. A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -136,15 +136,15 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - DR-02, DR-04
      - 28,100
      - 1.2
-   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head,r2_5_base_across_resets``
-     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; the test of review case R2-5 (see below)
-     - DR-02, DR-03, protocol cases, R2-5
-     - 36,900
+   * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head,r2_5_base_across_resets,r3_7_repeated_release``
+     - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; the tests of review cases R2-5 and R3-7 (see below)
+     - DR-02, DR-03, protocol cases, R2-5, R3-7
+     - 46,800
      - 0.5
-   * - ``+test=murphi_case_b,murphi_case_b_pipeline,r2_4_retry_at_full_table``
-     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; the test of review case R2-4 (see below)
-     - DR-01, DR-04, protocol cases, R2-4
-     - 46,000
+   * - ``+test=murphi_case_b,murphi_case_b_pipeline,r2_4_retry_at_full_table,r3_5_recording_write_error``
+     - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; the tests of review cases R2-4 and R3-5 (see below)
+     - DR-01, DR-04, protocol cases, R2-4, R3-5
+     - 49,800
      - 0.9
    * - ``+test=murphi_error_order,murphi_wb_inflight,failed_writeback_queue,r2_6_fetch_behind_failed_writeback``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out; five failed writebacks held at once (see Mutants); the test of review case R2-6 (see below)
@@ -538,7 +538,31 @@ The cause of R2-6 sat in the top level. ``event_fetch_failed`` of the register f
 
 The admission's reservation for frameless entries still cannot be shown failing by the bench. With 16 entries the host port stops at about 10 entries in use, and a retry adds one writeback entry. Outnumbering the reserve would take six or more frameless sets, or 48 ways that are fetch-pending or busy at once, while the MMT holds at most 16 fetch-pending ways and the DRAM port at most 14 busy reads. The rule stays in the plan as the reason the retry never finds the table full.
 
-The planted faults were built together in one scratch copy of the RTL (``-O0``), and each test was run alone on it. Each failed with the message of its own fault.
+Review cases R3-5 and R3-7
+--------------------------
+
+The third reading of the plan found R3-5 and R3-7 in the frame table's error paths, and each has a directed test in a protocol-case run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - test
+     - what it checks
+     - result
+     - how it was seen to fail
+   * - ``r3_5_recording_write_error``
+     - A read misses while the DRAM slave answers the next four recording writes (table writes that set VALID) with SLVERR and still lets them land (``dram_fail_table_valid`` and ``dram_error_lands``, knobs of the slave model alone). The first clearing write after the fourth attempt gets SLVERR as well. Before the read is answered, the bench must have seen 5 table writes with SLVERR and 5 with OKAY (a clear for each attempt and the repeated clear after the last), and no table entry of the set may name the page. FETCH_FAILED must be set. A second read must fetch the page again, with exactly one entry naming it.
+     - passes
+     - A copy whose fetch engine reports the failure at once, without writing the entry invalid, fails with ``R3-5: 1 table entries still name page 00009ae after its fetch failed for good``. The second read then records the page in another way, and the scoreboard stops on ``table entries of frames 1393 and 1392 both name page 00009ae``, which is the failing case of the review.
+   * - ``r3_7_repeated_release``
+     - Two misses evict dirty pages whose flash writes fail for good. Software writes the value read from FAILED_PAGE to RELEASE, an APB reset follows, and the same write is made again. FAILED_PAGE must then show the second failed page. A write naming another page and the old form (bit 0 alone) must release nothing, the value of FAILED_PAGE must release the second page, and every page must read back exactly.
+     - passes
+     - A copy whose RELEASE ignores the page number fails with ``R3-7: FAILED_PAGE reads 00000000 after the release of page 00000ac was written twice``, with the scoreboard's ``table entry of frame 1377 cleared before the writeback of page 00001ac has a good flash completion`` and reads of that page returning its older flash copy.
+
+The RTL for R3-5 is in ``pte_fetch_engine``. A retry that follows a recording write with SLVERR clears the entry again before its fill, and a fetch that fails for good goes to a state in which it writes the entry invalid, one cycle after each failed write, until the write has OKAY. Only then does it report the failure to the MMT, so the way stays fetch-pending until then. The RTL for R3-7 is one compare in ``pte_apb_regs``: the release pulse needs bit 31 set, FAILED_PAGE valid and bits [27:0] equal to its page. Software's release in the bench (``release_failed``) reads FAILED_PAGE and writes the value back.
+
+The planted faults of both sections were built together in one scratch copy of the RTL (six faults, ``-O0``), and each of the six tests was run alone on it. Each failed with the message of its own fault.
 
 Faults found
 ------------
@@ -567,14 +591,15 @@ What is not covered
 * The final revision (prefetch, CTRL.PREFETCH_EN, DR-05) and the scan ports. ``test_mode`` and ``scan_en`` are held at 0.
 * The order in which the block accepts a second persistence read is not checked, only the order of completion.
 * A held frame stalls later reads of the parked read's host ID, so the tests of failed writebacks give the evicting reads IDs of their own. The stall itself is not checked.
-* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM SLVERR on frame table accesses is not injected, and DRAM_BASE is not changed between a reset and the rebuild.
+* A reset in each phase of a fill, an eviction and a writeback followed by a rebuild. The bench rebuilds after a reset only where every write had drained (``resets`` and ``r2_1_persist_across_reset``). DRAM SLVERR on frame table accesses is injected only in ``power_table_errors`` and ``r3_5_recording_write_error``, and DRAM_BASE is not changed between a reset and the rebuild.
 * Which way a miss takes, and HIT_COUNT for pending hits, which the interface leaves open. Counters are checked where the count is certain.
 * A change of DRAM_BASE while pages are hot. The bench writes it only after a reset.
 * ``irq`` is checked three ``apb_pclk`` cycles after the APB access that changed its cause, which bounds the crossing only from the access, not from the core event itself.
 * Requests to a page during the retries of a writeback that then succeeds. Only the case where the writeback fails for good is tested.
 * The DRAM slave never returns an ID that the block did not issue.
 * The admission's reservation for frameless entries, which no bench case can push to failure (see Review cases R2-4 to R2-6).
-* The final revision's bench has not been run on the refitted tests. Its patch still applies without offset or fuzz.
+* The final revision's bench has not been run on the refitted tests, the R3-5 and R3-7 tests or the changed RELEASE. Its patch still applies without offset or fuzz.
+* A fetch whose invalidating write keeps getting SLVERR holds the fetch engine for as long as that lasts, and no test keeps the DRAM failing. Only one failed invalidating write is injected.
 * A power loss is taken at one cycle of each step of a fill, a writeback, a rebuild and a release, not swept across every cycle, and only on the DRAM slave's two outcomes for a write without its B (landed at its W beats, or lost whole). A write that lands in part is not modelled.
 * A reset during the start-up clear, and the INIT writes after the first, are not tested.
 * Verilator has two states, so unknown values are not seen. Gate-level runs from random starts cover part of that.

@@ -338,7 +338,9 @@ module pte_apb_regs #(
         dram_base_q <= hold_wdata_q[31:12];
       end
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
-      release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[0];
+      // A release names its page, so a write repeated after an abandoned handshake is ignored.
+      release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[31] && failed_valid
+                      && hold_wdata_q[27:0] == failed_page;
       init_pulse_q <= core_write && hold_index_q == INDEX_INIT && hold_wdata_q[0];
       init_restore_q <= hold_wdata_q[1];
     end

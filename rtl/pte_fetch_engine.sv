@@ -3,8 +3,8 @@
 // the completion's status and stored CRC. A good page is written to its DRAM frame
 // as one 128-beat burst once the entry is cleared, and the page is recorded in the
 // entry before the fetch is reported done. A bad status, a CRC mismatch or a DRAM
-// error on any of its writes sends the read command again, up to three times,
-// before the fetch fails.
+// error on any of its writes sends the read command again, up to three times. A
+// fetch that then still fails writes its entry invalid before it reports the failure.
 module pte_fetch_engine (
   input  logic         clk,
   input  logic         reset,
@@ -63,7 +63,8 @@ module pte_fetch_engine (
     RECEIVE,
     CHECK,
     FILL,
-    RECORD
+    RECORD,
+    INVALIDATE
   } state_t;
 
   state_t      state_q;
@@ -176,6 +177,17 @@ module pte_fetch_engine (
           end
         end
 
+        // A recording write answered with SLVERR may still have landed, so the
+        // entry is written invalid until a write of it has OKAY. The way stays
+        // fetch-pending meanwhile, and no later fetch can record the page elsewhere.
+        INVALIDATE: begin
+          if (table_done && !table_error) begin
+            done_valid_q <= 1'b1;
+            done_error_q <= 1'b1;
+            state_q <= IDLE;
+          end
+        end
+
         default: begin
           state_q <= IDLE;
         end
@@ -186,9 +198,7 @@ module pte_fetch_engine (
           attempt_q <= attempt_q + 2'd1;
           state_q <= COMMAND;
         end else begin
-          done_valid_q <= 1'b1;
-          done_error_q <= 1'b1;
-          state_q <= IDLE;
+          state_q <= INVALIDATE;
         end
       end
     end
@@ -202,7 +212,9 @@ module pte_fetch_engine (
   // Table entry
 
   // The entry is cleared with the first read command and again after a retry
-  // whose clearing write failed, and recorded once the fill has its B.
+  // whose clearing write failed, and recorded once the fill has its B. In
+  // INVALIDATE the request rises again one cycle after each failed write, which
+  // leaves the frame table unit a cycle for the other engines' requests.
   always_ff @(posedge clk) begin
     if (reset) begin
       table_request_q <= 1'b0;
@@ -214,7 +226,16 @@ module pte_fetch_engine (
         if (!table_record_q) begin
           cleared_q <= !table_error;
         end
-      end else if (start_fire || (attempt_failed && retries_left && !cleared_q)) begin
+
+        // A recording write answered with SLVERR may have landed, so the retry
+        // clears the entry again before its fill.
+        if (table_record_q && table_error && retries_left) begin
+          table_request_q <= 1'b1;
+          table_record_q <= 1'b0;
+          cleared_q <= 1'b0;
+        end
+      end else if (start_fire || (attempt_failed && retries_left && !cleared_q)
+                   || (state_q == INVALIDATE && !table_request_q)) begin
         table_request_q <= 1'b1;
         table_record_q <= 1'b0;
       end else if (state_q == FILL && fill_b_valid && fill_good) begin

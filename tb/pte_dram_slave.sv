@@ -121,7 +121,23 @@ module pte_dram_slave
         b = write_bursts[0];
         if (m_axi_wlast != (b.beat == b.len))
           fail($sformatf("DRAM W wlast %0d on beat %0d of len %0d", m_axi_wlast, b.beat, b.len));
-        if (!b.error && !dram_commit_at_b) write_memory(b.address + 32 * b.beat, m_axi_wdata, m_axi_wstrb);
+
+        // SLVERR on table entry writes by the value they write
+        if (b.id == 3 && b.len == 0 && !b.error) begin
+          bit sets_valid = 0;
+          for (int lane = 0; lane < 4; lane++)
+            if (m_axi_wstrb[8 * lane] && m_axi_wdata[64 * lane + 20]) sets_valid = 1;
+          if (sets_valid && dram_fail_table_valid > 0) begin
+            b.error = 1;
+            dram_fail_table_valid--;
+          end else if (!sets_valid && dram_fail_table_invalid > 0) begin
+            b.error = 1;
+            dram_fail_table_invalid--;
+          end
+        end
+
+        // AXI leaves open whether a write answered with SLVERR took effect, and the knob lets it land.
+        if ((!b.error || dram_error_lands) && !dram_commit_at_b) write_memory(b.address + 32 * b.beat, m_axi_wdata, m_axi_wstrb);
         if (dram_commit_at_b) begin
           b.data.push_back(m_axi_wdata);
           b.strobe.push_back(m_axi_wstrb);
@@ -152,7 +168,7 @@ module pte_dram_slave
         b_list.delete(head_ready(b_list, pick));
 
         // A burst held back until its B lands now, so a reset before the B loses it whole.
-        if (!b.error)
+        if (!b.error || dram_error_lands)
           foreach (b.data[k]) write_memory(b.address + 32 * k, b.data[k], b.strobe[k]);
         m_axi_bvalid <= 1;
         m_axi_bid <= b.id;

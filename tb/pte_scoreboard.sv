@@ -707,8 +707,12 @@ module pte_scoreboard
   endfunction
 
   // A recording write with SLVERR fails its fetch attempt, which fills again. A clearing write with SLVERR
-  // fails its writeback for good.
+  // fails its writeback for good. Where the DRAM slave lets such a write land, the table holds it.
   function automatic void table_write_failed(dram_access a);
+    if (dram_error_lands) begin
+      table_valid[a.frame] = a.word[64 * (a.frame % 4) + 20];
+      table_tag[a.frame] = a.word[64 * (a.frame % 4) +: 20];
+    end
     if (a.word[64 * (a.frame % 4) + 20] && frame_fill.exists(a.frame)) begin
       fetch_record f = new();
       f.page = frame_fill[a.frame].page;

@@ -305,7 +305,7 @@ module pte_tb;
     bit [31:0] rdata;
     bit slverr;
     bit abandoned;
-    bit release_write = {address[11:2], 2'b00} == REG_RELEASE && data[0];
+    bit release_write = {address[11:2], 2'b00} == REG_RELEASE && data[31];
     // The release clears its table entry before this access can complete on the APB side.
     if (release_write) scoreboard.releases_pending++;
     apb_access(1, address, data, rdata, slverr, abandoned);
@@ -344,6 +344,13 @@ module pte_tb;
   endtask
 
   // host stimulus
+  // software's release, which writes back the value read from FAILED_PAGE
+  task automatic release_failed();
+    bit [31:0] failed;
+    reg_read(REG_FAILED_PAGE, failed);
+    reg_write(REG_RELEASE, failed);
+  endtask
+
   function automatic bit [27:0] make_page(int set, int tag);
     return {tag[19:0], set[7:0]};
   endfunction

@@ -31,6 +31,8 @@ task automatic run_directed(string test, output bit known);
     "r2_4_retry_at_full_table": r2_4_retry_at_full_table();
     "r2_5_base_across_resets": r2_5_base_across_resets();
     "r2_6_fetch_behind_failed_writeback": r2_6_fetch_behind_failed_writeback();
+    "r3_5_recording_write_error": r3_5_recording_write_error();
+    "r3_7_repeated_release": r3_7_repeated_release();
     "table_write_order": test_table_write_order();
     "power_fill": test_power_fill();
     "power_eviction": test_power_eviction();
@@ -172,7 +174,7 @@ task automatic test_dram_error_pair();
   held_pages[failed[27:0]] = 1;
   void'(host_read(22, page_address(failed[27:0]), 3));
   wait_open(1);
-  reg_write(REG_RELEASE, 1);
+  release_failed();
   held_pages.delete(failed[27:0]);
   revert_page(failed[27:0]);
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
@@ -337,7 +339,7 @@ task automatic test_failed_writeback_queue();
       break;
     end
     shown[value[27:0]] = 1;
-    reg_write(REG_RELEASE, 1);
+    reg_write(REG_RELEASE, value);
     revert_page(value[27:0]);
   end
   reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
@@ -413,7 +415,7 @@ task automatic test_request_during_failing_writeback();
     held_pages[victim] = 1;
     void'(host_read(23, page_address(victim, 8), 3));
     wait_open(1);
-    reg_write(REG_RELEASE, 1);
+    release_failed();
     held_pages.delete(victim);
     revert_page(victim);
     reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
@@ -873,7 +875,7 @@ task automatic r2_6_fetch_behind_failed_writeback();
     if (reads_of(victim) != victim_reads) fail("R2-6: a request to the held page read it from flash");
 
     // RELEASE hands the frame to the waiting fill, and the page is then fetched again and reads its old flash copy.
-    reg_write(REG_RELEASE, 1);
+    release_failed();
     held_pages.delete(victim);
     revert_page(victim);
     scoreboard.writebacks.delete(victim);
@@ -892,5 +894,136 @@ task automatic r2_6_fetch_behind_failed_writeback();
       fail($sformatf("R2-6: victim %h read %0d times from flash after RELEASE, expected 1", victim, reads_of(victim) - victim_reads));
   end
   reg_write(REG_IRQ_ENABLE, 0);
+  check_counters();
+endtask
+
+// review case R3-5: every recording write of a fetch answered with SLVERR, though it landed in DRAM. The
+// fetch that fails for good must leave its table entry invalid, and answer its read only once the write
+// that clears the entry has OKAY. Each attempt clears the entry before its fill, and the first clearing
+// write after the fourth attempt fails as well, so it is repeated.
+int r3_5_okay = 0;
+int r3_5_errors = 0;
+int r3_5_okay_at_answer = -1;
+int r3_5_errors_at_answer = -1;
+bit r3_5_watch = 0;
+
+always @(posedge clk)
+  if (r3_5_watch && rst_n) begin
+    if (m_axi_bvalid && m_axi_bready && m_axi_bid == 3) begin
+      if (m_axi_bresp == OKAY) r3_5_okay++;
+      else r3_5_errors++;
+      if (m_axi_bresp != OKAY && r3_5_errors == 4) dram_fail_table_invalid = 1;
+    end
+    if (s_axi_rvalid && s_axi_rready && s_axi_rid == 8'hB0 && r3_5_okay_at_answer < 0) begin
+      r3_5_okay_at_answer = r3_5_okay;
+      r3_5_errors_at_answer = r3_5_errors;
+    end
+  end
+
+// valid table entries of a set that name a page, as the DRAM slave holds them
+function automatic int r3_5_entries_naming(bit [27:0] page);
+  int count = 0;
+  for (int way = 0; way < 8; way++) begin
+    int frame = 8 * int'(page[7:0]) + way;
+    beat_t beat = dram.memory_read(dram_base + TABLE_OFFSET + 32 * (frame / 4));
+    if (beat[64 * (frame % 4) + 20] && beat[64 * (frame % 4) +: 20] == page[27:8]) count++;
+  end
+  return count;
+endfunction
+
+task automatic r3_5_recording_write_error();
+  bit [27:0] page = make_page(174, 9);
+  bit [31:0] value;
+
+  start_block(32'h0600_0000);
+  flash_read_latency = 4;
+  dram_error_lands = 1;
+  dram_fail_table_valid = 4;
+  r3_5_okay = 0;
+  r3_5_errors = 0;
+  r3_5_okay_at_answer = -1;
+  r3_5_watch = 1;
+  failing_pages[page] = 1;
+  void'(host_read(8'hB0, page_address(page, 8), 3));
+  wait_quiet();
+  failing_pages.delete(page);
+  r3_5_watch = 0;
+  settle_engines(300);
+
+  note($sformatf("R3-5: %0d table writes with OKAY and %0d with SLVERR before the failed read was answered",
+                 r3_5_okay_at_answer, r3_5_errors_at_answer));
+  if (r3_5_errors_at_answer != 5)
+    fail($sformatf("R3-5: %0d table writes with SLVERR before the answer, expected 4 recording writes and 1 clearing write",
+                   r3_5_errors_at_answer));
+  if (r3_5_okay_at_answer != 5)
+    fail($sformatf("R3-5: %0d table writes with OKAY before the answer, expected a clear for each attempt and one after the last",
+                   r3_5_okay_at_answer));
+  if (r3_5_entries_naming(page) != 0)
+    fail($sformatf("R3-5: %0d table entries still name page %h after its fetch failed for good", r3_5_entries_naming(page), page));
+  reg_read(REG_IRQ_STATUS, value);
+  if (!value[IRQ_FETCH_FAILED]) fail("R3-5: IRQ_STATUS.FETCH_FAILED not set by the failed fetch");
+
+  // The page is fetched again and recorded in exactly one way.
+  dram_error_lands = 0;
+  exact_reads = 1;
+  void'(host_read(8'hB1, page_address(page), 31));
+  wait_quiet();
+  exact_reads = 0;
+  if (r3_5_entries_naming(page) != 1)
+    fail($sformatf("R3-5: %0d table entries name page %h after a good fetch", r3_5_entries_naming(page), page));
+  reg_write(REG_IRQ_STATUS, 32'h1F);
+  check_counters();
+endtask
+
+// review case R3-7: a RELEASE written again after an APB reset, as software does when it cannot tell
+// whether the first one took effect, must leave the next failed writeback held. Two misses evict two
+// dirty pages whose flash writes fail for good.
+task automatic r3_7_repeated_release();
+  bit [27:0] dirty [$];
+  bit [31:0] first;
+  bit [31:0] second;
+  bit [31:0] rdata;
+  bit slverr;
+  bit abandoned;
+
+  start_block(32'h0300_0000);
+  flash_read_latency = 4;
+  for (int tag = 0; tag < 8; tag++) dirty.push_back(make_page(172, tag));
+  foreach (dirty[i]) begin
+    void'(host_write(8'(i), page_address(dirty[i], 4), 1));
+    plan_write_faults(dirty[i], '{1, 1, 1, 1});
+  end
+  wait_drained();
+  for (int tag = 100; tag < 102; tag++) void'(host_read(8'(tag), page_address(make_page(172, tag)), 0));
+  settle_engines(2000, 2);
+  reg_read(REG_FAILED_PAGE, first);
+  if (!first[31] || !(first[27:0] inside {dirty})) fail($sformatf("R3-7: FAILED_PAGE reads %h with two failed writebacks", first));
+
+  // the release, an APB reset, then the same write again
+  reg_write(REG_RELEASE, first);
+  revert_page(first[27:0]);
+  apb_reset();
+  wait_open(1);
+  apb_access(1, REG_RELEASE, first, rdata, slverr, abandoned);
+  if (slverr || abandoned) fail("R3-7: the repeated RELEASE did not complete");
+  reg_read(REG_FAILED_PAGE, second);
+  if (!second[31] || second[27:0] == first[27:0] || !(second[27:0] inside {dirty}))
+    fail($sformatf("R3-7: FAILED_PAGE reads %h after the release of page %h was written twice, expected the other failed page",
+                   second, first[27:0]));
+
+  // A write naming another page, or the old form with bit 0 alone, releases nothing either.
+  apb_access(1, REG_RELEASE, {second[31:28], second[27:0] ^ 28'h100}, rdata, slverr, abandoned);
+  apb_access(1, REG_RELEASE, 32'h1, rdata, slverr, abandoned);
+  reg_expect(REG_FAILED_PAGE, second);
+  reg_write(REG_RELEASE, second);
+  revert_page(second[27:0]);
+  reg_expect(REG_FAILED_PAGE, 0, 32'h8000_0000);
+  flash_write_faults.delete();
+  wait_quiet();
+  exact_reads = 1;
+  foreach (dirty[i]) void'(host_read(8'(i), page_address(dirty[i]), 7));
+  wait_quiet();
+  exact_reads = 0;
+  reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
 endtask

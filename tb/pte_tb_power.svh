@@ -485,7 +485,7 @@ task automatic test_power_table_errors();
   while (reads_open > 1 || requests_accepted != requests_issued) @(posedge clk);
 
   // Flash holds the victim's newest copy, so after the release it is fetched back whole.
-  reg_write(REG_RELEASE, 1);
+  release_failed();
   held_pages.delete(victim);
   scoreboard.writebacks.delete(victim);
   wait_quiet();
@@ -546,7 +546,7 @@ task automatic test_power_held_frame();
       power_loss(1, 1, 20);
     end else begin
       arm_trigger(AT_TABLE_B);
-      reg_write(REG_RELEASE, 1);
+      release_failed();
       held_pages.delete(victim);
       revert_page(victim);
       scoreboard.writebacks.delete(victim);

@@ -31,7 +31,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 ## Status
 
-RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose, in four ways that the design review and the trial synthesis called for. A frame table in the protected DRAM keeps every write that a persistence read has reported durable across a core reset and a power loss (design review R2-1, with INIT in the start sequence). The MMT has 16 entries instead of 32, the accepted depth nearest the cell estimate (synth-base-2). A fetch that fails with its own page's writeback now raises FETCH_FAILED (R2-6). Review cases R2-4 to R2-6 have directed tests, which passed on the RTL before the frame table. On the merged RTL they failed, as did the earlier test failed_writeback_queue, because each test assumed 32 entries, no frame table or a frame that is free when its writeback fails. The four were refitted and pass in the sign-off runs. A third reading of the frame table found 16 faults (R3-1 to R3-16 in doc/design_review.rst). R3-1 and R3-2 are fixed, and the rest are open, among them four of high severity. RTL freeze is therefore not declared again. The outline has not been derived again for the smaller design (the base synthesizes to 81,694 cells with the frame table and 16 entries, in the CI flow of commit c1c7834), and the final revision's patch was brought onto the changed RTL but its layout was not run.
+RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose, in four ways that the design review and the trial synthesis called for. A frame table in the protected DRAM keeps every write that a persistence read has reported durable across a core reset and a power loss (design review R2-1, with INIT in the start sequence). The MMT has 16 entries instead of 32, the accepted depth nearest the cell estimate (synth-base-2). A fetch that fails with its own page's writeback now raises FETCH_FAILED (R2-6). RELEASE now carries the page number that FAILED_PAGE shows (R3-7). Review cases R2-4 to R2-6 have directed tests, which passed on the RTL before the frame table. On the merged RTL they failed, as did the earlier test failed_writeback_queue, because each test assumed 32 entries, no frame table or a frame that is free when its writeback fails. The four were refitted and pass in the sign-off runs. A third reading of the frame table found 16 faults (R3-1 to R3-16 in doc/design_review.rst). R3-1, R3-2, R3-5 and R3-7 are fixed, and the rest are open, among them two of high severity (R3-3 and R3-4). RTL freeze is therefore not declared again. The outline has not been derived again for the smaller design (the base synthesizes to 81,694 cells with the frame table and 16 entries, in the CI flow of commit c1c7834), and the final revision's patch was brought onto the changed RTL but its layout was not run.
 
 Layout: the routed base of route-base-3 was built from the RTL of commit 771ba00 (32 entries, before the changes above) by the flow of commit 00d2389 at S = 275.5 um, with its final stage at commit c1c7834. Against the first full pass it carries scan chains ordered by clock arrival (hold buffers 5,705 against 13,059, of them 1,244 at scan inputs against 8,775), scan_out port buffers, electrical repair with 20% margin, and core straps that feed the first rail above every macro. Detailed routing ended with no violation in 2 h 14 min at eight threads, with a 40.2 GB peak. Its clock tree meets the 60 ps slew at every corner but spreads 144 ps at the slow corner, with port registers up to 85.6 ps from the mean, and its insertion delay is 494 ps. Tree changes for the clock-gate enables (level balancing, gate cloning with and without the gate nets left to the gates) were tried and dropped (cts-trial-4).
 
