@@ -152,7 +152,7 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
      - 59,700
      - 4.3 (``-O0`` build)
 
-The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds. With the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in the protocol-case runs, the twelve runs take 977,000 cycles, of which those six tests take 96,000. One pass, one run at a time, took 78.7 seconds on an ``-O0`` build in a scratch folder at a load of about 12.7, with 22.9 seconds in ``resets``. Every run passed. The ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler once more (cc1plus on ``Vpte_tb___024root__0.cpp``, after about 57 minutes), so the runs have no ``-Os`` time on this revision.
+The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds. With the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in the protocol-case runs, the twelve runs take 977,000 cycles, of which those six tests take 96,000. One pass, one run at a time, took 78.7 seconds on an ``-O0`` build in a scratch folder at a load of about 12.7, with 22.9 seconds in ``resets``. Every run passed. The ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler once more (cc1plus on ``Vpte_tb___024root__0.cpp``, after about 57 minutes), so the runs have no ``-Os`` time from it on this revision. The sign-off bench check (``signoff run signoff/pte.toml --only lock,design,bench``) built its own bench on commit 5cfd28f and passed all twelve runs in 11.8 seconds of simulation together.
 
 Every high and medium finding of the design review has a run. DR-05 belongs to the final revision with prefetch, which this bench does not cover yet. DR-08, DR-09 and DR-12 are physical design findings.
 
