@@ -96,7 +96,7 @@ The review also recomputed and found sound the macro count and area, the pin cou
 Second reading
 --------------
 
-A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults (R2-1 to R2-3). It also left three cases open (R2-4 to R2-6), which directed tests have since answered. Two of them pass on the design as it stood, and their rule is now written in the Kairouan-PTE plan. The third found a missing interrupt bit, which is fixed.
+A second reading of the fixed plan worked the persistence and set-conflict cases further and found three more faults (R2-1 to R2-3). It also left three cases open (R2-4 to R2-6), which directed tests have since answered. Two of them pass on the design as it stood, and their rule is now written in the Kairouan-PTE plan. The third found a missing interrupt bit, which is fixed. The three tests were refitted to the RTL with the frame table and 16 MMT entries, on which they pass.
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +130,20 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - Frameless retry into a dirty victim at a full table. A miss waits without a frame while the MMT is at its admission limit, and a dirty way of its set is then released. The retry needs a writeback entry that the admission never counted, so it can overrun the table, lose the dirty page or wait for ever.
      - high
      - None needed in the RTL. A fetch entry without a frame already counts twice in the admission, once for its own entry and once for its writeback entry, so the retry always finds one. The rule is now in the Kairouan-PTE plan, section Misses and the MMT.
-     - directed test ``r2_4_retry_at_full_table`` in bench ``tables``
-     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+     - directed test ``r2_4_retry_at_full_table`` in the bench run ``murphi_case_b``
+     - passes as designed on the RTL with the frame table and 16 MMT entries. The test had made 15 ways fetch-pending, which 16 entries cannot hold, and now keeps most ways busy instead.
    * - R2-5
      - DRAM base across one reset. After an APB reset alone the block might address DRAM from a base that the APB domain reset, and after a core reset alone it might keep the old base while DRAM_BASE reads 0.
      - medium
      - None needed in the RTL. DRAM_BASE lives in the core domain and the DRAM port reads it directly, so an APB reset keeps the base in use and a core reset returns it to 0. The Kairouan-PTE interface, sections Reset of the core alone and Reset of the APB domain alone, now says so and tells software to write DRAM_BASE after every core reset.
-     - directed test ``r2_5_base_across_resets`` in bench ``resets``
-     - passes as designed (bench, commit 89fc8f0); on the RTL merged with the frame table the test fails and is listed in ``make open-tests`` (not yet diagnosed)
+     - directed test ``r2_5_base_across_resets`` in the bench run ``murphi_case_a``
+     - passes as designed on the RTL with the frame table. The test's address window had left out the frame table and now takes it in.
    * - R2-6
      - Fetch behind a failed writeback of its own page. The fetch failed as it should (parked reads SLVERR with zero data, parked writes dropped with their epoch failed, no flash read), but IRQ_STATUS.FETCH_FAILED stayed 0, because only the fetch engine's own exhausted fetch raised it.
      - low
      - The MMT reports a fetch entry that fails with its writeback, and that report sets FETCH_FAILED beside WB_FAILED.
-     - directed test ``r2_6_fetch_behind_failed_writeback`` in bench ``errors``
-     - fixed in commit 4b3752c, passes (bench, commit 89fc8f0)
+     - directed test ``r2_6_fetch_behind_failed_writeback`` in the bench run ``murphi_error_order``
+     - fixed in commit 4b3752c, and passes on the RTL with the frame table. The test now expects the miss that took the failed writeback's frame to wait for RELEASE.
 
 Third reading
 -------------
@@ -187,9 +187,9 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-5
      - AXI does not say whether a write answered SLVERR took effect. A recording write with SLVERR that did land leaves a valid entry behind a fetch that fails for good, and a later fetch of the page records it in a second way.
      - high
-     - After SLVERR an entry holds its old or its new value. A fetch that fails for good writes its entry invalid and keeps the way out of use until that write has OKAY.
-     - none yet
-     - open
+     - After SLVERR an entry holds its old or its new value. A fetch that fails for good writes its entry invalid and keeps the way out of use until that write has OKAY. A retry after a recording write with SLVERR clears the entry again before its fill.
+     - directed test ``r3_5_recording_write_error`` in the bench run ``murphi_case_b``, with the DRAM slave letting a write answered with SLVERR land
+     - fixed
    * - R3-6
      - A writeback whose flash write succeeded fails for good when its table clear gets SLVERR, with SLVERR answers and a stall until software releases it.
      - medium
@@ -200,8 +200,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - RELEASE is not safe to repeat. An APB reset between the core taking a RELEASE and its acknowledge leaves software unsure, and a repeated write releases the next failed page, whose frame software has not copied.
      - high
      - RELEASE carries the page number and acts only when it equals FAILED_PAGE. The interface says, for each core register write, whether an abandoned handshake may have taken effect.
-     - none yet
-     - open
+     - directed test ``r3_7_repeated_release`` in the bench run ``murphi_case_a``
+     - fixed
    * - R3-8
      - A failed writeback that holds its frame stops every host write. Writes to the fetch's page park until the parked-data rows are full, host W stops behind them, and a persistence read then stops the reads, until software writes RELEASE.
      - medium

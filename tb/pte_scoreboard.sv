@@ -732,8 +732,13 @@ module pte_scoreboard
 
   // A recording write with SLVERR fails its fetch attempt, which fills again, and so does a fill's own
   // clearing write, whose retry must clear again before it fills. Any other clearing write is sent again
-  // after SLVERR, and the fourth SLVERR fails its writeback for good.
+  // after SLVERR, and the fourth SLVERR fails its writeback for good. Where the DRAM slave lets such a
+  // write land, the table holds it.
   function automatic void table_write_failed(dram_access a);
+    if (dram_error_lands) begin
+      table_valid[a.frame] = a.word[64 * (a.frame % 4) + 20];
+      table_tag[a.frame] = a.word[64 * (a.frame % 4) +: 20];
+    end
     if (!a.word[64 * (a.frame % 4) + 20]) entry_cleared[a.frame] = 0;
     if (a.word[64 * (a.frame % 4) + 20] && frame_fill.exists(a.frame)) begin
       fetch_record f = new();
