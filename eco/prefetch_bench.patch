@@ -1,7 +1,7 @@
 diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -510,6 +510,7 @@
+@@ -517,6 +517,7 @@
      wait_core(status);
      reg_write(REG_DRAM_BASE, base);
      wait_ready(restore);
@@ -12,7 +12,7 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -39,6 +39,13 @@
+@@ -41,6 +41,13 @@
      "power_first_start": test_power_first_start();
      "power_table_errors": test_power_table_errors();
      "power_held_frame": test_power_held_frame();
@@ -26,8 +26,8 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -870,3 +877,5 @@
-   reg_write(REG_IRQ_ENABLE, 0);
+@@ -1027,3 +1034,5 @@
+   reg_write(REG_IRQ_STATUS, 32'h1F);
    check_counters();
  endtask
 +
