@@ -26,7 +26,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -1027,3 +1034,5 @@
+@@ -1030,3 +1037,5 @@
    reg_write(REG_IRQ_STATUS, 32'h1F);
    check_counters();
  endtask

@@ -677,6 +677,7 @@ endtask
 task automatic r2_5_base_across_resets();
   bit [31:0] first_base = 32'h2340_0000;
   bit [31:0] second_base = 32'h0A00_0000;
+  bit [31:0] status;
   bit [27:0] pool [$];
 
   start_block(first_base);
@@ -714,11 +715,13 @@ task automatic r2_5_base_across_resets();
   r2_5_traffic(213, 0);
   r2_5_check("after a core reset alone, with DRAM_BASE not written again");
 
-  // a second core reset, a new base, and an APB reset while it is in use
+  // A second core reset, a new base, and an APB reset while it is in use. DRAM_BASE takes the new
+  // value only ahead of INIT (review R3-16).
   core_reset(40.0, 0.63);
-  wait_ready();
+  wait_core(status);
   reg_write(REG_DRAM_BASE, second_base);
   r2_5_expect_base(second_base);
+  wait_ready();
   r2_5_traffic(214, 0);
   random_traffic(pool, 12, 0, 5, 0);
   apb_reset(40.0, 0.81);

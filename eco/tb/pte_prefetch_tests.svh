@@ -80,6 +80,7 @@ endtask
 // CTRL.PREFETCH_EN resets to off, survives a core reset alone and clears in an APB reset
 task automatic test_prefetch_off();
   bit [27:0] first = make_page(70, 6);
+  bit [31:0] status;
 
   start_block(32'h0310_0000);
   reg_expect(REG_CTRL, 0);
@@ -95,8 +96,9 @@ task automatic test_prefetch_off();
   // core reset alone
   reg_write(REG_CTRL, 32'h1);
   core_reset(40.0, 0.41);
-  wait_ready();
+  wait_core(status);
   reg_write(REG_DRAM_BASE, 32'h0310_0000);
+  wait_ready();
   reg_expect(REG_CTRL, 32'h1);
   first = make_page(80, 6);
   stream_pair(first, 4);
