@@ -137,7 +137,7 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
      - medium
      - None needed in the RTL. DRAM_BASE lives in the core domain and the DRAM port reads it directly, so an APB reset keeps the base in use and a core reset returns it to 0. The Kairouan-PTE interface, sections Reset of the core alone and Reset of the APB domain alone, now says so and tells software to write DRAM_BASE after every core reset.
      - directed test ``r2_5_base_across_resets`` in the bench run ``murphi_case_a``
-     - passes as designed on the RTL with the frame table. The test's address window had left out the frame table and now takes it in.
+     - passes as designed on the RTL with the frame table. The test's address window had left out the frame table and now takes it in, and since R3-16 the test writes its second base after the core reset and ahead of INIT.
    * - R2-6
      - Fetch behind a failed writeback of its own page. The fetch failed as it should (parked reads SLVERR with zero data, parked writes dropped with their epoch failed, no flash read), but IRQ_STATUS.FETCH_FAILED stayed 0, because only the fetch engine's own exhausted fetch raised it.
      - low

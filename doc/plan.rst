@@ -385,9 +385,9 @@ Until the first synthesis gives the measured cell area, we use the estimate belo
 
 The measured figures replace the estimate (run place-base-1 in runs/, commit 5801f80). Synthesis gives 85,405 cells and about 12,100 um2 of cells, with 18,623 flops, so the estimate of 48,000 cells was low by a factor of 1.8 (runs/synth-base-1 gives the cause). The floorplan uses S = 274 um and a core margin of 2.16 um, for an L core of 53,913 um2. The base then starts at 50.32% (27,128 um2 of cells, taps and macros) and is at 51.10% after placement. With the later RTL and synthesis of run place-base-5 (89,409 cells, clock gates only on 16 flops or more) it is at 51.21% after placement. S is fixed at RTL freeze from the final revision's synthesized area, so that the final starts at 52%.
 
-Every figure of this section so far is for a 32-entry MMT. With 16 entries the base synthesizes to 80,788 cells and 24,385 um2 with the macros (11,294 um2 of cells, 17,347 flops), against 90,517 cells and 25,709 um2 (12,618 um2 of cells, 18,850 flops) at 32 entries on the same commit of the flow (``make synth``, runs record synth-base-2). The outline below was derived at 32 entries and is not yet derived again from the final revision at 16 entries.
+Every figure of this section so far is for a 32-entry MMT. With 16 entries the base synthesizes to 80,788 cells and 24,385 um2 with the macros (11,294 um2 of cells, 17,347 flops), against 90,517 cells and 25,709 um2 (12,618 um2 of cells, 18,850 flops) at 32 entries on the same commit of the flow (``make synth``, runs record synth-base-2). The first outline, S = 275.5 um, was derived at 32 entries from run outline-final-1 (final 51.99%, base 50.46%), and the locked limits keep its bounding box as the ceiling for any later outline.
 
-At RTL freeze the final revision synthesizes to 96,081 cells (26,387 um2 with the macros), against 89,409 cells (25,600 um2) for the base, so it has 7.5% more cells and 6.4% more cell area. Its floorplan stage (run outline-final-1) at S = 275.5 um places all 13 macros by query in the regions of the plan, the pins on their edges, the taps and the grid, and it starts at 51.99% (14,722 um2 of cells, 229 um2 of taps and 13,398 um2 of macros over an L core of 54,530 um2). The base starts at 50.46% in that outline (13,889 um2 of cells at its floorplan stage). The proposed outline is therefore:
+At the second RTL freeze (16 entries, the frame table and its error handling, commit bb3cc63) the base synthesizes to 81,161 cells and the final revision to 85,007 cells, 4.7% more. At their floorplan stage the base has 12,672 um2 of cells and the final 13,208 um2, beside 224 um2 of taps and end caps and 13,398 um2 of macros. Solving the equation above for the final revision gives an L core of 51,600 um2 and S = 268.1 um, and the floorplan stage of both revisions at that side (run outline-final-2) gives:
 
 .. list-table::
    :header-rows: 1
@@ -395,19 +395,19 @@ At RTL freeze the final revision synthesizes to 96,081 cells (26,387 um2 with th
    * - figure
      - value
    * - side S
-     - 275.5 um
+     - 268.1 um
    * - die, bounding box
-     - 275.5 x 275.5 um (75,900 um2), L-shaped die 56,925 um2
+     - 268.1 x 268.1 um (71,878 um2, within the 75,901 um2 of the first outline), L-shaped die 53,908 um2
    * - core, bounding box
-     - 2.16 to 273.294 um in x and 2.16 to 273.24 um in y (73,499 um2)
+     - 2.16 to 265.896 um in x and 2.16 to 265.68 um in y
    * - L core
-     - 54,530 um2
+     - 51,551 um2
    * - final revision at its start
-     - 51.99%
+     - 52.05%
    * - base revision at its start
-     - 50.46%
+     - 51.01%
 
-The flow configuration builds the base at this outline from commit d6acfde on (run cts-base-2). The routed layout of route-base-2 and its sign-off run were made at S = 274 um, before the change. The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 50.5% is derived and stated, not targeted.
+The requirement's 48% for the base is its cell area alone scaled from the final's (52% / 1.08 = 48.1%). With the same 13,400 um2 of macros in both revisions it cannot hold at the same time as 52% for the final, so the base's start near 51% is derived and stated, not targeted.
 
 Regions
 ~~~~~~~
