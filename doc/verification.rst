@@ -139,18 +139,18 @@ Each line of ``tb/runs.txt`` is one run. A run names one test or several, separa
    * - ``+test=murphi_case_a,murphi_overlap,murphi_write_head,close_window_writes,r2_5_base_across_resets,r3_7_repeated_release``
      - persistence read of a cold page one cycle after a 128-beat write to it; a read sent between the pieces of a write to a cold page; three parked pieces ahead of a hit write; a write to a page sent at 8 delays after the recording write of its fetch, across the close of its MMT entry, with the entry at each position from 0 to 8 (see Mutants); the tests of review cases R2-5 and R3-7 (see below)
      - DR-02, DR-03, protocol cases, R2-5, R3-7
-     - MERGE_CYCLES_A
-     - MERGE_TIME_A
+     - 155,800
+     - 13.4 (``-O0`` build)
    * - ``+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold,r2_4_retry_at_full_table,r3_5_recording_write_error``
      - eight ID-0 reads in flight on the eight ways of a set, a miss to the set, then eight ID-0 hits, sent after the miss has gone frameless and on the cycles right behind it, once more with writes to the set behind the hits; reads of their own IDs parked one at a time on a page whose flash data is held, where the host port must stop at 62 of the 64 park descriptors; the tests of review cases R2-4 and R3-5 (see below)
      - DR-01, DR-04, protocol cases, R2-4, R3-5
-     - MERGE_CYCLES_B
-     - MERGE_TIME_B
+     - 53,200
+     - 4.6 (``-O0`` build)
    * - ``+test=murphi_error_order,murphi_wb_inflight,fill_clear_error,failed_writeback_queue,r2_6_fetch_behind_failed_writeback``
      - an exhausted fetch answered behind an earlier read of its ID; a failed fetch whose dirty victim has not been read out; DRAM SLVERR on the clearing write of a fill, into an empty way and over a clean victim, which must fail the attempt so that the page is read from flash twice and the entry cleared again before the fill; five failed writebacks held at once (see Mutants); the test of review case R2-6 (see below)
      - DR-06, DR-07, protocol cases, R2-6
-     - MERGE_CYCLES_C
-     - MERGE_TIME_C
+     - 65,500
+     - 5.4 (``-O0`` build)
 
 The twelve runs take about 23 seconds together, one run at a time, as timed in the sign-off mutants check on a loaded machine, before the frame table. With the frame table RTL and the power-loss tests behind ``resets`` they take 1.14 million cycles, of which the power-loss tests are 175,000. One pass of all twelve took 41.1 seconds on a scratch build whose bench initial block was compiled without optimization, on a machine at a load of about 9.5, with 11.7 seconds in ``resets``. That is above the 40 seconds that the runs must stay under, so the sign-off bench check must time them before this lands. The sign-off bench check has not timed them yet. At the earlier rate of the sign-off check (850,000 cycles in 19.9 seconds) the twelve runs would take about 27 seconds. With the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in the protocol-case runs, the twelve runs take 977,000 cycles, of which those six tests take 96,000. One pass, one run at a time, took 78.7 seconds on an ``-O0`` build in a scratch folder at a load of about 12.7, with 22.9 seconds in ``resets``. Every run passed. The ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler once more (cc1plus on ``Vpte_tb___024root__0.cpp``, after about 57 minutes), so the runs have no ``-Os`` time from it on this revision. The sign-off bench check (``signoff run signoff/pte.toml --only lock,design,bench``) built its own bench on commit 5cfd28f and passed all twelve runs in 11.8 seconds of simulation together.
 
