@@ -350,7 +350,9 @@ module pte_apb_regs #(
       release_pulse_q <= core_write && hold_index_q == INDEX_RELEASE && hold_wdata_q[31] && failed_valid
                       && hold_wdata_q[27:0] == failed_page;
       init_pulse_q <= core_write && hold_index_q == INDEX_INIT && hold_wdata_q[0];
-      init_restore_q <= hold_wdata_q[1];
+      if (core_write && hold_index_q == INDEX_INIT) begin
+        init_restore_q <= hold_wdata_q[1];
+      end
     end
   end
 

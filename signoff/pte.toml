@@ -104,8 +104,8 @@ reason = "every DRAM burst is INCR of size 5 (32 bytes) and at most 128 beats lo
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_awid[0]", "m_axi_awid[2]", "m_axi_awid[3]"]
-reason = "DRAM reads use IDs 0 and 1 and DRAM writes IDs 0 and 2 (Kairouan-PTE interface, DRAM AXI master)"
+names = ["m_axi_arid[2]", "m_axi_arid[3]", "m_axi_awid[2]", "m_axi_awid[3]"]
+reason = "DRAM reads use IDs 0, 1 and 3 and DRAM writes IDs 0, 2 and 3, ID 3 being the frame table's (Kairouan-PTE interface, DRAM AXI master)"
 
 [[allow]]
 what = "constant_output"
