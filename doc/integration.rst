@@ -31,7 +31,7 @@ DRAM region
 
 The block owns 2,048 frames of 4 KiB, 8 MiB in all, from the address in DRAM_BASE. DRAM_BASE is 4 KiB aligned, and the region must end at or below 4 GiB (DRAM_BASE at most 0xFF80_0000), since addresses do not wrap. Software writes DRAM_BASE only while no host traffic is in flight, normally once before traffic starts. The region must be power-loss protected, and nothing else may write it.
 
-The DRAM controller sees IDs 0 (host reads and writes), 1 (writeback reads) and 2 (fetch fills). It may answer different IDs in any order and interleave R beats of IDs 0 and 1, but must keep AXI order within an ID. Bursts are INCR, 32 bytes a beat, at most 128 beats, and never cross a frame. ``m_axi_rready`` follows the host's R back-pressure, so a host that stalls R also stalls writeback reads.
+The DRAM controller sees IDs 0 (host reads and writes), 1 (writeback reads), 2 (fetch fills) and 3 (frame table reads and writes). It may answer different IDs in any order and interleave R beats of IDs 0 and 1, but must keep AXI order within an ID. Bursts are INCR, 32 bytes a beat, at most 128 beats, and never cross a frame. ``m_axi_rready`` follows the host's R back-pressure, so a host that stalls R also stalls writeback reads.
 
 Flash back end
 --------------
@@ -76,28 +76,8 @@ Revisions
 
 Two revisions are delivered in the same outline, with identical pin positions and macro places, so the chip floorplan takes either without change. The base revision reads 1 in ID[7:0]. The final revision adds sequential prefetch, reads 2 in ID[7:0], and starts with prefetch off until software sets CTRL[0]. Both have the same ports.
 
-Hand-off views
---------------
-
-The Makefile builds each revision's views. They appear under ``build/flow/results/asap7/pte/REVISION/``, where REVISION is ``base`` or ``prefetch``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-   * - layout
-     - ``6_final.gds``
-   * - abstract
-     - ``pte.lef``
-   * - timing model, one per corner
-     - ``pte_slow.lib``, ``pte_fast.lib``
-   * - netlist
-     - ``6_final.v``
-   * - parasitics
-     - ``6_final.spef``
-   * - constraints
-     - ``6_final.sdc``
+Power
+-----
 
 The block's supply pins are its M9 straps, and M8 and M9 carry power only. Signals use M1 to M7. The block's own static drop is held to 2% of 0.7 V from those straps, with the SRAMs counted at 3 mW per directory macro and 5 mW per 64x256 macro, which are estimates from abstract models. The chip's drop down to the straps comes on top.
 
@@ -111,4 +91,4 @@ Hand-off views
 
 ``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc.
 
-The views were first written from the routed layout of route-base-2, which is still at S = 274 um and carries the open items of signoff-base-2. Its models give the clock-to-output delay of s_axi_rvalid as 737 ps at the slow corner and 472 ps at the fast one, for the smallest load of the table. The outline frozen at RTL freeze is S = 275.5 um, with the pins on the same edges as at 274 um, so the views change size with the next routed layout.
+The views were first written from the routed layout of route-base-2, at S = 274 um with the open items of signoff-base-2, and have not been written since. The outline frozen at the second RTL freeze is S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges, so the views change size with the first routed layout of the frozen RTL.

@@ -186,3 +186,33 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router), 0 antenna
      - \- (90,517 cells at synthesis)
      - route-base-3.rst
+   * - outline-final-2
+     - bb3cc63
+     - floorplan of both revisions
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,294 base, 26,830 final (81,161 and 85,007 cells)
+     - outline-final-2.rst
+   * - route-base-4
+     - b752229 (trial, S = 268.5 um)
+     - detailed routing, final and whole sign-off run
+     - -43.2 (sign-off, slow)
+     - -0.8 (sign-off)
+     - -14.2 ps (sign-off, fast), 6,303 hold buffers
+     - 0
+     - 0 (router), 0 antenna
+     - 27,498 (80,742 cells at synthesis)
+     - route-base-4.rst
+   * - cts-base-3
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - global routing
+     - +0.2 (after the tree repair)
+     - 0
+     - +4.1 ps after the tree repair, 5,963 hold buffers
+     - 0
+     - \-
+     - 26,412 placed (81,161 cells at synthesis)
+     - cts-base-3.rst

@@ -2,9 +2,9 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/route-base-3/layout.png" width="320" alt="routed base revision on the L floorplan, cells and macros without the wires">
+<img src="runs/route-base-4/layout.png" width="320" alt="routed trial of the base revision on the L floorplan, cells and macros without the wires">
 
-The picture is the routed base revision of run route-base-3, drawn without its wires and fillers: the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface, and the cells are drawn in one colour.
+The picture is the routed trial of the base revision, run route-base-4, drawn without its wires and fillers: the directory's two columns of four ways on the left, the parked-data macro below the hub at the inner corner, and the writeback and fetch page buffers in the south-east arm. Pin strips are coloured by interface, and the cells are drawn in one colour.
 
 ## Targets and results
 
@@ -12,32 +12,32 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (also with the frame table; hit latency 5 cycles) | CI dry run of df34e57 |
-| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | signoff-base-2 bench, 7810603 |
-| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | -3.5 ps, TNS -0.03 ns (estimate: macros typical only) | route-base-3 (placement), 00d2389 |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -61.7 ps (slow, 117 endpoints), hold -17.2 ps (fast, 93 endpoints); estimates where paths touch the macros | route-base-3, `--only slack` (signoff-base-2: -90.9 and -42.7 ps) |
-| cells | about 48,000 planned; locked planned size 96,000 | 81,694 base at synthesis with the 16-entry MMT and the frame table (80,788 with 16 entries before the frame table, 90,517 at 32); route-base-3 was built at 32 entries | CI flow of c1c7834, synth-base-2, route-base-3 |
-| starting utilization over the L core | final 52%, base derived | at S = 275.5 um final 51.99%, base 50.46% (32 entries); the placed base of route-base-3 at 50.87%; with 16 entries and the frame table the CI placement reads 49.78%, and the outline has not been derived again | outline-final-1, route-base-3, CI flow of c1c7834 |
-| SLVT share of cells | at most 35% | 6.3% on the routed layout | signoff-base-2 (own check) |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 15 x 1,250 or 1,251 and 1 x 86 flops, ordered by clock arrival after the tree; all shift on the routed layout | route-base-3 (own check) |
-| coverage of lines and branches | 90% | passes on the RTL with the frame table and 16 entries (CI dry run of 72f4752); 99.73% and 99.70% at 32 entries before it | CI dry run of 72f4752; signoff-base-2, 7810603 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) of the control draw | `signoff run --only lock,design,mutants` on branch mut (9d1114f); before it 23 of 30 in the CI dry runs of 72f4752 and df34e57 |
-| clock-tree slew | 60 ps (SDC, every corner) | 47.7 ps at the slow corner at the tree stage, every corner and mode passes; not yet measured after routing | route-base-3 tree stage (own check) |
-| hold buffers (tree design aim) | fewer than 4,000 | 5,705: 1,244 at scan inputs, 291 at macro inputs, 4,170 at other inputs (13,059 in cts-base-2) | route-base-3 (scripts/hold_buffers.tcl) |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 85.6 ps at the slow corner at the tree stage (the DRAM write skid registers), skew 144.1 ps over all sinks, insertion 494.3 ps | route-base-3 tree stage (own check) |
-| routing, DRC, LVS | clean | 0 router violations and 0 antenna violations (route-base-3); drc and lvs passed on route-base-2 (drc on 157 of 784 windows, stock-block rules not judged) and were not run on route-base-3 | route-base-3, signoff-base-2 |
-| static IR drop, power | 2% per rail | VDD 0.99%, VSS 1.05% (was 2.11% and 1.15%); power passes (estimates: macro power from the typical-only models) | route-base-3, `--only ir,power` |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | last whole run SIGNOFF OPEN, 23 checks pass (signoff-base-2); route-base-3 has had only its slack, clocks, electrical, ir, power and rtl groups | signoff-base-2, 7810603; route-base-3 |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | sign-off bench of ee9fbb5 (CI dry run); final revision's bench of 066d9c9 |
+| hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | same runs |
+| core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps on the frozen RTL at S = 268.1 um (flow's view, ideal clocks; estimate: macros typical only) | cts-base-3, ee9fbb5 |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -43.2 ps (slow, 64 endpoints), hold -7.2 / -7.4 / -14.2 ps (slow / typical / fast, 11 / 15 / 50 endpoints) on the routed trial; estimates where paths touch the macros | route-base-4 (trial of b752229), whole sign-off run |
+| cells | about 48,000 planned; locked planned size 96,000 | 81,161 base and 85,007 final revision at synthesis (16-entry MMT, frame table) | outline-final-2, ee9fbb5 |
+| starting utilization over the L core | final 52%, base derived | final 52.05%, base 51.01% at S = 268.1 um (L core 51,551 um2); the placed base at 51.23% | outline-final-2, cts-base-3 |
+| SLVT share of cells | at most 35% | 8.6% on the routed trial, 5.2% on the placed frozen base | route-base-4, cts-base-3 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on the routed trial | route-base-4 (own check) |
+| coverage of lines and branches | 90% | passes on the merged RTL | CI dry runs of 066d9c9 and ee9fbb5 |
+| mutants caught | 85% of 30, 70% of 20 in control | passes on the merged RTL (26 of 30 and 18 of 20 on the mutant tests' branch) | CI dry runs of 066d9c9 and ee9fbb5 |
+| clock-tree slew | 60 ps (SDC, every corner) | 59.7 ps worst at the slow corner on the routed trial, every corner and mode passes | route-base-4 (own check and sign-off) |
+| hold buffers (tree design aim) | fewer than 4,000 | 5,963 on the frozen base after the tree: 1,126 at scan inputs, 278 at macro inputs, 4,559 at other inputs (6,303 on the trial) | cts-base-3, route-base-4 (scripts/hold_buffers.tcl) |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 69.2 ps at the slow corner, 62 of 2,986 over 50 ps (the DRAM write skid registers); skew 124.3 ps over all sinks, insertion 402.3 ps | route-base-4 |
+| routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, LVS passes on the trial; DRC below | route-base-4 |
+| static IR drop, power | 2% per rail | VDD 1.01%, VSS 1.19%; power passes (estimates: macro power from the typical-only models) | route-base-4 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | not signed off: the trial's whole run ends SIGNOFF_VERDICT | route-base-4 |
 
 ## Status
 
-RTL: the base RTL was frozen at commit 70a4146 and has since changed, on purpose, in four ways that the design review and the trial synthesis called for. A frame table in the protected DRAM keeps every write that a persistence read has reported durable across a core reset and a power loss (design review R2-1, with INIT in the start sequence). The MMT has 16 entries instead of 32, the accepted depth nearest the cell estimate (synth-base-2). A fetch that fails with its own page's writeback now raises FETCH_FAILED (R2-6). Review cases R2-4 to R2-6 have directed tests, which passed on the RTL before the frame table and fail on the merged RTL, as does the earlier test failed_writeback_queue. The four stay in as listed misses (`make open-tests`, signoff/pending) until they are diagnosed. A third reading of the frame table found 16 faults (R3-1 to R3-16 in doc/design_review.rst). R3-1 to R3-4, R3-6, R3-11, R3-13, R3-15 and R3-16 are fixed, and the rest are open, among them two of high severity (R3-5 and R3-7). RTL freeze is therefore not declared again. The outline has not been derived again for the smaller design (the base synthesizes to 81,694 cells with the frame table and 16 entries, in the CI flow of commit c1c7834), and the final revision's patch was brought onto the changed RTL but its layout was not run.
+RTL freeze: the RTL is frozen again at commit ee9fbb5, with the outline derived from it (run outline-final-2). Since the first freeze (commit 70a4146) it has changed in the ways that the reviews, the trial synthesis and the sign-off runs called for: a frame table in the protected DRAM keeps every write that a persistence read has reported durable across a core reset and a power loss (review R2-1); the MMT has 16 entries (synth-base-2); a failed table access at start-up is retried and then stops the start with STATUS.INIT_FAILED (R3-3, R3-4); clearing writes are retried three times (R3-6); a fetch that fails for good writes its table entry invalid before it answers (R3-5); RELEASE names its page (R3-7); DRAM_BASE is locked by INIT (R3-16); the skid registers load whenever empty, so that port ready inputs reach only valid bits (route-base-3's worst paths); and INIT.RESTORE is taken only with its INIT write (the crossings check of route-base-4). Every high-severity finding of the third review reading is fixed; R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low) stay open in doc/design_review.rst. All twelve bench runs pass, among them the tests of review cases R2-4 to R2-6, failed_writeback_queue and a test for each fixed R3 finding, so tb/open_runs.txt is empty.
 
-Layout: the routed base of route-base-3 was built from the RTL of commit 771ba00 (32 entries, before the changes above) by the flow of commit 00d2389 at S = 275.5 um, with its final stage at commit c1c7834. Against the first full pass it carries scan chains ordered by clock arrival (hold buffers 5,705 against 13,059, of them 1,244 at scan inputs against 8,775), scan_out port buffers, electrical repair with 20% margin, and core straps that feed the first rail above every macro. Detailed routing ended with no violation in 2 h 14 min at eight threads, with a 40.2 GB peak. Its clock tree meets the 60 ps slew at every corner but spreads 144 ps at the slow corner, with port registers up to 85.6 ps from the mean, and its insertion delay is 494 ps. Tree changes for the clock-gate enables (level balancing, gate cloning with and without the gate nets left to the gates) were tried and dropped (cts-trial-4).
+Outline at the freeze: S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2. The final revision starts at 52.05% and the base at 51.01%, inside the locked ceiling of S = 275.5 um.
 
-Sign-off on route-base-3: the slack, electrical, IR and power groups ran on their own (runs/route-base-3.rst). Setup improved from -90.9 to -61.7 ps, the worst hold from -42.7 to -17.2 ps, the data pins over 320 ps of slew from 155 to 15, and the IR drop now passes at 0.99% on VDD (map in runs/route-base-3/ir_vdd.png). The comparison with the RTL and the clock-path slew pass on the routed layout, and 17 port registers lie more than 50 ps from the mean at the slow corner (752 before). The scan shift passes through every chain on the routed layout. The design is not signed off, and each open item is in signoff/pending.
+Layout: the base at the frozen RTL is placed, has its clock tree and is globally routed without overflow (cts-base-3); it has not been routed in detail, so no sign-off run covers the frozen RTL yet. The latest routed layout is the trial route-base-4, built from the RTL of commit b752229 (before the R3 fixes and the INIT.RESTORE change) at S = 268.5 um. Its whole `signoff run --record` (from a checkout of commit 90d7584, whose RTL matches the layout) ends SIGNOFF_VERDICT. Against route-base-3 the worst setup slack went from -61.7 to -43.2 ps, the worst hold slack from -17.2 to -14.2 ps, insertion delay from 494 to 402 ps and the farthest port register from 88.7 to 69.2 ps, and detailed routing took 1 h 37 min instead of 2 h 14 min. It failed the structure check on two allowed DRAM ID bits that the frame table now drives, and the crossings check on INIT.RESTORE; both are fixed in the frozen RTL and configuration. Open on it: setup, hold, port-register skew and 17 data pins 6 ps over the 320 ps slew limit, each in signoff/pending. The ECO has not been run on it.
 
-Not run this far: a whole `signoff run --record` on route-base-3, the ECO on it, the layout and sign-off of the final revision, `make signoff` from a clean checkout, and the release.
+The final revision: the patch applies to the frozen RTL without offset or fuzz and its bench passes (16 of 16 sign-off bench items, 4 of 4 stream pages prefetched under 6 outstanding misses and then hit). Its layout has not been run. Release 1.0 is not declared.
 
 ## Tools
 
@@ -50,7 +50,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage`, beside the flow through placement in the variant ci (global placement without timing, then legalization, about 20 minutes less than the flow's timing-driven placement) with its placement checks; then `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
-| `make open-tests` | directed tests that fail on this revision, listed in signoff/pending: failed_writeback_queue and the tests of review cases R2-4 to R2-6 |
+| `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
 | `make eco` | timing ECO on the routed database with the parasitics of the last whole sign-off run, as the variant base_eco, then its final stage and GDS |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
