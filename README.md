@@ -25,9 +25,9 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | clock-tree slew | 60 ps (SDC, every corner) | 59.7 ps worst at the slow corner on the routed trial, every corner and mode passes | route-base-4 (own check and sign-off) |
 | hold buffers (tree design aim) | fewer than 4,000 | 5,963 on the frozen base after the tree: 1,126 at scan inputs, 278 at macro inputs, 4,559 at other inputs (6,303 on the trial) | cts-base-3, route-base-4 (scripts/hold_buffers.tcl) |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 69.2 ps at the slow corner, 62 of 2,986 over 50 ps (the DRAM write skid registers); skew 124.3 ps over all sinks, insertion 402.3 ps | route-base-4 |
-| routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, LVS passes on the trial; DRC below | route-base-4 |
+| routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, LVS passes on the trial; DRC 2 markers of M6 spacing near the notch corner (not diagnosed) | route-base-4 |
 | static IR drop, power | 2% per rail | VDD 1.01%, VSS 1.19%; power passes (estimates: macro power from the typical-only models) | route-base-4 |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | not signed off: the trial's whole run ends SIGNOFF_VERDICT | route-base-4 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | not signed off: the trial's whole run ends SIGNOFF FAIL (21 passed; failed: structure, crossings, drc; open: mutants, slack, clocks, electrical) | route-base-4 |
 
 ## Status
 
@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen again at commit ee9fbb5, with the outline derived 
 
 Outline at the freeze: S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2. The final revision starts at 52.05% and the base at 51.01%, inside the locked ceiling of S = 275.5 um.
 
-Layout: the base at the frozen RTL is placed, has its clock tree and is globally routed without overflow (cts-base-3); it has not been routed in detail, so no sign-off run covers the frozen RTL yet. The latest routed layout is the trial route-base-4, built from the RTL of commit b752229 (before the R3 fixes and the INIT.RESTORE change) at S = 268.5 um. Its whole `signoff run --record` (from a checkout of commit 90d7584, whose RTL matches the layout) ends SIGNOFF_VERDICT. Against route-base-3 the worst setup slack went from -61.7 to -43.2 ps, the worst hold slack from -17.2 to -14.2 ps, insertion delay from 494 to 402 ps and the farthest port register from 88.7 to 69.2 ps, and detailed routing took 1 h 37 min instead of 2 h 14 min. It failed the structure check on two allowed DRAM ID bits that the frame table now drives, and the crossings check on INIT.RESTORE; both are fixed in the frozen RTL and configuration. Open on it: setup, hold, port-register skew and 17 data pins 6 ps over the 320 ps slew limit, each in signoff/pending. The ECO has not been run on it.
+Layout: the base at the frozen RTL is placed, has its clock tree and is globally routed without overflow (cts-base-3); it has not been routed in detail, so no sign-off run covers the frozen RTL yet. The latest routed layout is the trial route-base-4, built from the RTL of commit b752229 (before the R3 fixes and the INIT.RESTORE change) at S = 268.5 um. Its whole `signoff run --record` (from a checkout of commit 90d7584, whose RTL matches the layout) ends SIGNOFF FAIL with 21 checks passing. Against route-base-3 the worst setup slack went from -61.7 to -43.2 ps, the worst hold slack from -17.2 to -14.2 ps, insertion delay from 494 to 402 ps and the farthest port register from 88.7 to 69.2 ps, and detailed routing took 1 h 37 min instead of 2 h 14 min. It failed the structure check on two allowed DRAM ID bits that the frame table now drives, and the crossings check on INIT.RESTORE; both are fixed in the frozen RTL and configuration. Open on it: setup, hold, port-register skew, 17 data pins up to 6 ps over the 320 ps slew limit, and two M6 spacing markers near the notch's inner corner whose cause is not yet diagnosed, each in signoff/pending. The ECO has not been run on it.
 
 The final revision: the patch applies to the frozen RTL without offset or fuzz and its bench passes (16 of 16 sign-off bench items, 4 of 4 stream pages prefetched under 6 outstanding misses and then hit). Its layout has not been run. Release 1.0 is not declared.
 
