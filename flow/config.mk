@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: a square of side PTE_SIDE without its north-east quarter
 export PTE_SIDE ?= 268.1
-export PTE_TARGET_UTILIZATION = 50.5
+export PTE_TARGET_UTILIZATION = 51.0
 export PTE_CORE_MARGIN = 2.16
 export DIE_AREA = $(shell awk 'BEGIN { s = $(PTE_SIDE); h = s / 2; \
   printf "0 0 %g 0 %g %g %g %g %g %g 0 %g", s, s, h, h, h, h, s, s }')
