@@ -12,7 +12,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | sign-off bench of ee9fbb5 (CI dry run); final revision's bench of 066d9c9 |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | sign-off bench of 60dbf98 (CI dry run); final revision's bench of 066d9c9 |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | same runs |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps on the frozen RTL at S = 268.1 um (flow's view, ideal clocks; estimate: macros typical only) | cts-base-3, ee9fbb5 |
 | setup and hold at sign-off, extracted, both modes, every corner | 0 | setup -43.2 ps (slow, 64 endpoints), hold -7.2 / -7.4 / -14.2 ps (slow / typical / fast, 11 / 15 / 50 endpoints) on the routed trial; estimates where paths touch the macros | route-base-4 (trial of b752229), whole sign-off run |
@@ -20,8 +20,8 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | starting utilization over the L core | final 52%, base derived | final 52.05%, base 51.01% at S = 268.1 um (L core 51,551 um2); the placed base at 51.23% | outline-final-2, cts-base-3 |
 | SLVT share of cells | at most 35% | 8.6% on the routed trial, 5.2% on the placed frozen base | route-base-4, cts-base-3 (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on the routed trial | route-base-4 (own check) |
-| coverage of lines and branches | 90% | passes on the merged RTL | CI dry runs of 066d9c9 and ee9fbb5 |
-| mutants caught | 85% of 30, 70% of 20 in control | passes on the merged RTL (26 of 30 and 18 of 20 on the mutant tests' branch) | CI dry runs of 066d9c9 and ee9fbb5 |
+| coverage of lines and branches | 90% | passes on the frozen RTL | CI dry run of 60dbf98 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 in control (90%) on the frozen RTL | CI dry run of 60dbf98 |
 | clock-tree slew | 60 ps (SDC, every corner) | 59.7 ps worst at the slow corner on the routed trial, every corner and mode passes | route-base-4 (own check and sign-off) |
 | hold buffers (tree design aim) | fewer than 4,000 | 5,963 on the frozen base after the tree: 1,126 at scan inputs, 278 at macro inputs, 4,559 at other inputs (6,303 on the trial) | cts-base-3, route-base-4 (scripts/hold_buffers.tcl) |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | 69.2 ps at the slow corner, 62 of 2,986 over 50 ps (the DRAM write skid registers); skew 124.3 ps over all sinks, insertion 402.3 ps | route-base-4 |
