@@ -3,7 +3,7 @@
 # (PTE_ECO_SPEF_SLOW, PTE_ECO_SPEF_FAST). Where the threshold-voltage swaps leave no violation,
 # the result is written as 6_1_fill.odb at once, so that the ORFS final report and GDS stream take
 # it from there. Otherwise the repaired and globally routed database is saved as 5_9_eco_grt.odb,
-# with the changed cells in 5_9_eco_changed.txt, and flow/eco_route.tcl routes it in a session of
+# with the changed cells in 5_9_eco_changed.txt, and flow/eco_unroute.tcl opens it for the flow's routing stages in a session of
 # its own (the detailed router's memory is the largest of the flow).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_in.odb 5_9_eco_in.sdc

@@ -1,4 +1,4 @@
-# Wires that an ECO routes again, shared by flow/eco_timing.tcl and flow/eco_route.tcl
+# Wires that the ECO's repair part opens for incremental global routing (flow/eco_timing.tcl)
 
 # Cells by 5 um bucket, for the neighbours of the changed cells
 proc eco_buckets {} {

@@ -2,6 +2,7 @@ PTE_FLOW_WORK ?= $(CURDIR)/build/flow
 PTE_FLOW_VARIANT ?= base
 PTE_VERILOG ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 PTE_THREADS ?= 8
+PTE_MALLOC_ARENAS ?= 2
 PTE_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_REPORTS = $(PTE_FLOW_WORK)/reports/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_LOGS = $(PTE_FLOW_WORK)/logs/asap7/pte/$(PTE_FLOW_VARIANT)
@@ -178,18 +179,24 @@ PTE_ECO_ORFS = $(subst FLOW_VARIANT=$(PTE_FLOW_VARIANT) ,FLOW_VARIANT=$(PTE_ECO_
 eco: eco-repair
 	$(MAKE) eco-finish
 
-# The ECO's second part on the first part's database: detailed routing where the first part left
-# violations to buffers, then the final report and the GDS stream
+# The ECO's second part on the first part's database: where the first part left violations to
+# buffers, every signal wire is removed (flow/eco_unroute.tcl) and the flow's global and detailed
+# routing stages route the ECO variant from the start; then the final report and the GDS stream.
+# MALLOC_ARENA_MAX bounds the allocator's per-thread arenas of the detailed router.
 eco-finish:
-	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || $(PTE_ECO_ORFS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route
+	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb; then \
+	  $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_9_eco_unroute && \
+	  $(PTE_ECO_ORFS) do-5_1_grt && \
+	  MALLOC_ARENA_MAX=$(PTE_MALLOC_ARENAS) $(PTE_ECO_ORFS) do-5_2_route && \
+	  $(PTE_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc || exit 1; \
+	fi
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
 	$(PTE_ECO_ORFS) \
 	  do-6_final.sdc do-6_report do-gds
 
 # The ECO's first part: threshold-voltage swaps, then, where violations are left, buffering and
 # sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail.
-eco-repair: $(PTE_RESULTS)/6_final.gds flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_route.tcl
+eco-repair: $(PTE_RESULTS)/6_final.gds flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl
 	mkdir -p $(PTE_ECO_RESULTS)
 	rm -f $(PTE_ECO_RESULTS)/6_1_fill.odb $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb

@@ -84,9 +84,9 @@ Skew is 106.6 ps at the typical corner and 96.0 ps at the fast one, and the fart
 ECO, second part
 ----------------
 
-``make eco-finish`` (flow/eco_route.tcl, eight threads) routed the 4,742 nets that the first part had opened: the first pass left 11,753 violations after 37 minutes at a peak of 37.7 GB, the second 1,986. In the third pass the router stopped with DRT-1231 on two pins that the ECO had not touched (u_order.slot_page[6][5]/D and u_directory.way_tag[41]/SI, each without an access point once a new neighbour was placed), after 57 minutes. The script's retry opened the nets within 0.5 um of every changed cell (7,206) and started the router again from its first pass; that run was stopped at its start, since it would not have ended within the session. A first attempt of this part had been stopped by the kernel's out-of-memory handler 40 minutes in, when a sign-off run beside it took the last free memory and no process other than the router was yet marked as the handler's first choice.
+``make eco-finish`` (flow/eco_route.tcl, eight threads) routed the 4,742 nets that the first part had opened: the first pass left 11,753 violations after 37 minutes at a peak of 37.7 GB, the second 1,986. In the third pass the router stopped with DRT-1231 on two pins that the ECO had not touched (u_order.slot_page[6][5]/D and u_directory.way_tag[41]/SI, each without an access point), after 57 minutes. The nearest changed cell lies 3.2 um from either register (a query of 5_9_eco_grt.odb), so no new neighbour closed their access; the likely cause is the kept wires of other nets over their pins, which the router's incremental mode treats as fixed when it searches access points. The script's retry opened the nets within 0.5 um of every changed cell (7,206) and started the router again from its first pass; that run was stopped at its start, since it would not have ended within the session. A first attempt of this part had been stopped by the kernel's out-of-memory handler 40 minutes in, when a sign-off run beside it took the last free memory and no process other than the router was yet marked as the handler's first choice.
 
-So the ECO layout was not completed, and the ECO's effect on the routed base stands as its own view above (setup +1.3 ps, hold +10.0 ps, slew violations only on new nets without parasitics), not as a sign-off figure. The retry reopens every net near every changed cell and routes from scratch, which costs as much as the first attempt; the next attempt should free the access of the pins next to the new buffers before routing, or retry with only the blocked pins' neighbourhoods opened.
+So the ECO layout was not completed, and the ECO's effect on the routed base stands as its own view above (setup +1.3 ps, hold +10.0 ps, slew violations only on new nets without parasitics), not as a sign-off figure. The retry reopens every net near every changed cell and routes from scratch, which costs as much as the first attempt. Since the incremental mode saved no time per iteration (37 and 35 minutes against 28 and 36 for the route from the start) and its stop could not be foreseen from the changed cells, the ECO's second part now removes every signal wire and routes with the flow's own global and detailed routing stages (flow/eco_unroute.tcl); see route-eco-1.
 
 DRC at the frozen outline
 -------------------------
