@@ -39,6 +39,14 @@ if { [dict get $vt_left setup] >= 0 && [dict get $vt_left hold] >= 0 && [dict ge
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   return
 }
+# A swap-only pass (PTE_ECO_VT_ONLY=1), for a routed ECO layout whose misses are small: what the
+# swaps leave stands, and nothing is added, moved or routed again.
+if { [info exists ::env(PTE_ECO_VT_ONLY)] && $::env(PTE_ECO_VT_ONLY) } {
+  puts "ECO: swap-only pass, left after the swaps: $vt_left"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
+}
 
 # Cells and places before the repair
 set block [ord::get_db_block]

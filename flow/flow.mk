@@ -2,7 +2,6 @@ PTE_FLOW_WORK ?= $(CURDIR)/build/flow
 PTE_FLOW_VARIANT ?= base
 PTE_VERILOG ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 PTE_THREADS ?= 8
-PTE_MALLOC_ARENAS ?= 2
 PTE_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_REPORTS = $(PTE_FLOW_WORK)/reports/asap7/pte/$(PTE_FLOW_VARIANT)
 PTE_LOGS = $(PTE_FLOW_WORK)/logs/asap7/pte/$(PTE_FLOW_VARIANT)
@@ -174,6 +173,7 @@ PTE_ECO_VARIANT = $(PTE_FLOW_VARIANT)_eco
 PTE_ECO_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_ECO_VARIANT)
 PTE_ECO_SPEF_SLOW ?= $(CURDIR)/build/signoff/pte/parasitics/SS.spef
 PTE_ECO_SPEF_FAST ?= $(CURDIR)/build/signoff/pte/parasitics/FF.spef
+PTE_ECO_VT_ONLY ?= 0
 PTE_ECO_ORFS = $(subst FLOW_VARIANT=$(PTE_FLOW_VARIANT) ,FLOW_VARIANT=$(PTE_ECO_VARIANT) ,$(PTE_ORFS))
 
 eco: eco-repair
@@ -182,12 +182,13 @@ eco: eco-repair
 # The ECO's second part on the first part's database: where the first part left violations to
 # buffers, every signal wire is removed (flow/eco_unroute.tcl) and the flow's global and detailed
 # routing stages route the ECO variant from the start; then the final report and the GDS stream.
-# MALLOC_ARENA_MAX bounds the allocator's per-thread arenas of the detailed router.
+# A stage whose result exists is not run again (eco-repair removes them all).
 eco-finish:
 	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb; then \
-	  $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_9_eco_unroute && \
-	  $(PTE_ECO_ORFS) do-5_1_grt && \
-	  MALLOC_ARENA_MAX=$(PTE_MALLOC_ARENAS) $(PTE_ECO_ORFS) do-5_2_route && \
+	  { test -s $(PTE_ECO_RESULTS)/4_cts.odb || \
+	    $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_9_eco_unroute; } && \
+	  { test -s $(PTE_ECO_RESULTS)/5_1_grt.odb || $(PTE_ECO_ORFS) do-5_1_grt; } && \
+	  { test -s $(PTE_ECO_RESULTS)/5_2_route.odb || $(PTE_ECO_ORFS) do-5_2_route; } && \
 	  $(PTE_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc || exit 1; \
 	fi
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
@@ -195,14 +196,16 @@ eco-finish:
 	  do-6_final.sdc do-6_report do-gds
 
 # The ECO's first part: threshold-voltage swaps, then, where violations are left, buffering and
-# sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail.
-eco-repair: $(PTE_RESULTS)/6_final.gds flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl
+# sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail. On an
+# ECO variant (a second pass, PTE_ECO_VT_ONLY=1) the routed ECO layout is only required to exist.
+eco-repair: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl
+	test -s $(PTE_RESULTS)/6_final.odb
 	mkdir -p $(PTE_ECO_RESULTS)
-	rm -f $(PTE_ECO_RESULTS)/6_1_fill.odb $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
+	rm -f $(addprefix $(PTE_ECO_RESULTS)/,6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_route.odb)
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
 	cp $(PTE_RESULTS)/6_final.sdc $(PTE_ECO_RESULTS)/5_9_eco_in.sdc
 	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
 	$(PTE_ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_eco \
-	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST)
+	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY)
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
