@@ -81,7 +81,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
-| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (detailed routing in a session of its own, the final stage and GDS) |
+| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 on an ECO variant, a swap-only pass that adds, moves and routes nothing |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make signoff` | both revisions from this checkout to GDS, a first `signoff run` of each for the parasitics of its ECO, the ECOs and their views, the recorded `signoff run --record` of each ECO layout in both modes and every corner, then `make own-checks` |
