@@ -37,7 +37,9 @@ if { [dict get $vt_left setup] >= 0 && [dict get $vt_left hold] >= 0 && [dict ge
   puts "ECO: no violation left, so no cell is added or moved and no wire is routed again"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  # the final stage takes its constraints from the route stage's
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit 0
 }
 # A swap-only pass (PTE_ECO_VT_ONLY=1), for a routed ECO layout whose misses are small: what the
 # swaps leave stands, and nothing is added, moved or routed again.
@@ -45,7 +47,9 @@ if { [info exists ::env(PTE_ECO_VT_ONLY)] && $::env(PTE_ECO_VT_ONLY) } {
   puts "ECO: swap-only pass, left after the swaps: $vt_left"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  # the final stage takes its constraints from the route stage's
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit 0
 }
 
 # Cells and places before the repair

@@ -31,7 +31,7 @@ PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_
 PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
   PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
 
-.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish early check-floorplan check-floorplan-cases check-flow-cases flow-times
+.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
 
 # Synthesis
 synth: $(PTE_RESULTS)/1_synth.odb
@@ -209,3 +209,12 @@ eco-repair: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_eco \
 	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY)
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
+
+# Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF
+layout-image:
+	test -s $(PTE_RESULTS)/6_final.def
+	klayout -zz -r flow/layout_image.py -rd def_file=$(PTE_RESULTS)/6_final.def \
+	  -rd png_file=$(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_routed.png \
+	  -rd lefs="$(call pte_orfs_value,TECH_LEF) $(call pte_orfs_value,SC_LEF) $(call pte_orfs_value,ADDITIONAL_LEFS)" \
+	  > $(PTE_LOGS)/7_layout_image.log 2>&1
+	test -s $(PTE_FLOW_WORK)/pte_$(PTE_FLOW_VARIANT)_routed.png
