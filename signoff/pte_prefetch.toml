@@ -69,6 +69,11 @@ from = ["u_apb_regs.acknowledge_q", "u_apb_regs.request_q", "u_apb_regs.u_irq_sy
 reason = "the register file's four-phase request and acknowledge, and the interrupt status levels, each cross through a two-flop pte_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_prefetch_q"]
+reason = "the prefetch enable (CTRL bit 0) is a level written by software on apb_pclk and crosses into clk through a two-flop pte_sync; a change takes effect a few core cycles later, which the prefetch engine tolerates since it only decides whether to issue new prefetches"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
