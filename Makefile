@@ -32,30 +32,38 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
 
 # Whole sign-off of both revisions. For each: the flow to GDS, a first run of the command for the
-# parasitics that the ECO repairs on, the ECO and its views, then the recorded run on the ECO's
-# layout. Then the project's own checks on the ECO layouts. Each part runs whatever the others gave,
-# and any failure fails the target.
+# parasitics that the ECO repairs on, the ECO (repair, then routing from the start), a second run on
+# the ECO layout for the parasitics of a swap-only second ECO pass, that pass and its views, then the
+# recorded run on the second pass's layout. Then the project's own checks on those layouts. Each
+# part runs whatever the others gave, and any failure fails the target.
+PTE_ECO2_SPEF = PTE_ECO_VT_ONLY=1 PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
+  PTE_ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)/parasitics/FF.spef
+
 signoff:
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/pte || status=1; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) views PTE_FLOW_VARIANT=base_eco || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco --record --out build/signoff/pte_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco --out build/signoff/pte_eco || status=1; \
+	$(MAKE) eco-repair eco-finish PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco) || status=1; \
+	$(MAKE) views PTE_FLOW_VARIANT=base_eco_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco_eco --record --out build/signoff/pte_eco2 || status=1; \
 	$(MAKE) prefetch-views prefetch-frozen-start || status=1; \
 	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) --out build/signoff/pte_prefetch || status=1; \
 	$(MAKE) prefetch-eco || status=1; \
-	$(MAKE) views PTE_FLOW_VARIANT=prefetch_eco PTE_VIEW_NAME=pte_prefetch || status=1; \
-	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco --record \
-	  --out build/signoff/pte_prefetch_eco || status=1; \
+	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco --out build/signoff/pte_prefetch_eco || status=1; \
+	$(MAKE) prefetch-eco2 || status=1; \
+	$(MAKE) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch || status=1; \
+	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco_eco --record \
+	  --out build/signoff/pte_prefetch_eco2 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on both ECO layouts
+# The project's own checks on both layouts of the ECO's second pass
 own-checks:
 	@status=0; \
-	for layout in base_eco prefetch_eco; do \
-	  source=$${layout%_eco}; \
+	for layout in base_eco_eco prefetch_eco_eco; do \
+	  source=$${layout%_eco_eco}; \
 	  $(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$layout/6_final.odb \
 	    PTE_SCAN_DESCRIPTION=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/scan_chains_cts.txt || status=1; \
 	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \
