@@ -1,7 +1,7 @@
 route-eco-1: the base's ECO layout routed and signed off
 ========================================================
 
-This is the base at the frozen RTL (commit ee9fbb5, S = 268.1 um): the ECO's repair part of route-base-5 (``make eco-repair``: 710 cells to SLVT, 591 to RVT, 767 hold buffers, one slow net split among three buffers; its database 5_9_eco_grt.odb), routed again from the start by ``make eco-finish`` at eight threads at commit 0c3e6f2 (flow/eco_unroute.tcl, then the flow's global and detailed routing stages), then the whole ``signoff run signoff/pte.toml -D layout=base_eco --record`` at twelve jobs, the project's layout checks and the scan shift simulation. The layout picture is runs/route-eco-1/layout.png (``make layout-image PTE_FLOW_VARIANT=base_eco``), the VSS drop map runs/route-eco-1/ir_vss.png (scripts/ir_map.py on the sign-off's voltage report).
+This is the base at the frozen RTL (commit ee9fbb5, S = 268.1 um): the ECO's repair part of route-base-5 (``make eco-repair``: 710 cells to SLVT, 591 to RVT, 767 hold buffers, one slow net split among three buffers; its database 5_9_eco_grt.odb), routed again from the start by ``make eco-finish`` at eight threads with the scripts of commit 32ea95b (flow/eco_unroute.tcl, then the flow's global and detailed routing stages), then the whole ``signoff run signoff/pte.toml -D layout=base_eco --record`` at twelve jobs, the project's layout checks and the scan shift simulation. The layout picture is runs/route-eco-1/layout.png (``make layout-image PTE_FLOW_VARIANT=base_eco``), the VSS drop map runs/route-eco-1/ir_vss.png (scripts/ir_map.py on the sign-off's voltage report).
 
 Routing
 -------

@@ -236,3 +236,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router)
      - 28,166 with the tree and repair (85,007 cells at synthesis)
      - route-final-1.rst
+   * - route-eco-1
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - the base's ECO routed from the start, final, whole sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - -26.2 (sign-off, slow)
+     - -0.04 (sign-off)
+     - -4.8 ps (sign-off, fast), 6,730 hold buffers
+     - 0
+     - 0 (router and sign-off DRC)
+     - 27,586 (13,964 of cells, 224 of taps, 13,398 of macros; 91,803 cells placed)
+     - route-eco-1.rst

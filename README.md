@@ -2,11 +2,11 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/route-base-5/layout.png" width="320" alt="routed base revision on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
+<img src="runs/route-eco-1/layout.png" width="320" alt="routed base revision after its ECO on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
 
-The picture is the routed base revision at the frozen RTL, run route-base-5, drawn without its wires and fill cells: the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
+The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
 
-**Sign-off status: neither revision is signed off.** No whole `signoff run` of either revision has ended SIGNOFF PASS or OPEN at the frozen RTL. The base revision `pte` and the final revision `pte_prefetch` are both routed without router violations. Both miss setup and hold before their ECO, and both miss the port-register skew of their clock tree, which the ECO does not address (signoff/pending). The base's ECO closes setup and hold in its own view of the sign-off parasitics, but its routing has not been completed, so no ECO layout has been signed off. Release 1.0 is not declared.
+**Sign-off status: neither revision is signed off.** The base revision `pte` is the first at the frozen RTL to go through whole `signoff run --record` runs: on its ECO layout (route-eco-1) SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows; after a swap-only second ECO pass (route-eco-2) setup is -2.0 ps at 9 endpoints, hold -4.8 ps at 2, 18 pins are over the slew limit, and the port-register skew of the clock tree stays at 87.1 ps. The final revision `pte_prefetch` is routed without router violations in the base's outline and pins, and its [frozen] check passes, but its ECO layout is not routed, so its timing is that of its layout before the ECO. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
 
 ## Targets and results
 
@@ -14,22 +14,22 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | sign-off bench of the CI dry run of aa34d62; final revision's bench (make prefetch-bench) of 066d9c9 |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | route-eco-1 (sign-off bench of the whole run); final revision's bench (make prefetch-bench) of 066d9c9 |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | same runs |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps for both revisions (flow's view; estimate: macros typical only) | cts-base-3, route-final-1 |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | before the ECO: base setup -52.2 ps, hold -24.4 ps; final revision setup -39.2 ps, hold -22.6 ps (table below); the ECO's own view after its repair: base +1.3 ps setup, +10.0 ps hold; final revision +0.8 ps, +10.0 ps | route-base-5, route-final-1 (sign-off timing groups) |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | base: setup -2.0 ps (9 endpoints, an input port into the flash read skid register), hold -4.8 ps (2 endpoints, host write data into a skid register) after the second ECO pass; -26.2 / -4.8 ps after the first; -52.2 / -24.4 ps before the ECO. Final revision before its ECO: setup -39.2 ps, hold -22.6 ps | route-eco-2, route-eco-1, route-base-5, route-final-1 |
 | cells | about 48,000 planned; locked planned size 96,000 | 81,161 base and 85,007 final revision at synthesis (16-entry MMT, frame table) | outline-final-2 |
-| utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed: 53.40% and 54.64% | route-base-5, route-final-1 (own check) |
-| SLVT share of cells | at most 35% | 8.2% base, 7.7% final revision, routed; the base's ECO takes 710 cells to SLVT (9.0%) | route-base-5, route-final-1 (own check) |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on the routed final revision | route-final-1 (own check) |
-| coverage of lines and branches | 90% | passes on the frozen RTL | CI dry run of aa34d62 |
-| mutants caught | 85% of 30, 70% of 20 in control | passes on the frozen RTL (26 of 30, 18 of 20 in control in the dry run of 60dbf98) | CI dry runs of aa34d62 and 60dbf98 |
-| clock-tree slew | 60 ps (SDC, every corner) | sign-off (typical corner) passes; own check at the slow corner fails by 3.1 ps at one split repeater (base) and 0.3 ps at one register pin (final revision); typical and fast pass | route-base-5, route-final-1 |
-| hold buffers (tree design aim) | fewer than 4,000 | base 5,963 routed (1,126 at scan inputs, 278 at macro inputs, 4,559 at other inputs), and 767 more by its ECO; final revision 6,479 (1,161, 776, 4,542), and 1,609 more by its ECO's repair part | route-base-5, route-final-1 (scripts/hold_buffers.tcl) |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 86.6 ps at the slow corner (361 of 2,986 over 50 ps; flash read data and CRC terms); final revision 96.2 ps (own check; the DRAM write skid) | route-base-5, route-final-1 |
-| routing, DRC, LVS | clean | 0 router violations on both; DRC passes on the routed base (146 of 729 windows; route-base-4's two M6 markers were a pin beside a strap end, which the floorplan check now rejects and the frozen side does not have); DRC passes on the routed final revision too, and its LVS (interrupted whole run); the final revision's [frozen] check passes (ports, pins, pin order, outline, macros and taps) | route-base-5, route-final-1 |
-| static IR drop, power | 2% per rail | not yet run at the frozen RTL (route-base-4, the trial: VDD 1.01%, VSS 1.19%, 119.8 mW, estimates) | route-base-4 |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | not reached: no whole run at the frozen RTL has ended | route-base-5, route-final-1 |
+| utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed: base 53.51% after its ECO, final revision 54.64% before its ECO | route-eco-1, route-final-1 (own check) |
+| SLVT share of cells | at most 35% | base 8.9% after its ECO (8,179 of 91,803 cells), final revision 7.7% before its ECO | route-eco-2, route-final-1 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on the base's ECO layouts and on the routed final revision | route-eco-1, route-eco-2, route-final-1 (own check) |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.4% of branches | route-eco-1 (whole run) |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90.0% in control | route-eco-1 (whole run) |
+| clock-tree slew | 60 ps (SDC, every corner) | base after its ECO: passes at every corner and mode, worst 58.1 ps at the slow corner (own check); final revision before its ECO: 60.3 ps at one register pin at the slow corner (own check) | route-eco-1, route-final-1 |
+| hold buffers (tree design aim) | fewer than 4,000 | base 6,730 after its ECO (1,225 at scan inputs, 282 at macro inputs, 5,223 at other inputs); final revision 6,479 before its ECO (1,161, 776, 4,542) | route-eco-1, route-final-1 (scripts/hold_buffers.tcl) |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 96.2 ps (own check; the DRAM write skid) | route-eco-1 (whole run), route-final-1 |
+| routing, DRC, LVS | clean | 0 router violations on all routed layouts; base after its ECO: DRC, LVS, routing and RTL equivalence pass in the whole run (146 of 729 DRC windows); final revision: DRC and LVS pass, and its [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-1 |
+| static IR drop, power | 2% per rail | base after its ECO: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-1 (whole run) |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision: not ended at its ECO layout (see Status) | route-eco-1 |
 
 ## Slack and utilization of each revision
 
@@ -64,9 +64,9 @@ The table is generated by scripts/revision_table.py from the sign-off runs of th
 
 RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from it (run outline-final-2): S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2, inside the locked ceiling of S = 275.5 um. Since the first freeze it has changed in the ways that the reviews, the trial synthesis and the sign-off runs called for (frame table for durable writes, 16 MMT entries, the third review's high-severity findings, skid registers that load whenever empty, INIT.RESTORE taken with its INIT write); R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low) stay open in doc/design_review.rst. All twelve bench runs pass, so tb/open_runs.txt is empty.
 
-Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_route.tcl) first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout: on the base, 710 cells to SLVT took setup from -52.2 to +1.3 ps. Hold takes buffers (767 on the base), and a net over the slew limit with routed parasitics is split among buffers. The base's ECO routing (a session of its own) stopped in its third pass on two pins left without access by new neighbours, and its retry, which routes again from scratch, did not fit in the session; the final revision's ECO has its repair part only. So no ECO layout exists yet, and the ECO's figures are its own view of the sign-off parasitics.
+Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout: on the base, 710 cells to SLVT took setup from -52.2 to +1.3 ps in the ECO's own view. Hold takes buffers (767 on the base), and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: on the base, 0 violations in 2 h 09 min (route-eco-1). A swap-only second pass on that layout's sign-off parasitics then took setup from -26.2 to -2.0 ps (route-eco-2). What it left are input ports into skid registers: the hold paths hold only an RVT input buffer, and the ECO read the flow's written constraints, whose port delays hang on a fixed reference pin, not the routed layout's mean clock arrival; a next pass should evaluate the sign-off modes' constraints on the routed layout and place delay cells there. The final revision's ECO has its repair part only (its routing part takes 2 h at 39 GB, which did not fit beside the sign-off runs).
 
-Open, each in signoff/pending with its figures and cause: setup, hold and slew before the ECO on both revisions (the ECO's routing is not completed); port-register skew of the clock tree on both (the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. The views of both revisions are written from their routed layouts before the ECO, and `make check-outline` finds no difference between the two routed databases and LEF views (route-final-1). Not run at the frozen RTL: a whole sign-off run to its end, the ECO layouts and their views, `signoff run --release`.
+Open, each in signoff/pending with its figures and cause: the base's setup, hold and slew after its two ECO passes (above); the final revision's setup, hold and slew before its ECO; port-register skew of the clock tree on both (the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. The views of both revisions are written from their routed layouts before the ECO (build/flow/views_base, build/flow/views_prefetch), and the base's from its first ECO layout (build/flow/views_base_eco); `make check-outline` found no difference between the two routed databases and LEF views before the ECO (route-final-1). Not run: the final revision's ECO routing and its views, the outline comparison of the ECO pair, `signoff run --release`.
 
 ## Tools
 
