@@ -48,3 +48,9 @@ The whole run's verdict is in the README and the table of runs once it has ended
 Why the pass left setup and hold open: the remaining endpoints are all on input ports into skid registers. The hold paths hold only the port's input buffer, already RVT, the slowest flavour the kit has, so only a delay cell (a placed and routed change) can take them. The setup endpoints were not among those that the pass saw failing: the ECO reads the constraints that the flow wrote (6_final.sdc), in which the port delays are fixed to the clock pin that had the mean arrival when the flow wrote them (u_mmt.d_data_done[32]), while sign-off places them at the routed layout's mean arrival. A next pass should evaluate the sign-off modes' constraints (constraints/pte_func.sdc) on the routed layout instead.
 
 Own checks: utilization 53.51%, SLVT 8.9%, insertion 410.2 ps, skew 127.4 ps, farthest port register +87.1 ps at the slow corner (the tree and its figures are route-eco-1's), clock-path slew passes; scan shift passes through all 16 chains; 6,730 hold buffers.
+
+Outline: ``make check-outline PTE_OUTLINE_FINAL_DB=.../prefetch/6_final.odb PTE_OUTLINE_FINAL_LEF=.../views_prefetch/pte_prefetch.lef`` against this layout and its views (``make views PTE_FLOW_VARIANT=base_eco_eco``):
+
+::
+
+   PASS outline comparison: no difference (die and core, 15 blockages, 30 obstructions, 13 macros, 2113 pins in the databases; size, 20 obstructions and 2113 pins in the LEF views)

@@ -66,7 +66,7 @@ RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from i
 
 Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout: on the base, 710 cells to SLVT took setup from -52.2 to +1.3 ps in the ECO's own view. Hold takes buffers (767 on the base), and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: on the base, 0 violations in 2 h 09 min (route-eco-1). A swap-only second pass on that layout's sign-off parasitics then took setup from -26.2 to -2.0 ps (route-eco-2). What it left are input ports into skid registers: the hold paths hold only an RVT input buffer, and the ECO read the flow's written constraints, whose port delays hang on a fixed reference pin, not the routed layout's mean clock arrival; a next pass should evaluate the sign-off modes' constraints on the routed layout and place delay cells there. The final revision's ECO has its repair part only (its routing part takes 2 h at 39 GB, which did not fit beside the sign-off runs).
 
-Open, each in signoff/pending with its figures and cause: the base's setup, hold and slew after its two ECO passes (above); the final revision's setup, hold and slew before its ECO; port-register skew of the clock tree on both (the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. The views of both revisions are written from their routed layouts before the ECO (build/flow/views_base, build/flow/views_prefetch), and the base's from its first ECO layout (build/flow/views_base_eco); `make check-outline` found no difference between the two routed databases and LEF views before the ECO (route-final-1). Not run: the final revision's ECO routing and its views, the outline comparison of the ECO pair, `signoff run --release`.
+Open, each in signoff/pending with its figures and cause: the base's setup, hold and slew after its two ECO passes (above); the final revision's setup, hold and slew before its ECO; port-register skew of the clock tree on both (the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. The views of both revisions are written from their routed layouts before the ECO (build/flow/views_base, build/flow/views_prefetch), and the base's from both its ECO layouts (build/flow/views_base_eco, build/flow/views_base_eco_eco); `make check-outline` finds no difference between the two routed databases and LEF views before the ECO (route-final-1), nor between the base's second-pass ECO layout and the final revision's layout before its ECO (route-eco-2). Not run: the final revision's ECO routing and its views, the outline comparison of the ECO pair, `signoff run --release`.
 
 ## Tools
 
