@@ -1,7 +1,7 @@
 route-eco-2: the swap-only second ECO pass on the base
 ======================================================
 
-This is the routed ECO layout of route-eco-1 with a second ECO pass that only swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout: ``make eco-repair eco-finish PTE_FLOW_VARIANT=base_eco PTE_ECO_VT_ONLY=1`` on the parasitics of route-eco-1's whole sign-off run, with the scripts of commit 32ea95b (the pass ended its session with a Tcl error after writing its database, and the route stage's constraints were copied by hand for the final stage; both are fixed in the scripts since, with the same result), then the whole ``signoff run signoff/pte.toml -D layout=base_eco_eco --record`` at four jobs beside the final revision's whole run, and the project's layout checks and scan shift simulation.
+This is the routed ECO layout of route-eco-1 with a second ECO pass that only swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout: ``make eco-repair eco-finish PTE_FLOW_VARIANT=base_eco PTE_ECO_VT_ONLY=1`` on the parasitics of route-eco-1's whole sign-off run, with the scripts of commit 32ea95b (the pass ended its session with a Tcl error after writing its database, and the route stage's constraints were copied by hand for the final stage; both are fixed in the scripts since, and both fixes act only after the database was written), then the whole ``signoff run signoff/pte.toml -D layout=base_eco_eco --record`` at four jobs beside the final revision's whole run (not ended, see below), and the project's layout checks and scan shift simulation.
 
 The pass
 --------
@@ -43,7 +43,29 @@ Sign-off
      - 8.9%
      - 8.9% (8,179 of 91,803 cells)
 
-The whole run's verdict is in the README and the table of runs once it has ended; the groups above come from its slack and electrical lines.
+The whole run did not end within the session: it was stopped after 1 h 50 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  crossings    8 of 8 items passed, 212 s
+   PASS  lvs          7 of 7 items passed, 469 s
+   PASS  parasitics   3 of 3 items passed, 2979 s
+   OPEN  electrical   9 of 13 items passed, 2979 s
+   OPEN  slack        34 of 39 items passed, 2986 s
+   PASS  corners      11 of 11 items passed, 2986 s
+   PASS  grid         7 of 7 items passed, 4131 s
+   PASS  bench        16 of 16 items passed, 5454 s
+
+The groups left out (macros, coverage, power, routing, exceptions, clocks, constrained, sdc, rtl, ir, drc, mutants, gatesim) passed, or were open on pending, in route-eco-1's whole run, on the same routing and the same cells but for 33 flavours; they were not run on this layout. The slack and electrical figures above were read again by ``signoff run --only slack,electrical`` on this layout (the table of each revision in the README).
 
 Why the pass left setup and hold open: the remaining endpoints are all on input ports into skid registers. The hold paths hold only the port's input buffer, already RVT, the slowest flavour the kit has, so only a delay cell (a placed and routed change) can take them. The setup endpoints were not among those that the pass saw failing: the ECO reads the constraints that the flow wrote (6_final.sdc), in which the port delays are fixed to the clock pin that had the mean arrival when the flow wrote them (u_mmt.d_data_done[32]), while sign-off places them at the routed layout's mean arrival. A next pass should evaluate the sign-off modes' constraints (constraints/pte_func.sdc) on the routed layout instead.
 

@@ -104,3 +104,29 @@ DRC and the frozen table
 ------------------------
 
 ``signoff run signoff/pte_prefetch.toml --only drc -j 8``: passes (146 of 729 windows; 79,895 markers in the 19 rules that stock blocks break too, not judged). ``--only frozen`` first failed its placement item on every cell of the base's netlist (81,698 "removed"), since the final revision is synthesised again and its cells have other names, and then on the 366 tie cells that the floorplan stage places at the core's corner. The frozen start is now the base's floorplan database with its macros and taps only (flow/frozen_start.tcl, ``make prefetch-frozen-start``), and the check passes all five items: ports, pins, pin order, outline, and the placement of the 13 macros and 7,677 taps.
+
+Whole run on the layout before the ECO
+--------------------------------------
+
+``signoff run signoff/pte_prefetch.toml -j 4 --record`` on this layout, beside the base's runs of route-eco-2. A first start failed its crossings group on one unlisted crossing, the prefetch enable (u_apb_regs.ctrl_prefetch_q on apb_pclk into the two-flop pte_sync u_apb_regs.g_ctrl.u_prefetch_sync on clk); the configuration now lists it as a synchroniser, and the run was started again. It did not end within the session: it was stopped after 2 h 10 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  design       14 of 14 items passed, 204 s
+   PASS  frozen       5 of 5 items passed, 228 s
+   PASS  lvs          7 of 7 items passed, 430 s
+   PASS  grid         7 of 7 items passed, 2329 s
+   PASS  crossings    9 of 9 items passed, 3961 s
+   PASS  equiv        6 of 6 items passed, 3966 s
+   PASS  parasitics   3 of 3 items passed, 5934 s
+   OPEN  electrical   7 of 13 items passed, 5934 s
+   OPEN  slack        32 of 39 items passed, 5939 s
+   PASS  corners      11 of 11 items passed, 5940 s
+
+Slack and electrical are open on their pending rows with the figures above (setup -39.2 ps, hold -22.6 ps, slew 46 / 45 / 72 pins), the same as in the timing-group runs; the [frozen] check passes all five items, and LVS, equivalence with the RTL and the crossings pass. The groups left out (bench, macros, coverage, power, routing, exceptions, clocks, constrained, sdc, rtl, ir, drc, mutants, gatesim) were not run on this layout in a whole run; DRC passed alone (above), and the final revision's bench passed by ``make prefetch-bench`` at commit 066d9c9.

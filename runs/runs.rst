@@ -246,3 +246,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router and sign-off DRC)
      - 27,586 (13,964 of cells, 224 of taps, 13,398 of macros; 91,803 cells placed)
      - route-eco-1.rst
+   * - route-eco-2
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - swap-only second ECO pass on route-eco-1 (33 cells), sign-off timing groups; its whole run stopped unfinished
+     - -2.0 (sign-off, slow)
+     - -0.01 (sign-off)
+     - -4.8 ps (sign-off, fast), 6,730 hold buffers
+     - 0
+     - 0 (router)
+     - 27,586 (91,803 cells placed)
+     - route-eco-2.rst

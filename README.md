@@ -6,7 +6,7 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
 
-**Sign-off status: neither revision is signed off.** The base revision `pte` is the first at the frozen RTL to go through whole `signoff run --record` runs: on its ECO layout (route-eco-1) SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows; after a swap-only second ECO pass (route-eco-2) setup is -2.0 ps at 9 endpoints, hold -4.8 ps at 2, 18 pins are over the slew limit, and the port-register skew of the clock tree stays at 87.1 ps. The final revision `pte_prefetch` is routed without router violations in the base's outline and pins, and its [frozen] check passes, but its ECO layout is not routed, so its timing is that of its layout before the ECO. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
+**Sign-off status: neither revision is signed off.** The base revision `pte` is the first at the frozen RTL to go through whole `signoff run --record` runs: on its ECO layout (route-eco-1) SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows; after a swap-only second ECO pass (route-eco-2) setup is -2.0 ps at 9 endpoints, hold -4.8 ps at 2, 18 pins are over the slew limit, and the port-register skew of the clock tree stays at 87.1 ps. The final revision `pte_prefetch` is routed without router violations in the base's outline and pins, and its [frozen] check passes, but its ECO layout is not routed, so its timing is that of its layout before the ECO; a whole run on that layout passed the [frozen] check, LVS, equivalence and crossings and was stopped unfinished (route-final-1), as was the whole run of the base's second ECO pass (route-eco-2). Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 96.2 ps (own check; the DRAM write skid) | route-eco-1 (whole run), route-final-1 |
 | routing, DRC, LVS | clean | 0 router violations on all routed layouts; base after its ECO: DRC, LVS, routing and RTL equivalence pass in the whole run (146 of 729 DRC windows); final revision: DRC and LVS pass, and its [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-1 |
 | static IR drop, power | 2% per rail | base after its ECO: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-1 (whole run) |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision: not ended at its ECO layout (see Status) | route-eco-1 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision: the whole run on its layout before the ECO was stopped unfinished (frozen, LVS, equivalence, crossings pass; slack, electrical open) | route-eco-1, route-final-1 |
 
 ## Slack and utilization of each revision
 
