@@ -43,7 +43,7 @@ Sign-off
      - 8.9%
      - 8.9% (8,179 of 91,803 cells)
 
-The whole run did not end within the session: it was stopped after 1 h 50 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
+The whole run did not end within the session: it was stopped after 1 h 48 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
 
 ::
 

@@ -108,7 +108,7 @@ DRC and the frozen table
 Whole run on the layout before the ECO
 --------------------------------------
 
-``signoff run signoff/pte_prefetch.toml -j 4 --record`` on this layout, beside the base's runs of route-eco-2. A first start failed its crossings group on one unlisted crossing, the prefetch enable (u_apb_regs.ctrl_prefetch_q on apb_pclk into the two-flop pte_sync u_apb_regs.g_ctrl.u_prefetch_sync on clk); the configuration now lists it as a synchroniser, and the run was started again. It did not end within the session: it was stopped after 2 h 10 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
+``signoff run signoff/pte_prefetch.toml -j 4 --record`` on this layout, beside the base's runs of route-eco-2. A first start failed its crossings group on one unlisted crossing, the prefetch enable (u_apb_regs.ctrl_prefetch_q on apb_pclk into the two-flop pte_sync u_apb_regs.g_ctrl.u_prefetch_sync on clk); the configuration now lists it as a synchroniser, and the run was started again. It did not end within the session: it was stopped after 2 h 07 min, with its simulation builds for the remaining groups still compiling. Its group lines up to then:
 
 ::
 
