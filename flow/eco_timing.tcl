@@ -5,9 +5,18 @@
 # it from there. Otherwise the repaired and globally routed database is saved as 5_9_eco_grt.odb,
 # with the changed cells in 5_9_eco_changed.txt, and flow/eco_unroute.tcl opens it for the flow's routing stages in a session of
 # its own (the detailed router's memory is the largest of the flow).
+#
+# Constraints: the flow's constraints (the functional mode with the scan enable left free) evaluated
+# on this routed layout, as sign-off evaluates them. The SDC that the flow writes hangs every port
+# delay on the reference pin chosen at the clock-tree stage (route-eco-2 read +4.4 ps setup and
+# -10.0 ps hold in that view, where sign-off read -2.0 and -4.8 ps), so the database is opened with an
+# SDC that holds no constraint, the sign-off parasitics are read, and only then are the port delays
+# placed at this layout's mean clock arrival.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_9_eco_in.odb 5_9_eco_in.sdc
-set_propagated_clock [all_clocks]
+set handle [open $::env(RESULTS_DIR)/5_9_eco_none.sdc w]
+puts $handle "# No constraint: flow/eco_timing.tcl reads constraints/pte_flow.sdc once the parasitics are read"
+close $handle
+load_design 5_9_eco_in.odb 5_9_eco_none.sdc
 
 # Sign-off parasitics
 foreach corner {slow fast} {
@@ -16,6 +25,28 @@ foreach corner {slow fast} {
     error "no parasitics for the $corner corner: $spef"
   }
   read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+set ::eco_references {}
+source $::env(PTE_ROOT)/constraints/pte_flow.sdc
+set_propagated_clock [all_clocks]
+foreach clock {clk apb_pclk} {
+  if { ![info exists ::clock_arrival::chosen] || [llength [array names ::clock_arrival::chosen $clock,*]] != 1 } {
+    error "ECO: the port delays of $clock hang on no register of the routed tree"
+  }
+  set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
+  # The register keeps its cell: a resized or swapped master replaces the pin that the port delays
+  # refer to, and every port path then reads about a period short (-1,058.4 ps in a trial on the
+  # final revision). Its mark is taken off before the database is written.
+  set reference [sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]]
+  $reference setDoNotTouch 1
+  lappend ::eco_references $reference
+  puts "ECO: port delays of $clock at [lindex [split $key ,] 1], whose register keeps its cell"
+}
+proc eco_release_references {} {
+  foreach inst $::eco_references {
+    $inst setDoNotTouch 0
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -35,6 +66,7 @@ report_tns
 if { [dict get $vt_left setup] >= 0 && [dict get $vt_left hold] >= 0 && [dict get $vt_left slew] == 0 &&
      [dict get $vt_left capacitance] == 0 } {
   puts "ECO: no violation left, so no cell is added or moved and no wire is routed again"
+  eco_release_references
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   # the final stage takes its constraints from the route stage's
@@ -45,6 +77,7 @@ if { [dict get $vt_left setup] >= 0 && [dict get $vt_left hold] >= 0 && [dict ge
 # swaps leave stands, and nothing is added, moved or routed again.
 if { [info exists ::env(PTE_ECO_VT_ONLY)] && $::env(PTE_ECO_VT_ONLY) } {
   puts "ECO: swap-only pass, left after the swaps: $vt_left"
+  eco_release_references
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   # the final stage takes its constraints from the route stage's
@@ -197,7 +230,16 @@ puts "ECO: $added cells added, [llength $changed] cells new, resized or moved"
 source $::env(PTE_ROOT)/flow/eco_wires.tcl
 eco_buckets
 
-destroy_wires $changed 0.25
+# The first pass routes every wire again (flow/eco_unroute.tcl); a small second pass
+# (PTE_ECO_INCREMENTAL=1) routes only what is freed here (flow/eco_route.tcl), so it frees the
+# nets of every cell within PTE_ECO_REACH (4 um by default) of a changed one: route-base-5 stopped
+# on two untouched register pins 3.2 um from the nearest changed cell.
+if { [info exists ::env(PTE_ECO_INCREMENTAL)] && $::env(PTE_ECO_INCREMENTAL) } {
+  set reach [expr {[info exists ::env(PTE_ECO_REACH)] && $::env(PTE_ECO_REACH) ne "" ? $::env(PTE_ECO_REACH) : 4.0}]
+} else {
+  set reach 0.25
+}
+destroy_wires $changed $reach
 global_route -end_incremental
 
 puts "ECO after the repair: setup [vt_worst max] ps, hold [vt_worst min] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations (new nets without parasitics)"
@@ -208,5 +250,6 @@ foreach inst $changed {
   puts $handle [$inst getName]
 }
 close $handle
+eco_release_references
 write_db $::env(RESULTS_DIR)/5_9_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_9_eco_grt.sdc

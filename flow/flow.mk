@@ -174,6 +174,8 @@ PTE_ECO_RESULTS = $(PTE_FLOW_WORK)/results/asap7/pte/$(PTE_ECO_VARIANT)
 PTE_ECO_SPEF_SLOW ?= $(CURDIR)/build/signoff/pte/parasitics/SS.spef
 PTE_ECO_SPEF_FAST ?= $(CURDIR)/build/signoff/pte/parasitics/FF.spef
 PTE_ECO_VT_ONLY ?= 0
+PTE_ECO_INCREMENTAL ?= 0
+PTE_ECO_REACH ?= 4.0
 PTE_ECO_ORFS = $(subst FLOW_VARIANT=$(PTE_FLOW_VARIANT) ,FLOW_VARIANT=$(PTE_ECO_VARIANT) ,$(PTE_ORFS))
 
 eco: eco-repair
@@ -181,9 +183,14 @@ eco: eco-repair
 
 # The ECO's second part on the first part's database: where the first part left violations to
 # buffers, every signal wire is removed (flow/eco_unroute.tcl) and the flow's global and detailed
-# routing stages route the ECO variant from the start; then the final report and the GDS stream.
+# routing stages route the ECO variant from the start, or, in a small second pass
+# (PTE_ECO_INCREMENTAL=1), only the nets that the first part freed are routed (flow/eco_route.tcl);
+# then the final report and the GDS stream.
 # A stage whose result exists is not run again (eco-repair removes them all).
 eco-finish:
+	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb && test "$(PTE_ECO_INCREMENTAL)" = 1; then \
+	  $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route || exit 1; \
+	fi
 	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb; then \
 	  { test -s $(PTE_ECO_RESULTS)/4_cts.odb || \
 	    $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_9_eco_unroute; } && \
@@ -197,17 +204,18 @@ eco-finish:
 
 # The ECO's first part: threshold-voltage swaps, then, where violations are left, buffering and
 # sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail. On an
-# ECO variant (a second pass, PTE_ECO_VT_ONLY=1) the routed ECO layout is only required to exist.
-eco-repair: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl
+# ECO variant (a second pass, PTE_ECO_INCREMENTAL=1, or PTE_ECO_VT_ONLY=1 for swaps alone) the routed
+# ECO layout is only required to exist.
+eco-repair: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl flow/eco_route.tcl
 	test -s $(PTE_RESULTS)/6_final.odb
 	mkdir -p $(PTE_ECO_RESULTS)
 	rm -f $(addprefix $(PTE_ECO_RESULTS)/,6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_route.odb)
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
-	cp $(PTE_RESULTS)/6_final.sdc $(PTE_ECO_RESULTS)/5_9_eco_in.sdc
 	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
 	$(PTE_ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_eco \
-	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY)
+	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY) \
+	  PTE_ECO_INCREMENTAL=$(PTE_ECO_INCREMENTAL) PTE_ECO_REACH=$(PTE_ECO_REACH)
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
 
 # Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF
