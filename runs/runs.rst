@@ -256,3 +256,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router)
      - 27,586 (91,803 cells placed)
      - route-eco-2.rst
+   * - route-eco-3
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - swap-only second ECO pass on route-eco-1 with the constraints evaluated on the routed layout (64 cells), sign-off timing groups
+     - +4.4 (sign-off, slow)
+     - 0 (sign-off)
+     - -4.8 ps (sign-off, fast), 6,730 hold buffers
+     - 0
+     - 0 (router)
+     - 27,586 (91,803 cells placed)
+     - route-eco-3.rst
