@@ -33,11 +33,10 @@ coverage:
 
 # Whole sign-off of both revisions. For each: the flow to GDS, a first run of the command for the
 # parasitics that the ECO repairs on, the ECO (repair, then routing from the start), a second run on
-# the ECO layout for the parasitics of a small second ECO pass (swaps, then a few placed cells whose
-# nets alone are routed again), that pass and its views, then the
+# the ECO layout for the parasitics of a swap-only second ECO pass, that pass and its views, then the
 # recorded run on the second pass's layout. Then the project's own checks on those layouts. Each
 # part runs whatever the others gave, and any failure fails the target.
-PTE_ECO2_SPEF = PTE_ECO_INCREMENTAL=1 PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
+PTE_ECO2_SPEF = PTE_ECO_VT_ONLY=1 PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
   PTE_ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)/parasitics/FF.spef
 
 signoff:

@@ -70,7 +70,7 @@ PTE_PREFETCH_STAGES = prefetch-floorplan prefetch-place prefetch-cts prefetch-gr
 $(PTE_PREFETCH_STAGES): prefetch-rtl
 	$(MAKE) $(patsubst prefetch-%,%,$@) $(PTE_PREFETCH_FLOW)
 
-# The final revision's small second ECO pass, on the parasitics of the sign-off run of its ECO
+# The final revision's swap-only second ECO pass, on the parasitics of the sign-off run of its ECO
 # layout (make signoff runs it after that run)
 prefetch-eco2: prefetch-rtl
 	$(MAKE) eco-repair eco-finish PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \

@@ -9,6 +9,11 @@
 # net within PTE_ECO_REACH of each (4 um by default), and where the router still stops on a pin
 # without an access point, the nets of that pin's cell are freed as well and the route is run
 # again, up to three times. The stop is read from the router's own message in this session's log.
+#
+# Tried once (route-eco-4, on the base): 71 cells and a reach of 4 um freed 14,513 nets; the
+# router's first pass took 45 min and left 19,742 violations, as many as a route from the start
+# leaves, and the run was stopped in its second pass. make signoff keeps the swap-only second pass
+# (PTE_ECO_VT_ONLY=1); a smaller reach was not tried.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_grt.odb 5_9_eco_grt.sdc
 set_propagated_clock [all_clocks]
