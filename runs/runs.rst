@@ -266,3 +266,23 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router)
      - 27,586 (91,803 cells placed)
      - route-eco-3.rst
+   * - route-eco-4
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - second ECO pass on route-eco-1 with 71 placed cells and an incremental route of the 14,513 nets within 4 um; stopped in the router's second pass
+     - +4.4 (ECO's own view)
+     - \-
+     - +10.0 ps (ECO's own view, new nets without parasitics)
+     - \-
+     - 19,742 after the first pass (stopped)
+     - \-
+     - route-eco-4.rst
+   * - route-final-2
+     - ee9fbb5 with the prefetch patch
+     - the final revision's ECO (1,472 flavour swaps, 754 cells added) routed from the start, final, sign-off timing groups
+     - -18.1 (sign-off, slow)
+     - -0.33 (sign-off)
+     - -2.3 ps (sign-off, fast)
+     - 0
+     - 0 (router)
+     - \-
+     - route-final-2.rst
