@@ -3,7 +3,7 @@ route-eco-4: a small second ECO pass on the base with an incremental route (stop
 
 A fourth attempt at the base's hold and slew misses, which only placed cells take: on route-eco-1's
 layout and the parasitics of its whole run, ``make eco-repair`` then ``make eco-finish`` with
-``PTE_FLOW_VARIANT=base_eco PTE_ECO_INCREMENTAL=1`` (scripts of commit f1aa5a0's parent): the same
+``PTE_FLOW_VARIANT=base_eco PTE_ECO_INCREMENTAL=1`` (scripts of commit 3795f38): the same
 swaps as route-eco-3, then buffers where misses were left, the nets of every cell within 4 um of a
 changed one freed, and flow/eco_route.tcl routing only those, with the rest of the wiring kept.
 
