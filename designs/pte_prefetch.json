@@ -66,19 +66,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=misses",
+      "+test=misses,prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses",
       "+test=ordering",
       "+test=errors",
-      "+test=tables",
+      "+test=tables,prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry,r3_16_base_after_init",
       "+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=murphi_case_a,murphi_overlap,murphi_write_head,close_window_writes,r2_5_base_across_resets,r3_7_repeated_release",
       "+test=murphi_case_b,murphi_case_b_pipeline,park_list_threshold,r2_4_retry_at_full_table,r3_5_recording_write_error",
-      "+test=murphi_error_order,murphi_wb_inflight,fill_clear_error,failed_writeback_queue,r2_6_fetch_behind_failed_writeback",
-      "+test=prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses",
-      "+test=prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks"
+      "+test=murphi_error_order,murphi_wb_inflight,fill_clear_error,failed_writeback_queue,r2_6_fetch_behind_failed_writeback"
     ]
   },
   "spec": "doc/plan.rst",
