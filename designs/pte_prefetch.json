@@ -67,9 +67,9 @@
     "plusargs": [
       "+test=workload",
       "+test=misses,prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses",
-      "+test=ordering",
+      "+test=ordering,prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks",
       "+test=errors",
-      "+test=tables,prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks",
+      "+test=tables",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=apb,r3_3_clear_errors,r3_4_rebuild_errors,r3_6_entry_clear_retry,r3_16_base_after_init",
       "+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5",
