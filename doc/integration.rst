@@ -91,15 +91,15 @@ Hand-off views
 
 ``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc.
 
-The views were first written from the routed layout of route-base-2, at S = 274 um with the open items of signoff-base-2. Both revisions are now routed in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges (runs route-base-5 and route-final-1), and their views have been written from these routed layouts before the ECO (build/flow/views_base and build/flow/views_prefetch). The base's views are also written from its ECO layouts (build/flow/views_base_eco, run route-eco-1, and build/flow/views_base_eco_eco, run route-eco-2), which carry the base's least open timing: setup -2.0 ps and hold -4.8 ps at input ports into skid registers. The project's outline comparison finds no difference between the two revisions' routed databases and LEF views, before the ECO and between the base's second-pass ECO layout and the final revision's layout before its ECO: die, core, blockages, obstructions, the 13 macros and all 2,113 pins. The final revision's views are not yet written from an ECO layout, since its ECO is not routed.
+The views were first written from the routed layout of route-base-2, at S = 274 um with the open items of signoff-base-2. Both revisions are now routed in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges (runs route-base-5 and route-final-1), and their views have been written from these routed layouts before the ECO (build/flow/views_base and build/flow/views_prefetch). The views of both revisions are also written from their ECO layouts: build/flow/views_base_eco (run route-eco-1) and build/flow/views_base_eco_eco (the swap-only second pass, run route-eco-3) for the base, build/flow/views_prefetch_eco (route-final-2) and build/flow/views_prefetch_eco_eco (route-final-3) for the final revision. The second-pass views carry each revision's least open timing: setup met, and hold -4.8 ps (base) and -2.3 ps (final revision) at input ports into skid registers. The project's outline comparison finds no difference between the two revisions' routed databases and LEF views, before the ECO and between the two second-pass ECO layouts (make own-checks on route-eco-3 and route-final-3): die, core, blockages, obstructions, the 13 macros and all 2,113 pins.
 
 Open items
 ----------
 
 Neither revision is signed off. The items below are open at the frozen RTL, each with its figures in the sign-off pending list and the run records:
 
-* Setup and hold. Base after its two ECO passes (route-eco-2): setup -2.0 ps at 9 endpoints (fl_rd_valid into the flash read skid register) and hold -4.8 ps at 2 (host write data into a skid register), both at input ports whose registers the tree clocks late. Final revision before its ECO: setup -39.2 ps, hold -22.6 ps; its ECO's routing part was not run. A chip that drives these inputs should keep its own hold margin at the host write data and flash read inputs until they are closed.
-* Clock skew at the port registers: up to 87.1 ps (base) and 96.2 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
-* Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps), at outputs of the smallest scan registers; 46 to 72 pins on the final revision before its ECO.
+* Hold. After the two ECO passes both revisions meet setup in both modes at every corner; hold misses by 4.8 ps at 2 endpoints on the base (route-eco-3) and by 2.3 ps at 6 on the final revision (route-final-3), at the fast corner, all at host write data inputs into skid registers that the tree clocks late. A chip that drives these inputs should keep 5 ps of its own hold margin at the host write data until they are closed.
+* Clock skew at the port registers: up to 87.1 ps (base) and 97.4 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
+* Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps), at outputs of the smallest scan registers; 1 pin at the slow corner on the final revision after its ECO (321.5 ps).
 * Design review findings R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low), in the Kairouan-PTE design review.
 * IR drop and power are measured on the base after its ECO only (VDD 0.93%, VSS 1.43%, 119.8 mW, estimates resting on the typical-only SRAM models; run route-eco-1). The final revision's whole sign-off run on its ECO layout has not been made.

@@ -6,7 +6,7 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
 
-**Sign-off status: neither revision is signed off.** The base revision `pte` is the first at the frozen RTL to go through whole `signoff run --record` runs: on its ECO layout (route-eco-1) SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows; after a swap-only second ECO pass (route-eco-2) setup is -2.0 ps at 9 endpoints, hold -4.8 ps at 2, 18 pins are over the slew limit, and the port-register skew of the clock tree stays at 87.1 ps. The final revision `pte_prefetch` is routed without router violations in the base's outline and pins, and its [frozen] check passes, but its ECO layout is not routed, so its timing is that of its layout before the ECO; a whole run on that layout passed the [frozen] check, LVS, equivalence and crossings and was stopped unfinished (route-final-1), as was the whole run of the base's second ECO pass (route-eco-2). Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
+**Sign-off status: neither revision is signed off.** The base revision `pte` went through a whole `signoff run --record` on its ECO layout (route-eco-1): SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows. Its swap-only second ECO pass, with the constraints evaluated on the routed layout as sign-off evaluates them (route-eco-3, timing groups), meets setup in both modes at every corner; hold misses by 4.8 ps at two endpoints behind one input port, 19 pins are up to 15.4 ps over the slew limit, and the port registers of the clock tree lie up to 87.1 ps from the mean against 50. A fourth attempt with placed hold buffers and an incremental route (route-eco-4) was stopped. The final revision `pte_prefetch` is routed after its ECO with no router violation in the base's outline and pins (route-final-2), and after its swap-only second pass (route-final-3) its whole run passes [frozen], LVS, DRC, routing, equivalence, crossings and power and meets setup; hold misses by 2.3 ps at six input-port endpoints, one pin is 1.5 ps over the slew limit, the port registers lie up to 97.4 ps from the mean, and the bench, coverage, mutant and gate-level groups failed on a run list of this project's that chained the tables test before the DR-05 tests, whose flash read counts then carried over. The list is corrected (both lines pass on that run's bench build); a whole run on it was started and its result is not in this commit. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
 
 ## Targets and results
 
@@ -17,17 +17,17 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | route-eco-1 (sign-off bench of the whole run); final revision's bench (make prefetch-bench) of 066d9c9 |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | same runs |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps for both revisions (flow's view; estimate: macros typical only) | cts-base-3, route-final-1 |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | base: setup -2.0 ps (9 endpoints, an input port into the flash read skid register), hold -4.8 ps (2 endpoints, host write data into a skid register) after the second ECO pass; -26.2 / -4.8 ps after the first; -52.2 / -24.4 ps before the ECO. Final revision before its ECO: setup -39.2 ps, hold -22.6 ps | route-eco-2, route-eco-1, route-base-5, route-final-1 |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | base: setup met (+4.4 ps at the slow corner), hold -4.8 ps (2 endpoints, host write data into a skid register) after the second ECO pass on the routed layout's constraints; -26.2 / -4.8 ps after the first; -52.2 / -24.4 ps before the ECO. Final revision: setup met, hold -2.3 ps (6 endpoints, host write data inputs) after its second ECO pass; -18.1 / -2.3 ps after the first; -39.2 / -22.6 ps before the ECO | route-eco-3, route-eco-1, route-base-5, route-final-3, route-final-2, route-final-1 |
 | cells | about 48,000 planned; locked planned size 96,000 | 81,161 base and 85,007 final revision at synthesis (16-entry MMT, frame table) | outline-final-2 |
-| utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed: base 53.51% after its ECO, final revision 54.64% before its ECO | route-eco-1, route-final-1 (own check) |
-| SLVT share of cells | at most 35% | base 8.9% after its ECO (8,179 of 91,803 cells), final revision 7.7% before its ECO | route-eco-2, route-final-1 (own check) |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on the base's ECO layouts and on the routed final revision | route-eco-1, route-eco-2, route-final-1 (own check) |
-| coverage of lines and branches | 90% | 99.4% of lines, 99.4% of branches | route-eco-1 (whole run) |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90.0% in control | route-eco-1 (whole run) |
-| clock-tree slew | 60 ps (SDC, every corner) | base after its ECO: passes at every corner and mode, worst 58.1 ps at the slow corner (own check); final revision before its ECO: 60.3 ps at one register pin at the slow corner (own check) | route-eco-1, route-final-1 |
-| hold buffers (tree design aim) | fewer than 4,000 | base 6,730 after its ECO (1,225 at scan inputs, 282 at macro inputs, 5,223 at other inputs); final revision 6,479 before its ECO (1,161, 776, 4,542) | route-eco-1, route-final-1 (scripts/hold_buffers.tcl) |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 96.2 ps (own check; the DRAM write skid) | route-eco-1 (whole run), route-final-1 |
-| routing, DRC, LVS | clean | 0 router violations on all routed layouts; base after its ECO: DRC, LVS, routing and RTL equivalence pass in the whole run (146 of 729 DRC windows); final revision: DRC and LVS pass, and its [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-1 |
+| utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed after the ECO: base 53.51%, final revision 54.74% | route-eco-1, route-final-2 (own check) |
+| SLVT share of cells | at most 35% | base 9.0% after its second ECO pass (8,221 of 91,803 cells), final revision 8.7% after its second pass (8,419 of 96,409) | route-eco-3, route-final-3 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on both revisions' ECO layouts | route-eco-3, route-final-2, route-final-3 (own check) |
+| coverage of lines and branches | 90% | base 99.4% of lines, 99.4% of branches; final revision: passed on its earlier, shorter run list (no run of the corrected list has ended) | route-eco-1 (whole run); function groups of the final revision (route-final-3 record) |
+| mutants caught | 85% of 30, 70% of 20 in control | base 86.7%, 90.0% in control; final revision 80.0% (24 of 30, under the bar) on its earlier run list, which lacked the base's review-case and power-loss runs; not yet measured on the corrected list | route-eco-1 (whole run); route-final-3 record |
+| clock-tree slew | 60 ps (SDC, every corner) | passes at every corner and mode on both revisions' ECO layouts: worst 58.1 ps (base) and 56.8 ps (final revision) at the slow corner (own check) | route-eco-3, route-final-3 |
+| hold buffers (tree design aim) | fewer than 4,000 | base 6,730 after its ECO (1,225 at scan inputs, 282 at macro inputs, 5,223 at other inputs); final revision 7,232 after its ECO (1,291, 777, 5,164) | route-eco-1, route-final-2 (scripts/hold_buffers.tcl) |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 97.4 ps slow (72 of 2,985 over; the DRAM write skid), 80.1 typical, 70.5 fast | route-eco-3, route-final-3 (whole run) |
+| routing, DRC, LVS | clean | 0 router violations on all routed layouts; DRC (146 of 729 windows), LVS, routing and RTL equivalence pass in the whole runs of both revisions' ECO layouts, and the final revision's [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-3 |
 | static IR drop, power | 2% per rail | base after its ECO: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-1 (whole run) |
 | whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision: the whole run on its layout before the ECO was stopped unfinished (frozen, LVS, equivalence, crossings pass; slack, electrical open) | route-eco-1, route-final-1 |
 
@@ -81,7 +81,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
-| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 on an ECO variant, a swap-only pass that adds, moves and routes nothing |
+| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 on an ECO variant, a swap-only pass that adds, moves and routes nothing; with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl; tried once, route-eco-4, and stopped). The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
