@@ -691,89 +691,89 @@ Both revisions routed from the frozen RTL in the same outline: the base after it
 
    * - figure
      - base, route-eco-1 (whole run)
-     - base, route-eco-2 (timing groups)
-     - final revision, route-final-1 before its ECO (timing groups)
+     - base, route-eco-3 (timing groups)
+     - final revision, route-final-3 (whole run)
    * - setup WNS (ps) / TNS (ns), func, slow
      - -26.2 / -0.035 (10 endpoints)
-     - -2.0 / -0.009 (9 endpoints)
-     - -39.2 / -3.705 (243 endpoints)
+     - +4.4 / 0.000
+     - +4.6 / 0.000
    * - setup WNS (ps) / TNS (ns), func, typical
      - +144.2 / 0.000
      - +144.2 / 0.000
-     - +97.5 / 0.000
+     - +130.4 / 0.000
    * - setup WNS (ps) / TNS (ns), func, fast
      - +208.5 / 0.000
      - +208.5 / 0.000
-     - +170.2 / 0.000
+     - +191.5 / 0.000
    * - setup WNS (ps) / TNS (ns), shift, slow
      - +435.9 / 0.000
      - +435.9 / 0.000
-     - +354.8 / 0.000
+     - +356.6 / 0.000
    * - setup WNS (ps) / TNS (ns), shift, typical
      - +601.5 / 0.000
      - +601.5 / 0.000
-     - +551.5 / 0.000
+     - +552.6 / 0.000
    * - setup WNS (ps) / TNS (ns), shift, fast
      - +694.0 / 0.000
      - +694.0 / 0.000
-     - +667.6 / 0.000
+     - +668.5 / 0.000
    * - hold WNS (ps) / TNS (ns), func, slow
      - +4.4 / 0.000
      - +4.4 / 0.000
-     - -22.6 / -0.540 (68 endpoints)
+     - +10.6 / 0.000
    * - hold WNS (ps) / TNS (ns), func, typical
      - -3.3 / -0.003 (1 endpoints)
      - -3.3 / -0.003 (1 endpoints)
-     - -19.0 / -0.596 (106 endpoints)
+     - +2.3 / 0.000
    * - hold WNS (ps) / TNS (ns), func, fast
      - -4.8 / -0.006 (3 endpoints)
      - -4.8 / -0.005 (2 endpoints)
-     - -22.2 / -1.610 (201 endpoints)
+     - -2.3 / -0.008 (6 endpoints)
    * - hold WNS (ps) / TNS (ns), shift, slow
      - +4.4 / 0.000
      - +4.4 / 0.000
-     - -22.6 / -0.540 (68 endpoints)
+     - +10.6 / 0.000
    * - hold WNS (ps) / TNS (ns), shift, typical
      - -3.3 / -0.003 (1 endpoints)
      - -3.3 / -0.003 (1 endpoints)
-     - -19.0 / -0.596 (106 endpoints)
+     - +2.3 / 0.000
    * - hold WNS (ps) / TNS (ns), shift, fast
      - -4.8 / -0.006 (3 endpoints)
      - -4.8 / -0.005 (2 endpoints)
-     - -22.2 / -1.610 (201 endpoints)
+     - -2.3 / -0.008 (6 endpoints)
    * - starting utilization of the L core
      - 51.23%
      - not checked
-     - 52.34%
+     - not checked
    * - final utilization of the L core
      - 53.51%
      - 53.51%
-     - 54.64%
+     - 54.74%
    * - placed instances, sign-off count
      - 91,803
      - not run
-     - not run
+     - 96,409
    * - SLVT share of cells
      - 8.9%
-     - 8.9%
-     - 7.7%
+     - 9.0%
+     - 8.7%
    * - skew over registers and macro clock pins, slow
      - 127.4 ps
      - 127.4 ps
-     - 191.8 ps
+     - 193.7 ps
    * - insertion delay, slow
      - 410.2 ps
      - 410.2 ps
-     - 430.3 ps
+     - 431.4 ps
    * - farthest port register from the mean, slow
      - 87.1 ps
      - 87.1 ps
-     - 96.2 ps
+     - 97.4 ps
    * - static IR drop, worst rail
      - 1.43%
      - not run
-     - not run
+     - 1.16%
    * - power (estimate: macros typical only)
      - 119.8 mW
      - not run
-     - not run
+     - 121.0 mW

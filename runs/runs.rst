@@ -286,3 +286,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router)
      - \-
      - route-final-2.rst
+   * - route-final-3
+     - ee9fbb5 with the prefetch patch
+     - swap-only second ECO pass on route-final-2 (234 cells), whole sign-off run (SIGNOFF FAIL on the bench run list; slack, clocks, electrical open)
+     - +4.6 (sign-off, slow)
+     - 0 (sign-off)
+     - -2.3 ps (sign-off, fast), 7,232 hold buffers
+     - 0
+     - 0 (router and sign-off DRC)
+     - 28,221 (14,599 of cells, 224 of taps, 13,398 of macros; 96,409 cells placed)
+     - route-final-3.rst

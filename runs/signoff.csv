@@ -14,3 +14,18 @@ pte,setup_slack_ns,-0.026214
 pte,synth_cells,81334
 pte,timed_endpoints,75893
 pte,wire_length_um,835123
+pte_prefetch,bench_hit_ar_latency_cycles,5
+pte_prefetch,bench_hit_beats_per_kcycle,1000
+pte_prefetch,cell_area_um2,14598.8
+pte_prefetch,core_area_um2,69499.7
+pte_prefetch,die_area_um2,71877.6
+pte_prefetch,excepted_endpoints,422
+pte_prefetch,exceptions,16
+pte_prefetch,hold_slack_ns,-0.002314
+pte_prefetch,max_delays_ns,1
+pte_prefetch,period_ns,1
+pte_prefetch,power_mw,121.02
+pte_prefetch,setup_slack_ns,0.004555
+pte_prefetch,synth_cells,84939
+pte_prefetch,timed_endpoints,77663
+pte_prefetch,wire_length_um,884168
