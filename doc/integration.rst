@@ -102,4 +102,5 @@ Neither revision is signed off. The items below are open at the frozen RTL, each
 * Clock skew at the port registers: up to 87.1 ps (base) and 97.4 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
 * Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps), at outputs of the smallest scan registers; 1 pin at the slow corner on the final revision after its ECO (321.5 ps).
 * Design review findings R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low), in the Kairouan-PTE design review.
-* IR drop and power are measured on the base after its ECO only (VDD 0.93%, VSS 1.43%, 119.8 mW, estimates resting on the typical-only SRAM models; run route-eco-1). The final revision's whole sign-off run on its ECO layout has not been made.
+* IR drop and power are estimates resting on the typical-only SRAM models: base after its ECO VDD 0.93%, VSS 1.43%, 119.8 mW (run route-eco-1); final revision after its second ECO pass VDD 0.98%, VSS 1.16%, 121.0 mW (run route-final-3).
+* The final revision's whole sign-off run failed its bench group on one run that the project's run list had chained wrongly (route-final-3); the list is corrected, and the whole run on it, with the final revision's coverage and mutant score, has not been made.
