@@ -50,6 +50,15 @@ Every signal wire removed (92,651 nets), then the flow's global and detailed rou
      - 31,428 violations, 2 h 08 min, 39.9 GB
      - 32,211 violations, 2 h 44 min, 40.0 GB; 0 at the end (884,167 um, 1,060,434 vias)
 
+Picture
+-------
+
+runs/route-final-2/layout.png (``make layout-image PTE_FLOW_VARIANT=prefetch_eco``): the final
+revision after its ECO, drawn as the base's picture in the README. The prefetch unit's cells (near
+black) lie at the west edge, left of the directory's first column, about 50 to 70 um above the
+south edge, with a few beside that column; the MMT (red) fills the space around and above the two
+directory columns, as on the base.
+
 Sign-off, timing groups
 -----------------------
 

@@ -4,7 +4,7 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 <img src="runs/route-eco-1/layout.png" width="320" alt="routed base revision after its ECO on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
 
-The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
+The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO is drawn the same way in runs/route-final-2/layout.png.
 
 **Sign-off status: neither revision is signed off.** The base revision `pte` went through a whole `signoff run --record` on its ECO layout (route-eco-1): SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows. Its swap-only second ECO pass, with the constraints evaluated on the routed layout as sign-off evaluates them (route-eco-3, timing groups), meets setup in both modes at every corner; hold misses by 4.8 ps at two endpoints behind one input port, 19 pins are up to 15.4 ps over the slew limit, and the port registers of the clock tree lie up to 87.1 ps from the mean against 50. A fourth attempt with placed hold buffers and an incremental route (route-eco-4) was stopped. The final revision `pte_prefetch` is routed after its ECO with no router violation in the base's outline and pins (route-final-2), and after its swap-only second pass (route-final-3) its whole run passes [frozen], LVS, DRC, routing, equivalence, crossings and power and meets setup; hold misses by 2.3 ps at six input-port endpoints, one pin is 1.5 ps over the slew limit, the port registers lie up to 97.4 ps from the mean, and the bench, coverage, mutant and gate-level groups failed on a run list of this project's that chained the tables test before the DR-05 tests, whose flash read counts then carried over. The list is corrected (both lines pass on that run's bench build); a whole run on it was started and its result is not in this commit. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
 
