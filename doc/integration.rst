@@ -103,4 +103,4 @@ Neither revision is signed off. The items below are open at the frozen RTL, each
 * Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps), at outputs of the smallest scan registers; 1 pin at the slow corner on the final revision after its ECO (321.5 ps).
 * Design review findings R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low), in the Kairouan-PTE design review.
 * IR drop and power are estimates resting on the typical-only SRAM models: base after its ECO VDD 0.93%, VSS 1.43%, 119.8 mW (run route-eco-1); final revision after its second ECO pass VDD 0.98%, VSS 1.16%, 121.0 mW (run route-final-3).
-* The final revision's whole sign-off run failed its bench group on one run that the project's run list had chained wrongly (route-final-3); the list is corrected, and the whole run on it, with the final revision's coverage and mutant score, has not been made.
+* The final revision's bench catches 25 of the 30 mutants that sign-off draws (83.3% against 85%), so its whole run ends SIGNOFF FAIL on that group (route-final-3); the five survivors are listed in the run's record.

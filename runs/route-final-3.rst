@@ -113,3 +113,32 @@ shift passes through all 16 chains; the outline comparison with the base's secon
 (route-eco-3) and their LEF views finds no difference. Hold buffers (scripts/hold_buffers.tcl on
 route-final-2, the same cells): 7,232, of them 1,291 at scan inputs, 777 at macro inputs and 5,164
 at other inputs.
+
+The whole run on the corrected list
+-----------------------------------
+
+``signoff run signoff/pte_prefetch.toml -D layout=prefetch_eco_eco --record`` again, with the list
+of commit 715a7c8, at 14 jobs, started while the first run ended: ``SIGNOFF FAIL pte_prefetch (not
+signed off): 25 passed; failed: mutants; open: slack, clocks, electrical``, in 1 h 14 min. Bench
+(16 of 16), coverage (99.46% of lines, 99.40% of branches) and gate-level simulation (24 of 24) now
+pass; slack, electrical, clocks and every layout group read as in the first run. The workload run
+prints 1,000 hit beats per 1,000 cycles and a hit latency of 5 cycles, and the prefetch run under
+misses prints ``4 of 4 pages prefetched with 6 host misses outstanding were then hit``.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 4318 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 2 (all): pte_directory.sv:96: u_directory.way_valid[6] stuck at 0 in 'end else if (read_q) begin', in the logic of u_directory.way_valid
+           note: survivor 21 (all): pte_mmt.sv:534: u_mmt.e_valid[1] stuck at 1 in 'e_valid[i] && e_closing[i]', in the logic of u_mmt.close_direct_vector
+           note: survivor 27 (all): pte_mmt.sv:927: the value after 'e_valid[i] <= 1'b0;' inverted, in the logic of u_mmt.e_has_frame
+           note: survivor 28 (all): pte_mmt.sv:1005: 'release_pulse && failed_valid && failed_head == 6'(i)' inverted as the condition of 'if (...) begin', in the logic of u_mmt.e_wb_failed
+           note: survivor 29 (all): u_order.slot_valid[10] stuck at 1 in 'and', in the logic of u_order.slot_valid (Yosys's $and, pin A, bit 10 of 32)
+   (control: 85%, 17 of 20 caught, at least 70)
+
+The final revision's bench catches 25 of the 30 mutants that sign-off draws from its RTL, one short
+of the 85% bar; the base's bench caught 26 of the 30 drawn from the base's RTL (route-eco-1). The
+five survivors stand as a listed miss of the bench: each needs a test that sees it (a directory way
+left valid after a read, an MMT entry closing while invalid, an entry's frame flag after it is
+freed, the release of a failed writeback's entry, an order slot held valid), and none was written
+in this run's session.

@@ -288,7 +288,7 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - route-final-2.rst
    * - route-final-3
      - ee9fbb5 with the prefetch patch
-     - swap-only second ECO pass on route-final-2 (234 cells), whole sign-off run (SIGNOFF FAIL on the bench run list; slack, clocks, electrical open)
+     - swap-only second ECO pass on route-final-2 (234 cells), two whole sign-off runs: SIGNOFF FAIL on a chained bench run, then on the corrected list SIGNOFF FAIL on mutants only (83.3%, 25 of 30); slack, clocks, electrical open
      - +4.6 (sign-off, slow)
      - 0 (sign-off)
      - -2.3 ps (sign-off, fast), 7,232 hold buffers

@@ -6,7 +6,7 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO is drawn the same way in runs/route-final-2/layout.png.
 
-**Sign-off status: neither revision is signed off.** The base revision `pte` went through a whole `signoff run --record` on its ECO layout (route-eco-1): SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows. Its swap-only second ECO pass, with the constraints evaluated on the routed layout as sign-off evaluates them (route-eco-3, timing groups), meets setup in both modes at every corner; hold misses by 4.8 ps at two endpoints behind one input port, 19 pins are up to 15.4 ps over the slew limit, and the port registers of the clock tree lie up to 87.1 ps from the mean against 50. A fourth attempt with placed hold buffers and an incremental route (route-eco-4) was stopped. The final revision `pte_prefetch` is routed after its ECO with no router violation in the base's outline and pins (route-final-2), and after its swap-only second pass (route-final-3) its whole run passes [frozen], LVS, DRC, routing, equivalence, crossings and power and meets setup; hold misses by 2.3 ps at six input-port endpoints, one pin is 1.5 ps over the slew limit, the port registers lie up to 97.4 ps from the mean, and the bench, coverage, mutant and gate-level groups failed on a run list of this project's that chained the tables test before the DR-05 tests, whose flash read counts then carried over. The list is corrected (both lines pass on that run's bench build); a whole run on it was started and its result is not in this commit. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
+**Sign-off status: neither revision is signed off.** The base revision `pte` went through a whole `signoff run --record` on its ECO layout (route-eco-1): SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows. Its swap-only second ECO pass, with the constraints evaluated on the routed layout as sign-off evaluates them (route-eco-3, timing groups), meets setup in both modes at every corner; hold misses by 4.8 ps at two endpoints behind one input port, 19 pins are up to 15.4 ps over the slew limit, and the port registers of the clock tree lie up to 87.1 ps from the mean against 50. A fourth attempt with placed hold buffers and an incremental route (route-eco-4) was stopped. The final revision `pte_prefetch` is routed after its ECO with no router violation in the base's outline and pins (route-final-2), and after its swap-only second pass (route-final-3) its whole run passes [frozen], LVS, DRC, routing, equivalence, crossings and power and meets setup; hold misses by 2.3 ps at six input-port endpoints, one pin is 1.5 ps over the slew limit, the port registers lie up to 97.4 ps from the mean, and its bench, coverage and gate-level simulation pass (a first whole run had failed them on a bench run list that chained the tables test before the DR-05 tests, since corrected). That whole run ends SIGNOFF FAIL on one group: its bench catches 25 of 30 mutants (83.3%) against 85%, and the five survivors stand as a listed miss until tests that see them are written. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
 
 ## Targets and results
 
@@ -22,14 +22,14 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed after the ECO: base 53.51%, final revision 54.74% | route-eco-1, route-final-2 (own check) |
 | SLVT share of cells | at most 35% | base 9.0% after its second ECO pass (8,221 of 91,803 cells), final revision 8.7% after its second pass (8,419 of 96,409) | route-eco-3, route-final-3 (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on both revisions' ECO layouts | route-eco-3, route-final-2, route-final-3 (own check) |
-| coverage of lines and branches | 90% | base 99.4% of lines, 99.4% of branches; final revision: passed on its earlier, shorter run list (no run of the corrected list has ended) | route-eco-1 (whole run); function groups of the final revision (route-final-3 record) |
-| mutants caught | 85% of 30, 70% of 20 in control | base 86.7%, 90.0% in control; final revision 80.0% (24 of 30, under the bar) on its earlier run list, which lacked the base's review-case and power-loss runs; not yet measured on the corrected list | route-eco-1 (whole run); route-final-3 record |
+| coverage of lines and branches | 90% | base 99.4% of lines, 99.4% of branches; final revision 99.5% of lines, 99.4% of branches | route-eco-1, route-final-3 (whole runs) |
+| mutants caught | 85% of 30, 70% of 20 in control | base 86.7%, 90.0% in control; final revision 83.3% (25 of 30: a miss, five survivors listed in its record), 85.0% in control | route-eco-1, route-final-3 (whole runs) |
 | clock-tree slew | 60 ps (SDC, every corner) | passes at every corner and mode on both revisions' ECO layouts: worst 58.1 ps (base) and 56.8 ps (final revision) at the slow corner (own check) | route-eco-3, route-final-3 |
 | hold buffers (tree design aim) | fewer than 4,000 | base 6,730 after its ECO (1,225 at scan inputs, 282 at macro inputs, 5,223 at other inputs); final revision 7,232 after its ECO (1,291, 777, 5,164) | route-eco-1, route-final-2 (scripts/hold_buffers.tcl) |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 97.4 ps slow (72 of 2,985 over; the DRAM write skid), 80.1 typical, 70.5 fast | route-eco-3, route-final-3 (whole run) |
 | routing, DRC, LVS | clean | 0 router violations on all routed layouts; DRC (146 of 729 windows), LVS, routing and RTL equivalence pass in the whole runs of both revisions' ECO layouts, and the final revision's [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-3 |
 | static IR drop, power | 2% per rail | base after its ECO: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW; final revision after its ECO: VDD 0.98%, VSS 1.16% (8.1 mV), 121.0 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-1, route-final-3 (whole runs) |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision after its second ECO pass: SIGNOFF FAIL, 22 groups pass (frozen, LVS, DRC, routing, equivalence, crossings, IR drop, power among them), slack, clocks and electrical open on pending, and bench, coverage, mutants and gate-level simulation failed on one bench run that this project's run list had chained wrongly (corrected, not yet run again whole) | route-eco-1, route-final-3 |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision after its second ECO pass: SIGNOFF FAIL on mutants (83.3%), 25 groups pass (frozen, bench, coverage, gate-level simulation, LVS, DRC, routing, equivalence, IR drop, power among them), slack, clocks and electrical open on pending | route-eco-1, route-final-3 |
 
 ## Slack and utilization of each revision
 
@@ -66,7 +66,7 @@ RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from i
 
 Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) reads the flow's constraints after the sign-off parasitics, so that the port delays hang on the routed layout's mean clock arrival as in sign-off, and first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout. Hold takes buffers, and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: 0 violations on the base in 2 h 09 min (route-eco-1) and on the final revision in 2 h 44 min (route-final-2, 754 cells added). A swap-only second pass on each ECO layout's sign-off parasitics then meets setup (route-eco-3: +4.4 ps, 64 cells; route-final-3: +4.6 ps, 234 cells). What it leaves are input ports into skid registers that the tree clocks late: their hold paths hold only an input buffer, so only a placed delay cell takes them, and a placed change costs a route. A second pass with 65 hold buffers and an incremental route of the nets within 4 um of them (route-eco-4, flow/eco_route.tcl) left 19,742 violations after the router's first pass (45 min) and was stopped; make signoff keeps the swap-only pass.
 
-Open, each in signoff/pending with its figures, cause and attempts: hold at input ports (base -4.8 ps at 2 endpoints, final revision -2.3 ps at 6); data slew (base 19 pins up to 335.4 ps, final revision 1 pin at 321.5 ps); port-register skew of the clock tree on both (87.1 and 97.4 ps against 50; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. The final revision's whole run on the corrected bench list, its mutant score on that list (80% on the older, shorter list), `signoff run --release` and `make signoff` from a clean checkout were not run. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-3, route-final-3).
+Open, each in signoff/pending with its figures, cause and attempts: hold at input ports (base -4.8 ps at 2 endpoints, final revision -2.3 ps at 6); data slew (base 19 pins up to 335.4 ps, final revision 1 pin at 321.5 ps); port-register skew of the clock tree on both (87.1 and 97.4 ps against 50; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. Failing, not pending: the final revision's mutant score (83.3%, five survivors without a test that sees them). Not run: `signoff run --release` and `make signoff` from a clean checkout. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-3, route-final-3).
 
 ## Tools
 
