@@ -58,6 +58,8 @@ report_tns
 source $::env(PTE_ROOT)/flow/eco_vt.tcl
 vt_setup 0.0 5.0 30.0 4
 vt_hold 5.0 5.0 4
+vt_hold_gates 0.0
+vt_hold_registers 0.0
 vt_slew 5.0 30.0
 set vt_left [list setup [vt_worst max] hold [vt_worst min] slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count]]

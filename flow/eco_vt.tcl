@@ -2,7 +2,8 @@
 # Sourced by flow/eco_timing.tcl once the sign-off parasitics are read. ASAP7's RVT, LVT and SLVT
 # versions of a cell share one layout apart from the implant layers, so a swap keeps every pin
 # and wire in place and needs no routing. Setup: cells on the failing paths go to SLVT. Hold: data
-# cells on the failing paths go to RVT where the setup slack through them allows it. Slew: the
+# cells on the failing paths go to RVT where the setup slack through them allows it, then clock
+# gates in the capture clock paths of the hold misses left go to SLVT (vt_hold_gates). Slew: the
 # drivers of the nets over the limit go to SLVT. Each change is taken back if it breaks the other
 # check. The share of SLVT cells is held under the specification's 35%.
 
@@ -285,4 +286,152 @@ proc vt_slew {hold_floor slvt_limit} {
     }
   }
   puts "ECO vt slew: $swaps drivers of nets over the slew limit to SLVT"
+}
+
+# Clock gates in the capture clock path of a hold miss. Where the data cells of a path into a
+# port register are all RVT already (an input buffer and the register), the miss is the register's
+# clock, late against the mean arrival that the port delays hang on, and an RVT or LVT clock gate
+# on that path adds most of the lateness that a swap can take back (route-eco-3: s_axi_wdata[179]
+# to u_host_if.u_w_queue.skid_data[212], captured through an ICGx1 in RVT, 19.1 ps at the fast
+# corner). The gate goes to SLVT, which moves every register under it earlier, so a swap stands
+# only where the endpoint's hold improves, the worst hold does not get worse and the worst setup
+# stays at or above the lower of its value before and the floor.
+proc vt_clock_gates_of {clock_pin} {
+  set gates {}
+  set pin $clock_pin
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] != 1 } {
+      break
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver $candidate
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set inst [$driver instance]
+    set next ""
+    foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      set port_name [get_property $input lib_pin_name]
+      if { $port_name eq "CLK" || $port_name eq "A" } {
+        set next $input
+      }
+    }
+    if { [string match ICG* [get_property $inst ref_name]] } {
+      lappend gates [sta::sta_to_db_inst $inst]
+    }
+    if { $next eq "" } {
+      break
+    }
+    set pin $next
+  }
+  return $gates
+}
+
+proc vt_hold_gates {setup_floor} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set clock_pin [get_property $path_end endpoint_clock_pin]
+    if { $clock_pin eq "" } {
+      continue
+    }
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] [vt_clock_gates_of $clock_pin]]
+  }
+  set gate_count 0
+  foreach end $ends {
+    incr gate_count [llength [lindex $end 1]]
+  }
+  puts "ECO vt hold gates: [llength $ends] hold endpoints under 0 ps, $gate_count clock gates on their capture clock paths"
+  set swaps 0
+  set taken_back 0
+  set tried {}
+  foreach end $ends {
+    lassign $end endpoint_name gates
+    foreach gate $gates {
+      if { [lsearch -exact $tried $gate] >= 0 || [$gate isDoNotTouch] || [vt_of $gate] eq "" || [vt_of $gate] eq "SL" } {
+        continue
+      }
+      lappend tried $gate
+      set endpoint [get_pins $endpoint_name]
+      set slack_before [get_property $endpoint slack_min]
+      set hold_before [vt_worst min]
+      set setup_before [vt_worst max]
+      # Clock gates are on the repair's dont-use list, which keeps the tools from adding them;
+      # the RTL places each one, and only its threshold voltage changes here.
+      set old [[$gate getMaster] getName]
+      regexp $::vt_suffix_re $old -> base vt
+      set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if { $master eq "NULL" } {
+        continue
+      }
+      if { ![dict exists $::vt_swapped [$gate getName]] } {
+        dict set ::vt_swapped [$gate getName] $old
+      }
+      $gate swapMaster $master
+      set slack_after [get_property $endpoint slack_min]
+      if { $slack_after <= $slack_before || [vt_worst min] < $hold_before
+           || [vt_worst max] < min($setup_before, $setup_floor) } {
+        vt_restore $gate $old
+        incr taken_back
+      } else {
+        incr swaps
+        puts [format "ECO vt hold gate: %s to SLVT for %s, its hold %.1f to %.1f ps" [$gate getName] $endpoint_name $slack_before $slack_after]
+      }
+    }
+  }
+  puts [format "ECO vt hold gates: %d clock gates to SLVT, %d taken back, worst setup %.1f ps, worst hold %.1f ps, SLVT %.2f%%" \
+    $swaps $taken_back [vt_worst max] [vt_worst min] [vt_slvt_share]]
+}
+
+# The capturing register of a hold miss left after the gates, in each other threshold voltage.
+# Its library hold time and clock pin load differ between them; a swap stands under the same
+# rule as a gate's, and the best of the three is kept.
+proc vt_hold_registers {setup_floor} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst ne "NULL" && [[$inst getMaster] isSequential] } {
+      lappend ends [list [get_full_name $pin] $inst]
+    }
+  }
+  set swaps 0
+  foreach end $ends {
+    lassign $end endpoint_name inst
+    if { [$inst isDoNotTouch] || [vt_of $inst] eq "" } {
+      continue
+    }
+    set endpoint [get_pins $endpoint_name]
+    set best_master [[$inst getMaster] getName]
+    set best_slack [get_property $endpoint slack_min]
+    set hold_before [vt_worst min]
+    set setup_before [vt_worst max]
+    set first $best_master
+    foreach vt {R L SL} {
+      if { $vt eq [vt_of $inst] } {
+        continue
+      }
+      set master [vt_master $inst $vt]
+      if { $master eq "" } {
+        continue
+      }
+      $inst swapMaster $master
+      set slack [get_property $endpoint slack_min]
+      if { $slack > $best_slack && [vt_worst min] >= $hold_before && [vt_worst max] >= min($setup_before, $setup_floor) } {
+        set best_slack $slack
+        set best_master [[$inst getMaster] getName]
+      }
+      vt_restore $inst $first
+    }
+    if { $best_master ne $first } {
+      dict set ::vt_swapped [$inst getName] $first
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      incr swaps
+      puts [format "ECO vt hold register: %s from %s to %s, its hold %.1f ps" [$inst getName] $first $best_master $best_slack]
+    }
+  }
+  puts [format "ECO vt hold registers: %d of %d registers swapped, worst setup %.1f ps, worst hold %.1f ps" \
+    $swaps [llength $ends] [vt_worst max] [vt_worst min]]
 }
