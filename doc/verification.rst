@@ -81,7 +81,7 @@ A watchdog ends a run with BENCH FAIL when host traffic is open and nothing move
 Runs
 ----
 
-Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). The three protocol-case runs name the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in their own lists. A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
+Each line of ``tb/runs.txt`` is one run. A run names one test or several, separated by commas, and each test starts with both resets and the software start of the Kairouan-PTE interface, section Start-up and the frame table, with a clear (``start_block``). Five runs also carry the directed tests of their area, which the bench adds behind the run's own test so that the list of sign-off runs keeps its names (``with_directed`` in ``tb/pte_tb_directed.svh``). A run that names several tests takes the directed tests of each of them, so the final revision's runs that chain its prefetch tests behind ``misses`` and ``ordering`` carry those runs' directed tests too. An earlier version of the expansion matched only a run of one name, so in the final revision's bench of route-final-3 those two chained runs left out six directed tests. The three protocol-case runs name the tests of review cases R2-4 to R2-6, R3-5 and R3-7 and ``failed_writeback_queue`` in their own lists. A directed test can be run alone by its name, for example ``+test=slot_reuse``. The cycles are those of the RTL with the frame table (commit a754dd7). Its runs were made with an ``-O0`` build of the same bench in a scratch folder, because the ``-Os`` build of ``tb/run_bench.sh`` was killed in the compiler (cc1plus, after 55 minutes on the shared machine) and was started again. The seconds are therefore still those of the revision before the frame table, for the RTL build with Verilator 5.046 and ``+period_ns=1``, taken from the unmutated runs of the sign-off mutants check. The runs now take about 11% more cycles in all, most of it in ``resets``.
 
 .. list-table::
    :header-rows: 1

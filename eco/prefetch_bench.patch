@@ -12,7 +12,7 @@ diff -ruN a/tb/pte_tb.sv b/tb/pte_tb.sv
 diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
 --- a/tb/pte_tb_directed.svh
 +++ b/tb/pte_tb_directed.svh
-@@ -41,6 +41,13 @@
+@@ -61,6 +61,13 @@
      "power_first_start": test_power_first_start();
      "power_table_errors": test_power_table_errors();
      "power_held_frame": test_power_held_frame();
@@ -26,7 +26,7 @@ diff -ruN a/tb/pte_tb_directed.svh b/tb/pte_tb_directed.svh
      default: known = 0;
    endcase
  endtask
-@@ -1030,3 +1037,5 @@
+@@ -1050,3 +1057,5 @@
    reg_write(REG_IRQ_STATUS, 32'h1F);
    check_counters();
  endtask

@@ -1,15 +1,35 @@
 // Directed tests of the pte testbench, included in pte_tb after pte_tb_tests.svh
 
 // The sign-off runs keep their names, and each run takes the directed tests of its area behind its own test.
-function automatic string with_directed(string run);
-  case (run)
+function automatic string directed_of(string test);
+  case (test)
     "misses": return "misses,page_bits,alternate_misses,writeback_positions";
     "ordering": return "ordering,slot_reuse,persistence_parked,parked_read_after_write";
     "errors": return "errors,dram_error_pair,request_after_failed_fetch,writeback_retry_alone,request_during_failing_writeback";
     "tables": return "tables,frameless_positions";
     "resets": return "resets,r2_1_persist_across_reset,table_write_order,power_fill,power_eviction,power_core_apb,power_rebuild,power_first_start,power_table_errors,power_held_frame";
-    default: return run;
+    default: return test;
   endcase
+endfunction
+
+// A run that names several tests takes the directed tests of each of them.
+function automatic string with_directed(string run);
+  string result = "";
+  string rest = run;
+  while (rest.len() > 0) begin
+    string test;
+    int cut;
+    cut = rest.len();
+    for (int i = 0; i < rest.len(); i++)
+      if (rest[i] == ",") begin
+        cut = i;
+        break;
+      end
+    test = rest.substr(0, cut - 1);
+    rest = cut < rest.len() ? rest.substr(cut + 1, rest.len() - 1) : "";
+    result = result.len() == 0 ? directed_of(test) : {result, ",", directed_of(test)};
+  end
+  return result;
 endfunction
 
 task automatic run_directed(string test, output bit known);
