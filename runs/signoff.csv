@@ -6,11 +6,11 @@ pte,core_area_um2,69499.7
 pte,die_area_um2,71877.6
 pte,excepted_endpoints,418
 pte,exceptions,16
-pte,hold_slack_ns,-0.004804
+pte,hold_slack_ns,0.000168
 pte,max_delays_ns,1
 pte,period_ns,1
-pte,power_mw,119.843
-pte,setup_slack_ns,-0.026214
+pte,power_mw,119.846
+pte,setup_slack_ns,0.004381
 pte,synth_cells,81334
 pte,timed_endpoints,75893
 pte,wire_length_um,835123
