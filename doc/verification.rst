@@ -320,6 +320,20 @@ These survivors have no test, for the reasons given.
    * - ``pte_flash_if.sv``, bit 123 of ``rd_skid_q`` (seed 2)
      - The fetch engine takes flash read data in every cycle of a page, so the read skid buffer never fills.
 
+The final revision's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's mutants check draws from the patched RTL under ``build/prefetch/rtl``. In the whole run of route-final-3 it caught 25 of 30 over all modules (83.3%, under the bar) and 17 of 20 in control logic. The five survivors over all modules were the way-valid and close mutants (the same two as in the base's draw, argued above), bit 10 of the access slots' valid vector forced in the read-done clear of ``pte_order``, ``e_has_frame`` of entry 8 inverted when a probe writes it, and the RELEASE of a failed writeback in entry 15.
+
+The slot mutant was left by the bench, not by the RTL. The final revision's runs chain its prefetch tests behind ``misses`` and ``ordering``, and the expansion of a run into its directed tests then matched no name, so ``slot_reuse`` and five other directed tests were not run there. With each test of a chain expanded, ``slot_reuse`` catches the mutant: after the first read completes, slot 10 stays valid with the posted write it last held, and the later read of that page waits for it until the watchdog ends the run (``no progress for 30000 cycles: 1 reads and 0 writes open``, run ``ordering,prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks``).
+
+The other two sit in MMT entries that the allocation rules never give that role, as we read the RTL:
+
+* ``e_wb_failed`` of entry 15 matters only when entry 15 holds a writeback. The lookup's fetch entry takes the lowest free entry and its writeback entry the lowest or the second lowest (``first_free_vector``, ``second_free_vector`` in ``pte_mmt``), and the host port admits no miss while more than 10 entries are in use, so a writeback entry stays at entry 11 or below. The prefetch entries take the highest free entry, and only while the admission count shows 8 free. The base's draw has the same mutant (the RELEASE of a failed entry above), and in the base no entry above 11 is ever allocated.
+* ``probe_vector`` of an entry needs ``e_unprobed``, which only a prefetch entry has. A prefetch entry takes the highest free entry, so entry 8 holds one only when entries 9 to 15 are all in use at the moment the prefetch is admitted with 8 free in the count. No test reaches that, and we found no sequence of requests that does.
+
+We first wrote two directed tests on a wrong reading of the MMT, that its free entries are handed out in the order they were freed: sixteen rounds of an exhausted writeback, meant to put the failed writeback in every entry, and a stream of 18 prefetched pages, meant to put a prefetch entry in every entry, with a check that each set keeps 8 usable ways. Both passed on the design, and a mutants check with them (``signoff run signoff/pte_prefetch.toml -j 7 --only lock,design,bench,mutants``, on the bench that also expands chained runs) caught 26 of 30 over all modules and 17 of 20 in control logic, with the same two mutants left. Since allocation takes the lowest free entries, both tests only repeated at entries 0 and 1 and at entry 15 what other tests already do, and they were taken out. The whole run of route-final-4 was made on the bench without them (see runs/route-final-4.rst).
+
 Coverage
 --------
 

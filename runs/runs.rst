@@ -276,6 +276,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 19,742 after the first pass (stopped)
      - \-
      - route-eco-4.rst
+   * - route-eco-5
+     - ee9fbb5 (frozen, S = 268.1 um)
+     - swap-only second ECO pass on route-eco-1 with the capture-clock hold steps (65 cells, one clock gate to SLVT), whole sign-off run: SIGNOFF OPEN, 26 groups pass; clocks, electrical open
+     - +4.4 (sign-off, slow)
+     - 0 (sign-off)
+     - +0.2 ps (sign-off, fast), 6,730 hold buffers
+     - 0
+     - 0 (router and sign-off DRC)
+     - 27,586 (91,803 cells placed)
+     - route-eco-5.rst
    * - route-final-2
      - ee9fbb5 with the prefetch patch
      - the final revision's ECO (1,472 flavour swaps, 754 cells added) routed from the start, final, sign-off timing groups
@@ -296,3 +306,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router and sign-off DRC)
      - 28,221 (14,599 of cells, 224 of taps, 13,398 of macros; 96,409 cells placed)
      - route-final-3.rst
+   * - route-final-4
+     - ee9fbb5 with the prefetch patch
+     - swap-only second ECO pass on route-final-2 with the capture-clock hold steps (235 cells, one clock gate to SLVT), whole sign-off run: SIGNOFF OPEN, 27 groups pass (mutants 86.7%); clocks, electrical open
+     - +4.6 (sign-off, slow)
+     - 0 (sign-off)
+     - +2.0 ps (sign-off, fast), 7,232 hold buffers
+     - 0
+     - 0 (router and sign-off DRC)
+     - 28,221 (14,599 of cells, 224 of taps, 13,398 of macros; 96,409 cells placed)
+     - route-final-4.rst

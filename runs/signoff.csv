@@ -21,7 +21,7 @@ pte_prefetch,core_area_um2,69499.7
 pte_prefetch,die_area_um2,71877.6
 pte_prefetch,excepted_endpoints,422
 pte_prefetch,exceptions,16
-pte_prefetch,hold_slack_ns,-0.002314
+pte_prefetch,hold_slack_ns,0.002048
 pte_prefetch,max_delays_ns,1
 pte_prefetch,period_ns,1
 pte_prefetch,power_mw,121.02
