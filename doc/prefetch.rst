@@ -107,7 +107,7 @@ The final revision is tested by the base testbench with a patch, ``eco/prefetch_
 
 Nothing in the scoreboard changes for prefetch. A prefetch fill is a fill of a page that was read from flash with good status and CRC, and the existing checks already fail any flash read of a page whose writeback is still open and any read that returns other data than the model's.
 
-The bench keeps the base limit of twelve runs. The three runs of the protocol-model cases are joined into one, one random run turns prefetch on, and two runs carry the new tests.
+The bench keeps the base limit of twelve runs (``designs/pte_prefetch.json``): the base's twelve, of which the first random run turns prefetch on, with the new tests chained behind ``misses`` (``prefetch_stream``, ``prefetch_off``, ``prefetch_full_table``, ``prefetch_under_misses``) and behind ``ordering`` (``prefetch_merge`` and the two DR-05 tests). Each test of a chained run takes its own directed tests, so those two runs also carry the base's directed tests of misses and ordering.
 
 .. list-table::
    :header-rows: 1
@@ -142,73 +142,9 @@ The rule of 8 free entries was checked on a bad input as well. On a private copy
 Results
 ~~~~~~~
 
-``make prefetch-bench`` runs ``signoff run signoff/pte_prefetch.toml --only lock,design,bench`` on the patched copies. On the base with the 16-entry MMT, the R2-6 interrupt and the frame table, both patches apply with no offset or fuzz and the bench builds. Nine of the twelve runs pass, both prefetch runs and the random run with prefetch on among them, and the twelve take 31.9 s of simulation together. The workload run gives 1,000 beats per 1,000 cycles and a hit latency of 5 cycles, as in the base revision.
+The bench of the final revision has been run as part of its whole sign-off runs. In the whole run of route-final-4 (``signoff run signoff/pte_prefetch.toml -D layout=prefetch_eco_eco --record``) all twelve runs pass in 24.2 s of simulation together, with 1,000 beats per 1,000 cycles and a hit latency of 5 cycles in the workload run, as in the base revision, and ``4 of 4 pages prefetched with 6 host misses outstanding were then hit`` in ``prefetch_under_misses``. The same run gives 99.5% of lines and 99.4% of branches of the patched RTL, catches 26 of the 30 mutants that sign-off draws from it (86.7%) and 17 of 20 in control logic, and passes gate-level simulation of all twelve runs on the synthesis and the final netlists. The survivors, and why two of them sit in MMT entries that the allocation rules never give that role, are in the Kairouan-PTE verification, section Mutants.
 
-The three failing runs stop in base tests that came in with the merge of the review cases and the frame table, with prefetch off. We ran the base bench the same way (``signoff run signoff/pte.toml --only lock,design,bench``), and it fails the same three runs at the same cycles with the same messages:
-
-::
-
-   errors: no progress for 30000 cycles: 7 reads and 0 writes open (failed_writeback_queue, cycle 125537)
-   tables: R2-4: 0 of the 9 reads that keep the ways busy reached DRAM (cycle 132194)
-   resets: R2-5: 22 of 45 DRAM addresses before any reset lie outside the window at 23400000, the first 23c074c0
-
-In each of the four R2-5 checks the first address outside the window lies 8 MiB or more above the base, in the frame table, which the test's window of the frame region does not allow for. The other two have not been analysed. These misses belong to the base bench, and the final revision's bench does not pass until they are fixed there. In ``resets`` the power-loss tests behind R2-5 ran and reported no error. In ``errors`` the watchdog ended the run, so ``request_during_failing_writeback`` and ``r2_6_fetch_behind_failed_writeback`` were not run on either revision.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-     - simulated (us)
-     - seconds
-   * - ``+test=workload``
-     - pass
-     - 21
-     - 0.72
-   * - ``+test=misses``
-     - pass
-     - 139
-     - 3.20
-   * - ``+test=ordering``
-     - pass
-     - 22
-     - 0.63
-   * - ``+test=errors``
-     - fail in ``failed_writeback_queue``, as in the base
-     - 126
-     - 3.69
-   * - ``+test=tables``
-     - fail in ``r2_4_retry_at_full_table``, as in the base
-     - 152
-     - 4.20
-   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
-     - fail in ``r2_5_base_across_resets``, as in the base
-     - 325
-     - 8.29
-   * - ``+test=apb``
-     - pass
-     - 10
-     - 0.28
-   * - ``+test=random +seed=1 +prefetch +verilator+rand+reset+2 +verilator+seed+5``
-     - pass, with prefetch on
-     - 58
-     - 1.91
-   * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+6``
-     - pass
-     - 28
-     - 0.92
-   * - the seven protocol-model cases in one run
-     - pass
-     - 60
-     - 1.66
-   * - ``+test=prefetch_stream,prefetch_off,prefetch_full_table,prefetch_under_misses``
-     - pass, ``4 of 4 pages prefetched with 6 host misses outstanding were then hit``
-     - 40
-     - 0.75
-   * - ``+test=prefetch_merge,dr05_evicted_before_probe,dr05_hit_never_parks``
-     - pass
-     - 175
-     - 5.63
+Before the base bench's review-case tests were refitted to the frame table and the 16-entry MMT, ``make prefetch-bench`` failed three runs here, in the same base tests as the base bench. In the whole runs of route-final-3 the bench passed, but the two runs that chain the prefetch tests behind ``misses`` and ``ordering`` left out those runs' six directed tests, and the mutants check caught 25 of 30 (83.3%). Each test of a chained run now takes its directed tests.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -277,4 +213,4 @@ These figures are for a 32-entry MMT. With 16 entries, on the same flow, the bas
 Not done
 --------
 
-The final revision has not been through floorplan, placement or any later stage, so its timing, its utilization at 52% and the frozen outline, pins and macro places in ``signoff/pte_prefetch.toml`` are not checked. Coverage, mutants and gate-level simulation of the final revision have not been run. No test drops a probe on a page held by a failed writeback, and the protocol model leaves that case out as well.
+The final revision is not signed off: its whole run of route-final-4 ends SIGNOFF OPEN on the clock tree's port skew (up to 97.6 ps from the mean at the slow corner against 50) and one pin over the slew limit (321.5 ps against 320), both on the sign-off pending list. No test drops a probe on a page held by a failed writeback, and the protocol model leaves that case out as well. The counts of the cases that the DR-05 tests reach were taken on the 32-entry bench and not again on the 16-entry one.
