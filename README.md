@@ -2,11 +2,11 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/route-eco-1/layout.png" width="320" alt="routed base revision after its ECO on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
+<img src="runs/route-eco-5/layout.png" width="320" alt="routed base revision after its ECO passes on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
 
-The picture is the base revision at the frozen RTL after its ECO, routed, run route-eco-1, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO is drawn the same way in runs/route-final-2/layout.png.
+The picture is the base revision at the frozen RTL after its ECO passes, routed, run route-eco-5, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO passes is drawn the same way in runs/route-final-4/layout.png.
 
-**Sign-off status: neither revision is signed off.** The base revision `pte` went through a whole `signoff run --record` on its ECO layout (route-eco-1): SIGNOFF OPEN, with 25 groups passing (bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop, power among them) and slack, electrical and clocks open on their pending rows. Its swap-only second ECO pass, with the constraints evaluated on the routed layout as sign-off evaluates them (route-eco-3, timing groups), meets setup in both modes at every corner; hold misses by 4.8 ps at two endpoints behind one input port, 19 pins are up to 15.4 ps over the slew limit, and the port registers of the clock tree lie up to 87.1 ps from the mean against 50. A fourth attempt with placed hold buffers and an incremental route (route-eco-4) was stopped. The final revision `pte_prefetch` is routed after its ECO with no router violation in the base's outline and pins (route-final-2), and after its swap-only second pass (route-final-3) its whole run passes [frozen], LVS, DRC, routing, equivalence, crossings and power and meets setup; hold misses by 2.3 ps at six input-port endpoints, one pin is 1.5 ps over the slew limit, the port registers lie up to 97.4 ps from the mean, and its bench, coverage and gate-level simulation pass (a first whole run had failed them on a bench run list that chained the tables test before the DR-05 tests, since corrected). That whole run ends SIGNOFF FAIL on one group: its bench catches 25 of 30 mutants (83.3%) against 85%, and the five survivors stand as a listed miss until tests that see them are written. Release 1.0 is not declared, and `signoff run --release` was not run: nothing may be open for it, and both revisions have open items.
+**Sign-off status: neither revision is signed off; both end SIGNOFF OPEN with only the clock tree's port skew and the data slew open.** The base revision `pte` after its ECO and the second pass's swaps (route-eco-5) and the final revision `pte_prefetch` after its own (route-final-4) each went through a whole `signoff run --record`: setup and hold are met in both modes at every corner (base +4.4 ps setup at the slow corner and +0.2 ps hold at the fast one, final revision +4.6 and +2.0 ps), and 26 groups (base) and 27 groups (final revision, [frozen] among them) pass, with bench, coverage, mutants (86.7% of 30 on both), gate-level simulation, equivalence, LVS, DRC, routing, IR drop and power. Open on their pending rows: the port registers of the clock tree lie up to 87.3 ps (base) and 97.6 ps (final revision) from the mean arrival at the slow corner against 50, and 19 pins (base, up to 335.4 ps) and 1 pin (final revision, 321.5 ps) are over the 320 ps slew limit. Release 1.0 is not declared; the release runs (`signoff run --release`, both SIGNOFF FAIL on those two items) are in Status below.
 
 ## Targets and results
 
@@ -14,59 +14,61 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | route-eco-1, route-final-3 (sign-off bench of the whole runs) |
+| hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (base and final revision, with the frame table) | route-eco-5, route-final-4 (sign-off bench of the whole runs) |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | same runs |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps for both revisions (flow's view; estimate: macros typical only) | cts-base-3, route-final-1 |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | base: setup met (+4.4 ps at the slow corner), hold -4.8 ps (2 endpoints, host write data into a skid register) after the second ECO pass on the routed layout's constraints; -26.2 / -4.8 ps after the first; -52.2 / -24.4 ps before the ECO. Final revision: setup met, hold -2.3 ps (6 endpoints, host write data inputs) after its second ECO pass; -18.1 / -2.3 ps after the first; -39.2 / -22.6 ps before the ECO | route-eco-3, route-eco-1, route-base-5, route-final-3, route-final-2, route-final-1 |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | met on both revisions after the second ECO pass: base setup +4.4 ps (slow), hold +0.2 ps (fast); final revision setup +4.6 ps, hold +2.0 ps. Before that pass's clock-gate swap: base hold -4.8 ps, final revision -2.3 ps (route-eco-3, route-final-3); after the first ECO pass -26.2 / -4.8 ps and -18.1 / -2.3 ps; before the ECO -52.2 / -24.4 ps and -39.2 / -22.6 ps | route-eco-5, route-final-4 (whole runs); route-eco-3, route-final-3, route-eco-1, route-final-2, route-base-5, route-final-1 |
 | cells | about 48,000 planned; locked planned size 96,000 | 81,161 base and 85,007 final revision at synthesis (16-entry MMT, frame table) | outline-final-2 |
 | utilization over the L core | final revision starts at 52% | start: base 51.23%, final revision 52.34%; routed after the ECO: base 53.51%, final revision 54.74% | route-eco-1, route-final-2 (own check) |
-| SLVT share of cells | at most 35% | base 9.0% after its second ECO pass (8,221 of 91,803 cells), final revision 8.7% after its second pass (8,419 of 96,409) | route-eco-3, route-final-3 (own check) |
-| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on both revisions' ECO layouts | route-eco-3, route-final-2, route-final-3 (own check) |
-| coverage of lines and branches | 90% | base 99.4% of lines, 99.4% of branches; final revision 99.5% of lines, 99.4% of branches | route-eco-1, route-final-3 (whole runs) |
-| mutants caught | 85% of 30, 70% of 20 in control | base 86.7%, 90.0% in control; final revision 83.3% (25 of 30: a miss, five survivors listed in its record), 85.0% in control | route-eco-1, route-final-3 (whole runs) |
-| clock-tree slew | 60 ps (SDC, every corner) | passes at every corner and mode on both revisions' ECO layouts: worst 58.1 ps (base) and 56.8 ps (final revision) at the slow corner (own check) | route-eco-3, route-final-3 |
+| SLVT share of cells | at most 35% | base 9.0% after its second ECO pass (8,222 of 91,803 cells), final revision 8.7% (8,420 of 96,409) | route-eco-5, route-final-4 (own check) |
+| scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains, ordered by clock arrival after the tree; all shift on both revisions' second-pass ECO layouts | route-eco-5, route-final-4 (own check) |
+| coverage of lines and branches | 90% | base 99.4% of lines, 99.4% of branches; final revision 99.5% of lines, 99.4% of branches | route-eco-5, route-final-4 (whole runs) |
+| mutants caught | 85% of 30, 70% of 20 in control | base 86.7%, 90.0% in control; final revision 86.7% (26 of 30), 85.0% in control; the survivors and why they have no test are in doc/verification.rst, section Mutants | route-eco-5, route-final-4 (whole runs) |
+| clock-tree slew | 60 ps (SDC, every corner) | passes at every corner and mode on both revisions' second-pass layouts: worst 58.1 ps (base) and 56.8 ps (final revision) at the slow corner (own check) | route-eco-5, route-final-4 |
 | hold buffers (tree design aim) | fewer than 4,000 | base 6,730 after its ECO (1,225 at scan inputs, 282 at macro inputs, 5,223 at other inputs); final revision 7,232 after its ECO (1,291, 777, 5,164) | route-eco-1, route-final-2 (scripts/hold_buffers.tcl) |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.1 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.3 typical, 64.2 fast; final revision 97.4 ps slow (72 of 2,985 over; the DRAM write skid), 80.1 typical, 70.5 fast | route-eco-3, route-final-3 (whole run) |
-| routing, DRC, LVS | clean | 0 router violations on all routed layouts; DRC (146 of 729 windows), LVS, routing and RTL equivalence pass in the whole runs of both revisions' ECO layouts, and the final revision's [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-1, route-final-3 |
-| static IR drop, power | 2% per rail | base after its ECO: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW; final revision after its ECO: VDD 0.98%, VSS 1.16% (8.1 mV), 121.0 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-1, route-final-3 (whole runs) |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN (slack, clocks, electrical on pending; 25 groups pass); final revision after its second ECO pass: SIGNOFF FAIL on mutants (83.3%), 25 groups pass (frozen, bench, coverage, gate-level simulation, LVS, DRC, routing, equivalence, IR drop, power among them), slack, clocks and electrical open on pending | route-eco-1, route-final-3 |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | base 87.3 ps at the slow corner (262 of 2,986 over 50 ps; the flash read data), 72.5 typical, 64.3 fast; final revision 97.6 ps slow (68 of 2,985 over; the DRAM write skid), 80.2 typical, 70.6 fast | route-eco-5, route-final-4 (whole runs) |
+| routing, DRC, LVS | clean | 0 router violations on all routed layouts; DRC (258 rules), LVS, routing and RTL equivalence pass in the whole runs of both revisions' second-pass layouts, and the final revision's [frozen] check (ports, pins, pin order, outline, macros and taps) | route-eco-5, route-final-4 |
+| static IR drop, power | 2% per rail | base: VDD 0.93%, VSS 1.43% (10.0 mV), 119.8 mW; final revision: VDD 0.98%, VSS 1.16% (8.1 mV), 121.0 mW (estimates: macros typical only; map runs/route-eco-1/ir_vss.png) | route-eco-5, route-final-4 (whole runs) |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | base: SIGNOFF OPEN, 26 groups pass, clocks and electrical open on pending; final revision: SIGNOFF OPEN, 27 groups pass (frozen among them), clocks and electrical open on pending | route-eco-5, route-final-4 |
 
 ## Slack and utilization of each revision
 
 <!-- generated by scripts/revision_table.py from the sign-off reports and layout check logs -->
-| figure | base, route-eco-1 (whole run) | base, route-eco-3 (timing groups) | final revision, route-final-3 (whole run) |
+| figure | base, route-eco-1 (whole run) | base, route-eco-5 (whole run) | final revision, route-final-4 (whole run) |
 | --- | --- | --- | --- |
 | setup WNS (ps) / TNS (ns), func, slow | -26.2 / -0.035 (10 endpoints) | +4.4 / 0.000 | +4.6 / 0.000 |
-| setup WNS (ps) / TNS (ns), func, typical | +144.2 / 0.000 | +144.2 / 0.000 | +130.4 / 0.000 |
-| setup WNS (ps) / TNS (ns), func, fast | +208.5 / 0.000 | +208.5 / 0.000 | +191.5 / 0.000 |
+| setup WNS (ps) / TNS (ns), func, typical | +144.2 / 0.000 | +143.8 / 0.000 | +130.1 / 0.000 |
+| setup WNS (ps) / TNS (ns), func, fast | +208.5 / 0.000 | +208.3 / 0.000 | +191.5 / 0.000 |
 | setup WNS (ps) / TNS (ns), shift, slow | +435.9 / 0.000 | +435.9 / 0.000 | +356.6 / 0.000 |
 | setup WNS (ps) / TNS (ns), shift, typical | +601.5 / 0.000 | +601.5 / 0.000 | +552.6 / 0.000 |
 | setup WNS (ps) / TNS (ns), shift, fast | +694.0 / 0.000 | +694.0 / 0.000 | +668.5 / 0.000 |
-| hold WNS (ps) / TNS (ns), func, slow | +4.4 / 0.000 | +4.4 / 0.000 | +10.6 / 0.000 |
-| hold WNS (ps) / TNS (ns), func, typical | -3.3 / -0.003 (1 endpoints) | -3.3 / -0.003 (1 endpoints) | +2.3 / 0.000 |
-| hold WNS (ps) / TNS (ns), func, fast | -4.8 / -0.006 (3 endpoints) | -4.8 / -0.005 (2 endpoints) | -2.3 / -0.008 (6 endpoints) |
-| hold WNS (ps) / TNS (ns), shift, slow | +4.4 / 0.000 | +4.4 / 0.000 | +10.6 / 0.000 |
-| hold WNS (ps) / TNS (ns), shift, typical | -3.3 / -0.003 (1 endpoints) | -3.3 / -0.003 (1 endpoints) | +2.3 / 0.000 |
-| hold WNS (ps) / TNS (ns), shift, fast | -4.8 / -0.006 (3 endpoints) | -4.8 / -0.005 (2 endpoints) | -2.3 / -0.008 (6 endpoints) |
+| hold WNS (ps) / TNS (ns), func, slow | +4.4 / 0.000 | +18.9 / 0.000 | +19.3 / 0.000 |
+| hold WNS (ps) / TNS (ns), func, typical | -3.3 / -0.003 (1 endpoints) | +5.0 / 0.000 | +9.0 / 0.000 |
+| hold WNS (ps) / TNS (ns), func, fast | -4.8 / -0.006 (3 endpoints) | +0.2 / 0.000 | +2.0 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, slow | +4.4 / 0.000 | +18.9 / 0.000 | +19.3 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, typical | -3.3 / -0.003 (1 endpoints) | +5.0 / 0.000 | +9.0 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, fast | -4.8 / -0.006 (3 endpoints) | +0.2 / 0.000 | +2.0 / 0.000 |
 | starting utilization of the L core | 51.23% | not checked | not checked |
 | final utilization of the L core | 53.51% | 53.51% | 54.74% |
-| placed instances, sign-off count | 91,803 | not run | 96,409 |
+| placed instances, sign-off count | 91,803 | 91,803 | 96,409 |
 | SLVT share of cells | 8.9% | 9.0% | 8.7% |
-| skew over registers and macro clock pins, slow | 127.4 ps | 127.4 ps | 193.7 ps |
+| skew over registers and macro clock pins, slow | 127.4 ps | 131.9 ps | 193.7 ps |
 | insertion delay, slow | 410.2 ps | 410.2 ps | 431.4 ps |
-| farthest port register from the mean, slow | 87.1 ps | 87.1 ps | 97.4 ps |
-| static IR drop, worst rail | 1.43% | not run | 1.16% |
-| power (estimate: macros typical only) | 119.8 mW | not run | 121.0 mW |
+| farthest port register from the mean, slow | 87.1 ps | 87.3 ps | 97.6 ps |
+| static IR drop, worst rail | 1.43% | 1.43% | 1.16% |
+| power (estimate: macros typical only) | 119.8 mW | 119.8 mW | 121.0 mW |
 
-The table is generated by scripts/revision_table.py from the sign-off runs and the project's layout checks on each routed database: the whole run of the base's first ECO layout, the timing groups (``--only timing``) on the base's second-pass ECO layout, and the whole run of the final revision's second-pass ECO layout. Runs of the timing groups do not make the sign-off's instance count, IR drop or power. The start check was not run again on the ECO layouts, whose start is their revision's placement (base 51.23%, cts-base-3; final revision 52.34%, route-final-1).
+The table is generated by scripts/revision_table.py from the sign-off runs and the project's layout checks on each routed database: the whole runs of the base's first ECO layout (route-eco-1) and of both revisions' second-pass ECO layouts (route-eco-5, route-final-4). The start check was not run again on the ECO layouts, whose start is their revision's placement (base 51.23%, cts-base-3; final revision 52.34%, route-final-1).
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from it (run outline-final-2): S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2, inside the locked ceiling of S = 275.5 um. Since the first freeze it has changed in the ways that the reviews, the trial synthesis and the sign-off runs called for (frame table for durable writes, 16 MMT entries, the third review's high-severity findings, skid registers that load whenever empty, INIT.RESTORE taken with its INIT write); R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low) stay open in doc/design_review.rst. All twelve bench runs pass, so tb/open_runs.txt is empty.
 
-Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) reads the flow's constraints after the sign-off parasitics, so that the port delays hang on the routed layout's mean clock arrival as in sign-off, and first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout. Hold takes buffers, and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: 0 violations on the base in 2 h 09 min (route-eco-1) and on the final revision in 2 h 44 min (route-final-2, 754 cells added). A swap-only second pass on each ECO layout's sign-off parasitics then meets setup (route-eco-3: +4.4 ps, 64 cells; route-final-3: +4.6 ps, 234 cells). What it leaves are input ports into skid registers that the tree clocks late: their hold paths hold only an input buffer, so only a placed delay cell takes them, and a placed change costs a route. A second pass with 65 hold buffers and an incremental route of the nets within 4 um of them (route-eco-4, flow/eco_route.tcl) left 19,742 violations after the router's first pass (45 min) and was stopped; make signoff keeps the swap-only pass.
+Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) reads the flow's constraints after the sign-off parasitics, so that the port delays hang on the routed layout's mean clock arrival as in sign-off, and first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout. Hold takes buffers, and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: 0 violations on the base in 2 h 09 min (route-eco-1) and on the final revision in 2 h 44 min (route-final-2, 754 cells added). A swap-only second pass on each ECO layout's sign-off parasitics then meets setup (route-eco-3: +4.4 ps, 64 cells; route-final-3: +4.6 ps, 234 cells). What it left were hold misses at input ports into the host write skid register, whose hold paths hold only an RVT input buffer and the RVT register, and which the tree clocks late through an RVT clock gate. A second pass with 65 hold buffers and an incremental route of the nets within 4 um of them (route-eco-4, flow/eco_route.tcl) left 19,742 violations after the router's first pass (45 min) and was stopped. The swap pass now ends its hold part by taking the clock gates on the capture clock path of each hold miss left to SLVT, then trying the capturing register in each other flavour, each swap kept only where its endpoint improves and the worst hold and setup hold: one gate on each revision closes hold at sign-off (route-eco-5: +0.2 ps at the fast corner; route-final-4: +2.0 ps), with no cell moved and no wire routed again. make signoff runs this pass as the ECO's second pass.
 
-Open, each in signoff/pending with its figures, cause and attempts: hold at input ports (base -4.8 ps at 2 endpoints, final revision -2.3 ps at 6); data slew (base 19 pins up to 335.4 ps, final revision 1 pin at 321.5 ps); port-register skew of the clock tree on both (87.1 and 97.4 ps against 50; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); the own skew bound. Failing, not pending: the final revision's mutant score (83.3%, five survivors without a test that sees them). Not run: `signoff run --release` and `make signoff` from a clean checkout. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-3, route-final-3).
+Open, each in signoff/pending with its figures, cause and attempts: port-register skew of the clock tree on both revisions (87.3 and 97.6 ps against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); data slew (base 19 pins up to 335.4 ps, 18 of them the loads of one placement buffer; final revision 1 pin at 321.5 ps), which only a placed change takes; the own skew bound. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco; the second-pass views are those of route-eco-5 and route-final-4); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-5, route-final-4).
+
+Release: `signoff run --release` (the release bars, under which an open item fails) was run on both configurations on the second-pass layouts, each in a run of its own after its recorded run: `pte` SIGNOFF FAIL, 27 groups passing with the record comparison, failed: clocks and electrical (1 h 9 min); `pte_prefetch` SIGNOFF FAIL, 28 groups passing with the record comparison and [frozen], failed: clocks and electrical (1 h 29 min); both ran beside each other at 7 jobs (record runs/release-check-1.rst). The two failures are the two open items above. **Release 1.0 is not declared**: neither revision is signed off, and `make signoff` has not been run from a clean checkout (about 15 hours of machine time, with two routes from the start per revision; every figure above comes from the runs named, made one by one on this machine from the committed scripts).
 
 ## Tools
 
@@ -81,7 +83,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
-| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 on an ECO variant, a swap-only pass that adds, moves and routes nothing; with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl; tried once, route-eco-4, and stopped). The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
+| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 on an ECO variant, a swap-only pass that adds, moves and routes nothing (data cells first, then the clock gates and capturing registers of the hold misses left); with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl; tried once, route-eco-4, and stopped). The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
