@@ -31,33 +31,85 @@ open-tests:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff/coverage
 
-# Whole sign-off of both revisions. For each: the flow to GDS, a first run of the command for the
-# parasitics that the ECO repairs on, the ECO (repair, then routing from the start), a second run on
-# the ECO layout for the parasitics of a swap-only second ECO pass, that pass and its views, then the
-# recorded run on the second pass's layout. Then the project's own checks on those layouts. Each
-# part runs whatever the others gave, and any failure fails the target.
+# Whole sign-off of both revisions from this checkout. The base's floorplan comes first, since the
+# final revision's frozen start is taken from it; then the two revisions run side by side, each as
+# one chain: the flow to GDS, a first signoff run for the extracted parasitics (--only parasitics),
+# the ECO's first pass (repair, then routing from the start), a parasitics run on that layout, the
+# swap-only second pass on those parasitics, the hand-off views of its layout, and the recorded whole
+# run (--record, both modes, every corner). Then the project's own checks on both second-pass
+# layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
+# the ECO's timing session and the whole runs hold it shared (flow/flow.mk), so the two chains never
+# run two large steps beside the router. Every step leaves a result or a stamp that make compares
+# with its inputs' dates, so a make signoff that was stopped goes on from the first step not done.
+PTE_SIGNOFF_JOBS ?= 7
+PTE_STAMPS := build/signoff/stamps
+PTE_RESULTS_ROOT = $(PTE_FLOW_WORK)/results/asap7/pte
+PTE_SIGNOFF_STEP = scripts/signoff_step.sh
 PTE_ECO2_SPEF = PTE_ECO_VT_ONLY=1 PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
   PTE_ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)/parasitics/FF.spef
+PTE_SUB = $(MAKE) -j 1 --no-print-directory
+
+.PHONY: signoff-base signoff-prefetch signoff-summary
 
 signoff:
 	@status=0; \
-	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/pte || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco --out build/signoff/pte_eco || status=1; \
-	$(MAKE) eco-repair eco-finish PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco) || status=1; \
-	$(MAKE) views PTE_FLOW_VARIANT=base_eco_eco || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=base_eco_eco --record --out build/signoff/pte_eco2 || status=1; \
-	$(MAKE) prefetch-views prefetch-frozen-start || status=1; \
-	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) --out build/signoff/pte_prefetch || status=1; \
-	$(MAKE) prefetch-eco || status=1; \
-	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco --out build/signoff/pte_prefetch_eco || status=1; \
-	$(MAKE) prefetch-eco2 || status=1; \
-	$(MAKE) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch || status=1; \
-	signoff run signoff/pte_prefetch.toml -j $(NUM_CORES) -D layout=prefetch_eco_eco --record \
-	  --out build/signoff/pte_prefetch_eco2 || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(PTE_SUB) floorplan || status=1; \
+	$(MAKE) -j 2 --no-print-directory signoff-base signoff-prefetch || status=1; \
+	$(PTE_SUB) own-checks || status=1; \
+	$(PTE_SUB) signoff-summary || status=1; \
 	exit $$status
+
+signoff-base:
+	$(PTE_SUB) final
+	$(PTE_SUB) $(PTE_STAMPS)/pte.parasitics
+	$(PTE_SUB) eco-repair
+	$(PTE_SUB) eco-finish
+	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.parasitics
+	$(PTE_SUB) eco-repair PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco)
+	$(PTE_SUB) eco-finish PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco)
+	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco_eco
+	$(PTE_SUB) $(PTE_STAMPS)/pte_eco2.whole
+
+signoff-prefetch:
+	$(PTE_SUB) prefetch-final
+	$(PTE_SUB) prefetch-frozen-start
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch.parasitics
+	$(PTE_SUB) prefetch-eco-repair
+	$(PTE_SUB) prefetch-eco-finish
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.parasitics
+	$(PTE_SUB) prefetch-eco2
+	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco2.whole
+
+# usage: $(call pte_signoff_step,KIND,CONFIG,LAYOUT,OUT,EXTRA)
+pte_signoff_step = $(PTE_SIGNOFF_STEP) $(1) $@ $(PTE_MEMORY_LOCK) -- $(2) -D layout=$(3) --out build/signoff/$(4) $(5)
+
+$(PTE_STAMPS)/pte.parasitics: $(PTE_RESULTS_ROOT)/base/6_final.gds
+	$(call pte_signoff_step,parasitics,signoff/pte.toml,base,pte,-j 1 --only parasitics)
+
+$(PTE_STAMPS)/pte_eco.parasitics: $(PTE_RESULTS_ROOT)/base_eco/6_final.odb
+	$(call pte_signoff_step,parasitics,signoff/pte.toml,base_eco,pte_eco,-j 1 --only parasitics)
+
+$(PTE_STAMPS)/pte_eco2.whole: $(PTE_RESULTS_ROOT)/base_eco_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte.toml,base_eco_eco,pte_eco2,-j $(PTE_SIGNOFF_JOBS) --record)
+
+$(PTE_STAMPS)/pte_prefetch.parasitics: $(PTE_RESULTS_ROOT)/prefetch/6_final.odb
+	$(call pte_signoff_step,parasitics,signoff/pte_prefetch.toml,prefetch,pte_prefetch,-j 1 --only parasitics)
+
+$(PTE_STAMPS)/pte_prefetch_eco.parasitics: $(PTE_RESULTS_ROOT)/prefetch_eco/6_final.odb
+	$(call pte_signoff_step,parasitics,signoff/pte_prefetch.toml,prefetch_eco,pte_prefetch_eco,-j 1 --only parasitics)
+
+$(PTE_STAMPS)/pte_prefetch_eco2.whole: $(PTE_RESULTS_ROOT)/prefetch_eco_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte_prefetch.toml,prefetch_eco_eco,pte_prefetch_eco2,-j $(PTE_SIGNOFF_JOBS) --record)
+
+# The verdicts of the two recorded runs; a whole run that failed (exit 1) fails make signoff
+signoff-summary:
+	@status=0; for run in pte_eco2 pte_prefetch_eco2; do \
+	  stamp=$(PTE_STAMPS)/$$run.whole; \
+	  if ! test -s $$stamp; then echo "$$run: not run"; status=1; continue; fi; \
+	  echo "$$run: $$(sed -n 's/^verdict //p' $$stamp) ($$(sed -n 1p $$stamp))"; \
+	  grep -q '^exit 0$$' $$stamp || status=1; \
+	done; exit $$status
 
 # The project's own checks on both layouts of the ECO's second pass
 own-checks:

@@ -73,7 +73,9 @@ $(PTE_PREFETCH_STAGES): prefetch-rtl
 # The final revision's swap-only second ECO pass, on the parasitics of the sign-off run of its ECO
 # layout (make signoff runs it after that run)
 prefetch-eco2: prefetch-rtl
-	$(MAKE) eco-repair eco-finish PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \
+	$(MAKE) -j 1 eco-repair PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \
+	  $(call PTE_ECO2_SPEF,pte_prefetch_eco)
+	$(MAKE) -j 1 eco-finish PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \
 	  $(call PTE_ECO2_SPEF,pte_prefetch_eco)
 
 # Murphi model of the prefetch entries, outside CI

@@ -98,11 +98,18 @@ grt: $(PTE_RESULTS)/5_1_grt.odb
 $(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb
 	$(PTE_ORFS) do-5_1_grt
 
-# Detailed routing and filler cells
+# Detailed routing and filler cells. The router peaks near 40 GB of the machine's 47, so it holds the
+# build's memory lock alone (PTE_ROUTE_LOCK), and the other large steps (the ECO's timing session and
+# the whole sign-off runs of make signoff) hold it shared: they wait for each other, never run beside it.
+PTE_MEMORY_LOCK = $(PTE_FLOW_WORK)/.memory.lock
+PTE_ROUTE_LOCK = mkdir -p $(PTE_FLOW_WORK) && flock -x $(PTE_MEMORY_LOCK)
+PTE_LARGE_LOCK = mkdir -p $(PTE_FLOW_WORK) && flock -s $(PTE_MEMORY_LOCK)
+
 route: $(PTE_RESULTS)/5_route.odb
 
 $(PTE_RESULTS)/5_route.odb: $(PTE_RESULTS)/5_1_grt.odb
-	$(PTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PTE_ROUTE_LOCK) $(PTE_ORFS) do-5_2_route
+	$(PTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, reports and the GDS stream
 final: $(PTE_RESULTS)/6_final.gds
@@ -114,8 +121,12 @@ $(PTE_RESULTS)/6_final.gds: $(PTE_RESULTS)/5_route.odb flow/final_pre.tcl
 PTE_VIEWS = $(PTE_FLOW_WORK)/views_$(PTE_FLOW_VARIANT)
 PTE_VIEW_NAME ?= pte
 
-# An ECO variant has no flow stages of its own, so its GDS is only required to exist.
-views: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) scripts/views.tcl
+# An ECO variant has no flow stages of its own, so its final database is only required to exist.
+# The views are written again when the layout or the scripts are newer than the folder's stamp.
+views: $(PTE_VIEWS)/.written
+
+$(PTE_VIEWS)/.written: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),$(PTE_RESULTS)/6_final.odb,$(PTE_RESULTS)/6_final.gds) \
+    scripts/views.tcl constraints/pte_func.sdc constraints/pte_shift.sdc
 	test -s $(PTE_RESULTS)/6_final.gds
 	rm -rf $(PTE_VIEWS)
 	mkdir -p $(PTE_VIEWS)
@@ -136,6 +147,7 @@ views: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) scr
 	done
 	test -s $(PTE_VIEWS)/$(PTE_VIEW_NAME).lef
 	ls -l $(PTE_VIEWS)
+	touch $@
 
 # Constraints and taps by sign-off, before routing
 early: $(PTE_PLACED)
@@ -195,28 +207,39 @@ eco-finish:
 	  { test -s $(PTE_ECO_RESULTS)/4_cts.odb || \
 	    $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_9_eco_unroute; } && \
 	  { test -s $(PTE_ECO_RESULTS)/5_1_grt.odb || $(PTE_ECO_ORFS) do-5_1_grt; } && \
-	  { test -s $(PTE_ECO_RESULTS)/5_2_route.odb || $(PTE_ECO_ORFS) do-5_2_route; } && \
+	  { test -s $(PTE_ECO_RESULTS)/5_2_route.odb || { $(PTE_ROUTE_LOCK) $(PTE_ECO_ORFS) do-5_2_route; }; } && \
 	  $(PTE_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc || exit 1; \
 	fi
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
-	$(PTE_ECO_ORFS) \
-	  do-6_final.sdc do-6_report do-gds
+	if ! test $(PTE_ECO_RESULTS)/6_final.gds -nt $(PTE_ECO_RESULTS)/6_1_fill.odb; then \
+	  $(PTE_ECO_ORFS) do-6_final.sdc do-6_report do-gds || exit 1; \
+	fi
+	test -s $(PTE_ECO_RESULTS)/6_final.odb
 
 # The ECO's first part: threshold-voltage swaps, then, where violations are left, buffering and
 # sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail. On an
 # ECO variant (a second pass, PTE_ECO_INCREMENTAL=1, or PTE_ECO_VT_ONLY=1 for swaps alone) the routed
-# ECO layout is only required to exist.
-eco-repair: $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),,$(PTE_RESULTS)/6_final.gds) flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl flow/eco_route.tcl
+# ECO layout is only required to exist. The part runs again when its database, parasitics or scripts
+# are newer than its stamp (5_9_eco.done), and then removes every later result of the ECO variant.
+PTE_ECO_DONE = $(PTE_ECO_RESULTS)/5_9_eco.done
+
+eco-repair: $(PTE_ECO_DONE)
+
+$(PTE_ECO_DONE): $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),$(PTE_RESULTS)/6_final.odb,$(PTE_RESULTS)/6_final.gds) \
+    $(PTE_ECO_SPEF_SLOW) $(PTE_ECO_SPEF_FAST) constraints/pte_flow.sdc \
+    flow/eco_timing.tcl flow/eco_vt.tcl flow/eco_wires.tcl flow/eco_unroute.tcl flow/eco_route.tcl
 	test -s $(PTE_RESULTS)/6_final.odb
 	mkdir -p $(PTE_ECO_RESULTS)
-	rm -f $(addprefix $(PTE_ECO_RESULTS)/,6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_route.odb)
+	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_route.odb \
+	  6_final.odb 6_final.gds)
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
 	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
-	$(PTE_ECO_ORFS) run \
+	$(PTE_LARGE_LOCK) $(PTE_ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_eco \
 	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY) \
 	  PTE_ECO_INCREMENTAL=$(PTE_ECO_INCREMENTAL) PTE_ECO_REACH=$(PTE_ECO_REACH)
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
+	touch $@
 
 # Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF
 layout-image:
