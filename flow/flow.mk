@@ -99,11 +99,12 @@ $(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb
 	$(PTE_ORFS) do-5_1_grt
 
 # Detailed routing and filler cells. The router peaks near 40 GB of the machine's 47, so it holds the
-# build's memory lock alone (PTE_ROUTE_LOCK), and the other large steps (the ECO's timing session and
-# the whole sign-off runs of make signoff) hold it shared: they wait for each other, never run beside it.
+# build's memory lock alone (PTE_ROUTE_LOCK), and the whole sign-off runs of make signoff hold it
+# shared: they wait for each other, never run beside it. Every other step peaks at 4 GB or less (the
+# final report 3.7 GB, the ECO's timing session 4.0 GB, a parasitics run at one job 2.4 GB) and may
+# run beside the router, one at a time, since each revision's chain runs one step at a time.
 PTE_MEMORY_LOCK = $(PTE_FLOW_WORK)/.memory.lock
 PTE_ROUTE_LOCK = mkdir -p $(PTE_FLOW_WORK) && flock -x $(PTE_MEMORY_LOCK)
-PTE_LARGE_LOCK = mkdir -p $(PTE_FLOW_WORK) && flock -s $(PTE_MEMORY_LOCK)
 
 route: $(PTE_RESULTS)/5_route.odb
 
@@ -234,7 +235,7 @@ $(PTE_ECO_DONE): $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),$(PTE_RESULTS)/6_final
 	  6_final.odb 6_final.gds)
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
 	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
-	$(PTE_LARGE_LOCK) $(PTE_ECO_ORFS) run \
+	$(PTE_ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_eco \
 	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY) \
 	  PTE_ECO_INCREMENTAL=$(PTE_ECO_INCREMENTAL) PTE_ECO_REACH=$(PTE_ECO_REACH)

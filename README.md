@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
-| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS, a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO (repair, then routing from the start), a parasitics run on the ECO layout, the swap-only second pass on those parasitics, the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB) holds the build's memory lock alone, the ECO's timing session and the whole runs hold it shared, so no large step runs beside it. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). About 13 hours of machine time from an empty build, more than one session; not yet run whole from a clean checkout |
+| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS, a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO (repair, then routing from the start), a parasitics run on the ECO layout, the swap-only second pass on those parasitics, the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). About 13 hours of machine time from an empty build, more than one session; not yet run whole from a clean checkout |
 | `make own-checks` | the project's own checks on both layouts of the ECO's second pass: scan shift through every chain (in the chain order of the tree stage), layout checks (utilization, SLVT, clock skew, insertion, clock-tree slew), four-state reset, the bad-input cases of the layout and placement checks, and the outline comparison of the two revisions |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
