@@ -38,8 +38,9 @@ coverage:
 # swap-only second pass on those parasitics, the hand-off views of its layout, and the recorded whole
 # run (--record, both modes, every corner). Then the project's own checks on both second-pass
 # layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
-# the whole runs hold it shared (flow/flow.mk), so that no whole run starts beside the router. Every step leaves a result or a stamp that make compares
-# with its inputs' dates, so a make signoff that was stopped goes on from the first step not done.
+# the whole runs hold it shared (flow/flow.mk), so that no whole run starts beside the router.
+# Every step leaves a result or a stamp that make compares with its inputs' dates, so a make
+# signoff that was stopped goes on from the first step not done.
 PTE_SIGNOFF_JOBS ?= 7
 PTE_STAMPS := build/signoff/stamps
 PTE_RESULTS_ROOT = $(PTE_FLOW_WORK)/results/asap7/pte
