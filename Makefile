@@ -42,6 +42,7 @@ coverage:
 # Every step leaves a result or a stamp that make compares with its inputs' dates, so a make
 # signoff that was stopped goes on from the first step not done.
 PTE_SIGNOFF_JOBS ?= 7
+PTE_FLOW_WORK ?= $(CURDIR)/build/flow
 PTE_STAMPS := build/signoff/stamps
 PTE_RESULTS_ROOT = $(PTE_FLOW_WORK)/results/asap7/pte
 PTE_SIGNOFF_STEP = scripts/signoff_step.sh
