@@ -316,3 +316,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router and sign-off DRC)
      - 28,221 (14,599 of cells, 224 of taps, 13,398 of macros; 96,409 cells placed)
      - route-final-4.rst
+   * - make-signoff-1
+     - ee9fbb5
+     - make signoff from a clean clone of d3b8c81: both revisions to detailed routing (same databases as route-base-5 and route-final-1), the base's first ECO pass (603 cells added); stopped by a full disk and a Makefile fault, resumed, not yet at its end
+     - +1.3 (the base's first ECO pass, its own view, slow)
+     - 0 (same view)
+     - +10.0 ps (ECO's own view, fast), 599 hold buffers added by the ECO
+     - 0
+     - 0 (router, both revisions)
+     - \-
+     - make-signoff-1.rst
