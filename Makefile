@@ -4,7 +4,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
-NUM_CORES ?= 8
+# Jobs of the bench's signoff runs (make test, make bench, make coverage): 14 of the machine's 15
+# cores, since the mutants' runs take most of CI's time and the placement chain beside them is
+# mostly synthesis on one core
+NUM_CORES ?= 14
 SIGNOFF_CONFIG := signoff/pte.toml
 
 .PHONY: ci test bench coverage open-tests signoff own-checks clean
