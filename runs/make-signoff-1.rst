@@ -54,10 +54,23 @@ final revision (peak 40.0 GB). With the base's final report, parasitics run and 
 revision's router, the lowest free memory logged was 6.8 GB of 47, and the base's ECO router waited
 on the lock until the final revision's had ended.
 
-Not run yet
------------
+After the first part
+--------------------
 
-The rest of both chains from the base's ECO routing and the final revision's parasitics run on (the
-final revision's ECO, both second passes, views and recorded whole runs), the own checks and the
-summary. The chains go on from their results and stamps when ``make signoff`` is run again in the
-same clone.
+The run went on in the same clone (read from its logs before they were lost, see End):
+
+- The base's ECO routing from the start ended with 0 violations in 2 h 02 min at a peak of 38.6 GB.
+- The base's swap-only second pass on the parasitics of that layout swapped 111 cells and read in
+  its own view setup +11.7 ps at the slow corner and hold +4.6 ps at the fast corner, with no slew
+  violation. The hand-off views of that layout (views_base_eco_eco) were written. The recorded
+  whole run on it was waiting for the memory lock held by the final revision's router.
+- The final revision's first ECO pass added 754 cells, as in route-final-2, and its ECO routing
+  from the start was running.
+
+End
+---
+
+The run did not reach its end. The machine was replaced between two sessions and its build cache,
+which held every result and log of the run, was lost; no whole sign-off run was made on its layouts,
+and none of its figures enters the README's tables. ``make signoff`` was started again from a clean
+clone (make-signoff-2).

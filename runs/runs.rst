@@ -318,7 +318,7 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - route-final-4.rst
    * - make-signoff-1
      - ee9fbb5
-     - make signoff from a clean clone of d3b8c81: both revisions to detailed routing (same databases as route-base-5 and route-final-1), the base's first ECO pass (603 cells added); stopped by a full disk and a Makefile fault, resumed, not yet at its end
+     - make signoff from a clean clone of d3b8c81: both revisions to detailed routing (same databases as route-base-5 and route-final-1), the base's first ECO pass (603 cells added), its ECO routing (0 violations) and swap-only second pass (own view setup +11.7, hold +4.6 ps), the final revision's first ECO pass (754 cells); stopped by a full disk and a Makefile fault, resumed, then lost with the machine's build cache before its whole runs
      - +1.3 (the base's first ECO pass, its own view, slow)
      - 0 (same view)
      - +10.0 ps (ECO's own view, fast), 599 hold buffers added by the ECO
