@@ -523,9 +523,54 @@ module pte_tb;
     repeat (3) @(posedge apb_pclk);
   endtask
 
+  // Each test runs in a process of its own, started by its number, while the run's process waits for
+  // its end in the same time step. Verilator copies every task into the process that calls it, and
+  // one process holding every test made one function of 540,000 lines of C++, whose compilation took
+  // most of the bench's build time; a process per test gives one function per test.
+  int test_started = 0;
+  int run_seed = 1;
+
+  event test_start;
+
+  task automatic run_test(int number);
+    test_started = number;
+    -> test_start;
+    wait (test_started == 0);
+  endtask
+
+  // Every test process waits on the one event, since Verilator visits each distinct wait expression
+  // in every evaluation of the model.
+`define PTE_TEST_PROCESS(NUMBER, CALL) \
+  initial forever begin \
+    @(test_start); \
+    if (test_started == NUMBER) begin \
+      CALL; \
+      test_started = 0; \
+    end \
+  end
+
   `include "pte_tb_tests.svh"
   `include "pte_tb_directed.svh"
   `include "pte_tb_power.svh"
+
+  `PTE_TEST_PROCESS(1, test_workload())
+  `PTE_TEST_PROCESS(2, test_misses())
+  `PTE_TEST_PROCESS(3, test_ordering())
+  `PTE_TEST_PROCESS(4, test_errors())
+  `PTE_TEST_PROCESS(5, test_tables())
+  `PTE_TEST_PROCESS(6, test_resets())
+  `PTE_TEST_PROCESS(7, test_apb())
+  `PTE_TEST_PROCESS(8, test_random(run_seed))
+  `PTE_TEST_PROCESS(9, test_murphi_case_a())
+  `PTE_TEST_PROCESS(10, test_murphi_overlap())
+  `PTE_TEST_PROCESS(11, test_murphi_write_head())
+  `PTE_TEST_PROCESS(12, test_murphi_case_b(30))
+  `PTE_TEST_PROCESS(13, test_murphi_case_b(0))
+  `PTE_TEST_PROCESS(14, test_murphi_error_order())
+  `PTE_TEST_PROCESS(15, test_murphi_wb_inflight())
+  `PTE_TEST_PROCESS(16, test_close_window_writes())
+  `PTE_TEST_PROCESS(17, test_park_list_threshold())
+  `PTE_TEST_PROCESS(18, test_fill_clear_error())
 
   // run selection
   initial begin
@@ -535,6 +580,7 @@ module pte_tb;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
     test_name = name;
+    run_seed = seed;
     trace = $test$plusargs("trace");
     seed_random(seed ^ name.len() * 7919);
     note($sformatf("test %s seed %0d clk %0.3f ns apb %0.3f ns phase %0.3f ns",
@@ -559,24 +605,24 @@ module pte_tb;
       name = test.len() < name.len() ? name.substr(test.len() + 1, name.len() - 1) : "";
       note($sformatf("starting %s", test));
       case (test)
-        "workload": test_workload();
-        "misses": test_misses();
-        "ordering": test_ordering();
-        "errors": test_errors();
-        "tables": test_tables();
-        "resets": test_resets();
-        "apb": test_apb();
-        "random": test_random(seed);
-        "murphi_case_a": test_murphi_case_a();
-        "murphi_overlap": test_murphi_overlap();
-        "murphi_write_head": test_murphi_write_head();
-        "murphi_case_b": test_murphi_case_b(30);
-        "murphi_case_b_pipeline": test_murphi_case_b(0);
-        "murphi_error_order": test_murphi_error_order();
-        "murphi_wb_inflight": test_murphi_wb_inflight();
-        "close_window_writes": test_close_window_writes();
-        "park_list_threshold": test_park_list_threshold();
-        "fill_clear_error": test_fill_clear_error();
+        "workload": run_test(1);
+        "misses": run_test(2);
+        "ordering": run_test(3);
+        "errors": run_test(4);
+        "tables": run_test(5);
+        "resets": run_test(6);
+        "apb": run_test(7);
+        "random": run_test(8);
+        "murphi_case_a": run_test(9);
+        "murphi_overlap": run_test(10);
+        "murphi_write_head": run_test(11);
+        "murphi_case_b": run_test(12);
+        "murphi_case_b_pipeline": run_test(13);
+        "murphi_error_order": run_test(14);
+        "murphi_wb_inflight": run_test(15);
+        "close_window_writes": run_test(16);
+        "park_list_threshold": run_test(17);
+        "fill_clear_error": run_test(18);
         default: begin
           run_directed(test, known);
           if (!known) run_table_start(test, known);

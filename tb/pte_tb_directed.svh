@@ -35,32 +35,32 @@ endfunction
 task automatic run_directed(string test, output bit known);
   known = 1;
   case (test)
-    "page_bits": test_page_bits();
-    "alternate_misses": test_alternate_misses();
-    "writeback_positions": test_writeback_positions();
-    "slot_reuse": test_slot_reuse();
-    "persistence_parked": test_persistence_parked();
-    "parked_read_after_write": test_parked_read_after_write();
-    "dram_error_pair": test_dram_error_pair();
-    "request_after_failed_fetch": test_request_after_failed_fetch();
-    "writeback_retry_alone": test_writeback_retry_alone();
-    "failed_writeback_queue": test_failed_writeback_queue();
-    "request_during_failing_writeback": test_request_during_failing_writeback();
-    "frameless_positions": test_frameless_positions();
-    "r2_1_persist_across_reset": r2_1_persist_across_reset();
-    "r2_4_retry_at_full_table": r2_4_retry_at_full_table();
-    "r2_5_base_across_resets": r2_5_base_across_resets();
-    "r2_6_fetch_behind_failed_writeback": r2_6_fetch_behind_failed_writeback();
-    "r3_5_recording_write_error": r3_5_recording_write_error();
-    "r3_7_repeated_release": r3_7_repeated_release();
-    "table_write_order": test_table_write_order();
-    "power_fill": test_power_fill();
-    "power_eviction": test_power_eviction();
-    "power_core_apb": test_power_core_apb();
-    "power_rebuild": test_power_rebuild();
-    "power_first_start": test_power_first_start();
-    "power_table_errors": test_power_table_errors();
-    "power_held_frame": test_power_held_frame();
+    "page_bits": run_test(19);
+    "alternate_misses": run_test(20);
+    "writeback_positions": run_test(21);
+    "slot_reuse": run_test(22);
+    "persistence_parked": run_test(23);
+    "parked_read_after_write": run_test(24);
+    "dram_error_pair": run_test(25);
+    "request_after_failed_fetch": run_test(26);
+    "writeback_retry_alone": run_test(27);
+    "failed_writeback_queue": run_test(28);
+    "request_during_failing_writeback": run_test(29);
+    "frameless_positions": run_test(30);
+    "r2_1_persist_across_reset": run_test(31);
+    "r2_4_retry_at_full_table": run_test(32);
+    "r2_5_base_across_resets": run_test(33);
+    "r2_6_fetch_behind_failed_writeback": run_test(34);
+    "r3_5_recording_write_error": run_test(35);
+    "r3_7_repeated_release": run_test(36);
+    "table_write_order": run_test(37);
+    "power_fill": run_test(38);
+    "power_eviction": run_test(39);
+    "power_core_apb": run_test(40);
+    "power_rebuild": run_test(41);
+    "power_first_start": run_test(42);
+    "power_table_errors": run_test(43);
+    "power_held_frame": run_test(44);
     default: known = 0;
   endcase
 endtask
@@ -1050,3 +1050,31 @@ task automatic r3_7_repeated_release();
   reg_write(REG_IRQ_STATUS, 32'h1F);
   check_counters();
 endtask
+
+// one process for each test of the dispatcher above (PTE_TEST_PROCESS in pte_tb.sv)
+`PTE_TEST_PROCESS(19, test_page_bits())
+`PTE_TEST_PROCESS(20, test_alternate_misses())
+`PTE_TEST_PROCESS(21, test_writeback_positions())
+`PTE_TEST_PROCESS(22, test_slot_reuse())
+`PTE_TEST_PROCESS(23, test_persistence_parked())
+`PTE_TEST_PROCESS(24, test_parked_read_after_write())
+`PTE_TEST_PROCESS(25, test_dram_error_pair())
+`PTE_TEST_PROCESS(26, test_request_after_failed_fetch())
+`PTE_TEST_PROCESS(27, test_writeback_retry_alone())
+`PTE_TEST_PROCESS(28, test_failed_writeback_queue())
+`PTE_TEST_PROCESS(29, test_request_during_failing_writeback())
+`PTE_TEST_PROCESS(30, test_frameless_positions())
+`PTE_TEST_PROCESS(31, r2_1_persist_across_reset())
+`PTE_TEST_PROCESS(32, r2_4_retry_at_full_table())
+`PTE_TEST_PROCESS(33, r2_5_base_across_resets())
+`PTE_TEST_PROCESS(34, r2_6_fetch_behind_failed_writeback())
+`PTE_TEST_PROCESS(35, r3_5_recording_write_error())
+`PTE_TEST_PROCESS(36, r3_7_repeated_release())
+`PTE_TEST_PROCESS(37, test_table_write_order())
+`PTE_TEST_PROCESS(38, test_power_fill())
+`PTE_TEST_PROCESS(39, test_power_eviction())
+`PTE_TEST_PROCESS(40, test_power_core_apb())
+`PTE_TEST_PROCESS(41, test_power_rebuild())
+`PTE_TEST_PROCESS(42, test_power_first_start())
+`PTE_TEST_PROCESS(43, test_power_table_errors())
+`PTE_TEST_PROCESS(44, test_power_held_frame())

@@ -587,10 +587,10 @@ endtask
 task automatic run_table_start(string test, output bit known);
   known = 1;
   case (test)
-    "r3_3_clear_errors": r3_3_clear_errors();
-    "r3_4_rebuild_errors": r3_4_rebuild_errors();
-    "r3_6_entry_clear_retry": r3_6_entry_clear_retry();
-    "r3_16_base_after_init": r3_16_base_after_init();
+    "r3_3_clear_errors": run_test(45);
+    "r3_4_rebuild_errors": run_test(46);
+    "r3_6_entry_clear_retry": run_test(47);
+    "r3_16_base_after_init": run_test(48);
     default: known = 0;
   endcase
 endtask
@@ -825,3 +825,9 @@ task automatic r3_16_base_after_init();
   read_page(cold);
   check_counters();
 endtask
+
+// one process for each test of the dispatcher above (PTE_TEST_PROCESS in pte_tb.sv)
+`PTE_TEST_PROCESS(45, r3_3_clear_errors())
+`PTE_TEST_PROCESS(46, r3_4_rebuild_errors())
+`PTE_TEST_PROCESS(47, r3_6_entry_clear_retry())
+`PTE_TEST_PROCESS(48, r3_16_base_after_init())
