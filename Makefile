@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/pte.toml
 .PHONY: ci test bench coverage open-tests signoff own-checks clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
+# side by side
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
 # takes 25, and legalizes, so that the supply check sees every cell on its rails.
 PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0
@@ -21,7 +22,7 @@ ci: test
 
 test:
 	$(MAKE) -j 2 bench place $(PTE_CI_FLOW)
-	$(MAKE) early check-floorplan check-floorplan-cases xcheck $(PTE_CI_FLOW)
+	$(MAKE) -j 4 -O early check-floorplan check-floorplan-cases xcheck $(PTE_CI_FLOW)
 
 # function checks on the RTL
 bench:

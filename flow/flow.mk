@@ -160,14 +160,24 @@ check-floorplan: $(PTE_PLACED)
 	$(PTE_CHECK_ENV) PTE_DB=$(PTE_PLACED) $(PTE_OPENROAD) scripts/check_floorplan.tcl
 
 # Each case damages the placed database in memory. It must be rejected by a FAIL line; a crash is no catch.
+# The cases run side by side, and a case whose exit status was not written counts as not rejected.
 check-floorplan-cases: $(PTE_PLACED)
 	@for case in tests/cases/floorplan/*.tcl; do \
 	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
-	  $(PTE_CHECK_ENV) PTE_DB=$(PTE_PLACED) PTE_CASE=$$case \
-	    $(PTE_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] || ! grep -q '^FAIL' $$log; then echo "not rejected: $$case, see $$log"; exit 1; fi; \
+	  rm -f $$log $$log.status; \
+	  { $(PTE_CHECK_ENV) PTE_DB=$(PTE_PLACED) PTE_CASE=$$case \
+	      $(PTE_CHECK_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; echo $$? > $$log.status; } & \
+	done; \
+	wait; \
+	result=0; for case in tests/cases/floorplan/*.tcl; do \
+	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
+	  status=$$(cat $$log.status 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ] || [ "$$status" = none ] || ! grep -q '^FAIL' $$log; then \
+	    echo "not rejected: $$case (exit status $$status), see $$log"; result=1; continue; \
+	  fi; \
 	  echo "rejected $$case: $$(grep -m1 '^FAIL' $$log)"; \
-	done
+	done; \
+	exit $$result
 
 check-flow-cases: $(PTE_PLACED)
 	@for case in tests/cases/flow/*.tcl; do \
