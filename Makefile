@@ -76,6 +76,7 @@ signoff-base:
 	$(PTE_SUB) $(PTE_STAMPS)/pte_eco2.whole
 
 signoff-prefetch:
+	$(PTE_SUB) prefetch-sources
 	$(PTE_SUB) prefetch-final
 	$(PTE_SUB) prefetch-frozen-start
 	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch.parasitics
