@@ -5,8 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 # Jobs of the bench's signoff runs (make test, make bench, make coverage): 14 of the machine's 15
-# cores, since the mutants' runs take most of CI's time and the placement chain beside them is
-# mostly synthesis on one core
+# cores, since the placement chain beside them in make test is mostly synthesis on one core
 NUM_CORES ?= 14
 SIGNOFF_CONFIG := signoff/pte.toml
 
@@ -15,8 +14,9 @@ SIGNOFF_CONFIG := signoff/pte.toml
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
 # side by side
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
-# takes 25, and legalizes, so that the supply check sees every cell on its rails.
-PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0
+# takes 25, and legalizes without electrical repair, so that the supply check sees every cell on its
+# rails. None of CI's placed checks judges slew or capacitance.
+PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0 PTE_PLACE_REPAIR=0
 
 ci: test
 

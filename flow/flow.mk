@@ -60,8 +60,13 @@ place: $(PTE_PLACED)
 $(PTE_RESULTS)/3_3_place_gp.odb: $(PTE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(PTE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# With PTE_PLACE_REPAIR=0 (CI) the global placement is legalized without electrical repair, whose
+# buffering takes about ten minutes at this size on one core.
+PTE_PLACE_REPAIR ?= 1
+
 $(PTE_RESULTS)/3_5_place_dp.odb: $(PTE_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
-	$(PTE_ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(if $(filter 1,$(PTE_PLACE_REPAIR)),$(PTE_ORFS) do-3_4_place_resized,cp $< $(PTE_RESULTS)/3_4_place_resized.odb)
+	$(PTE_ORFS) do-3_5_place_dp
 
 $(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl \
     constraints/pte_func.sdc constraints/pte_shift.sdc
