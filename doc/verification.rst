@@ -408,7 +408,7 @@ To see that they are live, we broke the design under two of them in scratch copi
 Running
 -------
 
-Each test of the bench runs in a process of its own (``PTE_TEST_PROCESS`` in ``tb/pte_tb.sv``): the run's process names the test by its number, raises one event, and waits until the test's process has ended, in the same time step. Verilator copies every task into the process that calls it, and while one initial block called every test, the bench's C++ held one function of 540,000 lines (a 52 MB file, compiled without optimization as start-up code), whose compilation took about 15 of the 16 minutes of the sign-off bench check in a CI dry run of commit 674cc55. With a process per test the largest file is 5 MB, and the same build (Verilator's own make at four jobs, ``-O1``) took 2 min 30 s on the machine while a layout run used eight cores beside it. The test processes wait on one event and then compare the number, since a separate wait expression for each test was visited in every evaluation of the model and made the runs up to 1.9 times slower. Built from the same sources with both dispatches, the twelve sign-off runs printed the same logs line for line, apart from their run times, and all passed. The final revision's bench patch adds its seven tests the same way, and its sign-off bench (``make prefetch-bench``) passed its 16 runs on the changed bench.
+Each test of the bench runs in a process of its own (``PTE_TEST_PROCESS`` in ``tb/pte_tb.sv``): the run's process names the test by its number, raises one event, and waits until the test's process has ended, in the same time step. Verilator copies every task into the process that calls it, and while one initial block called every test, the bench's C++ held one function of 540,000 lines (a 52 MB file, compiled without optimization as start-up code), whose compilation took about 15 of the 16 minutes of the sign-off bench check in a CI dry run of commit 674cc55. With a process per test the largest file is 5 MB, and the same build (Verilator's own make at four jobs, ``-O1``) took 2 min 30 s on the machine while a layout run used eight cores beside it. The test processes wait on one event and then compare the number, since a separate wait expression for each test was visited in every evaluation of the model and made the runs up to 1.9 times slower. Built from the same sources with both dispatches, the twelve sign-off runs printed the same logs line for line, apart from their run times, and all passed. The final revision's bench patch adds its seven tests the same way, and its sign-off bench (``make prefetch-bench``) passed its 16 runs on the changed bench. ``tb/run_bench.sh``, whose ``-Os`` build had twice been killed in the compiler after about 55 minutes, built and ran the twelve runs in 4 min 17 s at commit a4c5775, beside the same layout run, and every run passed (28.9 s of runs).
 
 ``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert -j 4``) from ``rtl/*.sv``, the macro models in ``tb/macros`` and the kit's clock-gate cell, runs every line of ``tb/runs.txt`` with ``+period_ns=1`` and prints each run's time and last line, then the figures. An argument selects runs by pattern, for example ``tb/run_bench.sh random``. Logs go to ``build/tb/logs``. A single run is repeated with the built binary, for example ``build/tb/obj/Vpte_tb +test=misses +period_ns=1 +trace``, where ``+trace`` prints every transfer. A watchdog stop lists the open requests. A failing run prints its first ten BENCH FAIL lines. ``tb/run_bench.sh --open`` runs the lines of ``tb/open_runs.txt`` instead, with logs in ``build/tb/open_logs``, and exits non-zero when one of them fails. The random test also takes ``+requests=N`` (450 by default), and ``+host_rready_pct=N``, ``+dram_ready_pct=N`` and ``+flash_latency=N`` to push one knob to an extreme.
 
