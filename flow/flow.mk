@@ -113,8 +113,11 @@ PTE_ROUTE_LOCK = mkdir -p $(PTE_FLOW_WORK) && flock -x $(PTE_MEMORY_LOCK)
 
 route: $(PTE_RESULTS)/5_route.odb
 
-$(PTE_RESULTS)/5_route.odb: $(PTE_RESULTS)/5_1_grt.odb
+# The router's database is a target of its own, so that a later step that fails does not route again.
+$(PTE_RESULTS)/5_2_route.odb: $(PTE_RESULTS)/5_1_grt.odb
 	$(PTE_ROUTE_LOCK) $(PTE_ORFS) do-5_2_route
+
+$(PTE_RESULTS)/5_route.odb: $(PTE_RESULTS)/5_2_route.odb
 	$(PTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, reports and the GDS stream
