@@ -326,3 +326,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router, both revisions)
      - \-
      - make-signoff-1.rst
+   * - make-signoff-2
+     - ee9fbb5
+     - make signoff from a clean clone of ff1e3c1: the base routed in detail (same database as route-base-5, 0 violations), the final revision's detailed routing running; not yet at its end
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router, base)
+     - \-
+     - make-signoff-2.rst
