@@ -21,6 +21,14 @@ The base's detailed routing gives the same database as route-base-5 and make-sig
    [INFO DRT-0199]   Number of violations = 0.
    5_2_route                       7730          38348 fac05de2d20bd52eded0
 
+The base's first ECO pass, on the parasitics of this run's ``--only parasitics`` run, repeats
+make-signoff-1's to the last digit: 1,198 cells swapped, 603 added, and the same slack in its own
+view::
+
+   ECO after the threshold-voltage swaps: 1198 cells swapped, setup 1.3441470212846234 hold -18.910165176033235 slew 99 capacitance 0
+   ECO: 603 cells added, 603 cells new, resized or moved
+   ECO after the repair: setup 1.3441470212846234 ps, hold 10.000361689846187 ps, 0 slew and 0 capacitance violations (new nets without parasitics)
+
 Stage times
 -----------
 
@@ -51,6 +59,9 @@ time is the flow's own (Elapsed time in its log).
    * - detailed routing
      - 2 h 8 min 50 s, peak 39.3 GB
      - running
+   * - ECO's first pass (swaps, buffers, incremental global routing)
+     - 7 min 24 s, peak 3.4 GB
+     - \-
 
 The base's detailed routing took 38 minutes longer than in make-signoff-1 (1 h 31 min), since three
 CI dry runs and a bench build ran beside it on the same cores.
@@ -68,6 +79,7 @@ step of the final revision's chain. This run's chain had started before that com
 Not run yet
 -----------
 
-From the final revision's detailed routing and the base's final report on: both ECO passes, the
-parasitics runs, views, the recorded whole runs, the own checks and the summary. A later ``make
+From the final revision's detailed routing and the base's ECO routing on (which waits for the
+memory lock that the final revision's router holds): both revisions' second ECO passes, the
+parasitics runs on the ECO layouts, views, the recorded whole runs, the own checks and the summary. A later ``make
 signoff`` in the same clone goes on from the results and stamps.
