@@ -78,7 +78,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check. A dry run from a clean clone of commit 2b1910a in CI's environment took 22 min while a detailed route of make signoff (eight threads, 37 GB) ran beside it; the bench's checks took 9 min of it and the placement chain 22 |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, and the four-state reset check. Dry runs from clean clones in CI's environment, each while a detailed route of make signoff (eight threads, 37 to 39 GB) ran beside it: 22 min on commit 2b1910a and 19.4 min on 55c644a (31 min on d3b8c81, before the bench's build and the placed checks were shortened); the bench's checks take about 9 min of it, beside the placement chain |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
