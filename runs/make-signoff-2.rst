@@ -21,6 +21,14 @@ The base's detailed routing gives the same database as route-base-5 and make-sig
    [INFO DRT-0199]   Number of violations = 0.
    5_2_route                       7730          38348 fac05de2d20bd52eded0
 
+The final revision's detailed routing gives the same database as route-final-1 and make-signoff-1
+(stage hash ``e8136968cdeaa387f478``), from the same first pass::
+
+   [INFO DRT-0199]   Number of violations = 31428.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   5_2_route                       8024          39923 e8136968cdeaa387f478
+
 The base's first ECO pass, on the parasitics of this run's ``--only parasitics`` run, repeats
 make-signoff-1's to the last digit: 1,198 cells swapped, 603 added, and the same slack in its own
 view::
@@ -58,13 +66,13 @@ time is the flow's own (Elapsed time in its log).
      - 7 min 36 s
    * - detailed routing
      - 2 h 8 min 50 s, peak 39.3 GB
-     - running
+     - 2 h 13 min 44 s, peak 40.9 GB
    * - ECO's first pass (swaps, buffers, incremental global routing)
      - 7 min 24 s, peak 3.4 GB
      - \-
 
-The base's detailed routing took 38 minutes longer than in make-signoff-1 (1 h 31 min), since three
-CI dry runs and a bench build ran beside it on the same cores.
+Both detailed routes took longer than in make-signoff-1 (1 h 31 min and 1 h 57 min), since CI dry
+runs and bench builds ran beside them on the same cores.
 
 A fault found by reading the chain
 ----------------------------------
@@ -79,7 +87,8 @@ step of the final revision's chain. This run's chain had started before that com
 Not run yet
 -----------
 
-From the final revision's detailed routing and the base's ECO routing on (which waits for the
-memory lock that the final revision's router holds): both revisions' second ECO passes, the
+From the base's ECO routing from the start (started when the final revision's router released the
+memory lock) and the final revision's final report on: the final revision's first ECO pass and its
+routing, both revisions' second ECO passes, the
 parasitics runs on the ECO layouts, views, the recorded whole runs, the own checks and the summary. A later ``make
 signoff`` in the same clone goes on from the results and stamps.

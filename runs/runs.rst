@@ -328,11 +328,11 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - make-signoff-1.rst
    * - make-signoff-2
      - ee9fbb5
-     - make signoff from a clean clone of ff1e3c1: the base routed in detail (same database as route-base-5, 0 violations), the final revision's detailed routing running; not yet at its end
+     - make signoff from a clean clone of ff1e3c1: both revisions routed in detail (same databases as route-base-5 and route-final-1, 0 violations), the base's first ECO pass (same as make-signoff-1's) and its ECO routing started; not yet at its end
      - \-
      - \-
      - \-
      - 0
-     - 0 (router, base)
+     - 0 (router, both revisions)
      - \-
      - make-signoff-2.rst
