@@ -12,8 +12,9 @@ set_max_transition -clock_path 60 [all_clocks]
 
 # Shift mode bypasses the reset synchronizers to the reset pins
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode selects the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable stays free, so that its paths to the scan flops' SE pins and the clock gates' test
+# enables are timed for setup and hold against the 10 ns clocks with the 2 ns port budget below.
+# Functional paths are timed at 10 ns here as well, in both settings of the scan multiplexers.
 # The tester holds the core reset released while the chains shift
 set_case_analysis 1 [get_ports rst_n]
 # The tester holds the APB reset released while the chains shift

@@ -329,12 +329,12 @@ The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the in
 
 Clock gates come from ``pte_clock_gate`` and from synthesis on register enables, and their test enable is driven by ``scan_en``. Synthesis gates an enable only when it holds 16 flops or more. The tree builder clocks every gate from a shallow tree of its own, so a gate's clock pin arrives about 80 ps ahead of the registers that launch its enable, and the ICGx1 gating check needs 60 to 80 ps of setup on top. For a register of a few bits that costs more slack than the saved clock power is worth (runs record cts-trial-1).
 
-The flow's own SDC is the functional one with ``scan_en`` left free, so that the shift paths get hold repair. It drops the setup check from ``scan_en``, which switches only in shift mode, where sign-off times it against the 10 ns clock.
+The flow's own SDC is the functional one with ``scan_en`` left free, so that the shift paths get hold repair. It drops the setup check from ``scan_en``, which switches only in shift mode, where sign-off times its paths to the SE pins and the clock gates' test enables for setup and hold against the 10 ns clocks.
 
 Scan
 ----
 
-Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and both clocks run at 100 MHz with 2 ns on every port. The scan ports stand in the RTL with ``scan_out`` tied low, so both revisions have the same ports, and the chains are stitched by location after placement, each within one clock domain. No chain ends on a synchronizer's first stage.
+Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` is 1, ``scan_en`` is left free so that its own paths are timed, and both clocks run at 100 MHz with 2 ns on every port. The scan ports stand in the RTL with ``scan_out`` tied low, so both revisions have the same ports, and the chains are stitched by location after placement, each within one clock domain. No chain ends on a synchronizer's first stage.
 
 We expect about 100 flops on ``apb_pclk`` in the register file (control and interrupt enables, the handshake's address, write and read data, the synchronizers), and they form chain 15. The counts are estimates until the first synthesis. The other 11,900 or so flops of the base revision are spread over chains 0 to 14, about 800 each, and about 860 each in the final revision. At 100 MHz a load of the longest chain takes 800 x 10 ns = 8 us. The kit's scan flop has only an inverted output, so every chain inverts at each flop, and the shift test must allow for it.
 
