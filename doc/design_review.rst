@@ -148,7 +148,7 @@ A second reading of the fixed plan worked the persistence and set-conflict cases
 Third reading
 -------------
 
-The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve. R3-1 to R3-4, R3-6 and R3-16 are now fixed in the RTL, and R3-11, R3-13 and R3-15 in the text of the interface and the plan.
+The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across resets) was read again against the requirements alone, working a power loss and each kind of reset through every step of a fill, an eviction and a writeback, the start-up clear and rebuild, DRAM errors on the table, and a writeback that fails for good while its frame is held. The reading found the faults below. The other cases it worked held, among them a power loss at each step of a fill and of a dirty eviction, a core reset alone, a reset during the rebuild, and the interaction with parked requests, persistence epochs, frameless entries and the admission reserve. R3-1 to R3-4, R3-6 and R3-16 are now fixed in the RTL, and R3-11 to R3-15 in the text of the interface and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +230,8 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
      - The W arbiter rule grants table writes only while a fill or writeback runs, which leaves out the start-up clear and the release.
      - low
      - Grant ID 3 writes during the start-up clear and whenever the frame table unit holds a request.
-     - none yet
-     - open
+     - text only (Kairouan-PTE plan, section Latency and throughput)
+     - fixed in the plan text; the RTL already grants a table write whenever the frame table unit has one
    * - R3-13
      - The interface puts the fill's clearing write in the cycle of the flash read command, which cannot always hold while another table write waits for its B.
      - low
@@ -241,9 +241,9 @@ The frame table that answers R2-1 (Kairouan-PTE plan, section Persistence across
    * - R3-14
      - After a release answered SLVERR the order of FAILED_PAGE is unclear.
      - low
-     - The entry stays the oldest and is shown again at once.
-     - none yet
-     - open
+     - The entry counts as the newest failed writeback.
+     - text only (Kairouan-PTE interface, section DRAM write order)
+     - fixed in the interface text; the RTL already queues the entry behind the other failed writebacks
    * - R3-15
      - RELEASE discards writes that were reported durable, and the table of reads after a reset has no row for a reset between the release write and its B.
      - low

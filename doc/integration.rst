@@ -29,7 +29,7 @@ The port budgets belong to the chip. Signals outside the block may take up to 50
 DRAM region
 -----------
 
-The block owns 2,048 frames of 4 KiB, 8 MiB in all, from the address in DRAM_BASE. DRAM_BASE is 4 KiB aligned, and the region must end at or below 4 GiB (DRAM_BASE at most 0xFF80_0000), since addresses do not wrap. Software writes DRAM_BASE only while no host traffic is in flight, normally once before traffic starts. The region must be power-loss protected, and nothing else may write it.
+The block owns 8 MiB + 32 KiB of DRAM from the address in DRAM_BASE, which holds its 2,048 frames of 4 KiB and its frame table. DRAM_BASE is 4 KiB aligned and at most 0xFF7F_8000, so that the region ends at or below 4 GiB. The block's DRAM addresses wrap at 4 GiB, so a larger base puts part of the region at the bottom of DRAM. Software writes DRAM_BASE after every release of ``rst_n``, before INIT, and later writes are ignored until the next core reset. The region must be power-loss protected, and nothing else may write it.
 
 The DRAM controller sees IDs 0 (host reads and writes), 1 (writeback reads), 2 (fetch fills) and 3 (frame table reads and writes). It may answer different IDs in any order and interleave R beats of IDs 0 and 1, but must keep AXI order within an ID. Bursts are INCR, 32 bytes a beat, at most 128 beats, and never cross a frame. ``m_axi_rready`` follows the host's R back-pressure, so a host that stalls R also stalls writeback reads.
 
@@ -84,7 +84,7 @@ The block's supply pins are its M9 straps, and M8 and M9 carry power only. Signa
 Start-up
 --------
 
-The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB above DRAM_BASE, so the chip must leave 8 MiB + 32 KiB of that DRAM to it. After every release of ``rst_n`` the host port stays closed until firmware has written DRAM_BASE and INIT, and STATUS.READY shows when it opens. When the table cannot be cleared or read, STATUS.INIT_FAILED rises instead and the port stays closed until the next core reset. Firmware sets INIT.RESTORE after a core reset or a power loss in which the DRAM kept its contents, so that writes reported durable by persistence reads are found again, and clears it at the first power-up. The sequence is given in the Kairouan-PTE interface, section Start-up and the frame table. A writeback that fails for good holds its frame until firmware writes RELEASE, and reads of the host ID that waits on it stall until then, so the WB_FAILED interrupt must be served. Firmware releases the page by writing the value it read from FAILED_PAGE to RELEASE. A core register write that an APB reset abandoned may already have acted, and the Kairouan-PTE interface, section Reset of the APB domain alone, says for each register whether the write may simply be repeated.
+The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB above DRAM_BASE. After every release of ``rst_n`` the host port stays closed until firmware has written DRAM_BASE and INIT, and STATUS.READY shows when it opens. When the table cannot be cleared or read, STATUS.INIT_FAILED rises instead and the port stays closed until the next core reset. Firmware sets INIT.RESTORE after a core reset or a power loss in which the DRAM kept its contents, so that writes reported durable by persistence reads are found again, and clears it at the first power-up. The sequence is given in the Kairouan-PTE interface, section Start-up and the frame table. A writeback that fails for good holds its frame until firmware writes RELEASE, and reads of the host ID that waits on it stall until then, so the WB_FAILED interrupt must be served. Firmware releases the page by writing the value it read from FAILED_PAGE to RELEASE. A core register write that an APB reset abandoned may already have acted, and the Kairouan-PTE interface, section Reset of the APB domain alone, says for each register whether the write may simply be repeated.
 
 Hand-off views
 --------------
@@ -101,6 +101,6 @@ Neither revision is signed off. The items below are open at the frozen RTL, each
 * Hold margin at the host write data. Both revisions meet hold at sign-off, but by only 0.2 ps (base, route-eco-5) and 2.0 ps (final revision, route-final-4) at the fast corner on host write data inputs into the host write skid register, which the tree clocks after the mean arrival that the port budgets count from. A chip that drives these inputs should check their hold in its own flat timing, with the block's views of the second pass, and keep its own margin there. Flat timing of a chip can read hold inside a block a few picoseconds worse than the block's own run, which is more than the base's margin, so that check must include the block's internal paths and not only its timing model.
 * Clock skew at the port registers: up to 87.3 ps (base) and 97.6 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
 * Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps; the 18 are the loads of one placement buffer, the slow one a scan link of the smallest scan register); 1 pin at the slow corner on the final revision after its ECO (321.5 ps).
-* Design review findings R3-8, R3-9, R3-10 (medium) and R3-12, R3-14 (low), in the Kairouan-PTE design review.
+* Design review findings R3-8, R3-9 and R3-10 (medium), in the Kairouan-PTE design review.
 * IR drop and power are estimates resting on the typical-only SRAM models: base after its second ECO pass VDD 0.93%, VSS 1.43%, 119.8 mW (run route-eco-5); final revision after its second ECO pass VDD 0.98%, VSS 1.16%, 121.0 mW (run route-final-4).
 * The whole sign-off runs of both second-pass layouts end SIGNOFF OPEN (route-eco-5, route-final-4): every group passes but clocks and electrical, which stand on their pending rows. Neither revision is signed off.

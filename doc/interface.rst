@@ -148,7 +148,7 @@ The block acts on INIT only after the directory sweep, so INIT may be written wh
 
 A rebuild makes every frame whose entry is valid hold its page again, marked dirty, so the page is written back to flash when it is evicted even if it equals its flash copy. A frame whose entry is invalid starts empty.
 
-A table access answered SLVERR at start-up is made once more. A clearing burst is written again. For a rebuild beat, the block takes the rest of that burst without using it and then reads from that beat to the end of its quarter, so a SLVERR on beat 201 is followed by a read of beats 201 to 255 (ARLEN 54). Each SLVERR sets IRQ_STATUS.DRAM_WRITE_ERROR or DRAM_READ_ERROR. If the second attempt also gets SLVERR, the start stops: READY stays 0 and STATUS.INIT_FAILED reads 1 until the next core reset. A stopped rebuild has written nothing to DRAM, so software may reset the core and rebuild again. A stopped clear leaves the table partly cleared, so the next start must clear again.
+A table access answered SLVERR at start-up is made once more. A clearing burst is written again. For a rebuild beat, the block takes the rest of that burst without using it and then reads from that beat to the end of its quarter, so a SLVERR on beat 201 is followed by a read of beats 201 to 255 (ARLEN 54). Each table beat has two attempts, so a beat that first fails in a read again gets its own read again from that beat. Each SLVERR sets IRQ_STATUS.DRAM_WRITE_ERROR or DRAM_READ_ERROR. If the second attempt also gets SLVERR, the start stops: READY stays 0 and STATUS.INIT_FAILED reads 1 until the next core reset. A stopped rebuild has written nothing to DRAM, so software may reset the core and rebuild again. A stopped clear leaves the table partly cleared, so the next start must clear again.
 
 DRAM write order
 ~~~~~~~~~~~~~~~~
@@ -180,7 +180,7 @@ The block keeps the table entry of a frame valid only while the frame holds a wh
    * - clear at start-up
      - the four clearing bursts, each after the B of the one before, then READY
 
-After a write with SLVERR a table entry holds either its old or its new value, because AXI leaves open whether such a write took effect. A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master), and the retry writes the entry invalid again before its fill. A fetch that fails for good writes the entry of its frame invalid, again after each SLVERR, and answers its parked reads with SLVERR only after that write has OKAY. Until then the frame takes no other page. The table write of a writeback, of the eviction of a clean page and of a release is sent again after SLVERR, up to three times. A writeback whose fourth attempt also gets SLVERR fails as a SLVERR on its read-out does, and so does the eviction of a clean page. The page is then held as a failed writeback (see Errors) until RELEASE. A release whose fourth attempt gets SLVERR leaves the writeback failed, and it is shown again in FAILED_PAGE after the failed writebacks that are older.
+After a write with SLVERR a table entry holds either its old or its new value, because AXI leaves open whether such a write took effect. A fill whose table write gets SLVERR fails that attempt as a SLVERR on the fill does (see DRAM AXI4 master). A retry writes the entry invalid again only after a table write of its own recorded the page or got SLVERR. A fetch that fails for good writes the entry of its frame invalid, again after each SLVERR, and answers its parked reads with SLVERR only after that write has OKAY. Until then the frame takes no other page. The table write of a writeback, of the eviction of a clean page and of a release is sent again after SLVERR, up to three times. A writeback whose fourth attempt also gets SLVERR fails as a SLVERR on its read-out does, and so does the eviction of a clean page. The page is then held as a failed writeback (see Errors) until RELEASE. A release whose fourth attempt gets SLVERR leaves the writeback failed, and it then counts as the newest failed writeback.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~
@@ -278,7 +278,7 @@ Writes are posted. B is sent in acceptance order once the last beat has been pas
 Persistence reads
 ~~~~~~~~~~~~~~~~~
 
-A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. Those writes then survive a core reset and a power loss (section Start-up and the frame table, Reads after a reset). "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time. While one waits for its writes, ``s_axi_arready`` stays low, so every later read waits at the port, whatever its ID. A second persistence read is accepted only once the first has gone to DRAM or been answered. A write refused by the burst check belongs to no epoch. A write to a page held by a failed writeback is dropped and counts as drained without marking its epoch failed, because its own B already carried SLVERR.
+A persistence read (``s_axi_aruser[0]`` = 1) is a normal read of its address that completes only after every write accepted before it has its DRAM B. Those writes then survive a core reset and a power loss (section Start-up and the frame table, Reads after a reset). "Before" means that the write's AW handshake took place in an earlier cycle than the read's AR handshake. A write whose AW handshake is in the same cycle as the persistence read's AR handshake counts as later. The read returns SLVERR on every beat if any write it waited for failed. Only one persistence read is served at a time. While one waits for its writes, ``s_axi_arready`` stays low, so every later read waits at the port, whatever its ID. A second persistence read can be accepted once the first has left the host port for the lookup, and it enters the lookup only after the first has been passed to the DRAM port at cycle 3 of its lookup (of its replay, if it parked), before the first's DRAM AR. A persistence read that fails the burst check still waits for the writes before it, and is then answered as the section Bursts gives. A write refused by the burst check belongs to no epoch. A write to a page held by a failed writeback is dropped and counts as drained without marking its epoch failed, because its own B already carried SLVERR.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -360,7 +360,7 @@ DRAM AXI4 master
      - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[255:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``
      - routed by ID
 
-Every burst is INCR, size 5, at most 128 beats, and stays inside one frame or one 4 KiB quarter of the frame table. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``, or a table address of the section Start-up and the frame table. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of at most 32 beats, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
+Every burst is INCR, size 5, at most 128 beats, and stays inside one frame or one 4 KiB quarter of the frame table. The address is ``DRAM_BASE + frame * 4096 + (host address bits [11:0])``, or a table address of the section Start-up and the frame table. A host burst keeps its length, except that a write longer than 32 beats is split into pieces of 32 beats from its first beat, the last taking the rest, each with its own AW. A fetch fill and a writeback read are one 128-beat burst each.
 
 The slave may answer IDs 0 to 3 in any order relative to each other and may interleave R beats of IDs 0 and 1, but keeps AXI order within one ID. It answers a write with OKAY only once the written data will survive a core reset and a power loss. The block counts a write as durable at that B, and it orders its frame table writes by their B (section DRAM write order). ID 3 reads happen only before READY rises, when no other read is issued. ``m_axi_rready`` follows host R back-pressure, so a host that stalls R also stalls writeback reads. An ID that the block did not issue must not appear.
 
@@ -514,7 +514,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - RO
      - core
      - 0
-     - fetch attempts with a CRC mismatch
+     - fetch attempts whose completion has good status and a CRC mismatch
    * - 0x054
      - FLASH_ERROR_COUNT
      - RO
@@ -528,7 +528,7 @@ An access to an address not listed completes with PSLVERR. A write to a read-onl
      - 0
      - DRAM responses with SLVERR
 
-IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, FETCH_FAILED when a fetch fails for good (also when it fails with the writeback of its own page), DRAM_WRITE_ERROR on a DRAM B with SLVERR, DRAM_READ_ERROR on a DRAM R beat with SLVERR, CRC_ERROR on a fetch attempt with a CRC mismatch. The level of each bit is passed to the APB domain through its own synchronizer, so ``irq`` follows a change within three ``apb_pclk`` cycles.
+IRQ_STATUS bits are set as follows: WB_FAILED when a writeback fails for good, FETCH_FAILED when a fetch fails for good (also when it fails with the writeback of its own page), DRAM_WRITE_ERROR on a DRAM B with SLVERR, DRAM_READ_ERROR on a DRAM R beat with SLVERR, CRC_ERROR on a fetch attempt whose completion has good status and a CRC mismatch. For a host read, DRAM_READ_ERROR and DRAM_ERROR_COUNT change when the beat is passed on toward host R, which host R back-pressure can delay. The level of each bit is passed to the APB domain through its own synchronizer, so ``irq`` follows a change within three ``apb_pclk`` cycles.
 
 Errors
 ------

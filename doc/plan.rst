@@ -158,22 +158,25 @@ The MMT has 16 entries (``MMT_DEPTH``). The Kairouan-PTE requirements (section D
 
 The host port admits a host request to the lookup only while the MMT has two free entries and the park list one free descriptor, counting those reserved by requests already in the pipeline. The admission is decided a cycle ahead from registered counts, so it keeps two more entries and one more descriptor in reserve for the request decided in the previous cycle. A request therefore never waits at cycle 3 for an entry. Replays and updates are admitted whatever the occupancy. The host port stops accepting while the tables are full.
 
-The reserve follows from the pipeline and not from the depth. A host request takes at most two entries at cycle 3, a fetch entry and a writeback entry for a dirty victim. The count that admission reads (``entries_free``) is the number of free entries less two, registered a cycle late, so the two leave room for what cycle 3 took in the cycle before. A fetch entry without a frame counts twice in it, because its retry may still take a writeback entry. Admission for the next cycle then needs two entries for the new request and two for the request now in cycle 3, which is 4 in the count, plus 2 for a host request in cycle 2 and 2 for one granted in the same cycle. An idle pipeline therefore admits a request while at most N - 6 entries are in use, and back-to-back requests while at most N - 10 are counted. The reserve is 5 entries, so with 16 entries the tables fill at 11 outstanding misses to clean victims, whether the misses come one at a time or back to back (27 with 32 entries). Misses with dirty victims take two entries each and fill the table at 6 to 8 outstanding misses. The host port itself takes a new read only while the count shows 6, and 2 more for each read already in its queue, and a new write only while it shows 6. It therefore stops taking requests once 9 entries are in use, and the reads already in its queue take the table on to 11. The park list keeps its 64 descriptors and its reserve of one descriptor for each host request in the pipeline, as before. The host port counts the park list the same way. It takes a new read only while 3 descriptors are free, and 1 more for each read already in its queue, and a new write only while 3 are free, so reads parked one at a time on a page under fetch stop at 62 of the 64 descriptors.
+The reserve follows from the pipeline and not from the depth. A host request takes at most two entries at cycle 3, a fetch entry and a writeback entry for a valid victim. The count that admission reads (``entries_free``) is the number of free entries less two, registered a cycle late, so the two leave room for what cycle 3 took in the cycle before. A fetch entry without a frame counts twice in it, because its retry may still take a writeback entry. Admission for the next cycle then needs two entries for the new request and two for the request now in cycle 3, which is 4 in the count, plus 2 for a host request in cycle 2 and 2 for one granted in the same cycle. An idle pipeline therefore admits a request while at most N - 6 entries are in use, and back-to-back requests while at most N - 10 are counted. The host port itself takes a new read only while the count shows 6, and 2 more for each read already in its queue, and a new write only while it shows 6. With misses that find an invalid way and take one entry each, the port therefore stops at N - 7 entries in use for requests that come one at a time, reads back to back take the table to N - 5, and writes back to back take it to N - 4, because the write rule does not count the writes already in the port's queue. That is 9, 11 and 12 entries at an ``MMT_DEPTH`` of 16, and 25, 27 and 28 at 32. Misses with dirty victims take two entries each and fill the table at 6 to 8 outstanding misses. The park list keeps its 64 descriptors and its reserve of one descriptor for each host request in the pipeline, as before. The host port counts the park list the same way. It takes a new read only while 3 descriptors are free, and 1 more for each read already in its queue, and a new write only while 3 are free, so reads parked one at a time on a page under fetch stop at 62 of the 64 descriptors.
 
 .. list-table::
    :header-rows: 1
 
    * - MMT_DEPTH
-     - entries in use when an idle pipeline admits the last host request
-     - outstanding misses when full, clean victims
+     - outstanding misses to invalid ways when full, one at a time
+     - outstanding misses to invalid ways when full, reads back to back
+     - outstanding misses to invalid ways when full, writes back to back
      - outstanding misses when full, dirty victims
    * - 16
-     - 10
+     - 9
      - 11
+     - 12
      - 6 to 8
    * - 32
-     - 26
+     - 25
      - 27
+     - 28
      - 14 to 16
 
 A fetch entry without a frame counts twice in that admission count, once for itself and once for the writeback entry that its retry will need if the victim it finally takes is dirty (Kairouan-PTE design review, R2-4). The retry is admitted whatever the occupancy, like a replay, and allocates that writeback entry at cycle 3 in the same way as a miss, so it never waits and never finds the table full. For example, with three sets frameless and the host port stopped at its limit, at least three entries stay free for the three writebacks that the retries start when the busy ways are released.
@@ -212,7 +215,7 @@ Engines
 
 The writeback engine reads the victim frame from DRAM on ID 1 as one 128-beat burst into its page buffer, computing the CRC-32C on the way. It then sends the write command with the CRC and the 128 data beats. The page stays in the buffer until the flash completion, so a retry never reads DRAM again. After a good completion the engine clears the frame's table entry and waits for its B. Only then does it report the writeback done, which frees the frame for the fill and lets a new fetch of the same page start.
 
-The fetch engine asks for the frame's table entry to be cleared as it sends the read command. It collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC, and after the clearing write has its B. When the fill has its DRAM B, the engine records the page in the table entry, and when that write has its B, it reports the fetch done and the MMT starts the replays.
+The fetch engine asks for the frame's table entry to be cleared with its first read command. It collects the 128 beats into its page buffer and checks the CRC against the completion's stored CRC. The DRAM fill (one 128-beat burst on ID 2) starts only after the completion arrived with good status and a matching CRC, and after the clearing write has its B. When the fill has its DRAM B, the engine records the page in the table entry, and when that write has its B, it reports the fetch done and the MMT starts the replays.
 
 Each engine has one operation in flight, so the flash back end sees at most one read and one write command outstanding. The MMT starts a fetch only when its frame is free and its page has no unfinished writeback. A frame with a dirty victim is free once the victim's writeback is done.
 
@@ -267,7 +270,7 @@ Every ordering rule below follows from it. Host writes to a hot page never touch
    * - a writeback that fails for good keeps its frame and entry until RELEASE
      - V's writeback fails four times, and P's fill then overwrites f. A reset finds V in neither DRAM nor flash.
 
-Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The fetch engine asks for the table write that clears a fill's frame when it sends the flash read command. The write can wait behind another table write, and only the fill's AW waits for its B. It normally has that B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
+Clearing the entry at the read-out instead of after the completion would open the third case again, so the writeback keeps its entry valid for its whole run. During that run the directory already shows P, fetch_pending, in f. A reset then rebuilds V in f, and P's requests were never answered. The fetch engine asks for the table write that clears a fill's frame with its first flash read command. The write can wait behind another table write, and only the fill's AW waits for its B. It normally has that B long before the 128 flash beats are in, so it adds nothing to a fetch. The write that records the tag adds one DRAM write round trip to every miss, and a dirty victim now adds its whole flash write to the miss that evicts it.
 
 A reset between a table write's AW and its B leaves the entry either old or new. Both states satisfy the invariant, because the frame's data does not change until the write has its B.
 
@@ -280,7 +283,7 @@ DRAM_BASE is a core register, so after a core reset the block cannot find its ta
 
 The frame table unit (``pte_frame_table``) waits for the directory sweep and for INIT. A clear writes the 16 KiB of zeros as four 128-beat bursts on ID 3, each after the B of the one before. A rebuild reads the table as four 128-beat bursts on ID 3, one at a time, and writes each entry into its directory way as valid and dirty, or as zero when the entry is invalid. The rebuild uses the sweep's own write port into the macros, one way a cycle. The eight macros share one write data bus, so writing a whole set at once would need eight 25-bit multiplexers for per-way data. One way a cycle costs 2,048 cycles, about 2 us at start-up. The unit holds R ready low for the three cycles after each beat. After the start it serves table writes one at a time, each a one-beat burst on ID 3, for the fetch engine, the writeback engine and the MMT's clear-only writeback entries, and routes the B back to the one that asked. The clear-only entries go to the unit straight from the MMT, not through the writeback engine, so that a clean eviction does not wait behind a dirty writeback's flash write.
 
-A start must not go on past a table access that failed. A clearing burst answered SLVERR can leave old valid entries, and a later rebuild would then map a page into two ways (Kairouan-PTE design review, R3-3). A table beat answered SLVERR in a rebuild would start its four frames empty, so a durable dirty page in one of them would read its older flash copy, while its entry stays valid for the next rebuild (R3-4). The unit therefore tries each such access once more. A failed clearing burst is written again before the next one starts. After a failed rebuild beat the unit takes the rest of that burst and drops it, and then reads again from the failed beat to the end of its 4 KiB quarter. For example, a SLVERR on beat 201 (the second beat of set 100) is followed by a read of beats 201 to 255 with ARLEN 54. If the second attempt also gets SLVERR, the unit stops. READY stays low and STATUS.INIT_FAILED is set until the next core reset, and later INIT writes are ignored. A stopped rebuild has written nothing to DRAM, so software can reset the core and rebuild again. Every SLVERR is also reported as a DRAM read or write error.
+A start must not go on past a table access that failed. A clearing burst answered SLVERR can leave old valid entries, and a later rebuild would then map a page into two ways (Kairouan-PTE design review, R3-3). A table beat answered SLVERR in a rebuild would start its four frames empty, so a durable dirty page in one of them would read its older flash copy, while its entry stays valid for the next rebuild (R3-4). The unit therefore tries each such access once more. A failed clearing burst is written again before the next one starts. After a failed rebuild beat the unit takes the rest of that burst and drops it, and then reads again from the failed beat to the end of its 4 KiB quarter. For example, a SLVERR on beat 201 (the second beat of set 100) is followed by a read of beats 201 to 255 with ARLEN 54. Each table beat has two attempts, so a beat that first fails in a read again gets its own read again from that beat. If the second attempt also gets SLVERR, the unit stops. READY stays low and STATUS.INIT_FAILED is set until the next core reset, and later INIT writes are ignored. A stopped rebuild has written nothing to DRAM, so software can reset the core and rebuild again. Every SLVERR is also reported as a DRAM read or write error.
 
 In the engines, the fill's own table writes with SLVERR fail the fetch attempt, as a SLVERR on the fill does, and the fetch engine retries the whole attempt. The unit sends an invalidating table write of the writeback engine or of a clear-only entry again after SLVERR, up to three times, and reports the error only with the fourth (see the section Errors and retries).
 
@@ -676,7 +679,7 @@ An uncontended hit raises ``m_axi_arvalid`` in cycle 5, against the limit of 6 c
 
 Each burst or write piece needs one lookup, and the lookup takes one request a cycle. Host R and host W streaming at once in bursts of L beats need two lookups every L cycles, plus at most one dirty-bit update for each write to a clean page. Single-beat bursts would need two lookups a cycle, which caps each channel at 500 beats per 1,000 cycles. At L = 8 at most 3 of every 8 slots are used, and the pipeline, five cycles deep, looks up the next burst while the current one is still streaming. Updates, replays and same-set holds then fit in the free slots without a gap on the data channels, so the throughput claim of the Kairouan-PTE interface, section Throughput, is made for bursts of 8 to 128 beats.
 
-The frame table adds no DRAM traffic to a hit, so neither figure changes. Its reads use a third input of the AR arbiter, which is taken only before the host port opens. That input adds one 2:1 multiplexer in front of the AR port register and no register stage, so an uncontended hit still raises ``m_axi_arvalid`` in cycle 5. Its writes are a fourth source of the AW and W arbiter and are granted only while a fill or a writeback is in progress. The table's own traffic is counted in the section Persistence across resets.
+The frame table adds no DRAM traffic to a hit, so neither figure changes. Its reads use a third input of the AR arbiter, which is taken only before the host port opens. That input adds one 2:1 multiplexer in front of the AR port register and no register stage, so an uncontended hit still raises ``m_axi_arvalid`` in cycle 5. Its writes are a fourth source of the AW and W arbiter, which grants a table write whenever the frame table unit has one. The start-up clear, the releases and the clean evictions go out this way, as do the engines' table writes. The table's own traffic is counted in the section Persistence across resets.
 
 
 Slack and utilization of each revision

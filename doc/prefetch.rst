@@ -11,7 +11,7 @@ Operation
 Streams
 ~~~~~~~
 
-The lookup reports three kinds of host request at cycle 3 to the trackers: a miss that allocates a fetch entry, a request that parks on a fetch entry (a pending hit, or a miss that merges), and the first hit on a prefetched page. Each tracker holds one page number. Take a host stream over pages 0x1234 and up, with no tracker holding any of them. The miss to 0x1234 takes a tracker in round-robin order. The miss to 0x1235 then finds that tracker, which moves on to 0x1235 and asks for 0x1236. When the host reaches 0x1236, its first hit reports the page, the tracker moves on again and 0x1237 is asked for, so the prefetcher stays one page ahead of the host. An event on the page that a tracker already holds changes nothing, so the many requests that pend on one page count once. A request that the MMT has not taken yet is replaced by a newer one.
+The lookup reports three kinds of host request at cycle 3 to the trackers: a miss that allocates a fetch entry, a request that parks on a fetch entry (a pending hit, or a miss that merges), and the first hit on a prefetched page. Each tracker holds one page number. Take a host stream over pages 0x1234 and up, with no tracker holding any of them. The miss to 0x1234 takes a tracker in round-robin order. The miss to 0x1235 then finds that tracker, which moves on to 0x1235 and asks for 0x1236. When the host reaches 0x1236, its first hit reports the page, the tracker moves on again and 0x1237 is asked for, so the prefetcher stays one page ahead of the host. Page numbers wrap, so a stream at 0xFFF_FFFF asks for page 0. An event on the page that a tracker already holds changes nothing, so the many requests that pend on one page count once. A request that the MMT has not taken yet is replaced by a newer one.
 
 The requests never wait, and none is retried. A prefetch is a hint, and a dropped one only means that the host misses on that page as it does in the base revision.
 

@@ -218,7 +218,7 @@ Decisions
 The models had to settle points that the plan leaves open. Each is a rule of the specification.
 
 * Acceptance order is the order of the host port. A read and a later write to the same address are not ordered, so the read can return either version, and the message model checks only that a read is never older than the last write accepted before it.
-* A second persistence read is not accepted (``s_axi_arready`` stays low) until the first has completed, so two epoch counters are enough.
+* A second persistence read enters the lookup only once the first has been passed to the DRAM port at cycle 3 of its lookup (of its replay, if it parked), before the first's DRAM AR. ``s_axi_arready`` stays low until the first has left the host port, which it does only after its writes have drained, so two epoch counters are enough.
 * Cycle 1 is given to an update, then a replay, then a frameless retry, then host AR or AW. Only one replay of an MMT entry is in the pipeline at a time, and a replay that fails a cycle-3 check stays at the head of its list and is tried again.
 * Every directory write reaches cycle 3 through the bypass, including the fill, fetch_pending and wb_inflight updates from the engines. A lookup that read its set before an engine update must not decide on the old entry.
 * In the pipeline model the victim is the lowest eligible way. The message model allows any eligible way.
