@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/pte.toml
 .PHONY: ci test bench coverage open-tests signoff own-checks clean
 
 # what CI runs: the RTL checks and the flow through placement side by side, then the placed checks
-# side by side
+# side by side with the final revision's patches and its bench
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
 # takes 25, and legalizes without electrical repair, so that the supply check sees every cell on its
 # rails. None of CI's placed checks judges slew or capacitance.
@@ -22,7 +22,7 @@ ci: test
 
 test:
 	$(MAKE) -j 2 bench place $(PTE_CI_FLOW)
-	$(MAKE) -j 4 -O early check-floorplan check-floorplan-cases xcheck $(PTE_CI_FLOW)
+	$(MAKE) -j 5 -O early check-floorplan check-floorplan-cases xcheck prefetch-bench $(PTE_CI_FLOW) PTE_PREFETCH_JOBS=10
 
 # function checks on the RTL
 bench:

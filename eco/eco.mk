@@ -50,7 +50,7 @@ $(PTE_PREFETCH_BENCH_DONE): $(wildcard tb/*.sv tb/*.svh) model/pte_model.sv eco/
 
 # Function checks of the final revision
 prefetch-bench: prefetch-sources
-	signoff run signoff/pte_prefetch.toml -j $(PTE_PREFETCH_JOBS) --only lock,design,bench \
+	signoff run signoff/pte_prefetch.toml -j $(PTE_PREFETCH_JOBS) --only lock,design,bench,mutants \
 	  --out $(PTE_PREFETCH_WORK)/signoff
 
 # Synthesis of the final revision through the project's flow
