@@ -22,7 +22,8 @@ ci: test
 
 test:
 	$(MAKE) -j 2 bench place $(PTE_CI_FLOW)
-	$(MAKE) -j 5 -O early check-floorplan check-floorplan-cases xcheck prefetch-bench $(PTE_CI_FLOW) PTE_PREFETCH_JOBS=10
+	$(MAKE) -j 6 -O early check-floorplan check-floorplan-cases check-scan-enable xcheck prefetch-bench $(PTE_CI_FLOW) \
+	  PTE_PREFETCH_JOBS=10
 
 # function checks on the RTL
 bench:
@@ -127,6 +128,12 @@ own-checks:
 	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \
 	    PTE_LAYOUT_START_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/3_5_place_dp.odb \
 	    PTE_LAYOUT_WORK=$(CURDIR)/build/checks_$$layout || status=1; \
+	done; \
+	for run in pte_eco2:base_eco_eco pte_prefetch_eco2:prefetch_eco_eco; do \
+	  $(MAKE) check-scan-enable PTE_FLOW_VARIANT=$${run#*:} \
+	    PTE_SCAN_ENABLE_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$${run#*:}/6_final.odb \
+	    PTE_SPEF_SLOW=$(CURDIR)/build/signoff/$${run%%:*}/parasitics/SS.spef \
+	    PTE_SPEF_FAST=$(CURDIR)/build/signoff/$${run%%:*}/parasitics/FF.spef || status=1; \
 	done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-layout-cases check-flow-cases || status=1; \

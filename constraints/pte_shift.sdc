@@ -48,6 +48,9 @@ set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+# The tester drives scan_en in step with both shift clocks, so chain 15's SE pins count it from apb_pclk as well.
+set_input_delay {*}$apb_clock -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
 # Clock crossings
 # clk and apb_pclk stay asynchronous in test; functional crossings keep their one-period bound.
@@ -58,3 +61,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Same for the APB side into the core.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+# A scan_en path counted from one clock and caught by the other is a copy of a path that the other
+# clock's reference times at 10 ns above, and the crossing bound cannot hold its 2 ns port budget.
+set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set_false_path -setup -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks apb_pclk]
+# Same from the APB side into the core.
+set_false_path -setup -from [get_clocks apb_pclk] -through $scan_enable_loads -to [get_clocks clk]
