@@ -336,3 +336,23 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router, both revisions)
      - \-
      - make-signoff-2.rst
+   * - make-signoff-3
+     - ee9fbb5
+     - make signoff from a clean clone of 0067376: base routed in detail (same database as route-base-5, 0 violations) and through its first ECO pass (same as make-signoff-1's), the final revision's detailed routing started; not at its end
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router, base)
+     - \-
+     - make-signoff-3.rst
+   * - scan-enable-1
+     - ee9fbb5
+     - shift-mode paths from scan_en on make-signoff-3's routed base before its ECO, with its sign-off parasitics
+     - +3,946.5 (shift, setup from scan_en)
+     - 0.000
+     - +23.9 ps (shift, from scan_en, fast)
+     - \-
+     - \-
+     - \-
+     - scan-enable-1.rst

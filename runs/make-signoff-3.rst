@@ -1,0 +1,48 @@
+make-signoff-3: make signoff from a clean clone, third run
+=========================================================
+
+``make signoff`` in a fresh clone of 0067376 (the shift mode with ``scan_en`` left free, counted from
+``clk`` only) with an empty build folder, in CI's environment (``env -i``, an empty HOME, the
+machine's PATH), started after the build cache of make-signoff-2 was lost with the machine. The
+clone was not brought forward: constraints/pte_shift.sdc is an input of the placed database's
+checks and so of every later stage, and a newer copy would have started the layouts again. The run
+ends with the session's work, so it signs nothing off.
+
+Reached
+-------
+
+The base's detailed routing gives the same database as route-base-5, make-signoff-1 and
+make-signoff-2, with the same violation counts in each iteration::
+
+   [INFO DRT-0199]   Number of violations = 30070.
+   [INFO DRT-0199]   Number of violations = 3509.
+   [INFO DRT-0199]   Number of violations = 2134.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   5_2_route                       6061          37157 fac05de2d20bd52eded0
+
+Its first ECO pass repeats make-signoff-1's and make-signoff-2's to the last digit::
+
+   ECO after the threshold-voltage swaps: 1198 cells swapped, setup 1.3441470212846234 hold -18.910165176033235 slew 99 capacitance 0
+   ECO: 603 cells added, 603 cells new, resized or moved
+   ECO after the repair: setup 1.3441470212846234 ps, hold 10.000361689846187 ps, 0 slew and 0 capacitance violations (new nets without parasitics)
+
+The final revision's detailed routing started after the base's, on the memory lock, and the base's
+ECO routing waits behind it. The routed base before its ECO, with the parasitics of this run's
+``--only parasitics`` step, is the layout of run scan-enable-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (base)
+     - time
+   * - synthesis (Yosys)
+     - 2 min 38 s
+   * - timing-driven global placement
+     - 17 min 39 s
+   * - clock tree with its repair
+     - 5 min 37 s
+   * - global routing with its repair
+     - 10 min 11 s
+   * - detailed routing
+     - 1 h 41 min, peak 37.2 GB
