@@ -15,15 +15,15 @@ SIGNOFF_CONFIG := signoff/pte.toml
 # side by side with the final revision's patches and its bench
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
 # takes 25, and legalizes without electrical repair, so that the supply check sees every cell on its
-# rails. None of CI's placed checks judges slew or capacitance.
+# rails. None of CI's placed checks judges slew or capacitance, and the scan enable check is left to the
+# routed layouts, since without that repair scan_en drives its 18,000 loads unbuffered.
 PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0 PTE_PLACE_REPAIR=0
 
 ci: test
 
 test:
 	$(MAKE) -j 2 bench place $(PTE_CI_FLOW)
-	$(MAKE) -j 6 -O early check-floorplan check-floorplan-cases check-scan-enable xcheck prefetch-bench $(PTE_CI_FLOW) \
-	  PTE_PREFETCH_JOBS=10
+	$(MAKE) -j 5 -O early check-floorplan check-floorplan-cases xcheck prefetch-bench $(PTE_CI_FLOW) PTE_PREFETCH_JOBS=10
 
 # function checks on the RTL
 bench:

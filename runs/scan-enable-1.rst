@@ -70,7 +70,9 @@ Both bad-input cases are rejected: with the false paths removed
 (tests/cases/scan_enable/crossing_bound.tcl) ``FAIL slow setup to clk: 17689 endpoints with negative
 slack, worst -5022.42 ps``, and with ``scan_en`` held at 1 ``no path from scan_en is timed``. On
 make-signoff-3's placed database (ideal clocks, placement parasitics) the check passes too (worst
-setup +4,250.6 ps, hold +25.9 ps fast).
+setup +4,250.6 ps, hold +25.9 ps fast). On CI's placed database, which is legalized without
+electrical repair, ``scan_en`` drives its loads unbuffered and the check fails every setup path (worst
+-106,293 ps slow), so CI does not run it.
 
 Open and unchecked
 ------------------

@@ -72,13 +72,13 @@ Release: `signoff run --release` (the release bars, under which an open item fai
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME` (default /opt/orfs/flow), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout, all on the machine's PATH, plus Debian's rumur for `make model`. Two of the sign-off's items cannot serve the shift mode's scan enable and stand open as 'tool:' rows in signoff/pending, for both revisions and for CI's `--early` run: `constrained` (item crossings/shift) asks for a bound of at most 1 ns on the copies that `scan_en`'s two clock references make across the clocks, which its 2 ns port budget cannot meet, and `exceptions` (item paths) finds no path for the two setup false paths that remove those copies, although they remove 93 and 17,689. The project's own check `make check-scan-enable` stands in for them (run scan-enable-1).
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME` (default /opt/orfs/flow), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout, all on the machine's PATH, plus Debian's rumur for `make model`. Two of the sign-off's items cannot serve the shift mode's scan enable and stand open as 'tool:' rows in signoff/pending, for both revisions and for CI's `--early` run: `constrained` (item crossings/shift) asks for a bound of at most 1 ns on the copies that `scan_en`'s two clock references make across the clocks, which its 2 ns port budget cannot meet, and `exceptions` (item paths) finds no path for the two setup false paths that remove those copies, although they remove 93 and 17,689. The project's own check `make check-scan-enable` stands in for them in make signoff's own checks (run scan-enable-1); CI's `--early` run still judges the shift constraints' other items.
 
 ## Running
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the scan enable check with its cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. A dry run of commit 36bd366 from a clean clone in CI's environment took 16.7 min (1,000 s) while make signoff's placement ran beside it; the final revision's bench and mutants take about 9 min of it, beside the placed checks. A patch that does not apply, or a failing test of the final revision, fails it (dry runs with each damage) |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. A dry run of commit 36bd366 from a clean clone in CI's environment took 16.7 min (1,000 s) while make signoff's placement ran beside it; the final revision's bench and mutants take about 9 min of it, beside the placed checks. A patch that does not apply, or a failing test of the final revision, fails it (dry runs with each damage) |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
@@ -92,7 +92,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
 | `make check-flow-cases` | shows that the placement checks fail on their bad inputs (about nine minutes) |
-| `make check-scan-enable` | the shift mode's paths from `scan_en` to every SE pin and clock-gate test enable, setup and hold at the slow and fast corners, by capture clock, then its two bad-input cases (tests/cases/scan_enable), which must be rejected; on the placed database by default, on a routed one with PTE_SCAN_ENABLE_DB and its sign-off parasitics with PTE_SPEF_SLOW and PTE_SPEF_FAST |
+| `make check-scan-enable` | the shift mode's paths from `scan_en` to every SE pin and clock-gate test enable, setup and hold at the slow and fast corners, by capture clock, then its two bad-input cases (tests/cases/scan_enable), which must be rejected; on the flow's placed database by default (not CI's, whose placement leaves `scan_en` unbuffered), on a routed one with PTE_SCAN_ENABLE_DB and its sign-off parasitics with PTE_SPEF_SLOW and PTE_SPEF_FAST |
 | `make xcheck`, `make scan-shift` | the four-state reset check, and the scan shift simulation through every chain (placed netlist by default, any later database with PTE_SCAN_DB) |
 | `scripts/revision_table.py` | the slack and layout table of each revision above, from sign-off reports and layout check logs |
 | `make prefetch-rtl`, `prefetch-bench`, `prefetch-synth`, `prefetch-model` | the final revision: the prefetch patch applied to a copy of the RTL, its bench through `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants`, its synthesis and its Murphi model |
