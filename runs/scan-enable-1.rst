@@ -90,5 +90,37 @@ The ``scan_en`` net reaches its loads through a chain of about 30 placement buff
 an arrival of 6.2 ns at the far end at the slow corner. It meets the 10 ns shift period with 3.9 ns
 to spare, but a tree would be faster.
 
-No whole run of either revision's ECO layouts has been made with these constraints yet, and the
-final revision's paths from ``scan_en`` have not been timed.
+The final revision
+------------------
+
+make-signoff-3 then routed the final revision (the same database as route-final-1, stage hash
+``e8136968cdeaa387f478``, 0 violations). Its sign-off parasitics run, with ``scan_en`` counted from
+``clk`` only, failed the crossing bound at the 94 SE pins of its chain 15, and with the fix the own
+check passes on the same layout and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, capture clock
+     - endpoints
+     - slow (ps)
+     - fast (ps)
+   * - setup, clk
+     - 18,131
+     - +3,932.6
+     - +5,528.5
+   * - setup, apb_pclk
+     - 94
+     - +7,546.8
+     - +7,721.0
+   * - hold, clk
+     - 18,131
+     - +44.1
+     - +21.6
+   * - hold, apb_pclk
+     - 94
+     - +65.5
+     - +29.2
+
+Both cases are rejected there too. No whole run of either revision's ECO layouts has been made with
+these constraints yet.
