@@ -27,22 +27,33 @@ Its first ECO pass repeats make-signoff-1's and make-signoff-2's to the last dig
    ECO: 603 cells added, 603 cells new, resized or moved
    ECO after the repair: setup 1.3441470212846234 ps, hold 10.000361689846187 ps, 0 slew and 0 capacitance violations (new nets without parasitics)
 
-The final revision's detailed routing started after the base's, on the memory lock, and the base's
-ECO routing waits behind it. The routed base before its ECO, with the parasitics of this run's
+The final revision's detailed routing, which started after the base's on the memory lock, gives the
+same database as route-final-1 (0 violations)::
+
+   5_2_route                       6510          38486 e8136968cdeaa387f478
+
+The base's ECO routing from the start followed it on the lock, beside the final revision's
+parasitics run and first ECO pass. The routed base before its ECO, with the parasitics of this run's
 ``--only parasitics`` step, is the layout of run scan-enable-1.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage (base)
-     - time
+   * - stage
+     - base
+     - final revision
    * - synthesis (Yosys)
      - 2 min 38 s
+     - 3 min 39 s
    * - timing-driven global placement
      - 17 min 39 s
+     - 19 min 25 s
    * - clock tree with its repair
      - 5 min 37 s
+     - 16 min 53 s
    * - global routing with its repair
      - 10 min 11 s
+     - 8 min 39 s
    * - detailed routing
      - 1 h 41 min, peak 37.2 GB
+     - 1 h 48 min, peak 38.5 GB

@@ -338,12 +338,12 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - make-signoff-2.rst
    * - make-signoff-3
      - ee9fbb5
-     - make signoff from a clean clone of 0067376: base routed in detail (same database as route-base-5, 0 violations) and through its first ECO pass (same as make-signoff-1's), the final revision's detailed routing started; not at its end
+     - make signoff from a clean clone of 0067376: both revisions routed in detail (same databases as route-base-5 and route-final-1, 0 violations), the base through its first ECO pass (same as make-signoff-1's) and into its ECO routing; not at its end
      - \-
      - \-
      - \-
      - 0
-     - 0 (router, base)
+     - 0 (router, both revisions)
      - \-
      - make-signoff-3.rst
    * - scan-enable-1

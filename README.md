@@ -78,7 +78,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. A dry run of commit 36bd366 from a clean clone in CI's environment took 16.7 min (1,000 s) while make signoff's placement ran beside it; the final revision's bench and mutants take about 9 min of it, beside the placed checks. A patch that does not apply, or a failing test of the final revision, fails it (dry runs with each damage) |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. Dry runs from clean clones in CI's environment took 16.7 min (1,000 s) on commit 36bd366, while make signoff's placement ran beside it, and 22.4 min (1,345 s) on aaff06a, beside a detailed route (eight threads, about 38 GB) and two sign-off runs; the final revision's bench and mutants take about 9 min of it, beside the placed checks. A patch that does not apply, or a failing test of the final revision, fails it (dry runs with each damage) |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
