@@ -68,9 +68,9 @@ $(PTE_RESULTS)/3_5_place_dp.odb: $(PTE_RESULTS)/3_3_place_gp.odb flow/place_repa
 	$(if $(filter 1,$(PTE_PLACE_REPAIR)),$(PTE_ORFS) do-3_4_place_resized,cp $< $(PTE_RESULTS)/3_4_place_resized.odb)
 	$(PTE_ORFS) do-3_5_place_dp
 
-# The placed checks read the sign-off modes' SDC, but no layout stage does, so those files are not
-# prerequisites here: a change to them would otherwise start every later stage again.
-$(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl
+# The placed checks read the shift mode's SDC, but no layout stage does, so it is not a prerequisite
+# here: a change to it would otherwise start every later stage again.
+$(PTE_PLACED): $(PTE_RESULTS)/3_5_place_dp.odb flow/check_place.tcl constraints/pte_func.sdc
 	@pids=""; for mode in flow func shift; do \
 	  $(PTE_CHECK_ENV) $(PTE_TIMING_ENV) PTE_DB=$< PTE_MODE=$$mode \
 	    $(PTE_CHECK_OPENROAD) flow/check_place.tcl > $(PTE_LOGS)/3_9_check_$$mode.log 2>&1 & \
