@@ -3,10 +3,12 @@ make-signoff-3: make signoff from a clean clone, third run
 
 ``make signoff`` in a fresh clone of 0067376 (the shift mode with ``scan_en`` left free, counted from
 ``clk`` only) with an empty build folder, in CI's environment (``env -i``, an empty HOME, the
-machine's PATH), started after the build cache of make-signoff-2 was lost with the machine. The
-clone was not brought forward: constraints/pte_shift.sdc is an input of the placed database's
-checks and so of every later stage, and a newer copy would have started the layouts again. The run
-ends with the session's work, so it signs nothing off.
+machine's PATH), started after the build cache of make-signoff-2 was lost with the machine. While
+the base's ECO routed, the clone was brought to 56636b4, whose shift constraints count ``scan_en``
+from both clocks. Before that commit constraints/pte_shift.sdc was a prerequisite of the placed
+database and so of every later stage, although no layout stage reads it; now it is not, and none of
+the commits in between changes an input of a layout stage. The run has not reached its end, so it
+signs nothing off.
 
 Reached
 -------

@@ -68,7 +68,7 @@ Layout: both revisions are routed from the frozen RTL in the same outline, pins 
 
 Open, each in signoff/pending with its figures, cause and attempts: port-register skew of the clock tree on both revisions (87.3 and 97.6 ps against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); data slew (base 19 pins up to 335.4 ps, 18 of them the loads of one placement buffer; final revision 1 pin at 321.5 ps), which only a placed change takes; the own skew bound. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco; the second-pass views are those of route-eco-5 and route-final-4); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-5, route-final-4).
 
-Release: `signoff run --release` (the release bars, under which an open item fails) was run on both configurations on the second-pass layouts, each in a run of its own after its recorded run: `pte` SIGNOFF FAIL, 27 groups passing with the record comparison, failed: clocks and electrical (1 h 9 min); `pte_prefetch` SIGNOFF FAIL, 28 groups passing with the record comparison and [frozen], failed: clocks and electrical (1 h 29 min); both ran beside each other at 7 jobs (record runs/release-check-1.rst). The two failures are the two open items above. **Release 1.0 is not declared**: neither revision is signed off, and `make signoff` from a clean checkout has not yet run to its end (about 13 hours of machine time, with two routes from the start per revision; every figure above comes from the runs named, made one by one on this machine from the committed scripts). Its first run from a clean clone (record make-signoff-1) gave the same databases as route-base-5 and route-final-1 up to detailed routing and reached the base's second ECO pass and the final revision's ECO routing; it was resumed after two stops (a full disk, and a make variable read too late), and its results were then lost with the machine's build cache before any whole run. A second run from a clean clone (record make-signoff-2) again gives the routed databases of route-base-5 and route-final-1 and the base's same first ECO pass, and has not reached its end; reading its chain showed that the final revision's whole run would have found no bench, which make signoff now writes first. A third run from a clean clone of 0067376 (record make-signoff-3) gives the same two routed databases and the base's same first ECO pass again, and has not reached its end; its whole runs would read the shift constraints of 0067376, which counted `scan_en` from `clk` only, so they must be made again at the current commit.
+Release: `signoff run --release` (the release bars, under which an open item fails) was run on both configurations on the second-pass layouts, each in a run of its own after its recorded run: `pte` SIGNOFF FAIL, 27 groups passing with the record comparison, failed: clocks and electrical (1 h 9 min); `pte_prefetch` SIGNOFF FAIL, 28 groups passing with the record comparison and [frozen], failed: clocks and electrical (1 h 29 min); both ran beside each other at 7 jobs (record runs/release-check-1.rst). The two failures are the two open items above. **Release 1.0 is not declared**: neither revision is signed off, and `make signoff` from a clean checkout has not yet run to its end (about 13 hours of machine time, with two routes from the start per revision; every figure above comes from the runs named, made one by one on this machine from the committed scripts). Its first run from a clean clone (record make-signoff-1) gave the same databases as route-base-5 and route-final-1 up to detailed routing and reached the base's second ECO pass and the final revision's ECO routing; it was resumed after two stops (a full disk, and a make variable read too late), and its results were then lost with the machine's build cache before any whole run. A second run from a clean clone (record make-signoff-2) again gives the routed databases of route-base-5 and route-final-1 and the base's same first ECO pass, and has not reached its end; reading its chain showed that the final revision's whole run would have found no bench, which make signoff now writes first. A third run from a clean clone of 0067376 (record make-signoff-3) gives the same two routed databases and the base's same first ECO pass again, and has not reached its end; it was brought to the shift constraints that count `scan_en` from both clocks before any whole run.
 
 ## Tools
 
