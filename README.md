@@ -6,7 +6,7 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 The picture is the base revision at the frozen RTL after its ECO passes, routed, run route-eco-5, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO passes is drawn the same way in runs/route-final-4/layout.png.
 
-**Sign-off status: neither revision is signed off; both end SIGNOFF OPEN with only the clock tree's port skew and the data slew open.** The base revision `pte` after its ECO and the second pass's swaps (route-eco-5) and the final revision `pte_prefetch` after its own (route-final-4) each went through a whole `signoff run --record`: setup and hold are met in both modes at every corner, with the shift mode then holding `scan_en` at 1 (base +4.4 ps setup at the slow corner and +0.2 ps hold at the fast one, final revision +4.6 and +2.0 ps), and 26 groups (base) and 27 groups (final revision, [frozen] among them) pass, with bench, coverage, mutants (86.7% of 30 on both), gate-level simulation, equivalence, LVS, DRC, routing, IR drop and power. Open on their pending rows: the port registers of the clock tree lie up to 87.3 ps (base) and 97.6 ps (final revision) from the mean arrival at the slow corner against 50, and 19 pins (base, up to 335.4 ps) and 1 pin (final revision, 321.5 ps) are over the 320 ps slew limit. Release 1.0 is not declared; the release runs (`signoff run --release`, both SIGNOFF FAIL on those two items) are in Status below.
+**Sign-off status: neither revision is signed off; both end SIGNOFF OPEN with only the clock tree's port skew and the data slew open.** The base revision `pte` after its ECO and the second pass's swaps (route-eco-5) and the final revision `pte_prefetch` after its own (route-final-4) each went through a whole `signoff run --record`: setup and hold are met in both modes at every corner, with the shift mode then holding `scan_en` at 1 (base +4.4 ps setup at the slow corner and +0.2 ps hold at the fast one, final revision +4.6 and +2.0 ps), and 26 groups (base) and 27 groups (final revision, [frozen] among them) pass, with bench, coverage, mutants (86.7% of 30 on both), gate-level simulation, equivalence, LVS, DRC, routing, IR drop and power. Open on their pending rows: the port registers of the clock tree lie up to 87.3 ps (base) and 97.6 ps (final revision) from the mean arrival at the slow corner against 50, and 19 pins (base, up to 335.4 ps) and 1 pin (final revision, 321.5 ps) are over the 320 ps slew limit. Release 1.0 is not declared; the release runs (`signoff run --release`, both SIGNOFF FAIL on those two items) are in Status below. Since those runs the shift mode times the scan enable, and two sign-off items on its cross-clock copies stand open as 'tool:' rows (see Tools).
 
 ## Targets and results
 
