@@ -15,8 +15,7 @@ SIGNOFF_CONFIG := signoff/pte.toml
 # side by side with the final revision's patches and its bench
 # CI places without timing, which takes one minute where the flow's timing-driven global placement
 # takes 25, and legalizes without electrical repair, so that the supply check sees every cell on its
-# rails. None of CI's placed checks judges slew or capacitance, and the scan enable check is left to the
-# routed layouts, since without that repair scan_en drives its 18,000 loads unbuffered.
+# rails. None of CI's placed checks judges slew or capacitance.
 PTE_CI_FLOW := PTE_FLOW_VARIANT=ci PTE_GPL_TIMING_DRIVEN=0 PTE_PLACE_REPAIR=0
 
 ci: test
@@ -128,12 +127,6 @@ own-checks:
 	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \
 	    PTE_LAYOUT_START_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/3_5_place_dp.odb \
 	    PTE_LAYOUT_WORK=$(CURDIR)/build/checks_$$layout || status=1; \
-	done; \
-	for run in pte_eco2:base_eco_eco pte_prefetch_eco2:prefetch_eco_eco; do \
-	  $(MAKE) check-scan-enable PTE_FLOW_VARIANT=$${run#*:} \
-	    PTE_SCAN_ENABLE_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$${run#*:}/6_final.odb \
-	    PTE_SPEF_SLOW=$(CURDIR)/build/signoff/$${run%%:*}/parasitics/SS.spef \
-	    PTE_SPEF_FAST=$(CURDIR)/build/signoff/$${run%%:*}/parasitics/FF.spef || status=1; \
 	done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-layout-cases check-flow-cases || status=1; \

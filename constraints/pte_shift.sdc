@@ -15,6 +15,8 @@ set_case_analysis 1 [get_ports test_mode]
 # The scan enable stays free, so that its paths to the scan flops' SE pins and the clock gates' test
 # enables are timed for setup and hold against the 10 ns clocks with the 2 ns port budget below.
 # Functional paths are timed at 10 ns here as well, in both settings of the scan multiplexers.
+# The tester drives both shift clocks from one timing set, in phase, so the two clocks are not
+# declared asynchronous here: a path between them is timed as a synchronous 10 ns path.
 # The tester holds the core reset released while the chains shift
 set_case_analysis 1 [get_ports rst_n]
 # The tester holds the APB reset released while the chains shift
@@ -48,22 +50,16 @@ set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
-# The tester drives scan_en in step with both shift clocks, so chain 15's SE pins count it from apb_pclk as well.
+# The tester drives scan_en in step with both shift clocks, so it counts from apb_pclk as well, and the
+# hold of chain 15's SE pins is checked against apb_pclk, whose tree clocks them.
 set_input_delay {*}$apb_clock -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
-# Clock crossings
-# clk and apb_pclk stay asynchronous in test; functional crossings keep their one-period bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-# Same bound from the APB side into the core.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-# Hold between the asynchronous clocks has no meaning, so only the bound above applies.
+# Hold between the clocks
+# In shift every register on a chain takes its scan input, and each chain lies within one clock (the
+# floorplan and scan check traces them), so no path between the clocks is captured into a chain; the
+# registers off the chains are synchronizer stages, which no chain shifts. scan_en's hold to each load
+# is checked against that load's own clock through the reference above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Same for the APB side into the core.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# A scan_en path counted from one clock and caught by the other is a copy of a path that the other
-# clock's reference times at 10 ns above, and the crossing bound cannot hold its 2 ns port budget.
-set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-set_false_path -setup -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks apb_pclk]
-# Same from the APB side into the core.
-set_false_path -setup -from [get_clocks apb_pclk] -through $scan_enable_loads -to [get_clocks clk]

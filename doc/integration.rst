@@ -65,11 +65,11 @@ Modes
      - as above
    * - ``shift``
      - 1
-     - 1
-     - both 100 MHz
+     - 1 while shifting
+     - both 100 MHz, in phase
      - 2 ns on every port
 
-In ``func`` both test inputs must be tied or driven to 0. In test, ``test_mode`` bypasses both reset synchronizers, so the resets act directly. The block has 16 chains, 0 to 14 on ``clk`` (about 800 flops each) and 15 on ``apb_pclk`` (about 100). The kit's scan flop has only an inverted output, so data inverts at every flop of a chain, and the test program needs each chain's order from the stitched netlist.
+In ``func`` both test inputs must be tied or driven to 0. In ``shift`` the tester drives both clocks in phase from one timing set, and ``scan_en`` within the 2 ns port budget of each; the shift constraints time ``scan_en``'s paths to every SE pin and clock-gate test enable against the clock of its load, and a path between the clocks as a synchronous 10 ns path. In test, ``test_mode`` bypasses both reset synchronizers, so the resets act directly. The block has 16 chains, 0 to 14 on ``clk`` (about 800 flops each) and 15 on ``apb_pclk`` (about 100). The kit's scan flop has only an inverted output, so data inverts at every flop of a chain, and the test program needs each chain's order from the stitched netlist.
 
 Revisions
 ---------

@@ -337,7 +337,7 @@ The flow's own SDC is the functional one with ``scan_en`` left free, so that the
 Scan
 ----
 
-Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` is 1 and both clocks run at 100 MHz with 2 ns on every port. ``scan_en`` is left free and counts from both clocks, so that its paths to the SE pins and test enables of each domain are timed against that domain's clock, and the copies that cross between the clocks carry setup false paths. The scan ports stand in the RTL with ``scan_out`` tied low, so both revisions have the same ports, and the chains are stitched by location after placement, each within one clock domain. No chain ends on a synchronizer's first stage.
+Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` is 1 and both clocks run at 100 MHz with 2 ns on every port. The tester drives both clocks in phase from one timing set, so the shift constraints time a path between them as a synchronous 10 ns path, and leave out hold between them, since each chain lies within one clock and no path between the clocks is captured into a chain. ``scan_en`` is left free and counts from both clocks, so that its paths to the SE pins and test enables of each domain are timed for setup and hold against that domain's clock, and for setup against the other. The scan ports stand in the RTL with ``scan_out`` tied low, so both revisions have the same ports, and the chains are stitched by location after placement, each within one clock domain. No chain ends on a synchronizer's first stage.
 
 We expect about 100 flops on ``apb_pclk`` in the register file (control and interrupt enables, the handshake's address, write and read data, the synchronizers), and they form chain 15. The counts are estimates until the first synthesis. The other 11,900 or so flops of the base revision are spread over chains 0 to 14, about 800 each, and about 860 each in the final revision. At 100 MHz a load of the longest chain takes 800 x 10 ns = 8 us. The kit's scan flop has only an inverted output, so every chain inverts at each flop, and the shift test must allow for it.
 

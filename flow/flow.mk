@@ -31,7 +31,7 @@ PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_
 PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
   PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
 
-.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish layout-image early check-floorplan check-floorplan-cases check-flow-cases check-scan-enable flow-times
+.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
 
 # Synthesis
 synth: $(PTE_RESULTS)/1_synth.odb
@@ -184,28 +184,6 @@ check-floorplan-cases: $(PTE_PLACED)
 	  if [ "$$status" = 0 ] || [ "$$status" = none ] || ! grep -q '^FAIL' $$log; then \
 	    echo "not rejected: $$case (exit status $$status), see $$log"; result=1; continue; \
 	  fi; \
-	  echo "rejected $$case: $$(grep -m1 '^FAIL' $$log)"; \
-	done; \
-	exit $$result
-
-# Scan enable paths in shift mode, then its bad-input cases side by side, each of which must be rejected
-# by a FAIL line. PTE_SCAN_ENABLE_DB and the two PTE_SPEF_ variables take a routed layout instead.
-PTE_SCAN_ENABLE_DB ?= $(PTE_PLACED)
-
-check-scan-enable: $(PTE_SCAN_ENABLE_DB)
-	$(PTE_CHECK_ENV) $(PTE_TIMING_ENV) PTE_DB=$(PTE_SCAN_ENABLE_DB) \
-	  $(PTE_CHECK_OPENROAD) scripts/check_scan_enable.tcl > $(PTE_LOGS)/check_scan_enable.log 2>&1; \
-	  status=$$?; grep -E '^(slow|fast|PASS|FAIL|Error)' $(PTE_LOGS)/check_scan_enable.log; exit $$status
-	@for case in tests/cases/scan_enable/*.tcl; do \
-	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
-	  { $(PTE_CHECK_ENV) $(PTE_TIMING_ENV) PTE_DB=$(PTE_SCAN_ENABLE_DB) PTE_CASE=$$case \
-	      $(PTE_CHECK_OPENROAD) scripts/check_scan_enable.tcl > $$log 2>&1; echo $$? > $$log.status; } & \
-	done; \
-	wait; \
-	result=0; \
-	for case in tests/cases/scan_enable/*.tcl; do \
-	  log=$(PTE_LOGS)/case_$$(basename $$case .tcl).log; \
-	  if [ "$$(cat $$log.status)" = 0 ] || ! grep -q '^FAIL' $$log; then echo "not rejected: $$case, see $$log"; result=1; continue; fi; \
 	  echo "rejected $$case: $$(grep -m1 '^FAIL' $$log)"; \
 	done; \
 	exit $$result

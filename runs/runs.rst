@@ -356,3 +356,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - \-
      - scan-enable-1.rst
+   * - shift-clocks-1
+     - ee9fbb5
+     - signoff --early on CI's placed database, shift clocks asynchronous (a32cf1d) then synchronous: constrained and exceptions OPEN on their 'tool:' rows, then PASS without them
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - shift-clocks-1.rst
