@@ -366,3 +366,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - \-
      - shift-clocks-1.rst
+   * - make-signoff-4
+     - ee9fbb5
+     - make signoff from a clean clone of a32cf1d, brought to 00c4f1d: both revisions routed in detail (same databases as route-base-5 and route-final-1, 0 violations), the base's parasitics run with the new shift constraints, the base's ECO routing started; not at its end
+     - +3,947.8 (shift, base before its ECO)
+     - \-
+     - +11.1 ps (shift, base before its ECO, fast)
+     - 0
+     - 0 (router, both revisions)
+     - \-
+     - make-signoff-4.rst

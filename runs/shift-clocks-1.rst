@@ -58,8 +58,47 @@ With nothing left for it to stand in for, the project's check of the ``scan_en``
 tree, since sign-off's own shift-mode timing now covers those paths. It is in the tree up to commit
 a32cf1d.
 
+Routed base before its ECO
+--------------------------
+
+make signoff from a clean clone (record make-signoff-4, brought to 00c4f1d before any sign-off step)
+routed the base again to the database of route-base-5 (0 violations). Its ``signoff run
+--only parasitics`` timed both modes with the new shift constraints. Worst slack in shift, from the
+run's own reports (timing/shift/SS and FF, setup.rpt and hold.rpt), every path met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, group clk (ps)
+     - setup, group apb_pclk (ps)
+     - hold (ps)
+   * - slow
+     - +3,947.8 (``scan_en`` to table_r_resp[1]/SE)
+     - +7,315.9 (apb_paddr[2] to u_apb_regs.hold_wdata_q[23])
+     - +37.8
+   * - fast
+     - \-
+     - +7,557.0 (``scan_en`` to u_apb_regs.hold_index_q[0]/SE)
+     - +11.1 (apb_pwdata[29] to u_apb_regs.hold_wdata_q[29])
+
+A scratch OpenROAD session on the same layout and fast-corner parasitics (not a project check, not
+committed) reported the paths between the clocks and from ``scan_en`` by clock, with the committed
+constraints and with the two hold false paths left out:
+
+* with the committed constraints, the only setup paths between the clocks start at ``scan_en``
+  (clk to apb_pclk +7,557.0 ps, apb_pclk to clk +5,713.5 ps); ``scan_en`` to the loads of ``clk``:
+  setup +5,531.3 ps, hold +35.7 ps; to those of ``apb_pclk``: setup +7,557.0 ps, hold +24.0 ps.
+* without the hold false paths, hold from apb_pclk to clk fails at -152.6 ps at
+  u_apb_regs.u_request_sync.stage1_q/D (a synchronizer's first stage, off the chains) and at
+  -124.5 ps on ``scan_en``'s copy counted from apb_pclk to the SE pins of ``clk``
+  (u_apb_regs.flash_error_count_q[15]/SE), whose own-clock copy meets at +35.7 ps; clk to apb_pclk
+  meets at +184.2 ps. These are the paths that the two hold false paths take out, and the reason
+  that they stay.
+
 Not run
 -------
 
-An early run judges no slack. The shift timing of these constraints on a routed layout, and the whole
-runs of both revisions' second-pass layouts, were not part of this run.
+An early run judges no slack. Only the base's routed layout before its ECO was timed with these
+constraints; the final revision's and the whole runs of both revisions' second-pass layouts were not
+part of this run.
