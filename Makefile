@@ -37,21 +37,21 @@ coverage:
 
 # Whole sign-off of both revisions from this checkout. The base's floorplan comes first, since the
 # final revision's frozen start is taken from it; then the two revisions run side by side, each as
-# one chain: the flow to GDS, a first signoff run for the extracted parasitics (--only parasitics),
-# the ECO's first pass (repair, then routing from the start), a parasitics run on that layout, the
-# swap-only second pass on those parasitics, the hand-off views of its layout, and the recorded whole
-# run (--record, both modes, every corner). Then the project's own checks on both second-pass
+# one chain: the flow to GDS (hold and slew repaired on the global routes, flow/grt_post.tcl), a
+# first signoff run for the extracted parasitics (--only parasitics), the ECO's swap-only pass on
+# them (threshold-voltage swaps, which need no routing), the hand-off views of its layout, and the
+# recorded whole run (--record, both modes, every corner). Then the project's own checks on both ECO
 # layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
 # the whole runs hold it shared (flow/flow.mk), so that no whole run starts beside the router.
 # Every step leaves a result or a stamp that make compares with its inputs' dates, so a make
-# signoff that was stopped goes on from the first step not done.
+# signoff that was stopped goes on from the first step not done. The ECO with buffers and a second
+# detailed route from the start (make eco-repair eco-finish without PTE_ECO_VT_ONLY) is not part of
+# it; it serves a layout whose swaps leave timing misses.
 PTE_SIGNOFF_JOBS ?= 7
 PTE_FLOW_WORK ?= $(CURDIR)/build/flow
 PTE_STAMPS := build/signoff/stamps
 PTE_RESULTS_ROOT = $(PTE_FLOW_WORK)/results/asap7/pte
 PTE_SIGNOFF_STEP = scripts/signoff_step.sh
-PTE_ECO2_SPEF = PTE_ECO_VT_ONLY=1 PTE_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
-  PTE_ECO_SPEF_FAST=$(CURDIR)/build/signoff/$(1)/parasitics/FF.spef
 PTE_SUB = $(MAKE) -j 1 --no-print-directory
 
 .PHONY: signoff-base signoff-prefetch signoff-summary
@@ -67,25 +67,20 @@ signoff:
 signoff-base:
 	$(PTE_SUB) final
 	$(PTE_SUB) $(PTE_STAMPS)/pte.parasitics
-	$(PTE_SUB) eco-repair
-	$(PTE_SUB) eco-finish
-	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.parasitics
-	$(PTE_SUB) eco-repair PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco)
-	$(PTE_SUB) eco-finish PTE_FLOW_VARIANT=base_eco $(call PTE_ECO2_SPEF,pte_eco)
-	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco_eco
-	$(PTE_SUB) $(PTE_STAMPS)/pte_eco2.whole
+	$(PTE_SUB) eco-repair PTE_ECO_VT_ONLY=1
+	$(PTE_SUB) eco-finish PTE_ECO_VT_ONLY=1
+	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco
+	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.whole
 
 signoff-prefetch:
 	$(PTE_SUB) prefetch-sources
 	$(PTE_SUB) prefetch-final
 	$(PTE_SUB) prefetch-frozen-start
 	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch.parasitics
-	$(PTE_SUB) prefetch-eco-repair
-	$(PTE_SUB) prefetch-eco-finish
-	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.parasitics
-	$(PTE_SUB) prefetch-eco2
-	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch
-	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco2.whole
+	$(PTE_SUB) prefetch-eco-repair PTE_ECO_VT_ONLY=1
+	$(PTE_SUB) prefetch-eco-finish PTE_ECO_VT_ONLY=1
+	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco PTE_VIEW_NAME=pte_prefetch
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.whole
 
 # usage: $(call pte_signoff_step,KIND,CONFIG,LAYOUT,OUT,EXTRA)
 pte_signoff_step = $(PTE_SIGNOFF_STEP) $(1) $@ $(PTE_MEMORY_LOCK) -- $(2) -D layout=$(3) --out build/signoff/$(4) $(5)
@@ -93,35 +88,29 @@ pte_signoff_step = $(PTE_SIGNOFF_STEP) $(1) $@ $(PTE_MEMORY_LOCK) -- $(2) -D lay
 $(PTE_STAMPS)/pte.parasitics: $(PTE_RESULTS_ROOT)/base/6_final.gds
 	$(call pte_signoff_step,parasitics,signoff/pte.toml,base,pte,-j 1 --only parasitics)
 
-$(PTE_STAMPS)/pte_eco.parasitics: $(PTE_RESULTS_ROOT)/base_eco/6_final.odb
-	$(call pte_signoff_step,parasitics,signoff/pte.toml,base_eco,pte_eco,-j 1 --only parasitics)
-
-$(PTE_STAMPS)/pte_eco2.whole: $(PTE_RESULTS_ROOT)/base_eco_eco/6_final.odb
-	$(call pte_signoff_step,whole,signoff/pte.toml,base_eco_eco,pte_eco2,-j $(PTE_SIGNOFF_JOBS) --record)
+$(PTE_STAMPS)/pte_eco.whole: $(PTE_RESULTS_ROOT)/base_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte.toml,base_eco,pte_eco,-j $(PTE_SIGNOFF_JOBS) --record)
 
 $(PTE_STAMPS)/pte_prefetch.parasitics: $(PTE_RESULTS_ROOT)/prefetch/6_final.odb
 	$(call pte_signoff_step,parasitics,signoff/pte_prefetch.toml,prefetch,pte_prefetch,-j 1 --only parasitics)
 
-$(PTE_STAMPS)/pte_prefetch_eco.parasitics: $(PTE_RESULTS_ROOT)/prefetch_eco/6_final.odb
-	$(call pte_signoff_step,parasitics,signoff/pte_prefetch.toml,prefetch_eco,pte_prefetch_eco,-j 1 --only parasitics)
-
-$(PTE_STAMPS)/pte_prefetch_eco2.whole: $(PTE_RESULTS_ROOT)/prefetch_eco_eco/6_final.odb
-	$(call pte_signoff_step,whole,signoff/pte_prefetch.toml,prefetch_eco_eco,pte_prefetch_eco2,-j $(PTE_SIGNOFF_JOBS) --record)
+$(PTE_STAMPS)/pte_prefetch_eco.whole: $(PTE_RESULTS_ROOT)/prefetch_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte_prefetch.toml,prefetch_eco,pte_prefetch_eco,-j $(PTE_SIGNOFF_JOBS) --record)
 
 # The verdicts of the two recorded runs; a whole run that failed (exit 1) fails make signoff
 signoff-summary:
-	@status=0; for run in pte_eco2 pte_prefetch_eco2; do \
+	@status=0; for run in pte_eco pte_prefetch_eco; do \
 	  stamp=$(PTE_STAMPS)/$$run.whole; \
 	  if ! test -s $$stamp; then echo "$$run: not run"; status=1; continue; fi; \
 	  echo "$$run: $$(sed -n 's/^verdict //p' $$stamp) ($$(sed -n 1p $$stamp))"; \
 	  grep -q '^exit 0$$' $$stamp || status=1; \
 	done; exit $$status
 
-# The project's own checks on both layouts of the ECO's second pass
+# The project's own checks on both ECO layouts
 own-checks:
 	@status=0; \
-	for layout in base_eco_eco prefetch_eco_eco; do \
-	  source=$${layout%_eco_eco}; \
+	for layout in base_eco prefetch_eco; do \
+	  source=$${layout%_eco}; \
 	  $(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$layout/6_final.odb \
 	    PTE_SCAN_DESCRIPTION=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/scan_chains_cts.txt || status=1; \
 	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \

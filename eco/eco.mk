@@ -10,7 +10,7 @@ PTE_PREFETCH_VERILOG = $(addprefix $(CURDIR)/$(PTE_PREFETCH_RTL)/,$(sort $(notdi
 PTE_PREFETCH_RTL_DONE := $(PTE_PREFETCH_RTL)/.patched
 PTE_PREFETCH_BENCH_DONE := $(PTE_PREFETCH_TB)/.patched
 
-.PHONY: prefetch-rtl prefetch-sources prefetch-bench prefetch-synth prefetch-model prefetch-frozen-start prefetch-eco2
+.PHONY: prefetch-rtl prefetch-sources prefetch-bench prefetch-synth prefetch-model prefetch-frozen-start
 
 # A hunk that needs an offset or fuzz fails as well, since the patch is made against the frozen base.
 # usage: $(call pte_apply,PATCH,COPY)
@@ -69,14 +69,6 @@ PTE_PREFETCH_STAGES = prefetch-floorplan prefetch-place prefetch-cts prefetch-gr
 
 $(PTE_PREFETCH_STAGES): prefetch-rtl
 	$(MAKE) $(patsubst prefetch-%,%,$@) $(PTE_PREFETCH_FLOW)
-
-# The final revision's swap-only second ECO pass, on the parasitics of the sign-off run of its ECO
-# layout (make signoff runs it after that run)
-prefetch-eco2: prefetch-rtl
-	$(MAKE) -j 1 eco-repair PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \
-	  $(call PTE_ECO2_SPEF,pte_prefetch_eco)
-	$(MAKE) -j 1 eco-finish PTE_FLOW_VARIANT=prefetch_eco PTE_VERILOG="$(PTE_PREFETCH_VERILOG)" \
-	  $(call PTE_ECO2_SPEF,pte_prefetch_eco)
 
 # Murphi model of the prefetch entries, outside CI
 prefetch-model:

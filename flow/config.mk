@@ -79,6 +79,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_pre.tcl
+# Electrical and hold repair on the global routes (flow/grt_post.tcl). The hold margin covers what
+# the detailed routes and the sign-off extraction add: the tree stage's 10 ps on placement
+# parasitics left hold misses down to -24.4 ps at sign-off's fast corner (route-base-5).
+export POST_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_post.tcl
+export PTE_GRT_HOLD_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

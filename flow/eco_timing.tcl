@@ -75,8 +75,9 @@ if { [dict get $vt_left setup] >= 0 && [dict get $vt_left hold] >= 0 && [dict ge
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit 0
 }
-# A swap-only pass (PTE_ECO_VT_ONLY=1), for a routed ECO layout whose misses are small: what the
-# swaps leave stands, and nothing is added, moved or routed again.
+# A swap-only pass (PTE_ECO_VT_ONLY=1), the ECO of make signoff, whose flow repairs hold and slew on
+# the global routes (flow/grt_post.tcl): what the swaps leave stands, and nothing is added, moved or
+# routed again.
 if { [info exists ::env(PTE_ECO_VT_ONLY)] && $::env(PTE_ECO_VT_ONLY) } {
   puts "ECO: swap-only pass, left after the swaps: $vt_left"
   eco_release_references

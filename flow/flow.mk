@@ -98,10 +98,10 @@ $(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl flow/
     constraints/pte_flow.sdc
 	$(PTE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
-# Global routing, with repair on its parasitics and antenna repair
+# Global routing, with electrical and hold repair on its parasitics (flow/grt_post.tcl) and antenna repair
 grt: $(PTE_RESULTS)/5_1_grt.odb
 
-$(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb
+$(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl
 	$(PTE_ORFS) do-5_1_grt
 
 # Detailed routing and filler cells. The router peaks near 40 GB of the machine's 47, so it holds the
@@ -237,9 +237,9 @@ eco-finish:
 	test -s $(PTE_ECO_RESULTS)/6_final.odb
 
 # The ECO's first part: threshold-voltage swaps, then, where violations are left, buffering and
-# sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail. On an
-# ECO variant (a second pass, PTE_ECO_INCREMENTAL=1, or PTE_ECO_VT_ONLY=1 for swaps alone) the routed
-# ECO layout is only required to exist. The part runs again when its database, parasitics or scripts
+# sizing with incremental global routing (5_9_eco_grt.odb). Its second part routes in detail. With
+# PTE_ECO_VT_ONLY=1 (make signoff) it swaps threshold-voltage flavours alone. On an ECO variant (a
+# second pass) the routed ECO layout is only required to exist. The part runs again when its database, parasitics or scripts
 # are newer than its stamp (5_9_eco.done), and then removes every later result of the ECO variant.
 PTE_ECO_DONE = $(PTE_ECO_RESULTS)/5_9_eco.done
 

@@ -1,4 +1,5 @@
-# No repair after global routing in the first full pass
-# The repair after the tree already took 20 minutes on placement parasitics. Leftover
-# violations are taken by the scripted ECO on the routed database.
+# The flow's own repair after global routing is left out: its setup repair would take about as
+# long as the one after the tree (20 minutes on placement parasitics), and setup is taken by the
+# threshold-voltage swaps of the ECO on the routed database. The hook
+# after global routing (flow/grt_post.tcl) repairs slew, capacitance and hold on the global routes.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -2,8 +2,8 @@ include = "signoff/pte.limits.toml"
 design = "designs/pte.json"
 patience = 4
 
-# layout: the flow variant signed off: base, the ECO's base_eco, or its swap-only second pass
-# base_eco_eco (-D layout=base_eco_eco);
+# layout: the flow variant signed off: base, or the ECO's base_eco (-D layout=base_eco), which make
+# signoff signs off;
 # netlist: the variant whose synthesis it was built from
 [vars]
 layout = "base"
