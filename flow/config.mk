@@ -79,11 +79,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_pre.tcl
-# Electrical and hold repair on the global routes (flow/grt_post.tcl). The hold margin covers what
-# the detailed routes and the sign-off extraction add: the tree stage's 10 ps on placement
-# parasitics left hold misses down to -24.4 ps at sign-off's fast corner (route-base-5).
+# Electrical and hold repair on the global routes (flow/grt_post.tcl). Their parasitics read hold
+# as sign-off reads the routed layout (-23.9 ps here, -24.4 ps at sign-off's fast corner on
+# route-base-5), so the margin is the ECO's 5 ps. 25 ps put 18,388 endpoints under the margin, at
+# about six seconds an endpoint.
 export POST_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_post.tcl
-export PTE_GRT_HOLD_MARGIN = 25
+export PTE_GRT_HOLD_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -42,8 +42,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 pte_grt_legalize congestion_grt_repair_design_dpl.rpt
 pte_grt_counts "after the electrical repair"
 
-# Hold, with a margin for what the detailed routes and the sign-off extraction add; setup is left
-# to the routed ECO, whose swaps keep 5 ps of hold slack
+# Hold, with the margin of the routed ECO's hold swaps; setup is left to that ECO, whose swaps keep
+# 5 ps of hold slack
 global_route -start_incremental
 repair_timing -hold -hold_margin $pte_grt_hold_margin -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
