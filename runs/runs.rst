@@ -376,3 +376,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router, both revisions)
      - \-
      - make-signoff-4.rst
+   * - grt-repair-1
+     - ee9fbb5
+     - both revisions through global routing with hold and slew repaired on the global routes (5 ps hold margin), the final revision routed, one swap-only ECO pass and its whole run (SIGNOFF FAIL on hold at the fast corner); the base not routed
+     - +0.4
+     - 0.000
+     - -2.9 ps (final revision, fast, 7 endpoints)
+     - 0
+     - 0 (router, final revision)
+     - 28,189.4 (final revision: cells, taps and macros)
+     - grt-repair-1.rst

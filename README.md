@@ -4,9 +4,9 @@ Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. 
 
 <img src="runs/route-eco-5/layout.png" width="320" alt="routed base revision after its ECO passes on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
 
-The picture is the base revision at the frozen RTL after its ECO passes, routed, run route-eco-5, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO passes is drawn the same way in runs/route-final-4/layout.png.
+The picture is the base revision at the frozen RTL after its ECO passes, routed, run route-eco-5, drawn without its wires and fill cells (`make layout-image`): the directory's two columns of four ways on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface. The final revision after its ECO passes is drawn the same way in runs/route-final-4/layout.png, and after the one swap-only pass of the current flow in runs/grt-repair-1/layout.png.
 
-**Sign-off status: neither revision is signed off; both end SIGNOFF OPEN with only the clock tree's port skew and the data slew open.** The base revision `pte` after its ECO and the second pass's swaps (route-eco-5) and the final revision `pte_prefetch` after its own (route-final-4) each went through a whole `signoff run --record`: setup and hold are met in both modes at every corner, with the shift mode then holding `scan_en` at 1 (base +4.4 ps setup at the slow corner and +0.2 ps hold at the fast one, final revision +4.6 and +2.0 ps), and 26 groups (base) and 27 groups (final revision, [frozen] among them) pass, with bench, coverage, mutants (86.7% of 30 on both), gate-level simulation, equivalence, LVS, DRC, routing, IR drop and power. Open on their pending rows: the port registers of the clock tree lie up to 87.3 ps (base) and 97.6 ps (final revision) from the mean arrival at the slow corner against 50, and 19 pins (base, up to 335.4 ps) and 1 pin (final revision, 321.5 ps) are over the 320 ps slew limit. Release 1.0 is not declared; the release runs (`signoff run --release`, both SIGNOFF FAIL on those two items) are in Status below. Since those runs the shift mode times the scan enable, and no whole run has yet been made with those constraints.
+**Sign-off status: neither revision is signed off; both end SIGNOFF OPEN with only the clock tree's port skew and the data slew open.** The base revision `pte` after its ECO and the second pass's swaps (route-eco-5) and the final revision `pte_prefetch` after its own (route-final-4) each went through a whole `signoff run --record`: setup and hold are met in both modes at every corner, with the shift mode then holding `scan_en` at 1 (base +4.4 ps setup at the slow corner and +0.2 ps hold at the fast one, final revision +4.6 and +2.0 ps), and 26 groups (base) and 27 groups (final revision, [frozen] among them) pass, with bench, coverage, mutants (86.7% of 30 on both), gate-level simulation, equivalence, LVS, DRC, routing, IR drop and power. Open on their pending rows: the port registers of the clock tree lie up to 87.3 ps (base) and 97.6 ps (final revision) from the mean arrival at the slow corner against 50, and 19 pins (base, up to 335.4 ps) and 1 pin (final revision, 321.5 ps) are over the 320 ps slew limit. Release 1.0 is not declared; the release runs (`signoff run --release`, both SIGNOFF FAIL on those two items) are in Status below. Since those runs the shift mode times the scan enable, and the flow repairs hold and slew on the global routes so that make signoff's ECO is one swap-only pass. The final revision from that flow, with the current constraints (run grt-repair-1, whole run of the layout prefetch_eco), ends **SIGNOFF FAIL**: hold at the fast corner misses by 2.9 ps on 7 host write skid registers in both modes (listed on two pending rows), while setup (+0.4 ps slow; shift +3,930.6 ps from `scan_en`), data slew (0 pins over 320 ps, so its pending row went), IR drop, power, bench, coverage, mutants, gate-level simulation, DRC, LVS, equivalence and [frozen] pass, and port skew stays open on its row (96.1 ps). The base has not been routed with that flow, so no whole run of the base has been made with the current constraints.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from i
 
 Layout: both revisions are routed from the frozen RTL in the same outline, pins and macro places (route-base-5, route-final-1). The ECO (flow/eco_timing.tcl, flow/eco_vt.tcl, flow/eco_unroute.tcl) reads the flow's constraints after the sign-off parasitics, so that the port delays hang on the routed layout's mean clock arrival as in sign-off, and first swaps threshold-voltage flavours, which needs no routing since ASAP7's RVT, LVT and SLVT cells share their layout. Hold takes buffers, and a net over the slew limit with routed parasitics is split among buffers. The router's incremental mode stopped on two untouched registers (DRT-1231) and saved no time, so the ECO's routing part removes every signal wire and routes with the flow's own stages: 0 violations on the base in 2 h 09 min (route-eco-1) and on the final revision in 2 h 44 min (route-final-2, 754 cells added). A swap-only second pass on each ECO layout's sign-off parasitics then meets setup (route-eco-3: +4.4 ps, 64 cells; route-final-3: +4.6 ps, 234 cells). What it left were hold misses at input ports into the host write skid register, whose hold paths hold only an RVT input buffer and the RVT register, and which the tree clocks late through an RVT clock gate. A second pass with 65 hold buffers and an incremental route of the nets within 4 um of them (route-eco-4, flow/eco_route.tcl) left 19,742 violations after the router's first pass (45 min) and was stopped. The swap pass now ends its hold part by taking the clock gates on the capture clock path of each hold miss left to SLVT, then trying the capturing register in each other flavour, each swap kept only where its endpoint improves and the worst hold and setup hold: one gate on each revision closes hold at sign-off (route-eco-5: +0.2 ps at the fast corner; route-final-4: +2.0 ps), with no cell moved and no wire routed again. Those layouts come from the flow and make signoff of commit ca38f3d, whose ECO was two passes: buffers with a second detailed route from the start, then the swap-only pass. The flow now repairs slew, capacitance and hold on the global routes, ahead of detailed routing (flow/grt_post.tcl), where the parasitics read the base's hold at -23.9 ps against sign-off's -24.4 ps on the routed layout of route-base-5; with the ECO's 5 ps hold margin this adds 221 hold buffers to the base and 215 to the final revision (run grt-repair-1). make signoff's ECO is then one swap-only pass, and no revision is routed in detail a second time. The buffer ECO and its routing from the start (flow/eco_unroute.tcl, flow/eco_route.tcl) stay in the tree for a layout whose swaps leave misses, outside make signoff and CI.
 
-Open, each in signoff/pending with its figures, cause and attempts: port-register skew of the clock tree on both revisions (87.3 and 97.6 ps against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); data slew (base 19 pins up to 335.4 ps, 18 of them the loads of one placement buffer; final revision 1 pin at 321.5 ps), which only a placed change takes; the own skew bound. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco; the second-pass views are those of route-eco-5 and route-final-4); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-5, route-final-4).
+Open, each in signoff/pending with its figures, cause and attempts: port-register skew of the clock tree on both revisions (87.3 and 97.6 ps against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean; three attempts are listed); data slew on the base (19 pins up to 335.4 ps, 18 of them the loads of one placement buffer; the final revision had 1 pin at 321.5 ps on route-final-4 and none on grt-repair-1, whose flow repairs slew on the global routes); the final revision's hold at the fast corner on grt-repair-1 (-2.9 ps, 7 endpoints); the own skew bound. Views of both revisions are written from their layouts before the ECO (build/flow/views_base, build/flow/views_prefetch) and from both ECO passes (views_base_eco, views_base_eco_eco, views_prefetch_eco, views_prefetch_eco_eco; the second-pass views are those of route-eco-5 and route-final-4); `make check-outline` finds no difference between the two revisions' routed databases and LEF views before the ECO (route-final-1) and between the two second-pass ECO layouts (route-eco-5, route-final-4).
 
 Release: `signoff run --release` (the release bars, under which an open item fails) was run on both configurations on the second-pass layouts, each in a run of its own after its recorded run: `pte` SIGNOFF FAIL, 27 groups passing with the record comparison, failed: clocks and electrical (1 h 9 min); `pte_prefetch` SIGNOFF FAIL, 28 groups passing with the record comparison and [frozen], failed: clocks and electrical (1 h 29 min); both ran beside each other at 7 jobs (record runs/release-check-1.rst). The two failures are the two open items above. **Release 1.0 is not declared**: neither revision is signed off, and `make signoff` from a clean checkout has not yet run to its end (about 13 hours of machine time, with two routes from the start per revision; every figure above comes from the runs named, made one by one on this machine from the committed scripts). Its first run from a clean clone (record make-signoff-1) gave the same databases as route-base-5 and route-final-1 up to detailed routing and reached the base's second ECO pass and the final revision's ECO routing; it was resumed after two stops (a full disk, and a make variable read too late), and its results were then lost with the machine's build cache before any whole run. A second run from a clean clone (record make-signoff-2) again gives the routed databases of route-base-5 and route-final-1 and the base's same first ECO pass, and has not reached its end; reading its chain showed that the final revision's whole run would have found no bench, which make signoff now writes first. A third run from a clean clone of 0067376 (record make-signoff-3) gives the same two routed databases and the base's same first ECO pass again, and has not reached its end; it was brought to the shift constraints that count `scan_en` from both clocks before any whole run.
 
@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
-| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (hold and slew repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run whole from a clean checkout; from the stage times of run grt-repair-1 (about 1 h 25 min to global routing, two detailed routes of about 1 h 50 min one after the other, then each revision's final stage, parasitics run, ECO and whole run) about 7 hours of machine time |
+| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (hold and slew repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run whole from a clean checkout; from the stage times of run grt-repair-1 (about 1 h 15 min to global routing, two detailed routes of about 2 h one after the other, then each revision's final stage, parasitics run, ECO and whole run of about 40 min) about 6 h 30 min of machine time |
 | `make own-checks` | the project's own checks on both ECO layouts (base_eco, prefetch_eco): scan shift through every chain (in the chain order of the tree stage), layout checks (utilization, SLVT, clock skew, insertion, clock-tree slew), four-state reset, the bad-input cases of the layout and placement checks, and the outline comparison of the two revisions |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
