@@ -160,3 +160,12 @@ Time
 From an empty build to the final revision's verdict: 4 h 01 min (16:27 to 21:18), of which 2 h 01
 min detailed routing. With the base routed after it (about 2 h, its final stage, parasitics run
 and ECO beside nothing) and the two whole runs, make signoff would need about 6 h 30 min.
+
+Pending rows
+------------
+
+With the final revision's slew row removed and its hold miss on two rows (``pte_prefetch:slack:
+hold/func/FF`` and ``hold/shift/FF``), ``signoff run signoff/pte_prefetch.toml -j 4 -D
+layout=prefetch_eco --only slack,electrical,clocks`` on the same layout reads electrical PASS (13 of
+13) and slack OPEN (37 of 39, the two hold items under their rows). Its clocks group had not ended
+when the session's work stopped, so that run gave no verdict.
