@@ -39,9 +39,12 @@ coverage:
 # final revision's frozen start is taken from it; then the two revisions run side by side, each as
 # one chain: the flow to GDS (hold and slew repaired on the global routes, flow/grt_post.tcl), a
 # first signoff run for the extracted parasitics (--only parasitics), the ECO's swap-only pass on
-# them (threshold-voltage swaps, which need no routing), the hand-off views of its layout, and the
-# recorded whole run (--record, both modes, every corner). Then the project's own checks on both ECO
-# layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
+# them (threshold-voltage swaps, which need no routing), a signoff run of its timing group (--only
+# parasitics,timing), the hold ECO at single pins on those timing facts (a delay buffer in front of
+# each register input under 3 ps of hold at the fast corner, with only the freed nets routed again;
+# the layout goes on unchanged where there is none), the hand-off views of its layout, and the
+# recorded whole run (--record, both modes, every corner). Then the project's own checks on both
+# final ECO layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
 # the whole runs hold it shared (flow/flow.mk), so that no whole run starts beside the router.
 # Every step leaves a result or a stamp that make compares with its inputs' dates, so a make
 # signoff that was stopped goes on from the first step not done. The ECO with buffers and a second
@@ -53,6 +56,7 @@ PTE_STAMPS := build/signoff/stamps
 PTE_RESULTS_ROOT = $(PTE_FLOW_WORK)/results/asap7/pte
 PTE_SIGNOFF_STEP = scripts/signoff_step.sh
 PTE_SUB = $(MAKE) -j 1 --no-print-directory
+comma := ,
 
 .PHONY: signoff-base signoff-prefetch signoff-summary
 
@@ -69,8 +73,10 @@ signoff-base:
 	$(PTE_SUB) $(PTE_STAMPS)/pte.parasitics
 	$(PTE_SUB) eco-repair PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) eco-finish PTE_ECO_VT_ONLY=1
-	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco
-	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.whole
+	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.timing
+	$(PTE_SUB) eco-hold-pins PTE_FLOW_VARIANT=base_eco PTE_HOLD_PIN_RUN=pte_eco_timing
+	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco_eco
+	$(PTE_SUB) $(PTE_STAMPS)/pte_hold.whole
 
 signoff-prefetch:
 	$(PTE_SUB) prefetch-sources
@@ -79,8 +85,10 @@ signoff-prefetch:
 	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch.parasitics
 	$(PTE_SUB) prefetch-eco-repair PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) prefetch-eco-finish PTE_ECO_VT_ONLY=1
-	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco PTE_VIEW_NAME=pte_prefetch
-	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.whole
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.timing
+	$(PTE_SUB) eco-hold-pins PTE_FLOW_VARIANT=prefetch_eco PTE_HOLD_PIN_RUN=pte_prefetch_eco_timing
+	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch
+	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_hold.whole
 
 # usage: $(call pte_signoff_step,KIND,CONFIG,LAYOUT,OUT,EXTRA)
 pte_signoff_step = $(PTE_SIGNOFF_STEP) $(1) $@ $(PTE_MEMORY_LOCK) -- $(2) -D layout=$(3) --out build/signoff/$(4) $(5)
@@ -97,9 +105,23 @@ $(PTE_STAMPS)/pte_prefetch.parasitics: $(PTE_RESULTS_ROOT)/prefetch/6_final.odb
 $(PTE_STAMPS)/pte_prefetch_eco.whole: $(PTE_RESULTS_ROOT)/prefetch_eco/6_final.odb
 	$(call pte_signoff_step,whole,signoff/pte_prefetch.toml,prefetch_eco,pte_prefetch_eco,-j $(PTE_SIGNOFF_JOBS) --record)
 
+# The timing facts of the swap layouts, which the hold ECO at single pins reads
+$(PTE_STAMPS)/pte_eco.timing: $(PTE_RESULTS_ROOT)/base_eco/6_final.odb
+	$(call pte_signoff_step,timing,signoff/pte.toml,base_eco,pte_eco_timing,-j $(PTE_SIGNOFF_JOBS) --only parasitics$(comma)timing)
+
+$(PTE_STAMPS)/pte_prefetch_eco.timing: $(PTE_RESULTS_ROOT)/prefetch_eco/6_final.odb
+	$(call pte_signoff_step,timing,signoff/pte_prefetch.toml,prefetch_eco,pte_prefetch_eco_timing,-j $(PTE_SIGNOFF_JOBS) --only parasitics$(comma)timing)
+
+# The recorded whole runs of the layouts after the hold ECO at single pins
+$(PTE_STAMPS)/pte_hold.whole: $(PTE_RESULTS_ROOT)/base_eco_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte.toml,base_eco_eco,pte_hold,-j $(PTE_SIGNOFF_JOBS) --record)
+
+$(PTE_STAMPS)/pte_prefetch_hold.whole: $(PTE_RESULTS_ROOT)/prefetch_eco_eco/6_final.odb
+	$(call pte_signoff_step,whole,signoff/pte_prefetch.toml,prefetch_eco_eco,pte_prefetch_hold,-j $(PTE_SIGNOFF_JOBS) --record)
+
 # The verdicts of the two recorded runs; a whole run that failed (exit 1) fails make signoff
 signoff-summary:
-	@status=0; for run in pte_eco pte_prefetch_eco; do \
+	@status=0; for run in pte_hold pte_prefetch_hold; do \
 	  stamp=$(PTE_STAMPS)/$$run.whole; \
 	  if ! test -s $$stamp; then echo "$$run: not run"; status=1; continue; fi; \
 	  echo "$$run: $$(sed -n 's/^verdict //p' $$stamp) ($$(sed -n 1p $$stamp))"; \
@@ -109,8 +131,8 @@ signoff-summary:
 # The project's own checks on both ECO layouts
 own-checks:
 	@status=0; \
-	for layout in base_eco prefetch_eco; do \
-	  source=$${layout%_eco}; \
+	for layout in base_eco_eco prefetch_eco_eco; do \
+	  source=$${layout%_eco_eco}; \
 	  $(MAKE) scan-shift PTE_SCAN_DB=$(PTE_FLOW_WORK)/results/asap7/pte/$$layout/6_final.odb \
 	    PTE_SCAN_DESCRIPTION=$(PTE_FLOW_WORK)/results/asap7/pte/$$source/scan_chains_cts.txt || status=1; \
 	  $(MAKE) check-layout-final PTE_FLOW_VARIANT=$$layout \

@@ -31,7 +31,7 @@ PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_
 PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
   PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
 
-.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
+.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish eco-hold-pins layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
 
 # Synthesis
 synth: $(PTE_RESULTS)/1_synth.odb
@@ -221,7 +221,7 @@ eco: eco-repair
 # A stage whose result exists is not run again (eco-repair removes them all).
 eco-finish:
 	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb && test "$(PTE_ECO_INCREMENTAL)" = 1; then \
-	  $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route || exit 1; \
+	  $(PTE_ROUTE_LOCK) $(PTE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route || exit 1; \
 	fi
 	if ! test -s $(PTE_ECO_RESULTS)/6_1_fill.odb; then \
 	  { test -s $(PTE_ECO_RESULTS)/4_cts.odb || \
@@ -259,6 +259,46 @@ $(PTE_ECO_DONE): $(if $(filter %_eco,$(PTE_FLOW_VARIANT)),$(PTE_RESULTS)/6_final
 	  PTE_ECO_SPEF_SLOW=$(PTE_ECO_SPEF_SLOW) PTE_ECO_SPEF_FAST=$(PTE_ECO_SPEF_FAST) PTE_ECO_VT_ONLY=$(PTE_ECO_VT_ONLY) \
 	  PTE_ECO_INCREMENTAL=$(PTE_ECO_INCREMENTAL) PTE_ECO_REACH=$(PTE_ECO_REACH)
 	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
+	touch $@
+
+# Hold ECO at single register inputs (flow/eco_hold_pins.tcl), a second pass on an ECO layout
+# (PTE_FLOW_VARIANT=X_eco, result in X_eco_eco): one delay buffer in front of each input that a
+# sign-off run of that layout with its timing group (PTE_HOLD_PIN_RUN, its folder under
+# build/signoff) reads under PTE_HOLD_PIN_MARGIN at the fast corner in either mode, unless its
+# setup slack at the slow corner is under PTE_HOLD_PIN_SETUP_GUARD. eco-finish with
+# PTE_ECO_INCREMENTAL=1 then routes only the freed nets (flow/eco_route.tcl); with no input under
+# the margin the layout goes on unchanged. The reach is smaller than the buffer pass's, since each
+# new cell sits on one net's branch.
+PTE_HOLD_PIN_RUN ?=
+PTE_HOLD_PIN_MARGIN ?= 3.0
+PTE_HOLD_PIN_SETUP_GUARD ?= 50.0
+PTE_HOLD_PIN_CELL ?= BUFx2_ASAP7_75t_R
+PTE_HOLD_PIN_REACH ?= 1.0
+PTE_HOLD_PIN_TIMING = $(CURDIR)/build/signoff/$(PTE_HOLD_PIN_RUN)/timing
+
+PTE_HOLD_PIN_DONE = $(PTE_ECO_RESULTS)/5_9_hold_pins.done
+
+eco-hold-pins: $(PTE_HOLD_PIN_DONE)
+	$(MAKE) --no-print-directory eco-finish PTE_ECO_INCREMENTAL=1
+
+# Runs again when the layout, the timing facts or the scripts are newer than its stamp, and then
+# removes every later result of the ECO variant.
+$(PTE_HOLD_PIN_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_hold_pins.tcl flow/eco_wires.tcl flow/eco_route.tcl \
+    $(foreach mode,func shift,$(foreach corner,FF SS,$(PTE_HOLD_PIN_TIMING)/$(mode)/$(corner)/sta.tsv))
+	test -n "$(filter %_eco,$(PTE_FLOW_VARIANT))" && test -n "$(PTE_HOLD_PIN_RUN)"
+	mkdir -p $(PTE_ECO_RESULTS)
+	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,5_9_eco.done 6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+	  5_route.odb 6_final.odb 6_final.gds)
+	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
+	cp $(PTE_RESULTS)/6_final.sdc $(PTE_ECO_RESULTS)/5_9_eco_in.sdc
+	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
+	$(PTE_ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_hold_pins.tcl RUN_LOG_NAME_STEM=5_9_eco_hold_pins \
+	  PTE_HOLD_PIN_FACTS="$(PTE_HOLD_PIN_TIMING)/func/FF/sta.tsv $(PTE_HOLD_PIN_TIMING)/shift/FF/sta.tsv" \
+	  PTE_HOLD_PIN_SETUP_FACTS="$(PTE_HOLD_PIN_TIMING)/func/SS/sta.tsv $(PTE_HOLD_PIN_TIMING)/shift/SS/sta.tsv" \
+	  PTE_HOLD_PIN_MARGIN=$(PTE_HOLD_PIN_MARGIN) PTE_HOLD_PIN_SETUP_GUARD=$(PTE_HOLD_PIN_SETUP_GUARD) \
+	  PTE_HOLD_PIN_CELL=$(PTE_HOLD_PIN_CELL) PTE_ECO_REACH=$(PTE_HOLD_PIN_REACH)
+	test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb || test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
 	touch $@
 
 # Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF

@@ -44,10 +44,10 @@ scan-shift-cases: $(PTE_SCAN_DB)
 	$(call pte_reject,scripts/scan_shift.sh --db $(PTE_SCAN_DB) --chains $(PTE_SCAN_DESCRIPTION) --case $$case,$(PTE_SCAN_CASES))
 
 # Outline, macros and pins of the base and the final revision, routed databases and LEF views
-PTE_OUTLINE_BASE_DB ?= $(PTE_FLOW_WORK)/results/asap7/pte/base_eco/6_final.odb
-PTE_OUTLINE_FINAL_DB ?= $(PTE_FLOW_WORK)/results/asap7/pte/prefetch_eco/6_final.odb
-PTE_OUTLINE_BASE_LEF ?= $(PTE_FLOW_WORK)/views_base_eco/pte.lef
-PTE_OUTLINE_FINAL_LEF ?= $(PTE_FLOW_WORK)/views_prefetch_eco/pte_prefetch.lef
+PTE_OUTLINE_BASE_DB ?= $(PTE_FLOW_WORK)/results/asap7/pte/base_eco_eco/6_final.odb
+PTE_OUTLINE_FINAL_DB ?= $(PTE_FLOW_WORK)/results/asap7/pte/prefetch_eco_eco/6_final.odb
+PTE_OUTLINE_BASE_LEF ?= $(PTE_FLOW_WORK)/views_base_eco_eco/pte.lef
+PTE_OUTLINE_FINAL_LEF ?= $(PTE_FLOW_WORK)/views_prefetch_eco_eco/pte_prefetch.lef
 PTE_OUTLINE_OPENROAD = openroad -no_init -no_splash -threads 1 -exit scripts/compare_outline.tcl
 PTE_OUTLINE_CASES = $(wildcard tests/cases/outline/*.tcl tests/cases/outline/*.awk)
 

@@ -2,8 +2,8 @@ include = "signoff/pte.limits.toml"
 design = "designs/pte.json"
 patience = 4
 
-# layout: the flow variant signed off: base, or the ECO's base_eco (-D layout=base_eco), which make
-# signoff signs off;
+# layout: the flow variant signed off: base, the swap-only ECO's base_eco, or the hold ECO at single
+# pins after it, base_eco_eco (-D layout=base_eco_eco), which make signoff signs off;
 # netlist: the variant whose synthesis it was built from
 [vars]
 layout = "base"

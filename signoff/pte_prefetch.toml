@@ -3,8 +3,8 @@ design = "designs/pte_prefetch.json"
 patience = 4
 
 # The design's RTL and bench are patched copies under build/prefetch, made by make prefetch-sources.
-# layout: the flow variant signed off: prefetch, or the ECO's prefetch_eco (-D layout=prefetch_eco),
-# which make signoff signs off;
+# layout: the flow variant signed off: prefetch, the swap-only ECO's prefetch_eco, or the hold ECO
+# at single pins after it, prefetch_eco_eco (-D layout=prefetch_eco_eco), which make signoff signs off;
 # netlist: the variant whose synthesis it was built from
 [vars]
 layout = "prefetch"
