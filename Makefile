@@ -40,9 +40,9 @@ coverage:
 # one chain: the flow to GDS (hold and slew repaired on the global routes, flow/grt_post.tcl), a
 # first signoff run for the extracted parasitics (--only parasitics), the ECO's swap-only pass on
 # them (threshold-voltage swaps, which need no routing), a signoff run of its timing group (--only
-# parasitics,timing), the hold ECO at single pins on those timing facts (a delay buffer in front of
-# each register input under 3 ps of hold at the fast corner, with only the freed nets routed again;
-# the layout goes on unchanged where there is none), the hand-off views of its layout, and the
+# parasitics,timing), the hold ECO at clock gates on those timing facts (the clock gates on the
+# capture clock path of each hold miss at the fast corner to SLVT, with no cell moved and no wire
+# routed again; the layout goes on unchanged where there is none), the hand-off views of its layout, and the
 # recorded whole run (--record, both modes, every corner). Then the project's own checks on both
 # final ECO layouts, and a summary of the runs. The detailed router holds the build's memory lock alone and
 # the whole runs hold it shared (flow/flow.mk), so that no whole run starts beside the router.
@@ -74,7 +74,7 @@ signoff-base:
 	$(PTE_SUB) eco-repair PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) eco-finish PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) $(PTE_STAMPS)/pte_eco.timing
-	$(PTE_SUB) eco-hold-pins PTE_FLOW_VARIANT=base_eco PTE_HOLD_PIN_RUN=pte_eco_timing
+	$(PTE_SUB) eco-gate-swap PTE_FLOW_VARIANT=base_eco PTE_GATE_SWAP_RUN=pte_eco_timing
 	$(PTE_SUB) views PTE_FLOW_VARIANT=base_eco_eco
 	$(PTE_SUB) $(PTE_STAMPS)/pte_hold.whole
 
@@ -86,7 +86,7 @@ signoff-prefetch:
 	$(PTE_SUB) prefetch-eco-repair PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) prefetch-eco-finish PTE_ECO_VT_ONLY=1
 	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_eco.timing
-	$(PTE_SUB) eco-hold-pins PTE_FLOW_VARIANT=prefetch_eco PTE_HOLD_PIN_RUN=pte_prefetch_eco_timing
+	$(PTE_SUB) eco-gate-swap PTE_FLOW_VARIANT=prefetch_eco PTE_GATE_SWAP_RUN=pte_prefetch_eco_timing
 	$(PTE_SUB) views PTE_FLOW_VARIANT=prefetch_eco_eco PTE_VIEW_NAME=pte_prefetch
 	$(PTE_SUB) $(PTE_STAMPS)/pte_prefetch_hold.whole
 

@@ -20,39 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_in.odb 5_9_eco_in.sdc
 
-proc hold_pins_read_facts {files kind side} {
-  # {pin slack_ps}: the worst slack of each endpoint over the files
-  set slacks [dict create]
-  foreach file $files {
-    if { ![file exists $file] || [file size $file] == 0 } {
-      error "hold pins: no timing facts in $file"
-    }
-    set handle [open $file r]
-    set rows 0
-    while { [gets $handle line] >= 0 } {
-      set fields [split $line \t]
-      if { [lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side || [lindex $fields 2] ne $kind } {
-        continue
-      }
-      set value [lindex $fields 4]
-      set pin [lindex $fields 5]
-      if { [llength $fields] < 6 || ![string is double -strict $value] || $pin eq "" } {
-        error "hold pins: unparsed fact line in $file: $line"
-      }
-      set ps [expr {$value * 1000.0}]
-      if { ![dict exists $slacks $pin] || $ps < [dict get $slacks $pin] } {
-        dict set slacks $pin $ps
-      }
-      incr rows
-    }
-    close $handle
-    if { $rows == 0 } {
-      error "hold pins: no $kind slack in $file"
-    }
-    puts "hold pins: $rows $kind slacks read from $file"
-  }
-  return $slacks
-}
+source $::env(PTE_ROOT)/flow/eco_facts.tcl
 
 set margin $::env(PTE_HOLD_PIN_MARGIN)
 set guard $::env(PTE_HOLD_PIN_SETUP_GUARD)

@@ -31,7 +31,7 @@ PTE_CHECK_ENV = PTE_ROOT=$(CURDIR) PTE_RESULTS=$(PTE_RESULTS) PTE_REPORTS=$(PTE_
 PTE_TIMING_ENV = PTE_SLOW_LIBS="$(call pte_orfs_value,SLOW_LIB_FILES)" \
   PTE_FAST_LIBS="$(call pte_orfs_value,FAST_LIB_FILES)"
 
-.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish eco-hold-pins layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
+.PHONY: synth floorplan place cts grt route final views eco eco-repair eco-finish eco-hold-pins eco-gate-swap layout-image early check-floorplan check-floorplan-cases check-flow-cases flow-times
 
 # Synthesis
 synth: $(PTE_RESULTS)/1_synth.odb
@@ -283,11 +283,11 @@ eco-hold-pins: $(PTE_HOLD_PIN_DONE)
 
 # Runs again when the layout, the timing facts or the scripts are newer than its stamp, and then
 # removes every later result of the ECO variant.
-$(PTE_HOLD_PIN_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_hold_pins.tcl flow/eco_wires.tcl flow/eco_route.tcl \
+$(PTE_HOLD_PIN_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_hold_pins.tcl flow/eco_facts.tcl flow/eco_wires.tcl flow/eco_route.tcl \
     $(foreach mode,func shift,$(foreach corner,FF SS,$(PTE_HOLD_PIN_TIMING)/$(mode)/$(corner)/sta.tsv))
 	test -n "$(filter %_eco,$(PTE_FLOW_VARIANT))" && test -n "$(PTE_HOLD_PIN_RUN)"
 	mkdir -p $(PTE_ECO_RESULTS)
-	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,5_9_eco.done 6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,5_9_eco.done 5_9_gate_swap.done 6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
 	  5_route.odb 6_final.odb 6_final.gds)
 	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
 	cp $(PTE_RESULTS)/6_final.sdc $(PTE_ECO_RESULTS)/5_9_eco_in.sdc
@@ -299,6 +299,41 @@ $(PTE_HOLD_PIN_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_hold_pins.tcl flow/eco
 	  PTE_HOLD_PIN_MARGIN=$(PTE_HOLD_PIN_MARGIN) PTE_HOLD_PIN_SETUP_GUARD=$(PTE_HOLD_PIN_SETUP_GUARD) \
 	  PTE_HOLD_PIN_CELL=$(PTE_HOLD_PIN_CELL) PTE_ECO_REACH=$(PTE_HOLD_PIN_REACH)
 	test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb || test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
+	touch $@
+
+# Hold ECO at clock gates (flow/eco_gate_swap.tcl), a second pass on an ECO layout
+# (PTE_FLOW_VARIANT=X_eco, result in X_eco_eco, as for eco-hold-pins): the clock gates on the
+# capture clock path of each register input that a sign-off run of that layout with its timing
+# group (PTE_GATE_SWAP_RUN, its folder under build/signoff) reads under PTE_GATE_SWAP_MARGIN at the
+# fast corner in either mode go to SLVT, unless a register under a gate has a setup slack at the
+# slow corner under PTE_GATE_SWAP_SETUP_GUARD. No cell moves and no wire is routed again: the final
+# report and the GDS stream follow (eco-finish).
+PTE_GATE_SWAP_RUN ?=
+PTE_GATE_SWAP_MARGIN ?= 0.0
+PTE_GATE_SWAP_SETUP_GUARD ?= 10.0
+PTE_GATE_SWAP_TIMING = $(CURDIR)/build/signoff/$(PTE_GATE_SWAP_RUN)/timing
+PTE_GATE_SWAP_DONE = $(PTE_ECO_RESULTS)/5_9_gate_swap.done
+
+eco-gate-swap: $(PTE_GATE_SWAP_DONE)
+	$(MAKE) --no-print-directory eco-finish
+
+# Runs again when the layout, the timing facts or the scripts are newer than its stamp, and then
+# removes every later result of the ECO variant.
+$(PTE_GATE_SWAP_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_gate_swap.tcl flow/eco_facts.tcl \
+    $(foreach mode,func shift,$(foreach corner,FF SS,$(PTE_GATE_SWAP_TIMING)/$(mode)/$(corner)/sta.tsv))
+	test -n "$(filter %_eco,$(PTE_FLOW_VARIANT))" && test -n "$(PTE_GATE_SWAP_RUN)"
+	mkdir -p $(PTE_ECO_RESULTS)
+	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,5_9_eco.done 5_9_hold_pins.done 6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb \
+	  5_2_route.odb 5_route.odb 6_final.odb 6_final.gds)
+	cp $(PTE_RESULTS)/6_final.odb $(PTE_ECO_RESULTS)/5_9_eco_in.odb
+	cp $(PTE_RESULTS)/6_final.sdc $(PTE_ECO_RESULTS)/5_9_eco_in.sdc
+	cp $(PTE_RESULTS)/clock_period.txt $(PTE_ECO_RESULTS)/
+	$(PTE_ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_gate_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_gate_swap \
+	  PTE_GATE_SWAP_FACTS="$(PTE_GATE_SWAP_TIMING)/func/FF/sta.tsv $(PTE_GATE_SWAP_TIMING)/shift/FF/sta.tsv" \
+	  PTE_GATE_SWAP_SETUP_FACTS="$(PTE_GATE_SWAP_TIMING)/func/SS/sta.tsv $(PTE_GATE_SWAP_TIMING)/shift/SS/sta.tsv" \
+	  PTE_GATE_SWAP_MARGIN=$(PTE_GATE_SWAP_MARGIN) PTE_GATE_SWAP_SETUP_GUARD=$(PTE_GATE_SWAP_SETUP_GUARD)
+	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
 	touch $@
 
 # Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF

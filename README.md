@@ -84,11 +84,12 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
 | `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 (make signoff's ECO), a swap-only pass that adds, moves and routes nothing (data cells first, then the clock gates and capturing registers of the hold misses left); with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl; tried once, route-eco-4, and stopped). The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
-| `make eco-hold-pins PTE_FLOW_VARIANT=X_eco PTE_HOLD_PIN_RUN=RUN` | hold ECO at single pins on the routed ECO layout X_eco, as the variant X_eco_eco (flow/eco_hold_pins.tcl): from the timing facts of the signoff run in build/signoff/RUN, one BUFx2 (RVT) in front of each register input under PTE_HOLD_PIN_MARGIN (3 ps) of hold at the fast corner in either mode, unless its setup slack at the slow corner is under 50 ps; only the new buffers are legalized, and only the nets within PTE_HOLD_PIN_REACH (1 um) of them are routed again (flow/eco_route.tcl, under the build's memory lock); with no input under the margin the layout goes on unchanged. The swap-only pass judges hold with both corners in one session, where the port delays hang on a register nearest the mean over both corners; sign-off chooses it one corner at a time, so the pass can read hold a few ps better than sign-off at input ports |
+| `make eco-gate-swap PTE_FLOW_VARIANT=X_eco PTE_GATE_SWAP_RUN=RUN` | hold ECO at clock gates on the routed ECO layout X_eco, as the variant X_eco_eco (flow/eco_gate_swap.tcl), make signoff's second pass: from the timing facts of the signoff run in build/signoff/RUN, the clock gates on the capture clock path of each register input under PTE_GATE_SWAP_MARGIN (0 ps) of hold at the fast corner in either mode go to SLVT, unless a register under the gate has less than 10 ps of setup at the slow corner; no cell moves and no wire is routed again. The swap-only pass judges hold with both corners in one session, where the port delays hang on a register nearest the mean over both corners; sign-off chooses it one corner at a time, so the pass can read hold at input ports a few ps better than sign-off (+0.7 ps against -2.9 ps on the final revision, grt-repair-1) |
+| `make eco-hold-pins PTE_FLOW_VARIANT=X_eco PTE_HOLD_PIN_RUN=RUN` | hold ECO at single pins, outside make signoff and CI: one BUFx2 (RVT) in front of each register input under 3 ps of hold at the fast corner (flow/eco_hold_pins.tcl), then a detailed route of only the nets within 1 um of the new cells (flow/eco_route.tcl, under the build's memory lock). Tried once (run gate-swap-1, final revision, 18 buffers, 535 nets): the router swept the whole die in each iteration (2,585 violations after the first, 1,518 after the second, 40 GB), stopped in its third on a pin without access point of an untouched register (DRT-1231) after 50 min, and its retry was stopped |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
-| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (hold and slew repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), a `signoff run --only parasitics,timing` of that layout, the hold ECO at single pins on its timing facts (`make eco-hold-pins`, variants base_eco_eco and prefetch_eco_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run whole from a clean checkout; from the stage times of run grt-repair-1 (about 1 h 15 min to global routing, two detailed routes of about 2 h one after the other, then each revision's final stage, parasitics run, ECO and whole run of about 40 min) about 6 h 30 min of machine time |
+| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (hold and slew repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), a `signoff run --only parasitics,timing` of that layout, the hold ECO at clock gates on its timing facts (`make eco-gate-swap`, variants base_eco_eco and prefetch_eco_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run whole from a clean checkout; from the stage times of run grt-repair-1 (about 1 h 15 min to global routing, two detailed routes of about 2 h one after the other, then each revision's final stage, parasitics run, ECO and whole run of about 40 min) about 6 h 30 min of machine time |
 | `make own-checks` | the project's own checks on both final ECO layouts (base_eco_eco, prefetch_eco_eco): scan shift through every chain (in the chain order of the tree stage), layout checks (utilization, SLVT, clock skew, insertion, clock-tree slew), four-state reset, the bad-input cases of the layout and placement checks, and the outline comparison of the two revisions |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
