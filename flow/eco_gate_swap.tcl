@@ -17,8 +17,8 @@
 # Guard: a gate is not swapped when a register under it has a setup slack at the slow corner under
 # PTE_GATE_SWAP_SETUP_GUARD (ps) in any mode, since its capture moves earlier; such gates are
 # listed. The launch side (hold of paths from the registers under the gate) is left to the next
-# sign-off run. A missing or empty facts file, an unparsed fact line, or a listed pin that is not in
-# the database stops the stage, and so does a pin with no clock gate on its clock path.
+# sign-off run. A pin with no clock gate on its clock path is listed and left. A missing or empty
+# facts file, an unparsed fact line, or a listed pin that is not in the database stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_in.odb 5_9_eco_in.sdc
 source $::env(PTE_ROOT)/flow/eco_facts.tcl
@@ -93,7 +93,8 @@ dict for {name slack} $hold {
   }
   set found [gate_swap_gates $clock_iterm]
   if { [llength $found] == 0 } {
-    error "gate swap: no clock gate on the clock path of $name"
+    puts [format "gate swap: left, no clock gate on the clock path: %s (hold %.1f ps)" $name $slack]
+    continue
   }
   foreach gate $found {
     dict lappend gates [$gate getName] [list $name $slack]
