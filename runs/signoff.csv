@@ -1,19 +1,19 @@
 name,figure,value
 pte,bench_hit_ar_latency_cycles,5
 pte,bench_hit_beats_per_kcycle,1000
-pte,cell_area_um2,13963.9
+pte,cell_area_um2,13930.2
 pte,core_area_um2,69499.7
 pte,die_area_um2,71877.6
-pte,excepted_endpoints,418
-pte,exceptions,16
-pte,hold_slack_ns,0.000168
+pte,excepted_endpoints,18099
+pte,exceptions,13
+pte,hold_slack_ns,-0.007776
 pte,max_delays_ns,1
 pte,period_ns,1
-pte,power_mw,119.846
-pte,setup_slack_ns,0.004381
+pte,power_mw,119.78
+pte,setup_slack_ns,0.0007
 pte,synth_cells,81334
-pte,timed_endpoints,75893
-pte,wire_length_um,835123
+pte,timed_endpoints,93675
+pte,wire_length_um,833361
 pte_prefetch,bench_hit_ar_latency_cycles,5
 pte_prefetch,bench_hit_beats_per_kcycle,1000
 pte_prefetch,cell_area_um2,14567.4
@@ -21,7 +21,7 @@ pte_prefetch,core_area_um2,69499.7
 pte_prefetch,die_area_um2,71877.6
 pte_prefetch,excepted_endpoints,18545
 pte_prefetch,exceptions,13
-pte_prefetch,hold_slack_ns,-0.002949
+pte_prefetch,hold_slack_ns,0.000643
 pte_prefetch,max_delays_ns,1
 pte_prefetch,period_ns,1
 pte_prefetch,power_mw,120.895
