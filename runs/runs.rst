@@ -386,3 +386,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router, final revision)
      - 28,189.4 (final revision: cells, taps and macros)
      - grt-repair-1.rst
+   * - gate-swap-1
+     - ee9fbb5
+     - the base routed with the current flow (0 violations), its swap-only ECO and whole run (SIGNOFF FAIL on hold at the fast corner, one scan input); the final revision's hold ECO at single pins (stopped in its route) and hold ECO at clock gates, with its whole runs (hold met)
+     - +0.7 (base), +0.4 (final revision)
+     - 0.000
+     - -7.8 ps (base, fast, 1 endpoint); +0.6 ps (final revision, fast)
+     - 0
+     - 0 (router, base)
+     - 27,965.8 (final revision: cells and macros, sign-off figures)
+     - gate-swap-1.rst
