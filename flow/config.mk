@@ -85,6 +85,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_pre.tcl
 # about six seconds an endpoint.
 export POST_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/grt_post.tcl
 export PTE_GRT_HOLD_MARGIN = 5
+# Paths from input ports get 15 ps more: sign-off read the base's scan input at -7.8 ps after
+# this repair (gate-swap-1), an error of at least 11.7 ps against the worst hold of 3.9 ps that
+# the repair left here, and the final revision's host write inputs at -2.9 ps (grt-repair-1). Endpoints that the
+# repair leaves under the margin get one PTE_GRT_HOLD_CELL each where the slow corner's setup at
+# the pin has 50 ps to spare.
+export PTE_GRT_PORT_HOLD_MARGIN = 15
+export PTE_GRT_HOLD_CELL = BUFx2_ASAP7_75t_R
+export PTE_GRT_HOLD_PIN_SETUP_GUARD = 50
+# Data nets of more than 64 loads are split by the electrical repair here: the base's layout of
+# gate-swap-1 kept a placement buffer of 133 loads at 376 to 411 ps against 320, which the
+# placement estimate had read under the limit.
+export PTE_GRT_MAX_FANOUT = 64
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
