@@ -301,26 +301,35 @@ $(PTE_HOLD_PIN_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_hold_pins.tcl flow/eco
 	test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb || test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
 	touch $@
 
-# Hold ECO at clock gates (flow/eco_gate_swap.tcl), a second pass on an ECO layout
-# (PTE_FLOW_VARIANT=X_eco, result in X_eco_eco, as for eco-hold-pins): the clock gates on the
-# capture clock path of each register input that a sign-off run of that layout with its timing
-# group (PTE_GATE_SWAP_RUN, its folder under build/signoff) reads under PTE_GATE_SWAP_MARGIN at the
-# fast corner in either mode go to SLVT, unless a register under a gate has a setup slack at the
-# slow corner under PTE_GATE_SWAP_SETUP_GUARD. No cell moves and no wire is routed again: the final
-# report and the GDS stream follow (eco-finish).
+# Hold and slew ECO on sign-off's facts (flow/eco_gate_swap.tcl), make signoff's second pass on an
+# ECO layout (PTE_FLOW_VARIANT=X_eco, result in X_eco_eco): from the timing facts and extracted
+# parasitics of a sign-off run of that layout with its timing group (PTE_GATE_SWAP_RUN, its folder
+# under build/signoff), the clock gates on the capture clock path of each register input under
+# PTE_GATE_SWAP_MARGIN of hold at the fast corner in either mode go to SLVT (unless a register under
+# a gate has a setup slack at the slow corner under PTE_GATE_SWAP_SETUP_GUARD); an input that no
+# swap serves, or that is more than PTE_GATE_SWAP_GATE_GAIN under, gets a delay buffer
+# (PTE_HOLD_PIN_CELL) where its setup allows; and each net over the slew limit with the extracted
+# parasitics is split among buffers. Swaps move no cell; where a buffer is added, eco-finish with
+# PTE_ECO_INCREMENTAL=1 routes only the freed nets (flow/eco_route.tcl, under the memory lock).
 PTE_GATE_SWAP_RUN ?=
 PTE_GATE_SWAP_MARGIN ?= 0.0
 PTE_GATE_SWAP_SETUP_GUARD ?= 10.0
+# One gate's swap gave the final revision's host write inputs 3.5 ps (gate-swap-1)
+PTE_GATE_SWAP_GATE_GAIN ?= 3.0
+PTE_GATE_SWAP_SPLIT ?= 40
+PTE_GATE_SWAP_SPLIT_CELL ?= BUFx10_ASAP7_75t_L
 PTE_GATE_SWAP_TIMING = $(CURDIR)/build/signoff/$(PTE_GATE_SWAP_RUN)/timing
+PTE_GATE_SWAP_SPEF = $(CURDIR)/build/signoff/$(PTE_GATE_SWAP_RUN)/parasitics
 PTE_GATE_SWAP_DONE = $(PTE_ECO_RESULTS)/5_9_gate_swap.done
 
 eco-gate-swap: $(PTE_GATE_SWAP_DONE)
-	$(MAKE) --no-print-directory eco-finish
+	$(MAKE) --no-print-directory eco-finish PTE_ECO_INCREMENTAL=1
 
-# Runs again when the layout, the timing facts or the scripts are newer than its stamp, and then
-# removes every later result of the ECO variant.
-$(PTE_GATE_SWAP_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_gate_swap.tcl flow/eco_facts.tcl \
-    $(foreach mode,func shift,$(foreach corner,FF SS,$(PTE_GATE_SWAP_TIMING)/$(mode)/$(corner)/sta.tsv))
+# Runs again when the layout, the timing facts, the parasitics or the scripts are newer than its
+# stamp, and then removes every later result of the ECO variant.
+$(PTE_GATE_SWAP_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_gate_swap.tcl flow/eco_facts.tcl flow/eco_wires.tcl flow/eco_route.tcl \
+    $(foreach mode,func shift,$(foreach corner,FF SS,$(PTE_GATE_SWAP_TIMING)/$(mode)/$(corner)/sta.tsv)) \
+    $(PTE_GATE_SWAP_SPEF)/SS.spef $(PTE_GATE_SWAP_SPEF)/FF.spef
 	test -n "$(filter %_eco,$(PTE_FLOW_VARIANT))" && test -n "$(PTE_GATE_SWAP_RUN)"
 	mkdir -p $(PTE_ECO_RESULTS)
 	rm -f $@ $(addprefix $(PTE_ECO_RESULTS)/,5_9_eco.done 5_9_hold_pins.done 6_1_fill.odb 5_9_eco_grt.odb 4_cts.odb 5_1_grt.odb \
@@ -332,8 +341,13 @@ $(PTE_GATE_SWAP_DONE): $(PTE_RESULTS)/6_final.odb flow/eco_gate_swap.tcl flow/ec
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_gate_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_gate_swap \
 	  PTE_GATE_SWAP_FACTS="$(PTE_GATE_SWAP_TIMING)/func/FF/sta.tsv $(PTE_GATE_SWAP_TIMING)/shift/FF/sta.tsv" \
 	  PTE_GATE_SWAP_SETUP_FACTS="$(PTE_GATE_SWAP_TIMING)/func/SS/sta.tsv $(PTE_GATE_SWAP_TIMING)/shift/SS/sta.tsv" \
-	  PTE_GATE_SWAP_MARGIN=$(PTE_GATE_SWAP_MARGIN) PTE_GATE_SWAP_SETUP_GUARD=$(PTE_GATE_SWAP_SETUP_GUARD)
-	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb
+	  PTE_GATE_SWAP_SPEF_SLOW=$(PTE_GATE_SWAP_SPEF)/SS.spef PTE_GATE_SWAP_SPEF_FAST=$(PTE_GATE_SWAP_SPEF)/FF.spef \
+	  PTE_GATE_SWAP_MARGIN=$(PTE_GATE_SWAP_MARGIN) PTE_GATE_SWAP_SETUP_GUARD=$(PTE_GATE_SWAP_SETUP_GUARD) \
+	  PTE_GATE_SWAP_GATE_GAIN=$(PTE_GATE_SWAP_GATE_GAIN) PTE_GATE_SWAP_SPLIT=$(PTE_GATE_SWAP_SPLIT) \
+	  PTE_GATE_SWAP_SPLIT_CELL=$(PTE_GATE_SWAP_SPLIT_CELL) \
+	  PTE_HOLD_PIN_CELL=$(PTE_HOLD_PIN_CELL) PTE_HOLD_PIN_SETUP_GUARD=$(PTE_HOLD_PIN_SETUP_GUARD) \
+	  PTE_ECO_REACH=$(PTE_HOLD_PIN_REACH)
+	test -s $(PTE_ECO_RESULTS)/6_1_fill.odb || test -s $(PTE_ECO_RESULTS)/5_9_eco_grt.odb
 	touch $@
 
 # Picture of the routed layout without wires and fill (flow/layout_image.py), from the final DEF
