@@ -97,6 +97,7 @@ export PTE_GRT_HOLD_PIN_SETUP_GUARD = 50
 # gate-swap-1 kept a placement buffer of 133 loads at 376 to 411 ps against 320, which the
 # placement estimate had read under the limit.
 export PTE_GRT_MAX_FANOUT = 64
+export PTE_GRT_FANOUT_CELL = BUFx10_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

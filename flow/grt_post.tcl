@@ -53,16 +53,69 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 pte_grt_counts "before"
 
-# Slew and capacitance, with the margins of the placement stage, and the fanout bound. The bound is
-# lifted again afterwards (no limit is stated for fanout), so that later stages judge no fanout.
-set_max_fanout $pte_grt_max_fanout [current_design]
-puts "GRT repair: [sta::max_fanout_violation_count] nets over $pte_grt_max_fanout loads"
+# Data nets of more than PTE_GRT_MAX_FANOUT loads are split first, each into groups of loads along
+# its longer side with one buffer a group, so that the electrical repair then sizes the new nets.
+# The split is done here rather than by a fanout limit on the repair, since the timer's fanout
+# check stopped this session with a segmentation fault (sta::CheckFanouts::check).
+proc pte_grt_split_fanout { bound cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set wide {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if { [llength $loads] > $bound } {
+      lappend wide [list $net $loads]
+    }
+  }
+  set serial 0
+  foreach item $wide {
+    lassign $item net loads
+    set name [$net getName]
+    set sta_net [get_nets -quiet [string map {\\ ""} $name]]
+    if { [llength $sta_net] != 1 } {
+      error "GRT repair: net $name is not one net of the timer"
+    }
+    set net_box [$net getTermBBox]
+    set axis [expr {[$net_box dx] >= [$net_box dy] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil([llength $loads] / double($bound)))}]
+    set per [expr {int(ceil([llength $loads] / double($groups)))}]
+    for { set first 0 } { $first < [llength $loads] } { incr first $per } {
+      set group [lrange $loads $first [expr {$first + $per - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set location [list [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location $location \
+        -buffer_name grt_fanout_$serial -net_name grt_fanout_net_$serial
+      incr serial
+    }
+    puts "GRT fanout: net $name with [llength $loads] loads into $groups groups"
+  }
+  puts "GRT fanout: [llength $wide] data nets over $bound loads, $serial buffers"
+}
+
+# Slew and capacitance, with the margins of the placement stage
 global_route -start_incremental
+pte_grt_split_fanout $pte_grt_max_fanout $::env(PTE_GRT_FANOUT_CELL)
 repair_design_helper
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
 pte_grt_legalize congestion_grt_repair_design_dpl.rpt
-puts "GRT repair: [sta::max_fanout_violation_count] nets over $pte_grt_max_fanout loads after the electrical repair"
-set_max_fanout 1000000 [current_design]
 pte_grt_counts "after the electrical repair"
 
 # Hold, with the margin of the routed ECO's hold swaps; setup is left to that ECO, whose swaps keep
@@ -142,7 +195,6 @@ for { set round 1 } { $round <= 3 } { incr round } {
 # The constraints again, without the port margin, for the later stages
 read_sdc $::env(PTE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_max_fanout 1000000 [current_design]
 estimate_parasitics -global_routing
 pte_grt_counts "with the constraints again"
 report_tns
