@@ -396,3 +396,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router, base)
      - 27,965.8 (final revision: cells and macros, sign-off figures)
      - gate-swap-1.rst
+   * - grt-mend-1
+     - ee9fbb5
+     - the base's global routing with wide nets split and port hold margin; detailed routing not finished (first pass 30,253 violations in 1 h 01 min)
+     - -52.9 (global routes)
+     - \-
+     - +5.0 ps (global routes, 5 ps margin, ports 20 ps)
+     - 0
+     - \-
+     - \-
+     - grt-mend-1.rst
