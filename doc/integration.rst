@@ -89,18 +89,18 @@ The block keeps a frame table in the power-loss-protected DRAM, 8 MiB + 16 KiB a
 Hand-off views
 --------------
 
-``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc. As a read of the second-pass views of the base (build/flow/views_base_eco_eco), the clock-to-output arc of s_axi_rvalid at the smallest load and input slew is 641 ps in the slow model, 497 ps in the typical one and 414 ps in the fast one, the clock tree's insertion delay included, so the fast model does not carry the slow delays.
+``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc. As a read of the base's second-pass views of the earlier layout of run route-eco-5, the clock-to-output arc of s_axi_rvalid at the smallest load and input slew is 641 ps in the slow model, 497 ps in the typical one and 414 ps in the fast one, the clock tree's insertion delay included, so the fast model does not carry the slow delays.
 
-The views were first written from the routed layout of route-base-2, at S = 274 um with the open items of signoff-base-2. Both revisions are now routed in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges (runs route-base-5 and route-final-1), and their views have been written from these routed layouts before the ECO (build/flow/views_base and build/flow/views_prefetch). The views of both revisions are also written from their ECO layouts: build/flow/views_base_eco (run route-eco-1) and build/flow/views_base_eco_eco (the swap-only second pass, run route-eco-5) for the base, build/flow/views_prefetch_eco (route-final-2) and build/flow/views_prefetch_eco_eco (route-final-4) for the final revision. The second-pass views are the ones to integrate: both meet setup and hold at sign-off in both modes at every corner, with 0.2 ps (base) and 2.0 ps (final revision) of hold slack at the fast corner, at host write data inputs into the host write skid register. The project's outline comparison finds no difference between the two revisions' routed databases and LEF views, before the ECO and between the two second-pass ECO layouts (make own-checks on route-eco-5 and route-final-4): die, core, blockages, obstructions, the 13 macros and all 2,113 pins.
+The delivered layouts of both revisions lie in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges: the base's layout base_eco_eco and the final revision's prefetch_eco_eco, both of run gate-swap-1. make signoff writes their views into build/flow/views_base_eco_eco and build/flow/views_prefetch_eco_eco. The base's layout misses hold at the fast corner on one scan input (-7.8 ps), so its views are not for integration until a layout of the current flow meets it; the final revision's meets setup and hold at sign-off in both modes at every corner, with 0.6 ps of hold slack at the fast corner. The project's outline comparison found no difference between the two revisions' routed databases and LEF views on the earlier layouts of route-eco-5 and route-final-4 (die, core, blockages, obstructions, the 13 macros and all 2,113 pins); its run on the delivered layouts was lost with the machine's build folder.
 
 Open items
 ----------
 
 Neither revision is signed off. The items below are open at the frozen RTL, each with its figures in the sign-off pending list and the run records:
 
-* Hold margin at the host write data. Both revisions meet hold at sign-off, but by only 0.2 ps (base, route-eco-5) and 2.0 ps (final revision, route-final-4) at the fast corner on host write data inputs into the host write skid register, which the tree clocks after the mean arrival that the port budgets count from. A chip that drives these inputs should check their hold in its own flat timing, with the block's views of the second pass, and keep its own margin there. Flat timing of a chip can read hold inside a block a few picoseconds worse than the block's own run, which is more than the base's margin, so that check must include the block's internal paths and not only its timing model.
-* Clock skew at the port registers: up to 87.3 ps (base) and 97.6 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
-* Data slew over 320 ps at 1 pin at the slow corner and 18 at the fast one on the base after its ECO (worst 335.4 ps; the 18 are the loads of one placement buffer, the slow one a scan link of the smallest scan register); 1 pin at the slow corner on the final revision after its ECO (321.5 ps).
+* Hold on the base: -7.8 ps at the fast corner from scan_in[1] into the first register of scan chain 1, in both modes (gate-swap-1). The final revision meets hold by 0.6 ps at the fast corner. A chip should check the hold of its block inputs in its own flat timing, with the block's views, and keep its own margin there: flat timing can read hold inside a block a few picoseconds worse than the block's own run.
+* Clock skew at the port registers: up to 88.2 ps (base) and 96.2 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps (gate-swap-1). The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
+* Data slew over 320 ps on the base: 119 pins at the fast corner, up to 410.8 ps, all loads of one placement buffer (gate-swap-1). The final revision has none.
 * Design review findings R3-8, R3-9 and R3-10 (medium), in the Kairouan-PTE design review.
-* IR drop and power are estimates resting on the typical-only SRAM models: base after its second ECO pass VDD 0.93%, VSS 1.43%, 119.8 mW (run route-eco-5); final revision after its second ECO pass VDD 0.98%, VSS 1.16%, 121.0 mW (run route-final-4).
-* The whole sign-off runs of both second-pass layouts end SIGNOFF OPEN (route-eco-5, route-final-4): every group passes but clocks and electrical, which stand on their pending rows. Neither revision is signed off.
+* IR drop and power are estimates resting on the typical-only SRAM models: base VDD 0.93%, VSS 1.57%, 119.8 mW; final revision VDD 0.98%, VSS 1.16%, 120.9 mW (gate-swap-1).
+* The base's whole sign-off run ends SIGNOFF FAIL on its hold miss, with clocks and electrical open; the final revision's failed only on two pending rows of a hold miss it no longer has, which were then removed, and no later verdict of it was seen (gate-swap-1). Neither revision is signed off.
