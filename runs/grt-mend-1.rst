@@ -60,6 +60,13 @@ Excerpt in runs/grt-mend-1/grt_excerpt.txt::
    GRT hold left: u_flash_if.rd_skid_q[219]$_SDFFE_PN0P_/D (4.4 ps), setup 27.057356 ps
    GRT repair with the constraints again: 100141 instances, worst setup -52.9 ps, worst hold 5.0 ps, 2 slew and 0 capacitance violations
 
+A scratch timing session on the saved global routes (5_1_grt.odb with its written constraints, both
+corners loaded, the fast corner reported; a study, not a project check) reads the base's scan input
+into chain 1 (scan_in[1] to u_fetch_engine.u_crc.term_q[23]/SI) at +27.2 ps of hold, through two
+new hold buffers (BUFx2, RVT) ahead of its input buffer; the repair had left it at 3.9 ps or more
+in gate-swap-1's flow, where sign-off read -7.8 ps on the routed layout. Whether the routed layout
+keeps it over 0 was not measured.
+
 The placement buffer's net of 133 loads (net16096) went into three groups. The port margin took
 the repair from 221 hold buffers (grt-repair-1) to 1,193, about 970 more, which adds to the hold
 buffers that were already over the tree's design aim of 4,000 (a scratch count of 6,694 on the
