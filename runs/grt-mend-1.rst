@@ -76,13 +76,15 @@ resources used). The stage took 36 min 48 s at a peak of 4.0 GB.
 Detailed routing, not finished
 ------------------------------
 
-The router's first pass took 1 h 01 min and left 30,253 violations (gate-swap-1's base: 29,971),
-and its second pass had reached 40% with 22,118 after another 31 min, at 36 GB; excerpt in
-runs/grt-mend-1/route_excerpt.txt. For 42 min of the first pass, a CI dry run ran beside it on seven
-other cores. At that pace the route could not end, nor the chain's parasitics run, ECO passes and
-whole run follow, within the session, so no sign-off figure of this layout exists: it is not known
-whether the hold miss and the wide net's slew are gone once the layout is routed. The route was
-left running; its result is not part of this record.
+The router's first pass took 1 h 01 min and left 30,253 violations (gate-swap-1's base: 29,971);
+its second pass had reached 70% with 15,919 after another 59 min, at 37 GB, when the kernel's
+out-of-memory killer stopped it (signal 9, 2 h 13 min 36 s after the stage started, peak 39.1 GB):
+a second CI dry run, started beside it on seven other cores, was building its bench with Verilator
+then. The first CI dry run had run beside the router's first pass for 42 min without that. Excerpt
+in runs/grt-mend-1/route_excerpt.txt (read before the stop). At the pace seen, the route could not
+have ended, nor the chain's parasitics run, ECO passes and whole run followed, within the session,
+and it was not started again. So no sign-off figure of this layout exists: it is not known whether
+the hold miss and the wide net's slew are gone once the layout is routed.
 
 Weakness seen here: the router's first pass took about twice as long as on the layout of
 gate-swap-1 (whose whole route took 1 h 52 min); the about 1,150 cells that the hook now adds beyond
@@ -91,5 +93,6 @@ grt-repair-1's 263 are the only difference ahead of it, and no cause was read.
 The final revision
 ------------------
 
-``make prefetch-cts`` at six threads ended with its tree stage (rc 0); its global routing would run
-with the same hook, so its layout will change, and it was not routed.
+``make prefetch-cts`` at six threads ended with its tree stage (rc 0). Its global routing with the
+same hook was started after the base's router had stopped; its layout changes with the hook, and it
+was not routed in detail.

@@ -11,7 +11,7 @@ The picture is the base revision at the frozen RTL of an earlier flow (run route
 - The base `pte`, layout base_eco_eco (the same as base_eco), made by the flow of commit a028db4 (its stages up to the swap-only pass unchanged since a428aa8): **SIGNOFF FAIL**. Hold at the fast corner misses by 7.8 ps on one endpoint in both modes (scan_in[1] into u_fetch_engine.u_crc.term_q[23]/SI, a path with no clock gate), on two pending rows; data slew is open (81 / 96 / 119 pins over 320 ps at slow / typical / fast, up to 410.8 ps, all loads of one placement buffer of 133 loads) and port skew is open (88.2 ps at the slow corner); both are worse than on the base's earlier layout route-eco-5 (19 pins up to 335.4 ps, 87.3 ps), whose flow was that of commit ca38f3d. 25 groups pass.
 - The final revision `pte_prefetch`, layout prefetch_eco_eco, made by the flow of commit a028db4: setup and hold are met in both modes at every corner (setup +0.4 ps at the slow corner, hold +0.6 ps at the fast one), data slew too (0 pins over 320 ps); port skew is open on its pending row (96.2 ps against 50 at the slow corner). Its recorded run ended SIGNOFF FAIL only on two pending rows of a hold miss that the layout no longer has; the rows were then removed, and the run that followed was lost with the machine's build folder, so no SIGNOFF OPEN of this layout has been seen.
 
-The flow now mends both of the base's misses on the global routes and after detailed routing (see Status, Layout). Its base layout (run grt-mend-1, commit cd3cdf6) has not finished: its detailed route was far from its end when this status was written, so no sign-off figure of it exists and it is not known whether the misses are gone. The same change alters the final revision's layout, which has not been routed with it.
+The flow now mends both of the base's misses on the global routes and after detailed routing (see Status, Layout). Its base layout (run grt-mend-1, commit cd3cdf6) has not finished: its detailed route, slower than before, was stopped in its second pass by the kernel's out-of-memory killer while a CI dry run ran beside it, so no sign-off figure of it exists and it is not known whether the misses are gone. The same change alters the final revision's layout, which has not been routed with it.
 
 ## Targets and results
 
