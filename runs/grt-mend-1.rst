@@ -93,6 +93,11 @@ grt-repair-1's 263 are the only difference ahead of it, and no cause was read.
 The final revision
 ------------------
 
-``make prefetch-cts`` at six threads ended with its tree stage (rc 0). Its global routing with the
-same hook was started after the base's router had stopped; its layout changes with the hook, and it
-was not routed in detail.
+``make prefetch-cts`` at six threads ended with its tree stage (rc 0), whose first report on the
+global routes equals grt-repair-1's (103,345 instances, worst setup -40.0 ps, worst hold -11.0 ps,
+7 slew violations). ``make prefetch-grt`` at six threads, after the base's router had stopped, took
+43 min 43 s at a peak of 4.2 GB: 90 data nets over 64 loads split with 180 buffers, worst hold
+-26.0 ps with the port margin, 1,178 hold buffers (grt-repair-1: 215) and 5 delay buffers, worst
+setup -39.6 ps and worst hold +5.1 ps once the constraints were read again; one endpoint stayed at
+4.9 ps (u_flash_if.rd_skid_q[200]/D, setup 19.2 ps, under the 50 ps guard). Its layout thus
+changes with the hook, and it was not routed in detail.
