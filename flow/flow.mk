@@ -101,7 +101,7 @@ $(PTE_RESULTS)/4_cts.odb: $(PTE_PLACED) flow/cts_pre.tcl flow/cts_post.tcl flow/
 # Global routing, with electrical and hold repair on its parasitics (flow/grt_post.tcl) and antenna repair
 grt: $(PTE_RESULTS)/5_1_grt.odb
 
-$(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl
+$(PTE_RESULTS)/5_1_grt.odb: $(PTE_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl flow/grt_clock_slew.tcl
 	$(PTE_ORFS) do-5_1_grt
 
 # Detailed routing and filler cells. The router peaks near 40 GB of the machine's 47, so it holds the

@@ -118,6 +118,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 pte_grt_legalize congestion_grt_repair_design_dpl.rpt
 pte_grt_counts "after the electrical repair"
 
+# Clock-path slew with a margin (flow/grt_clock_slew.tcl), ahead of the hold repair, since it moves
+# the clock arrival of the nets it mends
+source $::env(PTE_ROOT)/flow/grt_clock_slew.tcl
+pte_grt_clock_slew $::env(PTE_GRT_CLOCK_SLEW_MARGIN) $::env(PTE_GRT_CLOCK_SPLIT_CELL)
+pte_grt_counts "after the clock-path slew repair"
+
 # Hold, with the margin of the routed ECO's hold swaps; setup is left to that ECO, whose swaps keep
 # 5 ps of hold slack. The input ports' minimum delays are lowered by the port margin meanwhile; the
 # port groups are the ones that the mode constraints name.
