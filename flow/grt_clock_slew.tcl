@@ -102,15 +102,10 @@ proc pte_grt_clock_over { limits margin } {
   return [list $worst_all $over]
 }
 
-# A new tree buffer is made in the database, as the tree stage's split hook makes them, and
-# legalized with the other changes of its round.
+# New tree buffers go in by the resizer's insert_buffer, and drivers are sized by its replace_cell.
 proc pte_grt_clock_split { net cell serial } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell]
-  if { $master eq "NULL" } {
-    error "GRT clock slew: no cell $cell"
-  }
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -121,36 +116,35 @@ proc pte_grt_clock_split { net cell serial } {
   if { [llength $loads] < 2 } {
     return 0
   }
+  set sta_net [get_nets -quiet [string map {\\ ""} [$net getName]]]
+  if { [llength $sta_net] != 1 } {
+    error "GRT clock slew: net [$net getName] is not one net of the timer"
+  }
   set net_box [$net getTermBBox]
   set axis [expr {[$net_box dx] >= [$net_box dy] ? 1 : 2}]
   set loads [lsort -integer -index $axis $loads]
   set half [expr {([llength $loads] + 1) / 2}]
   set added 0
   foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set pins {}
     set sx 0.0
     set sy 0.0
     foreach load $group {
       lassign $load iterm x y
+      lappend pins [pte_grt_sta_pin $iterm]
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
     set name grt_clock_${serial}_$added
-    if { [$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL" } {
-      error "GRT clock slew: $name is taken"
+    insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins \
+      -location [list [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer may number the names it is given: the new net is the one the loads are on now
+    set output [[lindex $group 0 0] getNet]
+    if { $output eq "NULL" || [$output getName] eq [$net getName] } {
+      error "GRT clock slew: insert_buffer left the loads of [$net getName] where they were"
     }
-    set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {round($sx / [llength $group] - [$master getWidth] / 2)}] \
-      [expr {round($sy / [llength $group] - [$master getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
     incr added
   }
   return $added
@@ -202,7 +196,11 @@ proc pte_grt_clock_slew { margin cell } {
     }
     foreach change $changes {
       lassign $change inst larger
-      $inst swapMaster [$db findMaster $larger]
+      replace_cell [string map {\\ ""} [$inst getName]] $larger
+      # The flow's dont-use list holds the clock gates, which the tree sizes all the same
+      if { [[$inst getMaster] getName] ne $larger } {
+        $inst swapMaster [$db findMaster $larger]
+      }
       incr sized
     }
     foreach net $split_nets {
@@ -210,7 +208,10 @@ proc pte_grt_clock_slew { margin cell } {
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_slew_$round.rpt
     pte_grt_legalize congestion_grt_clock_slew_dpl_$round.rpt
-    sta::find_delays
+    # A global-routing estimate leaves a resized tree driver's nets marked as changed, and the
+    # resizer's next command then stops (EST-0104); a placement estimate first clears them.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
   }
   lassign [pte_grt_clock_over $limits $margin] worst over
   puts [format "GRT clock slew: %d drivers sized up, %d split buffers, worst tree pin %.1f ps, %d tree nets left over the bound" \
