@@ -406,3 +406,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - \-
      - \-
      - grt-mend-1.rst
+   * - clock-slew-1
+     - ee9fbb5
+     - the final revision routed with clock-path slew repaired on the global routes (19 tree drivers sized up, 4 split buffers; 0 router violations); ECO passes and whole run not run; one register clock pin stays at 60.04 ps against 60 at the slow corner
+     - -39.4 (global routes); -49.2 at sign-off before the ECO passes
+     - \-
+     - +5.1 ps (global routes); -5.9 ps at sign-off before the ECO passes
+     - 0
+     - 0 (router)
+     - \-
+     - clock-slew-1.rst

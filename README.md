@@ -13,6 +13,8 @@ The picture is the base revision at the frozen RTL of an earlier flow (run route
 
 The flow now mends both of the base's misses on the global routes and after detailed routing (see Status, Layout). Its base layout (run grt-mend-1, commit cd3cdf6) has not finished: its detailed route, slower than before, was stopped in its second pass by the kernel's out-of-memory killer while a CI dry run ran beside it, so no sign-off figure of it exists and it is not known whether the misses are gone. The same change alters the final revision's layout, which has not been routed with it.
 
+The final revision's layouts made by the flows of commits 40b59cb and dccbbd3 break the constraints' clock-path slew limit at one register clock pin at the slow corner (see Known issues); the flow now repairs clock-path slew on the global routes, and the layout it made (run clock-slew-1, commit dccbbd3) still reads that pin at 60.04 ps against 60.
+
 ## Targets and results
 
 Targets are the specification's (Kairouan-PTE requirements, Targets; the locked limits in signoff/pte.limits.toml). Figures that rest on the typical-only SRAM models are estimates. The figures are those of the delivered layouts, from the whole runs and own checks of run gate-swap-1 unless another run is named.
@@ -29,7 +31,7 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains shift (own check) | 16 chains shift (own check) |
 | coverage of lines and branches | 90% | 99.42% of lines, 99.37% of branches | 99.46% of lines, 99.40% of branches |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90.0% in control | 86.7% (26 of 30), 85.0% in control; the survivors and why they have no test are in doc/verification.rst, section Mutants |
-| clock-pin slew | 60 ps (SDC; sign-off reads it at the typical corner) | 48.7 ps | 47.8 ps |
+| clock-pin slew | 60 ps at every corner (the SDC's clock-path limit; sign-off's clocks check reads the typical corner) | 48.7 ps typical; slow and fast not read on this layout | 47.8 ps typical; slow not read on this layout; **60.04 ps at the slow corner** on the final revision's layout of run clock-slew-1 (see Known issues) |
 | data slew | Liberty's 320 ps | **81 / 96 / 119 pins over at slow / typical / fast, up to 375.6 / 384.0 / 410.8 ps** (open) | 0 pins over, worst 304.9 ps |
 | clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | **88.2** / 73.0 / 64.8 ps at slow / typical / fast (361 / 262 / 55 of 2,986 over 50 ps; the flash read data and CRC terms), open | **96.2** / 79.1 / 70.4 ps (66 / 43 / 43 of 2,985 over; the DRAM write skid), open |
 | hold buffers (tree design aim) | fewer than 4,000 | not counted on this layout | 6,694 cells named by the hold repair (a scratch count, not a project check) |
@@ -39,13 +41,19 @@ Targets are the specification's (Kairouan-PTE requirements, Targets; the locked 
 
 The slack and layout table of each revision (scripts/revision_table.py) reads a whole run's report and the layout checks' logs; those of gate-swap-1 were lost with the machine's build folder, so the table is not given here. Its figures are in the table above and in runs/gate-swap-1.rst.
 
+## Known issues
+
+Misses of the kit's rules or of the project's own limits that the machine's signoff command (1.6d) does not report. They are not on the pending list, since the command passes them.
+
+- **pte_prefetch:electrical:slew/func/SS** and **pte_prefetch:electrical:slew/shift/SS**: one register clock pin over the constraints' 60 ps clock-path slew limit at the slow corner, in both modes, u_lookup.stage2[13]$_SDFF_PP0_/CLK. An electrical check against the constraints' limits at every corner, under the names above, read it at 60.08 ps (0.06008 ns, 1 pin over) on the final revision's layout made by the flow of commit 40b59cb; the machine's signoff 1.6d passed its electrical check on the layout of clock-slew-1 (13 of 13 items). On the layout of the current flow (run clock-slew-1, commit dccbbd3, routed, before the ECO passes) it reads 60.04 ps on sign-off's slow-corner parasitics (a scratch timing session) and 60.0 ps by the own check scripts/check_clock_slew.tcl, which fails on it (52.2 ps typical, 48.6 ps fast). Cause as far as read: the pin's leaf net (clknet_leaf_150_clk_regs, one BUFx12 at SLVT) carries 13 loads of 29.5 to 31.1 fF of pin capacitance, three SDFHx4 registers and an SRAM clock pin among them, and the last 18 ps of slew build up on the routed stretch to registers 2 to 3 um from the driver, which neither the tree stage's estimate (42.2 ps) nor the global routes' estimate put over the repair's 48 ps bound, so the clock-path slew repair on the global routes (flow/grt_clock_slew.tcl) sized 19 other tree drivers and split 4 nets but left this one. Not mended: the leaf needs a larger driver or a split, which on the routed layout takes a new route of the nets around it. The delivered final-revision layout (gate-swap-1) was not read at the slow corner.
+
 ## Status
 
 RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from it (run outline-final-2): S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2, inside the locked ceiling of S = 275.5 um. Since the first freeze it has changed in the ways that the reviews, the trial synthesis and the sign-off runs called for (frame table for durable writes, 16 MMT entries, the third review's high-severity findings, skid registers that load whenever empty, INIT.RESTORE taken with its INIT write); R3-8, R3-9 and R3-10 (medium) stay open in doc/design_review.rst. All twelve bench runs pass, so tb/open_runs.txt is empty.
 
-Layout: both revisions are laid out by the same scripts in the same outline, pins and macro places. On the global routes, ahead of detailed routing, flow/grt_post.tcl splits every data net of more than 64 loads, repairs slew and capacitance with the placement stage's 20% margins, and repairs hold with 5 ps of margin and 20 ps on paths from input ports, with a delay buffer in front of each endpoint that the repair leaves under its margin (commit cd3cdf6; the delivered layouts had 5 ps everywhere and no split). After detailed routing and a sign-off parasitics run, the ECO's swap-only pass (flow/eco_timing.tcl, flow/eco_vt.tcl) meets setup and hold by threshold-voltage swaps, which move no cell. A sign-off timing run of that layout feeds the second pass (flow/eco_gate_swap.tcl): the clock gates on the capture clock path of each hold miss go to SLVT; a miss that no gate's swap serves gets a delay buffer, and each net that the extracted parasitics put over the slew limit is split, after which only the freed nets are routed again (flow/eco_route.tcl; commit f123f7c; the delivered layouts had the gate swaps only). That route has run only on a small block of the flow's own examples (run grt-mend-1); the one incremental route tried on this design (gate-swap-1, 18 buffers) swept the whole die in each pass and was stopped after 50 min. Earlier ECO scripts that the delivered layouts do not use stay in the tree, outside make signoff and CI: the buffer ECO with a detailed route from the start (`make eco`, flow/eco_unroute.tcl), which make signoff ran at commit ca38f3d (runs route-eco-1 to route-eco-5), and the hold ECO at single pins (`make eco-hold-pins`, flow/eco_hold_pins.tcl), run at commit c985ed6 and stopped in its route (gate-swap-1).
+Layout: both revisions are laid out by the same scripts in the same outline, pins and macro places. On the global routes, ahead of detailed routing, flow/grt_post.tcl splits every data net of more than 64 loads, repairs slew and capacitance with the placement stage's 20% margins, and repairs hold with 5 ps of margin and 20 ps on paths from input ports, with a delay buffer in front of each endpoint that the repair leaves under its margin (commit cd3cdf6; the delivered layouts had 5 ps everywhere and no split). Ahead of that hold repair, flow/grt_clock_slew.tcl sizes up the driver of every clock-tree net with a load pin over 48 ps (80% of the clock-path limit) on the global routes, or splits the net where no larger size remains (commit dccbbd3; not in the delivered layouts). After detailed routing and a sign-off parasitics run, the ECO's swap-only pass (flow/eco_timing.tcl, flow/eco_vt.tcl) meets setup and hold by threshold-voltage swaps, which move no cell. A sign-off timing run of that layout feeds the second pass (flow/eco_gate_swap.tcl): the clock gates on the capture clock path of each hold miss go to SLVT; a miss that no gate's swap serves gets a delay buffer, and each net that the extracted parasitics put over the slew limit is split, after which only the freed nets are routed again (flow/eco_route.tcl; commit f123f7c; the delivered layouts had the gate swaps only). That route has run only on a small block of the flow's own examples (run grt-mend-1); the one incremental route tried on this design (gate-swap-1, 18 buffers) swept the whole die in each pass and was stopped after 50 min. Earlier ECO scripts that the delivered layouts do not use stay in the tree, outside make signoff and CI: the buffer ECO with a detailed route from the start (`make eco`, flow/eco_unroute.tcl), which make signoff ran at commit ca38f3d (runs route-eco-1 to route-eco-5), and the hold ECO at single pins (`make eco-hold-pins`, flow/eco_hold_pins.tcl), run at commit c985ed6 and stopped in its route (gate-swap-1).
 
-Open, each in signoff/pending with its figures and cause: the base's hold at the fast corner (-7.8 ps, one scan input, both modes); data slew on the base (119 pins up to 410.8 ps at the fast corner); port-register skew of the clock tree on both revisions (88.2 ps on the base and 96.2 ps on the final revision against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean); the own skew bound. All figures are those of gate-swap-1. Views are written by make signoff from each delivered layout (build/flow/views_base_eco_eco and views_prefetch_eco_eco); `make check-outline` found no difference between the two revisions' routed databases and LEF views on the layouts of route-eco-5 and route-final-4, and its run on the delivered layouts was lost.
+Open, each in signoff/pending with its figures and cause: the base's hold at the fast corner (-7.8 ps, one scan input, both modes); data slew on the base (119 pins up to 410.8 ps at the fast corner); port-register skew of the clock tree on both revisions (88.2 ps on the base and 96.2 ps on the final revision against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean); the own skew bound. All figures are those of gate-swap-1. Outside the pending list, under Known issues: one register clock pin of the final revision at 60.04 ps against the 60 ps clock-path limit at the slow corner (run clock-slew-1). Views are written by make signoff from each delivered layout (build/flow/views_base_eco_eco and views_prefetch_eco_eco); `make check-outline` found no difference between the two revisions' routed databases and LEF views on the layouts of route-eco-5 and route-final-4, and its run on the delivered layouts was lost.
 
 Release: neither revision is signed off, and `make signoff` from a clean checkout has not run to its end for both revisions (from the stage times of runs grt-repair-1 and gate-swap-1, about 7 h of machine time; the base's detailed route of grt-mend-1 took longer). The release runs (`signoff run --release`) were last made on the layouts of route-eco-5 and route-final-4 (runs/release-check-1.rst), which are no longer delivered.
 
