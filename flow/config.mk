@@ -100,8 +100,7 @@ export PTE_GRT_MAX_FANOUT = 64
 export PTE_GRT_FANOUT_CELL = BUFx10_ASAP7_75t_L
 # Tree nets with a load pin over 80% of the constraints' clock-path slew limit on the global routes
 # (48 ps, the tree stage's own aim on its estimate of all clock wire on M5) have their driver sized
-# up or are split (flow/grt_clock_slew.tcl): the final revision's routed leaf of
-# u_lookup.stage2[13] read 60.3 ps at the slow corner (route-final-1) against 60.
+# up or are split (flow/grt_clock_slew.tcl).
 export PTE_GRT_CLOCK_SLEW_MARGIN = 20
 export PTE_GRT_CLOCK_SPLIT_CELL = BUFx12_ASAP7_75t_$(PTE_CLOCK_VT)
 export MIN_ROUTING_LAYER = M2

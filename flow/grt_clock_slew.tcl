@@ -99,6 +99,9 @@ proc pte_grt_clock_over { limits margin } {
       }
     }
   }
+  if { $worst_all <= 0.0 } {
+    error "GRT clock slew: the timer gives no slew on any clock-tree pin"
+  }
   return [list $worst_all $over]
 }
 
@@ -208,10 +211,14 @@ proc pte_grt_clock_slew { margin cell } {
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_slew_$round.rpt
     pte_grt_legalize congestion_grt_clock_slew_dpl_$round.rpt
-    # A global-routing estimate leaves a resized tree driver's nets marked as changed, and the
-    # resizer's next command then stops (EST-0104); a placement estimate first clears them.
+    # replace_cell is the timer's command, not the resizer's: after it the estimator keeps the
+    # resized drivers' nets marked as changed, the resizer's next command stops (EST-0104), and the
+    # timer keeps the slews it read before the change. The timer's network is built again, both
+    # estimates follow, and a full timing update gives the next round's slews.
+    sta::network_changed
     estimate_parasitics -placement
     estimate_parasitics -global_routing
+    report_worst_slack -max
   }
   lassign [pte_grt_clock_over $limits $margin] worst over
   puts [format "GRT clock slew: %d drivers sized up, %d split buffers, worst tree pin %.1f ps, %d tree nets left over the bound" \
