@@ -213,9 +213,12 @@ proc pte_grt_clock_slew { margin cell } {
     pte_grt_legalize congestion_grt_clock_slew_dpl_$round.rpt
     # replace_cell is the timer's command, not the resizer's: after it the estimator keeps the
     # resized drivers' nets marked as changed, the resizer's next command stops (EST-0104), and the
-    # timer keeps the slews it read before the change. The timer's network is built again, both
-    # estimates follow, and a full timing update gives the next round's slews.
+    # timer keeps the slews it read before the change. The timer's network is built again, which
+    # drops the constraints, so they are read again (the port margin of flow/grt_post.tcl comes
+    # later); both estimates follow, and a full timing update gives the next round's slews.
     sta::network_changed
+    read_sdc $::env(PTE_FLOW_SDC)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     report_worst_slack -max
