@@ -197,6 +197,11 @@ proc pte_grt_clock_slew { margin cell } {
           [$net getName] [$inst getName] $master $pin $slew $bound]
       }
     }
+    # Splits first: insert_buffer is the resizer's command and stops (EST-0104) while a resized
+    # driver's nets are still marked as changed, which they are until the placement estimate below.
+    foreach net $split_nets {
+      incr split [pte_grt_clock_split $net $cell "${round}_$split"]
+    }
     foreach change $changes {
       lassign $change inst larger
       replace_cell [string map {\\ ""} [$inst getName]] $larger
@@ -206,20 +211,16 @@ proc pte_grt_clock_slew { margin cell } {
       }
       incr sized
     }
-    foreach net $split_nets {
-      incr split [pte_grt_clock_split $net $cell "${round}_$split"]
-    }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_slew_$round.rpt
     pte_grt_legalize congestion_grt_clock_slew_dpl_$round.rpt
     # replace_cell is the timer's command, not the resizer's: after it the estimator keeps the
-    # resized drivers' nets marked as changed, the resizer's next command stops (EST-0104), and the
-    # timer keeps the slews it read before the change. The timer's network is built again, which
-    # drops the constraints, so they are read again (the port margin of flow/grt_post.tcl comes
-    # later); both estimates follow, and a full timing update gives the next round's slews.
-    sta::network_changed
-    read_sdc $::env(PTE_FLOW_SDC)
-    set_propagated_clock [all_clocks]
+    # resized drivers' nets marked as changed until a placement estimate, and the timer keeps the
+    # slews it read before the change. The placement estimate clears the marks, the timer's network
+    # is built again with the constraints kept (a rebuild that drops them leaves no clock, and
+    # reading them again is refused for the port delays that hang on a register), and the
+    # global-routing estimate and a full timing update give the next round's slews.
     estimate_parasitics -placement
+    sta::network_changed_non_sdc
     estimate_parasitics -global_routing
     report_worst_slack -max
   }
