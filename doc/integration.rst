@@ -91,16 +91,17 @@ Hand-off views
 
 ``make views`` writes the views for chip integration into build/flow/views_base: the GDS, an abstract LEF, a Liberty timing model for each of the slow, fast and typical corners, the netlist, the SPEF and the two mode constraints. Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The models are written from the functional constraints without the port drivers, which would otherwise be counted into every arc. As a read of the base's second-pass views of the earlier layout of run route-eco-5, the clock-to-output arc of s_axi_rvalid at the smallest load and input slew is 641 ps in the slow model, 497 ps in the typical one and 414 ps in the fast one, the clock tree's insertion delay included, so the fast model does not carry the slow delays.
 
-The delivered layouts of both revisions lie in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges: the base's layout base_eco_eco and the final revision's prefetch_eco_eco, both of run gate-swap-1. make signoff writes their views into build/flow/views_base_eco_eco and build/flow/views_prefetch_eco_eco. The base's layout misses hold at the fast corner on one scan input (-7.8 ps), so its views are not for integration until a layout of the current flow meets it; the final revision's meets setup and hold at sign-off in both modes at every corner, with 0.6 ps of hold slack at the fast corner. The project's outline comparison found no difference between the two revisions' routed databases and LEF views on the earlier layouts of route-eco-5 and route-final-4 (die, core, blockages, obstructions, the 13 macros and all 2,113 pins); its run on the delivered layouts was lost with the machine's build folder.
+The delivered layouts of both revisions lie in the frozen outline, S = 268.1 um (die bounding box 268.1 x 268.1 um), with the pins on the same edges: the base's layout base_eco_eco of run gate-swap-1 and the final revision's prefetch_eco_eco of run make-signoff-5. make signoff writes their views into build/flow/views_base_eco_eco and build/flow/views_prefetch_eco_eco. The base's layout misses hold at the fast corner on one scan input (-7.8 ps), so its views are not for integration until a layout that meets it is delivered; the final revision's meets setup and hold at sign-off in both modes at every corner, with 0.2 ps of hold slack at the fast corner. The project's outline comparison found no difference between the two revisions' routed databases and LEF views on the earlier layouts of route-eco-5 and route-final-4 (die, core, blockages, obstructions, the 13 macros and all 2,113 pins); it has not run on the delivered layouts.
 
 Open items
 ----------
 
 Neither revision is signed off. The items below are open at the frozen RTL, each with its figures in the sign-off pending list and the run records:
 
-* Hold on the base: -7.8 ps at the fast corner from scan_in[1] into the first register of scan chain 1, in both modes (gate-swap-1). The final revision meets hold by 0.6 ps at the fast corner. A chip should check the hold of its block inputs in its own flat timing, with the block's views, and keep its own margin there: flat timing can read hold inside a block a few picoseconds worse than the block's own run.
-* Clock skew at the port registers: up to 88.2 ps (base) and 96.2 ps (final revision) from the mean clock arrival at the slow corner, against 50 ps (gate-swap-1). The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
+* Hold on the base: -7.8 ps at the fast corner from scan_in[1] into the first register of scan chain 1, in both modes (gate-swap-1). The final revision meets hold by 0.2 ps at the fast corner (make-signoff-5). A chip should check the hold of its block inputs in its own flat timing, with the block's views, and keep its own margin there: flat timing can read hold inside a block a few picoseconds worse than the block's own run.
+* Clock skew at the port registers: up to 88.2 ps (base, gate-swap-1) and 96.9 ps (final revision, make-signoff-5) from the mean clock arrival at the slow corner, against 50 ps. The port budgets above count from the mean arrival, so a chip that uses them must allow for that offset at the late ports (the flash read data and CRC terms on the base, the DRAM write skid on the final revision) until the tree is rebuilt.
 * Data slew over 320 ps on the base: 119 pins at the fast corner, up to 410.8 ps, all loads of one placement buffer (gate-swap-1). The final revision has none.
 * Design review findings R3-8, R3-9 and R3-10 (medium), in the Kairouan-PTE design review.
-* IR drop and power are estimates resting on the typical-only SRAM models: base VDD 0.93%, VSS 1.57%, 119.8 mW; final revision VDD 0.98%, VSS 1.16%, 120.9 mW (gate-swap-1).
-* The base's whole sign-off run ends SIGNOFF FAIL on its hold miss, with clocks and electrical open; the final revision's failed only on two pending rows of a hold miss it no longer has, which were then removed, and no later verdict of it was seen (gate-swap-1). Neither revision is signed off.
+* Clock-pin slew on the final revision: the clock pin of u_lookup.stage2[13] reads 60.0 ps against the 60 ps clock-path limit at the slow corner (make-signoff-5, the project's own check); a chip that times the block flat should expect that pin at the limit.
+* IR drop and power are estimates resting on the typical-only SRAM models: base VDD 0.93%, VSS 1.57%, 119.8 mW (gate-swap-1); final revision VDD 0.98%, VSS 1.18%, 121.3 mW (make-signoff-5).
+* The base's whole sign-off run ends SIGNOFF FAIL on its hold miss, with clocks and electrical open (gate-swap-1); the final revision's ends SIGNOFF OPEN, with clocks open on port skew (make-signoff-5). Neither revision is signed off.

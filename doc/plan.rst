@@ -328,7 +328,7 @@ Both resets are asserted asynchronously and released through ``pte_reset_sync``.
 
 The minimum reset length follows from the slowest crossing it must clear. A core reset has to reach the APB domain through a two-flop ``pte_sync`` so that the register file abandons a handshake in progress. A level there is seen after at most three ``apb_pclk`` periods (up to one period before the first stage samples it, then two stages). One more period of margin gives four periods, the 40 ns of the Kairouan-PTE interface, section Clocks and resets. In core cycles that is 40 cycles, far more than the five-stage lookup pipeline and the ``clk`` synchronizer need. After the core reset is released, the directory sweep invalidates the 256 sets, one set a cycle. The host port then stays closed until software has written INIT and the frame table unit has cleared the table or rebuilt the directory from it (section Persistence across resets). Dirty pages are not written back by a reset. They stay in their frames, and a rebuild finds them there again.
 
-The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the inner corner, next to the hub. The SRAM clock pins are disconnected before clock tree synthesis and hung on the register tree after it, each on the leaf net of the buffer nearest its pin, so the macros are clocked with their neighbouring registers. Clock wires are estimated on M5 (19 ohm/um against the platform's average of 51), and the tree is built from BUFx12 to a clock-pin slew of 60 ps at the slow corner, the sign-off bound at the typical one. The constraints are read again once the tree stands, so that the port budgets follow its mean arrival, and timing is repaired after that. The tree builder alone leaves overloaded leaf nets and long leaf wires (292 ps at a leaf buffer's input in cts-base-1), so a hook splits every tree net whose slew exceeds 48 ps into location clusters behind new buffers, sizes up close drivers, clock gates included, and repeats long wires, root first, before the constraints are read again. It added 198 buffers in cts-base-2. The global routes lay leaf wires on the lower layers as well as M5, so on them the flow holds the same 48 ps aim again (flow/grt_clock_slew.tcl, ahead of the hold repair): a tree net with a pin over it at either corner has its driver sized up (BUFx12 to BUFx16f to BUFx24, a clock gate one drive up), and one whose driver has no larger size is split in two behind new tree buffers. The hook could also pad early leaves towards the latest sinks, which is switched off because it cost 5,419 clock buffers and 74 ps on the gate enables (cts-trial-3).
+The clock tree is rooted at the ``clk`` pin on the notch's south edge, at the inner corner, next to the hub. The SRAM clock pins are disconnected before clock tree synthesis and hung on the register tree after it, each on the leaf net of the buffer nearest its pin, so the macros are clocked with their neighbouring registers. Clock wires are estimated on M5 (19 ohm/um against the platform's average of 51), and the tree is built from BUFx12 to a clock-pin slew of 60 ps at the slow corner, the sign-off bound at the typical one. The constraints are read again once the tree stands, so that the port budgets follow its mean arrival, and timing is repaired after that. The tree builder alone leaves overloaded leaf nets and long leaf wires (292 ps at a leaf buffer's input in cts-base-1), so a hook splits every tree net whose slew exceeds 48 ps into location clusters behind new buffers, sizes up close drivers, clock gates included, and repeats long wires, root first, before the constraints are read again. It added 198 buffers in cts-base-2. The global routes lay leaf wires on the lower layers as well as M5, so on them the flow holds the same 48 ps aim again (flow/grt_clock_slew.tcl, ahead of the hold repair): a tree net with a pin over it at either corner has its driver sized up (BUFx12 to BUFx16f to BUFx24, a clock gate one drive up), and one whose driver has no larger size is split in two behind new tree buffers, for up to three rounds; after each round the timer's network is built again and the constraints read again, so that the next round reads the changed slews. The hook could also pad early leaves towards the latest sinks, which is switched off because it cost 5,419 clock buffers and 74 ps on the gate enables (cts-trial-3).
 
 Clock gates come from ``pte_clock_gate`` and from synthesis on register enables, and their test enable is driven by ``scan_en``. Synthesis gates an enable only when it holds 16 flops or more. The tree builder clocks every gate from a shallow tree of its own, so a gate's clock pin arrives about 80 ps ahead of the registers that launch its enable, and the ICGx1 gating check needs 60 to 80 ps of setup on top. For a register of a few bits that costs more slack than the saved clock power is worth (runs record cts-trial-1).
 
@@ -685,4 +685,4 @@ The frame table adds no DRAM traffic to a hit, so neither figure changes. Its re
 Slack and utilization of each revision
 --------------------------------------
 
-The slack, utilization and sign-off figures of the delivered layouts of both revisions are kept in one place, the project's front page Kairouan-PTE, section Targets and results, with the run that made each figure. The table of each revision that scripts/revision_table.py writes from a whole sign-off run's report and the layout checks' logs is not given for the delivered layouts, whose reports were lost with the machine's build folder (run gate-swap-1).
+The slack, utilization and sign-off figures of the delivered layouts of both revisions are kept in one place, the project's front page Kairouan-PTE, section Targets and results, with the run that made each figure. The table that scripts/revision_table.py writes from a whole sign-off run's report and the layout checks' logs is given there for the final revision's delivered layout (run make-signoff-5); the base's delivered layout has no such table, since the reports of its run (gate-swap-1) were lost with the machine's build folder.

@@ -416,3 +416,13 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router)
      - \-
      - clock-slew-1.rst
+   * - make-signoff-5
+     - ee9fbb5
+     - make signoff at commit cd805a5: the final revision's chain on the layout of clock-slew-1 to its recorded whole run (SIGNOFF OPEN, clocks open on port skew); the base's global routing stopped in the clock-path slew repair; mended, its global routes end with 0 overflow and hold +5.0 ps on the flow's view; its detailed routing not finished
+     - +0.8 (final revision)
+     - 0.000
+     - +0.2 ps (final revision, fast)
+     - 0
+     - 0 (final revision, router and sign-off)
+     - 14,691.9 cells, 13,398.4 macros (final revision, sign-off figures)
+     - make-signoff-5.rst

@@ -2,60 +2,83 @@
 
 Kairouan-PTE is the persistent-memory tiering engine of an NVMe SSD controller. It keeps the hot 4 KiB pages of the controller's persistent memory region in power-loss-protected DRAM and the rest in flash. Host reads and writes arrive on a 256-bit AXI4 slave, are looked up in an eight-way directory of 2,048 frames and go to DRAM on a hit. A miss parks in the miss-merge table while the fetch engine brings the page from flash, and a dirty victim is written back first. The block is one flat ASAP7 level at 1.0 GHz with 13 SRAM macros, on an L-shaped outline whose missing north-east quarter holds the DRAM controller.
 
-<img src="runs/route-eco-5/layout.png" width="320" alt="routed base revision of an earlier flow on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
+<img src="runs/make-signoff-5/layout.png" width="320" alt="routed final revision on the L floorplan, registers coloured by unit, macros in blue, pins by interface, without wires and fill">
 
-The picture is the base revision at the frozen RTL of an earlier flow (run route-eco-5, commit ca38f3d), routed, drawn without its wires and fill cells (`make layout-image`); the delivered layouts keep its floorplan, macro places and pins, and no picture of them is committed. The directory's two columns of four ways lie on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
+The picture is the final revision's delivered layout (run make-signoff-5), drawn without its wires and fill cells (`make layout-image`); the base's layout has the same floorplan, macro places and pins. The directory's two columns of four ways lie on the left, the parked-data macro at the inner corner, and the writeback and fetch page buffers in the south-east arm. Registers are coloured by unit (the MMT in red, the directory in light blue, the host interface in pink, the DRAM interface in green, the fetch engine in orange, the writeback engine in violet, the APB registers in olive); cells that synthesis named by number and the flow's buffers are grey. Pin strips are coloured by interface.
 
-**Sign-off status: neither revision is signed off, and release 1.0 is not declared.** The delivered layouts are the last ones that `make signoff`'s chain finished for each revision, both from run gate-swap-1, each with a whole `signoff run --record` in both modes at every corner with the current constraints:
+**Sign-off status: neither revision is signed off, and release 1.0 is not declared.** Each delivered layout has a whole `signoff run --record` in both modes at every corner with the current constraints:
 
-- The base `pte`, layout base_eco_eco (the same as base_eco), made by the flow of commit a028db4 (its stages up to the swap-only pass unchanged since a428aa8): **SIGNOFF FAIL**. Hold at the fast corner misses by 7.8 ps on one endpoint in both modes (scan_in[1] into u_fetch_engine.u_crc.term_q[23]/SI, a path with no clock gate), on two pending rows; data slew is open (81 / 96 / 119 pins over 320 ps at slow / typical / fast, up to 410.8 ps, all loads of one placement buffer of 133 loads) and port skew is open (88.2 ps at the slow corner); both are worse than on the base's earlier layout route-eco-5 (19 pins up to 335.4 ps, 87.3 ps), whose flow was that of commit ca38f3d. 25 groups pass.
-- The final revision `pte_prefetch`, layout prefetch_eco_eco, made by the flow of commit a028db4: setup and hold are met in both modes at every corner (setup +0.4 ps at the slow corner, hold +0.6 ps at the fast one), data slew too (0 pins over 320 ps); port skew is open on its pending row (96.2 ps against 50 at the slow corner). Its recorded run ended SIGNOFF FAIL only on two pending rows of a hold miss that the layout no longer has; the rows were then removed, and the run that followed was lost with the machine's build folder, so no SIGNOFF OPEN of this layout has been seen.
+- The final revision `pte_prefetch`: layout prefetch_eco_eco of run make-signoff-5, made by `make signoff` with the flow of commit cd805a5. **SIGNOFF OPEN**: 28 groups pass, and clocks is open on its pending row (port-register skew).
+- The base `pte`: layout base_eco_eco of run gate-swap-1, made by the flow of commit a028db4. **SIGNOFF FAIL** on hold at the fast corner (one scan input, both modes), with data slew and port-register skew open; all three are on the pending list.
 
-The flow now mends both of the base's misses on the global routes and after detailed routing (see Status, Layout). Its base layout (run grt-mend-1, commit cd3cdf6) has not finished: its detailed route, slower than before, was stopped in its second pass by the kernel's out-of-memory killer while a CI dry run ran beside it, so no sign-off figure of it exists and it is not known whether the misses are gone. The same change alters the final revision's layout, which has not been routed with it.
-
-The final revision's layouts made by the flows of commits 40b59cb and dccbbd3 break the constraints' clock-path slew limit at one register clock pin at the slow corner (see Known issues); the flow now repairs clock-path slew on the global routes, and the layout it made (run clock-slew-1, commit dccbbd3) still reads that pin at 60.04 ps against 60.
+The flow has changed since both delivered layouts were made. For the base's misses it now splits every data net of more than 64 loads and gives input-port paths 20 ps of hold margin on the global routes, and its second ECO pass puts a delay buffer in front of any hold miss that no clock-gate swap serves and splits any net over the slew limit after detailed routing. No base layout of it has been finished: in run make-signoff-5 the base's global routing stopped in the clock-path slew repair (EST-0104), which commits 86d0f4f, 363be50 and af891f4 mend. With them the base's global routes stand with 0 overflow, worst hold +5.0 ps and worst setup -52.7 ps on the flow's view (setup is left to the ECO's swaps), 86 data nets of more than 64 loads split, and every clock-tree pin at 47.9 ps or less; its detailed routing (about 2 h) was started from them and had not ended when this was written, so no sign-off figure of this layout exists. The same mend makes the clock-path slew repair read each round's slews afresh, where the flow of commit cd805a5, which made the final revision's delivered layout, read the first round's slews in every round; the current flow would therefore make a different final-revision layout, which has not been made.
 
 ## Targets and results
 
-Targets are the specification's (Kairouan-PTE requirements, Targets; the locked limits in signoff/pte.limits.toml). Figures that rest on the typical-only SRAM models are estimates. The figures are those of the delivered layouts, from the whole runs and own checks of run gate-swap-1 unless another run is named.
+Targets are the specification's (Kairouan-PTE requirements, Targets; the locked limits in signoff/pte.limits.toml). Figures that rest on the typical-only SRAM models are estimates. Each figure is that of a delivered layout: the base's from run gate-swap-1, the final revision's from run make-signoff-5 (whole run and own checks), unless another run is named.
 
 | target | limit | base | final revision |
 | --- | --- | --- | --- |
 | hit throughput, host R and W at once | at least 990 beats per 1,000 cycles | 1,000 (sign-off bench) | 1,000 (sign-off bench) |
 | hit latency, AR handshake to DRAM AR valid | at most 6 cycles | 5 | 5 |
 | core clock, func, slow corner, placed | WNS no worse than -50 ps at placement | 0.0 ps (flow's view, estimate; cts-base-3) | 0.0 ps (flow's view, estimate; route-final-1) |
-| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup +0.7 ps (slow), +142.4 (typical), +186.3 (fast); shift +3,956.8 ps (slow); hold **-7.8 ps** (fast, 1 endpoint, both modes), +4.3 (typical), +13.1 (slow) | setup +0.4 ps (slow), +129.6 (typical), +191.0 (fast); shift +3,931.4 ps (slow); hold +0.6 ps (fast), +11.8 (typical), +20.7 (slow) |
+| setup and hold at sign-off, extracted, both modes, every corner | 0 | setup +0.7 ps (slow), +142.4 (typical), +186.3 (fast); shift +3,956.8 ps (slow); hold **-7.8 ps** (fast, 1 endpoint, both modes), +4.3 (typical), +13.1 (slow) | setup +0.8 ps (slow), +124.3 (typical), +186.7 (fast); shift +3,931.9 ps (slow); hold +0.2 ps (fast), +10.9 (typical), +21.2 (slow) |
 | cells | about 48,000 planned; locked planned size 96,000 | 81,334 at synthesis (sign-off's count) | 84,939 at synthesis (sign-off's count) |
-| utilization over the L core | final revision starts at 52% | start 51.23% (cts-base-3); routed 53.45% (own check) | start 52.34% (route-final-1); routed not read (the check's result was lost) |
-| SLVT share of cells | at most 35% | 9.3% (own check) | not read (the check's result was lost) |
+| utilization over the L core | final revision starts at 52% | start 51.23% (cts-base-3); routed 53.45% (own check) | start 52.34% (route-final-1); routed 54.92% (own check) |
+| SLVT share of cells | at most 35% | 9.3% (own check) | 8.5% (own check) |
 | scan chains | 16, 0 to 14 on clk, 15 on apb_pclk | 16 chains shift (own check) | 16 chains shift (own check) |
 | coverage of lines and branches | 90% | 99.42% of lines, 99.37% of branches | 99.46% of lines, 99.40% of branches |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90.0% in control | 86.7% (26 of 30), 85.0% in control; the survivors and why they have no test are in doc/verification.rst, section Mutants |
-| clock-pin slew | 60 ps at every corner (the SDC's clock-path limit; sign-off's clocks check reads the typical corner) | 48.7 ps typical; slow and fast not read on this layout | 47.8 ps typical; slow not read on this layout; **60.04 ps at the slow corner** on the final revision's layout of run clock-slew-1 (see Known issues) |
-| data slew | Liberty's 320 ps | **81 / 96 / 119 pins over at slow / typical / fast, up to 375.6 / 384.0 / 410.8 ps** (open) | 0 pins over, worst 304.9 ps |
-| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | **88.2** / 73.0 / 64.8 ps at slow / typical / fast (361 / 262 / 55 of 2,986 over 50 ps; the flash read data and CRC terms), open | **96.2** / 79.1 / 70.4 ps (66 / 43 / 43 of 2,985 over; the DRAM write skid), open |
-| hold buffers (tree design aim) | fewer than 4,000 | not counted on this layout | 6,694 cells named by the hold repair (a scratch count, not a project check) |
+| clock-pin slew | 60 ps at every corner (the constraints' clock-path limit; sign-off's clocks check reads the typical corner) | 48.7 ps typical; slow and fast not read on this layout | **60.0 ps at the slow corner, over the limit** at u_lookup.stage2[13] (own check, both modes; see Known issues), 52.2 ps typical (sign-off), 48.6 ps fast (own check) |
+| data slew | Liberty's 320 ps | **81 / 96 / 119 pins over at slow / typical / fast, up to 375.6 / 384.0 / 410.8 ps** (open) | 0 pins over, worst 291.7 ps |
+| clock skew at port registers | 50 ps of the mean (limits); 30 ps (own check) | **88.2** / 73.0 / 64.8 ps at slow / typical / fast (361 / 262 / 55 of 2,986 over 50 ps; the flash read data and CRC terms), open | **96.9** / 79.5 / 69.9 ps (53 / 43 / 41 of 2,985 over; the DRAM write skid), open; 0.7 ps worse at the slow corner than the 96.2 ps of the layout it replaces (gate-swap-1) |
+| hold buffers (tree design aim) | fewer than 4,000 | not counted on this layout | not counted on this layout |
 | routing, DRC, LVS | clean | 0 router violations; DRC, LVS, routing and equivalence pass | 0 router violations; DRC, LVS, routing, equivalence and [frozen] pass |
-| static IR drop, power | 2% per rail | VDD 0.93%, VSS 1.57% (11 mV), 119.8 mW (estimates) | VDD 0.98%, VSS 1.16% (8.14 mV), 120.9 mW (estimates) |
-| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL (slack); clocks and electrical open on pending | SIGNOFF FAIL on two stale pending rows only; no later verdict seen |
+| static IR drop, power | 2% per rail | VDD 0.93%, VSS 1.57% (11 mV), 119.8 mW (estimates) | VDD 0.98%, VSS 1.18% (8.24 mV), 121.3 mW (estimates) |
+| whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL (slack); clocks and electrical open on pending | SIGNOFF OPEN (clocks open on pending) |
 
-The slack and layout table of each revision (scripts/revision_table.py) reads a whole run's report and the layout checks' logs; those of gate-swap-1 were lost with the machine's build folder, so the table is not given here. Its figures are in the table above and in runs/gate-swap-1.rst.
+The slack and layout table of each revision (scripts/revision_table.py) reads a whole run's report and the layout checks' logs; for the final revision's delivered layout (make-signoff-5, own checks of the routed layout only, so the starting utilization is not checked there) it gives the table below. The base's delivered layout has none, since the reports of its run (gate-swap-1) were lost with the machine's build folder.
+
+<!-- generated by scripts/revision_table.py from the sign-off reports and layout check logs -->
+| figure | final revision (make-signoff-5) |
+| --- | --- |
+| setup WNS (ps) / TNS (ns), func, slow | +0.8 / 0.000 |
+| setup WNS (ps) / TNS (ns), func, typical | +124.3 / 0.000 |
+| setup WNS (ps) / TNS (ns), func, fast | +186.7 / 0.000 |
+| setup WNS (ps) / TNS (ns), shift, slow | +3931.9 / 0.000 |
+| setup WNS (ps) / TNS (ns), shift, typical | +5052.6 / 0.000 |
+| setup WNS (ps) / TNS (ns), shift, fast | +5552.6 / 0.000 |
+| hold WNS (ps) / TNS (ns), func, slow | +21.2 / 0.000 |
+| hold WNS (ps) / TNS (ns), func, typical | +10.9 / 0.000 |
+| hold WNS (ps) / TNS (ns), func, fast | +0.2 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, slow | +21.2 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, typical | +10.9 / 0.000 |
+| hold WNS (ps) / TNS (ns), shift, fast | +0.2 / 0.000 |
+| starting utilization of the L core | not checked |
+| final utilization of the L core | 54.92% |
+| placed instances, sign-off count | 97,183 |
+| SLVT share of cells | 8.5% |
+| skew over registers and macro clock pins, slow | 174.0 ps |
+| insertion delay, slow | 432.8 ps |
+| farthest port register from the mean, slow | 96.9 ps |
+| static IR drop, worst rail | 1.18% |
+| power (estimate: macros typical only) | 121.3 mW |
 
 ## Known issues
 
 Misses of the kit's rules or of the project's own limits that the machine's signoff command (1.6d) does not report. They are not on the pending list, since the command passes them.
 
-- **pte_prefetch:electrical:slew/func/SS** and **pte_prefetch:electrical:slew/shift/SS**: one register clock pin over the constraints' 60 ps clock-path slew limit at the slow corner, in both modes, u_lookup.stage2[13]$_SDFF_PP0_/CLK. An electrical check against the constraints' limits at every corner, under the names above, read it at 60.08 ps (0.06008 ns, 1 pin over) on the final revision's layout made by the flow of commit 40b59cb; the machine's signoff 1.6d passed its electrical check on the layout of clock-slew-1 (13 of 13 items). On the layout of the current flow (run clock-slew-1, commit dccbbd3, routed, before the ECO passes) it reads 60.04 ps on sign-off's slow-corner parasitics (a scratch timing session) and 60.0 ps by the own check scripts/check_clock_slew.tcl, which fails on it (52.2 ps typical, 48.6 ps fast). Cause as far as read: the pin's leaf net (clknet_leaf_150_clk_regs, one BUFx12 at SLVT) carries 13 loads of 29.5 to 31.1 fF of pin capacitance, three SDFHx4 registers and an SRAM clock pin among them, and the last 18 ps of slew build up on the routed stretch to registers 2 to 3 um from the driver, which neither the tree stage's estimate (42.2 ps) nor the global routes' estimate put over the repair's 48 ps bound, so the clock-path slew repair on the global routes (flow/grt_clock_slew.tcl) sized 19 other tree drivers and split 4 nets but left this one. Not mended: the leaf needs a larger driver or a split, which on the routed layout takes a new route of the nets around it. The delivered final-revision layout (gate-swap-1) was not read at the slow corner.
+- **pte_prefetch:electrical:slew/func/SS** and **pte_prefetch:electrical:slew/shift/SS**: on the final revision's delivered layout (make-signoff-5), the clock pin of u_lookup.stage2[13]$_SDFF_PP0_ reads 60.0 ps against the constraints' 60 ps clock-path limit at the slow corner in both modes, and the own check scripts/check_clock_slew.tcl fails on it (the same pin reads 52.2 ps typical and 48.6 ps fast). Cause: its leaf net (clknet_leaf_150_clk_regs, one BUFx12 at SLVT) carries 13 loads of 29.5 to 31.1 fF of pin capacitance, three SDFHx4 registers and an SRAM clock pin among them, with 2.4 fF of wire; the slew builds up on the routed stretch to registers 2 to 3 um from the driver, which the global routes' estimate does not see, so the clock-path slew repair on the global routes leaves that net. Not mended on the delivered layout.
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit ee9fbb5, with the outline derived from it (run outline-final-2): S = 268.1 um, die bounding box (0, 0) to (268.1, 268.1) um, core bounding box (2.16, 2.16) to (265.896, 265.68) um, L core 51,551 um2, inside the locked ceiling of S = 275.5 um. Since the first freeze it has changed in the ways that the reviews, the trial synthesis and the sign-off runs called for (frame table for durable writes, 16 MMT entries, the third review's high-severity findings, skid registers that load whenever empty, INIT.RESTORE taken with its INIT write); R3-8, R3-9 and R3-10 (medium) stay open in doc/design_review.rst. All twelve bench runs pass, so tb/open_runs.txt is empty.
 
-Layout: both revisions are laid out by the same scripts in the same outline, pins and macro places. On the global routes, ahead of detailed routing, flow/grt_post.tcl splits every data net of more than 64 loads, repairs slew and capacitance with the placement stage's 20% margins, and repairs hold with 5 ps of margin and 20 ps on paths from input ports, with a delay buffer in front of each endpoint that the repair leaves under its margin (commit cd3cdf6; the delivered layouts had 5 ps everywhere and no split). Ahead of that hold repair, flow/grt_clock_slew.tcl sizes up the driver of every clock-tree net with a load pin over 48 ps (80% of the clock-path limit) on the global routes, or splits the net where no larger size remains (commit dccbbd3; not in the delivered layouts). After detailed routing and a sign-off parasitics run, the ECO's swap-only pass (flow/eco_timing.tcl, flow/eco_vt.tcl) meets setup and hold by threshold-voltage swaps, which move no cell. A sign-off timing run of that layout feeds the second pass (flow/eco_gate_swap.tcl): the clock gates on the capture clock path of each hold miss go to SLVT; a miss that no gate's swap serves gets a delay buffer, and each net that the extracted parasitics put over the slew limit is split, after which only the freed nets are routed again (flow/eco_route.tcl; commit f123f7c; the delivered layouts had the gate swaps only). That route has run only on a small block of the flow's own examples (run grt-mend-1); the one incremental route tried on this design (gate-swap-1, 18 buffers) swept the whole die in each pass and was stopped after 50 min. Earlier ECO scripts that the delivered layouts do not use stay in the tree, outside make signoff and CI: the buffer ECO with a detailed route from the start (`make eco`, flow/eco_unroute.tcl), which make signoff ran at commit ca38f3d (runs route-eco-1 to route-eco-5), and the hold ECO at single pins (`make eco-hold-pins`, flow/eco_hold_pins.tcl), run at commit c985ed6 and stopped in its route (gate-swap-1).
+Layout: both revisions are laid out by the same scripts in the same outline, pins and macro places. On the global routes, ahead of detailed routing, flow/grt_post.tcl splits every data net of more than 64 loads, repairs slew and capacitance with the placement stage's 20% margins, sizes up the driver of every clock-tree net with a load pin over 48 ps (80% of the clock-path limit) or splits the net where no larger size remains (flow/grt_clock_slew.tcl), and repairs hold with 5 ps of margin and 20 ps on paths from input ports, with a delay buffer in front of each endpoint that the repair leaves under its margin. After detailed routing and a sign-off parasitics run, the ECO's swap-only pass (flow/eco_timing.tcl, flow/eco_vt.tcl) meets setup and hold by threshold-voltage swaps, which move no cell. A sign-off timing run of that layout feeds the second pass (flow/eco_gate_swap.tcl): the clock gates on the capture clock path of each hold miss go to SLVT; a miss that no gate's swap serves gets a delay buffer, and each net that the extracted parasitics put over the slew limit is split, after which only the freed nets are routed again (flow/eco_route.tcl). On the final revision's delivered layout the second pass found no hold miss and no net over the limit, so it added no cell and routed nothing; its incremental route has not run on this design. The base's delivered layout comes from an earlier flow (commit a028db4), which had neither the data-net split, the port margin, the clock-path slew repair nor the delay buffers of the second pass. Earlier ECO scripts that no delivered layout uses stay in the tree, outside make signoff and CI: the buffer ECO with a detailed route from the start (`make eco`, flow/eco_unroute.tcl), which make signoff ran at commit ca38f3d, and the hold ECO at single pins (`make eco-hold-pins`, flow/eco_hold_pins.tcl), run at commit c985ed6.
 
-Open, each in signoff/pending with its figures and cause: the base's hold at the fast corner (-7.8 ps, one scan input, both modes); data slew on the base (119 pins up to 410.8 ps at the fast corner); port-register skew of the clock tree on both revisions (88.2 ps on the base and 96.2 ps on the final revision against 50 at the slow corner; the split hook's repeaters put the edge registers a stage behind the mean); the own skew bound. All figures are those of gate-swap-1. Outside the pending list, under Known issues: one register clock pin of the final revision at 60.04 ps against the 60 ps clock-path limit at the slow corner (run clock-slew-1). Views are written by make signoff from each delivered layout (build/flow/views_base_eco_eco and views_prefetch_eco_eco); `make check-outline` found no difference between the two revisions' routed databases and LEF views on the layouts of route-eco-5 and route-final-4, and its run on the delivered layouts was lost.
+Open, each in signoff/pending with its figures and cause: the base's hold at the fast corner (pte:slack:hold/func/FF and hold/shift/FF); data slew on the base (pte:electrical:slew/*); port-register skew on both revisions (pte:clocks:port_skew/*, pte_prefetch:clocks:port_skew/*); the own skew bound (own_clock_skew). Misses that the signoff command does not report are under Known issues. Views are written by make signoff from each delivered layout (build/flow/views_base_eco_eco and views_prefetch_eco_eco). `make check-outline` found no difference between the two revisions' routed databases and LEF views on the layouts of route-eco-5 and route-final-4; it has not run on the delivered layouts, since no build holds both at once.
 
-Release: neither revision is signed off, and `make signoff` from a clean checkout has not run to its end for both revisions (from the stage times of runs grt-repair-1 and gate-swap-1, about 7 h of machine time; the base's detailed route of grt-mend-1 took longer). The release runs (`signoff run --release`) were last made on the layouts of route-eco-5 and route-final-4 (runs/release-check-1.rst), which are no longer delivered.
+Release: neither revision is signed off. The release runs (`signoff run --release`) were last made on the layouts of route-eco-5 and route-final-4 (runs/release-check-1.rst), which are no longer delivered.
 
 ## Tools
 
@@ -65,18 +88,18 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. Dry runs from clean clones in CI's environment took 16.7 min (1,000 s) on commit 36bd366, while make signoff's placement ran beside it, and 22.4 min (1,345 s) on aaff06a, beside a detailed route (eight threads, about 38 GB) and two sign-off runs; the final revision's bench and mutants take about 9 min of it, beside the placed checks. A patch that does not apply, or a failing test of the final revision, fails it (dry runs with each damage) |
+| `make test` | the test command CI runs: `signoff run signoff/pte.toml --only lock,design,bench,mutants,coverage` at 14 jobs, beside the flow through placement in the variant ci (global placement without timing, then legalization without electrical repair) with its placement checks; then, side by side, `signoff run --early` on that placed database, the floorplan and scan check with its bad-input cases, the four-state reset check, and the final revision's patches applied to copies of the RTL and bench with its `signoff run signoff/pte_prefetch.toml --only lock,design,bench,mutants` at 10 jobs. A dry run from a clean clone of commit cd805a5 in CI's environment took 1,119 s. A patch that does not apply, or a failing test of the final revision, fails it |
 | `tb/run_bench.sh` | builds the testbench with Verilator and runs every entry of tb/runs.txt |
 | `make model` | the Murphi protocol models: messages, pipeline and power loss (outside CI, about ten minutes) |
 | `make open-tests` | directed tests that fail on this revision and are listed in signoff/pending (none at present) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage; each saves its database under build/flow, and `final` streams the GDS |
-| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 (make signoff's ECO), a swap-only pass that adds, moves and routes nothing (data cells first, then the clock gates and capturing registers of the hold misses left); with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl; tried once, route-eco-4, and stopped). The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
+| `make eco` | timing ECO on the routed database with the extracted parasitics of the last sign-off run (build/signoff/pte/parasitics), as the variant base_eco: `make eco-repair` (threshold-voltage swaps, then buffers and sizing with incremental global routing) and `make eco-finish` (in a session of its own: every signal wire removed, then the flow's global and detailed routing stages, the final stage and GDS); with PTE_ECO_VT_ONLY=1 (make signoff's ECO), a swap-only pass that adds, moves and routes nothing (data cells first, then the clock gates and capturing registers of the hold misses left); with PTE_ECO_INCREMENTAL=1, a second pass that may place a few cells and routes only the nets within PTE_ECO_REACH (4 um) of them (flow/eco_route.tcl). make signoff does not run this ECO; it last ran in make signoff at commit ca38f3d. The ECO reads the flow's constraints after the sign-off parasitics, so that port delays hang on the routed layout's mean clock arrival as in sign-off |
 | `make eco-gate-swap PTE_FLOW_VARIANT=X_eco PTE_GATE_SWAP_RUN=RUN` | hold and slew ECO on sign-off's facts, make signoff's second pass on the routed ECO layout X_eco, as the variant X_eco_eco (flow/eco_gate_swap.tcl): from the timing facts and extracted parasitics of the sign-off run in build/signoff/RUN, the clock gates on the capture clock path of each register input under PTE_GATE_SWAP_MARGIN (0 ps) of hold at the fast corner in either mode go to SLVT, unless a register under the gate has less than 10 ps of setup at the slow corner; an input that no swap serves, or that is more than 3 ps under, gets a delay buffer (BUFx2, RVT) where its setup has 50 ps to spare; each net over the slew limit is split by groups of at most 40 loads (BUFx10, LVT). With a buffer added, eco-finish routes only the freed nets and those within 1 um (flow/eco_route.tcl, under the build's memory lock); without, no cell moves and no wire is routed again. The swap-only pass judges hold with both corners in one session, where the port delays hang on a register nearest the mean over both corners; sign-off chooses it one corner at a time, which is why this pass reads sign-off's own facts |
-| `make eco-hold-pins PTE_FLOW_VARIANT=X_eco PTE_HOLD_PIN_RUN=RUN` | hold ECO at single pins, an earlier second pass outside make signoff and CI, run at commit c985ed6 (flow/eco_hold_pins.tcl; make eco-gate-swap now does its part): one BUFx2 (RVT) in front of each register input under 3 ps of hold at the fast corner, then a route of only the nets within 1 um of the new cells. Tried once (run gate-swap-1, final revision, 18 buffers, 535 nets): the router swept the whole die in each iteration (2,585 violations after the first, 1,518 after the second, 40 GB), stopped in its third on a pin without access point of an untouched register (DRT-1231) after 50 min, and its retry was stopped |
+| `make eco-hold-pins PTE_FLOW_VARIANT=X_eco PTE_HOLD_PIN_RUN=RUN` | hold ECO at single pins, outside make signoff and CI, last run at commit c985ed6 (flow/eco_hold_pins.tcl; make eco-gate-swap does its part): one BUFx2 (RVT) in front of each register input under 3 ps of hold at the fast corner, then a route of only the nets within 1 um of the new cells; its route has not ended on this design (run gate-swap-1) |
 | `make prefetch-floorplan` to `prefetch-final`, `prefetch-views`, `prefetch-eco`, `prefetch-eco-repair`, `prefetch-eco-finish` | the final revision's layout: the base's flow scripts on the patched RTL, which give the base's outline, pins and macro places, in the variant prefetch |
 | `make views` | hand-off views in build/flow/views_base: GDS, LEF, Liberty for the slow, fast and typical corners (one session each), netlist, SPEF and the mode constraints |
 | `make layout-image` | a picture of the routed layout without wires and fill (cells coloured by unit, macros, pin strips) in build/flow, from the final DEF of PTE_FLOW_VARIANT |
-| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (wide nets split, slew and hold repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), a `signoff run --only parasitics,timing` of that layout, the hold and slew ECO on its timing facts and parasitics (`make eco-gate-swap`, variants base_eco_eco and prefetch_eco_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run whole from a clean checkout; from the stage times of run grt-repair-1 (about 1 h 15 min to global routing, two detailed routes of about 2 h one after the other, then each revision's final stage, parasitics run, swap-only ECO, timing run, hold and slew ECO without a new route and whole run of about 45 min to 50 min; runs grt-repair-1 and gate-swap-1) about 7 h of machine time; the base's detailed route of grt-mend-1, with the hook of commit cd3cdf6, took over an hour for its first pass alone, and a route of the second pass adds to it |
+| `make signoff` | both revisions from this checkout to GDS: the base's floorplan first, then the two revisions side by side, each as one chain: the flow to GDS (wide nets split, slew and hold repaired on the global routes), a first `signoff run --only parasitics` for the extracted parasitics of its ECO, the ECO's swap-only pass on them (variants base_eco and prefetch_eco), a `signoff run --only parasitics,timing` of that layout, the hold and slew ECO on its timing facts and parasitics (`make eco-gate-swap`, variants base_eco_eco and prefetch_eco_eco), the hand-off views of its layout, and the recorded whole `signoff run --record` in both modes at every corner; then `make own-checks` and the two verdicts. The detailed router (about 40 GB of the machine's 47) holds the build's memory lock alone and the whole runs hold it shared, so that none runs beside it; every other step peaks at 4 GB or less. Every step leaves a result or a stamp that make compares with its inputs, so a stopped make signoff goes on from the first step not done (scripts/signoff_step.sh). Not yet run to its end for both revisions from one checkout. Stage times at eight threads (runs clock-slew-1 and make-signoff-5): synthesis and floorplan 6 min, placement 27 min, tree 8 min, global routing 30 min, detailed routing 2 h at about 41 GB, final stage 10 min, parasitics run 15 min, swap-only ECO 9 min, timing run 30 min, second pass without a route 5 min, views 9 min, whole run 59 min; with the two detailed routes one after the other, about 7 h of machine time |
 | `make own-checks` | the project's own checks on both final ECO layouts (base_eco_eco, prefetch_eco_eco): scan shift through every chain (in the chain order of the tree stage), layout checks (utilization, SLVT, clock skew, insertion, clock-tree slew), four-state reset, the bad-input cases of the layout and placement checks, and the outline comparison of the two revisions |
 | `make check-layout-start`, `check-layout-tree`, `check-layout-final`, `check-layout-cases` | the project's layout checks on the placed, tree and final databases, and their bad-input cases |
 | `make check-outline`, `check-outline-cases` | compares the outline, macro places and pins of the base and final revision's routed databases and LEF views (any other pair with PTE_OUTLINE_BASE_DB, PTE_OUTLINE_FINAL_DB, PTE_OUTLINE_BASE_LEF and PTE_OUTLINE_FINAL_LEF), and shows that it rejects its bad-input cases |
