@@ -177,8 +177,15 @@ the hold repair works with the port margin; whether the fast-corner hold miss of
 the data slew are gone can only be read on the routed layout at sign-off, which this run did not
 reach. The two slew violations left are not named in the stage's log and were not read.
 
-Detailed routing of these global routes started at 00:23 under the build's memory lock and had
-not ended when this record was written.
+Detailed routing of these global routes started under the build's memory lock and was stopped
+unfinished after 1 h 37 min, early in its fourth pass, at a peak of about 36.8 GB, since it could not
+end within the session::
+
+   [INFO DRT-0199]   Number of violations = 30512.    (first pass, 27 min)
+   [INFO DRT-0199]   Number of violations = 3578.
+   [INFO DRT-0199]   Number of violations = 2165.
+
+The base's layout of gate-swap-1 (flow of a028db4) took 1 h 52 min to 0 violations.
 
 Not run
 -------

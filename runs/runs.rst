@@ -418,7 +418,7 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - clock-slew-1.rst
    * - make-signoff-5
      - ee9fbb5
-     - make signoff at commit cd805a5: the final revision's chain on the layout of clock-slew-1 to its recorded whole run (SIGNOFF OPEN, clocks open on port skew); the base's global routing stopped in the clock-path slew repair; mended, its global routes end with 0 overflow and hold +5.0 ps on the flow's view; its detailed routing not finished
+     - make signoff at commit cd805a5: the final revision's chain on the layout of clock-slew-1 to its recorded whole run (SIGNOFF OPEN, clocks open on port skew); the base's global routing stopped in the clock-path slew repair; mended, its global routes end with 0 overflow and hold +5.0 ps on the flow's view; its detailed routing stopped in its fourth pass (2,165 violations after the third)
      - +0.8 (final revision)
      - 0.000
      - +0.2 ps (final revision, fast)

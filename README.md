@@ -11,7 +11,7 @@ The picture is the final revision's delivered layout (run make-signoff-5), drawn
 - The final revision `pte_prefetch`: layout prefetch_eco_eco of run make-signoff-5, made by `make signoff` with the flow of commit cd805a5. **SIGNOFF OPEN**: 28 groups pass, and clocks is open on its pending row (port-register skew).
 - The base `pte`: layout base_eco_eco of run gate-swap-1, made by the flow of commit a028db4. **SIGNOFF FAIL** on hold at the fast corner (one scan input, both modes), with data slew and port-register skew open; all three are on the pending list.
 
-The flow has changed since both delivered layouts were made. For the base's misses it now splits every data net of more than 64 loads and gives input-port paths 20 ps of hold margin on the global routes, and its second ECO pass puts a delay buffer in front of any hold miss that no clock-gate swap serves and splits any net over the slew limit after detailed routing. No base layout of it has been finished: in run make-signoff-5 the base's global routing stopped in the clock-path slew repair (EST-0104), which commits 86d0f4f, 363be50 and af891f4 mend. With them the base's global routes stand with 0 overflow, worst hold +5.0 ps and worst setup -52.7 ps on the flow's view (setup is left to the ECO's swaps), 86 data nets of more than 64 loads split, and every clock-tree pin at 47.9 ps or less; its detailed routing (about 2 h) was started from them and had not ended when this was written, so no sign-off figure of this layout exists. The same mend makes the clock-path slew repair read each round's slews afresh, where the flow of commit cd805a5, which made the final revision's delivered layout, read the first round's slews in every round; the current flow would therefore make a different final-revision layout, which has not been made.
+The flow has changed since both delivered layouts were made. For the base's misses it now splits every data net of more than 64 loads and gives input-port paths 20 ps of hold margin on the global routes, and its second ECO pass puts a delay buffer in front of any hold miss that no clock-gate swap serves and splits any net over the slew limit after detailed routing. No base layout of it has been finished: in run make-signoff-5 the base's global routing stopped in the clock-path slew repair (EST-0104), which commits 86d0f4f, 363be50 and af891f4 mend. With them the base's global routes stand with 0 overflow, worst hold +5.0 ps and worst setup -52.7 ps on the flow's view (setup is left to the ECO's swaps), 86 data nets of more than 64 loads split, and every clock-tree pin at 47.9 ps or less; its detailed routing was started from them and stopped unfinished after 1 h 37 min, in its fourth pass (30,512, 3,578 and 2,165 violations after the first three), so no sign-off figure of this layout exists. The same mend makes the clock-path slew repair read each round's slews afresh, where the flow of commit cd805a5, which made the final revision's delivered layout, read the first round's slews in every round; the current flow would therefore make a different final-revision layout, which has not been made.
 
 ## Targets and results
 
