@@ -178,7 +178,7 @@ the data slew are gone can only be read on the routed layout at sign-off, which 
 reach. The two slew violations left are not named in the stage's log and were not read.
 
 Detailed routing of these global routes started under the build's memory lock and was stopped
-unfinished after 1 h 37 min, early in its fourth pass, at a peak of about 36.8 GB, since it could not
+unfinished after 1 h 37 min, early in its fourth pass, at about 37 GB, since it could not
 end within the session::
 
    [INFO DRT-0199]   Number of violations = 30512.    (first pass, 27 min)
