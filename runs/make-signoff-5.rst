@@ -192,7 +192,5 @@ Not run
 
 The base's parasitics run, ECO passes, views, whole run and own checks; the final revision's
 layout with the current flow; ``make check-outline`` on the delivered layouts (the base's
-delivered layout of gate-swap-1 is not in this build); a CI dry run of this commit (the detailed
-router held about 40 GB beside it; of the files that ``make test`` reads, the commits since
-cd805a5, whose dry run passed in 1,119 s, change only a comment in flow/config.mk and the reasons
-of the pending rows, whose keys are the same).
+delivered layout of gate-swap-1 is not in this build). After the router was stopped, a CI dry run
+from a clean clone of c9b4d5a in CI's environment passed in 1,155 s.
